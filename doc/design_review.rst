@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, from three sides: ordinary operation, limits
+and mode changes, and budgets. A second reading of the plan added four cases (S1 to S4). Each row
+gives the failing case, its severity, the fix now in the specification, and the test or run that
+covers it. The status of every check is kept in the README's results table and in the pending lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The first hazard rule replayed only younger steps that had read the written slot as empty. In
+       the S scan a write can land on a slot that still holds an LMS seed, so "CAAABBA" sorted to
+       [6,-,-,3,5,4,0]. Replaying only the matching step let a younger step take a bucket pointer
+       out of order on "ACGTACGTACGA", and a fetch issued between address resolution and the bank
+       write was never checked.
+     - critical
+     - A resolved write address is compared with every younger step in flight whatever it read. The
+       pipeline is flushed from the oldest match and fetched again in order, and every fetch searches
+       stage 6 and the bank write queues for the newest value.
+     - Lane bench: the three strings, random-byte and genomic blocks with forced bank conflicts, an
+       assertion that each suffix-array read equals the sequential algorithm's value at that step,
+       and every string of up to 10 symbols over three letters (``+test=exhaustive``). Engine bench:
+       the same rule on reduced strings.
+   * - R2
+     - The lane total of 10,024 cycles was 240 under the 10,240 that 0.40 symbols a cycle allows, and
+       typing, counting, engine time and chains of one symbol were all under-counted.
+     - high
+     - Chain forwarding, LMS placement folded into typing, bucket pointers over the seen range only,
+       clearing hidden behind the drain and the recursion wait, ranks streamed smallest first, and a
+       budget of 6,800 own cycles a lane and 2,700 an engine.
+     - Per-phase cycle counts from the reference model and from the lane and engine benches, and the
+       tile bench's sustained workload (``FIGURE symbols_per_kilocycle``), also built once with
+       ``RECURSION_ENGINES`` at 1.
+   * - R3
+     - With ``scan_en`` held by case analysis in both modes, the inserted enable holds one value in
+       every mode, and clock gates with the test enable at 1 pass no edge in the timer, so the bucket
+       files are untimed in shift and the scan hops get no hold repair.
+     - high
+     - ``scan_en`` is 0 by case analysis in ``func`` only, and is timed as a 100 MHz input in
+       ``shift``.
+     - Early sign-off (constrained) on each placed level, and shift-mode hold at the fast corner after
+       the clock tree.
+   * - R4
+     - ``in_ready`` from a register with a synchronous reset stays high through the first edge of a
+       reset, so a beat is handed over and dropped. ``out_valid`` does the same.
+     - high
+     - Replaced by S2: both resets are synchronized on assertion and release, the port handshake
+       registers are cleared one cycle ahead of the logic behind them, and the specification states
+       at which edges a transfer can still complete and what happens to a block that a reset cuts off.
+     - Tile bench: each reset alone at a random phase during traffic, checking that no transfer
+       completes from the third edge of the reset on, and an access in the first cycle after it ends.
+   * - R5
+     - Laying out the top again after the partitions move rebuilds the clock tree and reruns repair,
+       so the second revision's netlist differs from the first.
+     - high
+     - The second revision is an ECO on the first revision's routed top, with the netlist and pin
+       order frozen, and the register port nets of the first revision closed with margin.
+     - The second revision's frozen-netlist check and the pin comparison (second revision, not built
+       yet).
+   * - R6
+     - The top-level space above the keep-out and east of the recursion partition is 37 x 17.7 um,
+       wider than the 12 um channel limit.
+     - medium
+     - That space is the named egress region, and every other gap stays within 12 um in both
+       outlines.
+     - Floorplan check of every top-level gap in both outlines.
+   * - R7
+     - The transform over T with a sentinel has n + 1 symbols, and T[n-1] was lost.
+     - low
+     - The entry of suffix 0 carries T[n-1] with a sentinel flag.
+     - BWT compared on every run of the tile bench.
+   * - R8
+     - A block of odd length ended in half a beat that could not be marked.
+     - low
+     - Each egress entry has a valid flag.
+     - Blocks of 1 and 1,023 symbols.
+   * - R9
+     - Clearing the suffix array was not budgeted.
+     - low
+     - Clearing runs behind the drain and during the recursion wait.
+     - Per-phase cycle counts.
+   * - R10
+     - The keep-out allowed no wires while the top's straps crossed the tile.
+     - low
+     - The straps stop at the keep-out's edge.
+     - Floorplan check.
+   * - R11
+     - Each SRAM input needs about 50 ps of hold at every corner, about five buffers a pin.
+     - low
+     - SRAM clock pins hang on the register tree.
+     - Cell count and hold after the first clock tree.
+   * - R12
+     - The bucket loop is 750 to 850 ps at the slow corner, not 550.
+     - low
+     - Budgeted at that figure, with the loop kept to the multiplexer, incrementer and write enable.
+     - The loop's placed path report.
+   * - R13
+     - A block of one repeated symbol makes every L-scan step a chain, about 16,000 cycles without
+       forwarding.
+     - low
+     - Chain forwarding (R2).
+     - An all-one-symbol block in the tile and lane benches, with its cycle count.
+   * - S1
+     - The suffix-array SRAMs keep their contents through a reset and start with random contents. The
+       first block after a reset places its seeds among old entries, and a short first block leaves
+       old entries above its length that corrupt a later, longer block. A block with unique names has
+       no recursion wait in which to clear.
+     - high
+     - After a reset a lane clears all 1,024 slots before its first LMS placement, and with unique
+       names it clears the first pass's entries before the final seeds.
+     - Lane bench: a reset during the final S scan of a 1,024-symbol block, then a short and a long
+       block; gate-level runs from random memory contents.
+   * - S2
+     - Gates on ``in_ready``, ``out_valid`` and ``reg_ack`` driven by an asynchronously asserted
+       reset drop the handshake too late for the partner (445 ps outside) or inside its setup window,
+       so a beat is counted as taken and lost, and timing analysis does not constrain the assertion.
+     - high
+     - No asynchronous gate. Both resets are synchronized on assertion, the handshake registers are
+       cleared first, and the logic behind them one cycle later. The minimum reset length includes
+       this.
+     - Tile bench: resets at a random phase, checking the edges at which transfers may complete.
+   * - S3
+     - The register port front end kept running while the core was in reset, so a request could be
+       acknowledged and lost, hang until its own reset, or be answered with an old core answer after
+       a register-port reset.
+     - high
+     - The request is held as a level until the core answers, ``reg_ack`` is withheld during core
+       reset, an interrupted access runs after the core reset, and after a register-port reset the
+       front end waits for the old answer to clear.
+     - Tile bench: each reset alone during register traffic, and a reset in each cycle of a read and
+       of a write.
+   * - S4
+     - No lane memory kept the text position of each LMS suffix, which a returned rank needs, and
+       the map and its reads were not in the budget.
+     - high
+     - The lane keeps the map from reduced-string index to LMS position in spare bits of the text
+       words, and its writes and reads are in the text-port and cycle budgets.
+     - Lane bench with a slow order return; per-phase cycle counts.

@@ -1,0 +1,69 @@
+Gyrfalcon-SACA specification
+============================
+
+Gyrfalcon-SACA is one tile of the indexing accelerator. It builds the suffix array and the
+Burrows-Wheeler transform of independent blocks of up to 1,024 byte symbols by induced sorting
+(SA-IS). Blocks arrive from the DMA block on the west edge, are sorted by four identical lanes, and
+leave in arrival order on the east edge. A recursion partition with ``RECURSION_ENGINES`` engines
+sorts the reduced strings whose names a lane cannot make unique. The tile is implemented on ASAP7 at
+900 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports, the framing of blocks, the packing of the output, the register map and the
+behaviour of each reset are specified in the interface chapter (doc/interface.rst). This chapter
+describes how the function is built, its budgets, its floorplan, clocking, scan and power.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+   * - top
+     - ``saca_tile``
+     - 1
+     - none of its own
+   * - lane partition
+     - ``saca_lane``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - 6 each
+   * - recursion partition
+     - ``saca_recursion``
+     - 1 (``u_recursion``)
+     - 5 per engine
+
+The lane and the recursion partition are hardened once each and placed as instances at the top. The
+number of engines is the package constant ``RECURSION_ENGINES`` in ``saca_pkg``, so no instance
+overrides a parameter of a hardened block.
+
+Algorithm
+---------
+
+A block T of n symbols is sorted with an implicit sentinel that is smaller than every symbol. Each
+position is typed S or L from right to left (position i is S if T[i] < T[i+1], or if T[i] = T[i+1]
+and i+1 is S; the last symbol is L). A position is LMS when it is S and its left neighbour is L. The
+lane places the LMS positions at the tails of their buckets, induces the L suffixes in a left-to-right
+scan from the bucket heads and the S suffixes in a right-to-left scan from the bucket tails, which
+sorts the LMS substrings. It names the substrings in that order. If every name is unique, the order
+of the LMS suffixes follows directly. Otherwise the reduced string of names is sorted by a recursion
+engine, which runs the same algorithm on names of up to 9 bits and recurses on its own reduced
+strings. The sorted LMS suffixes are placed at the tails of their buckets, and a final L scan and a
+final S scan give the suffix array. The reference model (model/saca_model.py) implements exactly
+these steps.
+
+.. include:: units/lane.rst
+
+.. include:: units/recursion.rst
+
+.. include:: units/top.rst
+
+.. include:: budget.rst
+
+.. include:: units/floorplan.rst
+
+.. include:: units/constraints.rst
+
+.. include:: units/verification.rst
