@@ -1,0 +1,74 @@
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# scan shift is timed in its own mode, so the enable is held low here and the clock gates' test pins stay off
+set_case_analysis 0 [get_ports scan_en]
+
+# loads
+set_load 4 [get_ports {in_ready reg_ack reg_rdata* scan_out*}]
+set_load 10 [get_ports {out_valid out_data* out_last}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# ingest
+set ingest [get_ports {in_valid in_data* in_keep* in_last}]
+set_input_delay {*}$core -max 445 $ingest
+set_input_delay {*}$core -min 0 $ingest
+set_output_delay {*}$core -max 445 [get_ports in_ready]
+set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+# egress
+set egress [get_ports {out_valid out_data* out_last}]
+set_input_delay {*}$core -max 555 [get_ports out_ready]
+set_input_delay {*}$core -min 0 [get_ports out_ready]
+set_output_delay {*}$core -max 555 $egress
+set_output_delay {*}$core -min 0 $egress
+
+# register port
+set request [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set answer [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$register -max 5000 $request
+set_input_delay {*}$register -min 0 $request
+set_output_delay {*}$register -max 5000 $answer
+set_output_delay {*}$register -min 0 $answer
+
+# scan ports
+# the register port front end is stitched alone into the last chain, so that chain is timed against reg_clk
+set register_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 445 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 445 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register -max 4000 [get_ports "scan_in\[$register_chain\]"]
+set_input_delay {*}$register -min 0 [get_ports "scan_in\[$register_chain\]"]
+set_output_delay {*}$register -max 4000 [get_ports "scan_out\[$register_chain\]"]
+set_output_delay {*}$register -min 0 [get_ports "scan_out\[$register_chain\]"]
+
+# resets
+# rst_n and reg_rst_n are asynchronous and reach only the first stages of their reset synchronizers,
+# so their delay is bounded to one core period and their hold, which no clock edge defines, is not checked
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# register port crossings
+# the request and the answer cross through synchronizers, and the request fields and read data are held
+# in registers until the synchronized handshake qualifies them, so a bound of one core period keeps every
+# crossing shorter than the two synchronizer stages and hold between the unrelated clocks is not checked
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
