@@ -1,0 +1,622 @@
+module saca_lane_induce
+  import saca_lane_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // command
+  input  logic        start,
+  input  induce_command_t command,
+  input  logic        final_pass,
+  input  logic [10:0] length,
+  output logic        busy,
+
+  // LMS entries of the first pass in slot order
+  output logic        stream_valid,
+  output logic [9:0]  stream_slot,
+  output logic [31:0] stream_entry,
+  input  logic        stream_ready,
+  input  logic        stream_place,
+
+  // placement steps, entering at the text read
+  input  logic        place_valid,
+  input  logic [9:0]  place_position,
+  input  logic        place_decrement,
+  input  logic        place_write,
+
+  // direct steps, entering at the bucket loop
+  input  logic        direct_valid,
+  input  logic        direct_step,
+  input  logic [7:0]  direct_symbol,
+  input  logic        direct_decrement,
+  input  logic        direct_write,
+  input  logic [9:0]  direct_position,
+  input  logic [8:0]  direct_rank,
+
+  // entry writes from other units
+  input  logic        external_valid,
+  input  logic [9:0]  external_slot,
+  input  logic [31:0] external_data,
+
+  // text port
+  output logic        text_read,
+  output logic [7:0]  text_address,
+  input  logic [63:0] text_data,
+
+  // bucket file pairs
+  input  logic        bucket_clear,
+  input  logic        reload_valid,
+  input  logic [6:0]  reload_pair,
+  input  logic [10:0] reload_even,
+  input  logic [10:0] reload_odd,
+  output logic [10:0] even_pointer,
+  output logic [10:0] odd_pointer,
+
+  // suffix-array banks
+  output logic [3:0]        bank_enable,
+  output logic [3:0]        bank_write,
+  output logic [3:0][7:0]   bank_address,
+  output logic [3:0][31:0]  bank_write_data,
+  input  logic [3:0][31:0]  bank_read_data,
+
+  // retired scan steps
+  output logic        retire_valid,
+  output logic [11:0] retire_slot,
+  output logic [10:0] retire_value
+);
+
+  // command state
+
+  logic        scan_mode;
+  logic        stream_mode;
+  logic        descending;
+  logic        scan_final;
+  logic        fetch_active;
+  logic signed [11:0] issue_slot;
+  logic signed [11:0] length_signed;
+
+  assign length_signed = {1'b0, length};
+
+  // pipeline registers
+
+  logic        r2_valid;
+  logic        r2_scan;
+  logic signed [11:0] r2_own;
+  logic [10:0] r2_value;
+  logic [9:0]  r2_position;
+
+  logic        r3_valid;
+  logic        r3_scan;
+  logic signed [11:0] r3_own;
+  logic [10:0] r3_value;
+  logic [9:0]  r3_position;
+
+  logic        r4_valid;
+  logic        r4_scan;
+  logic signed [11:0] r4_own;
+  logic [10:0] r4_value;
+  logic [9:0]  r4_position;
+  logic [63:0] r4_word;
+
+  logic        r5_valid;
+  logic        r5_scan;
+  logic        r5_live;
+  logic        r5_write;
+  logic        r5_decrement;
+  logic        r5_final;
+  logic signed [11:0] r5_own;
+  logic [10:0] r5_value;
+  logic [9:0]  r5_position;
+  logic [63:0] r5_word;
+  logic [7:0]  r5_symbol;
+  logic [7:0]  r5_previous;
+  logic        r5_lms;
+  logic [8:0]  r5_rank;
+
+  logic        r6_valid;
+  logic        r6_scan;
+  logic signed [11:0] r6_own;
+  logic [9:0]  r6_slot;
+  logic [9:0]  r6_position;
+  logic [63:0] r6_word;
+  logic [31:0] r6_entry;
+
+  // suffix-array port
+
+  logic        read_request;
+  logic [7:0]  read_word;
+  logic        read_grant;
+  logic        row_valid;
+  logic [7:0]  row_word;
+  logic [3:0][31:0] row_data;
+  logic        write_valid;
+  logic [9:0]  write_slot;
+  logic [31:0] write_data;
+  logic        port_idle;
+
+  assign write_valid = r6_valid | external_valid;
+  assign write_slot = r6_valid ? r6_slot : external_slot;
+  assign write_data = r6_valid ? r6_entry : external_data;
+
+  saca_lane_sa_port u_port (
+    .clk             (clk),
+    .rst             (rst),
+    .read_request    (read_request),
+    .read_word       (read_word),
+    .read_grant      (read_grant),
+    .row_valid       (row_valid),
+    .row_word        (row_word),
+    .row_data        (row_data),
+    .write_valid     (write_valid),
+    .write_slot      (write_slot),
+    .write_data      (write_data),
+    .idle            (port_idle),
+    .bank_enable     (bank_enable),
+    .bank_write      (bank_write),
+    .bank_address    (bank_address),
+    .bank_write_data (bank_write_data),
+    .bank_read_data  (bank_read_data)
+  );
+
+  // hazard: a resolved write to a slot that the scan has already passed
+
+  logic        flush;
+  logic        chain;
+  logic signed [11:0] flush_slot;
+  logic signed [11:0] write_slot_signed;
+  logic signed [11:0] next_to_own;
+  logic        passed;
+
+  assign write_slot_signed = {2'b00, r6_slot};
+  assign next_to_own = descending ? r6_own - 12'sd1 : r6_own + 12'sd1;
+
+  always_comb begin
+    if (descending)
+      passed = (write_slot_signed < r6_own) && (write_slot_signed > issue_slot);
+    else
+      passed = (write_slot_signed > r6_own) && (write_slot_signed < issue_slot);
+  end
+
+  assign flush = r6_valid & r6_scan & scan_mode & passed;
+  assign chain = flush & (write_slot_signed == next_to_own);
+  assign flush_slot = write_slot_signed;
+
+  function automatic logic younger_or_equal(logic signed [11:0] own, logic signed [11:0] slot, logic down);
+    return down ? (own <= slot) : (own >= slot);
+  endfunction
+
+  logic kill_r2;
+  logic kill_r3;
+  logic kill_r4;
+  logic kill_r5;
+
+  assign kill_r2 = flush & younger_or_equal(r2_own, flush_slot, descending);
+  assign kill_r3 = flush & younger_or_equal(r3_own, flush_slot, descending);
+  assign kill_r4 = flush & younger_or_equal(r4_own, flush_slot, descending);
+  assign kill_r5 = flush & younger_or_equal(r5_own, flush_slot, descending);
+
+  // chained step: the slot after the writer, with the text word the writer already holds
+  logic        chain_dead;
+  logic        chain_in_word;
+  logic        chain_direct;
+  logic        chain_fetch;
+
+  assign chain_dead = r6_position == 10'd0;
+  assign chain_in_word = r6_position[1:0] != 2'd0;
+  assign chain_direct = chain & ~chain_dead & chain_in_word;
+  assign chain_fetch = chain & ~chain_dead & ~chain_in_word;
+
+  // fetch: two row buffers, kept current by every entry write
+
+  logic        buffer_valid [2];
+  logic [7:0]  buffer_row [2];
+  logic [31:0] buffer_entry [2][4];
+  logic        read_pending;
+  logic        read_stale;
+  logic [7:0]  issue_row;
+
+  assign issue_row = issue_slot[9:2];
+
+  function automatic logic [31:0] snooped(logic [7:0] row, logic [1:0] lane, logic [31:0] held,
+                                          logic write, logic [9:0] slot, logic [31:0] data);
+    if (write && slot == {row, lane})
+      return data;
+    return held;
+  endfunction
+
+  logic [31:0] current_entry [4];
+  logic        current_live [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [9:0] slot;
+      logic [31:0] entry;
+      slot = {buffer_row[0], 2'(k)};
+      entry = snooped(buffer_row[0], 2'(k), buffer_entry[0][k], write_valid, write_slot, write_data);
+      current_entry[k] = entry;
+      if (stream_mode)
+        current_live[k] = entry[ENTRY_VALID] & entry[ENTRY_LMS] & ~entry[ENTRY_FINAL];
+      else
+        current_live[k] = entry[ENTRY_VALID] & (entry[ENTRY_FINAL] == scan_final) & (entry[9:0] != 10'd0);
+      if ({1'b0, slot} >= length)
+        current_live[k] = 1'b0;
+    end
+  end
+
+  // first live lane from the issue lane in scan order, and whether another follows
+  logic       found;
+  logic [1:0] found_lane;
+  logic       more;
+
+  always_comb begin
+    logic [1:0] start_lane;
+    start_lane = issue_slot[1:0];
+    found = 1'b0;
+    found_lane = start_lane;
+    more = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] lane;
+      logic in_range;
+      lane = descending ? 2'(3 - k) : 2'(k);
+      in_range = descending ? (lane <= start_lane) : (lane >= start_lane);
+      if (in_range && current_live[lane]) begin
+        if (found)
+          more = 1'b1;
+        else begin
+          found = 1'b1;
+          found_lane = lane;
+        end
+      end
+    end
+  end
+
+  logic fetch_done;
+  logic row_ready;
+  logic consumer_ready;
+  logic issue;
+  logic row_consumed;
+
+  assign fetch_done = descending ? (issue_slot < 12'sd0) : (issue_slot >= length_signed);
+  assign row_ready = fetch_active & ~fetch_done & buffer_valid[0] & (buffer_row[0] == issue_row);
+  assign consumer_ready = stream_mode ? stream_ready : 1'b1;
+  assign issue = row_ready & found & consumer_ready & ~flush;
+  assign row_consumed = row_ready & ~flush & (~found | (issue & ~more));
+
+  assign stream_valid = row_ready & stream_mode & found;
+  assign stream_slot = {buffer_row[0], found_lane};
+  assign stream_entry = current_entry[found_lane];
+
+  // next row to read
+  logic [7:0] wanted_row;
+  logic       want_read;
+
+  always_comb begin
+    want_read = 1'b0;
+    wanted_row = issue_row;
+    if (fetch_active && !fetch_done && !read_pending) begin
+      if (!buffer_valid[0]) begin
+        want_read = 1'b1;
+        wanted_row = issue_row;
+      end
+      else if (!buffer_valid[1]) begin
+        wanted_row = descending ? buffer_row[0] - 8'd1 : buffer_row[0] + 8'd1;
+        if (descending)
+          want_read = buffer_row[0] != 8'd0;
+        else
+          want_read = ({2'b00, buffer_row[0], 2'b11} + 12'd1) < {1'b0, length};
+      end
+    end
+  end
+
+  assign read_request = want_read & ~flush;
+  assign read_word = wanted_row;
+
+  // rewind target after a flush
+  logic signed [11:0] rewind_slot;
+
+  assign rewind_slot = chain ? (descending ? flush_slot - 12'sd1 : flush_slot + 12'sd1) : flush_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_active <= 1'b0;
+      scan_mode <= 1'b0;
+      stream_mode <= 1'b0;
+      descending <= 1'b0;
+      scan_final <= 1'b0;
+      issue_slot <= 12'sd0;
+      buffer_valid[0] <= 1'b0;
+      buffer_valid[1] <= 1'b0;
+      read_pending <= 1'b0;
+      read_stale <= 1'b0;
+    end
+    else begin
+      if (start) begin
+        scan_mode <= (command == INDUCE_SCAN_L) | (command == INDUCE_SCAN_S);
+        stream_mode <= (command == INDUCE_STREAM_UP) | (command == INDUCE_STREAM_DOWN);
+        descending <= (command == INDUCE_SCAN_S) | (command == INDUCE_STREAM_DOWN);
+        scan_final <= final_pass;
+        fetch_active <= command != INDUCE_PLACE && command != INDUCE_IDLE;
+        if (command == INDUCE_SCAN_S || command == INDUCE_STREAM_DOWN)
+          issue_slot <= length_signed - 12'sd1;
+        else
+          issue_slot <= 12'sd0;
+        buffer_valid[0] <= 1'b0;
+        buffer_valid[1] <= 1'b0;
+        read_stale <= read_pending;
+      end
+      else if (flush) begin
+        issue_slot <= rewind_slot;
+        buffer_valid[0] <= 1'b0;
+        buffer_valid[1] <= 1'b0;
+        read_stale <= read_pending | read_stale;
+      end
+      else begin
+        if (issue)
+          issue_slot <= descending ? $signed({2'b00, buffer_row[0], found_lane}) - 12'sd1
+                                   : $signed({2'b00, buffer_row[0], found_lane}) + 12'sd1;
+        if (row_consumed) begin
+          issue_slot <= descending ? $signed({2'b00, buffer_row[0], 2'b00}) - 12'sd1
+                                   : $signed({2'b00, buffer_row[0], 2'b11}) + 12'sd1;
+          buffer_valid[0] <= buffer_valid[1];
+          buffer_valid[1] <= 1'b0;
+        end
+        if (row_valid && !read_stale) begin
+          if (!buffer_valid[0] || (row_consumed && !buffer_valid[1])) begin
+            buffer_valid[0] <= 1'b1;
+          end
+          else begin
+            buffer_valid[1] <= 1'b1;
+          end
+        end
+        if (fetch_active && fetch_done && !r2_valid && !r3_valid && !r4_valid && !r5_valid && !r6_valid)
+          fetch_active <= 1'b0;
+      end
+
+      if (read_grant)
+        read_pending <= 1'b1;
+      else if (row_valid)
+        read_pending <= 1'b0;
+      if (row_valid && !(start || flush))
+        read_stale <= 1'b0;
+      if (read_grant && !(start || flush))
+        read_stale <= 1'b0;
+    end
+  end
+
+  // buffer contents follow every write
+  always_ff @(posedge clk) begin
+    logic load_first;
+    load_first = row_valid && !read_stale && !start && !flush
+                 && (!buffer_valid[0] || (row_consumed && !buffer_valid[1]));
+    for (int k = 0; k < 4; k++) begin
+      if (row_consumed && !start && !flush) begin
+        buffer_entry[0][k] <= snooped(buffer_row[1], 2'(k), buffer_entry[1][k], write_valid, write_slot, write_data);
+        buffer_row[0] <= buffer_row[1];
+      end
+      else
+        buffer_entry[0][k] <= snooped(buffer_row[0], 2'(k), buffer_entry[0][k], write_valid, write_slot, write_data);
+      buffer_entry[1][k] <= snooped(buffer_row[1], 2'(k), buffer_entry[1][k], write_valid, write_slot, write_data);
+      if (row_valid && !read_stale && !start && !flush) begin
+        if (load_first) begin
+          buffer_row[0] <= row_word;
+          buffer_entry[0][k] <= snooped(row_word, 2'(k), row_data[k], write_valid, write_slot, write_data);
+        end
+        else begin
+          buffer_row[1] <= row_word;
+          buffer_entry[1][k] <= snooped(row_word, 2'(k), row_data[k], write_valid, write_slot, write_data);
+        end
+      end
+    end
+  end
+
+  // stage 2: form j and read its text word
+
+  logic       sentinel_step;
+  logic [9:0] r2_j;
+
+  assign sentinel_step = start & (command == INDUCE_SCAN_L);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r2_valid <= 1'b0;
+    end
+    else begin
+      r2_valid <= 1'b0;
+      if (sentinel_step) begin
+        r2_valid <= length != 11'd0;
+        r2_scan <= 1'b1;
+        r2_own <= -12'sd1;
+        r2_value <= length;
+      end
+      else if (chain_fetch) begin
+        r2_valid <= 1'b1;
+        r2_scan <= 1'b1;
+        r2_own <= flush_slot;
+        r2_value <= {1'b0, r6_position};
+      end
+      else if (issue && !stream_mode) begin
+        r2_valid <= 1'b1;
+        r2_scan <= 1'b1;
+        r2_own <= $signed({2'b00, buffer_row[0], found_lane});
+        r2_value <= {1'b0, current_entry[found_lane][9:0]};
+      end
+      else if (issue && stream_mode && stream_place) begin
+        r2_valid <= 1'b1;
+        r2_scan <= 1'b0;
+        r2_own <= $signed({2'b00, buffer_row[0], found_lane});
+        r2_value <= {1'b0, current_entry[found_lane][9:0]};
+      end
+      else if (place_valid) begin
+        r2_valid <= 1'b1;
+        r2_scan <= 1'b0;
+        r2_own <= 12'sd0;
+        r2_value <= {1'b0, place_position};
+      end
+    end
+  end
+
+  assign r2_j = r2_scan ? 10'(r2_value - 11'd1) : r2_value[9:0];
+  assign text_read = r2_valid & ~kill_r2;
+  assign text_address = r2_j[9:2];
+
+  // stages 3 and 4: text word
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r3_valid <= 1'b0;
+      r4_valid <= 1'b0;
+    end
+    else begin
+      r3_valid <= r2_valid & ~kill_r2;
+      r4_valid <= r3_valid & ~kill_r3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_scan <= r2_scan;
+    r3_own <= r2_own;
+    r3_value <= r2_value;
+    r3_position <= r2_j;
+    r4_scan <= r3_scan;
+    r4_own <= r3_own;
+    r4_value <= r3_value;
+    r4_position <= r3_position;
+    r4_word <= text_data;
+  end
+
+  // stage 5: symbol register and bucket loop
+
+  position_info_t r4_info;
+  position_info_t chain_info;
+  logic           r4_type_live;
+  logic           chain_type_live;
+  logic [9:0]     chain_position;
+
+  assign chain_position = r6_position - 10'd1;
+  assign r4_info = text_position(r4_word, r4_position[1:0], r4_position == 10'd0);
+  assign chain_info = text_position(r6_word, chain_position[1:0], chain_position == 10'd0);
+  assign r4_type_live = r4_info.stype == descending;
+  assign chain_type_live = chain_info.stype == descending;
+
+  logic        loop_valid;
+  logic [10:0] old_pointer;
+  logic [10:0] new_pointer;
+  logic [10:0] loop_slot;
+
+  assign loop_valid = r5_valid & r5_live;
+
+  saca_lane_bucket_file u_bucket_file (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .clear          (bucket_clear),
+    .symbol         (r5_symbol),
+    .step_valid     (loop_valid),
+    .step_kill      (kill_r5),
+    .step_decrement (r5_decrement),
+    .old_pointer    (old_pointer),
+    .new_pointer    (new_pointer),
+    .even_pointer   (even_pointer),
+    .odd_pointer    (odd_pointer),
+    .reload_valid   (reload_valid),
+    .reload_pair    (reload_pair),
+    .reload_even    (reload_even),
+    .reload_odd     (reload_odd)
+  );
+
+  assign loop_slot = r5_decrement ? new_pointer : old_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r5_valid <= 1'b0;
+    end
+    else begin
+      r5_valid <= 1'b0;
+      if (chain_direct) begin
+        r5_valid <= 1'b1;
+      end
+      else if (r4_valid && !kill_r4) begin
+        r5_valid <= 1'b1;
+      end
+      else if (direct_valid) begin
+        r5_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_direct) begin
+      r5_scan <= 1'b1;
+      r5_live <= chain_type_live;
+      r5_write <= 1'b1;
+      r5_decrement <= descending;
+      r5_final <= scan_final;
+      r5_own <= flush_slot;
+      r5_value <= {1'b0, r6_position};
+      r5_position <= chain_position;
+      r5_word <= r6_word;
+      r5_symbol <= chain_info.symbol;
+      r5_previous <= chain_info.previous;
+      r5_lms <= chain_info.lms;
+      r5_rank <= chain_info.field[8:0];
+    end
+    else if (r4_valid) begin
+      r5_scan <= r4_scan;
+      r5_live <= r4_scan ? r4_type_live : 1'b1;
+      r5_write <= r4_scan ? 1'b1 : place_write;
+      r5_decrement <= r4_scan ? descending : place_decrement;
+      r5_final <= r4_scan ? scan_final : 1'b1;
+      r5_own <= r4_own;
+      r5_value <= r4_value;
+      r5_position <= r4_position;
+      r5_word <= r4_word;
+      r5_symbol <= r4_info.symbol;
+      r5_previous <= r4_info.previous;
+      r5_lms <= r4_info.lms;
+      r5_rank <= r4_info.field[8:0];
+    end
+    else begin
+      r5_scan <= 1'b0;
+      r5_live <= direct_step;
+      r5_write <= direct_write;
+      r5_decrement <= direct_decrement;
+      r5_final <= 1'b0;
+      r5_own <= 12'sd0;
+      r5_value <= 11'd0;
+      r5_position <= direct_position;
+      r5_symbol <= direct_symbol;
+      r5_previous <= 8'd0;
+      r5_lms <= 1'b1;
+      r5_rank <= direct_rank;
+    end
+  end
+
+  assign retire_valid = r5_valid & r5_scan & ~kill_r5;
+  assign retire_slot = r5_own;
+  assign retire_value = r5_value;
+
+  // stage 6: entry write
+
+  logic r5_commit;
+
+  assign r5_commit = r5_valid & r5_live & r5_write & ~kill_r5 & (loop_slot < length);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      r6_valid <= 1'b0;
+    else
+      r6_valid <= r5_commit;
+  end
+
+  always_ff @(posedge clk) begin
+    r6_scan <= r5_scan;
+    r6_own <= r5_own;
+    r6_slot <= loop_slot[9:0];
+    r6_position <= r5_position;
+    r6_word <= r5_word;
+    r6_entry <= {1'b0, r5_rank, 1'b0, r5_previous, r5_lms, r5_final, 1'b1, r5_position};
+  end
+
+  assign busy = fetch_active | r2_valid | r3_valid | r4_valid | r5_valid | r6_valid | ~port_idle;
+
+endmodule
