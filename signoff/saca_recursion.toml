@@ -1,0 +1,53 @@
+include = "signoff/saca_recursion.limits.toml"
+design = "designs/saca_recursion.json"
+
+[files]
+synth = "build/saca_recursion/synth.v"
+def = "build/saca_recursion/final.def"
+gds = "build/saca_recursion/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/saca_recursion.func.sdc", "constraints/saca_recursion.drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saca_recursion.shift.sdc", "constraints/saca_recursion.drivers.sdc"]
+
+# port budgets: the outside takes 700 ps of the cycle, leaving 376 ps for the partition's own side
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 15.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 15.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,81 @@
+include = "signoff/saca_tile.limits.toml"
+design = "designs/saca_tile.json"
+patience = 3
+
+[files]
+synth = "build/saca_tile/synth.v"
+def = "build/saca_tile/final.def"
+gds = "build/saca_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/saca_tile.func.sdc", "constraints/saca_tile.drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saca_tile.shift.sdc", "constraints/saca_tile.drivers.sdc"]
+
+# partitions
+[[macro]]
+name = "saca_lane"
+lef = "build/saca_lane/saca_lane.lef"
+gds = "build/saca_lane/final.gds"
+lib = { slow = "build/saca_lane/saca_lane_slow.lib", typical = "build/saca_lane/saca_lane_typical.lib", fast = "build/saca_lane/saca_lane_fast.lib" }
+
+[[macro]]
+name = "saca_recursion"
+lef = "build/saca_recursion/saca_recursion.lef"
+gds = "build/saca_recursion/final.gds"
+lib = { slow = "build/saca_recursion/saca_recursion_slow.lib", typical = "build/saca_recursion/saca_recursion_typical.lib", fast = "build/saca_recursion/saca_recursion_fast.lib" }
+
+# memories inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each sampled only by the two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_front.request"]
+reason = "register request, held as a level from the front end until the core answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_core.answer"]
+reason = "core answer, held as a level until the synchronized request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_front.request_write", "u_register_front.request_address", "u_register_front.request_data"]
+reason = "request fields, loaded only while the request is low and read by the core only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_core.answer_data"]
+reason = "read data, loaded once at the access and taken by the front end only under the synchronized answer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"
