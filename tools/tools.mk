@@ -1,0 +1,35 @@
+# synthesis: gatesyn, place and route: laypnr, equivalence: eqcheck,
+# simulation: poppy (the bench runs under signoff)
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+TOOL_VERSIONS = $(shell gatesyn --version; laypnr --version; eqcheck --version)
+
+# synthesis of one level: the settings come in through the environment
+# (SYNTH_*), see tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+run_synthesis = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1
+
+# one stage of the layout flow: the script and its log
+run_layout = laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2).log $(1) > /dev/null
+
+# the tool's own settings for each stage, sourced by the flow where present
+TOOL_HOOKS := tools/hooks
+
+# equivalence of a netlist with the RTL: the reference is built from the RTL
+# without the scan outputs, the netlist loses them in a copy, and scan_en is
+# held at 0 (see tools/equivalence.yaml)
+EQUIV_WALL ?= 1800
+define run_equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+gatesyn ref --top $(2) $(foreach l,$(SLOW_LIBS) $(4),--lib $(l)) \
+  $(foreach b,$(5),--blackbox $(b)) --remove-port scan_out --findings $(1)/in/ref.findings \
+  -o $(1)/in/ref.v $(6) > $(1)/ref.log 2>&1
+sed -e '/^module $(2)/,/;/s/\bscan_out\b,\?//' -e 's/^\( *\)output\( *\[[^]]*\] *scan_out;\)/\1wire\2/' $(3) > $(1)/in/net.v
+sed -e 's|@TOP@|$(2)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(4)))|' \
+  -e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(1)/job.yaml
+cd $(1) && eqcheck --config job.yaml > equivalence.log 2>&1
+endef
