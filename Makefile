@@ -1,0 +1,114 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+
+include tools/tools.mk
+include flow/platform.mk
+
+BUILD ?= build
+SIGNOFF_DIR ?= /opt/signoff
+DESIGNS ?= designs
+THREADS ?= 4
+LEVELS := saca_lane saca_recursion saca_tile
+PARTITIONS := saca_lane saca_recursion
+CORNERS := SS TT FF
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# design files: sources, include folders and the flow's constraints
+design_field = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGNS)/$(1).json")); v=eval(sys.argv[1]); print(" ".join(v) if isinstance(v,list) else v)' '$(2)')
+top_of = $(call design_field,$(1),d["top"])
+rtl_of = $(call design_field,$(1),d["files"])
+sdc_of = $(call design_field,$(1),d["flow"]["sdc"])
+
+# partitions are black boxes in the top's synthesis and hardened blocks in its layout
+BLACKBOXES_saca_lane :=
+BLACKBOXES_saca_recursion :=
+BLACKBOXES_saca_tile := $(PARTITIONS)
+
+VERSIONS := $(TOOL_VERSIONS)
+
+# a stage's stamp changes only when the content of its inputs or settings does
+define stamp
+mkdir -p $(@D)/logs $(@D)/reports
+{ echo '$(VERSIONS) $(1)'; cat $(filter-out FORCE,$^) $(2); } | sha256sum > $@.new
+if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth place abstracts $(LEVELS) clean-% ci FORCE
+FORCE:
+
+all: place
+
+synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
+place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_4_place_detail.odb)
+abstracts: $(foreach l,$(PARTITIONS),$(foreach c,$(CORNERS),$(BUILD)/$(l)/abstract/$(l)_$(c).lib) $(BUILD)/$(l)/abstract/$(l).lef)
+$(LEVELS): %: $(BUILD)/%/3_4_place_detail.odb
+
+# synthesis at the slow corner
+$(BUILD)/%/synth.sum: $$(call rtl_of,$$*) $$(call sdc_of,$$*) tools/synth.tcl FORCE
+	@$(call stamp,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(DONT_USE) $(SLOW_LIBS) $(call sram_libs,$*) $(BLACKBOXES_$*))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
+	@echo "synthesis of $*"
+	@rm -rf $(@D)/synth && mkdir -p $(@D)/synth
+	@SYNTH_TOP=$(call top_of,$*) SYNTH_OUT=$(@D)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_RTL="$(call rtl_of,$*)" SYNTH_SDC="$(call sdc_of,$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(call sram_libs,$*)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call sram_lefs,$*)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$(DONT_USE)" SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(call run_synthesis,$(@D)/synth)
+	@python3 scripts/count_cells.py $(@D)/synth/synth_cells.txt $(@D)/reports/synth_cells.txt
+	@cp $(@D)/synth/synth.v $@
+
+# layout stages: each reads the database of the one before
+FLOW_COMMON := flow/open.tcl flow/settings/common.tcl
+level_files = flow/settings/$(1).tcl $(wildcard $(TOOL_HOOKS)/*.tcl)
+partition_views = $(if $(filter saca_tile,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib)))
+
+layout_env = LEVEL=$* TOP=$(call top_of,$*) LEVEL_DIR=$(BUILD)/$* SDC="$(call sdc_of,$*)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  MACRO_LEFS="$(call sram_lefs,$*) $(filter %.lef,$(call partition_views,$*))" \
+  MACRO_LIBS="$(call sram_libs,$*)" PARTITION_DIR="$(BUILD)" PARTITIONS="$(if $(filter saca_tile,$*),$(PARTITIONS))" \
+  TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS)
+
+# stage, script, database read
+define layout_stage
+$(BUILD)/%/$(1).sum: $(BUILD)/%/$(3) flow/$(2) $(FLOW_COMMON) $$$$(call level_files,$$$$*) $(4) FORCE
+	@$$(call stamp)
+
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sum
+	@echo "$(1) of $$*"
+	@STAGE=$(1) INPUT=$(BUILD)/$$*/$(3) $$(layout_env) $$(call run_layout,flow/$(2),$(BUILD)/$$*/logs/$(1))
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,floorplan.tcl,synth.v,flow/floorplan/$$$$*.tcl $$$$(call partition_views,$$$$*)))
+$(eval $(call layout_stage,2_2_scan_swap,scan_swap.tcl,2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_pdn,pdn.tcl,2_2_scan_swap.odb,flow/settings/$$$$*_grid.tcl))
+$(eval $(call layout_stage,3_1_place_first,place_first.tcl,2_3_pdn.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_place_first.odb))
+$(eval $(call layout_stage,3_3_place_global,place_global.tcl,3_2_scan_stitch.odb))
+$(eval $(call layout_stage,3_4_place_detail,place_detail.tcl,3_3_place_global.odb))
+
+# timing views of a placed partition, one session a corner
+$(BUILD)/%/abstract/views.sum: $(BUILD)/%/3_4_place_detail.odb flow/abstract.tcl $(FLOW_COMMON) $$(call level_files,$$*) FORCE
+	@$(call stamp)
+
+$(BUILD)/%/abstract/done: $(BUILD)/%/abstract/views.sum
+	@for corner in $(CORNERS); do \
+	  STAGE=abstract_$$corner CORNER=$$corner INPUT=$(BUILD)/$*/3_4_place_detail.odb $(layout_env) \
+	  $(call run_layout,flow/abstract.tcl,$(BUILD)/$*/logs/abstract_$$corner); \
+	done
+	touch $@
+
+$(BUILD)/%/abstract/saca_lane.lef $(BUILD)/%/abstract/saca_lane_SS.lib $(BUILD)/%/abstract/saca_lane_TT.lib $(BUILD)/%/abstract/saca_lane_FF.lib \
+$(BUILD)/%/abstract/saca_recursion.lef $(BUILD)/%/abstract/saca_recursion_SS.lib $(BUILD)/%/abstract/saca_recursion_TT.lib $(BUILD)/%/abstract/saca_recursion_FF.lib: $(BUILD)/%/abstract/done
+	@test -f $@
+
+clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,74 @@
+source flow/open.tcl
+
+proc find_macros {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $pattern [$master getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+proc macro_width {inst} {
+  expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc macro_height {inst} {
+  expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc place_macro_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+read_verilog $::env(INPUT)
+link_design $top
+load_constraints
+
+# outline: core and die coincide, so memories and pins sit on the edge
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+source $platform/openRoad/make_tracks.tcl
+
+source flow/floorplan/$level.tcl
+run_hook floorplan
+
+# every memory placed whole, unrotated, inside the core and apart from the others
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not placed"
+  }
+  if {[$inst getOrient] ni $macro_orientations} {
+    fail "macro $name is rotated ([$inst getOrient])"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  foreach {other x0 y0 x1 y1} $boxes {
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      fail "macros $name and $other overlap"
+    }
+  }
+  lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# taps, kept off the memories' edges
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+save_stage

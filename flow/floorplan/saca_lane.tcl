@@ -1,0 +1,33 @@
+# memories by role
+set text_ram [lindex [find_macros fakeram_256x64*] 0]
+set count_ram {}
+set bank_rams {}
+foreach inst [find_macros fakeram7_256x32*] {
+  if {[string match -nocase *count* [$inst getName]]} {
+    set count_ram $inst
+  } else {
+    lappend bank_rams $inst
+  }
+}
+if {$text_ram eq "" || $count_ram eq "" || [llength $bank_rams] != 4} {
+  fail "lane memories not found: text, counts and four banks"
+}
+set bank_rams [lsort -command compare_names $bank_rams]
+
+# two columns along the west and east edges, flush with the north edge, pins
+# inward toward the bucket file and the induce pipeline; text and counts sit
+# lowest, nearest the load port and the spine
+set ram_height 42.0
+set west_column [list [lindex $bank_rams 0] [lindex $bank_rams 1] $text_ram]
+set east_column [list [lindex $bank_rams 2] [lindex $bank_rams 3] $count_ram]
+set y [expr {$core_height - $ram_height}]
+foreach west $west_column east $east_column {
+  place_macro_at $west 0 $y MY
+  set east_width [macro_width $east]
+  place_macro_at $east [expr {$core_width - $east_width}] $y R0
+  set y [expr {$y - $ram_height}]
+}
+
+# every pin on the south edge
+set_io_pin_constraint -region $pin_edge:* -pin_names [get_ports *]
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,18 @@
+# outline: tall, two columns of three 42 um memories
+set core_width 70.848
+set core_height 159.840
+set target_utilization 0.46
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# pins, all on the south edge toward the spine
+set pin_edge bottom
+set pin_layer M5
+
+# placement
+set place_density 0.60
+
+# scan: clock domain and its chains, in the order of scan_in
+set scan_domains {clk 6}
