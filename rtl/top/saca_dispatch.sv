@@ -54,7 +54,12 @@ module saca_dispatch
   logic [LANES-1:0]      assign_mask;
   logic [LANES-1:0]      close_mask;
   logic [LANES-1:0]      ready_view;
+  logic [LANES-1:0]      eligible_base;
+  logic [LANES-1:0]      eligible_idle;
+  logic [LANES-1:0]      eligible_given;
   logic [LANES-1:0]      eligible;
+  logic [1:0]            choice_idle;
+  logic [1:0]            choice_given;
   logic                  in_block_next;
   logic [3:0]            held;
   logic [3:0]            held_next;
@@ -101,15 +106,26 @@ module saca_dispatch
 
   // a lane with a block still in flight on the bus is left out until its last beat has been
   // delivered, because its load_ready means the next beat until then
-  assign eligible = lane_enable & ~lane_open & ~assign_mask & ready_view
-                    & {LANES{held_next < 4'(HELD_LIMIT)}};
+  assign eligible_base = lane_enable & ~lane_open & ready_view;
+
+  // both outcomes of the port are formed ahead and selected last, because in_valid arrives late
+  assign eligible_idle = eligible_base & {LANES{held - 4'(block_retired) < 4'(HELD_LIMIT)}};
+  assign eligible_given = eligible_base & ~(LANES'(1) << choice)
+                          & {LANES{held - 4'(block_retired) < 4'(HELD_LIMIT - 1)}};
+  assign eligible = first_beat ? eligible_given : eligible_idle;
 
   always_comb begin
-    choice_next = 2'd0;
-    for (int l = LANES - 1; l >= 0; l--)
-      if (eligible[l])
-        choice_next = 2'(l);
+    choice_idle = 2'd0;
+    choice_given = 2'd0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (eligible_idle[l])
+        choice_idle = 2'(l);
+      if (eligible_given[l])
+        choice_given = 2'(l);
+    end
   end
+
+  assign choice_next = first_beat ? choice_given : choice_idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
