@@ -178,8 +178,12 @@ module saca_lane_induce
       passed = (write_slot_signed > r6_own) && (write_slot_signed < issue_slot);
   end
 
-  assign flush = r6_valid & r6_scan & scan_mode & passed;
-  assign chain = flush & (write_slot_signed == next_to_own);
+  // a write to the slot right after its own step is chained even when the fetch has not reached it
+  logic next_slot_write;
+
+  assign next_slot_write = r6_valid & r6_scan & scan_mode & (write_slot_signed == next_to_own);
+  assign chain = next_slot_write & (passed | (write_slot_signed == issue_slot));
+  assign flush = (r6_valid & r6_scan & scan_mode & passed) | chain;
   assign flush_slot = write_slot_signed;
 
   function automatic logic younger_or_equal(logic signed [11:0] own, logic signed [11:0] slot, logic down);
@@ -236,9 +240,9 @@ module saca_lane_induce
       entry = snooped(buffer_row[0], 2'(k), buffer_entry[0][k], write_valid, write_slot, write_data);
       current_entry[k] = entry;
       if (stream_mode)
-        current_live[k] = entry[ENTRY_VALID] & entry[ENTRY_LMS] & ~entry[ENTRY_FINAL];
+        current_live[k] = entry[SLOT_VALID] & entry[SLOT_LMS] & ~entry[SLOT_FINAL];
       else
-        current_live[k] = entry[ENTRY_VALID] & (entry[ENTRY_FINAL] == scan_final) & (entry[9:0] != 10'd0);
+        current_live[k] = entry[SLOT_VALID] & (entry[SLOT_FINAL] == scan_final) & (entry[9:0] != 10'd0);
       if ({1'b0, slot} >= length)
         current_live[k] = 1'b0;
     end

@@ -6,12 +6,12 @@ package saca_lane_pkg;
   localparam int TEXT_FIELD1_LSB = 54;
 
   // suffix-array entry
-  localparam int ENTRY_VALID = 10;
-  localparam int ENTRY_FINAL = 11;
-  localparam int ENTRY_LMS = 12;
-  localparam int ENTRY_BWT_LSB = 13;
-  localparam int ENTRY_NAME_LSB = 13;
-  localparam int ENTRY_RANK_LSB = 22;
+  localparam int SLOT_VALID = 10;
+  localparam int SLOT_FINAL = 11;
+  localparam int SLOT_LMS = 12;
+  localparam int SLOT_BWT_LSB = 13;
+  localparam int SLOT_NAME_LSB = 13;
+  localparam int SLOT_RANK_LSB = 22;
 
   // induce commands
   typedef enum logic [2:0] {
@@ -22,6 +22,25 @@ package saca_lane_pkg;
     INDUCE_STREAM_DOWN,
     INDUCE_PLACE
   } induce_command_t;
+
+  // lane phases
+  typedef enum logic [3:0] {
+    PHASE_IDLE,
+    PHASE_LOAD,
+    PHASE_COUNTS,
+    PHASE_WAIT,
+    PHASE_TYPING,
+    PHASE_TYPING_END,
+    PHASE_HEADS,
+    PHASE_SCAN_L,
+    PHASE_TAILS,
+    PHASE_SCAN_S,
+    PHASE_NAMING,
+    PHASE_MOVE,
+    PHASE_SENDING,
+    PHASE_SEEDING,
+    PHASE_HANDOFF
+  } lane_phase_t;
 
   typedef struct packed {
     logic [7:0] symbol;

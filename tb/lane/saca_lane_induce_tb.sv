@@ -119,6 +119,16 @@ module saca_lane_induce_tb;
 
   always @(posedge clk) cycles <= cycles + 1;
 
+  int chains = 0;
+  int flushes = 0;
+
+  always @(posedge clk) begin
+    if (dut.chain_direct || dut.chain_fetch)
+      chains <= chains + 1;
+    else if (dut.flush)
+      flushes <= flushes + 1;
+  end
+
   initial begin
     #2000000;
     $display("watchdog expired");
@@ -271,9 +281,11 @@ module saca_lane_induce_tb;
     checking = 1'b1;
     reload(head);
     start_cycle = cycles;
+    chains = 0;
+    flushes = 0;
     run(INDUCE_SCAN_L, 1'b0);
     model_advance(n);
-    $display("L scan n=%0d cycles=%0d", n, cycles - start_cycle);
+    $display("L scan n=%0d cycles=%0d chains=%0d flushes=%0d", n, cycles - start_cycle, chains, flushes);
     expected = first_pass(text, 1);
     compare(expected, "L scan");
 
@@ -283,10 +295,12 @@ module saca_lane_induce_tb;
     model_next = n;
     reload(end_of);
     start_cycle = cycles;
+    chains = 0;
+    flushes = 0;
     run(INDUCE_SCAN_S, 1'b1);
     model_advance(-1);
     checking = 1'b0;
-    $display("S scan n=%0d cycles=%0d", n, cycles - start_cycle);
+    $display("S scan n=%0d cycles=%0d chains=%0d flushes=%0d", n, cycles - start_cycle, chains, flushes);
     expected = first_pass(text, 2);
     compare(expected, "S scan");
   endtask

@@ -1,0 +1,537 @@
+module saca_lane
+  import saca_pkg::*;
+  import saca_lane_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+
+  input  logic                        load_valid,
+  output logic                        load_ready,
+  input  logic [63:0]                 load_data,
+  input  logic [7:0]                  load_keep,
+  input  logic                        load_last,
+
+  output logic                        drain_valid,
+  input  logic                        drain_ready,
+  output logic [63:0]                 drain_data,
+  output logic                        drain_last,
+
+  output logic                        reduce_valid,
+  input  logic                        reduce_ready,
+  output logic [17:0]                 reduce_data,
+  output logic                        reduce_last,
+
+  input  logic                        order_valid,
+  output logic                        order_ready,
+  input  logic [8:0]                  order_data,
+  input  logic                        order_last,
+
+  output logic                        status_busy,
+  output logic                        status_error,
+
+  input  logic                        scan_en,
+  input  logic [LANE_SCAN_CHAINS-1:0] scan_in,
+  output logic [LANE_SCAN_CHAINS-1:0] scan_out
+);
+
+  assign scan_out = '0;
+
+  // reset registered at the boundary
+  logic reset;
+
+  always_ff @(posedge clk)
+    reset <= rst;
+
+  // units
+  lane_phase_t     phase;
+  logic [10:0]     length;
+  logic            holds_block;
+
+  logic            load_enable;
+  logic            load_started;
+  logic            load_done;
+  logic [10:0]     load_length;
+  logic            load_truncated;
+  logic [7:0]      lowest;
+  logic [7:0]      highest;
+  logic            count_valid;
+  logic [7:0]      count_symbol;
+  logic            loader_text_write;
+  logic [7:0]      loader_text_address;
+  logic [63:0]     loader_text_data;
+
+  logic            bucket_clear;
+  logic            prefix_start;
+  logic [1:0]      prefix_operation;
+  logic            prefix_done;
+  logic            select_valid;
+  logic [7:0]      select_symbol;
+  logic [10:0]     even_pointer;
+  logic [10:0]     odd_pointer;
+  logic            reload_valid;
+  logic [6:0]      reload_pair;
+  logic [10:0]     reload_even;
+  logic [10:0]     reload_odd;
+  logic            prefix_counts_enable;
+  logic            prefix_counts_write;
+  logic [7:0]      prefix_counts_address;
+  logic [31:0]     prefix_counts_data;
+
+  logic            typing_start;
+  logic            typing_done;
+  logic [9:0]      lms_count;
+  logic            typing_text_enable;
+  logic            typing_text_write;
+  logic [7:0]      typing_text_address;
+  logic [63:0]     typing_text_data;
+  logic            seed_valid;
+  logic [7:0]      seed_symbol;
+  logic [9:0]      seed_position;
+  logic [8:0]      seed_rank;
+  logic            typing_counts_enable;
+  logic            typing_counts_write;
+  logic [7:0]      typing_counts_address;
+  logic [31:0]     typing_counts_data;
+
+  logic            naming_start;
+  logic            naming_done;
+  logic [9:0]      name_count;
+  logic            namer_ready;
+  logic            namer_text_enable;
+  logic [7:0]      namer_text_address;
+  logic            name_write_valid;
+  logic [9:0]      name_write_slot;
+  logic [31:0]     name_write_data;
+
+  logic            sending_start;
+  logic            sending_done;
+  logic            sender_ready;
+
+  logic            seeding_start;
+  logic            seeding_done;
+  logic            seeding_error;
+  logic            seeder_counts_enable;
+  logic [7:0]      seeder_counts_address;
+  logic            seeder_place_valid;
+  logic [9:0]      seeder_place_position;
+
+  logic            induce_start;
+  induce_command_t induce_command;
+  logic            induce_final;
+  logic            induce_busy;
+  logic            stream_valid;
+  logic [9:0]      stream_slot;
+  logic [31:0]     stream_entry;
+  logic            stream_ready;
+  logic            induce_text_read;
+  logic [7:0]      induce_text_address;
+  logic [3:0]      induce_bank_enable;
+  logic [3:0]      induce_bank_write;
+  logic [3:0][7:0] induce_bank_address;
+  logic [3:0][31:0] induce_bank_write_data;
+  logic            retire_valid;
+  logic [11:0]     retire_slot;
+  logic [10:0]     retire_value;
+
+  logic            clear_start;
+  logic            drain_start;
+  logic [10:0]     drain_length;
+  logic            drain_truncated;
+  logic            drain_owns_banks;
+  logic            drain_busy;
+  logic [3:0]      drain_bank_enable;
+  logic [3:0]      drain_bank_write;
+  logic [3:0][7:0] drain_bank_address;
+
+  // memories
+  logic             text_enable;
+  logic             text_write;
+  logic [7:0]       text_address;
+  logic [63:0]      text_write_data;
+  logic [63:0]      text_read_data;
+  logic             counts_enable;
+  logic             counts_write;
+  logic [7:0]       counts_address;
+  logic [31:0]      counts_write_data;
+  logic [31:0]      counts_read_data;
+  logic [3:0]       bank_enable;
+  logic [3:0]       bank_write;
+  logic [3:0][7:0]  bank_address;
+  logic [3:0][31:0] bank_write_data;
+  logic [3:0][31:0] bank_read_data;
+
+  saca_lane_control u_control (
+    .clk              (clk),
+    .rst              (reset),
+    .load_enable      (load_enable),
+    .load_started     (load_started),
+    .load_done        (load_done),
+    .load_length      (load_length),
+    .load_truncated   (load_truncated),
+    .bucket_clear     (bucket_clear),
+    .prefix_start     (prefix_start),
+    .prefix_operation (prefix_operation),
+    .prefix_done      (prefix_done),
+    .typing_start     (typing_start),
+    .typing_done      (typing_done),
+    .lms_count        (lms_count),
+    .naming_start     (naming_start),
+    .naming_done      (naming_done),
+    .name_count       (name_count),
+    .sending_start    (sending_start),
+    .sending_done     (sending_done),
+    .seeding_start    (seeding_start),
+    .seeding_done     (seeding_done),
+    .induce_start     (induce_start),
+    .induce_command   (induce_command),
+    .induce_final     (induce_final),
+    .induce_busy      (induce_busy),
+    .clear_start      (clear_start),
+    .drain_start      (drain_start),
+    .drain_length     (drain_length),
+    .drain_truncated  (drain_truncated),
+    .drain_owns_banks (drain_owns_banks),
+    .drain_busy       (drain_busy),
+    .phase            (phase),
+    .length           (length),
+    .holds_block      (holds_block)
+  );
+
+  saca_lane_loader u_loader (
+    .clk          (clk),
+    .rst          (reset),
+    .enable       (load_enable),
+    .load_valid   (load_valid),
+    .load_ready   (load_ready),
+    .load_data    (load_data),
+    .load_keep    (load_keep),
+    .load_last    (load_last),
+    .started      (load_started),
+    .done         (load_done),
+    .length       (load_length),
+    .truncated    (load_truncated),
+    .lowest       (lowest),
+    .highest      (highest),
+    .count_valid  (count_valid),
+    .count_symbol (count_symbol),
+    .text_write   (loader_text_write),
+    .text_address (loader_text_address),
+    .text_data    (loader_text_data)
+  );
+
+  saca_lane_prefix u_prefix (
+    .clk               (clk),
+    .rst               (reset),
+    .start             (prefix_start),
+    .operation         (prefix_operation),
+    .lowest            (lowest),
+    .highest           (highest),
+    .done              (prefix_done),
+    .select_valid      (select_valid),
+    .select_symbol     (select_symbol),
+    .even_pointer      (even_pointer),
+    .odd_pointer       (odd_pointer),
+    .reload_valid      (reload_valid),
+    .reload_pair       (reload_pair),
+    .reload_even       (reload_even),
+    .reload_odd        (reload_odd),
+    .counts_enable     (prefix_counts_enable),
+    .counts_write      (prefix_counts_write),
+    .counts_address    (prefix_counts_address),
+    .counts_write_data (prefix_counts_data),
+    .counts_read_data  (counts_read_data)
+  );
+
+  saca_lane_typing u_typing (
+    .clk               (clk),
+    .rst               (reset),
+    .start             (typing_start),
+    .length            (length),
+    .done              (typing_done),
+    .lms_count         (lms_count),
+    .text_enable       (typing_text_enable),
+    .text_write        (typing_text_write),
+    .text_address      (typing_text_address),
+    .text_write_data   (typing_text_data),
+    .text_read_data    (text_read_data),
+    .seed_valid        (seed_valid),
+    .seed_symbol       (seed_symbol),
+    .seed_position     (seed_position),
+    .seed_rank         (seed_rank),
+    .counts_enable     (typing_counts_enable),
+    .counts_write      (typing_counts_write),
+    .counts_address    (typing_counts_address),
+    .counts_write_data (typing_counts_data),
+    .counts_read_data  (counts_read_data)
+  );
+
+  saca_lane_namer u_namer (
+    .clk            (clk),
+    .rst            (reset),
+    .start          (naming_start),
+    .length         (length),
+    .lms_count      (lms_count),
+    .done           (naming_done),
+    .name_count     (name_count),
+    .stream_valid   (stream_valid & (phase == PHASE_NAMING)),
+    .stream_slot    (stream_slot),
+    .stream_entry   (stream_entry),
+    .stream_ready   (namer_ready),
+    .text_enable    (namer_text_enable),
+    .text_address   (namer_text_address),
+    .text_read_data (text_read_data),
+    .write_valid    (name_write_valid),
+    .write_slot     (name_write_slot),
+    .write_data     (name_write_data)
+  );
+
+  saca_lane_sender u_sender (
+    .clk          (clk),
+    .rst          (reset),
+    .start        (sending_start),
+    .lms_count    (lms_count),
+    .done         (sending_done),
+    .stream_valid (stream_valid & (phase == PHASE_SENDING)),
+    .stream_entry (stream_entry),
+    .stream_ready (sender_ready),
+    .reduce_valid (reduce_valid),
+    .reduce_ready (reduce_ready),
+    .reduce_data  (reduce_data),
+    .reduce_last  (reduce_last)
+  );
+
+  saca_lane_seeder u_seeder (
+    .clk              (clk),
+    .rst              (reset),
+    .start            (seeding_start),
+    .lms_count        (lms_count),
+    .done             (seeding_done),
+    .error            (seeding_error),
+    .order_valid      (order_valid),
+    .order_ready      (order_ready),
+    .order_data       (order_data),
+    .order_last       (order_last),
+    .counts_enable    (seeder_counts_enable),
+    .counts_address   (seeder_counts_address),
+    .counts_read_data (counts_read_data),
+    .place_valid      (seeder_place_valid),
+    .place_position   (seeder_place_position)
+  );
+
+  // the induce unit also takes the counting steps, the pair selects and the typing seeds
+  logic        direct_valid;
+  logic        direct_step;
+  logic [7:0]  direct_symbol;
+  logic        direct_decrement;
+  logic        direct_write;
+
+  always_comb begin
+    direct_valid = 1'b0;
+    direct_step = 1'b0;
+    direct_symbol = count_symbol;
+    direct_decrement = 1'b0;
+    direct_write = 1'b0;
+    case (phase)
+      PHASE_LOAD: begin
+        direct_valid = count_valid;
+        direct_step = 1'b1;
+      end
+      PHASE_COUNTS: begin
+        direct_valid = select_valid;
+        direct_symbol = select_symbol;
+      end
+      PHASE_TYPING, PHASE_TYPING_END: begin
+        direct_valid = seed_valid;
+        direct_step = 1'b1;
+        direct_symbol = seed_symbol;
+        direct_decrement = 1'b1;
+        direct_write = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    stream_ready = 1'b1;
+    if (phase == PHASE_NAMING)
+      stream_ready = namer_ready;
+    else if (phase == PHASE_SENDING)
+      stream_ready = sender_ready;
+  end
+
+  saca_lane_induce u_induce (
+    .clk              (clk),
+    .rst              (reset),
+    .scan_en          (scan_en),
+    .start            (induce_start),
+    .command          (induce_command),
+    .final_pass       (induce_final),
+    .length           (length),
+    .busy             (induce_busy),
+    .stream_valid     (stream_valid),
+    .stream_slot      (stream_slot),
+    .stream_entry     (stream_entry),
+    .stream_ready     (stream_ready),
+    .stream_place     ((phase == PHASE_SENDING) | (phase == PHASE_MOVE)),
+    .place_valid      (seeder_place_valid),
+    .place_position   (seeder_place_position),
+    .place_decrement  (phase != PHASE_SEEDING),
+    .place_write      (phase != PHASE_SENDING),
+    .direct_valid     (direct_valid),
+    .direct_step      (direct_step),
+    .direct_symbol    (direct_symbol),
+    .direct_decrement (direct_decrement),
+    .direct_write     (direct_write),
+    .direct_position  (seed_position),
+    .direct_rank      (seed_rank),
+    .external_valid   (name_write_valid),
+    .external_slot    (name_write_slot),
+    .external_data    (name_write_data),
+    .text_read        (induce_text_read),
+    .text_address     (induce_text_address),
+    .text_data        (text_read_data),
+    .bucket_clear     (bucket_clear),
+    .reload_valid     (reload_valid),
+    .reload_pair      (reload_pair),
+    .reload_even      (reload_even),
+    .reload_odd       (reload_odd),
+    .even_pointer     (even_pointer),
+    .odd_pointer      (odd_pointer),
+    .bank_enable      (induce_bank_enable),
+    .bank_write       (induce_bank_write),
+    .bank_address     (induce_bank_address),
+    .bank_write_data  (induce_bank_write_data),
+    .bank_read_data   (bank_read_data),
+    .retire_valid     (retire_valid),
+    .retire_slot      (retire_slot),
+    .retire_value     (retire_value)
+  );
+
+  saca_lane_drain u_drain (
+    .clk            (clk),
+    .rst            (reset),
+    .clear_start    (clear_start),
+    .start          (drain_start),
+    .length         (drain_length),
+    .truncated      (drain_truncated),
+    .owns_banks     (drain_owns_banks),
+    .busy           (drain_busy),
+    .bank_enable    (drain_bank_enable),
+    .bank_write     (drain_bank_write),
+    .bank_address   (drain_bank_address),
+    .bank_read_data (bank_read_data),
+    .drain_valid    (drain_valid),
+    .drain_ready    (drain_ready),
+    .drain_data     (drain_data),
+    .drain_last     (drain_last)
+  );
+
+  // text port by phase
+  always_comb begin
+    text_enable = induce_text_read;
+    text_write = 1'b0;
+    text_address = induce_text_address;
+    text_write_data = typing_text_data;
+    case (phase)
+      PHASE_LOAD, PHASE_COUNTS: begin
+        text_enable = loader_text_write;
+        text_write = loader_text_write;
+        text_address = loader_text_address;
+        text_write_data = loader_text_data;
+      end
+      PHASE_TYPING: begin
+        text_enable = typing_text_enable;
+        text_write = typing_text_write;
+        text_address = typing_text_address;
+      end
+      PHASE_NAMING: begin
+        text_enable = namer_text_enable;
+        text_address = namer_text_address;
+      end
+      default: ;
+    endcase
+  end
+
+  // counts port by phase
+  always_comb begin
+    counts_enable = prefix_counts_enable;
+    counts_write = prefix_counts_write;
+    counts_address = prefix_counts_address;
+    counts_write_data = prefix_counts_data;
+    case (phase)
+      PHASE_TYPING: begin
+        counts_enable = typing_counts_enable;
+        counts_write = typing_counts_write;
+        counts_address = typing_counts_address;
+        counts_write_data = typing_counts_data;
+      end
+      PHASE_SEEDING: begin
+        counts_enable = seeder_counts_enable;
+        counts_write = 1'b0;
+        counts_address = seeder_counts_address;
+      end
+      default: ;
+    endcase
+  end
+
+  // suffix-array banks: the drain and the clears take them from the induce unit
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (drain_owns_banks) begin
+        bank_enable[b] = drain_bank_enable[b];
+        bank_write[b] = drain_bank_write[b];
+        bank_address[b] = drain_bank_address[b];
+        bank_write_data[b] = '0;
+      end
+      else begin
+        bank_enable[b] = induce_bank_enable[b];
+        bank_write[b] = induce_bank_write[b];
+        bank_address[b] = induce_bank_address[b];
+        bank_write_data[b] = induce_bank_write_data[b];
+      end
+    end
+  end
+
+  saca_sram_256x64 u_text (
+    .clk        (clk),
+    .enable     (text_enable),
+    .write      (text_write),
+    .address    (text_address),
+    .write_data (text_write_data),
+    .read_data  (text_read_data)
+  );
+
+  saca_sram_256x32 u_counts (
+    .clk        (clk),
+    .enable     (counts_enable),
+    .write      (counts_write),
+    .address    (counts_address),
+    .write_data (counts_write_data),
+    .read_data  (counts_read_data)
+  );
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    saca_sram_256x32 u_bank (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (bank_write_data[b]),
+      .read_data  (bank_read_data[b])
+    );
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_busy <= 1'b0;
+      status_error <= 1'b0;
+    end
+    else begin
+      status_busy <= holds_block | drain_busy;
+      if (seeding_error)
+        status_error <= 1'b1;
+    end
+  end
+
+endmodule

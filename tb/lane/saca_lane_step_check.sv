@@ -1,0 +1,225 @@
+// bound into saca_lane: follows each induce scan with the sequential algorithm and counts phase cycles
+module saca_lane_step_check
+  import saca_lane_pkg::*;
+(
+  input logic clk
+);
+
+  logic [10:0] pointer [256];
+
+  for (genvar e = 0; e < 256; e++) begin : g_pointer
+    assign pointer[e] = u_induce.u_bucket_file.g_entry[e].value;
+  end
+
+  function automatic logic [31:0] slot_entry(int slot);
+    case (slot % 4)
+      0: return g_bank[0].u_bank.u_macro.mem[slot / 4];
+      1: return g_bank[1].u_bank.u_macro.mem[slot / 4];
+      2: return g_bank[2].u_bank.u_macro.mem[slot / 4];
+      default: return g_bank[3].u_bank.u_macro.mem[slot / 4];
+    endcase
+  endfunction
+
+  // sequential scan state
+  int  model_sa [1024];
+  int  model_symbol [1024];
+  int  model_type [1024];
+  int  model_pointer [256];
+  int  model_length;
+  int  model_next;
+  bit  model_down;
+  bit  model_final;
+  bit  scanning = 1'b0;
+  int  step_errors = 0;
+  int  scans = 0;
+  int  steps = 0;
+  int  chains = 0;
+  int  flushes = 0;
+  int  deepest_queue = 0;
+  int  scan_cycles = 0;
+
+  function automatic int slot_value(int slot);
+    logic [31:0] entry = slot_entry(slot);
+    if (entry[SLOT_VALID] && entry[SLOT_FINAL] == model_final)
+      return int'(entry[9:0]);
+    return -1;
+  endfunction
+
+  function automatic void model_step(int slot);
+    int s = (slot < 0) ? model_length : model_sa[slot];
+    if (s > 0 && model_type[s - 1] == (model_down ? 1 : 0)) begin
+      int j = s - 1;
+      int c = model_symbol[j];
+      if (model_down) begin
+        model_pointer[c]--;
+        model_sa[model_pointer[c]] = j;
+      end
+      else begin
+        model_sa[model_pointer[c]] = j;
+        model_pointer[c]++;
+      end
+    end
+  endfunction
+
+  function automatic void model_advance(int upto);
+    while (model_down ? (model_next > upto) : (model_next < upto)) begin
+      if (model_next >= 0 && model_next < model_length && model_sa[model_next] > 0) begin
+        if (step_errors < 10)
+          $error("induce scan skipped slot %0d, which holds %0d in the sequential scan",
+                   model_next, model_sa[model_next]);
+        step_errors++;
+      end
+      model_next += model_down ? -1 : 1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (u_induce.start && (u_induce.command == INDUCE_SCAN_L || u_induce.command == INDUCE_SCAN_S)) begin
+      logic [63:0] word;
+      model_length = int'(u_induce.length);
+      model_down = u_induce.command == INDUCE_SCAN_S;
+      model_final = u_induce.final_pass;
+      for (int i = 0; i < model_length; i++) begin
+        word = u_text.u_macro.mem[i / 4];
+        model_symbol[i] = int'(word[8 * (i % 4 + 1) +: 8]);
+        model_type[i] = int'(word[TEXT_TYPE_LSB + i % 4]);
+        model_sa[i] = slot_value(i);
+      end
+      for (int c = 0; c < 256; c++)
+        model_pointer[c] = int'(pointer[c]);
+      model_next = model_down ? model_length - 1 : 0;
+      scanning = 1'b1;
+      scans++;
+    end
+    else if (scanning) begin
+      scan_cycles++;
+      if (u_induce.retire_valid) begin
+        int slot;
+        int expected;
+        slot = $signed(u_induce.retire_slot);
+        if (slot >= 0)
+          model_advance(slot);
+        expected = (slot < 0) ? model_length : model_sa[slot];
+        if (expected != int'(u_induce.retire_value)) begin
+          if (step_errors < 10)
+            $error("induce step at slot %0d read %0d, the sequential scan reads %0d",
+                     slot, u_induce.retire_value, expected);
+          step_errors++;
+        end
+        model_step(slot);
+        if (slot >= 0)
+          model_next = slot + (model_down ? -1 : 1);
+        steps++;
+      end
+      if (u_induce.chain)
+        chains++;
+      else if (u_induce.flush)
+        flushes++;
+      for (int b = 0; b < 4; b++) begin
+        int depth;
+        case (b)
+          0: depth = int'(u_induce.u_port.g_queue[0].u_queue.count);
+          1: depth = int'(u_induce.u_port.g_queue[1].u_queue.count);
+          2: depth = int'(u_induce.u_port.g_queue[2].u_queue.count);
+          default: depth = int'(u_induce.u_port.g_queue[3].u_queue.count);
+        endcase
+        if (depth > deepest_queue)
+          deepest_queue = depth;
+      end
+      if (!u_induce.busy) begin
+        model_advance(model_down ? -1 : model_length);
+        for (int i = 0; i < model_length; i++) begin
+          if (slot_value(i) != model_sa[i]) begin
+            if (step_errors < 10)
+              $error("after the scan slot %0d holds %0d, the sequential scan gives %0d",
+                       i, slot_value(i), model_sa[i]);
+            step_errors++;
+          end
+        end
+        scanning = 1'b0;
+      end
+    end
+  end
+
+  // cycles of each phase of a block, by pass
+  int  phase_cycles [string];
+  bit  final_half;
+  string test_name;
+
+  function automatic string phase_label(lane_phase_t phase, bit second);
+    string pass = second ? "final" : "first";
+    case (phase)
+      PHASE_LOAD: return "load";
+      PHASE_COUNTS: return "tails_from_counts";
+      PHASE_WAIT: return "wait_for_drain";
+      PHASE_TYPING, PHASE_TYPING_END: return "typing";
+      PHASE_HEADS: return {"heads_", pass};
+      PHASE_SCAN_L: return {"scan_l_", pass};
+      PHASE_TAILS: return {"tails_", pass};
+      PHASE_SCAN_S: return {"scan_s_", pass};
+      PHASE_NAMING: return "naming";
+      PHASE_MOVE: return "lms_order_unique";
+      PHASE_SENDING: return "sending";
+      PHASE_SEEDING: return "ranks";
+      default: return "other";
+    endcase
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+  end
+
+  always @(posedge clk) begin
+    lane_phase_t phase;
+    phase = u_control.phase;
+    if (phase == PHASE_LOAD)
+      final_half = 1'b0;
+    if (phase == PHASE_TAILS && u_control.induce_final && !u_control.seeded)
+      final_half = 1'b0;
+    else if (phase == PHASE_MOVE || phase == PHASE_SENDING || phase == PHASE_SEEDING)
+      final_half = 1'b1;
+    if (phase != PHASE_IDLE && phase != PHASE_HANDOFF) begin
+      string label;
+      label = phase_label(phase, final_half);
+      if (phase == PHASE_TAILS && u_control.induce_final && !u_control.seeded)
+        label = "tails_after_naming";
+      if (phase_cycles.exists(label))
+        phase_cycles[label]++;
+      else
+        phase_cycles[label] = 1;
+    end
+    if (phase == PHASE_HANDOFF && u_drain.start) begin
+      int own;
+      own = 0;
+      if (test_name == "genomic" || test_name == "runheavy" || test_name == "workload") begin
+        foreach (phase_cycles[label]) begin
+          $display("FIGURE lane_cycles_%s %0d", label, phase_cycles[label]);
+          if (label != "wait_for_drain")
+            own += phase_cycles[label];
+        end
+        $display("FIGURE lane_cycles_own %0d", own);
+        $display("induce: %0d scans, %0d steps, %0d chained, %0d flushed, deepest write queue %0d",
+                 scans, steps, chains, flushes, deepest_queue);
+      end
+      phase_cycles.delete();
+    end
+  end
+
+  // the summary goes out before the bench's verdict, a failure after it
+  always @(posedge clk) begin
+    if (u_drain.start && scans != 0)
+      $display("step check: %0d scans, %0d steps, %0d chained, %0d flushed, deepest write queue %0d, %0d errors",
+               scans, steps, chains, flushes, deepest_queue, step_errors);
+  end
+
+  final begin
+    if (step_errors != 0) begin
+      $display("step check: %0d errors", step_errors);
+      $display("BENCH FAIL");
+    end
+  end
+
+endmodule
+
+bind saca_lane saca_lane_step_check u_step_check (.clk(clk));

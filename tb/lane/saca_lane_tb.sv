@@ -1,0 +1,556 @@
+`timescale 1ns / 1ps
+
+module saca_lane_tb;
+  import saca_pkg::*;
+  import saca_lane_ref_pkg::*;
+
+  // clock and reset
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("period %0.3f ns", period_ns);
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  logic                        load_valid = 1'b0;
+  logic                        load_ready;
+  logic [63:0]                 load_data = '0;
+  logic [7:0]                  load_keep = '0;
+  logic                        load_last = 1'b0;
+  logic                        drain_valid;
+  logic                        drain_ready = 1'b0;
+  logic [63:0]                 drain_data;
+  logic                        drain_last;
+  logic                        reduce_valid;
+  logic                        reduce_ready = 1'b0;
+  logic [17:0]                 reduce_data;
+  logic                        reduce_last;
+  logic                        order_valid = 1'b0;
+  logic                        order_ready;
+  logic [8:0]                  order_data = '0;
+  logic                        order_last = 1'b0;
+  logic                        status_busy;
+  logic                        status_error;
+  logic [LANE_SCAN_CHAINS-1:0] scan_out;
+
+  saca_lane dut (
+    .clk          (clk),
+    .rst          (rst),
+    .load_valid   (load_valid),
+    .load_ready   (load_ready),
+    .load_data    (load_data),
+    .load_keep    (load_keep),
+    .load_last    (load_last),
+    .drain_valid  (drain_valid),
+    .drain_ready  (drain_ready),
+    .drain_data   (drain_data),
+    .drain_last   (drain_last),
+    .reduce_valid (reduce_valid),
+    .reduce_ready (reduce_ready),
+    .reduce_data  (reduce_data),
+    .reduce_last  (reduce_last),
+    .order_valid  (order_valid),
+    .order_ready  (order_ready),
+    .order_data   (order_data),
+    .order_last   (order_last),
+    .status_busy  (status_busy),
+    .status_error (status_error),
+    .scan_en      (1'b0),
+    .scan_in      ('0),
+    .scan_out     (scan_out)
+  );
+
+  // inputs change a quarter period after the edge, outputs are read there too
+  task automatic tick();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  int errors = 0;
+  int checked_blocks = 0;
+  string test_name;
+
+  task automatic fail(string message);
+    $display("ERROR %s", message);
+    errors++;
+  endtask
+
+  // watchdog
+  int watchdog_cycles = 2000000;
+
+  initial begin
+    #1;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    while (cycle < watchdog_cycles)
+      tick();
+    $display("ERROR watchdog expired after %0d cycles in test %s", watchdog_cycles, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // blocks in flight: symbols sent, and the block as the lane sorts it
+  typedef struct {
+    int_array_t text;
+    int         sent;
+    bit         truncated;
+    int         load_cycle;
+  } block_t;
+
+  block_t expected[$];
+  int     drained_blocks = 0;
+  int     last_block_cycles = 0;
+
+  // ingest driver: blocks are queued as symbols with an optional keep on the last beat
+  typedef struct {
+    int_array_t symbols;
+    int         last_keep;
+  } send_t;
+
+  send_t to_send[$];
+  bit    sender_idle = 1'b1;
+
+  task automatic send_block(int_array_t symbols, int last_keep = -1);
+    send_t item;
+    item.symbols = symbols;
+    item.last_keep = last_keep;
+    to_send.push_back(item);
+  endtask
+
+  task automatic send_beat(logic [63:0] data, logic [7:0] keep, logic last);
+    bit taken;
+    load_valid = 1'b1;
+    load_data = data;
+    load_keep = keep;
+    load_last = last;
+    do begin
+      taken = load_ready;
+      tick();
+    end while (!taken);
+    load_valid = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      send_t item;
+      block_t block;
+      int n;
+      int kept;
+      wait (to_send.size() != 0);
+      sender_idle = 1'b0;
+      item = to_send.pop_front();
+      n = item.symbols.size();
+      if (item.last_keep >= 0 && n > 0) begin
+        int last_start;
+        int count;
+        last_start = ((n - 1) / 8) * 8;
+        count = 0;
+        while (count < 8 && item.last_keep[count])
+          count++;
+        if (last_start + count < n)
+          n = last_start + count;
+      end
+      kept = (n > 1024) ? 1024 : n;
+      block.text = new[kept];
+      foreach (block.text[i])
+        block.text[i] = item.symbols[i];
+      block.sent = n;
+      block.truncated = n > 1024;
+      block.load_cycle = cycle;
+      expected.push_back(block);
+      n = item.symbols.size();
+      if (n == 0) begin
+        send_beat(64'd0, (item.last_keep < 0) ? 8'h00 : 8'(item.last_keep), 1'b1);
+      end
+      else begin
+        for (int k = 0; k < n; k += 8) begin
+          logic [63:0] data;
+          logic [7:0]  keep;
+          bit          last;
+          data = '0;
+          keep = '0;
+          last = k + 8 >= n;
+          for (int b = 0; b < 8; b++) begin
+            if (k + b < n) begin
+              data[8 * b +: 8] = 8'(item.symbols[k + b]);
+              keep[b] = 1'b1;
+            end
+            else begin
+              data[8 * b +: 8] = 8'($urandom);
+            end
+          end
+          if (last && item.last_keep >= 0)
+            keep = 8'(item.last_keep);
+          send_beat(data, last ? keep : 8'($urandom), last);
+        end
+      end
+      sender_idle = to_send.size() == 0;
+    end
+  end
+
+  // recursion partition stand-in: a naive suffix sort of the reduced string
+  int order_first_delay = 0;
+  int order_gap = 0;
+  int reduced_strings = 0;
+
+  initial begin
+    forever begin
+      int_array_t reduced;
+      int_array_t order;
+      int         index [$];
+      int         name [$];
+      int         m;
+      bit         done;
+      bit         seen [];
+      index.delete();
+      name.delete();
+      reduce_ready = 1'b1;
+      done = 1'b0;
+      while (!done) begin
+        if (reduce_valid && reduce_ready) begin
+          index.push_back(int'(reduce_data[17:9]));
+          name.push_back(int'(reduce_data[8:0]));
+          done = reduce_last;
+        end
+        tick();
+        if (order_gap > 0)
+          reduce_ready = ($urandom_range(0, 3) != 0);
+      end
+      reduce_ready = 1'b0;
+      m = index.size();
+      reduced = new[m];
+      seen = new[m];
+      foreach (index[k]) begin
+        if (index[k] >= m || seen[index[k]])
+          fail($sformatf("reduced string index %0d repeated or out of range (m = %0d)", index[k], m));
+        else begin
+          seen[index[k]] = 1'b1;
+          reduced[index[k]] = name[k];
+        end
+      end
+      reduced_strings++;
+      order = suffix_array(reduced);
+      repeat (order_first_delay) tick();
+      for (int k = 0; k < m; k++) begin
+        bit taken;
+        order_valid = 1'b1;
+        order_data = 9'(order[k]);
+        order_last = k == m - 1;
+        do begin
+          taken = order_ready;
+          tick();
+        end while (!taken);
+        order_valid = 1'b0;
+        if (order_gap > 0)
+          repeat ($urandom_range(0, order_gap)) tick();
+      end
+    end
+  end
+
+  // drain consumer and checker
+  int drain_stall_percent = 0;
+
+  task automatic check_block(block_t block, logic [31:0] entries [$]);
+    int n = block.text.size();
+    int_array_t sa;
+    int expected_entries;
+    sa = suffix_array(block.text);
+    if ($test$plusargs("verbose"))
+      $display("block %0d: %0d symbols sent, %0d entries drained", drained_blocks, block.sent, entries.size());
+    expected_entries = (n == 0) ? 2 : ((n + 1) / 2) * 2;
+    if (entries.size() != expected_entries) begin
+      fail($sformatf("block %0d of %0d symbols: %0d entries drained, %0d expected",
+                     drained_blocks, n, entries.size(), expected_entries));
+      return;
+    end
+    for (int k = 0; k < entries.size(); k++) begin
+      logic [31:0] want;
+      want = '0;
+      if (k < n) begin
+        int i = sa[k];
+        want[ENTRY_INDEX_LSB +: 10] = 10'(i);
+        want[ENTRY_BWT_LSB +: 8] = 8'((i > 0) ? block.text[i - 1] : block.text[n - 1]);
+        want[ENTRY_SENTINEL_BIT] = i == 0;
+        want[ENTRY_TRUNCATED_BIT] = block.truncated;
+        want[ENTRY_VALID_BIT] = 1'b1;
+      end
+      if (entries[k] !== want) begin
+        fail($sformatf("block %0d of %0d symbols, entry %0d: got %08x expected %08x",
+                       drained_blocks, n, k, entries[k], want));
+        if (errors > 20)
+          return;
+      end
+    end
+  endtask
+
+  initial begin
+    logic [31:0] entries [$];
+    forever begin
+      bit taken;
+      drain_ready = (drain_stall_percent == 0) || ($urandom_range(0, 99) >= drain_stall_percent);
+      taken = drain_valid && drain_ready;
+      if (taken) begin
+        entries.push_back(drain_data[31:0]);
+        entries.push_back(drain_data[63:32]);
+        if (drain_last) begin
+          if (expected.size() == 0)
+            fail("a block was drained that was never sent");
+          else begin
+            block_t block;
+            block = expected.pop_front();
+            check_block(block, entries);
+            last_block_cycles = cycle - block.load_cycle;
+          end
+          drained_blocks++;
+          entries.delete();
+        end
+      end
+      tick();
+    end
+  end
+
+  // stimulus
+  function automatic int_array_t from_string(string s);
+    int_array_t text = new[s.len()];
+    foreach (text[i])
+      text[i] = s[i];
+    return text;
+  endfunction
+
+  function automatic int_array_t random_text(int n, int alphabet, int base);
+    int_array_t text = new[n];
+    foreach (text[i])
+      text[i] = base + $urandom_range(0, alphabet - 1);
+    return text;
+  endfunction
+
+  function automatic int_array_t genomic_text(int n, int run_percent, int longest_run);
+    int_array_t text = new[n];
+    string letters = "ACGT";
+    int i = 0;
+    while (i < n) begin
+      int symbol = letters[$urandom_range(0, 3)];
+      int run = 1;
+      if ($urandom_range(0, 99) < run_percent)
+        run = $urandom_range(2, longest_run);
+      if ($urandom_range(0, 199) == 0)
+        symbol = "N";
+      for (int k = 0; k < run && i < n; k++)
+        text[i++] = symbol;
+    end
+    return text;
+  endfunction
+
+  function automatic int_array_t periodic_text(int n, string unit);
+    int_array_t text = new[n];
+    foreach (text[i])
+      text[i] = unit[i % unit.len()];
+    return text;
+  endfunction
+
+  // bank conflicts: runs of one symbol whose bucket writes land in one bank, between single symbols
+  function automatic int_array_t conflict_text(int n);
+    int_array_t text = new[n];
+    foreach (text[i])
+      text[i] = (i % 4 == 3) ? "A" + $urandom_range(0, 2) : "D" + (i / 64) % 3;
+    return text;
+  endfunction
+
+  task automatic wait_idle();
+    int quiet = 0;
+    while (quiet < 20) begin
+      tick();
+      if (to_send.size() == 0 && sender_idle && expected.size() == 0 && !status_busy)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  task automatic reset_lane(int cycles);
+    rst = 1'b1;
+    repeat (cycles) tick();
+    rst = 1'b0;
+    tick();
+  endtask
+
+  // strings of up to the given length over three letters, sent back to back
+  task automatic exhaustive(int longest);
+    int_array_t text;
+    int count = 0;
+    for (int n = 1; n <= longest; n++) begin
+      int total = 1;
+      for (int k = 0; k < n; k++)
+        total *= 3;
+      for (int code = 0; code < total; code++) begin
+        int value = code;
+        text = new[n];
+        for (int k = 0; k < n; k++) begin
+          text[k] = "A" + value % 3;
+          value /= 3;
+        end
+        send_block(text);
+        count++;
+        while (to_send.size() > 4 || expected.size() > 8)
+          tick();
+      end
+      $display("exhaustive: all %0d strings of %0d symbols sent", total, n);
+    end
+    wait_idle();
+    $display("exhaustive: %0d strings checked", count);
+  endtask
+
+  task automatic figure_block(string label, int_array_t text);
+    wait_idle();
+    send_block(text);
+    wait_idle();
+    $display("FIGURE lane_cycles_%s_total %0d", label, last_block_cycles);
+  endtask
+
+  initial begin
+    int exhaustive_length;
+    exhaustive_length = 10;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "hazard";
+    void'($value$plusargs("length=%d", exhaustive_length));
+    repeat (4) tick();
+    rst = 1'b0;
+    repeat (2) tick();
+
+    case (test_name)
+      "hazard": begin
+        send_block(from_string("CAAABBA"));
+        send_block(from_string("mmiissiissii"));
+        send_block(from_string("ACGTACGTACGA"));
+        send_block(from_string("mississippi"));
+        send_block(from_string("abracadabra"));
+        send_block(from_string("banana"));
+        wait_idle();
+      end
+      "random": begin
+        for (int k = 0; k < 6; k++)
+          send_block(random_text(1 + $urandom_range(0, 1023), 256, 0));
+        for (int k = 0; k < 6; k++)
+          send_block(genomic_text(1 + $urandom_range(0, 1023), 10, 6));
+        send_block(conflict_text(1024));
+        send_block(conflict_text(517));
+        send_block(random_text(1024, 2, "a"));
+        send_block(random_text(1024, 3, "a"));
+        wait_idle();
+      end
+      "edge": begin
+        send_block(from_string("x"));
+        send_block(from_string("ab"));
+        send_block(from_string("ba"));
+        send_block(from_string("aa"));
+        send_block(random_text(1023, 256, 0));
+        send_block(random_text(1024, 256, 0));
+        send_block(periodic_text(1024, "z"));
+        send_block(periodic_text(1024, "ab"));
+        send_block(periodic_text(1000, "abcdefghijklmnopqrstu"));
+        send_block(periodic_text(1024, "aab"));
+        send_block(random_text(1100, 4, "0"));
+        send_block(random_text(2048, 256, 0));
+        send_block(random_text(0, 1, 0));
+        send_block(random_text(0, 1, 0), 8'h00);
+        send_block(random_text(12, 26, "a"), 8'h01);
+        send_block(random_text(16, 26, "a"), 8'h0B);
+        send_block(random_text(8, 26, "a"), 8'h00);
+        send_block(random_text(5, 256, 0));
+        send_block(from_string("zyxwvutsrqponmlkjihgfedcba"));
+        wait_idle();
+      end
+      "reset": begin
+        int_array_t long_text;
+        int measured;
+        int start_cycle;
+        long_text = random_text(1024, 4, "a");
+        send_block(long_text);
+        start_cycle = cycle;
+        wait_idle();
+        measured = last_block_cycles;
+        $display("reset: the long block takes %0d cycles from its first beat to its last entry", measured);
+        send_block(long_text);
+        start_cycle = cycle;
+        while (cycle - start_cycle < measured - 1500)
+          tick();
+        reset_lane(4);
+        expected.delete();
+        to_send.delete();
+        sender_idle = 1'b1;
+        send_block(from_string("CAAABBA"));
+        send_block(random_text(1024, 4, "a"));
+        send_block(random_text(37, 256, 0));
+        wait_idle();
+      end
+      "backpressure": begin
+        drain_stall_percent = 60;
+        order_first_delay = 700;
+        order_gap = 6;
+        send_block(genomic_text(1024, 10, 6));
+        send_block(random_text(333, 3, "a"));
+        send_block(from_string("mmiissiissii"));
+        send_block(genomic_text(777, 30, 12));
+        wait_idle();
+      end
+      "genomic": begin
+        figure_block("typical_genomic", genomic_text(1024, 8, 8));
+      end
+      "runheavy": begin
+        int_array_t text;
+        string letters = "ACGT";
+        text = genomic_text(1024, 8, 8);
+        for (int k = 0; k < 12; k++) begin
+          int at;
+          int run;
+          int symbol;
+          at = $urandom_range(0, 1000);
+          run = $urandom_range(10, 40);
+          symbol = letters[k % 4];
+          for (int i = at; i < at + run && i < 1024; i++)
+            text[i] = symbol;
+        end
+        figure_block("run_heavy_genomic", text);
+      end
+      "workload": begin
+        for (int k = 0; k < 4; k++)
+          send_block(genomic_text(1024, 8, 8));
+        wait_idle();
+        $display("FIGURE cycles %0d", last_block_cycles);
+      end
+      "single": begin
+        int n;
+        int alphabet;
+        n = 1024;
+        alphabet = 3;
+        void'($value$plusargs("n=%d", n));
+        void'($value$plusargs("alphabet=%d", alphabet));
+        send_block(random_text(n, alphabet, "a"));
+        wait_idle();
+      end
+      "exhaustive": begin
+        exhaustive(exhaustive_length);
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    if (status_error)
+      fail("status_error is set");
+    $display("test %s: %0d blocks drained, %0d reduced strings sorted, %0d errors",
+             test_name, drained_blocks, reduced_strings, errors);
+    $display("%s", (errors == 0) ? "BENCH PASS" : "BENCH FAIL");
+    $finish;
+  end
+
+endmodule
