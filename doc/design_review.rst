@@ -53,7 +53,7 @@ covers it. The status of every check is kept in the README's results table and i
        reset, so a beat is handed over and dropped. ``out_valid`` does the same.
      - high
      - Replaced by S2: both resets are synchronized on assertion and release, the port handshake
-       registers are cleared one cycle ahead of the logic behind them, and the specification states
+       outputs are masked one cycle ahead of the reset of the logic behind them, and the specification states
        at which edges a transfer can still complete and what happens to a block that a reset cuts off.
      - Tile bench: each reset alone at a random phase during traffic, checking that no transfer
        completes from the third edge of the reset on, and an access in the first cycle after it ends.
@@ -123,9 +123,10 @@ covers it. The status of every check is kept in the README's results table and i
        reset drop the handshake too late for the partner (445 ps outside) or inside its setup window,
        so a beat is counted as taken and lost, and timing analysis does not constrain the assertion.
      - high
-     - No asynchronous gate. Both resets are synchronized on assertion, the handshake registers are
-       cleared first, and the logic behind them one cycle later. The minimum reset length includes
-       this.
+     - No asynchronous gate. Both resets are synchronized on assertion, the handshake outputs are
+       masked by the synchronized reset (a register of the same clock) from the edge after it is
+       asserted, and the handshake registers and the logic behind them are reset one cycle later.
+       The minimum reset length includes this.
      - Tile bench: resets at a random phase, checking the edges at which transfers may complete.
    * - S3
      - The register port front end kept running while the core was in reset, so a request could be

@@ -206,8 +206,9 @@ A transfer takes place at a rising edge of ``clk`` at which ``out_valid`` and ``
 high. Once ``out_valid`` is high, it stays high and ``out_data`` and ``out_last`` stay stable until
 the transfer, except when a core reset takes effect. ``out_valid`` does not depend on ``out_ready``
 in the same cycle. ``out_ready`` may be held low for any time. While it is low the lanes that have
-finished hold their results, new blocks are still accepted until every lane holds a finished block
-and a loaded block, and ``in_ready`` then stays low.
+finished hold their results and new blocks are still accepted, up to eight blocks held in the tile
+(counted from a block's first beat until its ``out_last`` beat is taken) and at most a finished and a
+loaded block in each lane. ``in_ready`` then stays low.
 
 Register port
 -------------
@@ -218,8 +219,8 @@ stable until ``reg_ack`` is high. The tile carries out the access in the core an
 ``reg_ack``. After a read, ``reg_rdata`` holds the register's value while ``reg_ack`` is high, and is
 zero otherwise. The requester then lowers ``reg_req``, and the tile lowers ``reg_ack``. A new request
 may be raised at any edge after ``reg_ack`` has been seen low. ``reg_req`` raised while ``reg_ack``
-is still high is not taken until ``reg_ack`` has fallen. An access takes at most 12 ``reg_clk``
-cycles from ``reg_req`` to ``reg_ack`` while both domains are out of reset.
+is still high is not taken until ``reg_ack`` has fallen. At 100 MHz an access takes at most 12
+``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` while both domains are out of reset.
 
 Registers are 32 bits wide at the word addresses below. A read of any other address returns zero and
 a write to it, or to a read-only register, has no effect. Counters wrap.
@@ -291,9 +292,12 @@ a write to it, or to a read-only register, has no effect. Counters wrap.
 
 A lane whose enable bit is clear is given no new block. It completes the blocks it already holds.
 With every enable bit clear, ``in_ready`` stays low at the start of a block. A change of ``CONTROL``
-affects only blocks whose first beat is accepted after the write has been acknowledged. A lane is busy
-from the first beat of a block it is given until the ``out_last`` beat of the last block it holds has
-been taken. A lane error bit is set when a lane finds the sorted order returned by the recursion
+applies to every block whose first beat is accepted after the write has been acknowledged. A block
+whose first beat is accepted while the write is in progress may be dispatched under the old or the new
+value. A lane is busy from the first beat of a block it is given until the ``out_last`` beat of the
+last block it holds has been taken. ``STATUS`` bits 19:16 count the blocks whose ``in_last`` beat has
+been accepted and whose ``out_last`` beat has not yet been taken. ``STATUS`` follows the port events
+by a few cycles. A lane error bit is set when a lane finds the sorted order returned by the recursion
 partition inconsistent with the reduced string it sent (a count or an index out of range). It stays
 set until the core reset, and the block concerned still leaves with its entries in a defined but
 unspecified order.
@@ -308,12 +312,14 @@ register port). ``reg_rst_n`` resets the register port front end. Both are asser
 two-stage synchronizer in their own clock domain, on assertion and on release, so the reset takes
 effect at a clock edge of its domain.
 
-Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is low. The core reset takes effect at
-E2, the next edge. From just after E2, ``in_ready`` and ``out_valid`` are low, and no ingest or egress
-transfer completes at E3 or at any later edge until the reset has been released and the tile raises
-the handshake again. Transfers may complete at E1 and E2, as at any edge before the reset (and at E3
-when the first synchronizer stage resolves late in silicon, which a zero-delay simulation does not
-show). The logic behind the ports is reset from E3 onwards. The release is synchronized the same way,
+Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is low. The synchronized core reset
+is asserted at E2, the next edge. From just after E2, ``in_ready`` and ``out_valid`` are low, because
+each is its handshake register masked by the synchronized reset, a register of the same clock. No
+ingest or egress transfer completes at E3 or at any later edge until the reset has been released and
+the tile raises the handshake again. Transfers may complete at E1 and E2, as at any edge before the
+reset (and at E3 when the first synchronizer stage resolves late in silicon, which a zero-delay
+simulation does not show). The handshake registers and the logic behind the ports are reset from E3
+onwards, so no port completes a transfer while the logic behind it is in reset. The release is synchronized the same way,
 and ``in_ready`` rises no earlier than 8 ``clk`` cycles after the first edge at which ``rst_n`` is
 high again.
 
@@ -428,8 +434,10 @@ from a register.
      - 1, ``LANE_SCAN_CHAINS``, ``LANE_SCAN_CHAINS``
      - scan
 
-``load_ready`` is high between blocks only when the lane can take a whole new block. The top keeps the
-lane it chose at the first beat of a block until the ``load_last`` beat.
+``load_ready`` is high between blocks only when the lane can take a whole new block, and this holds
+in the cycle after a ``load_last`` transfer too. The top keeps the lane it chose at the first beat of
+a block until the ``load_last`` beat. The lane takes over-long and empty blocks unchanged from the top
+and applies the framing rules itself. It drains its blocks in the order in which it received them.
 
 The reduced string of a block is the sequence of names of its LMS substrings in text order, without
 the sentinel's own. The names are 0 to K-1, ordered as the substrings, and the string has m names with
