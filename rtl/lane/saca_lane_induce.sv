@@ -211,13 +211,13 @@ module saca_lane_induce
   assign chain_direct = chain & ~chain_dead & chain_in_word;
   assign chain_fetch = chain & ~chain_dead & ~chain_in_word;
 
-  // fetch: two row buffers, kept current by every entry write
-
-  logic        buffer_valid [2];
-  logic [7:0]  buffer_row [2];
-  logic [31:0] buffer_entry [2][4];
-  logic        read_pending;
-  logic        read_stale;
+  // fetch: up to three rows buffered or in flight, each buffered row kept current by every entry write
+  logic [1:0]  rows;
+  logic [7:0]  buffer_row [3];
+  logic [31:0] buffer_entry [3][4];
+  logic [1:0]  in_flight;
+  logic [1:0]  stale;
+  logic signed [8:0] request_row;
   logic [7:0]  issue_row;
 
   assign issue_row = issue_slot[9:2];
@@ -280,41 +280,28 @@ module saca_lane_induce
   logic consumer_ready;
   logic issue;
   logic row_consumed;
+  logic arrival;
 
   assign fetch_done = descending ? (issue_slot < 12'sd0) : (issue_slot >= length_signed);
-  assign row_ready = fetch_active & ~fetch_done & buffer_valid[0] & (buffer_row[0] == issue_row);
+  assign row_ready = fetch_active & ~fetch_done & (rows != 2'd0) & (buffer_row[0] == issue_row);
   assign consumer_ready = stream_mode ? stream_ready : 1'b1;
   assign issue = row_ready & found & consumer_ready & ~flush;
   assign row_consumed = row_ready & ~flush & (~found | (issue & ~more));
+  assign arrival = row_valid & (stale == 2'd0);
 
   assign stream_valid = row_ready & stream_mode & found;
   assign stream_slot = {buffer_row[0], found_lane};
   assign stream_entry = current_entry[found_lane];
 
-  // next row to read
-  logic [7:0] wanted_row;
-  logic       want_read;
+  // row requests run ahead of the issue in scan order
+  logic request_in_range;
 
-  always_comb begin
-    want_read = 1'b0;
-    wanted_row = issue_row;
-    if (fetch_active && !fetch_done && !read_pending) begin
-      if (!buffer_valid[0]) begin
-        want_read = 1'b1;
-        wanted_row = issue_row;
-      end
-      else if (!buffer_valid[1]) begin
-        wanted_row = descending ? buffer_row[0] - 8'd1 : buffer_row[0] + 8'd1;
-        if (descending)
-          want_read = buffer_row[0] != 8'd0;
-        else
-          want_read = ({2'b00, buffer_row[0], 2'b11} + 12'd1) < {1'b0, length};
-      end
-    end
-  end
-
-  assign read_request = want_read & ~flush;
-  assign read_word = wanted_row;
+  assign request_in_range = descending ? (request_row >= 9'sd0)
+                                       : ({request_row[7:0], 2'b00} < length[9:0] || length == 11'd1024)
+                                         && (request_row[8] == 1'b0);
+  assign read_request = fetch_active & ~flush & ~start & request_in_range
+                        & ({1'b0, rows} + {1'b0, in_flight} < 3'd3);
+  assign read_word = request_row[7:0];
 
   // rewind target after a flush
   logic signed [11:0] rewind_slot;
@@ -329,88 +316,81 @@ module saca_lane_induce
       descending <= 1'b0;
       scan_final <= 1'b0;
       issue_slot <= 12'sd0;
-      buffer_valid[0] <= 1'b0;
-      buffer_valid[1] <= 1'b0;
-      read_pending <= 1'b0;
-      read_stale <= 1'b0;
+      request_row <= 9'sd0;
+      rows <= 2'd0;
+      in_flight <= 2'd0;
+      stale <= 2'd0;
     end
     else begin
+      in_flight <= in_flight + 2'(read_grant) - 2'(row_valid);
+      if (row_valid && stale != 2'd0)
+        stale <= stale - 2'd1;
       if (start) begin
         scan_mode <= (command == INDUCE_SCAN_L) | (command == INDUCE_SCAN_S);
         stream_mode <= (command == INDUCE_STREAM_UP) | (command == INDUCE_STREAM_DOWN);
         descending <= (command == INDUCE_SCAN_S) | (command == INDUCE_STREAM_DOWN);
         scan_final <= final_pass;
         fetch_active <= command != INDUCE_PLACE && command != INDUCE_IDLE;
-        if (command == INDUCE_SCAN_S || command == INDUCE_STREAM_DOWN)
+        if (command == INDUCE_SCAN_S || command == INDUCE_STREAM_DOWN) begin
           issue_slot <= length_signed - 12'sd1;
-        else
+          request_row <= $signed({1'b0, 8'((length - 11'd1) >> 2)});
+        end
+        else begin
           issue_slot <= 12'sd0;
-        buffer_valid[0] <= 1'b0;
-        buffer_valid[1] <= 1'b0;
-        read_stale <= read_pending;
+          request_row <= 9'sd0;
+        end
+        rows <= 2'd0;
+        stale <= in_flight - 2'(row_valid);
       end
       else if (flush) begin
         issue_slot <= rewind_slot;
-        buffer_valid[0] <= 1'b0;
-        buffer_valid[1] <= 1'b0;
-        read_stale <= read_pending | read_stale;
+        request_row <= rewind_slot[10:2];
+        rows <= 2'd0;
+        stale <= in_flight - 2'(row_valid);
       end
       else begin
+        if (read_grant)
+          request_row <= descending ? request_row - 9'sd1 : request_row + 9'sd1;
         if (issue)
           issue_slot <= descending ? $signed({2'b00, buffer_row[0], found_lane}) - 12'sd1
                                    : $signed({2'b00, buffer_row[0], found_lane}) + 12'sd1;
-        if (row_consumed) begin
+        if (row_consumed)
           issue_slot <= descending ? $signed({2'b00, buffer_row[0], 2'b00}) - 12'sd1
                                    : $signed({2'b00, buffer_row[0], 2'b11}) + 12'sd1;
-          buffer_valid[0] <= buffer_valid[1];
-          buffer_valid[1] <= 1'b0;
-        end
-        if (row_valid && !read_stale) begin
-          if (!buffer_valid[0] || (row_consumed && !buffer_valid[1])) begin
-            buffer_valid[0] <= 1'b1;
-          end
-          else begin
-            buffer_valid[1] <= 1'b1;
-          end
-        end
+        rows <= rows + 2'(arrival) - 2'(row_consumed);
         if (fetch_active && fetch_done && !r2_valid && !r3_valid && !r4_valid && !r5_valid && !r6_valid)
           fetch_active <= 1'b0;
       end
-
-      if (read_grant)
-        read_pending <= 1'b1;
-      else if (row_valid)
-        read_pending <= 1'b0;
-      if (row_valid && !(start || flush))
-        read_stale <= 1'b0;
-      if (read_grant && !(start || flush))
-        read_stale <= 1'b0;
     end
   end
 
-  // buffer contents follow every write
+  // buffered rows shift down as the head is consumed, and follow every write
   always_ff @(posedge clk) begin
-    logic load_first;
-    load_first = row_valid && !read_stale && !start && !flush
-                 && (!buffer_valid[0] || (row_consumed && !buffer_valid[1]));
-    for (int k = 0; k < 4; k++) begin
-      if (row_consumed && !start && !flush) begin
-        buffer_entry[0][k] <= snooped(buffer_row[1], 2'(k), buffer_entry[1][k], write_valid, write_slot, write_data);
-        buffer_row[0] <= buffer_row[1];
+    logic [1:0] count;
+    logic [1:0] place;
+    count = row_consumed ? rows - 2'd1 : rows;
+    place = count;
+    for (int r = 0; r < 3; r++) begin
+      logic [7:0] row;
+      logic [31:0] held [4];
+      if (row_consumed && r < 2) begin
+        row = buffer_row[r + 1];
+        for (int k = 0; k < 4; k++)
+          held[k] = buffer_entry[r + 1][k];
       end
-      else
-        buffer_entry[0][k] <= snooped(buffer_row[0], 2'(k), buffer_entry[0][k], write_valid, write_slot, write_data);
-      buffer_entry[1][k] <= snooped(buffer_row[1], 2'(k), buffer_entry[1][k], write_valid, write_slot, write_data);
-      if (row_valid && !read_stale && !start && !flush) begin
-        if (load_first) begin
-          buffer_row[0] <= row_word;
-          buffer_entry[0][k] <= snooped(row_word, 2'(k), row_data[k], write_valid, write_slot, write_data);
-        end
-        else begin
-          buffer_row[1] <= row_word;
-          buffer_entry[1][k] <= snooped(row_word, 2'(k), row_data[k], write_valid, write_slot, write_data);
-        end
+      else begin
+        row = buffer_row[r];
+        for (int k = 0; k < 4; k++)
+          held[k] = buffer_entry[r][k];
       end
+      if (arrival && 2'(r) == place) begin
+        row = row_word;
+        for (int k = 0; k < 4; k++)
+          held[k] = row_data[k];
+      end
+      buffer_row[r] <= row;
+      for (int k = 0; k < 4; k++)
+        buffer_entry[r][k] <= snooped(row, 2'(k), held[k], write_valid, write_slot, write_data);
     end
   end
 

@@ -2,7 +2,8 @@
 module saca_lane_step_check
   import saca_lane_pkg::*;
 (
-  input logic clk
+  input logic clk,
+  input logic reset
 );
 
   logic [10:0] pointer [256];
@@ -73,8 +74,18 @@ module saca_lane_step_check
     end
   endfunction
 
+  // a reset abandons the scan in progress
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (u_induce.start && (u_induce.command == INDUCE_SCAN_L || u_induce.command == INDUCE_SCAN_S)) begin
+    reset_seen <= reset;
+    if (reset && !reset_seen && u_control.phase != PHASE_IDLE)
+      $display("step check: lane reset in phase %s of the %s pass", u_control.phase.name(),
+               u_control.induce_final ? "final" : "first");
+    if (reset) begin
+      scanning = 1'b0;
+    end
+    else if (u_induce.start && (u_induce.command == INDUCE_SCAN_L || u_induce.command == INDUCE_SCAN_S)) begin
       logic [63:0] word;
       model_length = int'(u_induce.length);
       model_down = u_induce.command == INDUCE_SCAN_S;
@@ -173,6 +184,8 @@ module saca_lane_step_check
   always @(posedge clk) begin
     lane_phase_t phase;
     phase = u_control.phase;
+    if (reset)
+      phase_cycles.delete();
     if (phase == PHASE_LOAD)
       final_half = 1'b0;
     if (phase == PHASE_TAILS && u_control.induce_final && !u_control.seeded)
@@ -208,7 +221,7 @@ module saca_lane_step_check
 
   // the summary goes out before the bench's verdict, a failure after it
   always @(posedge clk) begin
-    if (u_drain.start && scans != 0)
+    if (u_drain.start && scans != 0 && test_name != "exhaustive")
       $display("step check: %0d scans, %0d steps, %0d chained, %0d flushed, deepest write queue %0d, %0d errors",
                scans, steps, chains, flushes, deepest_queue, step_errors);
   end
@@ -222,4 +235,4 @@ module saca_lane_step_check
 
 endmodule
 
-bind saca_lane saca_lane_step_check u_step_check (.clk(clk));
+bind saca_lane saca_lane_step_check u_step_check (.clk(clk), .reset(reset));
