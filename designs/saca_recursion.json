@@ -2,11 +2,22 @@
   "top": "saca_recursion",
   "files": [
     "rtl/common/saca_pkg.sv",
-    "rtl/common/saca_clock_gate.sv",
-    "rtl/common/saca_regfile_128x64.sv",
+    "rtl/recursion/saca_engine_pkg.sv",
     "rtl/common/saca_sram_128x64.sv",
     "rtl/common/saca_sram_256x32.sv",
-    "rtl/recursion/saca_engine_pkg.sv"
+    "rtl/common/saca_regfile_128x64.sv",
+    "rtl/recursion/saca_engine_queue.sv",
+    "rtl/recursion/saca_engine_receive.sv",
+    "rtl/recursion/saca_engine_pack.sv",
+    "rtl/recursion/saca_engine_table.sv",
+    "rtl/recursion/saca_engine_seed.sv",
+    "rtl/recursion/saca_engine_induce.sv",
+    "rtl/recursion/saca_engine_bucket.sv",
+    "rtl/recursion/saca_engine_name.sv",
+    "rtl/recursion/saca_engine_build.sv",
+    "rtl/recursion/saca_engine_output.sv",
+    "rtl/recursion/saca_engine_control.sv",
+    "rtl/recursion/saca_engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,7 +52,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/settings/saca_recursion.tcl",
     "sdc": [
       "constraints/saca_recursion.func.sdc",
       "constraints/saca_recursion.drivers.sdc"

@@ -2,6 +2,8 @@
   "top": "saca_tile",
   "files": [
     "rtl/common/saca_pkg.sv",
+    "rtl/lane/saca_lane_pkg.sv",
+    "rtl/recursion/saca_engine_pkg.sv",
     "rtl/common/saca_clock_gate.sv",
     "rtl/common/saca_regfile_128x64.sv",
     "rtl/common/saca_reset_sync.sv",
@@ -9,12 +11,31 @@
     "rtl/common/saca_sram_256x32.sv",
     "rtl/common/saca_sram_256x64.sv",
     "rtl/common/saca_sync.sv",
-    "rtl/lane/saca_lane_pkg.sv",
     "rtl/lane/saca_lane_bucket_file.sv",
-    "rtl/lane/saca_lane_induce.sv",
-    "rtl/lane/saca_lane_sa_port.sv",
     "rtl/lane/saca_lane_write_queue.sv",
-    "rtl/recursion/saca_engine_pkg.sv",
+    "rtl/lane/saca_lane_sa_port.sv",
+    "rtl/lane/saca_lane_induce.sv",
+    "rtl/lane/saca_lane_loader.sv",
+    "rtl/lane/saca_lane_prefix.sv",
+    "rtl/lane/saca_lane_typing.sv",
+    "rtl/lane/saca_lane_namer.sv",
+    "rtl/lane/saca_lane_sender.sv",
+    "rtl/lane/saca_lane_seeder.sv",
+    "rtl/lane/saca_lane_drain.sv",
+    "rtl/lane/saca_lane_control.sv",
+    "rtl/lane/saca_lane.sv",
+    "rtl/recursion/saca_engine_queue.sv",
+    "rtl/recursion/saca_engine_receive.sv",
+    "rtl/recursion/saca_engine_pack.sv",
+    "rtl/recursion/saca_engine_table.sv",
+    "rtl/recursion/saca_engine_seed.sv",
+    "rtl/recursion/saca_engine_induce.sv",
+    "rtl/recursion/saca_engine_bucket.sv",
+    "rtl/recursion/saca_engine_name.sv",
+    "rtl/recursion/saca_engine_build.sv",
+    "rtl/recursion/saca_engine_output.sv",
+    "rtl/recursion/saca_engine_control.sv",
+    "rtl/recursion/saca_engine.sv",
     "rtl/top/saca_core_reset.sv",
     "rtl/top/saca_dispatch.sv",
     "rtl/top/saca_dispatch_channel.sv",
@@ -85,7 +106,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/settings/saca_tile.tcl",
     "sdc": [
       "constraints/saca_tile.func.sdc",
       "constraints/saca_tile.drivers.sdc"

@@ -18,15 +18,15 @@ sdc = ["constraints/saca_tile.shift.sdc", "constraints/saca_tile.drivers.sdc"]
 # partitions
 [[macro]]
 name = "saca_lane"
-lef = "build/saca_lane/saca_lane.lef"
+lef = "build/saca_lane/abstract/saca_lane.lef"
 gds = "build/saca_lane/final.gds"
-lib = { slow = "build/saca_lane/saca_lane_slow.lib", typical = "build/saca_lane/saca_lane_typical.lib", fast = "build/saca_lane/saca_lane_fast.lib" }
+lib = { slow = "build/saca_lane/abstract/saca_lane_SS.lib", typical = "build/saca_lane/abstract/saca_lane_TT.lib", fast = "build/saca_lane/abstract/saca_lane_FF.lib" }
 
 [[macro]]
 name = "saca_recursion"
-lef = "build/saca_recursion/saca_recursion.lef"
+lef = "build/saca_recursion/abstract/saca_recursion.lef"
 gds = "build/saca_recursion/final.gds"
-lib = { slow = "build/saca_recursion/saca_recursion_slow.lib", typical = "build/saca_recursion/saca_recursion_typical.lib", fast = "build/saca_recursion/saca_recursion_fast.lib" }
+lib = { slow = "build/saca_recursion/abstract/saca_recursion_SS.lib", typical = "build/saca_recursion/abstract/saca_recursion_TT.lib", fast = "build/saca_recursion/abstract/saca_recursion_FF.lib" }
 
 # memories inside the partitions
 [[macro]]
