@@ -112,6 +112,7 @@ module saca_lane_induce
   logic [7:0]  r5_symbol;
   logic [7:0]  r5_previous;
   logic        r5_lms;
+  logic        r5_left_stype;
   logic [8:0]  r5_rank;
 
   logic        r6_valid;
@@ -242,7 +243,8 @@ module saca_lane_induce
       if (stream_mode)
         current_live[k] = entry[SLOT_VALID] & entry[SLOT_LMS] & ~entry[SLOT_FINAL];
       else
-        current_live[k] = entry[SLOT_VALID] & (entry[SLOT_FINAL] == scan_final) & (entry[9:0] != 10'd0);
+        current_live[k] = entry[SLOT_VALID] & (entry[SLOT_FINAL] == scan_final) & (entry[9:0] != 10'd0)
+                          & (entry[SLOT_LEFT_S] == descending);
       if ({1'b0, slot} >= length)
         current_live[k] = 1'b0;
     end
@@ -542,6 +544,7 @@ module saca_lane_induce
       r5_symbol <= chain_info.symbol;
       r5_previous <= chain_info.previous;
       r5_lms <= chain_info.lms;
+      r5_left_stype <= chain_info.left_stype;
       r5_rank <= chain_info.field[8:0];
     end
     else if (r4_valid) begin
@@ -557,6 +560,7 @@ module saca_lane_induce
       r5_symbol <= r4_info.symbol;
       r5_previous <= r4_info.previous;
       r5_lms <= r4_info.lms;
+      r5_left_stype <= r4_info.left_stype;
       r5_rank <= r4_info.field[8:0];
     end
     else begin
@@ -571,6 +575,7 @@ module saca_lane_induce
       r5_symbol <= direct_symbol;
       r5_previous <= 8'd0;
       r5_lms <= 1'b1;
+      r5_left_stype <= 1'b0;
       r5_rank <= direct_rank;
     end
   end
@@ -598,7 +603,7 @@ module saca_lane_induce
     r6_slot <= loop_slot[9:0];
     r6_position <= r5_position;
     r6_word <= r5_word;
-    r6_entry <= {1'b0, r5_rank, 1'b0, r5_previous, r5_lms, r5_final, 1'b1, r5_position};
+    r6_entry <= {r5_left_stype, r5_rank, 1'b0, r5_previous, r5_lms, r5_final, 1'b1, r5_position};
   end
 
   assign busy = fetch_active | r2_valid | r3_valid | r4_valid | r5_valid | r6_valid | ~port_idle;

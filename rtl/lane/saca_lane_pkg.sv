@@ -12,6 +12,7 @@ package saca_lane_pkg;
   localparam int SLOT_BWT_LSB = 13;
   localparam int SLOT_NAME_LSB = 13;
   localparam int SLOT_RANK_LSB = 22;
+  localparam int SLOT_LEFT_S = 31;
 
   // induce commands
   typedef enum logic [2:0] {
@@ -46,6 +47,7 @@ package saca_lane_pkg;
     logic [7:0] symbol;
     logic [7:0] previous;
     logic       stype;
+    logic       left_stype;
     logic       lms;
     logic [9:0] field;
   } position_info_t;
@@ -71,6 +73,7 @@ package saca_lane_pkg;
       left_type = (left_symbol < own_symbol) | ((left_symbol == own_symbol) & types[0]);
     else
       left_type = types[lane - 2'd1];
+    info.left_stype = left_type;
     info.lms = info.stype & ~left_type & ~first;
     info.field = lane[1] ? word[TEXT_FIELD1_LSB +: 10] : word[TEXT_FIELD0_LSB +: 10];
     return info;

@@ -163,7 +163,7 @@ module saca_lane_induce_tb;
   // slots the pipeline skipped must be empty in the sequential scan
   function automatic void model_advance(int upto);
     while (model_down ? (model_next > upto) : (model_next < upto)) begin
-      if (model_next >= 0 && model_sa[model_next] > 0) begin
+      if (model_next >= 0 && model_sa[model_next] > 0 && model_type[model_sa[model_next] - 1] == (model_down ? 1 : 0)) begin
         $display("ERROR skipped live slot %0d holding %0d", model_next, model_sa[model_next]);
         errors++;
       end

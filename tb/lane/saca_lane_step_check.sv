@@ -64,7 +64,8 @@ module saca_lane_step_check
 
   function automatic void model_advance(int upto);
     while (model_down ? (model_next > upto) : (model_next < upto)) begin
-      if (model_next >= 0 && model_next < model_length && model_sa[model_next] > 0) begin
+      if (model_next >= 0 && model_next < model_length && model_sa[model_next] > 0
+          && model_type[model_sa[model_next] - 1] == (model_down ? 1 : 0)) begin
         if (step_errors < 10)
           $error("induce scan skipped slot %0d, which holds %0d in the sequential scan",
                    model_next, model_sa[model_next]);
