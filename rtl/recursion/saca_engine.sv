@@ -1,0 +1,643 @@
+module saca_engine
+  import saca_engine_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // arbiter
+  input  logic                grant,
+  output logic                free,
+
+  // reduced string in
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [POS_BITS-1:0] in_index,
+  input  logic [8:0]          in_name,
+  input  logic                in_last,
+
+  // sorted order out
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [POS_BITS-1:0] out_index,
+  output logic                out_last
+);
+
+  // control
+  logic [PHASE_BITS-1:0]   phase;
+  logic                    phase_start;
+  logic [ROUND_BITS-1:0]   round;
+  logic                    level_zero;
+  logic [POS_BITS-1:0]     text_base;
+  logic [POS_BITS-1:0]     child_base;
+  logic [POINTER_BITS-1:0] length;
+  logic [POINTER_BITS-1:0] bucket_count;
+  logic [POINTER_BITS-1:0] child_length;
+  logic [POINTER_BITS-1:0] lms_count;
+  logic                    mapped;
+  logic                    scan_phase;
+  logic                    table_phase;
+
+  // memories and their registered read data
+  logic        text_enable;
+  logic        text_write;
+  logic [6:0]  text_address;
+  logic [63:0] text_write_data;
+  logic [63:0] text_rdata;
+  logic [63:0] text_q;
+  logic        counts_enable;
+  logic        counts_write;
+  logic [6:0]  counts_address;
+  logic [63:0] counts_write_data;
+  logic [63:0] counts_rdata;
+  logic [63:0] counts_q;
+  logic [1:0]  sa_enable;
+  logic [1:0]  sa_write;
+  logic [7:0]  sa_address [2];
+  logic [31:0] sa_write_data [2];
+  logic [31:0] sa_rdata [2];
+  logic [31:0] sa_q [2];
+  logic        rf_read_enable;
+  logic [6:0]  rf_read_address;
+  logic [63:0] rf_rdata;
+  logic [63:0] rf_q;
+  logic        rf_write_enable;
+  logic [6:0]  rf_write_address;
+  logic [63:0] rf_write_mask;
+  logic [63:0] rf_write_data;
+
+  // receive
+  logic                    receive_busy;
+  logic [POINTER_BITS-1:0] receive_length;
+  logic [POINTER_BITS-1:0] receive_bucket_count;
+  logic [1:0]              receive_sa_write;
+  logic [7:0]              receive_sa_address;
+  logic [31:0]             receive_sa_write_data;
+  logic                    receive_step_valid;
+  logic [8:0]              receive_step_bucket;
+
+  // pack
+  logic        pack_busy;
+  logic [1:0]  pack_sa_read_enable;
+  logic [7:0]  pack_sa_read_address;
+  logic        pack_text_write_enable;
+  logic [6:0]  pack_text_write_address;
+  logic [63:0] pack_text_write_data;
+
+  // table
+  logic        table_busy;
+  table_cmd_t  table_command;
+  logic        table_counts_enable;
+  logic        table_counts_write;
+  logic [6:0]  table_counts_address;
+  logic [63:0] table_counts_write_data;
+  logic [1:0]  table_sa_read_enable;
+  logic [7:0]  table_sa_read_address;
+  logic        table_rf_read_enable;
+  logic [6:0]  table_rf_read_address;
+  logic        table_rf_write_enable;
+  logic [6:0]  table_rf_write_address;
+  logic [63:0] table_rf_write_data;
+
+  // seed
+  logic                seed_busy;
+  logic                seed_text_read_enable;
+  logic [6:0]          seed_text_read_address;
+  logic [1:0]          seed_sa_read_enable;
+  logic [7:0]          seed_sa_read_address;
+  logic                seed_step_valid;
+  logic [8:0]          seed_step_bucket;
+  logic [POS_BITS-1:0] seed_step_value;
+
+  // induce
+  scan_mode_t                  induce_mode;
+  logic [POINTER_BITS-1:0]     induce_count;
+  logic                        induce_busy;
+  logic [1:0]                  induce_sa_read_enable;
+  logic [7:0]                  induce_sa_read_address [2];
+  logic                        induce_text_read_enable;
+  logic [6:0]                  induce_text_read_address;
+  logic signed [SLOT_BITS-1:0] next_slot;
+  logic                        induce_step_valid;
+  bucket_op_t                  induce_step_op;
+  logic                        induce_step_write;
+  logic                        induce_step_plain;
+  logic [8:0]                  induce_step_bucket;
+  logic [POS_BITS-1:0]         induce_step_value;
+  logic                        induce_step_lms;
+  logic signed [SLOT_BITS-1:0] induce_step_slot;
+
+  // bucket
+  logic                        step_valid;
+  bucket_op_t                  step_op;
+  logic                        step_write;
+  logic                        step_plain;
+  logic [8:0]                  step_bucket;
+  logic [POS_BITS-1:0]         step_value;
+  logic                        step_lms;
+  logic signed [SLOT_BITS-1:0] step_slot;
+  logic                        bucket_rf_read_enable;
+  logic [6:0]                  bucket_rf_read_address;
+  logic                        bucket_rf_write_enable;
+  logic [6:0]                  bucket_rf_write_address;
+  logic [63:0]                 bucket_rf_write_mask;
+  logic [63:0]                 bucket_rf_write_data;
+  logic                        flush;
+  logic signed [SLOT_BITS-1:0] flush_slot;
+  logic                        write_valid;
+  logic [POS_BITS-1:0]         write_slot;
+  logic [31:0]                 write_data;
+  logic                        bucket_idle;
+
+  // name
+  logic                    name_busy;
+  logic [POINTER_BITS-1:0] name_lms_count;
+  logic [POINTER_BITS-1:0] name_count;
+  logic [1:0]              name_sa_read_enable;
+  logic [7:0]              name_sa_read_address;
+  logic                    name_text_read_enable;
+  logic [6:0]              name_text_read_address;
+  logic                    name_rf_write_enable;
+  logic [6:0]              name_rf_write_address;
+  logic [63:0]             name_rf_write_mask;
+  logic [63:0]             name_rf_write_data;
+
+  // build
+  logic        build_busy;
+  logic        build_text_read_enable;
+  logic [6:0]  build_text_read_address;
+  logic [1:0]  build_sa_enable;
+  logic [1:0]  build_sa_write;
+  logic [7:0]  build_sa_address [2];
+  logic [31:0] build_sa_write_data;
+  logic        build_rf_read_enable;
+  logic [6:0]  build_rf_read_address;
+
+  // output
+  logic        output_busy;
+  logic [1:0]  output_sa_read_enable;
+  logic [7:0]  output_sa_read_address;
+
+  saca_engine_control u_control (
+    .clk                  (clk),
+    .rst                  (rst),
+    .grant                (grant),
+    .free                 (free),
+    .phase                (phase),
+    .phase_start          (phase_start),
+    .round                (round),
+    .level_zero           (level_zero),
+    .text_base            (text_base),
+    .child_base           (child_base),
+    .length               (length),
+    .bucket_count         (bucket_count),
+    .child_length         (child_length),
+    .lms_count            (lms_count),
+    .mapped               (mapped),
+    .receive_busy         (receive_busy),
+    .receive_length       (receive_length),
+    .receive_bucket_count (receive_bucket_count),
+    .pack_busy            (pack_busy),
+    .table_busy           (table_busy),
+    .seed_busy            (seed_busy),
+    .induce_busy          (induce_busy),
+    .bucket_idle          (bucket_idle),
+    .name_busy            (name_busy),
+    .name_lms_count       (name_lms_count),
+    .name_count           (name_count),
+    .build_busy           (build_busy),
+    .output_busy          (output_busy)
+  );
+
+  assign scan_phase = (phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S) || (phase == PHASE_MAP)
+                      || (phase == PHASE_PLACE) || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S);
+  assign table_phase = (phase == PHASE_FIRST_TAILS) || (phase == PHASE_FIRST_HEADS)
+                       || (phase == PHASE_FIRST_TAILS_S) || (phase == PHASE_FINAL_TAILS)
+                       || (phase == PHASE_FINAL_HEADS) || (phase == PHASE_FINAL_TAILS_S);
+
+  // units
+  saca_engine_receive u_receive (
+    .clk           (clk),
+    .rst           (rst),
+    .start         (phase_start && (phase == PHASE_RECEIVE)),
+    .busy          (receive_busy),
+    .length        (receive_length),
+    .bucket_count  (receive_bucket_count),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_index      (in_index),
+    .in_name       (in_name),
+    .in_last       (in_last),
+    .sa_write      (receive_sa_write),
+    .sa_address    (receive_sa_address),
+    .sa_write_data (receive_sa_write_data),
+    .step_valid    (receive_step_valid),
+    .step_bucket   (receive_step_bucket)
+  );
+
+  saca_engine_pack u_pack (
+    .clk                (clk),
+    .rst                (rst),
+    .start              (phase_start && (phase == PHASE_PACK)),
+    .length             (length),
+    .busy               (pack_busy),
+    .sa_read_enable     (pack_sa_read_enable),
+    .sa_read_address    (pack_sa_read_address),
+    .sa_q               (sa_q),
+    .text_write_enable  (pack_text_write_enable),
+    .text_write_address (pack_text_write_address),
+    .text_write_data    (pack_text_write_data)
+  );
+
+  always_comb begin
+    case (phase)
+      PHASE_PACK:                                                 table_command = TABLE_PREFIX;
+      PHASE_FIRST_HEADS, PHASE_FINAL_HEADS:                       table_command = TABLE_HEADS;
+      PHASE_FIRST_TAILS, PHASE_FIRST_TAILS_S, PHASE_FINAL_TAILS,
+      PHASE_FINAL_TAILS_S:                                        table_command = TABLE_TAILS;
+      default:                                                    table_command = TABLE_CLEAR;
+    endcase
+  end
+
+  saca_engine_table u_table (
+    .clk               (clk),
+    .rst               (rst),
+    .start             (phase_start && (table_phase || (phase == PHASE_PACK) || (phase == PHASE_CLEAR)
+                                        || (phase == PHASE_OUTPUT))),
+    .command           (table_command),
+    .level_zero        (level_zero),
+    .text_base         (text_base),
+    .bucket_count      (bucket_count),
+    .length            (length),
+    .busy              (table_busy),
+    .counts_enable     (table_counts_enable),
+    .counts_write      (table_counts_write),
+    .counts_address    (table_counts_address),
+    .counts_write_data (table_counts_write_data),
+    .counts_q          (counts_q),
+    .sa_read_enable    (table_sa_read_enable),
+    .sa_read_address   (table_sa_read_address),
+    .sa_q              (sa_q),
+    .rf_read_enable    (table_rf_read_enable),
+    .rf_read_address   (table_rf_read_address),
+    .rf_q              (rf_q),
+    .rf_write_enable   (table_rf_write_enable),
+    .rf_write_address  (table_rf_write_address),
+    .rf_write_data     (table_rf_write_data)
+  );
+
+  saca_engine_seed u_seed (
+    .clk               (clk),
+    .rst               (rst),
+    .start             (phase_start && (phase == PHASE_SEED)),
+    .level_zero        (level_zero),
+    .text_base         (text_base),
+    .length            (length),
+    .busy              (seed_busy),
+    .text_read_enable  (seed_text_read_enable),
+    .text_read_address (seed_text_read_address),
+    .text_q            (text_q),
+    .sa_read_enable    (seed_sa_read_enable),
+    .sa_read_address   (seed_sa_read_address),
+    .sa_q              (sa_q),
+    .write_valid       (write_valid),
+    .step_valid        (seed_step_valid),
+    .step_bucket       (seed_step_bucket),
+    .step_value        (seed_step_value)
+  );
+
+  always_comb begin
+    case (phase)
+      PHASE_FIRST_S, PHASE_FINAL_S: induce_mode = SCAN_S;
+      PHASE_PLACE:                  induce_mode = SCAN_PLACE;
+      PHASE_MAP:                    induce_mode = SCAN_MAP;
+      default:                      induce_mode = SCAN_L;
+    endcase
+    case (phase)
+      PHASE_MAP:   induce_count = child_length;
+      PHASE_PLACE: induce_count = mapped ? child_length : length;
+      default:     induce_count = length;
+    endcase
+  end
+
+  saca_engine_induce u_induce (
+    .clk               (clk),
+    .rst               (rst),
+    .start             (phase_start && scan_phase),
+    .mode              (induce_mode),
+    .count             (induce_count),
+    .text_level_zero   (level_zero && (phase != PHASE_MAP)),
+    .text_base         ((phase == PHASE_MAP) ? child_base : text_base),
+    .round             (round),
+    .filter_enable     (!mapped),
+    .filter_round      (round - 1'b1),
+    .busy              (induce_busy),
+    .sa_read_enable    (induce_sa_read_enable),
+    .sa_read_address   (induce_sa_read_address),
+    .sa_q              (sa_q),
+    .text_read_enable  (induce_text_read_enable),
+    .text_read_address (induce_text_read_address),
+    .text_q            (text_q),
+    .write_valid       (write_valid),
+    .write_slot        (write_slot),
+    .write_data        (write_data),
+    .flush             (flush),
+    .flush_slot        (flush_slot),
+    .bucket_idle       (bucket_idle),
+    .next_slot         (next_slot),
+    .step_valid        (induce_step_valid),
+    .step_op           (induce_step_op),
+    .step_write        (induce_step_write),
+    .step_plain        (induce_step_plain),
+    .step_bucket       (induce_step_bucket),
+    .step_value        (induce_step_value),
+    .step_lms          (induce_step_lms),
+    .step_slot         (induce_step_slot)
+  );
+
+  // bucket steps: counts while receiving, seeds, or induced entries
+  always_comb begin
+    step_valid = induce_step_valid && scan_phase;
+    step_op = induce_step_op;
+    step_write = induce_step_write;
+    step_plain = induce_step_plain;
+    step_bucket = induce_step_bucket;
+    step_value = induce_step_value;
+    step_lms = induce_step_lms;
+    step_slot = induce_step_slot;
+    if (phase == PHASE_RECEIVE) begin
+      step_valid = receive_step_valid;
+      step_op = BUCKET_INC;
+      step_write = 1'b0;
+      step_plain = 1'b0;
+      step_bucket = receive_step_bucket;
+    end
+    else if (phase == PHASE_SEED) begin
+      step_valid = seed_step_valid;
+      step_op = BUCKET_DEC;
+      step_write = 1'b1;
+      step_plain = 1'b0;
+      step_bucket = seed_step_bucket;
+      step_value = seed_step_value;
+      step_lms = 1'b1;
+    end
+  end
+
+  saca_engine_bucket u_bucket (
+    .clk              (clk),
+    .rst              (rst),
+    .round            (round),
+    .hazard_enable    ((phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S) || (phase == PHASE_PLACE)
+                       || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S)),
+    .scan_backward    (induce_mode != SCAN_L),
+    .next_slot        (next_slot),
+    .step_valid       (step_valid),
+    .step_op          (step_op),
+    .step_write       (step_write),
+    .step_plain       (step_plain),
+    .step_bucket      (step_bucket),
+    .step_value       (step_value),
+    .step_lms         (step_lms),
+    .step_slot        (step_slot),
+    .rf_read_enable   (bucket_rf_read_enable),
+    .rf_read_address  (bucket_rf_read_address),
+    .rf_q             (rf_q),
+    .rf_write_enable  (bucket_rf_write_enable),
+    .rf_write_address (bucket_rf_write_address),
+    .rf_write_mask    (bucket_rf_write_mask),
+    .rf_write_data    (bucket_rf_write_data),
+    .flush            (flush),
+    .flush_slot       (flush_slot),
+    .write_valid      (write_valid),
+    .write_slot       (write_slot),
+    .write_data       (write_data),
+    .idle             (bucket_idle)
+  );
+
+  saca_engine_name u_name (
+    .clk               (clk),
+    .rst               (rst),
+    .start             (phase_start && (phase == PHASE_NAME)),
+    .level_zero        (level_zero),
+    .text_base         (text_base),
+    .length            (length),
+    .round             (round),
+    .busy              (name_busy),
+    .lms_count         (name_lms_count),
+    .name_count        (name_count),
+    .sa_read_enable    (name_sa_read_enable),
+    .sa_read_address   (name_sa_read_address),
+    .sa_q              (sa_q),
+    .text_read_enable  (name_text_read_enable),
+    .text_read_address (name_text_read_address),
+    .text_q            (text_q),
+    .rf_write_enable   (name_rf_write_enable),
+    .rf_write_address  (name_rf_write_address),
+    .rf_write_mask     (name_rf_write_mask),
+    .rf_write_data     (name_rf_write_data)
+  );
+
+  saca_engine_build u_build (
+    .clk               (clk),
+    .rst               (rst),
+    .start             (phase_start && (phase == PHASE_BUILD)),
+    .level_zero        (level_zero),
+    .text_base         (text_base),
+    .child_base        (child_base),
+    .length            (length),
+    .lms_count         (lms_count),
+    .busy              (build_busy),
+    .text_read_enable  (build_text_read_enable),
+    .text_read_address (build_text_read_address),
+    .text_q            (text_q),
+    .sa_enable         (build_sa_enable),
+    .sa_write          (build_sa_write),
+    .sa_address        (build_sa_address),
+    .sa_write_data     (build_sa_write_data),
+    .sa_q              (sa_q),
+    .rf_read_enable    (build_rf_read_enable),
+    .rf_read_address   (build_rf_read_address),
+    .rf_q              (rf_q)
+  );
+
+  saca_engine_output u_output (
+    .clk             (clk),
+    .rst             (rst),
+    .start           (phase_start && (phase == PHASE_OUTPUT)),
+    .length          (length),
+    .busy            (output_busy),
+    .sa_read_enable  (output_sa_read_enable),
+    .sa_read_address (output_sa_read_address),
+    .sa_q            (sa_q),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_index       (out_index),
+    .out_last        (out_last)
+  );
+
+  // suffix-array banks
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      sa_enable[b] = 1'b0;
+      sa_write[b] = 1'b0;
+      sa_address[b] = '0;
+      sa_write_data[b] = write_data;
+      if (phase == PHASE_RECEIVE) begin
+        sa_enable[b] = receive_sa_write[b];
+        sa_write[b] = receive_sa_write[b];
+        sa_address[b] = receive_sa_address;
+        sa_write_data[b] = receive_sa_write_data;
+      end
+      else if (phase == PHASE_PACK) begin
+        sa_enable[b] = pack_sa_read_enable[b];
+        sa_address[b] = pack_sa_read_address;
+      end
+      else if ((scan_phase || (phase == PHASE_SEED)) && write_valid && (write_slot[0] == 1'(b))) begin
+        sa_enable[b] = 1'b1;
+        sa_write[b] = 1'b1;
+        sa_address[b] = write_slot[8:1];
+      end
+      else if (phase == PHASE_SEED) begin
+        sa_enable[b] = seed_sa_read_enable[b];
+        sa_address[b] = seed_sa_read_address;
+      end
+      else if (scan_phase) begin
+        sa_enable[b] = induce_sa_read_enable[b];
+        sa_address[b] = induce_sa_read_address[b];
+      end
+      else if (phase == PHASE_NAME) begin
+        sa_enable[b] = name_sa_read_enable[b];
+        sa_address[b] = name_sa_read_address;
+      end
+      else if (phase == PHASE_BUILD) begin
+        sa_enable[b] = build_sa_enable[b];
+        sa_write[b] = build_sa_write[b];
+        sa_address[b] = build_sa_address[b];
+        sa_write_data[b] = build_sa_write_data;
+      end
+      else if (table_phase) begin
+        sa_enable[b] = table_sa_read_enable[b];
+        sa_address[b] = table_sa_read_address;
+      end
+      else if (phase == PHASE_OUTPUT) begin
+        sa_enable[b] = output_sa_read_enable[b];
+        sa_address[b] = output_sa_read_address;
+      end
+    end
+  end
+
+  // text
+  always_comb begin
+    text_enable = 1'b0;
+    text_write = 1'b0;
+    text_address = '0;
+    text_write_data = pack_text_write_data;
+    case (phase)
+      PHASE_PACK: begin
+        text_enable = pack_text_write_enable;
+        text_write = pack_text_write_enable;
+        text_address = pack_text_write_address;
+      end
+      PHASE_SEED: begin
+        text_enable = seed_text_read_enable;
+        text_address = seed_text_read_address;
+      end
+      PHASE_NAME: begin
+        text_enable = name_text_read_enable;
+        text_address = name_text_read_address;
+      end
+      PHASE_BUILD: begin
+        text_enable = build_text_read_enable;
+        text_address = build_text_read_address;
+      end
+      default: begin
+        text_enable = induce_text_read_enable && scan_phase;
+        text_address = induce_text_read_address;
+      end
+    endcase
+  end
+
+  // counts
+  assign counts_enable = table_counts_enable;
+  assign counts_write = table_counts_write;
+  assign counts_address = table_counts_address;
+  assign counts_write_data = table_counts_write_data;
+
+  // bucket pointers
+  always_comb begin
+    rf_read_enable = bucket_rf_read_enable;
+    rf_read_address = bucket_rf_read_address;
+    rf_write_enable = bucket_rf_write_enable;
+    rf_write_address = bucket_rf_write_address;
+    rf_write_mask = bucket_rf_write_mask;
+    rf_write_data = bucket_rf_write_data;
+    if (phase == PHASE_PACK) begin
+      rf_read_enable = table_rf_read_enable;
+      rf_read_address = table_rf_read_address;
+    end
+    else if (phase == PHASE_BUILD) begin
+      rf_read_enable = build_rf_read_enable;
+      rf_read_address = build_rf_read_address;
+    end
+    if (phase == PHASE_NAME) begin
+      rf_write_enable = name_rf_write_enable;
+      rf_write_address = name_rf_write_address;
+      rf_write_mask = name_rf_write_mask;
+      rf_write_data = name_rf_write_data;
+    end
+    else if (table_phase || (phase == PHASE_CLEAR) || (phase == PHASE_OUTPUT)) begin
+      rf_write_enable = table_rf_write_enable;
+      rf_write_address = table_rf_write_address;
+      rf_write_mask = '1;
+      rf_write_data = table_rf_write_data;
+    end
+  end
+
+  // memories
+  saca_sram_128x64 u_text (
+    .clk        (clk),
+    .enable     (text_enable),
+    .write      (text_write),
+    .address    (text_address),
+    .write_data (text_write_data),
+    .read_data  (text_rdata)
+  );
+
+  saca_sram_128x64 u_counts (
+    .clk        (clk),
+    .enable     (counts_enable),
+    .write      (counts_write),
+    .address    (counts_address),
+    .write_data (counts_write_data),
+    .read_data  (counts_rdata)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    saca_sram_256x32 u_array (
+      .clk        (clk),
+      .enable     (sa_enable[b]),
+      .write      (sa_write[b]),
+      .address    (sa_address[b]),
+      .write_data (sa_write_data[b]),
+      .read_data  (sa_rdata[b])
+    );
+  end
+
+  saca_regfile_128x64 u_pointers (
+    .clk           (clk),
+    .read_enable   (rf_read_enable),
+    .read_address  (rf_read_address),
+    .read_data     (rf_rdata),
+    .write_enable  (rf_write_enable),
+    .write_address (rf_write_address),
+    .write_mask    (rf_write_mask),
+    .write_data    (rf_write_data)
+  );
+
+  always_ff @(posedge clk) begin
+    text_q <= text_rdata;
+    counts_q <= counts_rdata;
+    sa_q <= sa_rdata;
+    rf_q <= rf_rdata;
+  end
+
+endmodule

@@ -1,0 +1,274 @@
+module saca_engine_build
+  import saca_engine_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    start,
+  input  logic                    level_zero,
+  input  logic [POS_BITS-1:0]     text_base,
+  input  logic [POS_BITS-1:0]     child_base,
+  input  logic [POINTER_BITS-1:0] length,
+  input  logic [POINTER_BITS-1:0] lms_count,
+  output logic                    busy,
+
+  // text of the level
+  output logic                    text_read_enable,
+  output logic [6:0]              text_read_address,
+  input  logic [63:0]             text_q,
+  output logic [1:0]              sa_enable,
+  output logic [1:0]              sa_write,
+  output logic [7:0]              sa_address [2],
+  output logic [31:0]             sa_write_data,
+  input  logic [31:0]             sa_q [2],
+
+  // names and bucket starts left by the naming unit
+  output logic                    rf_read_enable,
+  output logic [6:0]              rf_read_address,
+  input  logic [63:0]             rf_q
+);
+
+  localparam int GROUP_BITS = 8 + 4;
+
+  // LMS positions of the level from the top down
+  logic       scan_active;
+  logic [8:0] scan_group;
+  logic       scan_issue;
+  logic [1:0] scan_pipe;
+  logic [7:0] scan_arrival_group [2];
+  logic [3:0] scan_lms;
+  logic       scan_push;
+  logic       scan_pop;
+  logic [GROUP_BITS-1:0] scan_head;
+  logic       scan_empty;
+  logic [2:0] scan_count;
+  logic [3:0] scan_taken;
+  logic [3:0] scan_left;
+  logic [1:0] scan_slot;
+  logic [POS_BITS-1:0] scan_position;
+
+  // register-file requests, in order
+  logic                    request_active;
+  logic [POINTER_BITS-1:0] request_k;
+  logic [7:0]              request_block;
+  logic                    request_block_loaded;
+  logic                    request_start;
+  logic                    request_name;
+  logic [1:0]              tag_valid;
+  logic [1:0]              tag_start;
+  logic [POS_BITS-1:0]     tag_p [2];
+  logic [POS_BITS-1:0]     tag_k [2];
+
+  // entries, written once the left neighbour's type is known
+  logic [8:0]              start_word [4];
+  logic                    arrival_name;
+  logic [8:0]              name_now;
+  logic                    stype_now;
+  logic                    pending_valid;
+  logic [POS_BITS-1:0]     pending_k;
+  logic [8:0]              pending_name;
+  logic                    pending_stype;
+  logic [8:0]              pending_start;
+  logic [POS_BITS-1:0]     pending_pos;
+  logic                    write_now;
+  logic                    write_lms;
+  logic                    final_write;
+
+  // scanner
+  always_ff @(posedge clk) begin
+    if (start)
+      scan_group <= level_zero ? 9'((length + 3) >> 2) : 9'((length + 1) >> 1);
+    else if (scan_issue)
+      scan_group <= scan_group - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      scan_active <= 1'b0;
+    else if (start)
+      scan_active <= 1'b1;
+    else if (scan_group == '0)
+      scan_active <= 1'b0;
+  end
+
+  assign scan_issue = scan_active && (scan_group != '0)
+                      && ((scan_pipe[0] + scan_pipe[1] + scan_count) < 3'd4)
+                      && (level_zero || !write_now);
+
+  assign text_read_enable = scan_issue && level_zero;
+  assign text_read_address = 7'(scan_group - 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      scan_pipe <= '0;
+    else
+      scan_pipe <= {scan_pipe[0], scan_issue};
+  end
+
+  always_ff @(posedge clk) begin
+    scan_arrival_group[0] <= 8'(scan_group - 1'b1);
+    scan_arrival_group[1] <= scan_arrival_group[0];
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      text_fields_t fields;
+      logic [POINTER_BITS:0] position;
+      if (level_zero)
+        position = {1'b0, scan_arrival_group[1], 2'(s)};
+      else
+        position = {2'b0, scan_arrival_group[1], 1'(s)};
+      fields = text_decode(level_zero, text_q, sa_q[s % 2], 2'(s));
+      scan_lms[s] = fields.lms && (position < {1'b0, length}) && (level_zero || (s < 2));
+    end
+  end
+
+  assign scan_push = scan_pipe[1] && (scan_lms != '0);
+
+  saca_engine_queue #(
+    .WIDTH (GROUP_BITS),
+    .DEPTH (4)
+  ) u_scan_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (start),
+    .push      (scan_push),
+    .push_data ({scan_arrival_group[1], scan_lms}),
+    .pop       (scan_pop),
+    .head      (scan_head),
+    .empty     (scan_empty),
+    .count     (scan_count)
+  );
+
+  // highest position of the group first
+  assign scan_left = scan_head[3:0] & ~scan_taken;
+
+  always_comb begin
+    scan_slot = 2'd0;
+    for (int s = 0; s < 4; s++)
+      if (scan_left[s])
+        scan_slot = 2'(s);
+  end
+
+  assign scan_position = level_zero ? {scan_head[10:4], scan_slot} : {scan_head[11:4], scan_slot[0]};
+  assign scan_pop = request_name && ((scan_left & ~(4'b0001 << scan_slot)) == '0);
+
+  always_ff @(posedge clk) begin
+    if (start || scan_pop)
+      scan_taken <= '0;
+    else if (request_name)
+      scan_taken[scan_slot] <= 1'b1;
+  end
+
+  // requests: the start word of each block of four, then one name for each k
+  always_ff @(posedge clk) begin
+    if (rst)
+      request_active <= 1'b0;
+    else if (start)
+      request_active <= (lms_count != '0);
+    else if (request_name && (request_k == '0))
+      request_active <= 1'b0;
+  end
+
+  assign request_start = request_active && !(request_block_loaded && (request_block == request_k[9:2]));
+  assign request_name = request_active && !request_start && !scan_empty;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      request_k <= lms_count - 1'b1;
+      request_block_loaded <= 1'b0;
+    end
+    else begin
+      if (request_start) begin
+        request_block <= request_k[9:2];
+        request_block_loaded <= 1'b1;
+      end
+      if (request_name)
+        request_k <= request_k - 1'b1;
+    end
+  end
+
+  assign rf_read_enable = request_start || request_name;
+  assign rf_read_address = request_start ? 7'(64 + request_k[9:2]) : 7'(scan_position >> 3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= '0;
+      tag_start <= '0;
+    end
+    else begin
+      tag_valid <= {tag_valid[0], rf_read_enable};
+      tag_start <= {tag_start[0], request_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_p[0] <= scan_position;
+    tag_p[1] <= tag_p[0];
+    tag_k[0] <= request_k[POS_BITS-1:0];
+    tag_k[1] <= tag_k[0];
+  end
+
+  // returns
+  always_ff @(posedge clk) begin
+    if (tag_valid[1] && tag_start[1])
+      for (int s = 0; s < 4; s++)
+        start_word[s] <= rf_q[16*s +: 9];
+  end
+
+  assign arrival_name = tag_valid[1] && !tag_start[1];
+  assign name_now = rf_q[16*tag_p[1][2:1] +: 9];
+  assign stype_now = pending_valid && ((name_now < pending_name) || ((name_now == pending_name) && pending_stype));
+
+  assign write_now = (arrival_name && pending_valid) || final_write;
+  assign write_lms = final_write ? 1'b0 : (pending_stype && !stype_now);
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      pending_valid <= 1'b0;
+      final_write <= 1'b0;
+    end
+    else begin
+      if (arrival_name)
+        pending_valid <= 1'b1;
+      else if (final_write)
+        pending_valid <= 1'b0;
+      final_write <= arrival_name && (tag_k[1] == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_name) begin
+      pending_k <= tag_k[1];
+      pending_name <= name_now;
+      pending_stype <= stype_now;
+      pending_start <= start_word[tag_k[1][1:0]];
+      pending_pos <= tag_p[1];
+    end
+  end
+
+  always_comb begin
+    logic [POS_BITS-1:0] entry;
+    entry = child_base | pending_k;
+    sa_enable = '0;
+    sa_write = '0;
+    sa_address[0] = text_base[8:1] | 8'(scan_group - 1'b1);
+    sa_address[1] = text_base[8:1] | 8'(scan_group - 1'b1);
+    sa_write_data = '0;
+    sa_write_data[8:0] = pending_name;
+    sa_write_data[TEXT_STYPE_BIT] = pending_stype;
+    sa_write_data[TEXT_LMS_BIT] = write_lms;
+    sa_write_data[TEXT_START_LSB +: 9] = pending_start;
+    sa_write_data[TEXT_POS_LSB +: 9] = pending_pos;
+    if (write_now) begin
+      sa_enable[entry[0]] = 1'b1;
+      sa_write[entry[0]] = 1'b1;
+      sa_address[entry[0]] = entry[8:1];
+    end
+    else if (scan_issue && !level_zero)
+      sa_enable = 2'b11;
+  end
+
+  assign busy = scan_active || (scan_pipe != '0) || request_active || (tag_valid != '0)
+                || final_write;
+
+endmodule

@@ -1,0 +1,163 @@
+module saca_engine_control
+  import saca_engine_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // arbiter
+  input  logic                    grant,
+  output logic                    free,
+
+  // phase and its parameters
+  output logic [PHASE_BITS-1:0]   phase,
+  output logic                    phase_start,
+  output logic [ROUND_BITS-1:0]   round,
+  output logic                    level_zero,
+  output logic [POS_BITS-1:0]     text_base,
+  output logic [POS_BITS-1:0]     child_base,
+  output logic [POINTER_BITS-1:0] length,
+  output logic [POINTER_BITS-1:0] bucket_count,
+  output logic [POINTER_BITS-1:0] child_length,
+  output logic [POINTER_BITS-1:0] lms_count,
+  output logic                    mapped,
+
+  // units
+  input  logic                    receive_busy,
+  input  logic [POINTER_BITS-1:0] receive_length,
+  input  logic [POINTER_BITS-1:0] receive_bucket_count,
+  input  logic                    pack_busy,
+  input  logic                    table_busy,
+  input  logic                    seed_busy,
+  input  logic                    induce_busy,
+  input  logic                    bucket_idle,
+  input  logic                    name_busy,
+  input  logic [POINTER_BITS-1:0] name_lms_count,
+  input  logic [POINTER_BITS-1:0] name_count,
+  input  logic                    build_busy,
+  input  logic                    output_busy
+);
+
+  localparam int LEVELS = 9;
+
+  logic [LEVEL_BITS-1:0]   level;
+  logic [POINTER_BITS-1:0] length_stack [LEVELS];
+  logic [POINTER_BITS-1:0] bucket_stack [LEVELS];
+  logic [POINTER_BITS-1:0] next_bucket_count;
+  logic                    phase_done;
+  logic                    units_busy;
+
+  always_comb begin
+    case (phase)
+      PHASE_CLEAR:        units_busy = table_busy;
+      PHASE_RECEIVE:      units_busy = receive_busy || !bucket_idle;
+      PHASE_PACK:         units_busy = pack_busy || table_busy;
+      PHASE_SEED:         units_busy = seed_busy || !bucket_idle;
+      PHASE_NAME:         units_busy = name_busy;
+      PHASE_BUILD:        units_busy = build_busy;
+      PHASE_OUTPUT:       units_busy = output_busy || table_busy;
+      PHASE_FIRST_L, PHASE_FIRST_S, PHASE_MAP, PHASE_PLACE, PHASE_FINAL_L, PHASE_FINAL_S:
+                          units_busy = induce_busy;
+      default:            units_busy = table_busy;
+    endcase
+  end
+
+  assign phase_done = !phase_start && !units_busy && (phase != PHASE_FREE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PHASE_CLEAR;
+      phase_start <= 1'b1;
+    end
+    else begin
+      phase_start <= 1'b0;
+      if (phase == PHASE_FREE) begin
+        if (grant) begin
+          phase <= PHASE_RECEIVE;
+          phase_start <= 1'b1;
+        end
+      end
+      else if (phase_done) begin
+        phase_start <= 1'b1;
+        case (phase)
+          PHASE_CLEAR:         begin phase <= PHASE_FREE; phase_start <= 1'b0; end
+          PHASE_RECEIVE:       phase <= PHASE_PACK;
+          PHASE_PACK:          phase <= PHASE_FIRST_TAILS;
+          PHASE_FIRST_TAILS:   phase <= PHASE_SEED;
+          PHASE_SEED:          phase <= PHASE_FIRST_HEADS;
+          PHASE_FIRST_HEADS:   phase <= PHASE_FIRST_L;
+          PHASE_FIRST_L:       phase <= PHASE_FIRST_TAILS_S;
+          PHASE_FIRST_TAILS_S: phase <= PHASE_FIRST_S;
+          PHASE_FIRST_S:       phase <= PHASE_NAME;
+          PHASE_NAME:          phase <= (name_count < name_lms_count) ? PHASE_BUILD : PHASE_FINAL_TAILS;
+          PHASE_BUILD:         phase <= PHASE_FIRST_TAILS;
+          PHASE_MAP:           phase <= PHASE_FINAL_TAILS;
+          PHASE_FINAL_TAILS:   phase <= PHASE_PLACE;
+          PHASE_PLACE:         phase <= PHASE_FINAL_HEADS;
+          PHASE_FINAL_HEADS:   phase <= PHASE_FINAL_L;
+          PHASE_FINAL_L:       phase <= PHASE_FINAL_TAILS_S;
+          PHASE_FINAL_TAILS_S: phase <= PHASE_FINAL_S;
+          PHASE_FINAL_S:       phase <= (level == '0) ? PHASE_OUTPUT : PHASE_MAP;
+          default:             begin phase <= PHASE_FREE; phase_start <= 1'b0; end
+        endcase
+      end
+    end
+  end
+
+  assign free = (phase == PHASE_FREE);
+
+  // levels, rounds and the stack of lengths and bucket counts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level <= '0;
+      round <= '0;
+      mapped <= 1'b0;
+    end
+    else if (phase == PHASE_FREE && grant) begin
+      level <= '0;
+      round <= '0;
+      mapped <= 1'b0;
+    end
+    else if (phase_done) begin
+      case (phase)
+        PHASE_PACK:
+          round <= round + 1'b1;
+        PHASE_NAME: begin
+          round <= round + 1'b1;
+          mapped <= 1'b0;
+        end
+        PHASE_BUILD:
+          level <= level + 1'b1;
+        PHASE_FINAL_S:
+          if (level != '0) begin
+            level <= level - 1'b1;
+            round <= round + 1'b1;
+            mapped <= 1'b1;
+          end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_RECEIVE && phase_done) begin
+      length_stack[0] <= receive_length;
+      bucket_stack[0] <= receive_bucket_count;
+    end
+    if (phase == PHASE_NAME && phase_done) begin
+      lms_count <= name_lms_count;
+      next_bucket_count <= name_count;
+    end
+    if (phase == PHASE_BUILD && phase_done) begin
+      length_stack[level + 1'b1] <= lms_count;
+      bucket_stack[level + 1'b1] <= next_bucket_count;
+    end
+  end
+
+  assign length = length_stack[level];
+  assign bucket_count = bucket_stack[level];
+  assign child_length = (level == LEVEL_BITS'(LEVELS - 1)) ? '0 : length_stack[level + 1'b1];
+  assign level_zero = (level == '0);
+  assign text_base = 9'(10'd512 >> level);
+  assign child_base = 9'(9'd256 >> level);
+
+endmodule

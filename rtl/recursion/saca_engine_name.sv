@@ -1,0 +1,581 @@
+module saca_engine_name
+  import saca_engine_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    start,
+  input  logic                    level_zero,
+  input  logic [POS_BITS-1:0]     text_base,
+  input  logic [POINTER_BITS-1:0] length,
+  input  logic [ROUND_BITS-1:0]   round,
+  output logic                    busy,
+  output logic [POINTER_BITS-1:0] lms_count,
+  output logic [POINTER_BITS-1:0] name_count,
+
+  // suffix array and text
+  output logic [1:0]              sa_read_enable,
+  output logic [7:0]              sa_read_address,
+  input  logic [31:0]             sa_q [2],
+  output logic                    text_read_enable,
+  output logic [6:0]              text_read_address,
+  input  logic [63:0]             text_q,
+
+  // names at slot p/2, bucket starts of the next level at slot 256 + name
+  output logic                    rf_write_enable,
+  output logic [6:0]              rf_write_address,
+  output logic [63:0]             rf_write_mask,
+  output logic [63:0]             rf_write_data
+);
+
+  localparam int BUFFER = 8;
+
+  typedef enum logic [1:0] {
+    KIND_SHORT    = 2'd0,
+    KIND_LONG     = 2'd1,
+    KIND_SENTINEL = 2'd2
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    DECIDE_IDLE  = 3'd0,
+    DECIDE_NAME  = 3'd1,
+    DECIDE_START = 3'd2,
+    DECIDE_SLOW  = 3'd3
+  } decide_t;
+
+  typedef enum logic [2:0] {
+    SLOW_IDLE   = 3'd0,
+    SLOW_READ_Q = 3'd1,
+    SLOW_WAIT_Q = 3'd2,
+    SLOW_READ_P = 3'd3,
+    SLOW_WAIT_P = 3'd4,
+    SLOW_CHECK  = 3'd5
+  } slow_t;
+
+  logic group_width_two;
+
+  // scanner of the sorted entries, two a cycle
+  logic       scan_active;
+  logic [8:0] scan_pair;
+  logic [8:0] scan_total;
+  logic       scan_issue;
+  logic [1:0] scan_pipe;
+  logic [7:0] scan_arrival_pair [2];
+  logic [1:0] scan_lms;
+  logic       scan_push;
+  logic       scan_pop;
+  logic [19:0] scan_head;
+  logic       scan_empty;
+  logic [2:0] scan_count;
+  logic [1:0] scan_taken;
+  logic [1:0] scan_left;
+  logic       scan_slot;
+
+  // reader of the substrings
+  logic                    reader_active;
+  logic [POS_BITS-1:0]     reader_p;
+  logic [7:0]              reader_group;
+  logic [7:0]              reader_last_group;
+  logic                    reader_first;
+  logic                    reader_take;
+  logic                    reader_issue;
+  logic [1:0]              outstanding;
+  logic                    outstanding_done;
+
+  // read tags, two stages
+  logic [1:0]              tag_valid;
+  logic [1:0]              tag_slow;
+  logic [1:0]              tag_first;
+  logic [1:0]              tag_last;
+  logic [POS_BITS-1:0]     tag_p [2];
+  logic [7:0]              tag_group [2];
+
+  // substring processor
+  logic                    process_valid;
+  logic                    process_done;
+  logic signed [4:0]       k_base;
+  logic signed [4:0]       k_first;
+  logic [8:0]              current [BUFFER];
+  logic [8:0]              previous [BUFFER];
+  logic                    equal_so_far;
+  logic [8:0]              slot_name [4];
+  logic [3:0]              slot_lms;
+  logic [3:0]              slot_exists;
+  logic [3:0]              slot_end;
+  logic [3:0]              slot_term;
+  logic [3:0]              slot_keep;
+  logic [3:0]              slot_relevant;
+  logic signed [4:0]       slot_k [4];
+  logic                    group_term;
+  logic                    group_sentinel;
+  logic [2:0]              group_length;
+  logic                    group_equal;
+  logic                    finish;
+  kind_t                   finish_kind;
+
+  // results between processor and decision
+  logic                    result_push;
+  logic                    result_pop;
+  logic [POS_BITS+2+3+1-1:0] result_head;
+  logic                    result_empty;
+  logic [1:0]              result_count;
+  logic [POS_BITS-1:0]     result_p;
+  kind_t                   result_kind;
+  logic [2:0]              result_length;
+  logic                    result_equal;
+  logic [2:0]              finish_length;
+
+  // decision
+  decide_t                 decide;
+  logic                    have_previous;
+  kind_t                   previous_kind;
+  logic [2:0]              previous_length;
+  logic [POS_BITS-1:0]     previous_p;
+  logic [7:0]              name;
+  logic [7:0]              lms_index;
+  logic                    different;
+  logic                    new_name;
+  logic [7:0]              name_assigned;
+
+  // lockstep comparison of two long substrings
+  slow_t                   slow;
+  logic [3:0]              slow_wait;
+  logic [POS_BITS:0]       slow_k;
+  logic [POS_BITS:0]       slow_position;
+  logic                    slow_issue;
+  logic [POS_BITS:0]       slow_read_position;
+  logic [8:0]              slow_name_q;
+  logic                    slow_lms_q;
+  logic                    slow_end_q;
+  logic [8:0]              slow_name_p;
+  logic                    slow_lms_p;
+  logic                    slow_end_p;
+  logic                    slow_result_valid;
+  logic                    slow_result_equal;
+
+  assign group_width_two = !level_zero;
+
+  // scanner
+  always_ff @(posedge clk) begin
+    if (start) begin
+      scan_pair <= '0;
+      scan_total <= 9'((length + 1) >> 1);
+    end
+    else if (scan_issue)
+      scan_pair <= scan_pair + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      scan_active <= 1'b0;
+    else if (start)
+      scan_active <= 1'b1;
+    else if (scan_pair == scan_total)
+      scan_active <= 1'b0;
+  end
+
+  // a deeper level reads its text from the same banks, ahead of the scanner
+  assign scan_issue = scan_active && (scan_pair != scan_total)
+                      && ((scan_pipe[0] + scan_pipe[1] + scan_count) < 3'd4)
+                      && (level_zero || !(reader_issue || slow_issue));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      scan_pipe <= '0;
+    else
+      scan_pipe <= {scan_pipe[0], scan_issue};
+  end
+
+  always_ff @(posedge clk) begin
+    scan_arrival_pair[0] <= scan_pair[7:0];
+    scan_arrival_pair[1] <= scan_arrival_pair[0];
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      scan_lms[s] = entry_current(sa_q[s], round) && sa_q[s][ENTRY_LMS_BIT]
+                    && ({1'b0, scan_arrival_pair[1], 1'(s)} < length);
+  end
+
+  assign scan_push = scan_pipe[1] && (scan_lms != '0);
+
+  saca_engine_queue #(
+    .WIDTH (20),
+    .DEPTH (4)
+  ) u_scan_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (start),
+    .push      (scan_push),
+    .push_data ({scan_lms, sa_q[1][8:0], sa_q[0][8:0]}),
+    .pop       (scan_pop),
+    .head      (scan_head),
+    .empty     (scan_empty),
+    .count     (scan_count)
+  );
+
+  assign scan_left = scan_head[19:18] & ~scan_taken;
+  assign scan_slot = !scan_left[0];
+  assign scan_pop = reader_take && ((scan_left & ~(2'b01 << scan_slot)) == '0);
+
+  always_ff @(posedge clk) begin
+    if (start || scan_pop)
+      scan_taken <= '0;
+    else if (reader_take)
+      scan_taken[scan_slot] <= 1'b1;
+  end
+
+  // reader: all groups that hold the first eight symbols of the substring
+  assign reader_take = !reader_active && !scan_empty && (outstanding < 2'd2);
+  assign reader_issue = reader_active && (slow == SLOW_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reader_active <= 1'b0;
+    else if (start)
+      reader_active <= 1'b0;
+    else if (reader_take)
+      reader_active <= 1'b1;
+    else if (reader_issue && (reader_group == reader_last_group))
+      reader_active <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_take) begin
+      reader_p <= scan_head[9*scan_slot +: 9];
+      reader_first <= 1'b1;
+      if (group_width_two) begin
+        reader_group <= 8'(scan_head[9*scan_slot +: 9] >> 1);
+        reader_last_group <= 8'(({1'b0, scan_head[9*scan_slot +: 9]} + 10'd7) >> 1);
+      end
+      else begin
+        reader_group <= 8'(scan_head[9*scan_slot +: 9] >> 2);
+        reader_last_group <= 8'(({1'b0, scan_head[9*scan_slot +: 9]} + 10'd7) >> 2);
+      end
+    end
+    else if (reader_issue) begin
+      reader_group <= reader_group + 1'b1;
+      reader_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      outstanding <= '0;
+    else
+      outstanding <= outstanding + reader_take - outstanding_done;
+  end
+
+  // text port: reader or lockstep comparison
+  always_comb begin
+    logic [7:0] group;
+    group = (slow_issue) ? slow_position[8:1] : reader_group;
+    if (level_zero)
+      group = (slow_issue) ? {1'b0, slow_position[8:2]} : reader_group;
+    text_read_enable = level_zero && (reader_issue || slow_issue);
+    text_read_address = group[6:0];
+    sa_read_enable = '0;
+    sa_read_address = scan_pair[7:0];
+    if (!level_zero && (reader_issue || slow_issue)) begin
+      sa_read_enable = 2'b11;
+      sa_read_address = text_base[8:1] | group;
+    end
+    else if (scan_issue)
+      sa_read_enable = 2'b11;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= '0;
+      tag_slow <= '0;
+    end
+    else begin
+      tag_valid <= {tag_valid[0], reader_issue || slow_issue};
+      tag_slow <= {tag_slow[0], slow_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_first <= {tag_first[0], reader_first};
+    tag_last <= {tag_last[0], reader_group == reader_last_group};
+    tag_p[0] <= reader_p;
+    tag_p[1] <= tag_p[0];
+    tag_group[0] <= reader_group;
+    tag_group[1] <= tag_group[0];
+  end
+
+  // processor: symbols of one substring against those of the one before
+  assign process_valid = tag_valid[1] && !tag_slow[1];
+  assign k_first = group_width_two ? -$signed({4'b0, tag_p[1][0]}) : -$signed({3'b0, tag_p[1][1:0]});
+
+  always_comb begin
+    logic signed [4:0] base;
+    logic done;
+    base = tag_first[1] ? k_first : k_base;
+    done = !tag_first[1] && process_done;
+    group_term = 1'b0;
+    group_sentinel = 1'b0;
+    group_length = '0;
+    for (int s = 0; s < 4; s++) begin
+      text_fields_t fields;
+      logic [POS_BITS+1:0] position;
+      fields = text_decode(level_zero, text_q, sa_q[s % 2], 2'(s));
+      if (group_width_two)
+        position = {2'b0, tag_group[1], 1'(s)};
+      else
+        position = {1'b0, tag_group[1], 2'(s)};
+      slot_k[s] = base + 5'(s);
+      slot_exists[s] = !group_width_two || (s < 2);
+      slot_relevant[s] = slot_exists[s] && (slot_k[s] >= 0) && (slot_k[s] < BUFFER) && !done;
+      slot_end[s] = (position >= {1'b0, length});
+      slot_name[s] = slot_end[s] ? '0 : fields.name;
+      slot_lms[s] = !slot_end[s] && fields.lms;
+      slot_term[s] = slot_relevant[s] && (slot_end[s] || ((slot_k[s] != 0) && slot_lms[s]));
+      slot_keep[s] = slot_relevant[s] && !group_term && !slot_end[s];
+      if (slot_term[s] && !group_term) begin
+        group_sentinel = slot_end[s];
+        group_length = 3'(slot_k[s]);
+      end
+      group_term = group_term || slot_term[s];
+    end
+  end
+
+  always_comb begin
+    group_equal = 1'b1;
+    for (int s = 0; s < 4; s++)
+      if (slot_keep[s] && (slot_name[s] != previous[3'(slot_k[s])]))
+        group_equal = 1'b0;
+  end
+
+  assign finish = process_valid && !(!tag_first[1] && process_done) && (group_term || tag_last[1]);
+
+  always_comb begin
+    if (group_term && group_sentinel)
+      finish_kind = KIND_SENTINEL;
+    else if (group_term)
+      finish_kind = KIND_SHORT;
+    else
+      finish_kind = KIND_LONG;
+  end
+
+  assign finish_length = group_length;
+
+  always_ff @(posedge clk) begin
+    if (process_valid) begin
+      k_base <= (tag_first[1] ? k_first : k_base) + (group_width_two ? 5'sd2 : 5'sd4);
+      equal_so_far <= (tag_first[1] || equal_so_far) && group_equal;
+      for (int s = 0; s < 4; s++)
+        if (slot_keep[s])
+          current[3'(slot_k[s])] <= slot_name[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      process_done <= 1'b0;
+    else if (process_valid) begin
+      if (tag_first[1])
+        process_done <= finish;
+      else
+        process_done <= process_done || finish;
+    end
+  end
+
+  // the symbols of a finished substring become the reference for the next
+  always_ff @(posedge clk) begin
+    if (finish)
+      for (int k = 0; k < BUFFER; k++) begin
+        previous[k] <= current[k];
+        for (int s = 0; s < 4; s++)
+          if (slot_keep[s] && (3'(slot_k[s]) == 3'(k)))
+            previous[k] <= slot_name[s];
+      end
+  end
+
+  assign result_push = finish;
+
+  saca_engine_queue #(
+    .WIDTH (POS_BITS + 2 + 3 + 1),
+    .DEPTH (2)
+  ) u_result_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (start),
+    .push      (result_push),
+    .push_data ({tag_p[1], finish_kind, finish_length,
+                 (tag_first[1] || equal_so_far) && group_equal}),
+    .pop       (result_pop),
+    .head      (result_head),
+    .empty     (result_empty),
+    .count     (result_count)
+  );
+
+  assign result_p = result_head[6 +: POS_BITS];
+  assign result_kind = kind_t'(result_head[4 +: 2]);
+  assign result_length = result_head[1 +: 3];
+  assign result_equal = result_head[0];
+
+  // decision and names
+  always_comb begin
+    different = 1'b1;
+    if (have_previous && (result_kind == previous_kind)) begin
+      if (result_kind == KIND_SHORT)
+        different = (result_length != previous_length) || !result_equal;
+      else if (result_kind == KIND_LONG)
+        different = !slow_result_equal;
+    end
+  end
+
+  assign new_name = different;
+  assign name_assigned = !have_previous ? 8'd0 : (new_name ? name + 1'b1 : name);
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      decide <= DECIDE_IDLE;
+    else begin
+      case (decide)
+        DECIDE_IDLE:
+          if (!result_empty) begin
+            if (have_previous && (result_kind == KIND_LONG) && (previous_kind == KIND_LONG))
+              decide <= DECIDE_SLOW;
+            else
+              decide <= DECIDE_NAME;
+          end
+        DECIDE_SLOW:
+          if (slow_result_valid)
+            decide <= DECIDE_NAME;
+        DECIDE_NAME:
+          decide <= new_name ? DECIDE_START : DECIDE_IDLE;
+        default:
+          decide <= DECIDE_IDLE;
+      endcase
+    end
+  end
+
+  assign result_pop = (decide == DECIDE_NAME && !new_name) || (decide == DECIDE_START);
+  assign outstanding_done = result_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      have_previous <= 1'b0;
+      name <= '0;
+      lms_index <= '0;
+    end
+    else begin
+      if (decide == DECIDE_NAME) begin
+        have_previous <= 1'b1;
+        name <= name_assigned;
+      end
+      if (result_pop)
+        lms_index <= lms_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide == DECIDE_NAME) begin
+      previous_kind <= result_kind;
+      previous_length <= result_length;
+      previous_p <= result_p;
+    end
+  end
+
+  always_comb begin
+    rf_write_enable = (decide == DECIDE_NAME) || (decide == DECIDE_START);
+    if (decide == DECIDE_START) begin
+      rf_write_address = 7'(64 + (name >> 2));
+      rf_write_mask = 64'hFFFF << (16*name[1:0]);
+      rf_write_data = {4{8'd0, lms_index}};
+    end
+    else begin
+      rf_write_address = 7'(result_p >> 3);
+      rf_write_mask = 64'hFFFF << (16*result_p[2:1]);
+      rf_write_data = {4{8'd0, name_assigned}};
+    end
+  end
+
+  assign lms_count = {2'b0, lms_index};
+  assign name_count = have_previous ? {2'b0, name} + 1'b1 : '0;
+
+  // lockstep comparison, one position of each substring at a time
+  assign slow_issue = (slow == SLOW_READ_Q) || (slow == SLOW_READ_P);
+  assign slow_position = (slow == SLOW_READ_Q) ? {1'b0, previous_p} + slow_k : {1'b0, result_p} + slow_k;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      slow <= SLOW_IDLE;
+      slow_result_valid <= 1'b0;
+    end
+    else begin
+      slow_result_valid <= 1'b0;
+      case (slow)
+        SLOW_IDLE:
+          if (decide == DECIDE_SLOW && !slow_result_valid && !reader_issue && (tag_valid == '0)) begin
+            slow <= SLOW_READ_Q;
+            slow_k <= '0;
+          end
+        SLOW_READ_Q: begin
+          slow <= SLOW_WAIT_Q;
+          slow_wait <= 4'd1;
+        end
+        SLOW_WAIT_Q:
+          if (slow_wait == '0)
+            slow <= SLOW_READ_P;
+          else
+            slow_wait <= slow_wait - 1'b1;
+        SLOW_READ_P: begin
+          slow <= SLOW_WAIT_P;
+          slow_wait <= 4'd1;
+        end
+        SLOW_WAIT_P:
+          if (slow_wait == '0)
+            slow <= SLOW_CHECK;
+          else
+            slow_wait <= slow_wait - 1'b1;
+        SLOW_CHECK: begin
+          if (slow_end_q || slow_end_p || (slow_name_q != slow_name_p)) begin
+            slow <= SLOW_IDLE;
+            slow_result_valid <= 1'b1;
+            slow_result_equal <= 1'b0;
+          end
+          else if ((slow_k != '0) && (slow_lms_q || slow_lms_p)) begin
+            slow <= SLOW_IDLE;
+            slow_result_valid <= 1'b1;
+            slow_result_equal <= slow_lms_q && slow_lms_p;
+          end
+          else begin
+            slow <= SLOW_READ_Q;
+            slow_k <= slow_k + 1'b1;
+          end
+        end
+        default:
+          slow <= SLOW_IDLE;
+      endcase
+    end
+  end
+
+  // capture the symbol of the position read two cycles before
+  always_ff @(posedge clk) begin
+    if (slow_issue)
+      slow_read_position <= slow_position;
+  end
+
+  always_ff @(posedge clk) begin
+    text_fields_t fields;
+    logic [POS_BITS:0] position;
+    position = slow_read_position;
+    fields = text_decode(level_zero, text_q, sa_q[position[0]], position[1:0]);
+    if (slow == SLOW_WAIT_Q && slow_wait == '0) begin
+      slow_name_q <= fields.name;
+      slow_lms_q <= fields.lms;
+      slow_end_q <= (position >= {1'b0, length});
+    end
+    if (slow == SLOW_WAIT_P && slow_wait == '0) begin
+      slow_name_p <= fields.name;
+      slow_lms_p <= fields.lms;
+      slow_end_p <= (position >= {1'b0, length});
+    end
+  end
+
+  assign busy = scan_active || (scan_pipe != '0) || !scan_empty || reader_active
+                || (outstanding != '0) || (tag_valid != '0);
+
+endmodule

@@ -1,0 +1,165 @@
+module saca_engine_pack
+  import saca_engine_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    start,
+  input  logic [POINTER_BITS-1:0] length,
+  output logic                    busy,
+
+  // received names, two a cycle from the top down
+  output logic [1:0]              sa_read_enable,
+  output logic [7:0]              sa_read_address,
+  input  logic [31:0]             sa_q [2],
+
+  // typed text
+  output logic                    text_write_enable,
+  output logic [6:0]              text_write_address,
+  output logic [63:0]             text_write_data
+);
+
+  logic       issuing;
+  logic [8:0] issue_pair;
+  logic [1:0] read_pipe;
+  logic [7:0] arrival_pair [2];
+  logic       arrival;
+  logic [7:0] pair;
+
+  // right neighbour of the next pair
+  logic       have_next;
+  logic [8:0] next_name;
+  logic       next_stype;
+
+  // word being assembled
+  logic       buffer_started;
+  logic [8:0] buffer_name [4];
+  logic [3:0] buffer_stype;
+  logic [3:0] buffer_lms;
+
+  logic [8:0] high_name;
+  logic [8:0] low_name;
+  logic       high_exists;
+  logic       high_stype;
+  logic       low_stype;
+  logic       high_lms;
+  logic       pair_zero_done;
+
+  // issue
+  always_ff @(posedge clk) begin
+    if (rst)
+      issuing <= 1'b0;
+    else if (start)
+      issuing <= (length != '0);
+    else if (issuing && (issue_pair == '0))
+      issuing <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      issue_pair <= 9'((length + 1) >> 1) - 1'b1;
+    else if (issuing)
+      issue_pair <= issue_pair - 1'b1;
+  end
+
+  assign sa_read_enable = {2{issuing}};
+  assign sa_read_address = issue_pair[7:0];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_pipe <= '0;
+    else
+      read_pipe <= {read_pipe[0], issuing};
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_pair[0] <= issue_pair[7:0];
+    arrival_pair[1] <= arrival_pair[0];
+  end
+
+  assign arrival = read_pipe[1];
+  assign pair = arrival_pair[1];
+  assign busy = issuing || (read_pipe != '0) || pair_zero_done;
+
+  // the lowest word is written the cycle after its last pair
+  always_ff @(posedge clk) begin
+    if (rst)
+      pair_zero_done <= 1'b0;
+    else
+      pair_zero_done <= arrival && (pair == '0);
+  end
+
+  // types from right to left
+  assign high_name = sa_q[1][8:0];
+  assign low_name = sa_q[0][8:0];
+  assign high_exists = ({pair, 1'b1} < length);
+
+  always_comb begin
+    high_stype = 1'b0;
+    if (high_exists && have_next)
+      high_stype = (high_name < next_name) || ((high_name == next_name) && next_stype);
+    low_stype = 1'b0;
+    if (high_exists)
+      low_stype = (low_name < high_name) || ((low_name == high_name) && high_stype);
+    high_lms = high_exists && high_stype && !low_stype;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      have_next <= 1'b0;
+    else if (arrival)
+      have_next <= 1'b1;
+    if (arrival) begin
+      next_name <= low_name;
+      next_stype <= low_stype;
+    end
+  end
+
+  // word assembly, written once its lowest position knows its left neighbour
+  always_ff @(posedge clk) begin
+    if (start)
+      buffer_started <= 1'b0;
+    else if (arrival)
+      buffer_started <= 1'b1;
+    if (arrival) begin
+      if (pair[0]) begin
+        buffer_name[0] <= '0;
+        buffer_name[1] <= '0;
+        buffer_name[2] <= low_name;
+        buffer_name[3] <= high_exists ? high_name : '0;
+        buffer_stype <= {high_stype, low_stype, 2'b00};
+        buffer_lms <= {high_lms, 3'b000};
+      end
+      else begin
+        if (!buffer_started) begin
+          buffer_name[2] <= '0;
+          buffer_name[3] <= '0;
+          buffer_stype[3:2] <= 2'b00;
+          buffer_lms[3:2] <= 2'b00;
+        end
+        else
+          buffer_lms[2] <= buffer_stype[2] && !high_stype;
+        buffer_name[0] <= low_name;
+        buffer_name[1] <= high_exists ? high_name : '0;
+        buffer_stype[1:0] <= {high_stype, low_stype};
+        buffer_lms[1:0] <= {high_lms, 1'b0};
+      end
+    end
+  end
+
+  always_comb begin
+    text_write_enable = 1'b0;
+    text_write_address = pair[7:1];
+    for (int s = 0; s < 4; s++)
+      text_write_data[16*s +: 16] = {5'b0, buffer_lms[s], buffer_stype[s], buffer_name[s]};
+    if (arrival && pair[0] && buffer_started) begin
+      text_write_enable = 1'b1;
+      text_write_address = pair[7:1] + 1'b1;
+      text_write_data[TEXT_LMS_BIT] = buffer_stype[0] && !high_stype;
+    end
+    else if (pair_zero_done) begin
+      text_write_enable = 1'b1;
+      text_write_address = '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,219 @@
+module saca_engine_table
+  import saca_engine_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    start,
+  input  table_cmd_t              command,
+  input  logic                    level_zero,
+  input  logic [POS_BITS-1:0]     text_base,
+  input  logic [POINTER_BITS-1:0] bucket_count,
+  input  logic [POINTER_BITS-1:0] length,
+  output logic                    busy,
+
+  // bucket starts of level 0
+  output logic                    counts_enable,
+  output logic                    counts_write,
+  output logic [6:0]              counts_address,
+  output logic [63:0]             counts_write_data,
+  input  logic [63:0]             counts_q,
+
+  // bucket starts of a deeper level
+  output logic [1:0]              sa_read_enable,
+  output logic [7:0]              sa_read_address,
+  input  logic [31:0]             sa_q [2],
+
+  // bucket pointers
+  output logic                    rf_read_enable,
+  output logic [6:0]              rf_read_address,
+  input  logic [63:0]             rf_q,
+  output logic                    rf_write_enable,
+  output logic [6:0]              rf_write_address,
+  output logic [63:0]             rf_write_data
+);
+
+  table_cmd_t command_held;
+  logic       pair_source;
+  logic       shifted;
+  logic [7:0] word_total;
+  logic [8:0] arrival_total;
+  logic [8:0] issue_index;
+  logic [8:0] arrival_index;
+  logic [7:0] word_index;
+  logic [1:0] read_pipe;
+  logic       issue;
+  logic       arrival;
+
+  // prefix sums
+  logic                    sum_valid;
+  logic [7:0]              sum_word;
+  logic [POINTER_BITS-1:0] sum_partial [4];
+  logic [POINTER_BITS-1:0] sum_last;
+  logic [POINTER_BITS-1:0] accumulator;
+  logic [POINTER_BITS-1:0] bucket_size [4];
+
+  // history of the last eight starts read, newest last
+  logic [POINTER_BITS-1:0] history [8];
+  logic [POINTER_BITS-1:0] history_next [8];
+  logic [8:0]              arrival_for_word;
+  logic                    word_due;
+  logic [POINTER_BITS-1:0] slot_value [4];
+  logic [POINTER_BITS:0]   slot_index [4];
+
+  assign pair_source = !level_zero && (command_held != TABLE_PREFIX);
+  assign shifted = (command_held == TABLE_TAILS);
+
+  // words to write and arrivals to read
+  always_ff @(posedge clk) begin
+    if (start) begin
+      command_held <= command;
+      if (command == TABLE_CLEAR)
+        word_total <= 8'd128;
+      else
+        word_total <= 8'((bucket_count + 3) >> 2);
+    end
+  end
+
+  always_comb begin
+    if (word_total == '0)
+      arrival_total = '0;
+    else if (command_held == TABLE_PREFIX)
+      arrival_total = {1'b0, word_total};
+    else if (pair_source)
+      arrival_total = {word_total, 1'b0} + shifted;
+    else
+      arrival_total = {1'b0, word_total} + shifted;
+  end
+
+  assign issue = busy && (command_held != TABLE_CLEAR) && (issue_index < arrival_total);
+  assign arrival = read_pipe[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      read_pipe <= '0;
+    end
+    else begin
+      read_pipe <= {read_pipe[0], issue};
+      if (start)
+        busy <= 1'b1;
+      else if (word_index == word_total)
+        busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      issue_index <= '0;
+      arrival_index <= '0;
+    end
+    else begin
+      if (issue)
+        issue_index <= issue_index + 1'b1;
+      if (arrival)
+        arrival_index <= arrival_index + 1'b1;
+    end
+  end
+
+  // reads
+  assign rf_read_enable = issue && (command_held == TABLE_PREFIX);
+  assign rf_read_address = issue_index[6:0];
+  assign sa_read_enable = {2{issue && pair_source}};
+  assign sa_read_address = text_base[8:1] | issue_index[7:0];
+
+  // prefix sums of the counts, two stages
+  always_comb begin
+    for (int s = 0; s < 4; s++)
+      bucket_size[s] = rf_q[16*s +: POINTER_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    sum_word <= arrival_index[7:0];
+    sum_partial[0] <= '0;
+    sum_partial[1] <= bucket_size[0];
+    sum_partial[2] <= bucket_size[0] + bucket_size[1];
+    sum_partial[3] <= bucket_size[0] + bucket_size[1] + bucket_size[2];
+    sum_last <= bucket_size[3];
+    if (start)
+      accumulator <= '0;
+    else if (sum_valid)
+      accumulator <= accumulator + sum_partial[3] + sum_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= arrival && (command_held == TABLE_PREFIX);
+  end
+
+  assign counts_enable = sum_valid || (issue && !pair_source && (command_held != TABLE_PREFIX));
+  assign counts_write = sum_valid;
+  assign counts_address = sum_valid ? sum_word[6:0] : issue_index[6:0];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++)
+      counts_write_data[16*s +: 16] = {{(16-POINTER_BITS){1'b0}}, accumulator + sum_partial[s]};
+  end
+
+  // history and the word it completes
+  always_comb begin
+    if (pair_source) begin
+      for (int h = 0; h < 6; h++)
+        history_next[h] = history[h+2];
+      history_next[6] = {1'b0, sa_q[0][TEXT_START_LSB +: 9]};
+      history_next[7] = {1'b0, sa_q[1][TEXT_START_LSB +: 9]};
+    end
+    else begin
+      for (int h = 0; h < 4; h++) begin
+        history_next[h] = history[h+4];
+        history_next[h+4] = counts_q[16*h +: POINTER_BITS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival)
+      history <= history_next;
+  end
+
+  always_comb begin
+    if (pair_source)
+      arrival_for_word = {word_index, 1'b1} + shifted;
+    else
+      arrival_for_word = {1'b0, word_index} + shifted;
+  end
+
+  assign word_due = arrival && (command_held != TABLE_PREFIX) && (arrival_index == arrival_for_word);
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_index[s] = {word_index, 2'(s)} + shifted;
+      if (!shifted)
+        slot_value[s] = history_next[s+4];
+      else if (pair_source)
+        slot_value[s] = history_next[s+3];
+      else
+        slot_value[s] = history_next[s+1];
+      if (slot_index[s] >= {1'b0, bucket_count})
+        slot_value[s] = length;
+    end
+  end
+
+  assign rf_write_enable = busy && ((command_held == TABLE_CLEAR) || word_due);
+  assign rf_write_address = word_index[6:0];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++)
+      rf_write_data[16*s +: 16] = (command_held == TABLE_CLEAR) ? 16'd0
+                                  : {{(16-POINTER_BITS){1'b0}}, slot_value[s]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      word_index <= '0;
+    else if (rf_write_enable || (sum_valid && busy))
+      word_index <= word_index + 1'b1;
+  end
+
+endmodule
