@@ -34,7 +34,7 @@ VERSIONS := $(TOOL_VERSIONS)
 
 # a stage's stamp changes only when the content of its inputs or settings does
 define stamp
-mkdir -p $(@D)/logs $(@D)/reports
+mkdir -p $(@D)
 { echo '$(VERSIONS) $(1)'; cat $(filter-out FORCE,$^) $(2); } | sha256sum > $@.new
 if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
@@ -55,6 +55,7 @@ $(BUILD)/%/synth.sum: $$(call rtl_of,$$*) $$(call sdc_of,$$*) tools/synth.tcl FO
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	@echo "synthesis of $*"
+	@mkdir -p $(@D)/logs $(@D)/reports
 	@rm -rf $(@D)/synth && mkdir -p $(@D)/synth
 	@SYNTH_TOP=$(call top_of,$*) SYNTH_OUT=$(@D)/synth SYNTH_THREADS=$(THREADS) \
 	SYNTH_RTL="$(call rtl_of,$*)" SYNTH_SDC="$(call sdc_of,$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
@@ -75,7 +76,7 @@ layout_env = LEVEL=$* TOP=$(call top_of,$*) LEVEL_DIR=$(BUILD)/$* SDC="$(call sd
   SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   MACRO_LEFS="$(call sram_lefs,$*) $(filter %.lef,$(call partition_views,$*))" \
   MACRO_LIBS="$(call sram_libs,$*)" PARTITION_DIR="$(BUILD)" PARTITIONS="$(if $(filter saca_tile,$*),$(PARTITIONS))" \
-  TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS)
+  ABSTRACT_SDC="$(filter-out %drivers.sdc,$(call sdc_of,$*))" TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS)
 
 # stage, script, database read
 define layout_stage
@@ -84,6 +85,7 @@ $(BUILD)/%/$(1).sum: $(BUILD)/%/$(3) flow/$(2) $(FLOW_COMMON) $$$$(call level_fi
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sum
 	@echo "$(1) of $$*"
+	@mkdir -p $(BUILD)/$$*/logs $(BUILD)/$$*/reports
 	@STAGE=$(1) INPUT=$(BUILD)/$$*/$(3) $$(layout_env) $$(call run_layout,flow/$(2),$(BUILD)/$$*/logs/$(1))
 endef
 
@@ -106,9 +108,11 @@ $(BUILD)/%/abstract/done: $(BUILD)/%/abstract/views.sum
 	done
 	touch $@
 
-$(BUILD)/%/abstract/saca_lane.lef $(BUILD)/%/abstract/saca_lane_SS.lib $(BUILD)/%/abstract/saca_lane_TT.lib $(BUILD)/%/abstract/saca_lane_FF.lib \
-$(BUILD)/%/abstract/saca_recursion.lef $(BUILD)/%/abstract/saca_recursion_SS.lib $(BUILD)/%/abstract/saca_recursion_TT.lib $(BUILD)/%/abstract/saca_recursion_FF.lib: $(BUILD)/%/abstract/done
-	@test -f $@
+define partition_views_rule
+$(BUILD)/$(1)/abstract/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(c).lib): $(BUILD)/$(1)/abstract/done
+	@test -f $$@
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call partition_views_rule,$(p))))
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -29,7 +29,8 @@ proc place_macro_at {inst x y orientation} {
 
 read_verilog $::env(INPUT)
 link_design $top
-load_constraints
+load_constraints $::env(SDC)
+check_timing_setup
 
 # outline: core and die coincide, so memories and pins sit on the edge
 initialize_floorplan -site $site \

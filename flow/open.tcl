@@ -27,13 +27,13 @@ foreach partition $::env(PARTITIONS) {
 
 proc load_stage {} {
   read_db $::env(INPUT)
-  load_constraints
+  load_constraints $::env(SDC)
 }
 
 # a constraint that names nothing stops the flow
-proc load_constraints {} {
+proc load_constraints {files} {
   with_output_to_variable messages {
-    foreach sdc $::env(SDC) {
+    foreach sdc $files {
       read_sdc $sdc
     }
   }
@@ -46,14 +46,37 @@ proc load_constraints {} {
   source $::platform/setRC.tcl
 }
 
-# an endpoint or register left untimed stops the flow
+# an endpoint without a setup check, an unclocked register or a loop stops
+# the flow; asynchronous inputs bounded by a maximum delay alone keep no hold
+# check, which is meant
 proc check_timing_setup {} {
   with_output_to_variable report {
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+    check_setup -verbose -no_clock -multiple_clock -loops
   }
   if {[string trim $report] ne ""} {
     puts $report
-    fail "timing setup is incomplete (unconstrained endpoints, unclocked registers or loops above)"
+    fail "unclocked registers, registers on several clocks or loops (above)"
+  }
+  with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints
+  }
+  set untimed {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object eq "" || [llength [find_timing_paths -to $object -path_delay max]] == 0} {
+      lappend untimed $name
+    }
+  }
+  if {[llength $untimed] > 0} {
+    puts "unconstrained endpoints:\n  [join $untimed "\n  "]"
+    fail "[llength $untimed] unconstrained endpoints"
   }
 }
 

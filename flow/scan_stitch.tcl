@@ -32,8 +32,14 @@ foreach inst [$block getInsts] {
   dict lappend domains [get_property [lindex $clocks 0] full_name] $inst
 }
 
-# chains of each domain, in the order of the scan ports
-set chain 0
+# chains of each domain, in the order of the scan ports; a level's own
+# chains are its last scan ports, after those of the partitions it holds
+set scan_ports [llength [get_ports scan_in*]]
+set own_chains 0
+foreach {domain count} $scan_domains {
+  incr own_chains $count
+}
+set chain [expr {$scan_ports - $own_chains}]
 set record [open $level_dir/reports/scan_chains.tsv w]
 puts $record "chain\tdomain\tposition\tinstance"
 set die [$block getDieArea]
@@ -118,8 +124,8 @@ foreach {domain count} $scan_domains {
   }
 }
 close $record
-if {$chain != [llength [get_ports scan_in*]]} {
-  fail "$chain chains stitched for [llength [get_ports scan_in*]] scan inputs"
+if {$chain != $scan_ports || $own_chains > $scan_ports} {
+  fail "$own_chains chains do not end at the last of $scan_ports scan inputs"
 }
 
 # tie cells that fed only the scan outputs

@@ -3,10 +3,17 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 
-# partitions are placed at the top on this grid, so that their pins sit on the
-# top's tracks (M5 0.048, M7 0.064, rows 0.270, M4 0.048)
-set partition_grid_x 1.728
-set partition_grid_y 2.160
+# the tile plan: partition outlines and the top's channels
+set lane_width 70.848
+set lane_height 159.840
+set recursion_width 224.640
+set recursion_height 49.680
+set channel 12.0
+
+# partitions sit at the top on a grid of sites and M5 tracks, so that their
+# M5 pins meet the top's tracks; their widths are multiples of it
+set partition_grid_x 0.432
+set partition_grid_y 0.270
 
 # taps, as the kit's rule of 30 um allows
 set tap_cell TAPCELL_ASAP7_75t_R

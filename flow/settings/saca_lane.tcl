@@ -1,6 +1,6 @@
 # outline: tall, two columns of three 42 um memories
-set core_width 70.848
-set core_height 159.840
+set core_width $lane_width
+set core_height $lane_height
 set target_utilization 0.46
 
 # routing

@@ -1,0 +1,18 @@
+# outline: wide, one row of memories along the south edge
+set core_width $recursion_width
+set core_height $recursion_height
+set target_utilization 0.52
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# pins, all on the north edge toward the spine
+set pin_edge top
+set pin_layer M5
+
+# placement
+set place_density 0.65
+
+# scan: clock domain and its chains, in the order of scan_in
+set scan_domains {clk 4}
