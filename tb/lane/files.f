@@ -19,3 +19,6 @@ rtl/lane/saca_lane_seeder.sv
 rtl/lane/saca_lane_drain.sv
 rtl/lane/saca_lane_control.sv
 rtl/lane/saca_lane.sv
+tb/lane/saca_lane_ref_pkg.sv
+tb/lane/saca_lane_step_check.sv
+tb/lane/saca_lane_tb.sv

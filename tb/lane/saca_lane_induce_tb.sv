@@ -353,7 +353,7 @@ module saca_lane_induce_tb;
     sort_text(text);
 
     $display("errors %0d", errors);
-    $display(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+    $display("%s", (errors == 0) ? "BENCH PASS" : "BENCH FAIL");
     $finish;
   end
 

@@ -90,6 +90,8 @@ module saca_lane_tb;
 
   initial begin
     #1;
+    if ($test$plusargs("test=exhaustive"))
+      watchdog_cycles = 100000000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     while (cycle < watchdog_cycles)
       tick();
