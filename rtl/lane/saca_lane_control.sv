@@ -63,12 +63,17 @@ module saca_lane_control
   // each phase launches its units once, then waits for them
   assign prefix_start = ~launched & ((phase == PHASE_COUNTS) | (phase == PHASE_HEADS) | (phase == PHASE_TAILS));
   assign typing_start = ~launched & (phase == PHASE_TYPING);
-  assign naming_start = ~launched & (phase == PHASE_NAMING);
+  // a block without LMS positions has nothing to name or to seed
+  logic no_lms;
+
+  assign no_lms = lms_count == 10'd0;
+  assign naming_start = ~launched & (phase == PHASE_NAMING) & ~no_lms;
   assign sending_start = ~launched & (phase == PHASE_SENDING);
   assign seeding_start = ~launched & (phase == PHASE_SEEDING);
   assign drain_start = (phase == PHASE_HANDOFF) & ~drain_busy;
-  assign induce_start = ~launched & ((phase == PHASE_SCAN_L) | (phase == PHASE_SCAN_S) | (phase == PHASE_NAMING)
-                                     | (phase == PHASE_SENDING) | (phase == PHASE_SEEDING) | (phase == PHASE_MOVE));
+  assign induce_start = ~launched & ((phase == PHASE_SCAN_L) | (phase == PHASE_SCAN_S)
+                                     | (((phase == PHASE_NAMING) | (phase == PHASE_MOVE)) & ~no_lms)
+                                     | (phase == PHASE_SENDING) | (phase == PHASE_SEEDING));
 
   always_comb begin
     prefix_operation = 2'd2;
@@ -140,11 +145,11 @@ module saca_lane_control
         next_phase = induce_final ? PHASE_HANDOFF : PHASE_NAMING;
       end
       PHASE_NAMING, PHASE_SENDING: begin
-        phase_done = settled & unit_done & ~induce_busy;
+        phase_done = (settled & unit_done & ~induce_busy) | ((phase == PHASE_NAMING) & no_lms);
         next_phase = (phase == PHASE_NAMING) ? PHASE_TAILS : PHASE_SEEDING;
       end
       PHASE_MOVE: begin
-        phase_done = settled & ~induce_busy;
+        phase_done = (settled & ~induce_busy) | no_lms;
         next_phase = PHASE_HEADS;
       end
       PHASE_SEEDING: begin
@@ -192,7 +197,7 @@ module saca_lane_control
       end
       if (phase == PHASE_NAMING && phase_done) begin
         induce_final <= 1'b1;
-        unique_names <= name_count == lms_count;
+        unique_names <= no_lms | (name_count == lms_count);
       end
       if ((phase == PHASE_MOVE || phase == PHASE_SEEDING) && phase_done)
         seeded <= 1'b1;

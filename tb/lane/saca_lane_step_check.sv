@@ -206,7 +206,7 @@ module saca_lane_step_check
     if (phase == PHASE_HANDOFF && u_drain.start) begin
       int own;
       own = 0;
-      if (test_name == "genomic" || test_name == "runheavy" || test_name == "workload") begin
+      if (test_name == "genomic" || test_name == "runheavy" || test_name == "homopolymer" || test_name == "workload") begin
         foreach (phase_cycles[label]) begin
           $display("FIGURE lane_cycles_%s %0d", label, phase_cycles[label]);
           if (label != "wait_for_drain")
@@ -227,7 +227,12 @@ module saca_lane_step_check
                scans, steps, chains, flushes, deepest_queue, step_errors);
   end
 
+  // the conflict run must fill a write queue to its limit
   final begin
+    if (test_name == "random" && deepest_queue < 3) begin
+      $display("step check: no write queue reached three entries in the bank-conflict run");
+      $display("BENCH FAIL");
+    end
     if (step_errors != 0) begin
       $display("step check: %0d errors", step_errors);
       $display("BENCH FAIL");

@@ -106,6 +106,7 @@ module saca_lane_tb;
     int         sent;
     bit         truncated;
     int         load_cycle;
+    bit         unordered;
   } block_t;
 
   block_t expected[$];
@@ -168,6 +169,7 @@ module saca_lane_tb;
       block.sent = n;
       block.truncated = n > 1024;
       block.load_cycle = cycle;
+      block.unordered = 1'b0;
       expected.push_back(block);
       n = item.symbols.size();
       if (n == 0) begin
@@ -203,6 +205,7 @@ module saca_lane_tb;
   int order_first_delay = 0;
   int order_gap = 0;
   int reduced_strings = 0;
+  bit corrupt_order = 1'b0;
 
   initial begin
     forever begin
@@ -241,6 +244,12 @@ module saca_lane_tb;
       end
       reduced_strings++;
       order = suffix_array(reduced);
+      if (corrupt_order) begin
+        order[m / 2] = m;
+        corrupt_order = 1'b0;
+        if (expected.size() != 0)
+          expected[0].unordered = 1'b1;
+      end
       repeat (order_first_delay) tick();
       for (int k = 0; k < m; k++) begin
         bit taken;
@@ -272,6 +281,12 @@ module saca_lane_tb;
     if (entries.size() != expected_entries) begin
       fail($sformatf("block %0d of %0d symbols: %0d entries drained, %0d expected",
                      drained_blocks, n, entries.size(), expected_entries));
+      return;
+    end
+    if (block.unordered) begin
+      for (int k = 0; k < entries.size(); k++)
+        if (entries[k][ENTRY_VALID_BIT] != (k < n))
+          fail($sformatf("block %0d after a bad order: entry %0d has the wrong valid flag", drained_blocks, k));
       return;
     end
     for (int k = 0; k < entries.size(); k++) begin
@@ -523,6 +538,9 @@ module saca_lane_tb;
         end
         figure_block("run_heavy_genomic", text);
       end
+      "homopolymer": begin
+        figure_block("one_symbol", periodic_text(1024, "A"));
+      end
       "workload": begin
         for (int k = 0; k < 4; k++)
           send_block(genomic_text(1024, 8, 8));
@@ -541,6 +559,18 @@ module saca_lane_tb;
       end
       "exhaustive": begin
         exhaustive(exhaustive_length);
+      end
+      "error": begin
+        corrupt_order = 1'b1;
+        send_block(genomic_text(1024, 8, 8));
+        wait_idle();
+        if (!status_error)
+          fail("status_error stays low after an order with an index out of range");
+        reset_lane(4);
+        if (status_error)
+          fail("status_error stays set after the reset");
+        send_block(genomic_text(600, 8, 8));
+        wait_idle();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
