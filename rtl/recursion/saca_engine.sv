@@ -112,18 +112,20 @@ module saca_engine
   scan_mode_t                  induce_mode;
   logic [POINTER_BITS-1:0]     induce_count;
   logic                        induce_busy;
-  logic [1:0]                  induce_sa_read_enable;
-  logic [7:0]                  induce_sa_read_address [2];
+  logic [1:0]                  induce_sa_enable;
+  logic [1:0]                  induce_sa_write;
+  logic [7:0]                  induce_sa_address [2];
+  logic [31:0]                 induce_sa_write_data [2];
   logic                        induce_text_read_enable;
   logic [6:0]                  induce_text_read_address;
-  logic signed [SLOT_BITS-1:0] next_slot;
+  logic signed [SLOT_BITS-1:0] fetch_reach;
   logic                        induce_step_valid;
   bucket_op_t                  induce_step_op;
-  logic                        induce_step_write;
   logic                        induce_step_plain;
   logic [8:0]                  induce_step_bucket;
   logic [POS_BITS-1:0]         induce_step_value;
   logic                        induce_step_lms;
+  logic                        induce_step_left_stype;
   logic signed [SLOT_BITS-1:0] induce_step_slot;
 
   // bucket
@@ -134,6 +136,7 @@ module saca_engine
   logic [8:0]                  step_bucket;
   logic [POS_BITS-1:0]         step_value;
   logic                        step_lms;
+  logic                        step_left_stype;
   logic signed [SLOT_BITS-1:0] step_slot;
   logic                        bucket_rf_read_enable;
   logic [6:0]                  bucket_rf_read_address;
@@ -331,8 +334,10 @@ module saca_engine
     .filter_enable     (!mapped),
     .filter_round      (round - 1'b1),
     .busy              (induce_busy),
-    .sa_read_enable    (induce_sa_read_enable),
-    .sa_read_address   (induce_sa_read_address),
+    .sa_enable         (induce_sa_enable),
+    .sa_write          (induce_sa_write),
+    .sa_address        (induce_sa_address),
+    .sa_write_data     (induce_sa_write_data),
     .sa_q              (sa_q),
     .text_read_enable  (induce_text_read_enable),
     .text_read_address (induce_text_read_address),
@@ -343,14 +348,14 @@ module saca_engine
     .flush             (flush),
     .flush_slot        (flush_slot),
     .bucket_idle       (bucket_idle),
-    .next_slot         (next_slot),
+    .fetch_reach       (fetch_reach),
     .step_valid        (induce_step_valid),
     .step_op           (induce_step_op),
-    .step_write        (induce_step_write),
     .step_plain        (induce_step_plain),
     .step_bucket       (induce_step_bucket),
     .step_value        (induce_step_value),
     .step_lms          (induce_step_lms),
+    .step_left_stype   (induce_step_left_stype),
     .step_slot         (induce_step_slot)
   );
 
@@ -358,11 +363,12 @@ module saca_engine
   always_comb begin
     step_valid = induce_step_valid && scan_phase;
     step_op = induce_step_op;
-    step_write = induce_step_write;
+    step_write = 1'b1;
     step_plain = induce_step_plain;
     step_bucket = induce_step_bucket;
     step_value = induce_step_value;
     step_lms = induce_step_lms;
+    step_left_stype = induce_step_left_stype;
     step_slot = induce_step_slot;
     if (phase == PHASE_RECEIVE) begin
       step_valid = receive_step_valid;
@@ -379,6 +385,7 @@ module saca_engine
       step_bucket = seed_step_bucket;
       step_value = seed_step_value;
       step_lms = 1'b1;
+      step_left_stype = 1'b0;
     end
   end
 
@@ -389,7 +396,7 @@ module saca_engine
     .hazard_enable    ((phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S) || (phase == PHASE_PLACE)
                        || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S)),
     .scan_backward    (induce_mode != SCAN_L),
-    .next_slot        (next_slot),
+    .fetch_reach      (fetch_reach),
     .step_valid       (step_valid),
     .step_op          (step_op),
     .step_write       (step_write),
@@ -397,6 +404,7 @@ module saca_engine
     .step_bucket      (step_bucket),
     .step_value       (step_value),
     .step_lms         (step_lms),
+    .step_left_stype  (step_left_stype),
     .step_slot        (step_slot),
     .rf_read_enable   (bucket_rf_read_enable),
     .rf_read_address  (bucket_rf_read_address),
@@ -491,7 +499,13 @@ module saca_engine
         sa_enable[b] = pack_sa_read_enable[b];
         sa_address[b] = pack_sa_read_address;
       end
-      else if ((scan_phase || (phase == PHASE_SEED)) && write_valid && (write_slot[0] == 1'(b))) begin
+      else if (scan_phase) begin
+        sa_enable[b] = induce_sa_enable[b];
+        sa_write[b] = induce_sa_write[b];
+        sa_address[b] = induce_sa_address[b];
+        sa_write_data[b] = induce_sa_write_data[b];
+      end
+      else if ((phase == PHASE_SEED) && write_valid && (write_slot[0] == 1'(b))) begin
         sa_enable[b] = 1'b1;
         sa_write[b] = 1'b1;
         sa_address[b] = write_slot[8:1];
@@ -499,10 +513,6 @@ module saca_engine
       else if (phase == PHASE_SEED) begin
         sa_enable[b] = seed_sa_read_enable[b];
         sa_address[b] = seed_sa_read_address;
-      end
-      else if (scan_phase) begin
-        sa_enable[b] = induce_sa_read_enable[b];
-        sa_address[b] = induce_sa_read_address[b];
       end
       else if (phase == PHASE_NAME) begin
         sa_enable[b] = name_sa_read_enable[b];

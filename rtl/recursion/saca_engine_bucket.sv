@@ -6,7 +6,7 @@ module saca_engine_bucket
   input  logic [ROUND_BITS-1:0]       round,
   input  logic                        hazard_enable,
   input  logic                        scan_backward,
-  input  logic signed [SLOT_BITS-1:0] next_slot,
+  input  logic signed [SLOT_BITS-1:0] fetch_reach,
 
   // step from the text stage
   input  logic                        step_valid,
@@ -16,6 +16,7 @@ module saca_engine_bucket
   input  logic [8:0]                  step_bucket,
   input  logic [POS_BITS-1:0]         step_value,
   input  logic                        step_lms,
+  input  logic                        step_left_stype,
   input  logic signed [SLOT_BITS-1:0] step_slot,
 
   // bucket pointer register file
@@ -52,6 +53,7 @@ module saca_engine_bucket
   logic [8:0]                  read_bucket;
   logic [POS_BITS-1:0]         read_value;
   logic                        read_lms;
+  logic                        read_left_stype;
   logic signed [SLOT_BITS-1:0] read_slot;
 
   // update stage
@@ -62,6 +64,7 @@ module saca_engine_bucket
   logic [8:0]                  update_bucket;
   logic [POS_BITS-1:0]         update_value;
   logic                        update_lms;
+  logic                        update_left_stype;
   logic signed [SLOT_BITS-1:0] update_slot;
   logic                        update_from_last;
   logic                        update_from_second;
@@ -91,6 +94,7 @@ module saca_engine_bucket
     read_bucket <= step_bucket;
     read_value <= step_value;
     read_lms <= step_lms;
+    read_left_stype <= step_left_stype;
     read_slot <= step_slot;
     update_op <= read_op;
     update_write <= read_write;
@@ -98,6 +102,7 @@ module saca_engine_bucket
     update_bucket <= read_bucket;
     update_value <= read_value;
     update_lms <= read_lms;
+    update_left_stype <= read_left_stype;
     update_slot <= read_slot;
     update_from_last <= update_touches && (update_bucket == read_bucket);
     update_from_second <= last_valid && (last_bucket == read_bucket);
@@ -158,17 +163,18 @@ module saca_engine_bucket
   end
 
   // A resolved write address is compared with the slots of every younger
-  // step in flight, which lie between this step's slot and the next fetch.
+  // step in flight, which lie between this step's slot and the farthest
+  // slot fetched this cycle.
   // The pointer is compared, not the target, to keep the decrement off the
   // flush path: target = pointer in the L scan, pointer - 1 otherwise.
   always_comb begin
     if (scan_backward) begin
-      range_low = next_slot;
+      range_low = fetch_reach;
       range_high = update_slot;
     end
     else begin
       range_low = update_slot;
-      range_high = next_slot;
+      range_high = fetch_reach;
     end
   end
 
@@ -181,7 +187,7 @@ module saca_engine_bucket
     if (update_plain)
       write_data <= {{(32-POS_BITS){1'b0}}, update_value};
     else
-      write_data <= entry_word(round, update_lms, update_value);
+      write_data <= entry_word(round, update_lms, update_left_stype, update_value);
   end
 
   always_ff @(posedge clk) begin

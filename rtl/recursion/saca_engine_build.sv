@@ -257,6 +257,7 @@ module saca_engine_build
     sa_write_data[8:0] = pending_name;
     sa_write_data[TEXT_STYPE_BIT] = pending_stype;
     sa_write_data[TEXT_LMS_BIT] = write_lms;
+    sa_write_data[TEXT_LEFT_BIT] = final_write ? 1'b0 : stype_now;
     sa_write_data[TEXT_START_LSB +: 9] = pending_start;
     sa_write_data[TEXT_POS_LSB +: 9] = pending_pos;
     if (write_now) begin

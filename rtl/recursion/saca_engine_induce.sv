@@ -15,9 +15,11 @@ module saca_engine_induce
   input  logic [ROUND_BITS-1:0]       filter_round,
   output logic                        busy,
 
-  // suffix-array and text reads
-  output logic [1:0]                  sa_read_enable,
-  output logic [7:0]                  sa_read_address [2],
+  // suffix-array banks and text
+  output logic [1:0]                  sa_enable,
+  output logic [1:0]                  sa_write,
+  output logic [7:0]                  sa_address [2],
+  output logic [31:0]                 sa_write_data [2],
   input  logic [31:0]                 sa_q [2],
   output logic                        text_read_enable,
   output logic [6:0]                  text_read_address,
@@ -30,58 +32,72 @@ module saca_engine_induce
   input  logic                        flush,
   input  logic signed [SLOT_BITS-1:0] flush_slot,
   input  logic                        bucket_idle,
-  output logic signed [SLOT_BITS-1:0] next_slot,
+  output logic signed [SLOT_BITS-1:0] fetch_reach,
   output logic                        step_valid,
   output bucket_op_t                  step_op,
-  output logic                        step_write,
   output logic                        step_plain,
   output logic [8:0]                  step_bucket,
   output logic [POS_BITS-1:0]         step_value,
   output logic                        step_lms,
+  output logic                        step_left_stype,
   output logic signed [SLOT_BITS-1:0] step_slot
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int WRITE_DEPTH = 4;
 
-  logic active;
-  logic backward;
-  logic fetch_more;
-  logic fetch_sentinel;
-  logic fetch_forward;
-  logic fetch_bank;
-  logic fetch_blocked;
-  logic fetch_credit;
-  logic fetch_issue;
+  logic                        active;
+  logic                        backward;
+  logic signed [SLOT_BITS-1:0] next_slot;
+  logic signed [SLOT_BITS-1:0] step_direction;
+  logic signed [SLOT_BITS-1:0] fetch_after;
+
+  // write queues, one a bank
+  logic [WRITE_DEPTH-1:0]  write_queue_valid [2];
+  logic [POS_BITS-1:0]     write_queue_slot [2][WRITE_DEPTH];
+  logic [31:0]             write_queue_data [2][WRITE_DEPTH];
+  logic [1:0]              write_queue_full;
+  logic [1:0]              write_queue_empty;
+  logic [1:0]              drain;
+
+  // bank use this cycle
+  logic                    text_issue;
+  logic                    text_bank;
+  logic [1:0]              bank_taken;
+
+  // fetch of up to two slots
+  logic                        fetch_sentinel;
+  logic [1:0]                  fetch_in_range;
+  logic signed [SLOT_BITS-1:0] fetch_slot [2];
+  logic [1:0]                  fetch_forward;
+  logic [31:0]                 fetch_forward_data [2];
+  logic [1:0]                  fetch_ready;
+  logic [1:0]                  fetch_issue;
+  logic [2:0]                  in_flight;
+  logic [2:0]                  fetch_space;
 
   // fetch return stages
-  logic                        return_valid;
-  logic signed [SLOT_BITS-1:0] return_slot;
+  logic [1:0]                  return_valid;
+  logic signed [SLOT_BITS-1:0] return_slot [2];
   logic                        return_sentinel;
-  logic                        return_forward;
-  logic [31:0]                 return_forward_data;
-  logic                        decode_valid;
-  logic signed [SLOT_BITS-1:0] decode_slot;
+  logic [1:0]                  return_forward;
+  logic [31:0]                 return_forward_data [2];
+  logic [1:0]                  decode_valid;
+  logic signed [SLOT_BITS-1:0] decode_slot [2];
   logic                        decode_sentinel;
-  logic                        decode_forward;
-  logic [31:0]                 decode_forward_data;
+  logic [1:0]                  decode_forward;
+  logic [31:0]                 decode_forward_data [2];
+  logic [1:0]                  decode_need;
+  logic [POS_BITS-1:0]         decode_j [2];
 
-  logic [31:0]                 decode_word;
-  logic                        decode_need;
-  logic [POS_BITS-1:0]         decode_j;
-
-  // step queue between the fetch and the text read
-  logic                                   queue_push;
-  logic                                   queue_pop;
-  logic [QUEUE_DEPTH-1:0]                 queue_valid;
-  logic signed [SLOT_BITS-1:0]            queue_slot [QUEUE_DEPTH];
-  logic [POS_BITS-1:0]                    queue_j [QUEUE_DEPTH];
-  logic                                   queue_empty;
-  logic [2:0]                             queue_count;
-  logic signed [SLOT_BITS-1:0]            head_slot;
-  logic [POS_BITS-1:0]                    head_j;
-  logic                                   text_bank;
-  logic                                   text_blocked;
-  logic                                   text_issue;
+  // steps waiting for their text read, oldest first
+  logic [QUEUE_DEPTH-1:0]      queue_valid;
+  logic signed [SLOT_BITS-1:0] queue_slot [QUEUE_DEPTH];
+  logic [POS_BITS-1:0]         queue_j [QUEUE_DEPTH];
+  logic [2:0]                  queue_count;
+  logic                        queue_empty;
+  logic signed [SLOT_BITS-1:0] head_slot;
+  logic [POS_BITS-1:0]         head_j;
 
   // text stages
   logic                        text_valid;
@@ -91,47 +107,87 @@ module saca_engine_induce
   logic signed [SLOT_BITS-1:0] symbol_slot;
   logic [POS_BITS-1:0]         symbol_j;
   text_fields_t                symbol;
-  logic                        symbol_induce;
 
   assign backward = (mode == SCAN_S) || (mode == SCAN_PLACE);
+  assign step_direction = backward ? -1 : 1;
 
   // a flush removes the steps at and beyond the refetch slot
   function automatic logic killed(input logic signed [SLOT_BITS-1:0] slot);
     return flush && (backward ? (slot <= flush_slot) : (slot >= flush_slot));
   endfunction
 
-  // fetch
+  function automatic logic in_scan(input logic signed [SLOT_BITS-1:0] slot);
+    return (slot >= 0) && (slot < $signed({1'b0, count}));
+  endfunction
+
+  // write queues: a full queue drains first, otherwise a bank writes when
+  // neither the text read nor the fetch needs it
   always_comb begin
-    if (backward)
-      fetch_more = (next_slot >= 0);
-    else
-      fetch_more = (next_slot < $signed({1'b0, count}));
+    for (int b = 0; b < 2; b++) begin
+      write_queue_full[b] = write_queue_valid[b][WRITE_DEPTH-1];
+      write_queue_empty[b] = !write_queue_valid[b][0];
+    end
   end
 
-  assign fetch_sentinel = (next_slot < 0);
-  assign fetch_forward = write_valid && (write_slot == next_slot[POS_BITS-1:0]);
-  assign fetch_bank = next_slot[0];
-  assign fetch_credit = (return_valid + decode_valid + queue_count) < QUEUE_DEPTH;
+  assign text_bank = head_j[0];
+  assign text_issue = !queue_empty && (text_level_zero || !write_queue_full[text_bank]);
 
-  // the write stage owns its bank first, the text read of a deeper level second
   always_comb begin
-    fetch_blocked = 1'b0;
-    if (write_valid && (write_slot[0] == fetch_bank))
-      fetch_blocked = 1'b1;
-    if (!text_level_zero && !queue_empty && (text_bank == fetch_bank))
-      fetch_blocked = 1'b1;
+    bank_taken = write_queue_full;
+    if (text_issue && !text_level_zero)
+      bank_taken[text_bank] = 1'b1;
   end
 
-  assign fetch_issue = active && fetch_more && fetch_credit
-                       && (fetch_sentinel || fetch_forward || !fetch_blocked);
+  // fetch: the next slot, and the one after it when its bank is free too
+  assign fetch_sentinel = (mode == SCAN_L) && (next_slot < 0);
+  assign fetch_slot[0] = next_slot;
+  assign fetch_slot[1] = next_slot + step_direction;
+  assign in_flight = return_valid[0] + return_valid[1] + decode_valid[0] + decode_valid[1];
+  assign fetch_space = 3'(QUEUE_DEPTH) - queue_count;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      logic [1:0] bank;
+      fetch_in_range[f] = in_scan(fetch_slot[f]);
+      fetch_forward[f] = 1'b0;
+      fetch_forward_data[f] = write_data;
+      bank = {1'b0, fetch_slot[f][0]};
+      for (int e = 0; e < WRITE_DEPTH; e++)
+        if (write_queue_valid[fetch_slot[f][0]][e]
+            && (write_queue_slot[fetch_slot[f][0]][e] == fetch_slot[f][POS_BITS-1:0])) begin
+          fetch_forward[f] = 1'b1;
+          fetch_forward_data[f] = write_queue_data[fetch_slot[f][0]][e];
+        end
+      if (write_valid && (write_slot == fetch_slot[f][POS_BITS-1:0])) begin
+        fetch_forward[f] = 1'b1;
+        fetch_forward_data[f] = write_data;
+      end
+      fetch_ready[f] = fetch_forward[f] || !bank_taken[bank[0]];
+    end
+  end
+
+  always_comb begin
+    fetch_issue = '0;
+    if (active && (in_flight + 3'd2 <= fetch_space)) begin
+      if (fetch_sentinel)
+        fetch_issue[0] = 1'b1;
+      else if (fetch_in_range[0] && fetch_ready[0]) begin
+        fetch_issue[0] = 1'b1;
+        fetch_issue[1] = fetch_in_range[1] && fetch_ready[1];
+      end
+    end
+  end
+
+  assign fetch_reach = next_slot + step_direction;
 
   always_ff @(posedge clk) begin
     if (rst)
       active <= 1'b0;
     else if (start)
       active <= 1'b1;
-    else if (active && !fetch_more && !return_valid && !decode_valid && queue_empty
-             && !text_valid && !symbol_valid && bucket_idle)
+    else if (active && !fetch_in_range[0] && !fetch_sentinel && (return_valid == '0)
+             && (decode_valid == '0) && queue_empty && !text_valid && !symbol_valid
+             && bucket_idle && write_queue_empty[0] && write_queue_empty[1])
       active <= 1'b0;
   end
 
@@ -144,30 +200,92 @@ module saca_engine_induce
       else
         next_slot <= $signed({1'b0, count}) - 1;
     end
-    else if (flush)
+    else if (flush && (backward ? (flush_slot > fetch_after) : (flush_slot < fetch_after)))
       next_slot <= flush_slot;
-    else if (fetch_issue)
-      next_slot <= backward ? next_slot - 1 : next_slot + 1;
+    else
+      next_slot <= fetch_after;
   end
 
-  // the text read of a deeper level has the bank before the fetch
+  // first slot not fetched once this cycle's fetches are issued
   always_comb begin
-    sa_read_enable = '0;
-    sa_read_address[0] = next_slot[8:1];
-    sa_read_address[1] = next_slot[8:1];
-    if (fetch_issue && !fetch_sentinel && !fetch_forward)
-      sa_read_enable[fetch_bank] = 1'b1;
-    if (!text_level_zero && text_issue) begin
-      sa_read_enable[text_bank] = 1'b1;
-      sa_read_address[text_bank] = text_base[8:1] | head_j[8:1];
+    if (fetch_issue[1])
+      fetch_after = next_slot + 2*step_direction;
+    else if (fetch_issue[0])
+      fetch_after = next_slot + step_direction;
+    else
+      fetch_after = next_slot;
+  end
+
+  // bank ports
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      drain[b] = !write_queue_empty[b];
+      sa_enable[b] = 1'b0;
+      sa_write[b] = 1'b0;
+      sa_address[b] = write_queue_slot[b][0][8:1];
+      sa_write_data[b] = write_queue_data[b][0];
     end
+    for (int f = 0; f < 2; f++)
+      if (fetch_issue[f] && !fetch_forward[f] && !fetch_sentinel) begin
+        sa_enable[fetch_slot[f][0]] = 1'b1;
+        sa_address[fetch_slot[f][0]] = fetch_slot[f][8:1];
+        drain[fetch_slot[f][0]] = 1'b0;
+      end
+    if (text_issue && !text_level_zero) begin
+      sa_enable[text_bank] = 1'b1;
+      sa_address[text_bank] = text_base[8:1] | head_j[8:1];
+      drain[text_bank] = 1'b0;
+    end
+    for (int b = 0; b < 2; b++)
+      if (write_queue_full[b] || drain[b]) begin
+        drain[b] = 1'b1;
+        sa_enable[b] = 1'b1;
+        sa_write[b] = 1'b1;
+        sa_address[b] = write_queue_slot[b][0][8:1];
+      end
   end
 
   always_ff @(posedge clk) begin
-    return_slot <= next_slot;
+    for (int b = 0; b < 2; b++) begin
+      logic [WRITE_DEPTH-1:0] valid_next;
+      logic [POS_BITS-1:0] slot_next [WRITE_DEPTH];
+      logic [31:0] data_next [WRITE_DEPTH];
+      logic placed;
+      valid_next = write_queue_valid[b];
+      slot_next = write_queue_slot[b];
+      data_next = write_queue_data[b];
+      if (drain[b]) begin
+        for (int e = 0; e < WRITE_DEPTH - 1; e++) begin
+          valid_next[e] = valid_next[e+1];
+          slot_next[e] = slot_next[e+1];
+          data_next[e] = data_next[e+1];
+        end
+        valid_next[WRITE_DEPTH-1] = 1'b0;
+      end
+      placed = 1'b0;
+      if (write_valid && (write_slot[0] == 1'(b)))
+        for (int e = 0; e < WRITE_DEPTH; e++)
+          if (!valid_next[e] && !placed) begin
+            valid_next[e] = 1'b1;
+            slot_next[e] = write_slot;
+            data_next[e] = write_data;
+            placed = 1'b1;
+          end
+      write_queue_slot[b] <= slot_next;
+      write_queue_data[b] <= data_next;
+      if (rst)
+        write_queue_valid[b] <= '0;
+      else
+        write_queue_valid[b] <= valid_next;
+    end
+  end
+
+  // return and decode stages
+  always_ff @(posedge clk) begin
+    return_slot <= fetch_slot;
     return_sentinel <= fetch_sentinel;
     return_forward <= fetch_forward;
-    return_forward_data <= write_data;
+    return_forward_data <= fetch_forward_data;
     decode_slot <= return_slot;
     decode_sentinel <= return_sentinel;
     decode_forward <= return_forward;
@@ -175,44 +293,53 @@ module saca_engine_induce
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      return_valid <= 1'b0;
-      decode_valid <= 1'b0;
+    if (rst || start) begin
+      return_valid <= '0;
+      decode_valid <= '0;
     end
     else begin
-      return_valid <= fetch_issue && !flush;
-      decode_valid <= return_valid && !killed(return_slot);
+      for (int f = 0; f < 2; f++) begin
+        return_valid[f] <= fetch_issue[f] && !killed(fetch_slot[f]);
+        decode_valid[f] <= return_valid[f] && !killed(return_slot[f]);
+      end
     end
   end
 
-  // decode the fetched entry into the position whose text is read next
-  assign decode_word = decode_forward ? decode_forward_data : sa_q[decode_slot[0]];
-
+  // an entry that induces nothing in this scan is dropped here, before its text read
   always_comb begin
-    decode_need = 1'b0;
-    decode_j = decode_word[POS_BITS-1:0];
-    if (decode_sentinel) begin
-      decode_need = 1'b1;
-      decode_j = count[POS_BITS-1:0] - 1'b1;
-    end
-    else begin
-      case (mode)
-        SCAN_L, SCAN_S: begin
-          decode_need = entry_current(decode_word, round) && (decode_word[POS_BITS-1:0] != '0);
-          decode_j = decode_word[POS_BITS-1:0] - 1'b1;
-        end
-        SCAN_PLACE:
-          decode_need = !filter_enable
-                        || (entry_current(decode_word, filter_round) && decode_word[ENTRY_LMS_BIT]);
-        default:
-          decode_need = 1'b1;
-      endcase
+    for (int f = 0; f < 2; f++) begin
+      logic [31:0] word;
+      word = decode_forward[f] ? decode_forward_data[f] : sa_q[decode_slot[f][0]];
+      decode_need[f] = 1'b1;
+      decode_j[f] = word[POS_BITS-1:0];
+      if (decode_sentinel) begin
+        decode_need[f] = (f == 0);
+        decode_j[f] = count[POS_BITS-1:0] - 1'b1;
+      end
+      else begin
+        case (mode)
+          SCAN_L:
+            begin
+              decode_need[f] = entry_current(word, round) && (word[POS_BITS-1:0] != '0)
+                               && !word[ENTRY_LEFT_BIT];
+              decode_j[f] = word[POS_BITS-1:0] - 1'b1;
+            end
+          SCAN_S:
+            begin
+              decode_need[f] = entry_current(word, round) && (word[POS_BITS-1:0] != '0)
+                               && word[ENTRY_LEFT_BIT];
+              decode_j[f] = word[POS_BITS-1:0] - 1'b1;
+            end
+          SCAN_PLACE:
+            decode_need[f] = !filter_enable
+                             || (entry_current(word, filter_round) && word[ENTRY_LMS_BIT]);
+          default: ;
+        endcase
+      end
     end
   end
 
-  assign queue_push = decode_valid && decode_need && !killed(decode_slot);
-
-  // The queue is kept in slot order, oldest first, so a flush removes a
+  // The step queue is kept in slot order, oldest first, so a flush removes a
   // suffix of it: every entry at or beyond the refetch slot.
   always_ff @(posedge clk) begin
     logic [QUEUE_DEPTH-1:0] valid_next;
@@ -223,7 +350,7 @@ module saca_engine_induce
       slot_next[e] = queue_slot[e];
       j_next[e] = queue_j[e];
     end
-    if (queue_pop) begin
+    if (text_issue) begin
       for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
         valid_next[e] = valid_next[e+1];
         slot_next[e] = slot_next[e+1];
@@ -231,17 +358,18 @@ module saca_engine_induce
       end
       valid_next[QUEUE_DEPTH-1] = 1'b0;
     end
-    if (queue_push) begin
-      logic placed;
-      placed = 1'b0;
-      for (int e = 0; e < QUEUE_DEPTH; e++)
-        if (!valid_next[e] && !placed) begin
-          valid_next[e] = 1'b1;
-          slot_next[e] = decode_slot;
-          j_next[e] = decode_j;
-          placed = 1'b1;
-        end
-    end
+    for (int f = 0; f < 2; f++)
+      if (decode_valid[f] && decode_need[f] && !killed(decode_slot[f])) begin
+        logic placed;
+        placed = 1'b0;
+        for (int e = 0; e < QUEUE_DEPTH; e++)
+          if (!valid_next[e] && !placed) begin
+            valid_next[e] = 1'b1;
+            slot_next[e] = decode_slot[f];
+            j_next[e] = decode_j[f];
+            placed = 1'b1;
+          end
+      end
     queue_slot <= slot_next;
     queue_j <= j_next;
     if (rst || start)
@@ -250,16 +378,17 @@ module saca_engine_induce
       queue_valid <= valid_next;
   end
 
+  always_comb begin
+    queue_count = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++)
+      queue_count = queue_count + queue_valid[e];
+  end
+
   assign queue_empty = !queue_valid[0];
-  assign queue_count = queue_valid[0] + queue_valid[1] + queue_valid[2] + queue_valid[3];
   assign head_slot = queue_slot[0];
   assign head_j = queue_j[0];
 
   // text read
-  assign text_bank = head_j[0];
-  assign text_blocked = !text_level_zero && write_valid && (write_slot[0] == text_bank);
-  assign text_issue = !queue_empty && !text_blocked;
-  assign queue_pop = text_issue;
   assign text_read_enable = text_level_zero && text_issue;
   assign text_read_address = head_j[8:2];
 
@@ -271,7 +400,7 @@ module saca_engine_induce
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || start) begin
       text_valid <= 1'b0;
       symbol_valid <= 1'b0;
     end
@@ -281,23 +410,15 @@ module saca_engine_induce
     end
   end
 
-  // symbol and type of the position
+  // symbol of the position, and the bucket step it makes
   assign symbol = text_decode(text_level_zero, text_q, sa_q[symbol_j[0]], symbol_j[1:0]);
 
-  always_comb begin
-    case (mode)
-      SCAN_L: symbol_induce = !symbol.stype;
-      SCAN_S: symbol_induce = symbol.stype;
-      default: symbol_induce = 1'b1;
-    endcase
-  end
-
-  assign step_valid = symbol_valid && symbol_induce;
-  assign step_write = 1'b1;
+  assign step_valid = symbol_valid;
   assign step_plain = (mode == SCAN_MAP);
   assign step_bucket = symbol.name;
   assign step_value = (mode == SCAN_MAP) ? symbol.pos : symbol_j;
   assign step_lms = symbol.lms;
+  assign step_left_stype = symbol.left_stype;
   assign step_slot = symbol_slot;
 
   always_comb begin

@@ -35,6 +35,7 @@ module saca_engine_pack
   logic [8:0] buffer_name [4];
   logic [3:0] buffer_stype;
   logic [3:0] buffer_lms;
+  logic [3:0] buffer_left;
 
   logic [8:0] high_name;
   logic [8:0] low_name;
@@ -128,6 +129,7 @@ module saca_engine_pack
         buffer_name[3] <= high_exists ? high_name : '0;
         buffer_stype <= {high_stype, low_stype, 2'b00};
         buffer_lms <= {high_lms, 3'b000};
+        buffer_left <= {low_stype, 3'b000};
       end
       else begin
         if (!buffer_started) begin
@@ -135,13 +137,17 @@ module saca_engine_pack
           buffer_name[3] <= '0;
           buffer_stype[3:2] <= 2'b00;
           buffer_lms[3:2] <= 2'b00;
+          buffer_left[3:2] <= 2'b00;
         end
-        else
+        else begin
           buffer_lms[2] <= buffer_stype[2] && !high_stype;
+          buffer_left[2] <= high_stype;
+        end
         buffer_name[0] <= low_name;
         buffer_name[1] <= high_exists ? high_name : '0;
         buffer_stype[1:0] <= {high_stype, low_stype};
         buffer_lms[1:0] <= {high_lms, 1'b0};
+        buffer_left[1:0] <= {low_stype, 1'b0};
       end
     end
   end
@@ -150,11 +156,12 @@ module saca_engine_pack
     text_write_enable = 1'b0;
     text_write_address = pair[7:1];
     for (int s = 0; s < 4; s++)
-      text_write_data[16*s +: 16] = {5'b0, buffer_lms[s], buffer_stype[s], buffer_name[s]};
+      text_write_data[16*s +: 16] = {4'b0, buffer_left[s], buffer_lms[s], buffer_stype[s], buffer_name[s]};
     if (arrival && pair[0] && buffer_started) begin
       text_write_enable = 1'b1;
       text_write_address = pair[7:1] + 1'b1;
       text_write_data[TEXT_LMS_BIT] = buffer_stype[0] && !high_stype;
+      text_write_data[SLOT_LEFT_BIT] = high_stype;
     end
     else if (pair_zero_done) begin
       text_write_enable = 1'b1;

@@ -11,15 +11,18 @@ package saca_engine_pkg;
   localparam int ENTRY_KIND_BIT = 31;
   localparam int ENTRY_ROUND_LSB = 26;
   localparam int ENTRY_LMS_BIT = 9;
+  localparam int ENTRY_LEFT_BIT = 10;
 
   // text entry of a deeper level, one a suffix-array word
   localparam int TEXT_STYPE_BIT = 9;
   localparam int TEXT_LMS_BIT = 10;
   localparam int TEXT_START_LSB = 11;
   localparam int TEXT_POS_LSB = 20;
+  localparam int TEXT_LEFT_BIT = 29;
 
   // text SRAM slot, four a word
   localparam int SLOT_WIDTH = 16;
+  localparam int SLOT_LEFT_BIT = 11;
 
   // bucket step operations
   typedef enum logic [1:0] {
@@ -71,18 +74,23 @@ package saca_engine_pkg;
     logic [8:0] name;
     logic       stype;
     logic       lms;
+    logic       left_stype;
     logic [8:0] start;
     logic [8:0] pos;
   } text_fields_t;
 
+  // an entry of suffix j carries the type of j - 1, so that a scan can drop
+  // it before the text read when it induces nothing
   function automatic logic [31:0] entry_word(input logic [ROUND_BITS-1:0] round,
                                               input logic lms,
+                                              input logic left_stype,
                                               input logic [POS_BITS-1:0] value);
     logic [31:0] word;
     word = '0;
     word[ENTRY_KIND_BIT] = 1'b1;
     word[ENTRY_ROUND_LSB +: ROUND_BITS] = round;
     word[ENTRY_LMS_BIT] = lms;
+    word[ENTRY_LEFT_BIT] = left_stype;
     word[POS_BITS-1:0] = value;
     return word;
   endfunction
@@ -106,11 +114,13 @@ package saca_engine_pkg;
       fields.name = text_slot[8:0];
       fields.stype = text_slot[TEXT_STYPE_BIT];
       fields.lms = text_slot[TEXT_LMS_BIT];
+      fields.left_stype = text_slot[SLOT_LEFT_BIT];
     end
     else begin
       fields.name = array_word[8:0];
       fields.stype = array_word[TEXT_STYPE_BIT];
       fields.lms = array_word[TEXT_LMS_BIT];
+      fields.left_stype = array_word[TEXT_LEFT_BIT];
       fields.start = array_word[TEXT_START_LSB +: 9];
       fields.pos = array_word[TEXT_POS_LSB +: 9];
     end
