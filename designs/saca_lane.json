@@ -48,8 +48,10 @@
       "+test=edge",
       "+test=reset",
       "+test=backpressure",
+      "+test=error",
       "+test=genomic",
-      "+test=runheavy"
+      "+test=runheavy",
+      "+test=homopolymer"
     ]
   },
   "spec": "doc/plan.rst",
