@@ -22,9 +22,11 @@ class Schedule:
         skip=True,
         forwarding=True,
         overlap_send=False,
+        seeding="separate",
+        map_store="counts",
         map_during_naming=False,
         engine_receive="memory",
-        seed_bucket="counts",
+        seed_bucket="walk",
         naming_buffer=4,
         deep_spacing=1.5,
     )
@@ -289,10 +291,14 @@ def lane_cost(text, schedule, input_symbols=None, after_reset=False, level=None)
     level = level or sm.sais(text, 256)
     span = max(text) - min(text) + 1
     width, word = 4, 4
+    follow = schedule.seeding == "follow"
 
     phases["tails"] = prefix_cycles(span, 2)
     phases["typing and seeds"] = 2 * ceil_div(n, 4) + PREFIX
-    phases["heads and seed starts"] = 2 * ceil_div(span, 2) + PREFIX
+    if follow:
+        phases["heads and seed starts"] = 2 * ceil_div(span, 2) + PREFIX
+    else:
+        phases["heads"] = prefix_cycles(span, 2)
     scan = scan_timing(level, sm.SCAN_FIRST_L, width, word, 1, schedule)
     cost.scans["first L scan"] = scan
     phases["first L scan"] = scan.cycles
@@ -306,7 +312,7 @@ def lane_cost(text, schedule, input_symbols=None, after_reset=False, level=None)
     arrivals = []
     if level.m:
         done = naming_timing(level, width, word, schedule.naming_buffer)
-        if schedule.map_during_naming and not level.unique:
+        if schedule.map_store == "text" and schedule.map_during_naming and not level.unique:
             # each name also rewrites the map word of its reduced-string index
             done = [t + 2 * (k + 1) for k, t in enumerate(done)]
         phases["naming"] = done[-1] + 2
@@ -314,27 +320,38 @@ def lane_cost(text, schedule, input_symbols=None, after_reset=False, level=None)
         cost.produce = [cost.naming_start + t for t in done]
         repeat = first_repeat(level, done)
         cost.repeat_at = None if repeat is None else cost.naming_start + repeat
+        if not follow:
+            phases["seed starts"] = prefix_cycles(span, 2)
         if level.unique:
-            phases["map and clear"] = max(level.m, ceil_div(n, 4)) + PREFIX
+            phases["move"] = max(level.m, ceil_div(n, 4)) + PREFIX
             arrivals = [0] * level.m
         else:
-            # map pass over the text words, with the clear and the heads beside it
             cost.wait_tasks = ceil_div(n, 4) + PREFIX
-            if not schedule.map_during_naming:
+            if schedule.map_store == "text" and not schedule.map_during_naming:
+                # map pass over the text words beside the clear
                 cost.wait_tasks += level.m
             arrivals = list(range(level.m))
     cost.pre = sum(phases.values())
 
     start = len(phases)
-    if not level.m:
-        phases["heads "] = prefix_cycles(span, 2)
-    if level.unique:
-        scan = final_l_phase(level, schedule, arrivals, width, word, 1, 1, True)
+    if follow:
+        if not level.m:
+            phases["heads "] = prefix_cycles(span, 2)
+        shared = level.unique and schedule.map_store == "text"
+        reads = 1
+        if schedule.map_store == "text" and schedule.seed_bucket == "symbol" and not level.unique:
+            reads = 2
+        scan = final_l_phase(level, schedule, arrivals, width, word, 1, reads, shared)
+        cost.scans["final L scan"] = scan
+        phases["final seeds and L scan"] = scan.cycles
     else:
-        reads = 2 if schedule.seed_bucket == "symbol" else 1
-        scan = final_l_phase(level, schedule, arrivals, width, word, 1, reads, False)
-    cost.scans["final L scan"] = scan
-    phases["final seeds and L scan"] = scan.cycles
+        if level.m and not level.unique:
+            # one placement step a rank: map read, text read of the position, bucket loop, write
+            phases["seeding"] = level.m + PIPE + SEED_LATENCY
+        phases["heads "] = prefix_cycles(span, 2)
+        scan = scan_timing(level, sm.SCAN_FINAL_L, width, word, 1, schedule, write_back=True)
+        cost.scans["final L scan"] = scan
+        phases["final L scan"] = scan.cycles
     phases["tails  "] = prefix_cycles(span, 2)
     scan = scan_timing(level, sm.SCAN_FINAL_S, width, word, 1, schedule, write_back=True)
     cost.scans["final S scan"] = scan
@@ -681,14 +698,15 @@ def throughput(workload, count, schedule, engines, tile_blocks):
 
 ALTERNATIVES = OrderedDict([
     ("chosen schedule", {}),
+    ("final L scan follows the ranks", dict(seeding="follow", map_store="text")),
+    ("map in text, written in naming",
+     dict(seeding="follow", map_store="text", map_during_naming=True, seed_bucket="symbol")),
     ("one step per slot, no skip", dict(skip=False)),
     ("no chain forwarding", dict(forwarding=False)),
     ("equal pairs counted together", dict(counting="equal-pairs")),
     ("two counts a cycle", dict(counting="dual")),
     ("names sent during naming", dict(overlap_send=True)),
-    ("map written during naming", dict(map_during_naming=True)),
     ("engine receives into text", dict(engine_receive="text")),
-    ("seed bucket from symbol word", dict(seed_bucket="symbol")),
 ])
 
 
