@@ -243,6 +243,8 @@ module saca_lane_tb;
         end
       end
       reduced_strings++;
+      if ($test$plusargs("verbose"))
+        $display("reduced string of %0d names", m);
       order = suffix_array(reduced);
       if (corrupt_order) begin
         order[m / 2] = m;
