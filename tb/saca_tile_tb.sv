@@ -1,0 +1,1735 @@
+`timescale 1ns/1ps
+
+module saca_tile_tb;
+
+  import saca_pkg::LANES;
+  import saca_pkg::RECURSION_ENGINES;
+  import saca_pkg::SCAN_CHAINS;
+  import saca_tile_tb_pkg::*;
+
+  // register map
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_CONFIG = 8'h01;
+  localparam bit [7:0] ADDR_CONTROL = 8'h02;
+  localparam bit [7:0] ADDR_STATUS = 8'h03;
+  localparam bit [7:0] ADDR_BLOCKS_IN = 8'h04;
+  localparam bit [7:0] ADDR_BLOCKS_OUT = 8'h05;
+  localparam bit [7:0] ADDR_SYMBOLS_IN = 8'h06;
+  localparam bit [7:0] ADDR_TRUNCATED = 8'h07;
+  localparam bit [7:0] ADDR_EMPTY = 8'h08;
+  localparam bit [7:0] ADDR_SCRATCH = 8'h09;
+  localparam bit [7:0] ADDR_CLEAR = 8'h0A;
+  localparam bit [31:0] ID_VALUE = 32'h5ACA0100;
+  localparam bit [31:0] CONFIG_VALUE = 32'(LANES) | (32'(RECURSION_ENGINES) << 4);
+  localparam bit [31:0] CONTROL_RESET = 32'h0000000F;
+
+  // counters, in register order from BLOCKS_IN
+  localparam int COUNT_BLOCKS_IN = 0;
+  localparam int COUNT_BLOCKS_OUT = 1;
+  localparam int COUNT_SYMBOLS_IN = 2;
+  localparam int COUNT_TRUNCATED = 3;
+  localparam int COUNT_EMPTY = 4;
+  localparam int COUNTERS = 5;
+
+  // a counter may lag its event by this many clk cycles
+  localparam int COUNTER_LAG = 8;
+  localparam real REG_PERIOD = 10.0;
+  localparam int REG_ACCESS_LIMIT = 12;
+  localparam int STALL_LIMIT = 60000;
+  localparam int ERROR_LIMIT = 20;
+  localparam int HELD_LIMIT = 8;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic in_ready;
+  logic [63:0] in_data;
+  logic [7:0] in_keep;
+  logic in_last;
+  logic out_valid;
+  logic out_ready;
+  logic [63:0] out_data;
+  logic out_last;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic reg_req;
+  logic reg_ack;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  saca_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_keep(in_keep),
+    .in_last(in_last),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_last(out_last),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real clk_period;
+  real reg_offset;
+  longint cycle_limit;
+  int errors;
+  bit trace;
+  bit finished;
+  Rng rng_scenario;
+  Rng rng_ingest;
+  Rng rng_egress;
+  Rng rng_register;
+
+  // core-side state
+  longint cycle;
+  int low_run;
+  int high_run;
+  bit reset_seen;
+  int core_epoch;
+  longint last_release_cycle;
+  longint last_handshake_cycle;
+  longint handshakes;
+
+  // ingest driver
+  Block send_queue[$];
+  Block drive_block;
+  bit driving;
+  int drive_beat;
+  bit offering;
+  bit restart_now;
+  bit in_hold;
+  int in_gap_percent;
+
+  // ingest monitor
+  bit parse_inside;
+  int parse_length;
+  int parse_serial;
+  byte unsigned parse_text[$];
+  int serial;
+  longint accept_cycle[$];
+  int accept_length[$];
+  longint blocks_accepted;
+
+  // egress monitor
+  Expect expect_queue[$];
+  int egress_position;
+  bit [31:0] egress_entries[$];
+  longint blocks_delivered;
+  longint blocks_discarded;
+  longint beats_out;
+  longint deliver_cycle[int];
+
+  // egress ready driver: 0 always, 1 random, 2 low, 3 alternate
+  int ready_mode;
+  int ready_percent;
+  int ready_boost;
+
+  // counters as the bench sees the ports
+  longint total[COUNTERS];
+  longint base_low[COUNTERS];
+  longint base_high[COUNTERS];
+  longint history[16][COUNTERS];
+
+  // register shadows: every value a register may hold
+  bit [31:0] scratch_values[$];
+  bit [31:0] control_values[$];
+  bit [31:0] scratch_pending[$];
+  bit [31:0] control_pending[$];
+  longint abandon_reg_cycle;
+
+  // register-side state
+  longint reg_cycle;
+  int reg_low_run;
+  int reg_high_run;
+  bit reg_reset_seen;
+  int reg_epoch;
+  bit ack_before;
+  bit req_before;
+  logic [31:0] rdata_before;
+  bit reg_checks_on;
+  int reg_latency_max;
+  bit core_low_seen;
+
+  // watchdog
+  int stall_cycles;
+  bit watch_paused;
+
+  // messages
+
+  task automatic fail(string message);
+    errors++;
+    $display("%t ERROR %s", $realtime, message);
+  endtask
+
+  task automatic note(string text);
+    $display("%t %s", $realtime, text);
+  endtask
+
+  task automatic finish_run();
+    finished = 1;
+    $display("run %s seed %0d: %0d blocks accepted, %0d delivered, %0d discarded by reset, %0d beats out, %0d cycles",
+             test_name, seed, blocks_accepted, blocks_delivered, blocks_discarded, beats_out, cycle);
+    if (reg_latency_max > 0)
+      $display("longest register access %0d reg_clk cycles", reg_latency_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  // clocks
+
+  task automatic run_clk();
+    real high;
+    high = $floor(clk_period * 500.0) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(clk_period - high);
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_reg_clk();
+    reg_clk = 1'b0;
+    #(reg_offset);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD / 2.0);
+      reg_clk = 1'b0;
+      #(REG_PERIOD / 2.0);
+    end
+  endtask
+
+  // symbols of a last beat: the contiguous set keep bits from bit 0
+  function automatic int keep_count(logic [7:0] keep);
+    int count;
+    count = 0;
+    while (count < 8 && keep[count] === 1'b1)
+      count++;
+    return count;
+  endfunction
+
+  // blocks from their first beat until their out_last beat is taken
+  function automatic int held();
+    return expect_queue.size() + (parse_inside ? 1 : 0);
+  endfunction
+
+  function automatic bit outstanding();
+    return send_queue.size() != 0 || driving || expect_queue.size() != 0 || parse_inside;
+  endfunction
+
+  // ingest side
+
+  task automatic ingest_accept();
+    int count;
+    Expect block;
+    logic [7:0] symbol;
+
+    if (!parse_inside) begin
+      parse_inside = 1;
+      parse_length = 0;
+      parse_text.delete();
+      parse_serial = serial;
+      serial++;
+      accept_cycle.push_back(cycle);
+      accept_length.push_back(0);
+    end
+    count = in_last ? keep_count(in_keep) : 8;
+    for (int k = 0; k < count; k++) begin
+      symbol = in_data[8*k +: 8];
+      if (parse_length < MAX_SYMBOLS)
+        parse_text.push_back(symbol);
+      parse_length++;
+    end
+    total[COUNT_SYMBOLS_IN] += count;
+
+    if (!driving || !offering) begin
+      fail("ingest beat accepted that the bench did not offer");
+    end else begin
+      drive_beat++;
+      offering = 0;
+    end
+
+    if (in_last) begin
+      block = new();
+      block.serial = parse_serial;
+      block.length = parse_length;
+      block.n = parse_length > MAX_SYMBOLS ? MAX_SYMBOLS : parse_length;
+      block.truncated = parse_length > MAX_SYMBOLS;
+      block.text = new[block.n];
+      foreach (block.text[k])
+        block.text[k] = parse_text[k];
+      block.first_cycle = accept_cycle[parse_serial];
+      block.last_in_cycle = cycle;
+      reference(block);
+      expect_queue.push_back(block);
+      accept_length[parse_serial] = parse_length;
+      blocks_accepted++;
+      total[COUNT_BLOCKS_IN]++;
+      if (block.truncated)
+        total[COUNT_TRUNCATED]++;
+      if (parse_length == 0)
+        total[COUNT_EMPTY]++;
+      parse_inside = 0;
+
+      if (driving) begin
+        if (drive_beat != drive_block.beats)
+          fail($sformatf("block %0d ended on beat %0d of %0d sent", parse_serial, drive_beat, drive_block.beats));
+        if (drive_block.text.size() != parse_length)
+          fail($sformatf("block %0d: %0d symbols accepted, %0d sent", parse_serial, parse_length, drive_block.text.size()));
+        for (int k = 0; k < block.n && k < drive_block.text.size(); k++)
+          if (drive_block.text[k] != block.text[k]) begin
+            fail($sformatf("block %0d: symbol %0d accepted as 0x%02x, sent 0x%02x", parse_serial, k, block.text[k],
+                           drive_block.text[k]));
+            break;
+          end
+        driving = 0;
+      end
+    end
+  endtask
+
+  task automatic egress_take();
+    Expect block;
+    bit [31:0] low_entry;
+    bit [31:0] high_entry;
+    bit [31:0] want_low;
+    bit [31:0] want_high;
+    bit want_last;
+    string problem;
+
+    beats_out++;
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("egress beat 0x%016x with no block outstanding", out_data));
+      return;
+    end
+    block = expect_queue[0];
+    low_entry = out_data[31:0];
+    high_entry = out_data[63:32];
+    if (block.n == 0) begin
+      want_low = '0;
+      want_high = '0;
+      want_last = 1'b1;
+    end else begin
+      want_low = block.entries[egress_position];
+      want_high = (egress_position + 1 < block.n) ? block.entries[egress_position + 1] : '0;
+      want_last = egress_position + 2 >= block.n;
+    end
+    if (low_entry !== want_low || high_entry !== want_high || out_last !== want_last)
+      fail($sformatf("block %0d (%0d symbols) beat %0d: got %08x %08x last %b, expected %08x %08x last %b",
+                     block.serial, block.length, egress_position / 2, high_entry, low_entry, out_last,
+                     want_high, want_low, want_last));
+    if (block.n > 0) begin
+      egress_entries.push_back(low_entry);
+      if (egress_position + 1 < block.n)
+        egress_entries.push_back(high_entry);
+    end
+    egress_position += 2;
+
+    if (out_last || want_last) begin
+      if (block.n > 0) begin
+        bit [31:0] received[];
+        received = new[egress_entries.size()];
+        foreach (received[k])
+          received[k] = egress_entries[k];
+        problem = invert_bwt(received, block.text);
+        if (problem != "")
+          fail($sformatf("block %0d transform: %s", block.serial, problem));
+      end
+      void'(expect_queue.pop_front());
+      deliver_cycle[block.serial] = cycle;
+      blocks_delivered++;
+      egress_position = 0;
+      egress_entries.delete();
+      if (out_last)
+        total[COUNT_BLOCKS_OUT]++;
+    end
+  endtask
+
+  // a core reset takes effect: every block that has not fully left is gone
+  task automatic core_flush();
+    if (trace)
+      $display("%t core reset takes effect", $realtime);
+    blocks_discarded += expect_queue.size();
+    expect_queue.delete();
+    egress_position = 0;
+    egress_entries.delete();
+    parse_inside = 0;
+    parse_text.delete();
+    if (driving) begin
+      drive_beat = 0;
+      offering = 0;
+      restart_now = 1;
+    end
+    for (int c = 0; c < COUNTERS; c++) begin
+      base_low[c] = total[c];
+      base_high[c] = total[c];
+    end
+    scratch_values = '{32'h0};
+    control_values = '{CONTROL_RESET};
+    foreach (scratch_pending[k])
+      scratch_values.push_back(scratch_pending[k]);
+    foreach (control_pending[k])
+      control_values.push_back(control_pending[k]);
+    core_epoch++;
+  endtask
+
+  task automatic ingest_drive();
+    int beat;
+    logic [63:0] data;
+
+    if (offering)
+      return;
+    if (!driving && !in_hold && send_queue.size() != 0) begin
+      drive_block = send_queue.pop_front();
+      driving = 1;
+      drive_beat = 0;
+    end
+    if (driving && drive_block.pause_after == drive_beat && drive_beat > 0) begin
+      drive_block.pause_after = -1;
+      in_hold = 1;
+    end
+    if (driving && !in_hold && (restart_now || !rng_ingest.chance(in_gap_percent))) begin
+      beat = drive_beat;
+      for (int k = 0; k < 8; k++)
+        data[8*k +: 8] = drive_block.wire_bytes[8*beat + k];
+      in_valid <= 1'b1;
+      in_data <= data;
+      in_keep <= drive_block.beat_keep[beat];
+      in_last <= beat == drive_block.beats - 1;
+      offering = 1;
+      restart_now = 0;
+    end else begin
+      in_valid <= 1'b0;
+      in_data <= {rng_ingest.next(), rng_ingest.next()};
+      in_keep <= 8'(rng_ingest.next());
+      in_last <= rng_ingest.chance(50);
+    end
+  endtask
+
+  task automatic ready_drive();
+    logic ready;
+    case (ready_mode)
+      0: ready = 1'b1;
+      1: ready = rng_egress.chance(ready_percent);
+      2: ready = 1'b0;
+      default: ready = !out_ready;
+    endcase
+    if (ready_boost > 0) begin
+      ready = 1'b1;
+      ready_boost--;
+    end
+    out_ready <= ready;
+  endtask
+
+  // every clk edge: reset phases, handshakes, checks, then the next drive
+  task automatic core_step();
+    bit in_handshake;
+    bit out_handshake;
+
+    cycle++;
+    if (rst_n !== 1'b1) begin
+      low_run++;
+      high_run = 0;
+      reset_seen = 1;
+      core_low_seen = 1;
+    end else begin
+      if (low_run > 0)
+        last_release_cycle = cycle;
+      low_run = 0;
+      high_run++;
+    end
+    in_handshake = in_valid === 1'b1 && in_ready === 1'b1;
+    out_handshake = out_valid === 1'b1 && out_ready === 1'b1;
+
+    if (low_run >= 3) begin
+      if (in_ready !== 1'b0)
+        fail($sformatf("in_ready is %b at the edge %0d after rst_n fell", in_ready, low_run));
+      if (out_valid !== 1'b0)
+        fail($sformatf("out_valid is %b at the edge %0d after rst_n fell", out_valid, low_run));
+    end else if (reset_seen && high_run >= 1 && high_run <= 9) begin
+      if (in_ready !== 1'b0)
+        fail($sformatf("in_ready is %b at the edge %0d after rst_n rose", in_ready, high_run - 1));
+      if (out_handshake)
+        fail("egress transfer within 8 cycles of the core reset's release");
+    end else begin
+      if (high_run > 9) begin
+        if ($isunknown(in_ready) || $isunknown(out_valid))
+          fail($sformatf("in_ready %b out_valid %b unknown out of reset", in_ready, out_valid));
+        if (out_valid === 1'b1 && ($isunknown(out_data) || $isunknown(out_last)))
+          fail("out_data or out_last unknown while out_valid is high");
+      end
+      if (in_handshake)
+        ingest_accept();
+      if (out_handshake)
+        egress_take();
+      if (in_handshake || out_handshake) begin
+        handshakes++;
+        last_handshake_cycle = cycle;
+      end
+    end
+    if (low_run == 2)
+      core_flush();
+
+    for (int c = 0; c < COUNTERS; c++)
+      history[cycle % 16][c] = total[c];
+    if (held() > HELD_LIMIT)
+      fail($sformatf("%0d blocks held in the tile", held()));
+
+    if (outstanding() && !in_handshake && !out_handshake && !watch_paused && ready_mode != 2 && !in_hold
+        && rst_n === 1'b1)
+      stall_cycles++;
+    else
+      stall_cycles = 0;
+    if (stall_cycles == STALL_LIMIT)
+      fail($sformatf("watchdog: no transfer for %0d cycles with %0d blocks outstanding", STALL_LIMIT,
+                     expect_queue.size() + send_queue.size()));
+    if (cycle == cycle_limit)
+      fail($sformatf("watchdog: the run reached %0d cycles", cycle_limit));
+    if ((errors >= ERROR_LIMIT || cycle >= cycle_limit || stall_cycles >= STALL_LIMIT) && !finished)
+      finish_run();
+
+    ingest_drive();
+    ready_drive();
+  endtask
+
+  always @(posedge clk)
+    if (!finished)
+      core_step();
+
+  // register port
+
+  // what the bench knows about one access
+  typedef struct {
+    bit write;
+    bit [7:0] address;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    bit exact;
+    bit [31:0] want;
+    bit done;
+    bit clean;
+    bit core_overlap;
+    bit quiet;
+    bit was_quiet;
+    bit still;
+    bit was_still;
+    int waiting;
+    bit ingest_inside;
+    bit egress_inside;
+    int start_epoch;
+    longint start_handshakes;
+    longint start_reg_cycle;
+    longint low_total[COUNTERS];
+    longint high_total[COUNTERS];
+    longint base_low_start[COUNTERS];
+    bit [31:0] scratch_start[$];
+    bit [31:0] control_start[$];
+  } access_t;
+
+  function automatic bit member(bit [31:0] value, bit [31:0] values[$]);
+    foreach (values[k])
+      if (values[k] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string list_of(bit [31:0] values[$]);
+    string text;
+    text = "";
+    foreach (values[k])
+      text = {text, $sformatf(" %08x", values[k])};
+    return text;
+  endfunction
+
+  // requester: 0 idle, 1 waiting for reg_ack, 2 waiting for reg_ack to fall
+  access_t reg_queue[$];
+  access_t reg_results[int];
+  access_t reg_current;
+  int reg_state;
+  int reg_issued;
+  int reg_completed;
+  longint reg_raises;
+  real reg_raise_time;
+
+  task automatic reg_complete();
+    if (trace)
+      $display("%t %s 0x%02x %08x: %s %08x overlap %b epoch %0d/%0d", $realtime, reg_current.write ? "write" : "read", reg_current.address,
+               reg_current.wdata, reg_current.done ? "done" : "abandoned", reg_current.rdata, reg_current.core_overlap, reg_current.start_epoch, core_epoch);
+    reg_account(reg_current);
+    reg_results[reg_completed] = reg_current;
+    reg_completed++;
+  endtask
+
+  // The requester samples at the edge and drives with nonblocking assignments from this
+  // always block, like the core side, so that both simulators order it as a register.
+  task automatic reg_request_step();
+    int latency;
+
+    if (reg_state == 1) begin
+      if (reg_rst_n !== 1'b1) begin
+        reg_req <= 1'b0;
+        reg_current.done = 0;
+        reg_complete();
+        reg_state = 0;
+      end else if (reg_ack === 1'b1) begin
+        reg_current.rdata = reg_rdata;
+        reg_current.done = 1;
+        reg_req <= 1'b0;
+        reg_write <= rng_register.chance(50);
+        reg_addr <= 8'(rng_register.next());
+        reg_wdata <= rng_register.next();
+        latency = int'(reg_cycle - reg_current.start_reg_cycle) - 1;
+        for (int c = 0; c < COUNTERS; c++)
+          reg_current.high_total[c] = total[c];
+        reg_current.core_overlap = core_epoch != reg_current.start_epoch || core_low_seen || rst_n !== 1'b1
+                                   || cycle - last_release_cycle <= 16;
+        reg_current.quiet = reg_current.was_quiet && !outstanding() && handshakes == reg_current.start_handshakes
+                            && !reg_current.core_overlap;
+        reg_current.still = reg_current.was_still && handshakes == reg_current.start_handshakes
+                            && !reg_current.core_overlap;
+        reg_current.waiting = expect_queue.size();
+        reg_current.ingest_inside = parse_inside;
+        reg_current.egress_inside = egress_position > 0;
+        if (reg_current.clean && !reg_current.core_overlap) begin
+          if (latency > REG_ACCESS_LIMIT)
+            fail($sformatf("register access to 0x%02x took %0d reg_clk cycles", reg_current.address, latency));
+          if (latency > reg_latency_max)
+            reg_latency_max = latency;
+        end
+        reg_complete();
+        reg_state = 2;
+      end else if (reg_cycle - reg_current.start_reg_cycle > 4000) begin
+        fail($sformatf("register access to 0x%02x not acknowledged after 4000 reg_clk cycles", reg_current.address));
+        reg_req <= 1'b0;
+        reg_current.done = 0;
+        reg_complete();
+        reg_state = 0;
+      end
+    end else if (reg_state == 2) begin
+      if (reg_ack !== 1'b1 || reg_rst_n !== 1'b1)
+        reg_state = 0;
+    end
+
+    // a new request at the first edge that sees reg_ack low
+    if (reg_state == 0 && reg_queue.size() != 0 && reg_rst_n === 1'b1 && reg_ack === 1'b0) begin
+      reg_current = reg_queue.pop_front();
+      reg_current.start_reg_cycle = reg_cycle;
+      reg_current.start_epoch = core_epoch;
+      reg_current.start_handshakes = handshakes;
+      reg_current.was_quiet = !outstanding() && cycle - last_handshake_cycle > 64 && cycle - last_release_cycle > 64
+                              && rst_n === 1'b1;
+      reg_current.was_still = cycle - last_handshake_cycle > 64 && cycle - last_release_cycle > 64 && rst_n === 1'b1;
+      reg_current.clean = rst_n === 1'b1 && cycle - last_release_cycle > 16 && reg_high_run >= 4;
+      core_low_seen = rst_n !== 1'b1;
+      for (int c = 0; c < COUNTERS; c++) begin
+        reg_current.low_total[c] = history[(cycle - COUNTER_LAG) % 16][c];
+        reg_current.base_low_start[c] = base_low[c];
+      end
+      reg_current.scratch_start = scratch_values;
+      reg_current.control_start = control_values;
+      reg_write <= reg_current.write;
+      reg_addr <= reg_current.address;
+      reg_wdata <= reg_current.wdata;
+      reg_req <= 1'b1;
+      reg_raise_time = $realtime;
+      reg_raises++;
+      reg_state = 1;
+    end
+  endtask
+
+  // every reg_clk edge: reset phases, the handshake rules, then the requester
+  task automatic reg_step();
+    reg_cycle++;
+    if (reg_rst_n !== 1'b1) begin
+      reg_low_run++;
+      reg_high_run = 0;
+      reg_reset_seen = 1;
+    end else begin
+      reg_low_run = 0;
+      reg_high_run++;
+    end
+
+    if (reg_low_run >= 3 || (reg_reset_seen && reg_high_run == 1)) begin
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack is %b at the edge %0d after reg_rst_n fell", reg_ack, reg_low_run));
+    end
+    if (reg_checks_on) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown out of reset");
+      if (reg_ack === 1'b0 && reg_rdata !== 32'h0)
+        fail($sformatf("reg_rdata is %08x while reg_ack is low", reg_rdata));
+      if (reg_ack === 1'b1 && !ack_before && reg_low_run == 0 && (reg_req !== 1'b1 || !req_before))
+        fail("reg_ack rose with no request pending");
+      if (reg_ack === 1'b1 && ack_before && reg_rdata !== rdata_before)
+        fail($sformatf("reg_rdata changed from %08x to %08x while reg_ack was high", rdata_before, reg_rdata));
+      if (reg_ack === 1'b0 && ack_before && req_before && reg_low_run == 0 && !core_low_seen)
+        fail("reg_ack fell while reg_req was still high");
+    end
+    ack_before = reg_ack === 1'b1;
+    req_before = reg_req === 1'b1;
+    rdata_before = reg_rdata;
+
+    reg_request_step();
+  endtask
+
+  always @(posedge reg_clk)
+    if (!finished)
+      reg_step();
+
+  function automatic bit [31:0] masked_write(bit [7:0] address, bit [31:0] value);
+    return address == ADDR_CONTROL ? (value & 32'hF) : value;
+  endfunction
+
+  // the bench's register model after an access, and the check of a read
+  task automatic reg_account(access_t access);
+    longint low;
+    longint high;
+    int c;
+    bit [31:0] value;
+    bit [31:0] reset_value;
+
+    // an abandoned write may still land until a later access has been answered
+    if (access.done && access.start_reg_cycle > abandon_reg_cycle) begin
+      scratch_pending.delete();
+      control_pending.delete();
+    end
+
+    if (access.write) begin
+      value = masked_write(access.address, access.wdata);
+      if (access.address == ADDR_SCRATCH || access.address == ADDR_CONTROL) begin
+        reset_value = access.address == ADDR_SCRATCH ? 32'h0 : CONTROL_RESET;
+        if (!access.done) begin
+          if (access.address == ADDR_SCRATCH) begin
+            scratch_values.push_back(value);
+            scratch_pending.push_back(value);
+          end else begin
+            control_values.push_back(value);
+            control_pending.push_back(value);
+          end
+          abandon_reg_cycle = access.start_reg_cycle;
+        end else if (access.core_overlap) begin
+          if (access.address == ADDR_SCRATCH)
+            scratch_values = '{value, reset_value};
+          else
+            control_values = '{value, reset_value};
+        end else begin
+          if (access.address == ADDR_SCRATCH)
+            scratch_values = '{value};
+          else
+            control_values = '{value};
+        end
+      end
+      if (access.address == ADDR_CLEAR && access.done) begin
+        for (c = 0; c < COUNTERS; c++) begin
+          base_low[c] = access.low_total[c];
+          base_high[c] = access.high_total[c];
+        end
+      end
+      return;
+    end
+    if (!access.done)
+      return;
+
+    value = access.rdata;
+    if (access.exact && value !== access.want)
+      fail($sformatf("read of 0x%02x gave %08x, expected %08x", access.address, value, access.want));
+    case (access.address)
+      ADDR_ID:
+        if (value !== ID_VALUE)
+          fail($sformatf("ID read %08x", value));
+      ADDR_CONFIG:
+        if (value !== CONFIG_VALUE)
+          fail($sformatf("CONFIG read %08x, expected %08x", value, CONFIG_VALUE));
+      ADDR_CONTROL, ADDR_SCRATCH: begin
+        bit [31:0] allowed[$];
+        allowed = access.address == ADDR_SCRATCH ? scratch_values : control_values;
+        if (access.core_overlap) begin
+          allowed = access.address == ADDR_SCRATCH ? access.scratch_start : access.control_start;
+          foreach (scratch_values[k])
+            if (access.address == ADDR_SCRATCH)
+              allowed.push_back(scratch_values[k]);
+          foreach (control_values[k])
+            if (access.address == ADDR_CONTROL)
+              allowed.push_back(control_values[k]);
+          allowed.push_back(access.address == ADDR_SCRATCH ? 32'h0 : CONTROL_RESET);
+        end
+        if (!member(value, allowed))
+          fail($sformatf("%s read %08x, expected one of%s", access.address == ADDR_SCRATCH ? "SCRATCH" : "CONTROL",
+                         value, list_of(allowed)));
+        if (access.address == ADDR_SCRATCH)
+          scratch_values = access.core_overlap ? '{value, 32'h0} : '{value};
+        else
+          control_values = access.core_overlap ? '{value, CONTROL_RESET} : '{value};
+      end
+      ADDR_STATUS: begin
+        if (value[7:4] !== 4'h0)
+          fail($sformatf("STATUS %08x reports a lane error", value));
+        if (value[15:10] !== 6'h0 || value[31:20] !== 12'h0)
+          fail($sformatf("STATUS %08x has reserved bits set", value));
+        if (value[19:16] > 4'd8)
+          fail($sformatf("STATUS %08x has more blocks waiting than four lanes hold", value));
+        if (access.quiet && value !== 32'h0)
+          fail($sformatf("STATUS %08x with the tile idle", value));
+        if (access.still && (value[19:16] !== 4'(access.waiting) || value[8] !== access.ingest_inside
+                             || value[9] !== access.egress_inside))
+          fail($sformatf("STATUS %08x with no transfer for 64 cycles: %0d blocks waiting, ingest %0s, egress %0s",
+                         value, access.waiting, access.ingest_inside ? "inside a block" : "between blocks",
+                         access.egress_inside ? "inside a block" : "between blocks"));
+      end
+      ADDR_BLOCKS_IN, ADDR_BLOCKS_OUT, ADDR_SYMBOLS_IN, ADDR_TRUNCATED, ADDR_EMPTY: begin
+        c = int'(access.address) - int'(ADDR_BLOCKS_IN);
+        if (access.core_overlap) begin
+          low = 0;
+          high = access.high_total[c] - (access.base_low_start[c] < base_low[c] ? access.base_low_start[c] : base_low[c]);
+        end else begin
+          low = access.low_total[c] - base_high[c];
+          if (low < 0)
+            low = 0;
+          high = access.high_total[c] - base_low[c];
+        end
+        if (longint'(value) < low || longint'(value) > high)
+          fail($sformatf("counter 0x%02x read %0d, expected %0d to %0d", access.address, value, low, high));
+      end
+      default:
+        if (value !== 32'h0)
+          fail($sformatf("read of 0x%02x gave %08x, expected zero", access.address, value));
+    endcase
+  endtask
+
+  task automatic reg_push(bit write, bit [7:0] address, bit [31:0] wdata, output int number, input bit exact = 0,
+                          input bit [31:0] want = 0);
+    access_t request;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    request.exact = exact;
+    request.want = want;
+    number = reg_issued;
+    reg_issued++;
+    reg_queue.push_back(request);
+  endtask
+
+  task automatic reg_wait(int number, output access_t access);
+    while (!reg_results.exists(number))
+      @(posedge reg_clk);
+    access = reg_results[number];
+    reg_results.delete(number);
+  endtask
+
+  task automatic reg_op(bit write, bit [7:0] address, bit [31:0] wdata, output access_t access, input bit exact = 0,
+                        input bit [31:0] want = 0);
+    int number;
+    reg_push(write, address, wdata, number, exact, want);
+    reg_wait(number, access);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] value, output bit done);
+    access_t access;
+    reg_op(0, address, rng_register.next(), access);
+    value = access.rdata;
+    done = access.done;
+  endtask
+
+  task automatic reg_expect(bit [7:0] address, bit [31:0] want);
+    access_t access;
+    reg_op(0, address, rng_register.next(), access, 1, want);
+    if (!access.done)
+      fail($sformatf("read of 0x%02x abandoned", address));
+  endtask
+
+  task automatic reg_write_value(bit [7:0] address, bit [31:0] value);
+    access_t access;
+    reg_op(1, address, value, access);
+  endtask
+
+  // background register traffic
+  bit reg_traffic_on;
+  bit reg_traffic_running;
+  bit reg_allow_clear;
+  bit reg_allow_control;
+
+  task automatic reg_traffic();
+    bit [7:0] address;
+    bit [31:0] value;
+    int number;
+    access_t access;
+    reg_traffic_running = 1;
+    while (reg_traffic_on && !finished) begin
+
+      // one to three requests back to back
+      repeat (rng_register.range(1, 3)) begin
+        case (rng_register.range(0, 9))
+          0, 1, 2: reg_push(0, 8'(rng_register.range(0, 10)), 0, number);
+          3: reg_push(0, 8'(rng_register.range(11, 255)), 0, number);
+          4, 5: reg_push(1, ADDR_SCRATCH, rng_register.next(), number);
+          6: begin
+            address = rng_register.chance(50) ? 8'(rng_register.range(0, 8)) : 8'(rng_register.range(11, 255));
+            if (address == ADDR_CONTROL)
+              address = ADDR_ID;
+            reg_push(1, address, rng_register.next(), number);
+          end
+          7: if (reg_allow_control) begin
+               value = rng_register.chance(50) ? 32'hFFFFFFFF : (rng_register.next() | 32'h1);
+               reg_push(1, ADDR_CONTROL, value, number);
+             end else begin
+               reg_push(0, ADDR_CONTROL, 0, number);
+             end
+          8: if (reg_allow_clear)
+               reg_push(1, ADDR_CLEAR, rng_register.next(), number);
+             else
+               reg_push(0, ADDR_SCRATCH, 0, number);
+          default: reg_push(0, ADDR_STATUS, 0, number);
+        endcase
+      end
+      reg_wait(number, access);
+      repeat (rng_register.range(0, 3))
+        @(posedge reg_clk);
+    end
+    reg_traffic_running = 0;
+  endtask
+
+  task automatic reg_traffic_stop();
+    reg_traffic_on = 0;
+    while (reg_traffic_running)
+      @(posedge reg_clk);
+  endtask
+
+  // scenario helpers
+
+  task automatic send(Block block);
+    send_queue.push_back(block);
+  endtask
+
+  task automatic send_text(byte unsigned text[], string kind, int style = -1);
+    if (style < 0)
+      style = rng_scenario.range(0, 2);
+    send(make_block(text, style, rng_scenario, kind));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_idle();
+    while (outstanding() && !finished)
+      @(posedge clk);
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_accepted(longint count);
+    while (blocks_accepted < count && !finished)
+      @(posedge clk);
+  endtask
+
+  // a reset at a random phase within a cycle of its own clock
+  task automatic hold_rst_n(int cycles);
+    rst_n = 1'b0;
+    #(cycles * clk_period);
+    rst_n = 1'b1;
+    ready_boost = 3;
+  endtask
+
+  task automatic hold_reg_rst_n(int cycles);
+    reg_rst_n = 1'b0;
+    #(cycles * REG_PERIOD);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_rst_n(int cycles);
+    @(posedge clk);
+    #(rng_scenario.fraction(0.05, 0.95) * clk_period);
+    hold_rst_n(cycles);
+  endtask
+
+  task automatic pulse_reg_rst_n(int cycles);
+    @(posedge reg_clk);
+    #(rng_scenario.fraction(0.05, 0.95) * REG_PERIOD);
+    hold_reg_rst_n(cycles);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int blocks;
+    int first;
+    int last;
+    longint symbols;
+    longint cycles;
+    blocks = 20;
+    in_gap_percent = 0;
+    ready_mode = 1;
+    ready_percent = 95;
+    for (int b = 0; b < blocks; b++)
+      send(genomic_block(MAX_SYMBOLS, (b % 3 == 2) ? 1 : 0, rng_scenario));
+    wait_idle();
+
+    // window: first beat of the fifth block to first beat of the last block
+    first = 4;
+    last = blocks - 1;
+    symbols = 0;
+    for (int b = first; b < last; b++)
+      symbols += accept_length[b];
+    cycles = accept_cycle[last] - accept_cycle[first];
+    $display("steady state: %0d symbols in %0d cycles", symbols, cycles);
+    $display("FIGURE symbols_per_kilocycle %0d", cycles > 0 ? (symbols * 1000) / cycles : 0);
+  endtask
+
+  task automatic run_archive();
+    in_gap_percent = 20;
+    ready_mode = 1;
+    ready_percent = 80;
+    for (int b = 0; b < 10; b++)
+      send(archive_block(b < 7 ? MAX_SYMBOLS : rng_scenario.range(100, 1023), rng_scenario));
+    wait_idle();
+  endtask
+
+  // one block alone on an idle tile, its latency from first beat to last egress beat
+  task automatic send_alone(byte unsigned text[], string kind, string figure = "");
+    int number;
+    wait_idle();
+    number = serial;
+    send_text(text, kind, 0);
+    wait_idle();
+    if (figure != "" && deliver_cycle.exists(number))
+      $display("FIGURE %s %0d", figure, deliver_cycle[number] - accept_cycle[number]);
+  endtask
+
+  task automatic run_edge();
+    byte unsigned text[];
+    in_gap_percent = 5;
+    ready_mode = 1;
+    ready_percent = 90;
+
+    genomic_typical(text, MAX_SYMBOLS, rng_scenario);
+    send_alone(text, "genomic", "typical_block_cycles");
+    repeat_text(text, MAX_SYMBOLS, "A");
+    send_alone(text, "homopolymer", "homopolymer_cycles");
+
+    // lengths
+    random_bytes(text, 1, 256, rng_scenario);
+    send_text(text, "one symbol");
+    random_bytes(text, 2, 256, rng_scenario);
+    send_text(text, "two symbols");
+    repeat_text(text, 2, "b");
+    send_text(text, "two equal symbols");
+    random_bytes(text, 1023, 4, rng_scenario);
+    send_text(text, "1023 symbols");
+    genomic_typical(text, MAX_SYMBOLS, rng_scenario);
+    send_text(text, "1024 symbols");
+    random_bytes(text, 7, 3, rng_scenario);
+    send_text(text, "seven symbols");
+    random_bytes(text, 9, 3, rng_scenario);
+    send_text(text, "nine symbols");
+
+    // one symbol throughout
+    fill_text(text, MAX_SYMBOLS, 8'h00);
+    send_text(text, "zeros");
+    fill_text(text, 1023, 8'hFF);
+    send_text(text, "ones");
+    repeat_text(text, 37, "G");
+    send_text(text, "short homopolymer");
+
+    // periodic
+    repeat_text(text, MAX_SYMBOLS, "ab");
+    send_text(text, "period 2");
+    repeat_text(text, 1000, "abc");
+    send_text(text, "period 3");
+    repeat_text(text, MAX_SYMBOLS, "ACGT");
+    send_text(text, "period 4");
+    repeat_text(text, 999, "abaabab");
+    send_text(text, "period 7");
+    repeat_text(text, MAX_SYMBOLS, "ACGTACGTACGA");
+    send_text(text, "period 12");
+
+    // empty blocks, alone and back to back
+    text = new[0];
+    send_text(text, "empty", 0);
+    send_text(text, "empty", 1);
+    send_text(text, "empty", 1);
+    random_bytes(text, 5, 4, rng_scenario);
+    send_text(text, "five symbols");
+    text = new[0];
+    send_text(text, "empty", 1);
+
+    // over-long
+    genomic_typical(text, 1100, rng_scenario);
+    send_text(text, "1100 symbols");
+    random_bytes(text, 1025, 256, rng_scenario);
+    send_text(text, "1025 symbols");
+    repeat_text(text, 2050, "A");
+    send_text(text, "2050 symbols of one");
+    archive_text(text, 1500, 600, rng_scenario);
+    send_text(text, "1500 symbols with zero tail");
+
+    // hazard strings
+    from_string(text, "CAAABBA");
+    send_text(text, "hazard");
+    from_string(text, "mmiissiissii");
+    send_text(text, "hazard");
+    from_string(text, "ACGTACGTACGA");
+    send_text(text, "hazard");
+    from_string(text, "mississippi");
+    send_text(text, "hazard");
+    from_string(text, "abracadabra");
+    send_text(text, "hazard");
+    wait_idle();
+  endtask
+
+  // every value of in_keep on a last beat
+  task automatic run_keep();
+    Block block;
+    byte unsigned text[];
+    int count;
+    int preceding;
+    in_gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 85;
+    for (int keep = 0; keep < 256; keep++) begin
+      count = 0;
+      while (count < 8 && keep[count])
+        count++;
+      preceding = rng_scenario.range(0, 2);
+      random_bytes(text, 8 * preceding + count, rng_scenario.chance(50) ? 4 : 256, rng_scenario);
+      block = make_block(text, 1, rng_scenario, "keep");
+      block.beat_keep[block.beats - 1] = 8'(keep);
+      if (count == 8 || (count == 0 && preceding > 0)) begin
+        // the keep value would add or drop a beat: send it on a beat of its own
+        block.beats = preceding + 1;
+        block.wire_bytes = new[8 * block.beats](block.wire_bytes);
+        for (int k = 8 * preceding + count; k < 8 * block.beats; k++)
+          if (k >= text.size())
+            block.wire_bytes[k] = 8'(rng_scenario.next());
+        block.beat_keep = new[block.beats](block.beat_keep);
+        for (int b = 0; b < preceding; b++)
+          block.beat_keep[b] = 8'(rng_scenario.next());
+        block.beat_keep[preceding] = 8'(keep);
+      end
+      send(block);
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_backpressure();
+    longint count;
+    int limit;
+    in_gap_percent = 15;
+    for (int phase = 0; phase < 6; phase++) begin
+      case (phase)
+        0: begin ready_mode = 1; ready_percent = 50; end
+        1: begin ready_mode = 3; end
+        2: begin ready_mode = 1; ready_percent = 10; end
+        default: begin ready_mode = 1; ready_percent = 70; end
+      endcase
+      count = blocks_accepted;
+      for (int b = 0; b < 3; b++)
+        send(mixed_block(mixed_length(rng_scenario), rng_scenario));
+      if (phase >= 3) begin
+        // long stall, possibly inside a block
+        wait_accepted(count + 2);
+        ready_mode = 2;
+        wait_cycles(rng_scenario.range(3000, 15000));
+        ready_mode = 1;
+      end
+      wait_idle();
+    end
+
+    // with egress stopped the tile fills to eight blocks and takes no ninth
+    note("egress stopped: eight blocks held");
+    ready_mode = 2;
+    for (int b = 0; b < 10; b++)
+      send(genomic_block(rng_scenario.range(16, 120), rng_scenario.range(0, 2), rng_scenario));
+    limit = 40000;
+    while (held() < HELD_LIMIT && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    wait_cycles(2000);
+    if (held() != HELD_LIMIT)
+      fail($sformatf("%0d blocks held with egress stopped, %0d expected", held(), HELD_LIMIT));
+    ready_mode = 1;
+    wait_idle();
+  endtask
+
+  task automatic run_contention();
+    in_gap_percent = 0;
+    ready_mode = 1;
+    ready_percent = 95;
+    for (int b = 0; b < 14; b++)
+      send(genomic_block(MAX_SYMBOLS, 2, rng_scenario));
+    wait_idle();
+  endtask
+
+  task automatic run_random();
+    in_gap_percent = 25;
+    ready_mode = 1;
+    ready_percent = 75;
+    for (int b = 0; b < 24; b++)
+      send(random_block(rng_scenario.range(1, MAX_SYMBOLS), rng_scenario));
+    wait_idle();
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit done;
+    int lanes;
+    longint count;
+    Block block;
+
+    // reset values
+    note("reset values");
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_CONFIG, CONFIG_VALUE);
+    reg_expect(ADDR_CONTROL, CONTROL_RESET);
+    reg_expect(ADDR_STATUS, 32'h0);
+    for (int a = ADDR_BLOCKS_IN; a <= ADDR_EMPTY; a++)
+      reg_expect(8'(a), 32'h0);
+    reg_expect(ADDR_SCRATCH, 32'h0);
+    reg_expect(ADDR_CLEAR, 32'h0);
+
+    // every address read and written while blocks pass
+    note("every address read and written while blocks pass");
+    in_gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 80;
+    for (int b = 0; b < 10; b++)
+      send(mixed_block(mixed_length(rng_scenario), rng_scenario));
+    reg_write_value(ADDR_SCRATCH, 32'hA5A5_5A5A);
+    for (int a = 0; a < 256; a++) begin
+      reg_read(8'(a), value, done);
+      if (a != ADDR_CONTROL && a != ADDR_CLEAR && a != ADDR_SCRATCH && (a < 11 || a % 7 == 0 || (a & 15) == 9
+                                                                        || (a & 15) == 2 || (a & 15) == 10))
+        reg_write_value(8'(a), rng_register.next());
+    end
+    reg_expect(ADDR_SCRATCH, 32'hA5A5_5A5A);
+    for (int bit_number = 0; bit_number < 32; bit_number++) begin
+      reg_write_value(ADDR_SCRATCH, 32'h1 << bit_number);
+      reg_expect(ADDR_SCRATCH, 32'h1 << bit_number);
+    end
+    reg_write_value(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, 32'hF);
+    wait_idle();
+
+    // counters exact when idle, then cleared
+    note("counters exact when idle, then cleared");
+    reg_expect(ADDR_BLOCKS_IN, 32'(total[COUNT_BLOCKS_IN] - base_high[COUNT_BLOCKS_IN]));
+    reg_expect(ADDR_BLOCKS_OUT, 32'(total[COUNT_BLOCKS_OUT] - base_high[COUNT_BLOCKS_OUT]));
+    reg_expect(ADDR_SYMBOLS_IN, 32'(total[COUNT_SYMBOLS_IN] - base_high[COUNT_SYMBOLS_IN]));
+    reg_expect(ADDR_TRUNCATED, 32'(total[COUNT_TRUNCATED] - base_high[COUNT_TRUNCATED]));
+    reg_expect(ADDR_EMPTY, 32'(total[COUNT_EMPTY] - base_high[COUNT_EMPTY]));
+    reg_expect(ADDR_STATUS, 32'h0);
+    reg_write_value(ADDR_CLEAR, 32'h1);
+    for (int a = ADDR_BLOCKS_IN; a <= ADDR_EMPTY; a++)
+      reg_expect(8'(a), 32'h0);
+
+    // background traffic with clears and lane enables changing
+    note("background traffic with clears and lane enables changing");
+    reg_allow_clear = 1;
+    reg_allow_control = 1;
+    reg_traffic_on = 1;
+    fork
+      reg_traffic();
+    join_none
+    for (int b = 0; b < 10; b++)
+      send(mixed_block(mixed_length(rng_scenario), rng_scenario));
+    begin
+      byte unsigned text[];
+      genomic_typical(text, 1030, rng_scenario);
+      send_text(text, "over-long");
+      text = new[0];
+      send_text(text, "empty");
+    end
+    wait_idle();
+    reg_traffic_stop();
+    reg_write_value(ADDR_CONTROL, CONTROL_RESET);
+
+    // no lane enabled: the next block is not taken
+    note("no lane enabled: the next block is not taken");
+    reg_write_value(ADDR_CONTROL, 32'h0);
+    watch_paused = 1;
+    count = blocks_accepted;
+    send(genomic_block(64, 0, rng_scenario));
+    wait_cycles(2000);
+    if (blocks_accepted != count || parse_inside || (driving && drive_beat > 0))
+      fail("a block was taken with every lane disabled");
+    reg_expect(ADDR_STATUS, 32'h0);
+
+    // lane 2 alone holds one finished and one loaded block, then refuses a third
+    note("lane 2 alone holds one finished and one loaded block, then refuses a third");
+    ready_mode = 2;
+    reg_write_value(ADDR_CONTROL, 32'h4);
+    send(genomic_block(64, 0, rng_scenario));
+    wait_accepted(count + 2);
+    wait_cycles(3000);
+    reg_read(ADDR_STATUS, value, done);
+    if (value !== 32'h0002_0004)
+      fail($sformatf("STATUS %08x with lane 2 holding two blocks", value));
+    send(genomic_block(64, 0, rng_scenario));
+    wait_cycles(3000);
+    if (blocks_accepted != count + 2 || parse_inside)
+      fail("lane 2 took a third block while holding two");
+    reg_read(ADDR_STATUS, value, done);
+    if (value[3:0] !== 4'h4)
+      fail($sformatf("STATUS %08x with only lane 2 enabled", value));
+    ready_mode = 1;
+    ready_percent = 90;
+    wait_idle();
+    watch_paused = 0;
+
+    // lanes 1 and 3: two long blocks go to lane 1 then lane 3
+    note("lanes 1 and 3: two long blocks go to lane 1 then lane 3");
+    reg_write_value(ADDR_CONTROL, 32'hA);
+    ready_mode = 2;
+    in_gap_percent = 0;
+    count = blocks_accepted;
+    send(genomic_block(MAX_SYMBOLS, 0, rng_scenario));
+    send(genomic_block(MAX_SYMBOLS, 0, rng_scenario));
+    wait_accepted(count + 2);
+    wait_cycles(80);
+    reg_read(ADDR_STATUS, value, done);
+    if (value !== 32'h0002_000A)
+      fail($sformatf("STATUS %08x after two blocks with lanes 1 and 3 enabled", value));
+    ready_mode = 1;
+    wait_idle();
+
+    // lowest lane first: four long blocks fill the four lanes in order
+    note("lowest lane first: four long blocks fill the four lanes in order");
+    reg_write_value(ADDR_CONTROL, 32'hF);
+    ready_mode = 2;
+    count = blocks_accepted;
+    for (int b = 0; b < 4; b++) begin
+      send(genomic_block(MAX_SYMBOLS, 0, rng_scenario));
+      wait_accepted(count + b + 1);
+      wait_cycles(80);
+      reg_read(ADDR_STATUS, value, done);
+      lanes = ((b + 1) << 16) | ((1 << (b + 1)) - 1);
+      if (value !== 32'(lanes))
+        fail($sformatf("STATUS %08x after block %0d of four", value, b + 1));
+    end
+
+    // inside a block on both sides
+    note("inside a block on both sides");
+    block = genomic_block(200, 0, rng_scenario);
+    block.pause_after = 10;
+    send(block);
+    while (!in_hold)
+      @(posedge clk);
+    reg_read(ADDR_STATUS, value, done);
+    if (value[8] !== 1'b1)
+      fail($sformatf("STATUS %08x with ingest paused inside a block", value));
+    in_hold = 0;
+    ready_mode = 0;
+    while (egress_position == 0)
+      @(posedge clk);
+    ready_mode = 2;
+    wait_cycles(4);
+    reg_read(ADDR_STATUS, value, done);
+    if (value[9] !== 1'b1)
+      fail($sformatf("STATUS %08x with egress stalled inside a block", value));
+    ready_mode = 1;
+    wait_idle();
+    reg_expect(ADDR_STATUS, 32'h0);
+  endtask
+
+  // rst_n alone and reg_rst_n alone, in mid-traffic
+  task automatic run_reset_alone();
+    in_gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 85;
+    reg_traffic_on = 1;
+    reg_allow_clear = 0;
+    reg_allow_control = 0;
+    fork
+      reg_traffic();
+    join_none
+    for (int round = 0; round < 6; round++) begin
+      for (int b = 0; b < 5; b++)
+        send(mixed_block(mixed_length(rng_scenario), rng_scenario));
+      case (round)
+        0: while (egress_position == 0 && !finished) @(posedge clk);
+        1: while (!(driving && drive_beat > 0) && !finished) @(posedge clk);
+        2, 3: while (!reg_req && !finished) @(posedge reg_clk);
+        default: wait_cycles(rng_scenario.range(200, 6000));
+      endcase
+      if (round == 2 || round == 3)
+        repeat (rng_scenario.range(0, 6)) @(posedge reg_clk);
+      if (round == 2 || round == 4)
+        pulse_reg_rst_n(rng_scenario.range(4, 8));
+      else
+        pulse_rst_n(rng_scenario.range(4, 20));
+      wait_idle();
+    end
+    reg_traffic_stop();
+  endtask
+
+  // both resets at their minimum length, from a random state
+  task automatic run_reset_both();
+    real offset;
+    bit core_first;
+    in_gap_percent = 10;
+    reg_traffic_on = 1;
+    reg_allow_clear = 0;
+    reg_allow_control = 0;
+    fork
+      reg_traffic();
+    join_none
+    for (int round = 0; round < 5; round++) begin
+      ready_mode = 1;
+      ready_percent = rng_scenario.range(30, 100);
+      for (int b = 0; b < 4; b++)
+        send(mixed_block(mixed_length(rng_scenario), rng_scenario));
+      wait_cycles(rng_scenario.range(50, 8000));
+      offset = rng_scenario.fraction(0.0, 50.0);
+      core_first = rng_scenario.chance(50);
+      fork
+        begin
+          if (!core_first)
+            #(offset);
+          pulse_rst_n(4);
+        end
+        begin
+          if (core_first)
+            #(offset);
+          pulse_reg_rst_n(4);
+        end
+      join
+      ready_mode = 1;
+      ready_percent = 90;
+      wait_idle();
+    end
+    reg_traffic_stop();
+  endtask
+
+  // a reset starting in each reg_clk cycle of a read and of a write
+  task automatic run_reset_sweep();
+    access_t access;
+    access_t after;
+    int length;
+    bit [31:0] value;
+    bit done;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    byte unsigned text[];
+    real raise_time;
+
+    in_gap_percent = 0;
+    ready_mode = 1;
+    ready_percent = 90;
+    for (int which = 0; which < 2; which++)
+      for (int write = 0; write < 2; write++) begin
+
+        // a clean access gives the transfer's length
+        reg_op(write[0], write ? ADDR_SCRATCH : ADDR_ID, 32'h1234_5678, access);
+        length = int'(reg_cycle - access.start_reg_cycle) + 3;
+
+        for (int start = -1; start <= length; start++) begin
+          old_value = rng_register.next() | 32'h1;
+          new_value = rng_register.next() | 32'h100;
+          reg_write_value(ADDR_SCRATCH, old_value);
+          reg_expect(ADDR_SCRATCH, old_value);
+
+          // the request rises at the next reg_clk edge, and start counts cycles from there
+          while (reg_state != 0 || reg_queue.size() != 0 || reg_ack !== 1'b0)
+            @(posedge reg_clk);
+          @(posedge reg_clk);
+          #0.01;
+          raise_time = $realtime - 0.01 + REG_PERIOD;
+          fork
+            reg_op(write[0], write ? ADDR_SCRATCH : ((start & 1) ? ADDR_SCRATCH : ADDR_ID), new_value, access);
+            begin
+              #(raise_time + (start + rng_scenario.fraction(0.05, 0.95)) * REG_PERIOD - $realtime);
+              if (which == 0) begin
+                rst_n = 1'b0;
+                random_bytes(text, rng_scenario.range(1, 40), 4, rng_scenario);
+                send_text(text, "sweep");
+                #(4 * clk_period);
+                rst_n = 1'b1;
+                ready_boost = 3;
+              end else begin
+                hold_reg_rst_n(4);
+              end
+            end
+          join
+
+          // the first access after the reset ends
+          reg_op(0, (start & 1) ? ADDR_ID : ADDR_SCRATCH, 0, after);
+          if (!after.done)
+            fail("read after the reset abandoned");
+          reg_read(ADDR_CONFIG, value, done);
+          wait_idle();
+        end
+      end
+
+    // the tile still sorts
+    for (int b = 0; b < 3; b++)
+      send(mixed_block(mixed_length(rng_scenario), rng_scenario));
+    wait_idle();
+  endtask
+
+  // Each run is a process of its own, which keeps the simulator's generated code small.
+  bit run_started;
+  bit run_done;
+  bit run_claimed;
+
+  task automatic wait_start(string name);
+    while (!run_started)
+      @(posedge clk);
+    if (test_name == name)
+      run_claimed = 1;
+    else
+      wait_forever();
+  endtask
+
+  task automatic wait_forever();
+    forever
+      @(posedge reg_clk);
+  endtask
+
+  initial begin
+    wait_start("workload");
+    run_workload();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("archive");
+    run_archive();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("edge");
+    run_edge();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("keep");
+    run_keep();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("backpressure");
+    run_backpressure();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("contention");
+    run_contention();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("registers");
+    run_registers();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("reset_alone");
+    run_reset_alone();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("reset_both");
+    run_reset_both();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("reset_sweep");
+    run_reset_sweep();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("random");
+    run_random();
+    run_done = 1;
+  end
+
+  initial begin
+    while (!run_started)
+      @(posedge clk);
+    repeat (2)
+      @(posedge clk);
+    if (!run_claimed) begin
+      fail($sformatf("unknown test %s", test_name));
+      run_done = 1;
+    end
+  end
+
+  // main
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.111;
+    rng_scenario = new(64'(seed) * 4 + 0);
+    rng_ingest = new(64'(seed) * 4 + 1);
+    rng_egress = new(64'(seed) * 4 + 2);
+    rng_register = new(64'(seed) * 4 + 3);
+    reg_offset = 3.137 + 0.713 * (seed % 7);
+    cycle_limit = 400000;
+
+    errors = 0;
+    finished = 0;
+    cycle = 0;
+    low_run = 0;
+    high_run = 0;
+    reset_seen = 0;
+    core_epoch = 0;
+    last_release_cycle = 0;
+    last_handshake_cycle = 0;
+    handshakes = 0;
+    driving = 0;
+    drive_beat = 0;
+    offering = 0;
+    restart_now = 0;
+    in_hold = 0;
+    in_gap_percent = 0;
+    parse_inside = 0;
+    parse_length = 0;
+    parse_serial = 0;
+    serial = 0;
+    blocks_accepted = 0;
+    egress_position = 0;
+    blocks_delivered = 0;
+    blocks_discarded = 0;
+    beats_out = 0;
+    ready_mode = 0;
+    ready_percent = 100;
+    ready_boost = 0;
+    for (int c = 0; c < COUNTERS; c++) begin
+      total[c] = 0;
+      base_low[c] = 0;
+      base_high[c] = 0;
+    end
+    foreach (history[h, c])
+      history[h][c] = 0;
+    scratch_values = '{32'h0};
+    control_values = '{CONTROL_RESET};
+    abandon_reg_cycle = -1;
+    reg_cycle = 0;
+    reg_low_run = 0;
+    reg_high_run = 0;
+    reg_reset_seen = 0;
+    reg_epoch = 0;
+    ack_before = 0;
+    req_before = 0;
+    rdata_before = 0;
+    reg_checks_on = 0;
+    reg_latency_max = 0;
+    core_low_seen = 0;
+    stall_cycles = 0;
+    watch_paused = 0;
+    reg_traffic_on = 0;
+    reg_traffic_running = 0;
+    reg_allow_clear = 0;
+    reg_allow_control = 0;
+
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_keep = '0;
+    in_last = 1'b0;
+    out_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    run_started = 0;
+    run_done = 0;
+    run_claimed = 0;
+    reg_issued = 0;
+    reg_completed = 0;
+    reg_state = 0;
+    reg_raises = 0;
+    reg_raise_time = 0.0;
+    fork
+      run_clk();
+      run_reg_clk();
+    join_none
+
+    // power-on reset: minimum length in the reset run, longer elsewhere
+    if (test_name == "reset_both") begin
+      #(rng_scenario.fraction(0.0, 3.0));
+      fork
+        begin
+          #(4 * clk_period + rng_scenario.fraction(0.1, 1.0));
+          rst_n = 1'b1;
+        end
+        begin
+          #(4 * REG_PERIOD + reg_offset);
+          reg_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      #(20 * clk_period + 0.3);
+      rst_n = 1'b1;
+      #(3 * REG_PERIOD + reg_offset);
+      reg_rst_n = 1'b1;
+    end
+    repeat (2)
+      @(posedge reg_clk);
+    reg_checks_on = 1;
+    wait_cycles(16);
+
+    run_started = 1;
+    while (!run_done && !finished)
+      @(posedge clk);
+
+    wait_idle();
+    if (send_queue.size() != 0 || expect_queue.size() != 0)
+      fail($sformatf("%0d blocks still to send and %0d to receive at the end", send_queue.size(), expect_queue.size()));
+    finish_run();
+  end
+
+  // protocol rules
+
+  property egress_held;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_last);
+  endproperty
+
+  assert property (egress_held)
+    else fail("out_valid, out_data or out_last changed while out_ready was low");
+
+endmodule
