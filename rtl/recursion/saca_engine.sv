@@ -126,6 +126,7 @@ module saca_engine
   logic [POS_BITS-1:0]         induce_step_value;
   logic                        induce_step_lms;
   logic                        induce_step_left_stype;
+  logic [DISTANCE_BITS-1:0]    induce_step_distance;
   logic signed [SLOT_BITS-1:0] induce_step_slot;
 
   // bucket
@@ -137,6 +138,7 @@ module saca_engine
   logic [POS_BITS-1:0]         step_value;
   logic                        step_lms;
   logic                        step_left_stype;
+  logic [DISTANCE_BITS-1:0]    step_distance;
   logic signed [SLOT_BITS-1:0] step_slot;
   logic                        bucket_rf_read_enable;
   logic [6:0]                  bucket_rf_read_address;
@@ -356,6 +358,7 @@ module saca_engine
     .step_value        (induce_step_value),
     .step_lms          (induce_step_lms),
     .step_left_stype   (induce_step_left_stype),
+    .step_distance     (induce_step_distance),
     .step_slot         (induce_step_slot)
   );
 
@@ -369,6 +372,7 @@ module saca_engine
     step_value = induce_step_value;
     step_lms = induce_step_lms;
     step_left_stype = induce_step_left_stype;
+    step_distance = induce_step_distance;
     step_slot = induce_step_slot;
     if (phase == PHASE_RECEIVE) begin
       step_valid = receive_step_valid;
@@ -386,6 +390,7 @@ module saca_engine
       step_value = seed_step_value;
       step_lms = 1'b1;
       step_left_stype = 1'b0;
+      step_distance = DISTANCE_NONE;
     end
   end
 
@@ -405,6 +410,7 @@ module saca_engine
     .step_value       (step_value),
     .step_lms         (step_lms),
     .step_left_stype  (step_left_stype),
+    .step_distance    (step_distance),
     .step_slot        (step_slot),
     .rf_read_enable   (bucket_rf_read_enable),
     .rf_read_address  (bucket_rf_read_address),

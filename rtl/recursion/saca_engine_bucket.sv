@@ -17,6 +17,7 @@ module saca_engine_bucket
   input  logic [POS_BITS-1:0]         step_value,
   input  logic                        step_lms,
   input  logic                        step_left_stype,
+  input  logic [DISTANCE_BITS-1:0]    step_distance,
   input  logic signed [SLOT_BITS-1:0] step_slot,
 
   // bucket pointer register file
@@ -54,6 +55,7 @@ module saca_engine_bucket
   logic [POS_BITS-1:0]         read_value;
   logic                        read_lms;
   logic                        read_left_stype;
+  logic [DISTANCE_BITS-1:0]    read_distance;
   logic signed [SLOT_BITS-1:0] read_slot;
 
   // update stage
@@ -65,6 +67,7 @@ module saca_engine_bucket
   logic [POS_BITS-1:0]         update_value;
   logic                        update_lms;
   logic                        update_left_stype;
+  logic [DISTANCE_BITS-1:0]    update_distance;
   logic signed [SLOT_BITS-1:0] update_slot;
   logic                        update_from_last;
   logic                        update_from_second;
@@ -95,6 +98,7 @@ module saca_engine_bucket
     read_value <= step_value;
     read_lms <= step_lms;
     read_left_stype <= step_left_stype;
+    read_distance <= step_distance;
     read_slot <= step_slot;
     update_op <= read_op;
     update_write <= read_write;
@@ -103,6 +107,7 @@ module saca_engine_bucket
     update_value <= read_value;
     update_lms <= read_lms;
     update_left_stype <= read_left_stype;
+    update_distance <= read_distance;
     update_slot <= read_slot;
     update_from_last <= update_touches && (update_bucket == read_bucket);
     update_from_second <= last_valid && (last_bucket == read_bucket);
@@ -187,7 +192,7 @@ module saca_engine_bucket
     if (update_plain)
       write_data <= {{(32-POS_BITS){1'b0}}, update_value};
     else
-      write_data <= entry_word(round, update_lms, update_left_stype, update_value);
+      write_data <= entry_word(round, update_lms, update_left_stype, update_distance, update_value);
   end
 
   always_ff @(posedge clk) begin

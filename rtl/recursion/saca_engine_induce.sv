@@ -40,6 +40,7 @@ module saca_engine_induce
   output logic [POS_BITS-1:0]         step_value,
   output logic                        step_lms,
   output logic                        step_left_stype,
+  output logic [DISTANCE_BITS-1:0]    step_distance,
   output logic signed [SLOT_BITS-1:0] step_slot
 );
 
@@ -419,6 +420,7 @@ module saca_engine_induce
   assign step_value = (mode == SCAN_MAP) ? symbol.pos : symbol_j;
   assign step_lms = symbol.lms;
   assign step_left_stype = symbol.left_stype;
+  assign step_distance = symbol.distance;
   assign step_slot = symbol_slot;
 
   always_comb begin

@@ -28,6 +28,7 @@ module saca_engine_name
 );
 
   localparam int BUFFER = 8;
+  localparam int OUTSTANDING = 4;
 
   typedef enum logic [1:0] {
     KIND_SHORT    = 2'd0,
@@ -35,11 +36,9 @@ module saca_engine_name
     KIND_SENTINEL = 2'd2
   } kind_t;
 
-  typedef enum logic [2:0] {
-    DECIDE_IDLE  = 3'd0,
-    DECIDE_NAME  = 3'd1,
-    DECIDE_START = 3'd2,
-    DECIDE_SLOW  = 3'd3
+  typedef enum logic {
+    DECIDE_IDLE = 1'b0,
+    DECIDE_SLOW = 1'b1
   } decide_t;
 
   typedef enum logic [2:0] {
@@ -63,12 +62,14 @@ module saca_engine_name
   logic [1:0] scan_lms;
   logic       scan_push;
   logic       scan_pop;
-  logic [19:0] scan_head;
+  logic [25:0] scan_head;
   logic       scan_empty;
   logic [2:0] scan_count;
   logic [1:0] scan_taken;
   logic [1:0] scan_left;
   logic       scan_slot;
+  logic [POS_BITS-1:0]      scan_p;
+  logic [DISTANCE_BITS-1:0] scan_distance;
 
   // reader of the substrings
   logic                    reader_active;
@@ -76,14 +77,19 @@ module saca_engine_name
   logic [7:0]              reader_group;
   logic [7:0]              reader_last_group;
   logic                    reader_first;
+  logic                    reader_skip;
+  kind_t                   reader_skip_kind;
+  logic                    reader_next;
   logic                    reader_take;
   logic                    reader_issue;
-  logic [1:0]              outstanding;
+  logic [2:0]              outstanding;
   logic                    outstanding_done;
 
   // read tags, two stages
   logic [1:0]              tag_valid;
   logic [1:0]              tag_slow;
+  logic [1:0]              tag_skip;
+  kind_t                   tag_skip_kind [2];
   logic [1:0]              tag_first;
   logic [1:0]              tag_last;
   logic [POS_BITS-1:0]     tag_p [2];
@@ -117,7 +123,7 @@ module saca_engine_name
   logic                    result_pop;
   logic [POS_BITS+2+3+1-1:0] result_head;
   logic                    result_empty;
-  logic [1:0]              result_count;
+  logic [2:0]              result_count;
   logic [POS_BITS-1:0]     result_p;
   kind_t                   result_kind;
   logic [2:0]              result_length;
@@ -126,6 +132,14 @@ module saca_engine_name
 
   // decision
   decide_t                 decide;
+  logic                    needs_slow;
+  logic                    slow_ready;
+  logic                    decide_now;
+  logic                    scan_done;
+  logic [7:0]              start_buffer [4];
+  logic                    start_pending;
+  logic                    start_dirty;
+  logic                    start_flush;
   logic                    have_previous;
   kind_t                   previous_kind;
   logic [2:0]              previous_length;
@@ -133,7 +147,6 @@ module saca_engine_name
   logic [7:0]              name;
   logic [7:0]              lms_index;
   logic                    different;
-  logic                    new_name;
   logic [7:0]              name_assigned;
 
   // lockstep comparison of two long substrings
@@ -199,21 +212,24 @@ module saca_engine_name
   assign scan_push = scan_pipe[1] && (scan_lms != '0);
 
   saca_engine_queue #(
-    .WIDTH (20),
+    .WIDTH (26),
     .DEPTH (4)
   ) u_scan_queue (
     .clk       (clk),
     .rst       (rst),
     .clear     (start),
     .push      (scan_push),
-    .push_data ({scan_lms, sa_q[1][8:0], sa_q[0][8:0]}),
+    .push_data ({scan_lms, sa_q[1][ENTRY_DISTANCE_LSB +: DISTANCE_BITS], sa_q[1][8:0],
+                 sa_q[0][ENTRY_DISTANCE_LSB +: DISTANCE_BITS], sa_q[0][8:0]}),
     .pop       (scan_pop),
     .head      (scan_head),
     .empty     (scan_empty),
     .count     (scan_count)
   );
 
-  assign scan_left = scan_head[19:18] & ~scan_taken;
+  assign scan_left = scan_head[25:24] & ~scan_taken;
+  assign scan_p = scan_head[12*scan_slot +: 9];
+  assign scan_distance = scan_head[12*scan_slot + 9 +: DISTANCE_BITS];
   assign scan_slot = !scan_left[0];
   assign scan_pop = reader_take && ((scan_left & ~(2'b01 << scan_slot)) == '0);
 
@@ -224,14 +240,16 @@ module saca_engine_name
       scan_taken[scan_slot] <= 1'b1;
   end
 
-  // reader: all groups that hold the first eight symbols of the substring
-  assign reader_take = !reader_active && !scan_empty && (outstanding < 2'd2);
+  // Reader: the groups that hold the substring. At level 0 the distance to
+  // the next LMS position bounds them, and a substring that ends at the
+  // sentinel or runs past the buffer needs no read at all. Deeper levels read
+  // the groups of the first eight symbols.
+  assign reader_next = !reader_active || (reader_issue && (reader_group == reader_last_group));
+  assign reader_take = reader_next && !scan_empty && (outstanding < OUTSTANDING) && (slow == SLOW_IDLE);
   assign reader_issue = reader_active && (slow == SLOW_IDLE);
 
   always_ff @(posedge clk) begin
-    if (rst)
-      reader_active <= 1'b0;
-    else if (start)
+    if (rst || start)
       reader_active <= 1'b0;
     else if (reader_take)
       reader_active <= 1'b1;
@@ -241,15 +259,20 @@ module saca_engine_name
 
   always_ff @(posedge clk) begin
     if (reader_take) begin
-      reader_p <= scan_head[9*scan_slot +: 9];
+      reader_p <= scan_p;
       reader_first <= 1'b1;
+      reader_skip <= level_zero && ((scan_distance == DISTANCE_NONE) || (scan_distance == DISTANCE_LONG));
+      reader_skip_kind <= (scan_distance == DISTANCE_NONE) ? KIND_SENTINEL : KIND_LONG;
       if (group_width_two) begin
-        reader_group <= 8'(scan_head[9*scan_slot +: 9] >> 1);
-        reader_last_group <= 8'(({1'b0, scan_head[9*scan_slot +: 9]} + 10'd7) >> 1);
+        reader_group <= 8'(scan_p >> 1);
+        reader_last_group <= 8'(({1'b0, scan_p} + 10'd7) >> 1);
       end
       else begin
-        reader_group <= 8'(scan_head[9*scan_slot +: 9] >> 2);
-        reader_last_group <= 8'(({1'b0, scan_head[9*scan_slot +: 9]} + 10'd7) >> 2);
+        reader_group <= 8'(scan_p >> 2);
+        if ((scan_distance == DISTANCE_NONE) || (scan_distance == DISTANCE_LONG))
+          reader_last_group <= 8'(scan_p >> 2);
+        else
+          reader_last_group <= 8'(({1'b0, scan_p} + 10'(scan_distance)) >> 2);
       end
     end
     else if (reader_issue) begin
@@ -271,11 +294,11 @@ module saca_engine_name
     group = (slow_issue) ? slow_position[8:1] : reader_group;
     if (level_zero)
       group = (slow_issue) ? {1'b0, slow_position[8:2]} : reader_group;
-    text_read_enable = level_zero && (reader_issue || slow_issue);
+    text_read_enable = level_zero && ((reader_issue && !reader_skip) || slow_issue);
     text_read_address = group[6:0];
     sa_read_enable = '0;
     sa_read_address = scan_pair[7:0];
-    if (!level_zero && (reader_issue || slow_issue)) begin
+    if (!level_zero && ((reader_issue && !reader_skip) || slow_issue)) begin
       sa_read_enable = 2'b11;
       sa_read_address = text_base[8:1] | group;
     end
@@ -291,12 +314,15 @@ module saca_engine_name
     else begin
       tag_valid <= {tag_valid[0], reader_issue || slow_issue};
       tag_slow <= {tag_slow[0], slow_issue};
+      tag_skip <= {tag_skip[0], reader_skip};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_first <= {tag_first[0], reader_first};
     tag_last <= {tag_last[0], reader_group == reader_last_group};
+    tag_skip_kind[0] <= reader_skip_kind;
+    tag_skip_kind[1] <= tag_skip_kind[0];
     tag_p[0] <= reader_p;
     tag_p[1] <= tag_p[0];
     tag_group[0] <= reader_group;
@@ -324,7 +350,7 @@ module saca_engine_name
       else
         position = {1'b0, tag_group[1], 2'(s)};
       slot_k[s] = base + 5'(s);
-      slot_exists[s] = !group_width_two || (s < 2);
+      slot_exists[s] = (!group_width_two || (s < 2)) && !tag_skip[1];
       slot_relevant[s] = slot_exists[s] && (slot_k[s] >= 0) && (slot_k[s] < BUFFER) && !done;
       slot_end[s] = (position >= {1'b0, length});
       slot_name[s] = slot_end[s] ? '0 : fields.name;
@@ -349,7 +375,9 @@ module saca_engine_name
   assign finish = process_valid && !(!tag_first[1] && process_done) && (group_term || tag_last[1]);
 
   always_comb begin
-    if (group_term && group_sentinel)
+    if (tag_skip[1])
+      finish_kind = tag_skip_kind[1];
+    else if (group_term && group_sentinel)
       finish_kind = KIND_SENTINEL;
     else if (group_term)
       finish_kind = KIND_SHORT;
@@ -395,7 +423,7 @@ module saca_engine_name
 
   saca_engine_queue #(
     .WIDTH (POS_BITS + 2 + 3 + 1),
-    .DEPTH (2)
+    .DEPTH (OUTSTANDING)
   ) u_result_queue (
     .clk       (clk),
     .rst       (rst),
@@ -415,6 +443,8 @@ module saca_engine_name
   assign result_equal = result_head[0];
 
   // decision and names
+  assign needs_slow = have_previous && (result_kind == KIND_LONG) && (previous_kind == KIND_LONG);
+
   always_comb begin
     different = 1'b1;
     if (have_previous && (result_kind == previous_kind)) begin
@@ -425,65 +455,78 @@ module saca_engine_name
     end
   end
 
-  assign new_name = different;
-  assign name_assigned = !have_previous ? 8'd0 : (new_name ? name + 1'b1 : name);
+  assign name_assigned = !have_previous ? 8'd0 : (different ? name + 1'b1 : name);
+  assign start_flush = scan_done && (outstanding == '0) && start_dirty && !start_pending;
+  assign decide_now = (decide == DECIDE_IDLE) && !start_pending && !start_flush && !result_empty
+                      && (!needs_slow || slow_ready);
 
   always_ff @(posedge clk) begin
-    if (rst || start)
+    if (rst || start) begin
       decide <= DECIDE_IDLE;
+      slow_ready <= 1'b0;
+    end
     else begin
       case (decide)
         DECIDE_IDLE:
-          if (!result_empty) begin
-            if (have_previous && (result_kind == KIND_LONG) && (previous_kind == KIND_LONG))
-              decide <= DECIDE_SLOW;
-            else
-              decide <= DECIDE_NAME;
-          end
-        DECIDE_SLOW:
-          if (slow_result_valid)
-            decide <= DECIDE_NAME;
-        DECIDE_NAME:
-          decide <= new_name ? DECIDE_START : DECIDE_IDLE;
+          if (!start_pending && !start_flush && !result_empty && needs_slow && !slow_ready)
+            decide <= DECIDE_SLOW;
+          else if (decide_now)
+            slow_ready <= 1'b0;
         default:
-          decide <= DECIDE_IDLE;
+          if (slow_result_valid) begin
+            decide <= DECIDE_IDLE;
+            slow_ready <= 1'b1;
+          end
       endcase
     end
   end
 
-  assign result_pop = (decide == DECIDE_NAME && !new_name) || (decide == DECIDE_START);
-  assign outstanding_done = result_pop;
+  assign result_pop = decide_now;
+  assign outstanding_done = decide_now;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       have_previous <= 1'b0;
       name <= '0;
       lms_index <= '0;
+      start_pending <= 1'b0;
+      start_dirty <= 1'b0;
     end
     else begin
-      if (decide == DECIDE_NAME) begin
+      if (decide_now) begin
         have_previous <= 1'b1;
         name <= name_assigned;
-      end
-      if (result_pop)
         lms_index <= lms_index + 1'b1;
+        if (different) begin
+          start_dirty <= (name_assigned[1:0] != 2'd3);
+          start_pending <= (name_assigned[1:0] == 2'd3);
+        end
+      end
+      else if (start_pending || start_flush) begin
+        start_pending <= 1'b0;
+        start_dirty <= 1'b0;
+      end
     end
   end
 
+  // bucket starts of the next level, four names to a register-file word
   always_ff @(posedge clk) begin
-    if (decide == DECIDE_NAME) begin
+    if (decide_now) begin
       previous_kind <= result_kind;
       previous_length <= result_length;
       previous_p <= result_p;
+      if (different)
+        start_buffer[name_assigned[1:0]] <= lms_index;
     end
   end
 
   always_comb begin
-    rf_write_enable = (decide == DECIDE_NAME) || (decide == DECIDE_START);
-    if (decide == DECIDE_START) begin
+    rf_write_enable = decide_now || start_pending || start_flush;
+    if (start_pending || start_flush) begin
       rf_write_address = 7'(64 + (name >> 2));
-      rf_write_mask = 64'hFFFF << (16*name[1:0]);
-      rf_write_data = {4{8'd0, lms_index}};
+      rf_write_mask = '1;
+      for (int s = 0; s < 4; s++)
+        rf_write_data[16*s +: 16] = {8'd0, start_buffer[s]};
     end
     else begin
       rf_write_address = 7'(result_p >> 3);
@@ -494,6 +537,7 @@ module saca_engine_name
 
   assign lms_count = {2'b0, lms_index};
   assign name_count = have_previous ? {2'b0, name} + 1'b1 : '0;
+  assign scan_done = !scan_active && (scan_pipe == '0) && scan_empty;
 
   // lockstep comparison, one position of each substring at a time
   assign slow_issue = (slow == SLOW_READ_Q) || (slow == SLOW_READ_P);
@@ -508,7 +552,7 @@ module saca_engine_name
       slow_result_valid <= 1'b0;
       case (slow)
         SLOW_IDLE:
-          if (decide == DECIDE_SLOW && !slow_result_valid && !reader_issue && (tag_valid == '0)) begin
+          if (decide == DECIDE_SLOW && !slow_result_valid && !reader_active && (tag_valid == '0)) begin
             slow <= SLOW_READ_Q;
             slow_k <= '0;
           end
@@ -575,7 +619,7 @@ module saca_engine_name
     end
   end
 
-  assign busy = scan_active || (scan_pipe != '0) || !scan_empty || reader_active
-                || (outstanding != '0) || (tag_valid != '0);
+  assign busy = !scan_done || reader_active || (outstanding != '0) || (tag_valid != '0)
+                || start_pending || start_dirty;
 
 endmodule

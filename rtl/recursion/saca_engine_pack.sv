@@ -36,6 +36,18 @@ module saca_engine_pack
   logic [3:0] buffer_stype;
   logic [3:0] buffer_lms;
   logic [3:0] buffer_left;
+  logic [DISTANCE_BITS-1:0] buffer_distance [4];
+
+  // nearest LMS position to the right
+  logic       have_lms;
+  logic [8:0] next_lms;
+  logic       lms_above;
+  logic       have_lms_high;
+  logic [8:0] next_lms_high;
+  logic       have_lms_low;
+  logic [8:0] next_lms_low;
+  logic [DISTANCE_BITS-1:0] high_distance;
+  logic [DISTANCE_BITS-1:0] low_distance;
 
   logic [8:0] high_name;
   logic [8:0] low_name;
@@ -104,6 +116,39 @@ module saca_engine_pack
     high_lms = high_exists && high_stype && !low_stype;
   end
 
+  // distances to the next LMS position, known once the pair above is typed
+  function automatic logic [DISTANCE_BITS-1:0] distance_code(input logic valid,
+                                                             input logic [8:0] target,
+                                                             input logic [8:0] position);
+    logic [8:0] gap;
+    gap = target - position;
+    if (!valid)
+      return DISTANCE_NONE;
+    else if (gap > 9'd7)
+      return DISTANCE_LONG;
+    else
+      return gap[DISTANCE_BITS-1:0];
+  endfunction
+
+  always_comb begin
+    lms_above = have_next && next_stype && !high_stype;
+    have_lms_high = lms_above || have_lms;
+    next_lms_high = lms_above ? {pair, 1'b0} + 9'd2 : next_lms;
+    high_distance = distance_code(have_lms_high, next_lms_high, {pair, 1'b1});
+    have_lms_low = high_lms || have_lms_high;
+    next_lms_low = high_lms ? {pair, 1'b1} : next_lms_high;
+    low_distance = distance_code(have_lms_low, next_lms_low, {pair, 1'b0});
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      have_lms <= 1'b0;
+    else if (arrival)
+      have_lms <= have_lms_low;
+    if (arrival)
+      next_lms <= next_lms_low;
+  end
+
   always_ff @(posedge clk) begin
     if (start)
       have_next <= 1'b0;
@@ -130,6 +175,8 @@ module saca_engine_pack
         buffer_stype <= {high_stype, low_stype, 2'b00};
         buffer_lms <= {high_lms, 3'b000};
         buffer_left <= {low_stype, 3'b000};
+        buffer_distance[2] <= low_distance;
+        buffer_distance[3] <= high_distance;
       end
       else begin
         if (!buffer_started) begin
@@ -148,6 +195,12 @@ module saca_engine_pack
         buffer_stype[1:0] <= {high_stype, low_stype};
         buffer_lms[1:0] <= {high_lms, 1'b0};
         buffer_left[1:0] <= {low_stype, 1'b0};
+        buffer_distance[0] <= low_distance;
+        buffer_distance[1] <= high_distance;
+        if (!buffer_started) begin
+          buffer_distance[2] <= DISTANCE_NONE;
+          buffer_distance[3] <= DISTANCE_NONE;
+        end
       end
     end
   end
@@ -156,7 +209,8 @@ module saca_engine_pack
     text_write_enable = 1'b0;
     text_write_address = pair[7:1];
     for (int s = 0; s < 4; s++)
-      text_write_data[16*s +: 16] = {4'b0, buffer_left[s], buffer_lms[s], buffer_stype[s], buffer_name[s]};
+      text_write_data[16*s +: 16] = {1'b0, buffer_distance[s], buffer_left[s], buffer_lms[s],
+                                     buffer_stype[s], buffer_name[s]};
     if (arrival && pair[0] && buffer_started) begin
       text_write_enable = 1'b1;
       text_write_address = pair[7:1] + 1'b1;

@@ -12,6 +12,7 @@ package saca_engine_pkg;
   localparam int ENTRY_ROUND_LSB = 26;
   localparam int ENTRY_LMS_BIT = 9;
   localparam int ENTRY_LEFT_BIT = 10;
+  localparam int ENTRY_DISTANCE_LSB = 11;
 
   // text entry of a deeper level, one a suffix-array word
   localparam int TEXT_STYPE_BIT = 9;
@@ -23,6 +24,13 @@ package saca_engine_pkg;
   // text SRAM slot, four a word
   localparam int SLOT_WIDTH = 16;
   localparam int SLOT_LEFT_BIT = 11;
+  localparam int SLOT_DISTANCE_LSB = 12;
+
+  // distance from an LMS position to the next one: 0 when none follows
+  // (the substring ends at the sentinel), 1 when it is eight or more
+  localparam int DISTANCE_BITS = 3;
+  localparam logic [DISTANCE_BITS-1:0] DISTANCE_NONE = 3'd0;
+  localparam logic [DISTANCE_BITS-1:0] DISTANCE_LONG = 3'd1;
 
   // bucket step operations
   typedef enum logic [1:0] {
@@ -75,6 +83,7 @@ package saca_engine_pkg;
     logic       stype;
     logic       lms;
     logic       left_stype;
+    logic [DISTANCE_BITS-1:0] distance;
     logic [8:0] start;
     logic [8:0] pos;
   } text_fields_t;
@@ -84,6 +93,7 @@ package saca_engine_pkg;
   function automatic logic [31:0] entry_word(input logic [ROUND_BITS-1:0] round,
                                               input logic lms,
                                               input logic left_stype,
+                                              input logic [DISTANCE_BITS-1:0] distance,
                                               input logic [POS_BITS-1:0] value);
     logic [31:0] word;
     word = '0;
@@ -91,6 +101,7 @@ package saca_engine_pkg;
     word[ENTRY_ROUND_LSB +: ROUND_BITS] = round;
     word[ENTRY_LMS_BIT] = lms;
     word[ENTRY_LEFT_BIT] = left_stype;
+    word[ENTRY_DISTANCE_LSB +: DISTANCE_BITS] = distance;
     word[POS_BITS-1:0] = value;
     return word;
   endfunction
@@ -115,6 +126,7 @@ package saca_engine_pkg;
       fields.stype = text_slot[TEXT_STYPE_BIT];
       fields.lms = text_slot[TEXT_LMS_BIT];
       fields.left_stype = text_slot[SLOT_LEFT_BIT];
+      fields.distance = text_slot[SLOT_DISTANCE_LSB +: DISTANCE_BITS];
     end
     else begin
       fields.name = array_word[8:0];
