@@ -626,6 +626,17 @@ def revision():
         return "unknown"
 
 
+def merged_keys(tables):
+    keys = []
+    for table in tables:
+        previous = None
+        for key in table:
+            if key not in keys:
+                keys.insert(keys.index(previous) + 1 if previous is not None else 0, key)
+            previous = key
+    return keys
+
+
 def phase_table(workloads, count, schedule):
     lane_rows = OrderedDict()
     engine_rows = OrderedDict()
@@ -641,19 +652,13 @@ def phase_table(workloads, count, schedule):
             lanes.append(phases)
             if block.engine is not None:
                 engines.append(block.engine.phases)
-        keys = []
-        for phases in lanes:
-            for key in phases:
-                if key not in keys:
-                    keys.append(key)
+        keys = merged_keys(lanes)
+        keys.remove("lane own")
+        keys.append("lane own")
         lane_rows[workload] = OrderedDict(
             (key, (mean(p.get(key, 0) for p in lanes), max(p.get(key, 0) for p in lanes)))
             for key in keys)
-        keys = []
-        for phases in engines:
-            for key in phases:
-                if key not in keys:
-                    keys.append(key)
+        keys = merged_keys(engines)
         rows = OrderedDict(
             (key, (mean(p.get(key, 0) for p in engines), max(p.get(key, 0) for p in engines)))
             for key in keys)
@@ -675,11 +680,11 @@ def phase_table(workloads, count, schedule):
 
 def print_rows(title, rows):
     workloads = list(rows)
-    keys = []
-    for workload in workloads:
-        for key in rows[workload]:
-            if key not in keys:
-                keys.append(key)
+    keys = merged_keys(rows[workload] for workload in workloads)
+    for total in ("lane own", "engine total"):
+        if total in keys:
+            keys.remove(total)
+            keys.append(total)
     print(title)
     print("%-28s" % "phase" + "".join("%22s" % w for w in workloads))
     for key in keys:
