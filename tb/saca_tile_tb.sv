@@ -131,6 +131,7 @@ module saca_tile_tb;
   longint accept_cycle[$];
   int accept_length[$];
   longint blocks_accepted;
+  longint blocks_reduced;
 
   // egress monitor
   Expect expect_queue[$];
@@ -189,8 +190,9 @@ module saca_tile_tb;
 
   task automatic finish_run();
     finished = 1;
-    $display("run %s seed %0d: %0d blocks accepted, %0d delivered, %0d discarded by reset, %0d beats out, %0d cycles",
-             test_name, seed, blocks_accepted, blocks_delivered, blocks_discarded, beats_out, cycle);
+    $display("run %s seed %0d: %0d blocks accepted (%0d with repeated LMS names), %0d delivered, %0d discarded by reset",
+             test_name, seed, blocks_accepted, blocks_reduced, blocks_delivered, blocks_discarded);
+    $display("%0d beats out, %0d cycles", beats_out, cycle);
     if (reg_latency_max > 0)
       $display("longest register access %0d reg_clk cycles", reg_latency_max);
     if (errors == 0)
@@ -287,6 +289,8 @@ module saca_tile_tb;
       block.first_cycle = accept_cycle[parse_serial];
       block.last_in_cycle = cycle;
       reference(block);
+      if (block.reduced)
+        blocks_reduced++;
       expect_queue.push_back(block);
       accept_length[parse_serial] = parse_length;
       blocks_accepted++;
@@ -948,16 +952,31 @@ module saca_tile_tb;
   endtask
 
   // a reset at a random phase within a cycle of its own clock
+  // Each reset ends with a beat offered, out_ready high and a register request
+  // pending, so that every port sees an access in the first cycle after it.
+  task automatic first_accesses();
+    byte unsigned text[];
+    int number;
+    if (!driving && send_queue.size() == 0) begin
+      random_bytes(text, rng_scenario.range(1, 40), 4, rng_scenario);
+      send_text(text, "after reset");
+    end
+    ready_boost = 3;
+    if (reg_state == 0 && reg_queue.size() == 0)
+      reg_push(0, rng_scenario.chance(50) ? ADDR_ID : ADDR_SCRATCH, 0, number);
+  endtask
+
   task automatic hold_rst_n(int cycles);
     rst_n = 1'b0;
     #(cycles * clk_period);
+    first_accesses();
     rst_n = 1'b1;
-    ready_boost = 3;
   endtask
 
   task automatic hold_reg_rst_n(int cycles);
     reg_rst_n = 1'b0;
     #(cycles * REG_PERIOD);
+    first_accesses();
     reg_rst_n = 1'b1;
   endtask
 
@@ -1183,6 +1202,9 @@ module saca_tile_tb;
     for (int b = 0; b < 14; b++)
       send(genomic_block(MAX_SYMBOLS, 2, rng_scenario));
     wait_idle();
+    if (blocks_reduced != blocks_accepted)
+      fail($sformatf("only %0d of %0d blocks repeat LMS names, so not every lane used the recursion partition",
+                     blocks_reduced, blocks_accepted));
   endtask
 
   task automatic run_random();
@@ -1463,16 +1485,10 @@ module saca_tile_tb;
             reg_op(write[0], write ? ADDR_SCRATCH : ((start & 1) ? ADDR_SCRATCH : ADDR_ID), new_value, access);
             begin
               #(raise_time + (start + rng_scenario.fraction(0.05, 0.95)) * REG_PERIOD - $realtime);
-              if (which == 0) begin
-                rst_n = 1'b0;
-                random_bytes(text, rng_scenario.range(1, 40), 4, rng_scenario);
-                send_text(text, "sweep");
-                #(4 * clk_period);
-                rst_n = 1'b1;
-                ready_boost = 3;
-              end else begin
+              if (which == 0)
+                hold_rst_n(4);
+              else
                 hold_reg_rst_n(4);
-              end
             end
           join
 
@@ -1626,6 +1642,7 @@ module saca_tile_tb;
     parse_serial = 0;
     serial = 0;
     blocks_accepted = 0;
+    blocks_reduced = 0;
     egress_position = 0;
     blocks_delivered = 0;
     blocks_discarded = 0;

@@ -113,6 +113,7 @@ package saca_tile_tb_pkg;
     bit truncated;
     byte unsigned text[];
     bit [31:0] entries[];
+    bit reduced;
     longint first_cycle;
     longint last_in_cycle;
   endclass
@@ -201,6 +202,7 @@ package saca_tile_tb_pkg;
     expect_block.entries = new[n];
     if (n == 0)
       return;
+    expect_block.reduced = names_repeat(expect_block.text);
     suffix_sort(expect_block.text, order);
     for (int k = 0; k < n; k++) begin
       index = order[k];
@@ -208,6 +210,39 @@ package saca_tile_tb_pkg;
                                            index > 0 ? expect_block.text[index - 1] : expect_block.text[n - 1],
                                            index == 0, expect_block.truncated);
     end
+  endfunction
+
+  // whether two LMS substrings of the block are equal, which makes the lane send its reduced string
+  function automatic bit names_repeat(const ref byte unsigned text[]);
+    int n;
+    bit s_type[];
+    int starts[$];
+    bit seen[string];
+    string key;
+    int finish;
+
+    n = text.size();
+    if (n < 3)
+      return 0;
+    s_type = new[n];
+    s_type[n - 1] = 0;
+    for (int i = n - 2; i >= 0; i--)
+      s_type[i] = text[i] < text[i + 1] || (text[i] == text[i + 1] && s_type[i + 1]);
+    for (int i = 1; i < n; i++)
+      if (s_type[i] && !s_type[i - 1])
+        starts.push_back(i);
+
+    // the last substring runs into the sentinel and is unique
+    for (int k = 0; k + 1 < starts.size(); k++) begin
+      key = "";
+      finish = starts[k + 1];
+      for (int i = starts[k]; i <= finish; i++)
+        key = {key, $sformatf("%02x", text[i])};
+      if (seen.exists(key))
+        return 1;
+      seen[key] = 1;
+    end
+    return 0;
   endfunction
 
   // Inverts the transform read from the received entries alone, so that the sentinel
