@@ -21,6 +21,7 @@ class Schedule:
         counting="single",
         skip=True,
         forwarding=True,
+        chain_cycles=(2, 5),
         overlap_send=False,
         seeding="separate",
         map_store="counts",
@@ -116,7 +117,8 @@ def scan_timing(level, scan_id, width, word, spacing, schedule, group_ready=None
         chained = (w is not None and w == k - 1 and schedule.forwarding
                    and position(step.read_slot) == position(work[k - 1].read_slot) + 1)
         if chained:
-            cost = 1 if step.value % word else 2
+            near, boundary = schedule.chain_cycles
+            cost = near if step.value % word else boundary
             t = t5[k - 1] + max(cost, spacing)
             chains += 1
         else:
@@ -267,6 +269,7 @@ class LaneCost:
         self.wait_tasks = 0
         self.final = 0
         self.drain = 1
+        self.send_floor = 0
 
     @property
     def own(self):
@@ -326,6 +329,8 @@ def lane_cost(text, schedule, input_symbols=None, after_reset=False, level=None)
             phases["move"] = max(level.m, ceil_div(n, 4)) + PREFIX
             arrivals = [0] * level.m
         else:
+            # the LMS entries are fetched again, a row a cycle, as they are sent
+            cost.send_floor = ceil_div(n, 4) + PIPE
             cost.wait_tasks = ceil_div(n, 4) + PREFIX
             if schedule.map_store == "text" and not schedule.map_during_naming:
                 # map pass over the text words beside the clear
@@ -464,6 +469,7 @@ def standalone(block, schedule):
         request = lane.repeat_at if schedule.overlap_send else lane.pre
         naming_end = lane.pre
         end = receive_end(lane.produce, request, interval)
+        end = max(end, naming_end + lane.send_floor)
         send_tail = max(0, end - naming_end)
         result["send tail"] = send_tail
         engine_total = (end - request) + block.engine.compute + block.engine.output
@@ -555,6 +561,7 @@ class Tile:
                 produce = [origin + t for t in block.lane.produce]
                 end = receive_end(produce, now, interval)
                 naming_end = origin + block.lane.pre
+                end = max(end, max(now, naming_end) + block.lane.send_floor)
                 out_ready = end + block.engine.compute
                 lane_ready = naming_end + block.lane.wait_tasks
                 final_start = max(out_ready, lane_ready)
@@ -708,6 +715,7 @@ ALTERNATIVES = OrderedDict([
      dict(seeding="follow", map_store="text", map_during_naming=True, seed_bucket="symbol")),
     ("one step per slot, no skip", dict(skip=False)),
     ("no chain forwarding", dict(forwarding=False)),
+    ("chain step of one or two cycles", dict(chain_cycles=(1, 2))),
     ("equal pairs counted together", dict(counting="equal-pairs")),
     ("two counts a cycle", dict(counting="dual")),
     ("names sent during naming", dict(overlap_send=True)),
