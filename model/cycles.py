@@ -703,9 +703,22 @@ def print_rows(title, rows):
     print()
 
 
-def throughput(workload, count, schedule, engines, tile_blocks):
-    blocks = build_blocks(workload, count, schedule, seed=1)
-    return Tile(blocks, engines, schedule).run(tile_blocks)
+TILE_SEEDS = (1, 2, 3)
+
+
+def throughput(workload, count, schedule, engines, tile_blocks, cache=None):
+    """Mean and spread of the tile figure over three block sets."""
+    figures = []
+    for seed in TILE_SEEDS:
+        key = (workload, seed)
+        if cache is None or key not in cache:
+            blocks = build_blocks(workload, count, schedule, seed=seed)
+            if cache is None:
+                figures.append(Tile(blocks, engines, schedule).run(tile_blocks))
+                continue
+            cache[key] = blocks
+        figures.append(Tile(cache[key], engines, schedule).run(tile_blocks))
+    return mean(figures), min(figures), max(figures)
 
 
 ALTERNATIVES = OrderedDict([
@@ -737,7 +750,7 @@ def directed_blocks():
 def main(argv):
     parser = argparse.ArgumentParser(prog="python3 -m model.cycles")
     parser.add_argument("--blocks", type=int, default=16)
-    parser.add_argument("--tile-blocks", type=int, default=96)
+    parser.add_argument("--tile-blocks", type=int, default=240)
     parser.add_argument("--alternatives", action="store_true")
     parser.add_argument("--workload", action="append")
     args = parser.parse_args(argv)
@@ -756,13 +769,15 @@ def main(argv):
             row["flushes"]))
     print()
 
-    print("tile throughput, symbols per kilocycle")
-    print("%-20s" % "workload" + "".join("%12s" % ("%d engine%s" % (e, "s" * (e > 1)))
+    print("tile throughput, symbols per kilocycle, mean (lowest to highest of %d block sets)"
+          % len(TILE_SEEDS))
+    print("%-20s" % "workload" + "".join("%20s" % ("%d engine%s" % (e, "s" * (e > 1)))
                                          for e in (1, 2, 3)))
+    cache = {}
     for workload in workloads:
-        cells = [throughput(workload, args.blocks, schedule, e, args.tile_blocks)
+        cells = [throughput(workload, args.blocks, schedule, e, args.tile_blocks, cache)
                  for e in (1, 2, 3)]
-        print("%-20s" % workload + "".join("%12.0f" % c for c in cells))
+        print("%-20s" % workload + "".join("%20s" % ("%.0f (%.0f to %.0f)" % c) for c in cells))
     print()
 
     print("directed blocks: lane own, engine, and lane own without chain forwarding")
@@ -784,8 +799,7 @@ def main(argv):
                 blocks = build_blocks(workload, args.blocks, variant)
                 own = mean(standalone(b, variant)[1] for b in blocks)
                 engine = mean(standalone(b, variant)[2] for b in blocks if b.engine is not None)
-                tile = Tile(build_blocks(workload, args.blocks, variant, seed=1), 2,
-                            variant).run(args.tile_blocks)
+                tile = throughput(workload, args.blocks, variant, 2, args.tile_blocks)[0]
                 cells.append("%6.0f %6.0f %5.0f" % (own, engine, tile))
             print("%-32s" % name + "   ".join(cells))
     return 0
