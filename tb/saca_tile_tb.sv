@@ -141,6 +141,7 @@ module saca_tile_tb;
   longint blocks_discarded;
   longint beats_out;
   longint deliver_cycle[int];
+  logic [64:0] case_beats[$];
 
   // egress ready driver: 0 always, 1 random, 2 low, 3 alternate
   int ready_mode;
@@ -342,6 +343,12 @@ module saca_tile_tb;
       want_low = block.entries[egress_position];
       want_high = (egress_position + 1 < block.n) ? block.entries[egress_position + 1] : '0;
       want_last = egress_position + 2 >= block.n;
+    end
+    if (case_beats.size() != 0) begin
+      if ({out_last, out_data} !== case_beats[0])
+        fail($sformatf("block %0d beat %0d: got %b %016x, the case file has %b %016x", block.serial, egress_position / 2,
+                       out_last, out_data, case_beats[0][64], case_beats[0][63:0]));
+      void'(case_beats.pop_front());
     end
     if (low_entry !== want_low || high_entry !== want_high || out_last !== want_last)
       fail($sformatf("block %0d (%0d symbols) beat %0d: got %08x %08x last %b, expected %08x %08x last %b",
@@ -1195,6 +1202,99 @@ module saca_tile_tb;
     wait_idle();
   endtask
 
+  // the directed cases of the reference model, back to back
+  logic [75:0] case_in[0:8191];
+  logic [67:0] case_out[0:32767];
+
+  task automatic run_cases();
+    Block block;
+    Expect reference_block;
+    logic [64:0] file_beats[$];
+    int first;
+    int beats;
+    int count;
+    int position;
+    int disagreements;
+    int blocks;
+    bit [31:0] low;
+    bit [31:0] high;
+    byte unsigned symbols[$];
+
+    // unread lines keep a top bit set, which no case line has
+    foreach (case_in[k])
+      case_in[k] = '1;
+    foreach (case_out[k])
+      case_out[k] = '1;
+    $readmemh("tests/cases/sequence.in.hex", case_in);
+    $readmemh("tests/cases/sequence.out.hex", case_out);
+    for (int k = 0; k <= $high(case_out) && case_out[k][67:65] == 3'b000; k++)
+      file_beats.push_back(case_out[k][64:0]);
+    if (case_in[0][75:73] != 3'b000 || file_beats.size() == 0)
+      fail("the case files are missing or empty");
+
+    // each block as the file gives it, checked first against the bench's own reference
+    in_gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 80;
+    first = 0;
+    blocks = 0;
+    disagreements = 0;
+    position = 0;
+    while (first <= $high(case_in) && case_in[first][75:73] == 3'b000) begin
+      beats = 1;
+      while (case_in[first + beats - 1][72] !== 1'b1)
+        beats++;
+      block = new();
+      block.kind = "case";
+      block.beats = beats;
+      block.wire_bytes = new[8 * beats];
+      block.beat_keep = new[beats];
+      symbols.delete();
+      for (int b = 0; b < beats; b++) begin
+        block.beat_keep[b] = case_in[first + b][71:64];
+        count = b == beats - 1 ? keep_count(case_in[first + b][71:64]) : 8;
+        for (int k = 0; k < 8; k++) begin
+          block.wire_bytes[8 * b + k] = case_in[first + b][8 * k +: 8];
+          if (k < count)
+            symbols.push_back(case_in[first + b][8 * k +: 8]);
+        end
+      end
+      block.text = new[symbols.size()];
+      foreach (symbols[k])
+        block.text[k] = symbols[k];
+      send(block);
+      blocks++;
+
+      reference_block = new();
+      reference_block.length = symbols.size();
+      reference_block.n = reference_block.length > MAX_SYMBOLS ? MAX_SYMBOLS : reference_block.length;
+      reference_block.truncated = reference_block.length > MAX_SYMBOLS;
+      reference_block.text = new[reference_block.n];
+      foreach (reference_block.text[k])
+        reference_block.text[k] = symbols[k];
+      reference(reference_block);
+      for (int k = 0; k < reference_block.n || (k == 0 && reference_block.n == 0); k += 2) begin
+        low = k < reference_block.n ? reference_block.entries[k] : '0;
+        high = k + 1 < reference_block.n ? reference_block.entries[k + 1] : '0;
+        if (position >= file_beats.size() || file_beats[position] !== {k + 2 >= reference_block.n, high, low})
+          disagreements++;
+        position++;
+      end
+      first += beats;
+    end
+    if (disagreements != 0 || position != file_beats.size())
+      fail($sformatf("the bench's reference differs from the case files in %0d of %0d beats", disagreements,
+                     file_beats.size()));
+    else
+      $display("%0d case blocks, %0d egress beats, the bench's reference agrees with the case files", blocks,
+               file_beats.size());
+
+    case_beats = file_beats;
+    wait_idle();
+    if (case_beats.size() != 0)
+      fail($sformatf("%0d beats of the case files never left", case_beats.size()));
+  endtask
+
   task automatic run_contention();
     in_gap_percent = 0;
     ready_mode = 1;
@@ -1583,6 +1683,12 @@ module saca_tile_tb;
   initial begin
     wait_start("reset_sweep");
     run_reset_sweep();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("cases");
+    run_cases();
     run_done = 1;
   end
 
