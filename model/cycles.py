@@ -450,6 +450,10 @@ class Block:
         self.engine = None
         if self.level is not None and self.level.child is not None:
             self.engine = engine_cost(self.level.child, schedule)
+            if not schedule.overlap_send:
+                receive = max(self.engine.receive, self.lane.send_floor)
+                self.engine.phases["receive"] = receive
+                self.engine.receive = receive
 
 
 def receive_end(produce, grant, interval):
