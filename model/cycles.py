@@ -22,6 +22,7 @@ class Schedule:
         skip=True,
         forwarding=True,
         chain_cycles=(2, 5),
+        left_symbol=True,
         overlap_send=False,
         seeding="separate",
         map_store="counts",
@@ -136,7 +137,8 @@ def scan_timing(level, scan_id, width, word, spacing, schedule, group_ready=None
             t = max(t1 + PIPE, last + spacing)
 
         # the bwt byte of an lms suffix whose predecessor is in the previous text word
-        if (scan_id == sm.SCAN_FINAL_S and step.induces and level.lms[step.written]
+        if (not schedule.left_symbol and scan_id == sm.SCAN_FINAL_S and step.induces
+                and level.lms[step.written]
                 and step.written % word == 0):
             extra_reads += 1
             t += 1
@@ -144,7 +146,7 @@ def scan_timing(level, scan_id, width, word, spacing, schedule, group_ready=None
             bank[step.write_slot % width] += 1
             if text_in_banks:
                 bank[step.written % width] += 1
-        if write_back:
+        if write_back and not schedule.left_symbol:
             bank[step.read_slot % width] += 1
         t5.append(t)
         last = t
@@ -730,6 +732,7 @@ ALTERNATIVES = OrderedDict([
     ("final L scan follows the ranks", dict(seeding="follow", map_store="text")),
     ("map in text, written in naming",
      dict(seeding="follow", map_store="text", map_during_naming=True, seed_bucket="symbol")),
+    ("text word without its left symbol", dict(left_symbol=False)),
     ("one step per slot, no skip", dict(skip=False)),
     ("no chain forwarding", dict(forwarding=False)),
     ("chain step of one or two cycles", dict(chain_cycles=(1, 2))),
