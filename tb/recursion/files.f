@@ -18,3 +18,6 @@ rtl/recursion/saca_engine_build.sv
 rtl/recursion/saca_engine_output.sv
 rtl/recursion/saca_engine_control.sv
 rtl/recursion/saca_engine.sv
+rtl/recursion/saca_recursion_slice.sv
+rtl/recursion/saca_recursion_arbiter.sv
+rtl/recursion/saca_recursion.sv
