@@ -129,9 +129,6 @@ module saca_lane
   logic [3:0]      induce_bank_write;
   logic [3:0][7:0] induce_bank_address;
   logic [3:0][31:0] induce_bank_write_data;
-  logic            retire_valid;
-  logic [11:0]     retire_slot;
-  logic [10:0]     retire_value;
 
   logic            clear_start;
   logic            drain_start;
@@ -401,10 +398,7 @@ module saca_lane
     .bank_write       (induce_bank_write),
     .bank_address     (induce_bank_address),
     .bank_write_data  (induce_bank_write_data),
-    .bank_read_data   (bank_read_data),
-    .retire_valid     (retire_valid),
-    .retire_slot      (retire_slot),
-    .retire_value     (retire_value)
+    .bank_read_data   (bank_read_data)
   );
 
   saca_lane_drain u_drain (

@@ -46,6 +46,11 @@ module saca_lane_drain
   logic        read_valid;
   logic        read_last;
   logic [8:0]  read_beat;
+  logic        raw_valid;
+  logic        raw_last;
+  logic [8:0]  raw_beat;
+  logic [1:0]  raw_bank;
+  logic [3:0][31:0] raw_data;
   logic        issue;
   logic        push;
   logic        pop;
@@ -55,7 +60,7 @@ module saca_lane_drain
   logic [64:0] pushed;
 
   assign pop = drain_valid & drain_ready;
-  assign issue = (state == DRAIN) & ((3'(drain_valid) + queue_count + 3'(read_valid)) < 3'd4);
+  assign issue = (state == DRAIN) & ((3'(drain_valid) + queue_count + 3'(read_valid) + 3'(raw_valid)) < 3'd4);
   assign refill = pop | ~drain_valid;
   assign queue_pop = refill & (queue_count != 3'd0);
   assign queue_push = push & ~(refill & (queue_count == 3'd0));
@@ -118,11 +123,19 @@ module saca_lane_drain
   logic [1:0]  read_bank;
   logic [10:0] read_slot;
 
-  assign read_slot = {1'b0, read_beat, 1'b0};
-  assign push = read_valid;
-  assign pushed = {read_last,
-                   egress(bank_read_data[read_bank + 2'd1], read_slot + 11'd1 < block_length, block_truncated),
-                   egress(bank_read_data[read_bank], block_length != 11'd0, block_truncated)};
+  // bank outputs are registered before they are packed
+  always_ff @(posedge clk) begin
+    raw_data <= bank_read_data;
+    raw_beat <= read_beat;
+    raw_bank <= read_bank;
+    raw_last <= read_last;
+  end
+
+  assign read_slot = {1'b0, raw_beat, 1'b0};
+  assign push = raw_valid;
+  assign pushed = {raw_last,
+                   egress(raw_data[raw_bank + 2'd1], read_slot + 11'd1 < block_length, block_truncated),
+                   egress(raw_data[raw_bank], block_length != 11'd0, block_truncated)};
 
   always_ff @(posedge clk) begin
     if (queue_push)
@@ -143,9 +156,11 @@ module saca_lane_drain
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
       read_valid <= 1'b0;
+      raw_valid <= 1'b0;
     end
     else begin
       read_valid <= issue;
+      raw_valid <= read_valid;
       read_beat <= beat;
       read_bank <= low_bank;
       read_last <= beat == last_beat;
@@ -192,6 +207,6 @@ module saca_lane_drain
   end
 
   assign owns_banks = state != IDLE;
-  assign busy = (state != IDLE) | read_valid | drain_valid;
+  assign busy = (state != IDLE) | read_valid | raw_valid | drain_valid;
 
 endmodule

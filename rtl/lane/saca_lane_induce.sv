@@ -58,12 +58,7 @@ module saca_lane_induce
   output logic [3:0]        bank_write,
   output logic [3:0][7:0]   bank_address,
   output logic [3:0][31:0]  bank_write_data,
-  input  logic [3:0][31:0]  bank_read_data,
-
-  // retired scan steps
-  output logic        retire_valid,
-  output logic [11:0] retire_slot,
-  output logic [10:0] retire_value
+  input  logic [3:0][31:0]  bank_read_data
 );
 
   // command state
@@ -84,18 +79,15 @@ module saca_lane_induce
   logic        r2_scan;
   logic signed [11:0] r2_own;
   logic [10:0] r2_value;
-  logic [9:0]  r2_position;
 
   logic        r3_valid;
   logic        r3_scan;
   logic signed [11:0] r3_own;
-  logic [10:0] r3_value;
   logic [9:0]  r3_position;
 
   logic        r4_valid;
   logic        r4_scan;
   logic signed [11:0] r4_own;
-  logic [10:0] r4_value;
   logic [9:0]  r4_position;
   logic [63:0] r4_word;
 
@@ -106,7 +98,6 @@ module saca_lane_induce
   logic        r5_decrement;
   logic        r5_final;
   logic signed [11:0] r5_own;
-  logic [10:0] r5_value;
   logic [9:0]  r5_position;
   logic [63:0] r5_word;
   logic [7:0]  r5_symbol;
@@ -462,11 +453,9 @@ module saca_lane_induce
   always_ff @(posedge clk) begin
     r3_scan <= r2_scan;
     r3_own <= r2_own;
-    r3_value <= r2_value;
     r3_position <= r2_j;
     r4_scan <= r3_scan;
     r4_own <= r3_own;
-    r4_value <= r3_value;
     r4_position <= r3_position;
     r4_word <= text_data;
   end
@@ -538,7 +527,6 @@ module saca_lane_induce
       r5_decrement <= descending;
       r5_final <= scan_final;
       r5_own <= flush_slot;
-      r5_value <= {1'b0, r6_position};
       r5_position <= chain_position;
       r5_word <= r6_word;
       r5_symbol <= chain_info.symbol;
@@ -554,7 +542,6 @@ module saca_lane_induce
       r5_decrement <= r4_scan ? descending : place_decrement;
       r5_final <= r4_scan ? scan_final : 1'b1;
       r5_own <= r4_own;
-      r5_value <= r4_value;
       r5_position <= r4_position;
       r5_word <= r4_word;
       r5_symbol <= r4_info.symbol;
@@ -570,7 +557,6 @@ module saca_lane_induce
       r5_decrement <= direct_decrement;
       r5_final <= 1'b0;
       r5_own <= 12'sd0;
-      r5_value <= 11'd0;
       r5_position <= direct_position;
       r5_symbol <= direct_symbol;
       r5_previous <= 8'd0;
@@ -579,10 +565,6 @@ module saca_lane_induce
       r5_rank <= direct_rank;
     end
   end
-
-  assign retire_valid = r5_valid & r5_scan & ~kill_r5;
-  assign retire_slot = r5_own;
-  assign retire_value = r5_value;
 
   // stage 6: entry write
 

@@ -82,30 +82,40 @@ module saca_lane_seeder (
     end
   end
 
-  // rank to map word: reverse index r' = m - 1 - r, three to a word below 384
+  // rank to map word: reverse index r' = m - 1 - r, three to a word below 384,
+  // in three register stages so that the division by three is one stage of its own
+  logic       reverse_valid;
+  logic [9:0] reverse;
+  logic       third_valid;
+  logic [9:0] third_reverse;
+  logic [6:0] third;
   logic       stage1_valid;
   logic [7:0] stage1_address;
   logic [1:0] stage1_field;
-  logic [9:0] reverse;
-  logic [9:0] third;
-
-  assign reverse = lms_count - 10'd1 - {1'b0, rank};
-  assign third = 10'((20'(reverse) * 20'd683) >> 11);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      reverse_valid <= 1'b0;
+      third_valid <= 1'b0;
       stage1_valid <= 1'b0;
-    else
-      stage1_valid <= rank_valid & in_range;
+    end
+    else begin
+      reverse_valid <= rank_valid & in_range;
+      third_valid <= reverse_valid;
+      stage1_valid <= third_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (reverse < 10'd384) begin
-      stage1_address <= {1'b1, third[6:0]};
-      stage1_field <= 2'(reverse - 10'(3 * third));
+    reverse <= lms_count - 10'd1 - {1'b0, rank};
+    third_reverse <= reverse;
+    third <= 7'((20'(reverse) * 20'd683) >> 11);
+    if (third_reverse < 10'd384) begin
+      stage1_address <= {1'b1, third};
+      stage1_field <= 2'(third_reverse - 10'({third, 1'b0} + {3'b000, third}));
     end
     else begin
-      stage1_address <= 8'(reverse - 10'd384);
+      stage1_address <= 8'(third_reverse - 10'd384);
       stage1_field <= 2'd3;
     end
   end
@@ -147,6 +157,7 @@ module saca_lane_seeder (
     endcase
   end
 
-  assign done = ~active & ~start & ~rank_valid & ~stage1_valid & ~stage2_valid & ~stage3_valid;
+  assign done = ~active & ~start & ~rank_valid & ~reverse_valid & ~third_valid & ~stage1_valid & ~stage2_valid
+                & ~stage3_valid;
 
 endmodule

@@ -45,7 +45,6 @@ module saca_lane_typing
   logic        second_valid;
   logic [63:0] first_data;
   logic [63:0] second_data;
-  logic [63:0] read_register;
   logic        read_pending;
   logic        read_slot;
   logic        stall;

@@ -82,11 +82,12 @@ module saca_lane_induce_tb;
     .bank_write       (bank_write),
     .bank_address     (bank_address),
     .bank_write_data  (bank_write_data),
-    .bank_read_data   (bank_read_data),
-    .retire_valid     (retire_valid),
-    .retire_slot      (retire_slot),
-    .retire_value     (retire_value)
+    .bank_read_data   (bank_read_data)
   );
+
+  assign retire_valid = dut.r5_valid & dut.r5_scan & ~dut.kill_r5;
+  assign retire_slot = dut.r5_own;
+  assign retire_value = (dut.r5_position + 11'd1);
 
   saca_sram_256x64 u_text (
     .clk        (clk),

@@ -105,17 +105,17 @@ module saca_lane_step_check
     end
     else if (scanning) begin
       scan_cycles++;
-      if (u_induce.retire_valid) begin
+      if ((u_induce.r5_valid && u_induce.r5_scan && !u_induce.kill_r5)) begin
         int slot;
         int expected;
-        slot = $signed(u_induce.retire_slot);
+        slot = $signed(u_induce.r5_own);
         if (slot >= 0)
           model_advance(slot);
         expected = (slot < 0) ? model_length : model_sa[slot];
-        if (expected != int'(u_induce.retire_value)) begin
+        if (expected != int'((u_induce.r5_position + 11'd1))) begin
           if (step_errors < 10)
             $error("induce step at slot %0d read %0d, the sequential scan reads %0d",
-                     slot, u_induce.retire_value, expected);
+                     slot, (u_induce.r5_position + 11'd1), expected);
           step_errors++;
         end
         model_step(slot);
