@@ -194,8 +194,9 @@ module saca_tile_tb;
     $display("run %s seed %0d: %0d blocks accepted (%0d with repeated LMS names), %0d delivered, %0d discarded by reset",
              test_name, seed, blocks_accepted, blocks_reduced, blocks_delivered, blocks_discarded);
     $display("%0d beats out, %0d cycles", beats_out, cycle);
-    if (reg_latency_max > 0)
-      $display("longest register access %0d reg_clk cycles", reg_latency_max);
+    if (reg_completed > 0)
+      $display("%0d register accesses, %0d raised before reg_ack fell, the longest %0d reg_clk cycles", reg_completed,
+               reg_early_count, reg_latency_max);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -542,6 +543,7 @@ module saca_tile_tb;
     bit [31:0] rdata;
     bit exact;
     bit [31:0] want;
+    bit eager;
     bit done;
     bit clean;
     bit core_overlap;
@@ -582,6 +584,10 @@ module saca_tile_tb;
   access_t reg_results[int];
   access_t reg_current;
   int reg_state;
+  bit reg_early;
+  bit reg_ack_old;
+  longint reg_drop_cycle;
+  int reg_early_count;
   int reg_issued;
   int reg_completed;
   longint reg_raises;
@@ -601,13 +607,17 @@ module saca_tile_tb;
   task automatic reg_request_step();
     int latency;
 
+    // an eager request waits for the previous access's reg_ack to fall
+    if (reg_state == 1 && reg_ack_old && reg_ack !== 1'b1)
+      reg_ack_old = 0;
+
     if (reg_state == 1) begin
       if (reg_rst_n !== 1'b1) begin
         reg_req <= 1'b0;
         reg_current.done = 0;
         reg_complete();
         reg_state = 0;
-      end else if (reg_ack === 1'b1) begin
+      end else if (reg_ack === 1'b1 && !reg_ack_old) begin
         reg_current.rdata = reg_rdata;
         reg_current.done = 1;
         reg_req <= 1'b0;
@@ -633,6 +643,7 @@ module saca_tile_tb;
             reg_latency_max = latency;
         end
         reg_complete();
+        reg_drop_cycle = reg_cycle;
         reg_state = 2;
       end else if (reg_cycle - reg_current.start_reg_cycle > 4000) begin
         fail($sformatf("register access to 0x%02x not acknowledged after 4000 reg_clk cycles", reg_current.address));
@@ -646,8 +657,10 @@ module saca_tile_tb;
         reg_state = 0;
     end
 
-    // a new request at the first edge that sees reg_ack low
-    if (reg_state == 0 && reg_queue.size() != 0 && reg_rst_n === 1'b1 && reg_ack === 1'b0) begin
+    // a new request at the first edge that sees reg_ack low, or earlier when eager
+    reg_early = reg_state == 2 && reg_cycle > reg_drop_cycle && reg_queue.size() != 0 && reg_queue[0].eager
+                && reg_rst_n === 1'b1;
+    if ((reg_state == 0 && reg_queue.size() != 0 && reg_rst_n === 1'b1 && reg_ack === 1'b0) || reg_early) begin
       reg_current = reg_queue.pop_front();
       reg_current.start_reg_cycle = reg_cycle;
       reg_current.start_epoch = core_epoch;
@@ -655,7 +668,10 @@ module saca_tile_tb;
       reg_current.was_quiet = !outstanding() && cycle - last_handshake_cycle > 64 && cycle - last_release_cycle > 64
                               && rst_n === 1'b1;
       reg_current.was_still = cycle - last_handshake_cycle > 64 && cycle - last_release_cycle > 64 && rst_n === 1'b1;
-      reg_current.clean = rst_n === 1'b1 && cycle - last_release_cycle > 16 && reg_high_run >= 4;
+      reg_current.clean = rst_n === 1'b1 && cycle - last_release_cycle > 16 && reg_high_run >= 4 && !reg_early;
+      reg_ack_old = reg_early;
+      if (reg_early)
+        reg_early_count++;
       core_low_seen = rst_n !== 1'b1;
       for (int c = 0; c < COUNTERS; c++) begin
         reg_current.low_total[c] = history[(cycle - COUNTER_LAG) % 16][c];
@@ -698,7 +714,7 @@ module saca_tile_tb;
         fail("reg_ack rose with no request pending");
       if (reg_ack === 1'b1 && ack_before && reg_rdata !== rdata_before)
         fail($sformatf("reg_rdata changed from %08x to %08x while reg_ack was high", rdata_before, reg_rdata));
-      if (reg_ack === 1'b0 && ack_before && req_before && reg_low_run == 0 && !core_low_seen)
+      if (reg_ack === 1'b0 && ack_before && req_before && reg_low_run == 0 && !core_low_seen && !reg_ack_old)
         fail("reg_ack fell while reg_req was still high");
     end
     ack_before = reg_ack === 1'b1;
@@ -833,8 +849,9 @@ module saca_tile_tb;
   endtask
 
   task automatic reg_push(bit write, bit [7:0] address, bit [31:0] wdata, output int number, input bit exact = 0,
-                          input bit [31:0] want = 0);
+                          input bit [31:0] want = 0, input bit eager = 0);
     access_t request;
+    request.eager = eager;
     request.write = write;
     request.address = address;
     request.wdata = wdata;
@@ -892,7 +909,7 @@ module saca_tile_tb;
     reg_traffic_running = 1;
     while (reg_traffic_on && !finished) begin
 
-      // one to three requests back to back
+      // one to three requests back to back, some raised before reg_ack falls
       repeat (rng_register.range(1, 3)) begin
         case (rng_register.range(0, 9))
           0, 1, 2: reg_push(0, 8'(rng_register.range(0, 10)), 0, number);
@@ -916,6 +933,7 @@ module saca_tile_tb;
                reg_push(0, ADDR_SCRATCH, 0, number);
           default: reg_push(0, ADDR_STATUS, 0, number);
         endcase
+        reg_queue[reg_queue.size() - 1].eager = rng_register.chance(20);
       end
       reg_wait(number, access);
       repeat (rng_register.range(0, 3))
@@ -1321,6 +1339,8 @@ module saca_tile_tb;
     bit done;
     int lanes;
     longint count;
+    int number;
+    access_t access;
     Block block;
 
     // reset values
@@ -1333,6 +1353,14 @@ module saca_tile_tb;
       reg_expect(8'(a), 32'h0);
     reg_expect(ADDR_SCRATCH, 32'h0);
     reg_expect(ADDR_CLEAR, 32'h0);
+
+    // requests raised while reg_ack is still high
+    note("requests raised while reg_ack is still high");
+    for (int k = 0; k < 8; k++) begin
+      reg_push(k % 3 == 1, k % 3 == 0 ? ADDR_ID : ADDR_SCRATCH, 32'h1111_1111 * k, number, 0, 0, 1);
+      reg_push(0, k % 2 ? ADDR_CONFIG : ADDR_SCRATCH, 0, number, 0, 0, 1);
+    end
+    reg_wait(number, access);
 
     // every address read and written while blocks pass
     note("every address read and written while blocks pass");
@@ -1804,6 +1832,10 @@ module saca_tile_tb;
     reg_issued = 0;
     reg_completed = 0;
     reg_state = 0;
+    reg_early = 0;
+    reg_ack_old = 0;
+    reg_drop_cycle = 0;
+    reg_early_count = 0;
     reg_raises = 0;
     reg_raise_time = 0.0;
     fork
