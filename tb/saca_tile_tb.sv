@@ -1025,7 +1025,7 @@ module saca_tile_tb;
     int last;
     longint symbols;
     longint cycles;
-    blocks = 20;
+    blocks = 24;
     in_gap_percent = 0;
     ready_mode = 1;
     ready_percent = 95;
@@ -1048,8 +1048,8 @@ module saca_tile_tb;
     in_gap_percent = 20;
     ready_mode = 1;
     ready_percent = 80;
-    for (int b = 0; b < 10; b++)
-      send(archive_block(b < 7 ? MAX_SYMBOLS : rng_scenario.range(100, 1023), rng_scenario));
+    for (int b = 0; b < 14; b++)
+      send(archive_block(b < 10 ? MAX_SYMBOLS : rng_scenario.range(100, 1023), rng_scenario));
     wait_idle();
   endtask
 
@@ -1317,7 +1317,7 @@ module saca_tile_tb;
     in_gap_percent = 0;
     ready_mode = 1;
     ready_percent = 95;
-    for (int b = 0; b < 14; b++)
+    for (int b = 0; b < 16; b++)
       send(genomic_block(MAX_SYMBOLS, 2, rng_scenario));
     wait_idle();
     if (blocks_reduced != blocks_accepted)
@@ -1329,7 +1329,7 @@ module saca_tile_tb;
     in_gap_percent = 25;
     ready_mode = 1;
     ready_percent = 75;
-    for (int b = 0; b < 24; b++)
+    for (int b = 0; b < 40; b++)
       send(random_block(rng_scenario.range(1, MAX_SYMBOLS), rng_scenario));
     wait_idle();
   endtask
@@ -1506,6 +1506,30 @@ module saca_tile_tb;
     reg_expect(ADDR_STATUS, 32'h0);
   endtask
 
+  // 0 egress inside a block, 1 ingest inside a block, 2 a register access pending, 3 both
+  // streams inside a block, 4 any time; a moment that does not come within 20,000 cycles is
+  // taken as it is
+  task automatic wait_for_moment(int kind);
+    int limit;
+    bit reached;
+    limit = kind == 4 ? rng_scenario.range(200, 6000) : 20000;
+    reached = 0;
+    while (!reached && limit > 0 && !finished) begin
+      @(posedge clk);
+      limit--;
+      case (kind)
+        0: reached = egress_position > 0;
+        1: reached = driving && drive_beat > 0;
+        2: reached = reg_req === 1'b1;
+        3: reached = driving && drive_beat > 0 && egress_position > 0;
+        default: reached = 0;
+      endcase
+    end
+    if (kind == 2)
+      repeat (rng_scenario.range(0, 6))
+        @(posedge reg_clk);
+  endtask
+
   // rst_n alone and reg_rst_n alone, in mid-traffic
   task automatic run_reset_alone();
     in_gap_percent = 10;
@@ -1517,21 +1541,15 @@ module saca_tile_tb;
     fork
       reg_traffic();
     join_none
-    for (int round = 0; round < 6; round++) begin
+    // rst_n in the first five rounds, reg_rst_n in the last five, each at five kinds of moment
+    for (int round = 0; round < 10; round++) begin
       for (int b = 0; b < 5; b++)
         send(mixed_block(mixed_length(rng_scenario), rng_scenario));
-      case (round)
-        0: while (egress_position == 0 && !finished) @(posedge clk);
-        1: while (!(driving && drive_beat > 0) && !finished) @(posedge clk);
-        2, 3: while (!reg_req && !finished) @(posedge reg_clk);
-        default: wait_cycles(rng_scenario.range(200, 6000));
-      endcase
-      if (round == 2 || round == 3)
-        repeat (rng_scenario.range(0, 6)) @(posedge reg_clk);
-      if (round == 2 || round == 4)
-        pulse_reg_rst_n(rng_scenario.range(4, 8));
-      else
+      wait_for_moment(round % 5);
+      if (round < 5)
         pulse_rst_n(rng_scenario.range(4, 20));
+      else
+        pulse_reg_rst_n(rng_scenario.range(4, 8));
       wait_idle();
     end
     reg_traffic_stop();
@@ -1548,7 +1566,7 @@ module saca_tile_tb;
     fork
       reg_traffic();
     join_none
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 10; round++) begin
       ready_mode = 1;
       ready_percent = rng_scenario.range(30, 100);
       for (int b = 0; b < 4; b++)
