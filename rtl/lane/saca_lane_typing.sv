@@ -29,25 +29,20 @@ module saca_lane_typing
   input  logic [31:0] counts_read_data
 );
 
-  // words are read twice ahead of their write backs: read w, read w-1, write w, write w-1
-  typedef enum logic [2:0] {
+  // groups of up to three words: three reads, then the three write backs, each word typed the
+  // cycle after its read data are registered, so the write data come from a register
+  typedef enum logic [1:0] {
     IDLE,
-    READ_FIRST,
-    READ_SECOND,
-    WRITE_FIRST,
-    WRITE_SECOND,
+    RUN,
     FINISH
   } state_t;
 
   state_t      state;
   logic [7:0]  word;
   logic [7:0]  last_word;
-  logic        second_valid;
-  logic [63:0] first_data;
-  logic [63:0] second_data;
-  logic        read_pending;
-  logic        read_slot;
-  logic        stall;
+  logic [1:0]  group;
+  logic [2:0]  step;
+  logic        more_words;
 
   // carry from the word to the right: T[4w+4] and its type
   logic [7:0]  carry_symbol;
@@ -55,9 +50,17 @@ module saca_lane_typing
   logic        carry_sentinel;
   logic [7:0]  last_symbol;
   logic [9:0]  rank;
+  logic [9:0]  rank_next;
+  logic [9:0]  rank_second;
+
+  // read data of the word being typed, and its index
+  logic        typed_valid;
+  logic [7:0]  typed_word;
+  logic [63:0] typed_data;
+  logic        read_valid;
+  logic [7:0]  read_word;
 
   // types of one word by a prefix over (generate, propagate) from the right
-  logic [63:0] current;
   logic [7:0]  symbol [5];
   logic [3:0]  lane_valid;
   logic [3:0]  generate_s;
@@ -66,17 +69,15 @@ module saca_lane_typing
   logic [3:0]  lms;
   logic        left_type;
 
-  assign current = (state == WRITE_FIRST) ? first_data : second_data;
-
   always_comb begin
     logic [7:0] next_symbol;
     logic       next_sentinel;
     for (int t = 0; t < 5; t++)
-      symbol[t] = current[8 * t +: 8];
+      symbol[t] = typed_data[8 * t +: 8];
     for (int k = 0; k < 4; k++) begin
-      lane_valid[k] = {1'b0, word, 2'(k)} < length;
+      lane_valid[k] = {1'b0, typed_word, 2'(k)} < length;
       next_symbol = (k == 3) ? carry_symbol : symbol[k + 2];
-      next_sentinel = (k == 3) ? carry_sentinel : ({1'b0, word, 2'(k)} + 11'd1 == length);
+      next_sentinel = (k == 3) ? carry_sentinel : ({1'b0, typed_word, 2'(k)} + 11'd1 == length);
       if (next_sentinel) begin
         generate_s[k] = 1'b0;
         propagate[k] = 1'b0;
@@ -100,69 +101,55 @@ module saca_lane_typing
     stype[1] = generate_s[1] | (propagate[1] & stype[2]);
     stype[0] = (generate_s[0] | (propagate[0] & generate_s[1])) | (propagate[0] & propagate[1] & stype[2]);
     left_type = (symbol[0] < symbol[1]) | ((symbol[0] == symbol[1]) & stype[0]);
-    lms[0] = stype[0] & ~left_type & (word != 8'd0);
+    lms[0] = stype[0] & ~left_type & (typed_word != 8'd0);
     for (int k = 1; k < 4; k++)
       lms[k] = stype[k] & ~stype[k - 1];
     lms = lms & lane_valid;
   end
 
-  // reverse ranks, right to left inside the word
+  // reverse ranks: the half with lanes 2 and 3 is found first, right to left
   logic [2:0]  last_index;
+  logic        high_lms;
   logic [9:0]  rank_of [4];
+  logic [63:0] write_back;
+  logic [1:0]  pushes;
 
   assign last_index = (length[1:0] == 2'd0) ? 3'd4 : {1'b0, length[1:0]};
-  logic [9:0]  rank_after;
-  logic [63:0] write_back;
+  assign high_lms = lms[2] | lms[3];
+  assign pushes = 2'(high_lms) + 2'(lms[0] | lms[1]);
 
   always_comb begin
-    logic [9:0] next_rank;
-    next_rank = rank;
-    for (int k = 3; k >= 0; k--) begin
-      rank_of[k] = next_rank;
-      if (lms[k])
-        next_rank = next_rank + 10'd1;
-    end
-    rank_after = next_rank;
-    write_back = current;
-    if (word == 8'd0)
-      write_back[7:0] = (word == last_word) ? symbol[last_index] : last_symbol;
+    rank_of[3] = rank;
+    rank_of[2] = rank;
+    rank_of[1] = high_lms ? rank_next : rank;
+    rank_of[0] = high_lms ? rank_next : rank;
+    write_back = typed_data;
+    if (typed_word == 8'd0)
+      write_back[7:0] = (typed_word == last_word) ? symbol[last_index] : last_symbol;
     write_back[TEXT_TYPE_LSB +: 4] = stype & lane_valid;
-    write_back[TEXT_FIELD0_LSB +: 10] = lms[0] ? rank_of[0] : rank_of[1];
-    write_back[TEXT_FIELD1_LSB +: 10] = lms[2] ? rank_of[2] : rank_of[3];
+    write_back[TEXT_FIELD0_LSB +: 10] = rank_of[0];
+    write_back[TEXT_FIELD1_LSB +: 10] = rank_of[3];
   end
 
-  // seed and map queue, four deep
-  logic [9:0] queue_position [4];
-  logic [7:0] queue_symbol [4];
-  logic [9:0] queue_rank [4];
-  logic [2:0] queue_count;
-  logic [1:0] queue_read;
-  logic [1:0] queue_write;
-  logic [2:0] pushes;
+  // seed and map queue, eight deep, with room for a whole group before the group starts
+  logic [9:0] queue_position [8];
+  logic [7:0] queue_symbol [8];
+  logic [9:0] queue_rank [8];
+  logic [3:0] queue_count;
+  logic [2:0] queue_read;
+  logic [2:0] queue_write;
   logic       queue_pop;
-  logic       writing;
-
-  assign writing = (state == WRITE_FIRST) || (state == WRITE_SECOND && second_valid);
-
-  always_comb begin
-    pushes = '0;
-    if (writing)
-      for (int k = 0; k < 4; k++)
-        pushes = pushes + 3'(lms[k]);
-  end
-
-  assign stall = writing && (queue_count + pushes > 3'd4);
 
   always_ff @(posedge clk) begin
-    logic [1:0] index;
+    logic [2:0] index;
     index = queue_write;
-    if (writing && !stall) begin
+    if (typed_valid) begin
       for (int k = 3; k >= 0; k--) begin
         if (lms[k]) begin
-          queue_position[index] <= {word, 2'(k)};
+          queue_position[index] <= {typed_word, 2'(k)};
           queue_symbol[index] <= symbol[k + 1];
           queue_rank[index] <= rank_of[k];
-          index = index + 2'd1;
+          index = index + 3'd1;
         end
       end
     end
@@ -172,7 +159,7 @@ module saca_lane_typing
   logic        map_busy;
   logic        map_ready;
 
-  assign queue_pop = (queue_count != 3'd0) & map_ready;
+  assign queue_pop = (queue_count != 4'd0) & map_ready;
   assign seed_valid = queue_pop;
   assign seed_symbol = queue_symbol[queue_read];
   assign seed_position = queue_position[queue_read];
@@ -180,16 +167,16 @@ module saca_lane_typing
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= 3'd0;
-      queue_read <= 2'd0;
-      queue_write <= 2'd0;
+      queue_count <= 4'd0;
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
     end
     else begin
-      queue_count <= queue_count + ((writing && !stall) ? pushes : 3'd0) - 3'(queue_pop);
-      if (writing && !stall)
-        queue_write <= queue_write + 2'(pushes);
+      queue_count <= queue_count + (typed_valid ? 4'(pushes) : 4'd0) - 4'(queue_pop);
+      if (typed_valid)
+        queue_write <= queue_write + 3'(pushes);
       if (queue_pop)
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 3'd1;
     end
   end
 
@@ -290,7 +277,7 @@ module saca_lane_typing
       read_low <= counts_read_data;
   end
 
-  // word sequencing
+  // group sequencing
   assign last_word = 8'(({1'b0, length} - 12'd1) >> 2);
   assign map_flush = state == FINISH;
 
@@ -298,90 +285,129 @@ module saca_lane_typing
     if (rst) begin
       state <= IDLE;
       done <= 1'b0;
+      read_valid <= 1'b0;
+      typed_valid <= 1'b0;
     end
     else begin
       done <= 1'b0;
+      read_valid <= text_enable & ~text_write;
+      typed_valid <= read_valid;
       case (state)
         IDLE: begin
           if (start) begin
             word <= last_word;
+            more_words <= 1'b1;
+            step <= 3'd0;
             carry_sentinel <= 1'b1;
             carry_type <= 1'b1;
             carry_symbol <= 8'd0;
             rank <= 10'd0;
-            state <= READ_FIRST;
+            rank_next <= 10'd1;
+            rank_second <= 10'd2;
+            state <= RUN;
           end
         end
-        READ_FIRST: begin
-          state <= READ_SECOND;
-        end
-        READ_SECOND: begin
-          second_valid <= word != 8'd0;
-          state <= WRITE_FIRST;
-        end
-        WRITE_FIRST, WRITE_SECOND: begin
-          if (!stall) begin
-            if (state == WRITE_FIRST || second_valid) begin
-              carry_symbol <= symbol[1];
-              carry_type <= stype[0];
-              carry_sentinel <= 1'b0;
-              rank <= rank_after;
-              if (word == last_word && state == WRITE_FIRST)
-                last_symbol <= symbol[last_index];
+        RUN: begin
+          if (step == 3'd0) begin
+            // a group starts only with room for six seeds
+            if (queue_count <= 4'd2) begin
+              group <= (word >= 8'd2) ? 2'd3 : 2'(word + 8'd1);
+              step <= 3'd1;
             end
-            if (state == WRITE_FIRST) begin
-              state <= WRITE_SECOND;
-              if (word != 8'd0)
-                word <= word - 8'd1;
-            end
-            else if (word == 8'd0 || !second_valid) begin
+          end
+          else if (step == 3'(group) + 3'd3) begin
+            step <= 3'd0;
+            if (!more_words) begin
               state <= FINISH;
             end
-            else begin
-              word <= word - 8'd1;
-              state <= READ_FIRST;
+            else if (queue_count <= 4'd2) begin
+              group <= (word >= 8'd2) ? 2'd3 : 2'(word + 8'd1);
+              step <= 3'd1;
             end
+          end
+          else begin
+            step <= step + 3'd1;
           end
         end
         default: begin
-          if (queue_count == 3'd0 && !map_busy && !map_pending) begin
+          if (queue_count == 4'd0 && !map_busy && !map_pending) begin
             done <= 1'b1;
             state <= IDLE;
           end
         end
       endcase
+
+      // read addresses move down one word a read
+      if (state == RUN && step != 3'd0 && step <= 3'(group)) begin
+        if (word == 8'd0)
+          more_words <= 1'b0;
+        else
+          word <= word - 8'd1;
+      end
+
+      // typing of the word whose data are registered
+      if (typed_valid) begin
+        carry_symbol <= symbol[1];
+        carry_type <= stype[0];
+        carry_sentinel <= 1'b0;
+        if (typed_word == last_word)
+          last_symbol <= symbol[last_index];
+        case (pushes)
+          2'd0: ;
+          2'd1: begin
+            rank <= rank_next;
+            rank_next <= rank_second;
+            rank_second <= rank_second + 10'd1;
+          end
+          default: begin
+            rank <= rank_second;
+            rank_next <= rank_second + 10'd1;
+            rank_second <= rank_second + 10'd2;
+          end
+        endcase
+      end
     end
   end
 
-  // text port
+  // text port: reads in steps 1 to the group size, writes three steps after their reads
+  logic [63:0] write_register [3];
+  logic [7:0]  write_word [3];
+  logic [1:0]  typed_slot;
+  logic [1:0]  typed_slot_hold;
+  logic [1:0]  read_slot;
+  logic [1:0]  write_slot;
+
+  assign read_slot = 2'(step - 3'd1);
+  assign write_slot = 2'(step - 3'd4);
+
+  always_ff @(posedge clk) begin
+    read_word <= word;
+    typed_word <= read_word;
+    typed_data <= text_read_data;
+    typed_slot <= read_slot;
+    if (typed_valid) begin
+      write_register[typed_slot_hold] <= write_back;
+      write_word[typed_slot_hold] <= typed_word;
+    end
+  end
+
+  always_ff @(posedge clk)
+    typed_slot_hold <= typed_slot;
+
   always_comb begin
     text_enable = 1'b0;
     text_write = 1'b0;
     text_address = word;
-    text_write_data = write_back;
-    case (state)
-      READ_FIRST: text_enable = 1'b1;
-      READ_SECOND: begin
-        text_enable = word != 8'd0;
-        text_address = word - 8'd1;
+    text_write_data = write_register[write_slot];
+    if (state == RUN && step != 3'd0) begin
+      if (step <= 3'(group)) begin
+        text_enable = 1'b1;
       end
-      WRITE_FIRST, WRITE_SECOND: begin
-        text_enable = ~stall & ((state == WRITE_FIRST) | second_valid);
-        text_write = text_enable;
+      else if (step >= 3'd4 && step <= 3'(group) + 3'd3) begin
+        text_enable = 1'b1;
+        text_write = 1'b1;
+        text_address = write_word[write_slot];
       end
-      default: ;
-    endcase
-  end
-
-  // read data arrive the cycle after each read
-  always_ff @(posedge clk) begin
-    read_pending <= (state == READ_FIRST) || (state == READ_SECOND);
-    read_slot <= state == READ_SECOND;
-    if (read_pending) begin
-      if (read_slot)
-        second_data <= text_read_data;
-      else
-        first_data <= text_read_data;
     end
   end
 
