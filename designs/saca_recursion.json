@@ -17,7 +17,10 @@
     "rtl/recursion/saca_engine_build.sv",
     "rtl/recursion/saca_engine_output.sv",
     "rtl/recursion/saca_engine_control.sv",
-    "rtl/recursion/saca_engine.sv"
+    "rtl/recursion/saca_engine.sv",
+    "rtl/recursion/saca_recursion_slice.sv",
+    "rtl/recursion/saca_recursion_arbiter.sv",
+    "rtl/recursion/saca_recursion.sv"
   ],
   "inc": [],
   "clocks": [
@@ -40,7 +43,14 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=contention",
+      "+test=blocks",
+      "+test=budget",
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",
@@ -59,7 +69,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_cycles",
+    "figure": "bench_engine_cycles",
     "claimed": null
   },
   "lineage": {

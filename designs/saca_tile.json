@@ -36,6 +36,9 @@
     "rtl/recursion/saca_engine_output.sv",
     "rtl/recursion/saca_engine_control.sv",
     "rtl/recursion/saca_engine.sv",
+    "rtl/recursion/saca_recursion_slice.sv",
+    "rtl/recursion/saca_recursion_arbiter.sv",
+    "rtl/recursion/saca_recursion.sv",
     "rtl/top/saca_core_reset.sv",
     "rtl/top/saca_dispatch.sv",
     "rtl/top/saca_dispatch_channel.sv",
