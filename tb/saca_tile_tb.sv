@@ -557,6 +557,7 @@ module saca_tile_tb;
     int start_epoch;
     longint start_handshakes;
     longint start_reg_cycle;
+    longint ack_reg_cycle;
     longint low_total[COUNTERS];
     longint high_total[COUNTERS];
     longint base_low_start[COUNTERS];
@@ -620,6 +621,7 @@ module saca_tile_tb;
       end else if (reg_ack === 1'b1 && !reg_ack_old) begin
         reg_current.rdata = reg_rdata;
         reg_current.done = 1;
+        reg_current.ack_reg_cycle = reg_cycle;
         reg_req <= 1'b0;
         reg_write <= rng_register.chance(50);
         reg_addr <= 8'(rng_register.next());
@@ -1613,7 +1615,7 @@ module saca_tile_tb;
 
         // a clean access gives the transfer's length
         reg_op(write[0], write ? ADDR_SCRATCH : ADDR_ID, 32'h1234_5678, access);
-        length = int'(reg_cycle - access.start_reg_cycle) + 3;
+        length = int'(access.ack_reg_cycle - access.start_reg_cycle) + 3;
 
         for (int start = -1; start <= length; start++) begin
           old_value = rng_register.next() | 32'h1;
@@ -1637,6 +1639,8 @@ module saca_tile_tb;
                 hold_reg_rst_n(4);
             end
           join
+          if ((start >= 0 || which == 0) && (reg_raise_time < raise_time - 0.1 || reg_raise_time > raise_time + 0.1))
+            fail($sformatf("the swept request rose at %.3f ns, not at %.3f ns", reg_raise_time, raise_time));
 
           // the first access after the reset ends
           reg_op(0, (start & 1) ? ADDR_ID : ADDR_SCRATCH, 0, after);

@@ -248,7 +248,8 @@ English-like archive text with and without zero-padded tails, and random bytes o
    * - ``reset_sweep``
      - for ``rst_n`` and then ``reg_rst_n``, for a read and a write: the reset at its minimum length
        starting in each ``reg_clk`` cycle of the transfer, from the cycle before ``reg_req`` rises to
-       three cycles after ``reg_ack`` falls, at a random phase; reads alternate between ``ID`` and
+       the third cycle after the edge that sees ``reg_ack`` high (by then ``reg_ack`` has fallen), at
+       a random phase; reads alternate between ``ID`` and
        ``SCRATCH`` and the first read after the reset takes the other one
      - a core reset never loses the request and never answers with a stale value; a register port
        reset abandons the access, and the next access gets its own register's value
