@@ -82,7 +82,9 @@
       "tb/saca_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=archive",
@@ -94,7 +96,8 @@
       "+test=reset_alone",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=random"
+      "+test=random",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",
