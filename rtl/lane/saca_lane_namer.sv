@@ -224,30 +224,31 @@ module saca_lane_namer
   assign complete = arrival & (tag2 != TAG_SLOW_CURRENT) & (tag2 != TAG_SLOW_PREVIOUS)
                     & first_pair_done & step_found & (mode != MODE_SLOW);
 
-  // comparison with the previous substring
+  // a completed substring is registered, then compared with the previous one in the next cycle
+  logic        compare_valid;
+  logic [7:0]  compare_window [WINDOW];
+  logic [9:0]  compare_length;
+  logic        compare_last;
+  logic [9:0]  compare_slot;
+  logic [31:0] compare_entry;
   logic [7:0]  previous_window [WINDOW];
   logic [9:0]  previous_length;
   logic        previous_last;
   logic        previous_valid;
-  logic [9:0]  current_length;
-  logic        current_last;
   logic        window_equal;
   logic        short_equal;
   logic        need_slow;
 
-  assign current_length = step_end - head_position;
-  assign current_last = {1'b0, step_end} >= length;
-
   always_comb begin
     window_equal = 1'b1;
     for (int i = 0; i < WINDOW; i++)
-      if (10'(i) <= current_length && step_window[i] != previous_window[i])
+      if (10'(i) <= compare_length && compare_window[i] != previous_window[i])
         window_equal = 1'b0;
   end
 
-  assign short_equal = previous_valid & ~current_last & ~previous_last & (current_length == previous_length)
+  assign short_equal = previous_valid & ~compare_last & ~previous_last & (compare_length == previous_length)
                        & window_equal;
-  assign need_slow = short_equal & (current_length >= 10'(WINDOW));
+  assign need_slow = short_equal & (compare_length >= 10'(WINDOW));
 
   // names
   logic [9:0] names;
@@ -261,8 +262,6 @@ module saca_lane_namer
   assign slow_mismatch = text_symbol(word_data, {1'b0, 2'(previous_position + slow_offset)} + 3'd1) != slow_symbol;
   assign slow_name = slow_mismatch ? 9'(names) : 9'(names - 10'd1);
 
-  logic [9:0]  slow_slot;
-  logic [31:0] slow_entry;
   logic [9:0]  slow_length;
 
   always_ff @(posedge clk) begin
@@ -272,6 +271,7 @@ module saca_lane_namer
       issue_index <= 2'd0;
       issue_second <= 1'b0;
       found <= 1'b0;
+      compare_valid <= 1'b0;
       previous_valid <= 1'b0;
       names <= 10'd0;
       processed <= 10'd0;
@@ -289,6 +289,7 @@ module saca_lane_namer
         issue_index <= 2'd0;
         issue_second <= 1'b0;
         found <= 1'b0;
+        compare_valid <= 1'b0;
         previous_valid <= 1'b0;
         names <= 10'd0;
         processed <= 10'd0;
@@ -316,38 +317,17 @@ module saca_lane_namer
           end_position <= step_end;
           if (complete) begin
             found <= 1'b0;
-            if (need_slow) begin
-              mode <= MODE_SLOW;
-              epoch <= ~epoch;
-              slow_state <= SLOW_READ_CURRENT;
-              slow_offset <= 10'(WINDOW);
-              slow_slot <= queue_slot[queue_head];
-              slow_entry <= queue_entry[queue_head];
-              slow_length <= current_length;
-              compare_position <= head_position;
-            end
-            else begin
-              write_valid <= 1'b1;
-              write_slot <= queue_slot[queue_head];
-              write_data <= queue_entry[queue_head];
-              write_data[SLOT_NAME_LSB +: 9] <= name;
-              if (!short_equal)
-                names <= names + 10'd1;
-              processed <= processed + 10'd1;
-              previous_position <= head_position;
-            end
+            compare_valid <= 1'b1;
             for (int i = 0; i < WINDOW; i++)
-              previous_window[i] <= step_window[i];
-            previous_length <= current_length;
-            previous_last <= current_last;
-            previous_valid <= 1'b1;
+              compare_window[i] <= step_window[i];
+            compare_length <= step_end - head_position;
+            compare_last <= {1'b0, step_end} >= length;
+            compare_slot <= queue_slot[queue_head];
+            compare_entry <= queue_entry[queue_head];
+            compare_position <= head_position;
             if (mode == MODE_EXTEND) begin
-              mode <= need_slow ? MODE_SLOW : MODE_NORMAL;
+              mode <= MODE_NORMAL;
               epoch <= ~epoch;
-              issue_index <= 2'd0;
-              issue_second <= 1'b0;
-            end
-            else if (need_slow) begin
               issue_index <= 2'd0;
               issue_second <= 1'b0;
             end
@@ -362,7 +342,37 @@ module saca_lane_namer
           end
         end
 
-        // slow comparison
+        // comparison, or the slow comparison of long substrings of equal length
+        if (compare_valid && mode != MODE_SLOW) begin
+          compare_valid <= 1'b0;
+          for (int i = 0; i < WINDOW; i++)
+            previous_window[i] <= compare_window[i];
+          previous_length <= compare_length;
+          previous_last <= compare_last;
+          previous_valid <= 1'b1;
+          if (need_slow) begin
+            compare_valid <= 1'b1;
+            mode <= MODE_SLOW;
+            epoch <= ~epoch;
+            found <= 1'b0;
+            issue_index <= 2'd0;
+            issue_second <= 1'b0;
+            slow_state <= SLOW_READ_CURRENT;
+            slow_offset <= 10'(WINDOW);
+            slow_length <= compare_length;
+          end
+          else begin
+            write_valid <= 1'b1;
+            write_slot <= compare_slot;
+            write_data <= compare_entry;
+            write_data[SLOT_NAME_LSB +: 9] <= name;
+            if (!short_equal)
+              names <= names + 10'd1;
+            processed <= processed + 10'd1;
+            previous_position <= compare_position;
+          end
+        end
+
         if (mode == MODE_SLOW) begin
           case (slow_state)
             SLOW_READ_CURRENT: slow_state <= SLOW_READ_PREVIOUS;
@@ -373,9 +383,10 @@ module saca_lane_namer
             end
             SLOW_CHECK: begin
               if (slow_mismatch || slow_offset == slow_length) begin
+                compare_valid <= 1'b0;
                 write_valid <= 1'b1;
-                write_slot <= slow_slot;
-                write_data <= slow_entry;
+                write_slot <= compare_slot;
+                write_data <= compare_entry;
                 write_data[SLOT_NAME_LSB +: 9] <= slow_name;
                 if (slow_mismatch)
                   names <= names + 10'd1;
@@ -383,6 +394,7 @@ module saca_lane_namer
                 slow_state <= SLOW_IDLE;
                 mode <= MODE_NORMAL;
                 epoch <= ~epoch;
+                found <= 1'b0;
                 issue_index <= 2'd0;
                 issue_second <= 1'b0;
                 previous_position <= compare_position;
@@ -396,7 +408,7 @@ module saca_lane_namer
           endcase
         end
 
-        if (finishing && processed == lms_count && !write_valid) begin
+        if (finishing && processed == lms_count && !write_valid && !compare_valid) begin
           finishing <= 1'b0;
           done <= 1'b1;
         end
