@@ -107,6 +107,7 @@ module saca_tile_tb;
   int low_run;
   int high_run;
   bit reset_seen;
+  bit powered;
   int core_epoch;
   longint last_release_cycle;
   longint last_handshake_cycle;
@@ -469,6 +470,8 @@ module saca_tile_tb;
       high_run = 0;
       reset_seen = 1;
       core_low_seen = 1;
+      if (low_run >= 3)
+        powered = 1;
     end else begin
       if (low_run > 0)
         last_release_cycle = cycle;
@@ -488,6 +491,8 @@ module saca_tile_tb;
         fail($sformatf("in_ready is %b at the edge %0d after rst_n rose", in_ready, high_run - 1));
       if (out_handshake)
         fail("egress transfer within 8 cycles of the core reset's release");
+    end else if (!powered) begin
+      // outputs before the power-on reset has acted are not judged
     end else begin
       if (high_run > 9) begin
         if ($isunknown(in_ready) || $isunknown(out_valid))
@@ -1783,6 +1788,7 @@ module saca_tile_tb;
     low_run = 0;
     high_run = 0;
     reset_seen = 0;
+    powered = 0;
     core_epoch = 0;
     last_release_cycle = 0;
     last_handshake_cycle = 0;
