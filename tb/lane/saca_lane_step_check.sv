@@ -153,6 +153,77 @@ module saca_lane_step_check
     end
   end
 
+  // step traces of the model for the traced blocks of the case files
+  logic [63:0] trace [8192];
+  bit          traced = 1'b0;
+  int          trace_line;
+  int          trace_scan;
+  int          block_index = -1;
+  int          trace_errors = 0;
+  lane_phase_t previous_phase = PHASE_IDLE;
+
+  function automatic string traced_case(int index);
+    case (index)
+      0: return "hazard-caaabba";
+      1: return "hazard-mmiissiissii";
+      2: return "hazard-acgtacgtacga";
+      8: return "periodic";
+      13: return "genomic";
+      default: return "";
+    endcase
+  endfunction
+
+  // trace lines that the pipeline passes over must induce nothing
+  function automatic void trace_skip(int upto_slot, bit to_end);
+    while (trace[trace_line][63:60] == 4'(trace_scan)
+           && (to_end || trace[trace_line][59:48] != 12'(upto_slot))) begin
+      if (trace[trace_line][35:24] != 12'hFFF) begin
+        if (trace_errors < 10)
+          $error("trace: scan %0d passed over slot %0d, whose step induces a suffix", trace_scan,
+                 trace[trace_line][59:48]);
+        trace_errors++;
+      end
+      trace_line++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    previous_phase <= u_control.phase;
+    if (test_name == "cases" && u_control.phase == PHASE_LOAD && previous_phase == PHASE_IDLE) begin
+      block_index++;
+      traced = traced_case(block_index) != "";
+      if (traced) begin
+        for (int k = 0; k < 8192; k++)
+          trace[k] = '1;
+        $readmemh({"tests/cases/", traced_case(block_index), ".trace.hex"}, trace);
+        trace_line = 0;
+      end
+    end
+    if (traced && u_induce.start && (u_induce.command == INDUCE_SCAN_L || u_induce.command == INDUCE_SCAN_S)) begin
+      trace_scan = (u_induce.command == INDUCE_SCAN_L ? 1 : 2) + (u_induce.final_pass ? 2 : 0);
+      while (trace[trace_line][63:60] != 4'(trace_scan) && trace[trace_line] != '1)
+        trace_line++;
+    end
+    else if (traced && scanning && u_induce.r5_valid && u_induce.r5_scan && !u_induce.kill_r5) begin
+      int slot;
+      logic [11:0] value;
+      slot = $signed(u_induce.r5_own);
+      trace_skip(slot, 1'b0);
+      value = {1'b1, 11'(u_induce.r5_position + 11'd1)};
+      if (trace[trace_line][63:60] != 4'(trace_scan) || trace[trace_line][47:36] != value) begin
+        if (trace_errors < 10)
+          $error("trace: scan %0d step at slot %0d read %0d, the model's trace has %03x", trace_scan, slot,
+                 u_induce.r5_position + 11'd1, trace[trace_line][47:36]);
+        trace_errors++;
+      end
+      else begin
+        trace_line++;
+      end
+    end
+    if (traced && scanning && !u_induce.busy && !u_induce.start)
+      trace_skip(0, 1'b1);
+  end
+
   // cycles of each phase of a block, by pass
   int  phase_cycles [string];
   bit  final_half;
@@ -222,6 +293,9 @@ module saca_lane_step_check
 
   // the summary goes out before the bench's verdict, a failure after it
   always @(posedge clk) begin
+    if (u_drain.start && traced)
+      $display("step check: block %0d follows the trace of %s, %0d differences", block_index,
+               traced_case(block_index), trace_errors);
     if (u_drain.start && scans != 0 && test_name != "exhaustive")
       $display("step check: %0d scans, %0d steps, %0d chained, %0d flushed, deepest write queue %0d, %0d errors",
                scans, steps, chains, flushes, deepest_queue, step_errors);
@@ -231,6 +305,14 @@ module saca_lane_step_check
   final begin
     if (test_name == "random" && deepest_queue < 3) begin
       $display("step check: no write queue reached three entries in the bank-conflict run");
+      $display("BENCH FAIL");
+    end
+    if (test_name == "cases" && block_index < 13) begin
+      $display("step check: only %0d of the case blocks were traced", block_index + 1);
+      $display("BENCH FAIL");
+    end
+    if (trace_errors != 0) begin
+      $display("step check: %0d trace differences", trace_errors);
       $display("BENCH FAIL");
     end
     if (step_errors != 0) begin

@@ -102,11 +102,12 @@ module saca_lane_tb;
 
   // blocks in flight: symbols sent, and the block as the lane sorts it
   typedef struct {
-    int_array_t text;
-    int         sent;
-    bit         truncated;
-    int         load_cycle;
-    bit         unordered;
+    int_array_t  text;
+    int          sent;
+    bit          truncated;
+    int          load_cycle;
+    bit          unordered;
+    logic [64:0] beats [$];
   } block_t;
 
   block_t expected[$];
@@ -115,8 +116,10 @@ module saca_lane_tb;
 
   // ingest driver: blocks are queued as symbols with an optional keep on the last beat
   typedef struct {
-    int_array_t symbols;
-    int         last_keep;
+    int_array_t  symbols;
+    int          last_keep;
+    logic [72:0] raw [$];
+    logic [64:0] beats [$];
   } send_t;
 
   send_t to_send[$];
@@ -128,6 +131,37 @@ module saca_lane_tb;
     item.last_keep = last_keep;
     to_send.push_back(item);
   endtask
+
+  // a block given as ingest beats, with the egress beats it must produce
+  task automatic send_raw(logic [72:0] raw [$], logic [64:0] beats [$]);
+    send_t item;
+    int_array_t symbols;
+    int count;
+    count = 0;
+    foreach (raw[k])
+      count += raw[k][72] ? keep_count(raw[k][71:64]) : 8;
+    symbols = new[count];
+    count = 0;
+    foreach (raw[k]) begin
+      int kept;
+      kept = raw[k][72] ? keep_count(raw[k][71:64]) : 8;
+      for (int b = 0; b < kept; b++)
+        symbols[count++] = int'(raw[k][8 * b +: 8]);
+    end
+    item.symbols = symbols;
+    item.last_keep = -1;
+    item.raw = raw;
+    item.beats = beats;
+    to_send.push_back(item);
+  endtask
+
+  function automatic int keep_count(logic [7:0] keep);
+    int count;
+    count = 0;
+    while (count < 8 && keep[count])
+      count++;
+    return count;
+  endfunction
 
   task automatic send_beat(logic [63:0] data, logic [7:0] keep, logic last);
     bit taken;
@@ -170,9 +204,14 @@ module saca_lane_tb;
       block.truncated = n > 1024;
       block.load_cycle = cycle;
       block.unordered = 1'b0;
+      block.beats = item.beats;
       expected.push_back(block);
       n = item.symbols.size();
-      if (n == 0) begin
+      if (item.raw.size() != 0) begin
+        foreach (item.raw[k])
+          send_beat(item.raw[k][63:0], item.raw[k][71:64], item.raw[k][72]);
+      end
+      else if (n == 0) begin
         send_beat(64'd0, (item.last_keep < 0) ? 8'h00 : 8'(item.last_keep), 1'b1);
       end
       else begin
@@ -272,14 +311,46 @@ module saca_lane_tb;
   // drain consumer and checker
   int drain_stall_percent = 0;
 
-  task automatic check_block(block_t block, logic [31:0] entries [$]);
-    int n = block.text.size();
+  function automatic void reference_entries(int_array_t text, bit truncated, ref logic [31:0] want [$]);
+    int n = text.size();
     int_array_t sa;
+    sa = suffix_array(text);
+    want.delete();
+    for (int k = 0; k < ((n == 0) ? 2 : ((n + 1) / 2) * 2); k++) begin
+      logic [31:0] entry;
+      entry = '0;
+      if (k < n) begin
+        int i = sa[k];
+        entry[ENTRY_INDEX_LSB +: 10] = 10'(i);
+        entry[ENTRY_BWT_LSB +: 8] = 8'((i > 0) ? text[i - 1] : text[n - 1]);
+        entry[ENTRY_SENTINEL_BIT] = i == 0;
+        entry[ENTRY_TRUNCATED_BIT] = truncated;
+        entry[ENTRY_VALID_BIT] = 1'b1;
+      end
+      want.push_back(entry);
+    end
+  endfunction
+
+  task automatic check_block(block_t block, logic [31:0] entries [$], logic [64:0] beats [$]);
+    int n = block.text.size();
+    logic [31:0] want [$];
     int expected_entries;
-    sa = suffix_array(block.text);
+    reference_entries(block.text, block.truncated, want);
+    expected_entries = want.size();
     if ($test$plusargs("verbose"))
       $display("block %0d: %0d symbols sent, %0d entries drained", drained_blocks, block.sent, entries.size());
-    expected_entries = (n == 0) ? 2 : ((n + 1) / 2) * 2;
+    if (block.beats.size() != 0) begin
+      if (beats.size() != block.beats.size())
+        fail($sformatf("block %0d: %0d beats drained, the case file has %0d", drained_blocks, beats.size(),
+                       block.beats.size()));
+      else
+        foreach (beats[k])
+          if (beats[k] !== block.beats[k]) begin
+            fail($sformatf("block %0d beat %0d: got %017x, the case file has %017x", drained_blocks, k,
+                           beats[k], block.beats[k]));
+            break;
+          end
+    end
     if (entries.size() != expected_entries) begin
       fail($sformatf("block %0d of %0d symbols: %0d entries drained, %0d expected",
                      drained_blocks, n, entries.size(), expected_entries));
@@ -292,19 +363,9 @@ module saca_lane_tb;
       return;
     end
     for (int k = 0; k < entries.size(); k++) begin
-      logic [31:0] want;
-      want = '0;
-      if (k < n) begin
-        int i = sa[k];
-        want[ENTRY_INDEX_LSB +: 10] = 10'(i);
-        want[ENTRY_BWT_LSB +: 8] = 8'((i > 0) ? block.text[i - 1] : block.text[n - 1]);
-        want[ENTRY_SENTINEL_BIT] = i == 0;
-        want[ENTRY_TRUNCATED_BIT] = block.truncated;
-        want[ENTRY_VALID_BIT] = 1'b1;
-      end
-      if (entries[k] !== want) begin
+      if (entries[k] !== want[k]) begin
         fail($sformatf("block %0d of %0d symbols, entry %0d: got %08x expected %08x",
-                       drained_blocks, n, k, entries[k], want));
+                       drained_blocks, n, k, entries[k], want[k]));
         if (errors > 20)
           return;
       end
@@ -313,6 +374,7 @@ module saca_lane_tb;
 
   initial begin
     logic [31:0] entries [$];
+    logic [64:0] beats [$];
     forever begin
       bit taken;
       drain_ready = (drain_stall_percent == 0) || ($urandom_range(0, 99) >= drain_stall_percent);
@@ -320,17 +382,19 @@ module saca_lane_tb;
       if (taken) begin
         entries.push_back(drain_data[31:0]);
         entries.push_back(drain_data[63:32]);
+        beats.push_back({drain_last, drain_data});
         if (drain_last) begin
           if (expected.size() == 0)
             fail("a block was drained that was never sent");
           else begin
             block_t block;
             block = expected.pop_front();
-            check_block(block, entries);
+            check_block(block, entries, beats);
             last_block_cycles = cycle - block.load_cycle;
           end
           drained_blocks++;
           entries.delete();
+          beats.delete();
         end
       end
       tick();
@@ -561,6 +625,55 @@ module saca_lane_tb;
       end
       "exhaustive": begin
         exhaustive(exhaustive_length);
+      end
+      "cases": begin
+        string names [14] = '{"hazard-caaabba", "hazard-mmiissiissii", "hazard-acgtacgtacga", "length-1",
+                              "length-2", "length-1023", "length-1024", "one-symbol", "periodic",
+                              "over-long", "empty", "keep-gap", "zero-padded-archive", "genomic"};
+        foreach (names[c]) begin
+          logic [75:0] raw_words [0:255];
+          logic [67:0] beat_words [0:511];
+          logic [72:0] raw [$];
+          logic [64:0] beats [$];
+          logic [31:0] want [$];
+          int_array_t text;
+          int count;
+          // the top bits of a line are zero, so a set top bit marks the end of the file
+          for (int k = 0; k < 256; k++)
+            raw_words[k] = {1'b1, 75'd0};
+          for (int k = 0; k < 512; k++)
+            beat_words[k] = {1'b1, 67'd0};
+          $readmemh({"tests/cases/", names[c], ".in.hex"}, raw_words);
+          $readmemh({"tests/cases/", names[c], ".out.hex"}, beat_words);
+          raw.delete();
+          beats.delete();
+          for (int k = 0; k < 256 && !raw_words[k][75]; k++)
+            raw.push_back(raw_words[k][72:0]);
+          for (int k = 0; k < 512 && !beat_words[k][67]; k++)
+            beats.push_back(beat_words[k][64:0]);
+          if (raw.size() == 0 || beats.size() == 0)
+            fail($sformatf("case %s: no beats read from tests/cases", names[c]));
+          // the bench's own reference against the model's expected beats
+          count = 0;
+          foreach (raw[k])
+            count += raw[k][72] ? keep_count(raw[k][71:64]) : 8;
+          text = new[(count > 1024) ? 1024 : count];
+          count = 0;
+          foreach (raw[k])
+            for (int b = 0; b < (raw[k][72] ? keep_count(raw[k][71:64]) : 8); b++) begin
+              if (count < 1024)
+                text[count] = int'(raw[k][8 * b +: 8]);
+              count++;
+            end
+          reference_entries(text, count > 1024, want);
+          for (int k = 0; k < beats.size(); k++)
+            if (2 * k + 1 >= want.size() || beats[k] !== {1'(2 * k + 2 >= want.size()), want[2 * k + 1], want[2 * k]}) begin
+              fail($sformatf("case %s: the bench's reference differs from the case file at beat %0d", names[c], k));
+              break;
+            end
+          send_raw(raw, beats);
+        end
+        wait_idle();
       end
       "error": begin
         corrupt_order = 1'b1;
