@@ -18,9 +18,12 @@ routing, and by sign-off.
    * - ``constraints/LEVEL.drivers.sdc``
      - driving cells of the inputs, read after either mode's file
 
-The timing views of the lane and the recursion partition are written from the mode file alone,
+The timing views of the lane and the recursion partition are written from the ``func`` file alone,
 without the drivers file. A driving cell on the clock port would otherwise be counted into every arc
 of the view (about 25 ps), and the top would read hold at a partition's pins as better than it is.
+Because ``scan_en`` is held in that file, the views carry no arc on a partition's ``scan_en`` pin.
+The top times ``scan_en`` to its own registers and clock gates only, and the partition's ``shift``
+file times it from the pin inward.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
