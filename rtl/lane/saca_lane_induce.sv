@@ -175,8 +175,45 @@ module saca_lane_induce
 
   assign next_slot_write = r6_valid & r6_scan & scan_mode & (write_slot_signed == next_to_own);
   assign chain = next_slot_write & (passed | (write_slot_signed == issue_slot));
-  assign flush = (r6_valid & r6_scan & scan_mode & passed) | chain;
-  assign flush_slot = write_slot_signed;
+
+  // the issue decision of a cycle does not see that cycle's write, so a write to a slot that the
+  // same cycle issued or skipped flushes from that slot in the next cycle
+  logic        late_valid;
+  logic signed [11:0] late_slot;
+  logic signed [11:0] late_low;
+  logic        late_flush;
+  logic        flush_now;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      late_valid <= 1'b0;
+    else
+      late_valid <= r6_valid & r6_scan & scan_mode & ~flush & ~start;
+  end
+
+  always_ff @(posedge clk) begin
+    late_slot <= write_slot_signed;
+    late_low <= issue_slot;
+  end
+
+  always_comb begin
+    if (descending)
+      late_flush = late_valid & (late_slot <= late_low) & (late_slot > issue_slot);
+    else
+      late_flush = late_valid & (late_slot >= late_low) & (late_slot < issue_slot);
+  end
+
+  assign flush_now = (r6_valid & r6_scan & scan_mode & passed) | chain;
+  assign flush = flush_now | late_flush;
+
+  // the older of the two flush points, a chain's slot being the older whenever both occur
+  always_comb begin
+    flush_slot = write_slot_signed;
+    if (late_flush && !chain) begin
+      if (!flush_now || (descending ? late_slot > write_slot_signed : late_slot < write_slot_signed))
+        flush_slot = late_slot;
+    end
+  end
 
   function automatic logic younger_or_equal(logic signed [11:0] own, logic signed [11:0] slot, logic down);
     return down ? (own <= slot) : (own >= slot);
@@ -229,7 +266,7 @@ module saca_lane_induce
       logic [9:0] slot;
       logic [31:0] entry;
       slot = {buffer_row[0], 2'(k)};
-      entry = snooped(buffer_row[0], 2'(k), buffer_entry[0][k], write_valid, write_slot, write_data);
+      entry = buffer_entry[0][k];
       current_entry[k] = entry;
       if (stream_mode)
         current_live[k] = entry[SLOT_VALID] & entry[SLOT_LMS] & ~entry[SLOT_FINAL];
