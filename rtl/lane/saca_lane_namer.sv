@@ -36,43 +36,61 @@ module saca_lane_namer
     TAG_SLOW_PREVIOUS
   } tag_t;
 
-  // local queue of LMS entries, popped when the substring is complete
-  logic [9:0]  queue_slot [4];
-  logic [31:0] queue_entry [4];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
+  // local queue of LMS entries, popped when the substring is complete; it is deep enough to carry
+  // the naming through the rows of L entries, which hold no LMS entry
+  logic [9:0]  queue_slot [8];
+  logic [9:0]  queue_position [8];
+  logic [8:0]  queue_rank [8];
+  logic        queue_left [8];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
 
-  assign stream_ready = queue_count < 3'd4;
+  assign stream_ready = queue_count < 4'd8;
   assign queue_push = stream_valid & stream_ready;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_slot[queue_tail] <= stream_slot;
-      queue_entry[queue_tail] <= stream_entry;
+      queue_position[queue_tail] <= stream_entry[9:0];
+      queue_rank[queue_tail] <= stream_entry[SLOT_RANK_LSB +: 9];
+      queue_left[queue_tail] <= stream_entry[SLOT_LEFT_S];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_count <= 3'd0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+      queue_count <= 4'd0;
     end
     else begin
       if (queue_push)
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+        queue_head <= queue_head + 3'd1;
+      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
     end
   end
 
+  // an LMS entry of the first pass: valid, LMS, with its reverse index and left type
+  function automatic logic [31:0] lms_entry(logic [9:0] position, logic [8:0] rank, logic left, logic [8:0] name);
+    logic [31:0] entry;
+    entry = '0;
+    entry[9:0] = position;
+    entry[SLOT_VALID] = 1'b1;
+    entry[SLOT_LMS] = 1'b1;
+    entry[SLOT_NAME_LSB +: 9] = name;
+    entry[SLOT_RANK_LSB +: 9] = rank;
+    entry[SLOT_LEFT_S] = left;
+    return entry;
+  endfunction
+
   logic [9:0] head_position;
 
-  assign head_position = queue_entry[queue_head][9:0];
+  assign head_position = queue_position[queue_head];
 
   // modes shared by the read issue and the word processing
   typedef enum logic [1:0] {
@@ -103,14 +121,14 @@ module saca_lane_namer
   // read issue
   logic       issue;
   tag_t       issue_tag;
-  logic [1:0] issue_entry;
+  logic [2:0] issue_entry;
   logic [9:0] issue_position;
 
   logic [9:0] compare_position;
   logic [9:0] previous_position;
 
-  assign issue_entry = queue_head + issue_index;
-  assign issue_position = queue_entry[issue_entry][9:0];
+  assign issue_entry = queue_head + 3'(issue_index);
+  assign issue_position = queue_position[issue_entry];
 
   always_comb begin
     issue = 1'b0;
@@ -118,7 +136,7 @@ module saca_lane_namer
     text_address = issue_position[9:2];
     case (mode)
       MODE_NORMAL: begin
-        issue = {1'b0, issue_index} < queue_count;
+        issue = {2'b00, issue_index} < queue_count;
         issue_tag = issue_second ? TAG_SECOND : TAG_FIRST;
         text_address = issue_position[9:2] + 8'(issue_second);
       end
@@ -230,7 +248,8 @@ module saca_lane_namer
   logic [9:0]  compare_length;
   logic        compare_last;
   logic [9:0]  compare_slot;
-  logic [31:0] compare_entry;
+  logic [8:0]  compare_rank;
+  logic        compare_left;
   logic [7:0]  previous_window [WINDOW];
   logic [9:0]  previous_length;
   logic        previous_last;
@@ -323,7 +342,8 @@ module saca_lane_namer
             compare_length <= step_end - head_position;
             compare_last <= {1'b0, step_end} >= length;
             compare_slot <= queue_slot[queue_head];
-            compare_entry <= queue_entry[queue_head];
+            compare_rank <= queue_rank[queue_head];
+            compare_left <= queue_left[queue_head];
             compare_position <= head_position;
             if (mode == MODE_EXTEND) begin
               mode <= MODE_NORMAL;
@@ -364,8 +384,7 @@ module saca_lane_namer
           else begin
             write_valid <= 1'b1;
             write_slot <= compare_slot;
-            write_data <= compare_entry;
-            write_data[SLOT_NAME_LSB +: 9] <= name;
+            write_data <= lms_entry(compare_position, compare_rank, compare_left, name);
             if (!short_equal)
               names <= names + 10'd1;
             processed <= processed + 10'd1;
@@ -386,8 +405,7 @@ module saca_lane_namer
                 compare_valid <= 1'b0;
                 write_valid <= 1'b1;
                 write_slot <= compare_slot;
-                write_data <= compare_entry;
-                write_data[SLOT_NAME_LSB +: 9] <= slow_name;
+                write_data <= lms_entry(compare_position, compare_rank, compare_left, slow_name);
                 if (slow_mismatch)
                   names <= names + 10'd1;
                 processed <= processed + 10'd1;
