@@ -21,15 +21,25 @@ TOOL_HOOKS := tools/hooks
 
 # equivalence of a netlist with the RTL: the reference is built from the RTL
 # without the scan outputs, the netlist loses them in a copy, and scan_en is
-# held at 0 (see tools/equivalence.yaml)
+# held at 0 (tools/equivalence.yaml); the run takes a real folder with its
+# inputs one folder below.  Arguments: folder, top, netlist, macro Liberty,
+# black boxes, sources, clocks, synthesis stages
 EQUIV_WALL ?= 1800
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
-gatesyn ref --top $(2) $(foreach l,$(SLOW_LIBS) $(4),--lib $(l)) \
-  $(foreach b,$(5),--blackbox $(b)) --remove-port scan_out --findings $(1)/in/ref.findings \
-  -o $(1)/in/ref.v $(6) > $(1)/ref.log 2>&1
-sed -e '/^module $(2)/,/;/s/\bscan_out\b,\?//' -e 's/^\( *\)output\( *\[[^]]*\] *scan_out;\)/\1wire\2/' $(3) > $(1)/in/net.v
-sed -e 's|@TOP@|$(2)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(4)))|' \
+gatesyn ref --top $(2) $(foreach l,$(SLOW_LIBS) $(4),--lib $(l)) $(foreach b,$(5),--blackbox $(b)) \
+  --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(6) > $(1)/ref.log 2>&1
+python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, rest = text.split(";", 1); \
+  names = [n.strip() for n in head[head.index("(") + 1:head.rindex(")")].split(",") if n.strip() != "scan_out"]; \
+  rest = re.sub(r"\boutput(\s*\[[^]]*\]\s*scan_out\s*;)", r"wire\1", rest, count=1); \
+  sys.stdout.write(head[:head.index("(") + 1] + ",\n    ".join(names) + ");" + rest)' $(3) > $(1)/in/net.v
+cp -r $(8) $(1)/in/stages
+sed -e 's|@TOP@|$(2)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(SLOW_LIBS) $(4),'$(l)'))|" \
+  -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach c,$(7),'$(c)'))|" -e 's|@CONTROL_RULE@|$(if $(word 2,$(7)),off,on)|' \
   -e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(1)/job.yaml
-cd $(1) && eqcheck --config job.yaml > equivalence.log 2>&1
+cd $$(realpath $(1)) && eqcheck --config job.yaml > equivalence.log 2>&1
 endef
+
+# the tools that the flow needs, checked before CI starts
+tools-present:
+	@for tool in gatesyn laypnr eqcheck; do command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; done
