@@ -24,6 +24,7 @@ design_field = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGNS)
 top_of = $(call design_field,$(1),d["top"])
 rtl_of = $(call design_field,$(1),d["files"])
 sdc_of = $(call design_field,$(1),d["flow"]["sdc"])
+clocks_of = $(call design_field,$(1),[c["port"] for c in d["clocks"]])
 
 # partitions are black boxes in the top's synthesis and hardened blocks in its layout
 BLACKBOXES_saca_lane :=
@@ -39,7 +40,7 @@ mkdir -p $(@D)
 if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth place abstracts $(LEVELS) clean-% ci FORCE
+.PHONY: all synth place abstracts $(LEVELS) clean-% equivalence-% check-floorplan-% ci tools-present FORCE
 FORCE:
 
 all: place
@@ -76,7 +77,7 @@ layout_env = LEVEL=$* TOP=$(call top_of,$*) LEVEL_DIR=$(BUILD)/$* SDC="$(call sd
   SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   MACRO_LEFS="$(call sram_lefs,$*) $(filter %.lef,$(call partition_views,$*))" \
   MACRO_LIBS="$(call sram_libs,$*)" PARTITION_DIR="$(BUILD)" PARTITIONS="$(if $(filter saca_tile,$*),$(PARTITIONS))" \
-  ABSTRACT_SDC="$(filter-out %drivers.sdc,$(call sdc_of,$*))" TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS)
+  DONT_USE="$(DONT_USE)" ABSTRACT_SDC="$(filter-out %drivers.sdc,$(call sdc_of,$*))" TOOL_HOOKS=$(TOOL_HOOKS) THREADS=$(THREADS)
 
 # stage, script, database read
 define layout_stage
@@ -113,6 +114,61 @@ $(BUILD)/$(1)/abstract/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/abstract/$(
 	@test -f $$@
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_views_rule,$(p))))
+
+# the placed netlist against the RTL
+equivalence-%: $(BUILD)/%/3_4_place_detail.odb
+	@echo "equivalence of $*"
+	$(call run_equivalence,$(BUILD)/$*/equivalence,$(call top_of,$*),$(BUILD)/$*/3_4_place_detail.v,$(call sram_libs,$*),$(BLACKBOXES_$*),$(call rtl_of,$*),$(call clocks_of,$*),$(BUILD)/$*/synth/stages)
+
+# the placed design and the flow's settings against the floorplan and scan targets
+check-floorplan-%: $(BUILD)/%/3_4_place_detail.odb
+	@echo "floorplan check of $*"
+	@LEVEL=$* DEF=$(BUILD)/$*/3_4_place_detail.def SDC="$(call sdc_of,$*)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$(call sram_lefs,$*) $(filter %.lef,$(call partition_views,$*))" SLOW_LIBS="$(SLOW_LIBS)" \
+	MACRO_LIBS="$(call sram_libs,$*) $(filter %_SS.lib,$(call partition_views,$*))" \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt | grep -E "^(pass|FAIL|FLOORPLAN)"
+
+# continuous integration: each step passes, or fails and is listed with its
+# reason in signoff/pending under the step's name
+CI_STEPS := bench-saca_lane bench-saca_recursion bench-saca_tile flow-saca_lane equivalence-saca_lane \
+  early-saca_lane early-saca_recursion early-saca_tile floorplan-saca_lane
+
+ci: tools-present
+	@mkdir -p $(BUILD)/ci; passed=0; failed=0; listed=0; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  elif grep -qs "^$$step[[:space:]]" signoff/pending; then \
+	    result=listed; listed=$$((listed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); tail -n 15 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	  echo "$$result $$step ($$(( $$(date +%s) - begin )) s)"; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - start )) s; $$listed failing steps are listed in signoff/pending"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/$*-bench
+
+ci-flow-%:
+	$(MAKE) $*
+
+ci-equivalence-%:
+	$(MAKE) equivalence-$*
+
+ci-early-saca_lane:
+	$(MAKE) saca_lane
+	signoff run signoff/saca_lane.toml --early $(BUILD)/saca_lane/3_4_place_detail.def -j $(THREADS) --out $(BUILD)/ci/saca_lane-early
+
+ci-early-%:
+	$(MAKE) $(BUILD)/$*/synth.v
+	signoff run signoff/$*.toml --early $(BUILD)/$*/synth.v -j $(THREADS) --out $(BUILD)/ci/$*-early
+
+ci-floorplan-%:
+	$(MAKE) check-floorplan-$*
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -23,8 +23,24 @@ proc macro_height {inst} {
   expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# place_macro puts the pins on tracks and may move a macro by up to a track
+# pitch; read back where it landed
 proc place_macro_at {inst x y orientation} {
+  $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]
+}
+
+# a macro placed with its top edge at or below a given height
+proc place_macro_below {inst x top orientation} {
+  set y [expr {$top - [macro_height $inst]}]
+  while {[lindex [place_macro_at $inst $x $y $orientation] 3] > $top + 1e-6} {
+    set y [expr {$y - 0.048}]
+  }
+  lindex [place_macro_at $inst $x $y $orientation] 1
 }
 
 read_verilog $::env(INPUT)

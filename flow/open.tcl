@@ -21,6 +21,7 @@ foreach lib $::env($corner_libs) {
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
+set_dont_use $::env(DONT_USE)
 foreach partition $::env(PARTITIONS) {
   read_liberty $::env(PARTITION_DIR)/$partition/abstract/${partition}_$corner.lib
 }

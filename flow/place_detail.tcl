@@ -1,10 +1,14 @@
 source flow/open.tcl
 load_stage
 
-# electrical repair: slew, capacitance and fan-out, the scan enable's tree among them
+# electrical repair: slew, capacitance and fan-out, the scan enable's tree
+# among them; then setup repair against the placed wires
 estimate_parasitics -placement
 repair_design
 run_hook place_detail
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 
 # legal rows
 detailed_placement

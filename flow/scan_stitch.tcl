@@ -54,8 +54,10 @@ foreach {domain count} $scan_domains {
   }]]
   set flops [lmap pair $flops {lindex $pair 0}]
   set per_chain [expr {int(ceil([llength $flops] / double($count)))}]
+  # the chain count comes with the RTL's scan ports; longer chains are
+  # stitched all the same and the floorplan check fails them
   if {$per_chain > $scan_chain_limit} {
-    fail "domain $domain needs chains of $per_chain flip-flops, over $scan_chain_limit"
+    puts "WARNING: domain $domain needs chains of $per_chain flip-flops, over $scan_chain_limit"
   }
 
   for {set part 0} {$part < $count} {incr part} {

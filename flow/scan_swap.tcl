@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan flip-flops: $swapped"
+report_design_area
 
 run_hook scan_swap
 save_stage

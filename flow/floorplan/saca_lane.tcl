@@ -17,15 +17,15 @@ set bank_rams [lsort -command compare_names $bank_rams]
 # two columns along the west and east edges, flush with the north edge, pins
 # inward toward the bucket file and the induce pipeline; text and counts sit
 # lowest, nearest the load port and the spine
-set ram_height 42.0
 set west_column [list [lindex $bank_rams 0] [lindex $bank_rams 1] $text_ram]
 set east_column [list [lindex $bank_rams 2] [lindex $bank_rams 3] $count_ram]
-set y [expr {$core_height - $ram_height}]
-foreach west $west_column east $east_column {
-  place_macro_at $west 0 $y MY
-  set east_width [macro_width $east]
-  place_macro_at $east [expr {$core_width - $east_width}] $y R0
-  set y [expr {$y - $ram_height}]
+set west_top $core_height
+foreach inst $west_column {
+  set west_top [place_macro_below $inst 0 $west_top MY]
+}
+set east_top $core_height
+foreach inst $east_column {
+  set east_top [place_macro_below $inst [expr {$core_width - [macro_width $inst]}] $east_top R0]
 }
 
 # every pin on the south edge

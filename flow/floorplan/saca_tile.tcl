@@ -5,9 +5,10 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
-# rows from the north: 12 um north channel, the lanes, the spine, the
-# recursion row, and a south channel of 0.07 x height - 12 um, which closes
-# when the second revision cedes the north strip and the partitions move south
+# rows from the north: a north channel of at most 12 um, the lanes, the
+# spine, the recursion row, and the south channel; the south channel is the
+# strip ceded later less the north channel, so that in the second revision
+# the partitions move south by it and the lanes end at the new north edge
 set lane_names {u_lane0 u_lane1 u_lane2 u_lane3}
 set lanes [lmap name $lane_names {$block findInst $name}]
 set recursion [$block findInst u_recursion]
@@ -20,7 +21,12 @@ set recursion_width [macro_width $recursion]
 set recursion_height [macro_height $recursion]
 
 set lane_y [snap_up [expr {$core_height - $channel - $lane_height}] $partition_grid_y]
-set recursion_y [snap_up [expr {$lane_y - $channel - $recursion_height}] $partition_grid_y]
+set north_channel [expr {$core_height - $lane_y - $lane_height}]
+set recursion_y [snap_up [expr {$strip_share * $core_height - $north_channel}] $partition_grid_y]
+set spine [expr {$lane_y - $recursion_y - $recursion_height}]
+if {$spine < 0 || $spine > $channel} {
+  fail [format "the outline leaves a spine of %.2f um" $spine]
+}
 set x $ingest_channel
 foreach lane $lanes {
   place_macro_at $lane $x $lane_y R0

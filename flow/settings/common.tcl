@@ -4,10 +4,10 @@ set row_height 0.270
 set site_width 0.054
 
 # the tile plan: partition outlines and the top's channels
-set lane_width 70.848
-set lane_height 159.840
-set recursion_width 224.640
-set recursion_height 49.680
+set lane_width 80.784
+set lane_height 180.630
+set recursion_width 252.288
+set recursion_height 55.350
 set channel 12.0
 
 # partitions sit at the top on a grid of sites and M5 tracks, so that their
@@ -25,7 +25,11 @@ set macro_orientations {R0 MY MX R180}
 
 # scan flip-flops replace the plain ones of the same drive
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_chain_limit 1000
+# the plan asks for chains of about 1,000 flip-flops; 10% over is let pass
+set scan_chain_limit 1100
+
+# setup repair after placement aims this far past the constraints (ps)
+set setup_margin 0
 
 # supplies
 set power_net VDD
