@@ -171,24 +171,24 @@ Phases and cycles
      - 16
      - 6
    * - typing and seeds
-     - read and write back each word, seeds at the tails
+     - three reads, then three write backs, with seeds at the tails
+     - 527
+     - 524
      - 519
-     - 519
-     - 516
    * - heads, first L scan
      -
-     - 16 + 676
-     - 16 + 898
+     - 16 + 679
+     - 16 + 912
      - 6 + 2,819
    * - tails, first S scan
      -
-     - 16 + 668
-     - 16 + 886
+     - 16 + 675
+     - 16 + 893
      - 6 + 347
    * - naming
-     - one LMS substring at a time, two or more text words each
-     - 877
-     - 791
+     - two or more text words an LMS substring
+     - 850
+     - 774
      - 1
    * - tails after naming
      -
@@ -202,8 +202,8 @@ Phases and cycles
      - none
    * - ranks
      - map read, text read, placement, as the ranks arrive
-     - 232
-     - 187
+     - 234
+     - 189
      - none
    * - LMS move
      - first-pass LMS entries to the tails, when names are unique
@@ -212,19 +212,19 @@ Phases and cycles
      - 1
    * - heads, final L scan
      -
-     - 16 + 687
-     - 16 + 907
+     - 16 + 692
+     - 16 + 915
      - 6 + 2,819
    * - tails, final S scan
      -
-     - 16 + 661
-     - 16 + 887
+     - 16 + 668
+     - 16 + 894
      - 6 + 347
    * - total
      -
-     - 5,876
-     - 6,613
-     - 7,911
+     - 5,881
+     - 6,639
+     - 7,914
 
 The figures are the ``FIGURE lane_cycles_*`` lines of the lane testbench runs ``+test=genomic``,
 ``+test=runheavy`` and ``+test=homopolymer`` on the RTL (1,024 symbols each: random ACGT with short
@@ -278,7 +278,10 @@ takes the newest value. The fetch skips empty entries, entries of the other pass
 entries whose left neighbour has the wrong type (bit 31), so only inducing steps enter the pipeline.
 
 A row read takes all four banks, and a bank write waits in its bank's queue while a read is under
-way. Each queue holds four writes. A row is read only while no queue holds more than two, so a write
+way. The row register takes each bank's output through a three-way multiplexer (the write of that
+cycle, the newest queued write of that word, the bank output). This is the only logic between a
+memory output and a register in the lane, and it is kept because a separate register stage would
+need a further cycle of writes to be tracked. Each queue holds four writes. A row is read only while no queue holds more than two, so a write
 never waits for room and the pipeline never stalls for the banks.
 
 Hazard rule. When a step resolves its write slot (stage 6), the slot is compared with the range of
@@ -286,6 +289,9 @@ slots that the fetch has passed since the step's own slot, whether they were iss
 whatever they read. A match flushes every step whose slot is at or beyond the written slot in scan
 order (stages 2 to 5, the step being issued and the buffered rows), and the fetch starts again at
 that slot. The step in stage 5 is stopped before its bucket-loop write, so no pointer is rolled back.
+The issue decision of a cycle reads the buffered rows without that cycle's write, to keep the issue
+path short, so a write to a slot that the same cycle issued or skipped flushes from that slot one
+cycle later, by the same rule.
 
 Chain forwarding. When the written slot is the one right after the writer's own slot in scan order,
 the next step is built from the written value and the text word the writer already holds, which
@@ -300,23 +306,27 @@ reverse LMS index taken from the text word. Writes to a slot at or beyond n are 
 Typing and first seeds
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Typing reads two words and writes them back, right to left, two cycles a word. The types of a word
-come from a two-level prefix over the generate (T[q] < T[q+1]) and propagate (T[q] = T[q+1]) terms
-of its four positions, with the type and symbol of the word to its right as the carry, and position
-n-1 taken as L. Each LMS position found gets the next reverse index, goes into its word's field, is
-placed at the tail of its bucket through the bucket loop, and its position is written to the map.
-Word 0 receives T[n-1] in its first byte.
+Typing runs right to left in groups of up to three words: three reads, then the three write backs,
+two cycles a word. Each word is typed in the cycle after its read data are registered, and its write
+data are registered before the write. The types of a word come from a two-level prefix over the
+generate (T[q] < T[q+1]) and propagate (T[q] = T[q+1]) terms of its four positions, with the type and
+symbol of the word to its right as the carry, and position n-1 taken as L. Each LMS position found
+gets the next reverse index, goes into its word's field, and enters an eight-entry queue, from which
+it is placed at the tail of its bucket through the bucket loop and written to the map. A group starts
+only when the queue has room for its six possible seeds. Word 0 receives T[n-1] in its first byte.
 
 Naming
 ~~~~~~
 
-The fetch streams the LMS entries of the first-pass suffix array in slot order. For each one the
-namer reads the first two words of its substring before the next entry's, and more one at a time
-when the next LMS position lies beyond them. Up to 12 symbols of each substring are kept. Two
-substrings are equal when neither reaches the sentinel, their lengths (distance to the next LMS
-position) are equal and their symbols are equal, since equal symbols up to an LMS position give
-equal types. Symbols past the twelfth are compared one at a time by reading both substrings again.
-The name is written back into the entry. Names are unique when their number equals m.
+The fetch streams the LMS entries of the first-pass suffix array in slot order into an eight-entry
+queue of the namer. For each entry the namer reads the first two words of its substring before the
+next entry's. When the next LMS position lies beyond them, the reads issued for later entries are
+dropped and the substring's further words are read one a cycle. Up to 12 symbols of each substring
+are kept. A completed substring is registered and compared with the previous one in the next cycle.
+Two substrings are equal when neither reaches the sentinel, their lengths (distance to the next LMS
+position) are equal and their symbols are equal, since equal symbols up to an LMS position give equal
+types. Symbols past the twelfth are compared one at a time by reading both substrings again. The name
+is written back into the entry. Names are unique when their number equals m.
 
 Reduced string and ranks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,7 +334,8 @@ Reduced string and ranks
 When a name repeats, the tails are reloaded and the LMS entries are streamed again: each goes out on
 ``reduce_`` as index m-1-r' and its name, and passes the bucket loop as a decrementing step that
 writes nothing, so the bucket file ends with the start of the LMS part of each bucket. Each rank r on
-``order_`` is turned into r' = m-1-r, its position is read from the map, its symbol from the text,
+``order_`` is turned into r' = m-1-r (the division by three that finds its map word has a register
+stage of its own), its position is read from the map, its symbol from the text,
 and it is placed at the region pointer of its symbol, which then advances. Ranks arrive smallest
 first, so each bucket's LMS part fills in ascending order. A rank not below m, or a count of ranks
 other than m, sets ``status_error`` and places nothing for that rank, so the block still drains n
@@ -338,8 +349,8 @@ lands at or above the slot it came from, so it never overwrites an entry not yet
 Drain and clearing
 ~~~~~~~~~~~~~~~~~~
 
-The drain reads two slots a beat from two banks and packs them as the egress entries of the
-specification, with the sentinel flag on suffix 0 (whose BWT byte is T[n-1]), the truncated flag of
+The drain reads two slots a beat from two banks, registers the bank outputs, and packs them as the
+egress entries of the specification, with the sentinel flag on suffix 0 (whose BWT byte is T[n-1]), the truncated flag of
 the block and a zero upper entry after an odd last slot. An empty block leaves as one zero beat with
 ``drain_last``. The two banks that a beat does not read are cleared at the row behind, so each row is
 cleared four slots a cycle as soon as it has been read, and the last row is cleared after the last
