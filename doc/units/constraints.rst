@@ -178,10 +178,11 @@ of every partition port is given 700 ps, in both directions:
 The partition's own side of a port path is therefore allowed 1,076 - 700 = 376 ps, over two and a
 half times the estimated 140 ps. On a direct route between the partitions both sides take at most
 376 ps, and 1,076 - 2 x 376 = 324 ps remain for the wire and the skew between them, against the
-estimated 35 ps. On a route from a top register the top has 700 ps against the estimated 205 ps. Any pair of paths that
-meets both partitions' budgets therefore meets the top's cycle, and the top still checks each such
-path through the partitions' timing views. The 15 fF load stands for the wire to the first top cell,
-which the top places within 75 um of a partition output (13.5 fF of wire and an input pin).
+estimated 35 ps. On a route from a top register the top has 700 ps against the estimated 205 ps. A
+path therefore fits the cycle when each of its parts keeps to its share, and the top checks every
+such path in full through the partitions' timing views. The 15 fF load stands for the wire to the
+first top cell, which the top places within 75 um of a partition output (13.5 fF of wire and an
+input pin).
 
 In ``shift`` every port of a partition, ``scan_en`` included, is timed at 40% of the 10 ns period
 (4 ns outside), with the same drivers and loads.
