@@ -359,7 +359,7 @@ module saca_engine_name
       slot_keep[s] = slot_relevant[s] && !group_term && !slot_end[s];
       if (slot_term[s] && !group_term) begin
         group_sentinel = slot_end[s];
-        group_length = 3'(slot_k[s]);
+        group_length = slot_k[s][2:0];
       end
       group_term = group_term || slot_term[s];
     end
@@ -368,7 +368,7 @@ module saca_engine_name
   always_comb begin
     group_equal = 1'b1;
     for (int s = 0; s < 4; s++)
-      if (slot_keep[s] && (slot_name[s] != previous[3'(slot_k[s])]))
+      if (slot_keep[s] && (slot_name[s] != previous[slot_k[s][2:0]]))
         group_equal = 1'b0;
   end
 
@@ -393,7 +393,7 @@ module saca_engine_name
       equal_so_far <= (tag_first[1] || equal_so_far) && group_equal;
       for (int s = 0; s < 4; s++)
         if (slot_keep[s])
-          current[3'(slot_k[s])] <= slot_name[s];
+          current[slot_k[s][2:0]] <= slot_name[s];
     end
   end
 
@@ -414,7 +414,7 @@ module saca_engine_name
       for (int k = 0; k < BUFFER; k++) begin
         previous[k] <= current[k];
         for (int s = 0; s < 4; s++)
-          if (slot_keep[s] && (3'(slot_k[s]) == 3'(k)))
+          if (slot_keep[s] && (slot_k[s][2:0] == k[2:0]))
             previous[k] <= slot_name[s];
       end
   end

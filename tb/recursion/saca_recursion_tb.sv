@@ -295,9 +295,9 @@ module saca_recursion_tb;
           for (int u = 0; u < 2 + random_below(state, 5); u++)
             vocabulary[w].push_back(random_below(state, 8));
         while (text.size() < length) begin
-          int w = random_below(state, 4);
-          foreach (vocabulary[w][u])
-            text.push_back(vocabulary[w][u]);
+          int word[$] = vocabulary[random_below(state, 4)];
+          foreach (word[u])
+            text.push_back(word[u]);
         end
       end
       default: begin
@@ -590,9 +590,11 @@ module saca_recursion_tb;
   endtask
 
   initial begin
-    string test = "directed";
+    string test;
     int    seed;
-    int    longest = 10;
+    int    longest;
+    test = "directed";
+    longest = 10;
     void'($value$plusargs("test=%s", test));
     if ($value$plusargs("seed=%d", seed))
       generator_state = 32'h5ACA_0001 ^ (32'(seed) * 32'h0101_0101);
