@@ -167,7 +167,6 @@ module saca_tile_tb;
   int reg_low_run;
   int reg_high_run;
   bit reg_reset_seen;
-  int reg_epoch;
   bit ack_before;
   bit req_before;
   logic [31:0] rdata_before;
@@ -289,8 +288,6 @@ module saca_tile_tb;
       block.text = new[block.n];
       foreach (block.text[k])
         block.text[k] = parse_text[k];
-      block.first_cycle = accept_cycle[parse_serial];
-      block.last_in_cycle = cycle;
       reference(block);
       if (block.reduced)
         blocks_reduced++;
@@ -305,6 +302,7 @@ module saca_tile_tb;
       parse_inside = 0;
 
       if (driving) begin
+        block.kind = drive_block.kind;
         if (drive_beat != drive_block.beats)
           fail($sformatf("block %0d ended on beat %0d of %0d sent", parse_serial, drive_beat, drive_block.beats));
         if (drive_block.text.size() != parse_length)
@@ -353,8 +351,8 @@ module saca_tile_tb;
       void'(case_beats.pop_front());
     end
     if (low_entry !== want_low || high_entry !== want_high || out_last !== want_last)
-      fail($sformatf("block %0d (%0d symbols) beat %0d: got %08x %08x last %b, expected %08x %08x last %b",
-                     block.serial, block.length, egress_position / 2, high_entry, low_entry, out_last,
+      fail($sformatf("block %0d (%s, %0d symbols) beat %0d: got %08x %08x last %b, expected %08x %08x last %b",
+                     block.serial, block.kind, block.length, egress_position / 2, high_entry, low_entry, out_last,
                      want_high, want_low, want_last));
     if (block.n > 0) begin
       egress_entries.push_back(low_entry);
@@ -596,7 +594,6 @@ module saca_tile_tb;
   int reg_early_count;
   int reg_issued;
   int reg_completed;
-  longint reg_raises;
   real reg_raise_time;
 
   task automatic reg_complete();
@@ -691,7 +688,6 @@ module saca_tile_tb;
       reg_wdata <= reg_current.wdata;
       reg_req <= 1'b1;
       reg_raise_time = $realtime;
-      reg_raises++;
       reg_state = 1;
     end
   endtask
@@ -983,7 +979,6 @@ module saca_tile_tb;
       @(posedge clk);
   endtask
 
-  // a reset at a random phase within a cycle of its own clock
   // Each reset ends with a beat offered, out_ready high and a register request
   // pending, so that every port sees an access in the first cycle after it.
   task automatic first_accesses();
@@ -1012,6 +1007,7 @@ module saca_tile_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // a reset at a random phase within a cycle of its own clock
   task automatic pulse_rst_n(int cycles);
     @(posedge clk);
     #(rng_scenario.fraction(0.05, 0.95) * clk_period);
@@ -1350,7 +1346,6 @@ module saca_tile_tb;
     access_t access;
     Block block;
 
-    // reset values
     note("reset values");
     reg_expect(ADDR_ID, ID_VALUE);
     reg_expect(ADDR_CONFIG, CONFIG_VALUE);
@@ -1361,7 +1356,6 @@ module saca_tile_tb;
     reg_expect(ADDR_SCRATCH, 32'h0);
     reg_expect(ADDR_CLEAR, 32'h0);
 
-    // requests raised while reg_ack is still high
     note("requests raised while reg_ack is still high");
     for (int k = 0; k < 8; k++) begin
       reg_push(k % 3 == 1, k % 3 == 0 ? ADDR_ID : ADDR_SCRATCH, 32'h1111_1111 * k, number, 0, 0, 1);
@@ -1369,7 +1363,6 @@ module saca_tile_tb;
     end
     reg_wait(number, access);
 
-    // every address read and written while blocks pass
     note("every address read and written while blocks pass");
     in_gap_percent = 10;
     ready_mode = 1;
@@ -1392,7 +1385,6 @@ module saca_tile_tb;
     reg_expect(ADDR_CONTROL, 32'hF);
     wait_idle();
 
-    // counters exact when idle, then cleared
     note("counters exact when idle, then cleared");
     reg_expect(ADDR_BLOCKS_IN, 32'(total[COUNT_BLOCKS_IN] - base_high[COUNT_BLOCKS_IN]));
     reg_expect(ADDR_BLOCKS_OUT, 32'(total[COUNT_BLOCKS_OUT] - base_high[COUNT_BLOCKS_OUT]));
@@ -1404,7 +1396,6 @@ module saca_tile_tb;
     for (int a = ADDR_BLOCKS_IN; a <= ADDR_EMPTY; a++)
       reg_expect(8'(a), 32'h0);
 
-    // background traffic with clears and lane enables changing
     note("background traffic with clears and lane enables changing");
     reg_allow_clear = 1;
     reg_allow_control = 1;
@@ -1425,7 +1416,6 @@ module saca_tile_tb;
     reg_traffic_stop();
     reg_write_value(ADDR_CONTROL, CONTROL_RESET);
 
-    // no lane enabled: the next block is not taken
     note("no lane enabled: the next block is not taken");
     reg_write_value(ADDR_CONTROL, 32'h0);
     watch_paused = 1;
@@ -1436,7 +1426,6 @@ module saca_tile_tb;
       fail("a block was taken with every lane disabled");
     reg_expect(ADDR_STATUS, 32'h0);
 
-    // lane 2 alone holds one finished and one loaded block, then refuses a third
     note("lane 2 alone holds one finished and one loaded block, then refuses a third");
     ready_mode = 2;
     reg_write_value(ADDR_CONTROL, 32'h4);
@@ -1458,7 +1447,6 @@ module saca_tile_tb;
     wait_idle();
     watch_paused = 0;
 
-    // lanes 1 and 3: two long blocks go to lane 1 then lane 3
     note("lanes 1 and 3: two long blocks go to lane 1 then lane 3");
     reg_write_value(ADDR_CONTROL, 32'hA);
     ready_mode = 2;
@@ -1474,7 +1462,6 @@ module saca_tile_tb;
     ready_mode = 1;
     wait_idle();
 
-    // lowest lane first: four long blocks fill the four lanes in order
     note("lowest lane first: four long blocks fill the four lanes in order");
     reg_write_value(ADDR_CONTROL, 32'hF);
     ready_mode = 2;
@@ -1489,7 +1476,6 @@ module saca_tile_tb;
         fail($sformatf("STATUS %08x after block %0d of four", value, b + 1));
     end
 
-    // inside a block on both sides
     note("inside a block on both sides");
     block = genomic_block(200, 0, rng_scenario);
     block.pause_after = 10;
@@ -1826,7 +1812,6 @@ module saca_tile_tb;
     reg_low_run = 0;
     reg_high_run = 0;
     reg_reset_seen = 0;
-    reg_epoch = 0;
     ack_before = 0;
     req_before = 0;
     rdata_before = 0;
@@ -1864,7 +1849,6 @@ module saca_tile_tb;
     reg_ack_old = 0;
     reg_drop_cycle = 0;
     reg_early_count = 0;
-    reg_raises = 0;
     reg_raise_time = 0.0;
     fork
       run_clk();

@@ -114,8 +114,7 @@ package saca_tile_tb_pkg;
     byte unsigned text[];
     bit [31:0] entries[];
     bit reduced;
-    longint first_cycle;
-    longint last_in_cycle;
+    string kind;
   endclass
 
   function automatic bit suffix_less(const ref byte unsigned text[], input int n, input int a, input int b);
