@@ -107,13 +107,32 @@ module saca_lane
   logic            sending_done;
   logic            sender_ready;
 
+  logic            regions_start;
+  logic            regions_done;
+  logic [8:0]      region_count;
+  logic            regions_select_valid;
+  logic [7:0]      regions_select_symbol;
+  logic            regions_counts_enable;
+  logic [7:0]      regions_counts_address;
+  logic            regions_text_enable;
+  logic            regions_text_write;
+  logic [7:0]      regions_text_address;
+  logic [63:0]     regions_text_data;
+
   logic            seeding_start;
   logic            seeding_done;
   logic            seeding_error;
   logic            seeder_counts_enable;
   logic [7:0]      seeder_counts_address;
-  logic            seeder_place_valid;
-  logic [9:0]      seeder_place_position;
+  logic            seeder_text_claim;
+  logic            seeder_text_grant;
+  logic [7:0]      seeder_text_address;
+  logic            seed_write_valid;
+  logic            external_ready;
+  logic [9:0]      seed_write_slot;
+  logic [31:0]     seed_write_data;
+  logic            seed_gate;
+  logic signed [11:0] seed_limit;
 
   logic            induce_start;
   induce_command_t induce_command;
@@ -177,6 +196,8 @@ module saca_lane
     .name_count       (name_count),
     .sending_start    (sending_start),
     .sending_done     (sending_done),
+    .regions_start    (regions_start),
+    .regions_done     (regions_done),
     .seeding_start    (seeding_start),
     .seeding_done     (seeding_done),
     .induce_start     (induce_start),
@@ -297,11 +318,34 @@ module saca_lane
     .reduce_last  (reduce_last)
   );
 
+  saca_lane_regions u_regions (
+    .clk              (clk),
+    .rst              (reset),
+    .start            (regions_start),
+    .lowest           (lowest),
+    .highest          (highest),
+    .done             (regions_done),
+    .region_count     (region_count),
+    .select_valid     (regions_select_valid),
+    .select_symbol    (regions_select_symbol),
+    .even_pointer     (even_pointer),
+    .odd_pointer      (odd_pointer),
+    .counts_enable    (regions_counts_enable),
+    .counts_address   (regions_counts_address),
+    .counts_read_data (counts_read_data),
+    .text_enable      (regions_text_enable),
+    .text_write       (regions_text_write),
+    .text_address     (regions_text_address),
+    .text_write_data  (regions_text_data),
+    .text_read_data   (text_read_data)
+  );
+
   saca_lane_seeder u_seeder (
     .clk              (clk),
     .rst              (reset),
     .start            (seeding_start),
     .lms_count        (lms_count),
+    .region_count     (region_count),
     .done             (seeding_done),
     .error            (seeding_error),
     .order_valid      (order_valid),
@@ -311,8 +355,16 @@ module saca_lane
     .counts_enable    (seeder_counts_enable),
     .counts_address   (seeder_counts_address),
     .counts_read_data (counts_read_data),
-    .place_valid      (seeder_place_valid),
-    .place_position   (seeder_place_position)
+    .text_claim       (seeder_text_claim),
+    .text_grant       (seeder_text_grant),
+    .text_address     (seeder_text_address),
+    .text_read_data   (text_read_data),
+    .write_valid      (seed_write_valid),
+    .write_ready      (external_ready),
+    .write_slot       (seed_write_slot),
+    .write_data       (seed_write_data),
+    .seeding          (seed_gate),
+    .seed_limit       (seed_limit)
   );
 
   // the induce unit also takes the counting steps, the pair selects and the typing seeds
@@ -336,6 +388,10 @@ module saca_lane
       PHASE_COUNTS: begin
         direct_valid = select_valid;
         direct_symbol = select_symbol;
+      end
+      PHASE_REGIONS: begin
+        direct_valid = regions_select_valid;
+        direct_symbol = regions_select_symbol;
       end
       PHASE_TYPING, PHASE_TYPING_END: begin
         direct_valid = seed_valid;
@@ -370,10 +426,8 @@ module saca_lane
     .stream_entry     (stream_entry),
     .stream_ready     (stream_ready),
     .stream_place     ((phase == PHASE_SENDING) | (phase == PHASE_MOVE)),
-    .place_valid      (seeder_place_valid),
-    .place_position   (seeder_place_position),
-    .place_decrement  (phase != PHASE_SEEDING),
-    .place_write      (phase != PHASE_SENDING),
+    .place_decrement  (1'b1),
+    .place_write      (phase == PHASE_MOVE),
     .direct_valid     (direct_valid),
     .direct_step      (direct_step),
     .direct_symbol    (direct_symbol),
@@ -381,12 +435,17 @@ module saca_lane
     .direct_write     (direct_write),
     .direct_position  (seed_position),
     .direct_rank      (seed_rank),
-    .external_valid   (name_write_valid),
-    .external_slot    (name_write_slot),
-    .external_data    (name_write_data),
+    .external_valid   (name_write_valid | seed_write_valid),
+    .external_slot    (seed_write_valid ? seed_write_slot : name_write_slot),
+    .external_data    (seed_write_valid ? seed_write_data : name_write_data),
+    .external_ready   (external_ready),
+    .text_claim       (seeder_text_claim),
+    .text_grant       (seeder_text_grant),
     .text_read        (induce_text_read),
     .text_address     (induce_text_address),
     .text_data        (text_read_data),
+    .seed_gate        (seed_gate),
+    .seed_limit       (seed_limit),
     .bucket_clear     (bucket_clear),
     .reload_valid     (reload_valid),
     .reload_pair      (reload_pair),
@@ -442,7 +501,18 @@ module saca_lane
         text_enable = namer_text_enable;
         text_address = namer_text_address;
       end
-      default: ;
+      PHASE_REGIONS: begin
+        text_enable = regions_text_enable;
+        text_write = regions_text_write;
+        text_address = regions_text_address;
+        text_write_data = regions_text_data;
+      end
+      default: begin
+        if (seeder_text_grant) begin
+          text_enable = 1'b1;
+          text_address = seeder_text_address;
+        end
+      end
     endcase
   end
 
@@ -458,6 +528,11 @@ module saca_lane
         counts_write = typing_counts_write;
         counts_address = typing_counts_address;
         counts_write_data = typing_counts_data;
+      end
+      PHASE_REGIONS: begin
+        counts_enable = regions_counts_enable;
+        counts_write = 1'b0;
+        counts_address = regions_counts_address;
       end
       PHASE_SEEDING: begin
         counts_enable = seeder_counts_enable;

@@ -26,6 +26,8 @@ module saca_lane_control
   input  logic [9:0]  name_count,
   output logic        sending_start,
   input  logic        sending_done,
+  output logic        regions_start,
+  input  logic        regions_done,
   output logic        seeding_start,
   input  logic        seeding_done,
 
@@ -69,11 +71,13 @@ module saca_lane_control
   assign no_lms = lms_count == 10'd0;
   assign naming_start = ~launched & (phase == PHASE_NAMING) & ~no_lms;
   assign sending_start = ~launched & (phase == PHASE_SENDING);
+  assign regions_start = ~launched & (phase == PHASE_REGIONS);
   assign seeding_start = ~launched & (phase == PHASE_SEEDING);
   assign drain_start = (phase == PHASE_HANDOFF) & ~drain_busy;
   assign induce_start = ~launched & ((phase == PHASE_SCAN_L) | (phase == PHASE_SCAN_S)
                                      | (((phase == PHASE_NAMING) | (phase == PHASE_MOVE)) & ~no_lms)
                                      | (phase == PHASE_SENDING) | (phase == PHASE_SEEDING));
+
 
   always_comb begin
     prefix_operation = 2'd2;
@@ -82,11 +86,10 @@ module saca_lane_control
     else if (phase == PHASE_HEADS)
       prefix_operation = 2'd1;
     case (phase)
-      PHASE_SCAN_L: induce_command = INDUCE_SCAN_L;
+      PHASE_SCAN_L, PHASE_SEEDING: induce_command = INDUCE_SCAN_L;
       PHASE_SCAN_S: induce_command = INDUCE_SCAN_S;
       PHASE_NAMING, PHASE_SENDING: induce_command = INDUCE_STREAM_UP;
       PHASE_MOVE: induce_command = INDUCE_STREAM_DOWN;
-      PHASE_SEEDING: induce_command = INDUCE_PLACE;
       default: induce_command = INDUCE_IDLE;
     endcase
   end
@@ -97,7 +100,7 @@ module saca_lane_control
   assign holds_block = phase != PHASE_IDLE;
 
   // done pulses of the units, held until the phase ends
-  assign unit_done = done_seen | prefix_done | typing_done | naming_done | sending_done;
+  assign unit_done = done_seen | prefix_done | typing_done | naming_done | sending_done | regions_done;
 
   always_comb begin
     phase_done = 1'b0;
@@ -115,11 +118,12 @@ module saca_lane_control
         phase_done = ~drain_owns_banks;
         next_phase = PHASE_TYPING;
       end
-      PHASE_COUNTS, PHASE_HEADS, PHASE_TYPING: begin
+      PHASE_COUNTS, PHASE_HEADS, PHASE_TYPING, PHASE_REGIONS: begin
         phase_done = settled & unit_done;
         case (phase)
           PHASE_COUNTS: next_phase = PHASE_WAIT;
-          PHASE_HEADS: next_phase = PHASE_SCAN_L;
+          PHASE_HEADS: next_phase = (induce_final & ~seeded & ~unique_names) ? PHASE_SEEDING : PHASE_SCAN_L;
+          PHASE_REGIONS: next_phase = PHASE_HEADS;
           default: next_phase = PHASE_TYPING_END;
         endcase
       end
@@ -146,7 +150,7 @@ module saca_lane_control
       end
       PHASE_NAMING, PHASE_SENDING: begin
         phase_done = (settled & unit_done & ~induce_busy) | ((phase == PHASE_NAMING) & no_lms);
-        next_phase = (phase == PHASE_NAMING) ? PHASE_TAILS : PHASE_SEEDING;
+        next_phase = (phase == PHASE_NAMING) ? PHASE_TAILS : PHASE_REGIONS;
       end
       PHASE_MOVE: begin
         phase_done = (settled & ~induce_busy) | no_lms;
@@ -154,7 +158,7 @@ module saca_lane_control
       end
       PHASE_SEEDING: begin
         phase_done = settled & seeding_done & ~induce_busy;
-        next_phase = PHASE_HEADS;
+        next_phase = PHASE_TAILS;
       end
       default: begin
         phase_done = ~drain_busy;

@@ -19,9 +19,7 @@ module saca_lane_induce
   input  logic        stream_ready,
   input  logic        stream_place,
 
-  // placement steps, entering at the text read
-  input  logic        place_valid,
-  input  logic [9:0]  place_position,
+  // stream entries placed as steps: decrement, write
   input  logic        place_decrement,
   input  logic        place_write,
 
@@ -34,15 +32,22 @@ module saca_lane_induce
   input  logic [9:0]  direct_position,
   input  logic [8:0]  direct_rank,
 
-  // entry writes from other units
+  // entry writes from other units, taken when stage 6 writes nothing
   input  logic        external_valid,
   input  logic [9:0]  external_slot,
   input  logic [31:0] external_data,
+  output logic        external_ready,
 
-  // text port
+  // text port, lent to the seeder in a cycle that no step needs it
+  input  logic        text_claim,
+  output logic        text_grant,
   output logic        text_read,
   output logic [7:0]  text_address,
   input  logic [63:0] text_data,
+
+  // final seeds that the L scan must not pass
+  input  logic        seed_gate,
+  input  logic signed [11:0] seed_limit,
 
   // bucket file pairs
   input  logic        bucket_clear,
@@ -127,6 +132,7 @@ module saca_lane_induce
   logic [31:0] write_data;
   logic        port_idle;
 
+  assign external_ready = ~r6_valid;
   assign write_valid = r6_valid | external_valid;
   assign write_slot = r6_valid ? r6_slot : external_slot;
   assign write_data = r6_valid ? r6_entry : external_data;
@@ -313,8 +319,11 @@ module saca_lane_induce
   logic arrival;
 
   assign fetch_done = descending ? (issue_slot < 12'sd0) : (issue_slot >= length_signed);
-  assign row_ready = fetch_active & ~fetch_done & (rows != 2'd0) & (buffer_row[0] == issue_row);
-  assign consumer_ready = stream_mode ? stream_ready : 1'b1;
+  logic gate_open;
+
+  assign gate_open = ~seed_gate | ($signed({2'b00, buffer_row[0], 2'b11}) <= seed_limit);
+  assign row_ready = fetch_active & ~fetch_done & (rows != 2'd0) & (buffer_row[0] == issue_row) & gate_open;
+  assign consumer_ready = stream_mode ? stream_ready : ~text_claim;
   assign issue = row_ready & found & consumer_ready & ~flush;
   assign row_consumed = row_ready & ~flush & (~found | (issue & ~more));
   assign arrival = row_valid & (stale == 2'd0);
@@ -360,7 +369,7 @@ module saca_lane_induce
         stream_mode <= (command == INDUCE_STREAM_UP) | (command == INDUCE_STREAM_DOWN);
         descending <= (command == INDUCE_SCAN_S) | (command == INDUCE_STREAM_DOWN);
         scan_final <= final_pass;
-        fetch_active <= command != INDUCE_PLACE && command != INDUCE_IDLE;
+        fetch_active <= command != INDUCE_IDLE;
         if (command == INDUCE_SCAN_S || command == INDUCE_STREAM_DOWN) begin
           issue_slot <= length_signed - 12'sd1;
           request_row <= $signed({1'b0, 8'((length - 11'd1) >> 2)});
@@ -461,13 +470,15 @@ module saca_lane_induce
         r2_own <= $signed({2'b00, buffer_row[0], found_lane});
         r2_value <= {1'b0, current_entry[found_lane][9:0]};
       end
-      else if (place_valid) begin
-        r2_valid <= 1'b1;
-        r2_scan <= 1'b0;
-        r2_own <= 12'sd0;
-        r2_value <= {1'b0, place_position};
-      end
     end
+  end
+
+  // the seeder's claim holds back the issue, so stage 2 is empty in the granted cycle
+  always_ff @(posedge clk) begin
+    if (rst)
+      text_grant <= 1'b0;
+    else
+      text_grant <= text_claim & ~text_grant & ~chain_fetch & ~sentinel_step;
   end
 
   assign r2_j = r2_scan ? 10'(r2_value - 11'd1) : r2_value[9:0];

@@ -20,12 +20,11 @@ package saca_lane_pkg;
     INDUCE_SCAN_L,
     INDUCE_SCAN_S,
     INDUCE_STREAM_UP,
-    INDUCE_STREAM_DOWN,
-    INDUCE_PLACE
+    INDUCE_STREAM_DOWN
   } induce_command_t;
 
   // lane phases
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     PHASE_IDLE,
     PHASE_LOAD,
     PHASE_COUNTS,
@@ -39,6 +38,7 @@ package saca_lane_pkg;
     PHASE_NAMING,
     PHASE_MOVE,
     PHASE_SENDING,
+    PHASE_REGIONS,
     PHASE_SEEDING,
     PHASE_HANDOFF
   } lane_phase_t;

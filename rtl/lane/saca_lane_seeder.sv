@@ -1,8 +1,11 @@
-module saca_lane_seeder (
+module saca_lane_seeder
+  import saca_lane_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
   input  logic [9:0]  lms_count,
+  input  logic [8:0]  region_count,
   output logic        done,
   output logic        error,
 
@@ -16,42 +19,35 @@ module saca_lane_seeder (
   output logic [7:0]  counts_address,
   input  logic [31:0] counts_read_data,
 
-  // seed placement
-  output logic        place_valid,
-  output logic [9:0]  place_position
+  // region list reads, in a cycle that the L scan leaves free
+  output logic        text_claim,
+  input  logic        text_grant,
+  output logic [7:0]  text_address,
+  input  logic [63:0] text_read_data,
+
+  // seeds
+  output logic        write_valid,
+  input  logic        write_ready,
+  output logic [9:0]  write_slot,
+  output logic [31:0] write_data,
+
+  // the L scan may pass every slot up to the limit
+  output logic        seeding,
+  output logic signed [11:0] seed_limit
 );
 
   logic       active;
   logic       accept;
-  logic [9:0] received;
+  logic       last_taken;
 
   // the port goes to a register first
   logic       rank_valid;
   logic [8:0] rank;
   logic       rank_last;
+  logic       last_seen;
+  logic [9:0] received;
 
   assign accept = order_valid & order_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= 1'b0;
-      order_ready <= 1'b0;
-      rank_valid <= 1'b0;
-    end
-    else begin
-      rank_valid <= accept;
-      if (start) begin
-        active <= 1'b1;
-        order_ready <= 1'b1;
-      end
-      else if (accept && order_last) begin
-        order_ready <= 1'b0;
-      end
-      else if (rank_valid && rank_last) begin
-        active <= 1'b0;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -65,20 +61,29 @@ module saca_lane_seeder (
 
   assign in_range = ({1'b0, rank} < lms_count) & (received < lms_count);
 
+  logic rank_error;
+  logic slot_error;
+
+  assign error = rank_error | slot_error;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       received <= 10'd0;
-      error <= 1'b0;
+      rank_error <= 1'b0;
+      last_seen <= 1'b0;
     end
     else if (start) begin
       received <= 10'd0;
+      last_seen <= 1'b0;
     end
     else if (rank_valid) begin
       received <= received + 10'd1;
       if (!in_range)
-        error <= 1'b1;
+        rank_error <= 1'b1;
       if (rank_last && received + 10'd1 != lms_count)
-        error <= 1'b1;
+        rank_error <= 1'b1;
+      if (rank_last)
+        last_seen <= 1'b1;
     end
   end
 
@@ -92,17 +97,28 @@ module saca_lane_seeder (
   logic       stage1_valid;
   logic [7:0] stage1_address;
   logic [1:0] stage1_field;
+  logic       stage2_valid;
+  logic [1:0] stage2_field;
+  logic       stage3_valid;
+  logic [1:0] stage3_field;
+  logic [31:0] map_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      rank_valid <= 1'b0;
       reverse_valid <= 1'b0;
       third_valid <= 1'b0;
       stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end
     else begin
+      rank_valid <= accept;
       reverse_valid <= rank_valid & in_range;
       third_valid <= reverse_valid;
       stage1_valid <= third_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
@@ -118,46 +134,149 @@ module saca_lane_seeder (
       stage1_address <= 8'(third_reverse - 10'd384);
       stage1_field <= 2'd3;
     end
-  end
-
-  assign counts_enable = stage1_valid;
-  assign counts_address = stage1_address;
-
-  // map word registered, then the position goes to the placement pipeline
-  logic        stage2_valid;
-  logic [1:0]  stage2_field;
-  logic        stage3_valid;
-  logic [1:0]  stage3_field;
-  logic [31:0] map_word;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-    end
-    else begin
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     stage2_field <= stage1_field;
     stage3_field <= stage2_field;
     map_word <= counts_read_data;
   end
 
-  assign place_valid = stage3_valid;
+  assign counts_enable = stage1_valid;
+  assign counts_address = stage1_address;
+
+  logic [9:0] position;
+
   always_comb begin
     case (stage3_field)
-      2'd0: place_position = map_word[9:0];
-      2'd1: place_position = map_word[19:10];
-      2'd2: place_position = map_word[29:20];
-      default: place_position = map_word[31:22];
+      2'd0: position = map_word[9:0];
+      2'd1: position = map_word[19:10];
+      2'd2: position = map_word[29:20];
+      default: position = map_word[31:22];
     endcase
   end
 
-  assign done = ~active & ~start & ~rank_valid & ~reverse_valid & ~third_valid & ~stage1_valid & ~stage2_valid
-                & ~stage3_valid;
+  // positions wait here for their slots; the port is held back while the queue could overflow
+  logic [9:0] queue [8];
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic [3:0] queue_count;
+  logic [3:0] in_flight;
+  logic       queue_pop;
+
+  assign in_flight = 4'(rank_valid) + 4'(reverse_valid) + 4'(third_valid) + 4'(stage1_valid)
+                     + 4'(stage2_valid) + 4'(stage3_valid) + 4'(accept);
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid)
+      queue[queue_tail] <= position;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+      queue_count <= 4'd0;
+      order_ready <= 1'b0;
+      last_taken <= 1'b0;
+    end
+    else begin
+      if (stage3_valid)
+        queue_tail <= queue_tail + 3'd1;
+      if (queue_pop)
+        queue_head <= queue_head + 3'd1;
+      queue_count <= queue_count + 4'(stage3_valid) - 4'(queue_pop);
+      if (start)
+        last_taken <= 1'b0;
+      else if (accept && order_last)
+        last_taken <= 1'b1;
+      order_ready <= (active | start) & ~(accept & order_last) & ~(last_taken & ~start)
+                     & (queue_count + in_flight < 4'd7);
+    end
+  end
+
+  // regions of the LMS parts, ascending: the current one and the next one read ahead
+  logic       region_valid;
+  logic [9:0] cursor;
+  logic [9:0] region_last;
+  logic       next_valid;
+  logic [9:0] next_first;
+  logic [9:0] next_last;
+  logic [8:0] list_index;
+  logic       list_reading;
+  logic       list_arriving;
+  logic signed [11:0] placed_limit;
+
+  assign text_claim = active & ~next_valid & ~list_reading & (list_index < region_count);
+  assign text_address = list_index[7:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_reading <= 1'b0;
+      list_arriving <= 1'b0;
+    end
+    else begin
+      list_reading <= (list_reading & ~list_arriving) | (text_claim & text_grant);
+      list_arriving <= text_claim & text_grant;
+    end
+  end
+
+  // each queued position takes the next slot of the current region
+  logic no_region;
+
+  assign no_region = ~region_valid & ~next_valid & ~list_reading & (list_index >= region_count);
+  assign queue_pop = (queue_count != 4'd0) & ((region_valid & write_ready) | no_region);
+  assign write_valid = queue_pop & region_valid;
+  assign write_slot = cursor;
+
+  always_comb begin
+    write_data = '0;
+    write_data[9:0] = queue[queue_head];
+    write_data[SLOT_VALID] = 1'b1;
+    write_data[SLOT_FINAL] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      region_valid <= 1'b0;
+      next_valid <= 1'b0;
+      list_index <= 9'd0;
+      slot_error <= 1'b0;
+    end
+    else if (start) begin
+      active <= 1'b1;
+      region_valid <= 1'b0;
+      next_valid <= 1'b0;
+      list_index <= 9'd0;
+      placed_limit <= -12'sd1;
+    end
+    else begin
+      if (text_claim && text_grant)
+        list_index <= list_index + 9'd1;
+      if (list_arriving) begin
+        next_valid <= 1'b1;
+        next_first <= text_read_data[TEXT_FIELD0_LSB +: 10];
+        next_last <= text_read_data[TEXT_FIELD1_LSB +: 10];
+      end
+      if (write_valid) begin
+        placed_limit <= $signed({2'b00, cursor});
+        cursor <= cursor + 10'd1;
+        if (cursor == region_last)
+          region_valid <= 1'b0;
+      end
+      if (!region_valid && next_valid) begin
+        region_valid <= 1'b1;
+        cursor <= next_first;
+        region_last <= next_last;
+        next_valid <= 1'b0;
+      end
+      if (queue_pop && !region_valid)
+        slot_error <= 1'b1;
+      if (last_seen && queue_count == 4'd0 && in_flight == 4'd0 && !accept)
+        active <= 1'b0;
+    end
+  end
+
+  assign seeding = active;
+  assign seed_limit = region_valid ? $signed({2'b00, cursor}) - 12'sd1 : placed_limit;
+  assign done = ~active & ~start;
 
 endmodule

@@ -83,6 +83,10 @@ module saca_lane_step_check
     if (reset && !reset_seen && u_control.phase != PHASE_IDLE)
       $display("step check: lane reset in phase %s of the %s pass", u_control.phase.name(),
                u_control.induce_final ? "final" : "first");
+    // the reset run must catch the block in its final S scan, with the slots full of entries
+    if (reset && !reset_seen && test_name == "reset" && u_control.phase != PHASE_IDLE
+        && !(u_control.phase == PHASE_SCAN_S && u_control.induce_final))
+      $error("the reset run reset the lane outside the final S scan");
     if (reset) begin
       scanning = 1'b0;
     end
@@ -105,6 +109,10 @@ module saca_lane_step_check
     end
     else if (scanning) begin
       scan_cycles++;
+      // final seeds placed while the L scan runs
+      if (u_induce.external_valid && u_induce.external_data[SLOT_VALID]
+          && u_induce.external_data[SLOT_FINAL] == model_final)
+        model_sa[u_induce.external_slot] = int'(u_induce.external_data[9:0]);
       if ((u_induce.r5_valid && u_induce.r5_scan && !u_induce.kill_r5)) begin
         int slot;
         int expected;
@@ -243,7 +251,8 @@ module saca_lane_step_check
       PHASE_NAMING: return "naming";
       PHASE_MOVE: return "lms_order_unique";
       PHASE_SENDING: return "sending";
-      PHASE_SEEDING: return "ranks";
+      PHASE_REGIONS: return "regions";
+      PHASE_SEEDING: return "scan_l_final_with_ranks";
       default: return "other";
     endcase
   endfunction
@@ -262,7 +271,7 @@ module saca_lane_step_check
       final_half = 1'b0;
     if (phase == PHASE_TAILS && u_control.induce_final && !u_control.seeded)
       final_half = 1'b0;
-    else if (phase == PHASE_MOVE || phase == PHASE_SENDING || phase == PHASE_SEEDING)
+    else if (phase == PHASE_MOVE || phase == PHASE_SENDING || phase == PHASE_REGIONS || phase == PHASE_SEEDING)
       final_half = 1'b1;
     if (phase != PHASE_IDLE && phase != PHASE_HANDOFF) begin
       string label;

@@ -260,6 +260,10 @@ module saca_lane_tb;
       reduce_ready = 1'b1;
       done = 1'b0;
       while (!done) begin
+        if (rst) begin
+          index.delete();
+          name.delete();
+        end
         if (reduce_valid && reduce_ready) begin
           index.push_back(int'(reduce_data[17:9]));
           name.push_back(int'(reduce_data[8:0]));
@@ -291,8 +295,9 @@ module saca_lane_tb;
         if (expected.size() != 0)
           expected[0].unordered = 1'b1;
       end
+      // a reset of the lane abandons the answer, as a core reset does in the tile
       repeat (order_first_delay) tick();
-      for (int k = 0; k < m; k++) begin
+      for (int k = 0; k < m && !rst; k++) begin
         bit taken;
         order_valid = 1'b1;
         order_data = 9'(order[k]);
@@ -300,7 +305,7 @@ module saca_lane_tb;
         do begin
           taken = order_ready;
           tick();
-        end while (!taken);
+        end while (!taken && !rst);
         order_valid = 1'b0;
         if (order_gap > 0)
           repeat ($urandom_range(0, order_gap)) tick();
@@ -564,7 +569,7 @@ module saca_lane_tb;
         $display("reset: the long block takes %0d cycles from its first beat to its last entry", measured);
         send_block(long_text);
         start_cycle = cycle;
-        while (cycle - start_cycle < measured - 1500)
+        while (cycle - start_cycle < measured - 900)
           tick();
         reset_lane(4);
         expected.delete();
