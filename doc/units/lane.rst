@@ -39,9 +39,13 @@ the previous one drains, because the drain uses only the suffix-array banks.
    * - ``u_sender``
      - ``saca_lane_sender``
      - ``reduce_`` port
+   * - ``u_regions``
+     - ``saca_lane_regions``
+     - list of the LMS parts of the buckets, for the final seeds
    * - ``u_seeder``
      - ``saca_lane_seeder``
-     - ``order_`` port, map reads, rank checks, final seeds
+     - ``order_`` port, map reads, rank checks, final seeds, the limit that the final L scan may
+       not pass
    * - ``u_drain``
      - ``saca_lane_drain``
      - ``drain_`` port and egress packing, clearing behind the drain and after a reset
@@ -89,6 +93,10 @@ Memories
      - field 0: reverse LMS index of the LMS position in lane 0 or 1
    * - 63:54
      - field 1: reverse LMS index of the LMS position in lane 2 or 3
+
+In the final pass of a block whose names repeat, the fields of words 0 to k-1 hold instead the list
+of the k LMS parts of the buckets in ascending order: field 0 the first slot and field 1 the last slot
+of LMS part k.
 
 LMS flags are not stored. A position q is LMS when it is S and q-1 is L, and the type of 4w-1 follows
 from T[4w-1], T[4w] and the type of 4w, so one word gives the symbol, the left symbol, the type and
@@ -200,10 +208,10 @@ Phases and cycles
      - 435
      - 417
      - none
-   * - ranks
-     - map read, text read, placement, as the ranks arrive
-     - 234
-     - 189
+   * - LMS parts
+     - list of the LMS parts into the text fields
+     - 71
+     - 71
      - none
    * - LMS move
      - first-pass LMS entries to the tails, when names are unique
@@ -211,9 +219,9 @@ Phases and cycles
      - none
      - 1
    * - heads, final L scan
-     -
-     - 16 + 692
-     - 16 + 915
+     - with the ranks placed as they arrive, when names repeat
+     - 16 + 833
+     - 16 + 1,018
      - 6 + 2,819
    * - tails, final S scan
      -
@@ -222,16 +230,17 @@ Phases and cycles
      - 6 + 347
    * - total
      -
-     - 5,881
-     - 6,639
+     - 5,859
+     - 6,624
      - 7,914
 
 The figures are the ``FIGURE lane_cycles_*`` lines of the lane testbench runs ``+test=genomic``,
 ``+test=runheavy`` and ``+test=homopolymer`` on the RTL (1,024 symbols each: random ACGT with short
 runs, 221 LMS positions; the same with twelve runs of 10 to 40 symbols, 176 LMS positions; a single
-repeated symbol). The ranks row counts from the start of placement to the last placed rank with the
-testbench answering at once, so in the tile it overlaps the recursion engine. The drain of a block
-(one beat a cycle, 512 beats) runs beside the next block's load and is not counted.
+repeated symbol). In these runs the testbench answers the reduced string at once, so the final L
+scan waits on ranks that arrive one a cycle. In the tile the sending, the list of LMS parts and the
+heads overlap the recursion engine, and the final L scan follows the engine's ranks. The drain of a
+block (one beat a cycle, 512 beats) runs beside the next block's load and is not counted.
 
 Bucket file and bucket loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +248,7 @@ Bucket file and bucket loop
 The bucket file holds 256 pointers of 11 bits. Its read multiplexer is split by the parity of the
 symbol, so the even and the odd halves give a pair of entries for the bucket pointer generation and
 their final 2-to-1 stage gives the loop's pointer. The loop is one cycle: the symbol register, the
-256-to-1 multiplexer, an increment (L scan, rank placement, counting) or a decrement (S scan, seeds,
+256-to-1 multiplexer, an increment (L scan, counting) or a decrement (S scan, seeds,
 LMS move), and the write back through that entry's clock gate. The symbol register is loaded from
 the registered text word, so no memory is in the loop. The enable of each clock gate is the decoded
 symbol and the step's valid, or a pair reload, or the clear at the start of a block. A step killed by
@@ -333,14 +342,20 @@ Reduced string and ranks
 
 When a name repeats, the tails are reloaded and the LMS entries are streamed again: each goes out on
 ``reduce_`` as index m-1-r' and its name, and passes the bucket loop as a decrementing step that
-writes nothing, so the bucket file ends with the start of the LMS part of each bucket. Each rank r on
-``order_`` is turned into r' = m-1-r (the division by three that finds its map word has a register
-stage of its own), its position is read from the map, its symbol from the text,
-and it is placed at the region pointer of its symbol, which then advances. Ranks arrive smallest
-first, so each bucket's LMS part fills in ascending order. A rank not below m, or a count of ranks
-other than m, sets ``status_error`` and places nothing for that rank, so the block still drains n
-entries. The final L scan starts once the last rank is placed and the heads are reloaded, because
-the region pointers and the heads share the bucket file.
+writes nothing, so the bucket file ends with the start of the LMS part of each bucket. The LMS parts
+(from that start to the bucket end, for the symbols that have LMS positions) are then written as a
+list into the text fields, by a read and a write back of each list word, while the engine works.
+
+Ranks arrive smallest first, so the k-th rank belongs in the k-th LMS slot in ascending order,
+whatever its symbol. Each rank r on ``order_`` is turned into r' = m-1-r (the division by three that
+finds its map word has a register stage of its own), its position is read from the map, and it is
+written as a final entry at the next slot of the current LMS part. The next part of the list is read
+ahead, in a cycle in which the seeder holds back the fetch so that the text port is free. The final
+L scan runs at the same time and passes a row only when every slot of the row lies below the next
+LMS slot still to be filled, or when the last rank has been placed, so it follows the arriving ranks.
+A seed write waits for a cycle in which stage 6 writes nothing. A rank not below m, a count of ranks
+other than m, or a rank for which no LMS slot is left sets ``status_error`` and places nothing for
+that rank, so the block still drains n entries.
 
 When every name is unique, the tails are reloaded and the LMS entries of the first pass are streamed
 from the highest slot down, each placed at the tail of its bucket as a final entry. A placement
