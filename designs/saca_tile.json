@@ -20,6 +20,7 @@
     "rtl/lane/saca_lane_typing.sv",
     "rtl/lane/saca_lane_namer.sv",
     "rtl/lane/saca_lane_sender.sv",
+    "rtl/lane/saca_lane_regions.sv",
     "rtl/lane/saca_lane_seeder.sv",
     "rtl/lane/saca_lane_drain.sv",
     "rtl/lane/saca_lane_control.sv",
