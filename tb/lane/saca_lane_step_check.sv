@@ -21,6 +21,8 @@ module saca_lane_step_check
     endcase
   endfunction
 
+  string test_name;
+
   // sequential scan state
   int  model_sa [1024];
   int  model_symbol [1024];
@@ -75,16 +77,19 @@ module saca_lane_step_check
     end
   endfunction
 
-  // a reset abandons the scan in progress
+  // a reset abandons the scan in progress; the power-on reset finds the lane in any phase
   logic reset_seen = 1'b0;
+  bit   loaded = 1'b0;
 
   always @(posedge clk) begin
     reset_seen <= reset;
-    if (reset && !reset_seen && u_control.phase != PHASE_IDLE)
+    if (!reset && u_control.phase == PHASE_LOAD)
+      loaded = 1'b1;
+    if (reset && !reset_seen && loaded && u_control.phase != PHASE_IDLE)
       $display("step check: lane reset in phase %s of the %s pass", u_control.phase.name(),
                u_control.induce_final ? "final" : "first");
     // the reset run must catch the block in its final S scan, with the slots full of entries
-    if (reset && !reset_seen && test_name == "reset" && u_control.phase != PHASE_IDLE
+    if (reset && !reset_seen && loaded && test_name == "reset" && u_control.phase != PHASE_IDLE
         && !(u_control.phase == PHASE_SCAN_S && u_control.induce_final))
       $error("the reset run reset the lane outside the final S scan");
     if (reset) begin
@@ -235,7 +240,6 @@ module saca_lane_step_check
   // cycles of each phase of a block, by pass
   int  phase_cycles [string];
   bit  final_half;
-  string test_name;
 
   function automatic string phase_label(lane_phase_t phase, bit second);
     string pass = second ? "final" : "first";

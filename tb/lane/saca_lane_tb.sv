@@ -257,6 +257,8 @@ module saca_lane_tb;
       bit         seen [];
       index.delete();
       name.delete();
+      while (rst)
+        tick();
       reduce_ready = 1'b1;
       done = 1'b0;
       while (!done) begin
@@ -264,7 +266,7 @@ module saca_lane_tb;
           index.delete();
           name.delete();
         end
-        if (reduce_valid && reduce_ready) begin
+        else if (reduce_valid && reduce_ready) begin
           index.push_back(int'(reduce_data[17:9]));
           name.push_back(int'(reduce_data[8:0]));
           done = reduce_last;
@@ -382,12 +384,15 @@ module saca_lane_tb;
     logic [64:0] beats [$];
     forever begin
       bit taken;
-      drain_ready = (drain_stall_percent == 0) || ($urandom_range(0, 99) >= drain_stall_percent);
+      // nothing is taken from the lane before its registered reset has acted
+      drain_ready = !rst && ((drain_stall_percent == 0) || ($urandom_range(0, 99) >= drain_stall_percent));
       taken = drain_valid && drain_ready;
       if (taken) begin
         entries.push_back(drain_data[31:0]);
         entries.push_back(drain_data[63:32]);
         beats.push_back({drain_last, drain_data});
+        if ($test$plusargs("beats"))
+          $display("cycle %0d drain beat %016x last %b", cycle, drain_data, drain_last);
         if (drain_last) begin
           if (expected.size() == 0)
             fail("a block was drained that was never sent");
