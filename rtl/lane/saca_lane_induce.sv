@@ -105,6 +105,7 @@ module saca_lane_induce
   logic signed [11:0] r5_own;
   logic [9:0]  r5_position;
   logic [63:0] r5_word;
+  logic        r5_patch;
   logic [7:0]  r5_symbol;
   logic [7:0]  r5_previous;
   logic        r5_lms;
@@ -117,6 +118,10 @@ module saca_lane_induce
   logic [9:0]  r6_slot;
   logic [9:0]  r6_position;
   logic [63:0] r6_word;
+  logic        r6_patch;
+  logic [63:0] patch_word;
+  logic        patch_pending;
+  logic [63:0] r6_text;
   logic [31:0] r6_entry;
 
   // suffix-array port
@@ -135,7 +140,7 @@ module saca_lane_induce
   assign external_ready = ~r6_valid;
   assign write_valid = r6_valid | external_valid;
   assign write_slot = r6_valid ? r6_slot : external_slot;
-  assign write_data = r6_valid ? r6_entry : external_data;
+  assign write_data = r6_valid ? r6_written : external_data;
 
   saca_lane_sa_port u_port (
     .clk             (clk),
@@ -242,9 +247,14 @@ module saca_lane_induce
   logic        chain_fetch;
 
   assign chain_dead = r6_position == 10'd0;
+  // at a word boundary the writer's word still gives the chained step its symbol and type, and the
+  // rest of its entry comes from the word to the left, read in the same cycle
+  logic        chain_boundary;
+
   assign chain_in_word = r6_position[1:0] != 2'd0;
   assign chain_direct = chain & ~chain_dead & chain_in_word;
-  assign chain_fetch = chain & ~chain_dead & ~chain_in_word;
+  assign chain_boundary = chain & ~chain_dead & ~chain_in_word & ~text_grant;
+  assign chain_fetch = chain & ~chain_dead & ~chain_in_word & text_grant;
 
   // fetch: up to three rows buffered or in flight, each buffered row kept current by every entry write
   logic [1:0]  rows;
@@ -482,8 +492,8 @@ module saca_lane_induce
   end
 
   assign r2_j = r2_scan ? 10'(r2_value - 11'd1) : r2_value[9:0];
-  assign text_read = r2_valid & ~kill_r2;
-  assign text_address = r2_j[9:2];
+  assign text_read = (r2_valid & ~kill_r2) | chain_boundary;
+  assign text_address = chain_boundary ? r6_position[9:2] - 8'd1 : r2_j[9:2];
 
   // stages 3 and 4: text word
 
@@ -516,9 +526,31 @@ module saca_lane_induce
   logic           chain_type_live;
   logic [9:0]     chain_position;
 
+  // a step chained at a word boundary takes its word in stage 6
+  assign r6_text = r6_patch ? patch_word : r6_word;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      patch_pending <= 1'b0;
+    else
+      patch_pending <= chain_boundary;
+  end
+
+  always_ff @(posedge clk) begin
+    if (patch_pending)
+      patch_word <= text_data;
+  end
+
+  logic [7:0] boundary_symbol;
+  logic       boundary_type;
+
+  assign boundary_symbol = r6_text[7:0];
+  assign boundary_type = (r6_text[7:0] < r6_text[15:8])
+                         | ((r6_text[7:0] == r6_text[15:8]) & r6_text[TEXT_TYPE_LSB]);
+
   assign chain_position = r6_position - 10'd1;
   assign r4_info = text_position(r4_word, r4_position[1:0], r4_position == 10'd0);
-  assign chain_info = text_position(r6_word, chain_position[1:0], chain_position == 10'd0);
+  assign chain_info = text_position(r6_text, chain_position[1:0], chain_position == 10'd0);
   assign r4_type_live = r4_info.stype == descending;
   assign chain_type_live = chain_info.stype == descending;
 
@@ -555,7 +587,7 @@ module saca_lane_induce
     end
     else begin
       r5_valid <= 1'b0;
-      if (chain_direct) begin
+      if (chain_direct || chain_boundary) begin
         r5_valid <= 1'b1;
       end
       else if (r4_valid && !kill_r4) begin
@@ -568,6 +600,7 @@ module saca_lane_induce
   end
 
   always_ff @(posedge clk) begin
+    r5_patch <= chain_boundary;
     if (chain_direct) begin
       r5_scan <= 1'b1;
       r5_live <= chain_type_live;
@@ -576,12 +609,27 @@ module saca_lane_induce
       r5_final <= scan_final;
       r5_own <= flush_slot;
       r5_position <= chain_position;
-      r5_word <= r6_word;
+      r5_word <= r6_text;
       r5_symbol <= chain_info.symbol;
       r5_previous <= chain_info.previous;
       r5_lms <= chain_info.lms;
       r5_left_stype <= chain_info.left_stype;
       r5_rank <= chain_info.field[8:0];
+    end
+    else if (chain_boundary) begin
+      r5_scan <= 1'b1;
+      r5_live <= boundary_type == descending;
+      r5_write <= 1'b1;
+      r5_decrement <= descending;
+      r5_final <= scan_final;
+      r5_own <= flush_slot;
+      r5_position <= chain_position;
+      r5_word <= r6_text;
+      r5_symbol <= boundary_symbol;
+      r5_previous <= 8'd0;
+      r5_lms <= 1'b0;
+      r5_left_stype <= 1'b0;
+      r5_rank <= 9'd0;
     end
     else if (r4_valid) begin
       r5_scan <= r4_scan;
@@ -633,7 +681,24 @@ module saca_lane_induce
     r6_slot <= loop_slot[9:0];
     r6_position <= r5_position;
     r6_word <= r5_word;
+    r6_patch <= r5_patch;
     r6_entry <= {r5_left_stype, r5_rank, 1'b0, r5_previous, r5_lms, r5_final, 1'b1, r5_position};
+  end
+
+  // the entry of a boundary step is completed from the word to its left
+  position_info_t patch_info;
+  logic [31:0]    r6_written;
+
+  assign patch_info = text_position(patch_word, 2'd3, 1'b0);
+
+  always_comb begin
+    r6_written = r6_entry;
+    if (r6_patch) begin
+      r6_written[SLOT_LEFT_S] = patch_info.left_stype;
+      r6_written[SLOT_RANK_LSB +: 9] = patch_info.field[8:0];
+      r6_written[SLOT_BWT_LSB +: 8] = patch_info.previous;
+      r6_written[SLOT_LMS] = patch_info.lms;
+    end
   end
 
   assign busy = fetch_active | r2_valid | r3_valid | r4_valid | r5_valid | r6_valid | ~port_idle;
