@@ -185,13 +185,13 @@ Phases and cycles
      - 519
    * - heads, first L scan
      -
-     - 16 + 679
-     - 16 + 912
-     - 6 + 2,819
+     - 16 + 676
+     - 16 + 867
+     - 6 + 2,054
    * - tails, first S scan
      -
      - 16 + 675
-     - 16 + 893
+     - 16 + 881
      - 6 + 347
    * - naming
      - two or more text words an LMS substring
@@ -220,19 +220,19 @@ Phases and cycles
      - 1
    * - heads, final L scan
      - with the ranks placed as they arrive, when names repeat
-     - 16 + 833
-     - 16 + 1,018
-     - 6 + 2,819
+     - 16 + 830
+     - 16 + 973
+     - 6 + 2,054
    * - tails, final S scan
      -
      - 16 + 668
-     - 16 + 894
+     - 16 + 882
      - 6 + 347
    * - total
      -
-     - 5,859
-     - 6,624
-     - 7,914
+     - 5,853
+     - 6,510
+     - 6,384
 
 The figures are the ``FIGURE lane_cycles_*`` lines of the lane testbench runs ``+test=genomic``,
 ``+test=runheavy`` and ``+test=homopolymer`` on the RTL (1,024 symbols each: random ACGT with short
@@ -304,9 +304,12 @@ cycle later, by the same rule.
 
 Chain forwarding. When the written slot is the one right after the writer's own slot in scan order,
 the next step is built from the written value and the text word the writer already holds, which
-also holds j-1 unless j is a multiple of four. It enters the bucket loop two cycles after the writer,
-or passes the text read again at a word boundary, and the fetch continues after it. A run of one
-symbol costs 2.75 cycles a step on average (the one-symbol block above).
+also holds j-1 unless j is a multiple of four, and the fetch continues after it. The chained step
+enters the bucket loop two cycles after the writer. At a word boundary the writer's word still
+holds the chained step's symbol (its T[4w-1]) and type, so the step enters the bucket loop just the
+same, and the word to its left is read in the chain cycle to complete its entry (BWT byte, LMS flag,
+reverse index, left type) in stage 6. A run of one symbol therefore costs two cycles a step. When
+the seeder holds the text port in the chain cycle, the boundary step passes the text read instead.
 
 The first L scan also starts with the sentinel's step (value n, slot -1). Entries written by the
 scans carry the type of their left neighbour (bit 31), the LMS flag and, in the first pass, the
