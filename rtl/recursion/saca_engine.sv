@@ -148,6 +148,8 @@ module saca_engine
   logic [63:0]                 bucket_rf_write_data;
   logic                        flush;
   logic signed [SLOT_BITS-1:0] flush_slot;
+  logic signed [SLOT_BITS-1:0] refetch_slot;
+  logic [63:0]                 induce_step_word;
   logic                        write_valid;
   logic [POS_BITS-1:0]         write_slot;
   logic [31:0]                 write_data;
@@ -349,6 +351,7 @@ module saca_engine
     .write_data        (write_data),
     .flush             (flush),
     .flush_slot        (flush_slot),
+    .refetch_slot      (refetch_slot),
     .bucket_idle       (bucket_idle),
     .fetch_reach       (fetch_reach),
     .step_valid        (induce_step_valid),
@@ -359,7 +362,8 @@ module saca_engine
     .step_lms          (induce_step_lms),
     .step_left_stype   (induce_step_left_stype),
     .step_distance     (induce_step_distance),
-    .step_slot         (induce_step_slot)
+    .step_slot         (induce_step_slot),
+    .step_word         (induce_step_word)
   );
 
   // bucket steps: counts while receiving, seeds, or induced entries
@@ -400,6 +404,8 @@ module saca_engine
     .round            (round),
     .hazard_enable    ((phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S) || (phase == PHASE_PLACE)
                        || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S)),
+    .chain_enable     (level_zero && ((phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S)
+                                      || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S))),
     .scan_backward    (induce_mode != SCAN_L),
     .fetch_reach      (fetch_reach),
     .step_valid       (step_valid),
@@ -412,6 +418,7 @@ module saca_engine
     .step_left_stype  (step_left_stype),
     .step_distance    (step_distance),
     .step_slot        (step_slot),
+    .step_word        (induce_step_word),
     .rf_read_enable   (bucket_rf_read_enable),
     .rf_read_address  (bucket_rf_read_address),
     .rf_q             (rf_q),
@@ -421,6 +428,7 @@ module saca_engine
     .rf_write_data    (bucket_rf_write_data),
     .flush            (flush),
     .flush_slot       (flush_slot),
+    .refetch_slot     (refetch_slot),
     .write_valid      (write_valid),
     .write_slot       (write_slot),
     .write_data       (write_data),

@@ -31,6 +31,7 @@ module saca_engine_induce
   input  logic [31:0]                 write_data,
   input  logic                        flush,
   input  logic signed [SLOT_BITS-1:0] flush_slot,
+  input  logic signed [SLOT_BITS-1:0] refetch_slot,
   input  logic                        bucket_idle,
   output logic signed [SLOT_BITS-1:0] fetch_reach,
   output logic                        step_valid,
@@ -41,7 +42,8 @@ module saca_engine_induce
   output logic                        step_lms,
   output logic                        step_left_stype,
   output logic [DISTANCE_BITS-1:0]    step_distance,
-  output logic signed [SLOT_BITS-1:0] step_slot
+  output logic signed [SLOT_BITS-1:0] step_slot,
+  output logic [63:0]                 step_word
 );
 
   localparam int QUEUE_DEPTH = 6;
@@ -201,6 +203,8 @@ module saca_engine_induce
       else
         next_slot <= $signed({1'b0, count}) - 1;
     end
+    else if (flush && (refetch_slot != flush_slot))
+      next_slot <= refetch_slot;
     else if (flush && (backward ? (flush_slot > fetch_after) : (flush_slot < fetch_after)))
       next_slot <= flush_slot;
     else
@@ -422,6 +426,7 @@ module saca_engine_induce
   assign step_left_stype = symbol.left_stype;
   assign step_distance = symbol.distance;
   assign step_slot = symbol_slot;
+  assign step_word = text_q;
 
   always_comb begin
     case (mode)
