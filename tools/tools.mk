@@ -22,8 +22,10 @@ TOOL_HOOKS := tools/hooks
 # equivalence of a netlist with the RTL: the reference is built from the RTL
 # without the scan outputs, the netlist loses them in a copy, and scan_en is
 # held at 0 (tools/equivalence.yaml); the run takes a real folder with its
-# inputs one folder below.  Arguments: folder, top, netlist, macro Liberty,
-# black boxes, sources, clocks, synthesis stages
+# inputs one folder below.  The run starts from the design's resets, and an x
+# that the reference holds (a read past the end of an array, say) may match
+# any value.  Arguments: folder, top, netlist, macro Liberty, black boxes,
+# sources, clocks, synthesis stages, resets as port:level
 EQUIV_WALL ?= 1800
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
@@ -36,6 +38,8 @@ python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, rest = text.s
 cp -r $(8) $(1)/in/stages
 sed -e 's|@TOP@|$(2)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(SLOW_LIBS) $(4),'$(l)'))|" \
   -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach c,$(7),'$(c)'))|" -e 's|@CONTROL_RULE@|$(if $(word 2,$(7)),off,on)|' \
+  -e "s|@RESETS@|$(subst :,: ,$(subst $(space),$(comma) ,$(strip $(9))))|" \
+  -e "s|@GOLDEN_X@|$$(grep -qsE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && echo dont_care || echo free)|" \
   -e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && eqcheck --config job.yaml > equivalence.log 2>&1
 endef
