@@ -25,6 +25,7 @@ top_of = $(call design_field,$(1),d["top"])
 rtl_of = $(call design_field,$(1),d["files"])
 sdc_of = $(call design_field,$(1),d["flow"]["sdc"])
 clocks_of = $(call design_field,$(1),[c["port"] for c in d["clocks"]])
+resets_of = $(call design_field,$(1),[r["port"] + ":" + ("1" if r["active"] == "high" else "0") for r in [d["reset"]] + (d.get("more_resets") or [])])
 
 # partitions are black boxes in the top's synthesis and hardened blocks in its layout
 BLACKBOXES_saca_lane :=
@@ -115,10 +116,10 @@ $(BUILD)/$(1)/abstract/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/abstract/$(
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_views_rule,$(p))))
 
-# the placed netlist against the RTL
+# the placed netlist, scan stitched and repaired, against the RTL
 equivalence-%: $(BUILD)/%/3_4_place_detail.odb
 	@echo "equivalence of $*"
-	$(call run_equivalence,$(BUILD)/$*/equivalence,$(call top_of,$*),$(BUILD)/$*/3_4_place_detail.v,$(call sram_libs,$*),$(BLACKBOXES_$*),$(call rtl_of,$*),$(call clocks_of,$*),$(BUILD)/$*/synth/stages)
+	$(call run_equivalence,$(BUILD)/$*/equivalence,$(call top_of,$*),$(BUILD)/$*/3_4_place_detail.v,$(call sram_libs,$*),$(BLACKBOXES_$*),$(call rtl_of,$*),$(call clocks_of,$*),$(BUILD)/$*/synth/stages,$(call resets_of,$*))
 
 # the placed design and the flow's settings against the floorplan and scan targets
 check-floorplan-%: $(BUILD)/%/3_4_place_detail.odb
