@@ -34,6 +34,10 @@ module saca_engine
   logic [POINTER_BITS-1:0] child_length;
   logic [POINTER_BITS-1:0] lms_count;
   logic                    mapped;
+  logic [6:0]              table_base;
+  logic                    table_stored;
+  logic [6:0]              child_table_base;
+  logic                    child_table_stored;
   logic                    scan_phase;
   logic                    table_phase;
 
@@ -178,6 +182,9 @@ module saca_engine
   logic [31:0] build_sa_write_data;
   logic        build_rf_read_enable;
   logic [6:0]  build_rf_read_address;
+  logic        build_counts_write;
+  logic [6:0]  build_counts_address;
+  logic [63:0] build_counts_write_data;
 
   // output
   logic        output_busy;
@@ -200,6 +207,10 @@ module saca_engine
     .child_length         (child_length),
     .lms_count            (lms_count),
     .mapped               (mapped),
+    .table_base           (table_base),
+    .table_stored         (table_stored),
+    .child_table_base     (child_table_base),
+    .child_table_stored   (child_table_stored),
     .receive_busy         (receive_busy),
     .receive_length       (receive_length),
     .receive_bucket_count (receive_bucket_count),
@@ -273,6 +284,8 @@ module saca_engine
     .command           (table_command),
     .level_zero        (level_zero),
     .text_base         (text_base),
+    .table_base        (table_base),
+    .table_stored      (table_stored),
     .bucket_count      (bucket_count),
     .length            (length),
     .busy              (table_busy),
@@ -466,8 +479,13 @@ module saca_engine
     .text_base         (text_base),
     .child_base        (child_base),
     .length            (length),
-    .lms_count         (lms_count),
-    .busy              (build_busy),
+    .lms_count          (lms_count),
+    .child_table_base   (child_table_base),
+    .child_table_stored (child_table_stored),
+    .busy               (build_busy),
+    .counts_write       (build_counts_write),
+    .counts_address     (build_counts_address),
+    .counts_write_data  (build_counts_write_data),
     .text_read_enable  (build_text_read_enable),
     .text_read_address (build_text_read_address),
     .text_q            (text_q),
@@ -581,10 +599,20 @@ module saca_engine
   end
 
   // counts
-  assign counts_enable = table_counts_enable;
-  assign counts_write = table_counts_write;
-  assign counts_address = table_counts_address;
-  assign counts_write_data = table_counts_write_data;
+  always_comb begin
+    if (phase == PHASE_BUILD) begin
+      counts_enable = build_counts_write;
+      counts_write = build_counts_write;
+      counts_address = build_counts_address;
+      counts_write_data = build_counts_write_data;
+    end
+    else begin
+      counts_enable = table_counts_enable;
+      counts_write = table_counts_write;
+      counts_address = table_counts_address;
+      counts_write_data = table_counts_write_data;
+    end
+  end
 
   // bucket pointers
   always_comb begin

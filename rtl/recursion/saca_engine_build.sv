@@ -9,7 +9,14 @@ module saca_engine_build
   input  logic [POS_BITS-1:0]     child_base,
   input  logic [POINTER_BITS-1:0] length,
   input  logic [POINTER_BITS-1:0] lms_count,
+  input  logic [6:0]              child_table_base,
+  input  logic                    child_table_stored,
   output logic                    busy,
+
+  // copy of the bucket starts, when they fit beside those of the levels above
+  output logic                    counts_write,
+  output logic [6:0]              counts_address,
+  output logic [63:0]             counts_write_data,
 
   // text of the level
   output logic                    text_read_enable,
@@ -209,6 +216,10 @@ module saca_engine_build
   end
 
   // returns
+  assign counts_write = tag_valid[1] && tag_start[1] && child_table_stored;
+  assign counts_address = child_table_base + 7'(tag_k[1] >> 2);
+  assign counts_write_data = rf_q;
+
   always_ff @(posedge clk) begin
     if (tag_valid[1] && tag_start[1])
       for (int s = 0; s < 4; s++)

@@ -20,6 +20,10 @@ module saca_engine_control
   output logic [POINTER_BITS-1:0] child_length,
   output logic [POINTER_BITS-1:0] lms_count,
   output logic                    mapped,
+  output logic [6:0]              table_base,
+  output logic                    table_stored,
+  output logic [6:0]              child_table_base,
+  output logic                    child_table_stored,
 
   // units
   input  logic                    receive_busy,
@@ -42,6 +46,9 @@ module saca_engine_control
   logic [LEVEL_BITS-1:0]   level;
   logic [POINTER_BITS-1:0] length_stack [LEVELS];
   logic [POINTER_BITS-1:0] bucket_stack [LEVELS];
+  logic [6:0]              base_stack [LEVELS];
+  logic [POINTER_BITS-1:0] table_end;
+  logic [LEVELS-1:0]       stored_stack;
   logic [POINTER_BITS-1:0] next_bucket_count;
   logic                    phase_done;
   logic                    units_busy;
@@ -142,16 +149,29 @@ module saca_engine_control
     if (phase == PHASE_RECEIVE && phase_done) begin
       length_stack[0] <= receive_length;
       bucket_stack[0] <= receive_bucket_count;
+      base_stack[0] <= '0;
+      stored_stack[0] <= 1'b1;
     end
     if (phase == PHASE_NAME && phase_done) begin
       lms_count <= name_lms_count;
       next_bucket_count <= name_count;
+      child_table_base <= 7'(table_end);
+      child_table_stored <= (table_end + ((name_count + 3) >> 2)) <= 10'd128;
     end
     if (phase == PHASE_BUILD && phase_done) begin
       length_stack[level + 1'b1] <= lms_count;
       bucket_stack[level + 1'b1] <= next_bucket_count;
+      base_stack[level + 1'b1] <= child_table_base;
+      stored_stack[level + 1'b1] <= child_table_stored;
     end
   end
+
+  // Bucket starts of each level follow those of the level above in the
+  // counts memory while they fit. A level whose table does not fit reads its
+  // starts from its own text entries instead.
+  assign table_end = {3'b0, base_stack[level]} + ((bucket_stack[level] + 3) >> 2);
+  assign table_base = base_stack[level];
+  assign table_stored = stored_stack[level];
 
   assign length = length_stack[level];
   assign bucket_count = bucket_stack[level];

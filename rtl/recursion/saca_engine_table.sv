@@ -7,6 +7,8 @@ module saca_engine_table
   input  table_cmd_t              command,
   input  logic                    level_zero,
   input  logic [POS_BITS-1:0]     text_base,
+  input  logic [6:0]              table_base,
+  input  logic                    table_stored,
   input  logic [POINTER_BITS-1:0] bucket_count,
   input  logic [POINTER_BITS-1:0] length,
   output logic                    busy,
@@ -60,7 +62,7 @@ module saca_engine_table
   logic [POINTER_BITS-1:0] slot_value [4];
   logic [POINTER_BITS:0]   slot_index [4];
 
-  assign pair_source = !level_zero && (command_held != TABLE_PREFIX);
+  assign pair_source = !level_zero && !table_stored && (command_held != TABLE_PREFIX);
   assign shifted = (command_held == TABLE_TAILS);
 
   // words to write and arrivals to read
@@ -149,7 +151,7 @@ module saca_engine_table
 
   assign counts_enable = sum_valid || (issue && !pair_source && (command_held != TABLE_PREFIX));
   assign counts_write = sum_valid;
-  assign counts_address = sum_valid ? sum_word[6:0] : issue_index[6:0];
+  assign counts_address = sum_valid ? sum_word[6:0] : table_base + issue_index[6:0];
 
   always_comb begin
     for (int s = 0; s < 4; s++)
