@@ -122,6 +122,7 @@ module saca_lane_induce
   logic [63:0] patch_word;
   logic        patch_pending;
   logic [63:0] r6_text;
+  logic [31:0] r6_written;
   logic [31:0] r6_entry;
 
   // suffix-array port
@@ -687,7 +688,6 @@ module saca_lane_induce
 
   // the entry of a boundary step is completed from the word to its left
   position_info_t patch_info;
-  logic [31:0]    r6_written;
 
   assign patch_info = text_position(patch_word, 2'd3, 1'b0);
 
