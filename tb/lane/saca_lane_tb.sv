@@ -600,7 +600,7 @@ module saca_lane_tb;
       end
       "runheavy": begin
         int_array_t text;
-        string letters = "ACGT";
+        static string letters = "ACGT";
         text = genomic_text(1024, 8, 8);
         for (int k = 0; k < 12; k++) begin
           int at;
@@ -637,7 +637,7 @@ module saca_lane_tb;
         exhaustive(exhaustive_length);
       end
       "cases": begin
-        string names [14] = '{"hazard-caaabba", "hazard-mmiissiissii", "hazard-acgtacgtacga", "length-1",
+        static string names [14] = '{"hazard-caaabba", "hazard-mmiissiissii", "hazard-acgtacgtacga", "length-1",
                               "length-2", "length-1023", "length-1024", "one-symbol", "periodic",
                               "over-long", "empty", "keep-gap", "zero-padded-archive", "genomic"};
         foreach (names[c]) begin
