@@ -197,7 +197,14 @@ module saca_recursion_tb;
     end
   endfunction
 
-  // names in first-appearance order of their values, 0 to K-1
+  function automatic int distinct(input text_t text);
+    int seen[int];
+    foreach (text[i])
+      seen[text[i]] = 1;
+    return seen.num();
+  endfunction
+
+  // values ranked, so the names run from 0 to K-1
   function automatic text_t dense(input text_t text);
     text_t result;
     int    rank[int];
@@ -487,13 +494,22 @@ module saca_recursion_tb;
     run_lanes(strings, 10, 20);
   endtask
 
-  // one string of 340 names with one deeper level, alone, at full rate
-  task automatic test_budget();
-    text_t text;
-    text_t strings[$];
-    int    attempts = 0;
+  // one string of 340 names with one deeper level, then the reduced string of a
+  // typical genomic block, each alone and at full rate
+  task automatic engine_alone(input text_t text, output longint cycles);
     longint first;
     longint finish;
+    lane_waiting[0] = 1'b1;
+    first = cycle;
+    send_string(0, text, 0);
+    receive_order(0, text, 0, finish);
+    cycles = finish - first;
+  endtask
+
+  task automatic test_budget();
+    text_t  text;
+    int     attempts = 0;
+    longint cycles;
     int unsigned state = 32'hB0D6_E7;
     forever begin
       text_t block = english_block(state, 1024 + 8 * attempts);
@@ -508,13 +524,20 @@ module saca_recursion_tb;
       end
     end
     deepest = 1;
-    lane_waiting[0] = 1'b1;
-    first = cycle;
-    send_string(0, text, 0);
-    receive_order(0, text, 0, finish);
-    $display("budget string: %0d names, one deeper level", text.size());
-    $display("FIGURE engine_cycles %0d", finish - first);
-    strings.push_back(text);
+    engine_alone(text, cycles);
+    $display("budget string: %0d names, %0d distinct, one deeper level", text.size(), distinct(text));
+    $display("FIGURE engine_cycles %0d", cycles);
+    state = 32'h6E0_0001;
+    forever begin
+      text_t block = genomic_block(state, 1024);
+      bit unique_names;
+      text = reduce_text(block, unique_names);
+      if (!unique_names)
+        break;
+    end
+    engine_alone(text, cycles);
+    $display("genomic string: %0d names, %0d distinct, %0d deeper levels, %0d engine cycles",
+             text.size(), distinct(text), deeper_levels(text), cycles);
   endtask
 
   // reset in mid-traffic, then every lane again from idle

@@ -1,0 +1,400 @@
+Recursion partition
+-------------------
+
+The recursion partition (``saca_recursion``) sorts the reduced strings that the lanes cannot finish
+themselves. Each lane's ``reduce_`` and ``order_`` ports pass a two-entry register slice, a
+round-robin arbiter hands each reduced string to a free engine, and ``RECURSION_ENGINES`` engines
+(``saca_engine``) sort one string each with SA-IS. An engine recurses on its own reduced strings
+until the names are unique, and returns the indices of the string's suffixes on the requesting
+lane's ``order_`` port, smallest suffix first.
+
+.. list-table:: Units of the partition
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``g_lane[l].u_reduce``, ``g_lane[l].u_order``
+     - ``saca_recursion_slice``
+     - two-entry register slices of lane l's ports
+   * - ``u_arbiter``
+     - ``saca_recursion_arbiter``
+     - round-robin choice of the next lane, lowest-numbered free engine
+   * - ``g_engine[e].u_engine``
+     - ``saca_engine``
+     - one engine with its five memories
+
+Ports and arbiter
+~~~~~~~~~~~~~~~~~
+
+Every output port comes from a register of a slice: ``reduce_ready``, ``order_valid``,
+``order_data`` and ``order_last``. ``reduce_data``, ``reduce_last`` and the ``order_ready`` inputs
+pass a few gates to the slice registers. A slice holds two transfers, so it takes one a cycle while
+its reader keeps up and its ready falls one cycle after its reader stops. ``rst`` is registered
+once at the boundary and resets every control register of the partition.
+
+A lane requests an engine while its reduce slice holds a name and no engine serves it. In each
+cycle the arbiter takes the first requesting lane in lane order, starting after the lane it served
+last, and grants it the lowest-numbered free engine. It grants at most one lane a cycle, and after
+reset the lane served last is lane 3, so lane 0 comes first. The engine then takes that lane's names
+until the one with ``reduce_last``, and its indices enter that lane's order slice. The lane stays
+served until its index with ``order_last`` has entered the slice, so it can be granted again only
+after its whole answer has left the engine. An engine is free from the end of its output, and of
+the clearing of its pointer file that runs alongside, until its next grant. A lane that sends while
+every engine is busy waits with its first name in its slice.
+
+Engine
+~~~~~~
+
+An engine receives a reduced string of m0 names, each between 0 and 511, as (index, name) pairs in
+any order. The string ends with an implicit sentinel smaller than every name. Level 0 is that
+string. Each level runs two rounds of induced sorting: the first sorts its LMS substrings, which
+are then named. When two of them share a name, the string of names in text order is the next level,
+sorted by the same steps, and its order places the final seeds of this level. When every name is
+unique, the first round's order of the LMS suffixes places them directly. The second round gives the
+level's suffix array. A level of m positions has at most m/2 LMS positions, so a string of 512 names
+has at most nine levels.
+
+.. list-table:: Units of the engine
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``u_control``
+     - ``saca_engine_control``
+     - phase sequence, level stack of lengths, bucket counts and table places, round number
+   * - ``u_receive``
+     - ``saca_engine_receive``
+     - ``in_`` handshake, each name written at its index and counted, length and name range
+   * - ``u_pack``
+     - ``saca_engine_pack``
+     - level 0's text words from the received names, with types, LMS flags, left types and LMS
+       distances
+   * - ``u_table``
+     - ``saca_engine_table``
+     - bucket starts of level 0 from the counts, head and tail reloads, clearing of the pointer file
+   * - ``u_seed``
+     - ``saca_engine_seed``
+     - first-round seeds at the bucket tails
+   * - ``u_induce``
+     - ``saca_engine_induce``
+     - fetch of two slots a cycle, write queues, step queue, text read, the scan's bank ports
+   * - ``u_bucket``
+     - ``saca_engine_bucket``
+     - bucket loop on the pointer file, hazard resolution, chain steps, write stage
+   * - ``u_name``
+     - ``saca_engine_name``
+     - comparison of LMS substrings in sorted order, names and bucket starts of the next level
+   * - ``u_build``
+     - ``saca_engine_build``
+     - text entries of the next level, with types and the map back to this level's positions
+   * - ``u_output``
+     - ``saca_engine_output``
+     - ``out_`` stream of level 0's suffix array
+
+Every memory output is registered once in ``saca_engine`` before any unit uses it, so a unit that
+reads in cycle t sees the data in cycle t + 2. The units run one phase at a time, except packing and
+the prefix sums of level 0, which use different memories, and the port multiplexers follow the phase.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_text``
+     - ``fakeram7_128x64``
+     - level 0's text, four positions a word, position i in word i/4
+   * - ``g_bank[0].u_array``, ``g_bank[1].u_array``
+     - ``fakeram7_256x32`` (2)
+     - the suffix-array space of 512 words, word w in bank w mod 2 at address w/2: received names,
+       the suffix array of every level, the text of the levels below 0
+   * - ``u_counts``
+     - ``fakeram7_128x64``
+     - bucket starts, four a word: level 0's from word 0, each deeper level's after those of the
+       level above while they fit in the 128 words
+   * - ``u_pointers``
+     - ``fakeregfile_128x64``
+     - 512 slots of 16 bits, slot s in word s/4: counts while receiving, bucket pointers in the
+       scans, names and the next level's bucket starts while naming
+
+.. list-table:: Text slot of level 0, 16 bits
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 8:0
+     - name
+   * - 9
+     - type of the position, 1 for S
+   * - 10
+     - LMS flag
+   * - 11
+     - type of the position to the left
+   * - 14:12
+     - for an LMS position, the distance to the next one: 2 to 7, 1 for eight or more, 0 when none
+       follows
+   * - 15
+     - 0
+
+.. list-table:: Entry of a round in the suffix-array space
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 8:0
+     - suffix index
+   * - 9
+     - LMS flag of the suffix
+   * - 10
+     - type of the position to the left of the suffix
+   * - 13:11
+     - LMS distance of the suffix, as in the text slot
+   * - 25:14
+     - 0
+   * - 30:26
+     - round number
+   * - 31
+     - 1
+
+.. list-table:: Text entry of a deeper level in the suffix-array space
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 8:0
+     - name
+   * - 9
+     - type of the position, 1 for S
+   * - 10
+     - LMS flag
+   * - 19:11
+     - bucket start of the name whose value equals this position
+   * - 28:20
+     - position of this LMS substring in the level above
+   * - 29
+     - type of the position to the left
+   * - 31:30
+     - 0
+
+A received name is held in bits 8:0 of the word of its index, with the other bits zero, and the map
+writes each level's LMS positions the same way.
+
+Levels in the suffix-array space
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Level l's suffix array takes words 0 to m_l - 1. The text of level l >= 1 takes words 512/2^l to
+512/2^l + m_l - 1 (level 1 from 256, level 2 from 128, and so on). Because m_l <= 512/2^l, a
+level's suffix array never meets its own text or the text of a level above it. It does overwrite
+the suffix arrays of the levels above, which are dead while it runs and are rebuilt after it, and
+the next level's text is written over its own suffix array only after its naming. Level 0's text
+is in the text memory.
+
+No slot is cleared before a scan. Every entry written in a round carries that round's number, and
+a scan takes a slot as holding an entry only when bit 31 is set and the round matches. The round
+number is zero when a string is granted and grows by one at each round, first and final, of every
+level, so it stays below 19. Received names, text entries and the positions written by the map
+have bit 31 clear. Each slot of words 0 to m0 - 1 is written while the string is received, and every
+other word a level reads was written earlier in the same string, so the contents left in the
+memories by an earlier string or by a reset never reach a result.
+
+.. list-table:: Word ranges in use while level l runs (B = 512/2^l)
+   :header-rows: 1
+
+   * - phase
+     - suffix array, words 0 to m_l - 1
+     - text of level l, words B to B + m_l - 1
+     - words B/2 to B/2 + m_(l+1) - 1
+   * - first round, naming
+     - level l's entries
+     - read
+     - (inside the suffix array)
+   * - build
+     - dead
+     - read
+     - next level's text written
+   * - next level runs
+     - next level's suffix array and text
+     - kept
+     - next level's text
+   * - map
+     - words 0 to m_(l+1) - 1 rewritten as positions
+     - kept
+     - read
+   * - final round
+     - level l's entries
+     - read
+     - dead
+
+The control keeps, for every level, its length, its number of names and the place of its bucket
+starts. Level 0's starts come from the counts gathered while receiving. A deeper level's starts
+come from the naming of the level above, which writes them to the pointer file, and the build
+copies them into the level's text entries and, while they fit, into the counts memory.
+
+Phases
+~~~~~~
+
+.. list-table:: Engine phases, for a level of m positions, K names and n LMS positions
+   :header-rows: 1
+
+   * - phase
+     - units
+     - work
+     - cycles
+   * - clear
+     - table
+     - pointer file set to zero after reset and after each output
+     - 128
+   * - receive (level 0)
+     - receive, bucket
+     - each name written to the suffix-array word of its index and counted in its pointer
+     - m0 + 4 when the lane sends one a cycle
+   * - pack (level 0)
+     - pack, table
+     - names read two a cycle from the top down, typed and written four to a text word, while the
+       counts become bucket starts
+     - the larger of m0/2 and K/4, + 5
+   * - tails, heads
+     - table
+     - bucket ends or starts loaded into the pointers, four a cycle (two a cycle for a deeper level
+       whose starts did not fit in the counts memory)
+     - K/4 + 6
+   * - seed (first round)
+     - seed, bucket
+     - LMS positions placed at the bucket tails, one a cycle, in text order
+     - about the larger of m/4 and n, + 6 (level 0)
+   * - L scan, S scan
+     - induce, bucket
+     - induced sorting, see below
+     - about 0.85 m, + 8 for each flush (level 0)
+   * - naming
+     - name
+     - LMS substrings compared in sorted order, names written at slot p/2 of the pointer file,
+       the next level's bucket starts at slots 256 and up
+     - about the larger of m/2 and 2.3 n (level 0)
+   * - build (when names repeat)
+     - build
+     - the next level's text entries written from the top down, with types, LMS flags, bucket starts
+       and positions
+     - about m/4 + 1.3 n
+   * - map (after a deeper level)
+     - induce
+     - the deeper level's order turned into this level's LMS positions
+     - about 1.7 n
+   * - place (final round)
+     - induce, bucket
+     - sorted LMS positions placed at the bucket tails from the largest down, taken from the mapped
+       words 0 to n - 1 after a deeper level, or else from the LMS entries of the first round in
+       every slot
+     - about 1.1 n after a map, 0.6 m otherwise
+   * - output (level 0)
+     - output, table
+     - level 0's suffix array read from slot 0 up, one index a cycle on ``out_``
+     - m0 + 5
+
+A level's phases run in this order: tails, seed, heads, first L scan, tails, first S scan, naming,
+then either build and the next level followed by the map, or nothing, and then tails, place, heads,
+final L scan, tails and final S scan. Level 0 starts with receive and pack and ends with output.
+
+Induce pipeline
+~~~~~~~~~~~~~~~
+
+The L and S scans, the final placement and the map run through one pipeline. A step takes a slot
+of the suffix array, forms the position j whose suffix it may induce, reads j's text and updates one
+bucket pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - fetch
+     - the next two slots in scan order, one from each bank, or from a write not yet in its bank
+   * - return
+     - the bank's data registered
+   * - decode
+     - an entry of this round whose left type matches the scan (L in the L scan, S in the S scan)
+       gives j = index - 1 and enters the step queue (six entries), and any other entry ends here
+   * - text read
+     - the queue's head reads the text word of j, from the text memory at level 0 or from bank
+       j mod 2 at a deeper level
+   * - text return
+     - registered
+   * - symbol
+     - name and type of j, and the pointer file read at the bucket of the name
+   * - pointer return
+     - registered
+   * - bucket
+     - pointer incremented (L) or decremented (S, place), written back, and the target slot
+       resolved: the pointer in the L scan, the pointer less one otherwise
+   * - write
+     - the entry of j, with its LMS flag, left type and distance, joins its bank's write queue
+
+The pointer of a bucket written in either of the two previous cycles is taken from the bucket stage
+instead of the pointer file, which returns the old word for a read in the cycle of the write. Each
+bank has a write queue of four entries. A full queue writes first. Otherwise a bank writes when
+neither the text read of a deeper level nor a fetch needs it, and the text read comes before the
+fetch. Every fetch searches the write stage and its bank's queue and takes the newest value for its
+slot, without reading the bank.
+
+The hazard rule is that of the lane. A step may read a slot that an older step in flight will still
+write. When a step resolves its target, the target is compared with the slots of every younger step
+in flight, whatever each of them read: these are the slots between the step's own slot and the
+farthest slot fetched in that cycle. On a match every step at or beyond the target in scan order is
+removed, from the fetch stages, the step queue, the text stages and the pointer read, and the fetch
+starts again at the target. No younger step has reached the bucket stage, so no pointer is undone.
+
+A write into the very next slot in scan order is a chain, as in a run of one name. When position
+j - 1 is in the text word already read (j not a multiple of four, level 0), the step that slot would
+make is formed in the bucket stage from that word, and the fetch resumes after the slot. It reaches
+the bucket stage in the next cycle when its bucket is the same, and three cycles later otherwise. A
+deeper level, and a chain at a word boundary, take the flush. The first step of the L scan is the
+sentinel's: it induces m - 1 without a fetch.
+
+Naming
+~~~~~~
+
+The naming reads the first round's suffix array two slots a cycle and takes its LMS entries in order.
+It reads the text of each LMS substring into a buffer of eight names and compares it with the
+substring before: two substrings are equal when they have the same length and the same names up to
+and including their closing LMS position. At level 0 the LMS distance carried in the entry tells the
+length before any text is read, so only the words of the substring are read, and a substring that
+ends at the sentinel or is longer than the buffer is not read at all. At a deeper level the first
+eight positions are read, two a cycle. When two substrings in a row are both longer than the buffer,
+they are compared position by position from the text. Up to four substrings are in progress at once.
+Each name is written at slot p/2 of the pointer file, and the first sorted index of each new name,
+the next level's bucket start, at slot 256 + name, four names to a write. The build then reads the
+names in text order from the LMS flags and writes the next level's text.
+
+Cycle counts
+~~~~~~~~~~~~
+
+.. list-table:: Engine cycles, from the first name received to the last index sent, partition
+   testbench run ``+test=budget``
+   :header-rows: 1
+
+   * - string
+     - names
+     - distinct names
+     - deeper levels
+     - engine cycles
+   * - reduced string of an English-like block
+     - 338
+     - 134
+     - 1 (120 positions, 119 names)
+     - 4,567
+   * - reduced string of a typical genomic block
+     - 289
+     - 151
+     - 0
+     - 2,726
+
+The budget of the specification's plan, 2,700 cycles for a string of about 340 names with one
+deeper level, is not met. The induce scans of level 0 are bound by the two single-port banks, which
+give each scan about 0.75 m cycles before flushes, and the deeper level runs its text reads through
+the same banks and has no chain steps. A reduced string of a typical genomic block, with no deeper
+level, takes about the budget.
