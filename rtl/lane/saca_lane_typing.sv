@@ -118,6 +118,7 @@ module saca_lane_typing
   assign high_lms = lms[2] | lms[3];
   assign pushes = 2'(high_lms) + 2'(lms[0] | lms[1]);
 
+
   always_comb begin
     rank_of[3] = rank;
     rank_of[2] = rank;
@@ -140,17 +141,28 @@ module saca_lane_typing
   logic [2:0] queue_write;
   logic       queue_pop;
 
-  always_ff @(posedge clk) begin
-    logic [2:0] index;
-    index = queue_write;
-    if (typed_valid) begin
-      for (int k = 3; k >= 0; k--) begin
-        if (lms[k]) begin
-          queue_position[index] <= {typed_word, 2'(k)};
-          queue_symbol[index] <= symbol[k + 1];
-          queue_rank[index] <= rank_of[k];
-          index = index + 3'd1;
-        end
+  // a word holds at most one LMS position in each half; the upper one is found first
+  logic       low_lms;
+  logic [1:0] high_lane;
+  logic [1:0] low_lane;
+  logic [2:0] low_slot;
+
+  assign low_lms = lms[0] | lms[1];
+  assign high_lane = lms[3] ? 2'd3 : 2'd2;
+  assign low_lane = lms[1] ? 2'd1 : 2'd0;
+  assign low_slot = queue_write + 3'(high_lms);
+
+  for (genvar e = 0; e < 8; e++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (typed_valid && high_lms && queue_write == 3'(e)) begin
+        queue_position[e] <= {typed_word, high_lane};
+        queue_symbol[e] <= symbol[{1'b0, high_lane} + 3'd1];
+        queue_rank[e] <= rank_of[3];
+      end
+      else if (typed_valid && low_lms && low_slot == 3'(e)) begin
+        queue_position[e] <= {typed_word, low_lane};
+        queue_symbol[e] <= symbol[{1'b0, low_lane} + 3'd1];
+        queue_rank[e] <= rank_of[0];
       end
     end
   end
@@ -240,7 +252,11 @@ module saca_lane_typing
       end
       else begin
         if (queue_pop) begin
-          map_word[10 * map_fill +: 10] <= seed_position;
+          case (map_fill)
+            2'd0: map_word[9:0] <= seed_position;
+            2'd1: map_word[19:10] <= seed_position;
+            default: map_word[29:20] <= seed_position;
+          endcase
           map_pending <= 1'b1;
           if (map_fill == 2'd2) begin
             map_fill <= 2'd0;
