@@ -618,10 +618,13 @@ module saca_lane_tb;
         figure_block("one_symbol", periodic_text(1024, "A"));
       end
       "workload": begin
+        int first_cycle;
+        first_cycle = cycle;
         for (int k = 0; k < 4; k++)
           send_block(genomic_text(1024, 8, 8));
         wait_idle();
-        $display("FIGURE cycles %0d", last_block_cycles);
+        // cycles a block over four genomic blocks sent back to back, the last drain included
+        $display("FIGURE cycles %0d", (cycle - 20 - first_cycle) / 4);
       end
       "single": begin
         int n;
