@@ -83,9 +83,27 @@ module saca_engine_bucket
     return chain;
   endfunction
 
-  // a flush removes the steps at and beyond the slot the write lands on
-  function automatic logic killed(input logic signed [SLOT_BITS-1:0] slot);
+  // A flush removes the steps at and beyond the slot the write lands on. The
+  // pointer-read stage is cleared in the cycle of the flush. The stages before
+  // it are cleared one cycle later, from registers, which the step entering
+  // the read stage in the flush cycle still meets before the bucket stage.
+  logic                        flush_late;
+  logic signed [SLOT_BITS-1:0] flush_late_slot;
+
+  always_ff @(posedge clk) begin
+    flush_late_slot <= flush_slot;
+    if (rst)
+      flush_late <= 1'b0;
+    else
+      flush_late <= flush;
+  end
+
+  function automatic logic killed_now(input logic signed [SLOT_BITS-1:0] slot);
     return flush && (scan_backward ? (slot <= flush_slot) : (slot >= flush_slot));
+  endfunction
+
+  function automatic logic killed_late(input logic signed [SLOT_BITS-1:0] slot);
+    return flush_late && (scan_backward ? (slot <= flush_late_slot) : (slot >= flush_late_slot));
   endfunction
 
   step_t                       entry;
@@ -167,8 +185,9 @@ module saca_engine_bucket
       inject_valid <= 1'b0;
     end
     else begin
-      read_valid <= (inject_valid || (step_valid && !killed(step_slot)));
-      update_valid <= (read_valid && !killed(read.slot)) || (chain_step && chain_same_bucket);
+      read_valid <= (inject_valid || (step_valid && !killed_late(step_slot)));
+      update_valid <= (read_valid && !killed_now(read.slot) && !killed_late(read.slot))
+                      || (chain_step && chain_same_bucket);
       inject_valid <= chain_step && !chain_same_bucket;
     end
   end

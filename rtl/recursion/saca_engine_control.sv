@@ -176,7 +176,17 @@ module saca_engine_control
   assign length = length_stack[level];
   assign bucket_count = bucket_stack[level];
   assign child_length = (level == LEVEL_BITS'(LEVELS - 1)) ? '0 : length_stack[level + 1'b1];
-  assign level_zero = (level == '0);
+  // level 0 steers most multiplexers of the engine, so it has a register of its own
+  always_ff @(posedge clk) begin
+    if (rst)
+      level_zero <= 1'b1;
+    else if (phase == PHASE_FREE && grant)
+      level_zero <= 1'b1;
+    else if (phase_done && (phase == PHASE_BUILD))
+      level_zero <= 1'b0;
+    else if (phase_done && (phase == PHASE_FINAL_S))
+      level_zero <= (level == LEVEL_BITS'(1)) || (level == '0);
+  end
   assign text_base = 9'(10'd512 >> level);
   assign child_base = 9'(9'd256 >> level);
 

@@ -114,9 +114,23 @@ module saca_engine_induce
   assign backward = (mode == SCAN_S) || (mode == SCAN_PLACE);
   assign step_direction = backward ? -1 : 1;
 
-  // a flush removes the steps at and beyond the refetch slot
+  // A flush removes the steps at and beyond the slot the write lands on. It is
+  // applied to these stages one cycle late, from registers: a step removed
+  // here is at least two stages from the bucket stage, whose own input stage
+  // the bucket unit clears in the cycle of the flush.
+  logic                        flush_late;
+  logic signed [SLOT_BITS-1:0] flush_late_slot;
+
+  always_ff @(posedge clk) begin
+    flush_late_slot <= flush_slot;
+    if (rst || start)
+      flush_late <= 1'b0;
+    else
+      flush_late <= flush;
+  end
+
   function automatic logic killed(input logic signed [SLOT_BITS-1:0] slot);
-    return flush && (backward ? (slot <= flush_slot) : (slot >= flush_slot));
+    return flush_late && (backward ? (slot <= flush_late_slot) : (slot >= flush_late_slot));
   endfunction
 
   function automatic logic in_scan(input logic signed [SLOT_BITS-1:0] slot);
@@ -303,10 +317,9 @@ module saca_engine_induce
       decode_valid <= '0;
     end
     else begin
-      for (int f = 0; f < 2; f++) begin
-        return_valid[f] <= fetch_issue[f] && !killed(fetch_slot[f]);
+      return_valid <= fetch_issue;
+      for (int f = 0; f < 2; f++)
         decode_valid[f] <= return_valid[f] && !killed(return_slot[f]);
-      end
     end
   end
 
@@ -345,31 +358,38 @@ module saca_engine_induce
   end
 
   // The step queue is kept in slot order, oldest first, so a flush removes a
-  // suffix of it: every entry at or beyond the refetch slot.
+  // suffix of it: every entry at or beyond the refetch slot. The decoded
+  // entries are younger than every queued one, so they take their places by
+  // the occupancy before the flush and are removed with the suffix.
   always_ff @(posedge clk) begin
-    logic [QUEUE_DEPTH-1:0] valid_next;
+    logic [QUEUE_DEPTH-1:0] occupied;
+    logic [QUEUE_DEPTH-1:0] survives;
     logic signed [SLOT_BITS-1:0] slot_next [QUEUE_DEPTH];
     logic [POS_BITS-1:0] j_next [QUEUE_DEPTH];
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      valid_next[e] = queue_valid[e] && !killed(queue_slot[e]);
+      occupied[e] = queue_valid[e];
+      survives[e] = queue_valid[e] && !killed(queue_slot[e]);
       slot_next[e] = queue_slot[e];
       j_next[e] = queue_j[e];
     end
     if (text_issue) begin
       for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
-        valid_next[e] = valid_next[e+1];
+        occupied[e] = occupied[e+1];
+        survives[e] = survives[e+1];
         slot_next[e] = slot_next[e+1];
         j_next[e] = j_next[e+1];
       end
-      valid_next[QUEUE_DEPTH-1] = 1'b0;
+      occupied[QUEUE_DEPTH-1] = 1'b0;
+      survives[QUEUE_DEPTH-1] = 1'b0;
     end
     for (int f = 0; f < 2; f++)
-      if (decode_valid[f] && decode_need[f] && !killed(decode_slot[f])) begin
+      if (decode_valid[f] && decode_need[f]) begin
         logic placed;
         placed = 1'b0;
         for (int e = 0; e < QUEUE_DEPTH; e++)
-          if (!valid_next[e] && !placed) begin
-            valid_next[e] = 1'b1;
+          if (!occupied[e] && !placed) begin
+            occupied[e] = 1'b1;
+            survives[e] = !killed(decode_slot[f]);
             slot_next[e] = decode_slot[f];
             j_next[e] = decode_j[f];
             placed = 1'b1;
@@ -380,7 +400,7 @@ module saca_engine_induce
     if (rst || start)
       queue_valid <= '0;
     else
-      queue_valid <= valid_next;
+      queue_valid <= survives;
   end
 
   always_comb begin

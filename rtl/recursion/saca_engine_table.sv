@@ -62,8 +62,13 @@ module saca_engine_table
   logic [POINTER_BITS-1:0] slot_value [4];
   logic [POINTER_BITS:0]   slot_index [4];
 
-  assign pair_source = !level_zero && !table_stored && (command_held != TABLE_PREFIX);
-  assign shifted = (command_held == TABLE_TAILS);
+  // read source and offset, fixed for a command
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pair_source <= !level_zero && !table_stored && (command != TABLE_PREFIX);
+      shifted <= (command == TABLE_TAILS);
+    end
+  end
 
   // words to write and arrivals to read
   always_ff @(posedge clk) begin
