@@ -69,7 +69,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	@cp $(@D)/synth/synth.v $@
 
 # layout stages: each reads the database of the one before
-FLOW_COMMON := flow/open.tcl flow/settings/common.tcl
+FLOW_COMMON := flow/open.tcl flow/plan.tcl flow/settings/common.tcl
 level_files = flow/settings/$(1).tcl $(wildcard $(TOOL_HOOKS)/*.tcl)
 partition_views = $(if $(filter saca_tile,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib)))
 

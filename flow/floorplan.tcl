@@ -43,16 +43,36 @@ proc place_macro_below {inst x top orientation} {
   lindex [place_macro_at $inst $x $y $orientation] 1
 }
 
+# outline: core and die coincide, so memories and pins sit on the edge
+proc make_outline {width height} {
+  initialize_floorplan -site $::site \
+    -die_area [list 0 0 $width $height] \
+    -core_area [list 0 0 $width $height]
+  source $::platform/openRoad/make_tracks.tcl
+  set ::core_width $width
+  set ::core_height $height
+}
+
+# area that the core holds: cells and memories as synthesized, each
+# flip-flop counted as the scan flip-flop that replaces it
+proc floorplan_area {} {
+  set db [ord::get_db]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> kind flavour]} {
+      set master [$db findMaster [dict get $::scan_swap $kind]_ASAP7_75t_$flavour]
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($units * $units)}]
+  }
+  return $area
+}
+
 read_verilog $::env(INPUT)
 link_design $top
 load_constraints $::env(SDC)
 check_timing_setup
-
-# outline: core and die coincide, so memories and pins sit on the edge
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
-source $platform/openRoad/make_tracks.tcl
 
 source flow/floorplan/$level.tcl
 run_hook floorplan

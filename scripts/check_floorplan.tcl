@@ -94,12 +94,15 @@ foreach inst [$block getInsts] {
 }
 
 # utilization of a partition as floorplanned: the synthesized cells, scan
-# flip-flops, taps and memories over the core; the buffers that placement
+# flip-flops and memories over the core; taps and the buffers that placement
 # adds (named by the resizer, as load_slew12) come on top
 if {[dict exists $level_targets utilization]} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} {
+      continue
+    }
     if {[regexp {^(BUF|INV|HB)} [$master getName]] && [regexp {^[a-z]+[a-z_]*[0-9]+$} [$inst getName]]} {
       continue
     }

@@ -1,3 +1,8 @@
+# outline from the area at the target utilization, shaped for the tile
+set area [floorplan_area]
+make_outline {*}[lane_outline [expr {$area / $target_utilization}]]
+puts [format "lane outline %.3f x %.3f um for %.1f um2 at %.0f%%" $core_width $core_height $area [expr {100 * $target_utilization}]]
+
 # memories by role
 set text_ram [lindex [find_macros fakeram_256x64*] 0]
 set count_ram {}

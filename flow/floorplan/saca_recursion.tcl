@@ -1,3 +1,8 @@
+# outline from the area at the target utilization
+set area [floorplan_area]
+make_outline {*}[recursion_outline [expr {$area / $target_utilization}]]
+puts [format "recursion outline %.3f x %.3f um for %.1f um2 at %.0f%%" $core_width $core_height $area [expr {100 * $target_utilization}]]
+
 # memories of each engine by role
 set engines {}
 set arrays {}

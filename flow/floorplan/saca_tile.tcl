@@ -1,14 +1,5 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-proc snap_up {value grid} {
-  expr {ceil($value / $grid - 1e-6) * $grid}
-}
-
-# rows from the north: a north channel of at most 12 um, the lanes, the
-# spine, the recursion row, and the south channel; the south channel is the
-# strip ceded later less the north channel, so that in the second revision
-# the partitions move south by it and the lanes end at the new north edge
 set lane_names {u_lane0 u_lane1 u_lane2 u_lane3}
 set lanes [lmap name $lane_names {$block findInst $name}]
 set recursion [$block findInst u_recursion]
@@ -20,13 +11,16 @@ set lane_height [macro_height [lindex $lanes 0]]
 set recursion_width [macro_width $recursion]
 set recursion_height [macro_height $recursion]
 
-set lane_y [snap_up [expr {$core_height - $channel - $lane_height}] $partition_grid_y]
-set north_channel [expr {$core_height - $lane_y - $lane_height}]
-set recursion_y [snap_up [expr {$strip_share * $core_height - $north_channel}] $partition_grid_y]
-set spine [expr {$lane_y - $recursion_y - $recursion_height}]
+# outline and rows from the partitions' sizes
+lassign [tile_outline $lane_width] ingest_channel width height keepout_side
+make_outline $width $height
+lassign [tile_rows $core_height $lane_height] lane_y north_channel recursion_y spine
 if {$spine < 0 || $spine > $channel} {
   fail [format "the outline leaves a spine of %.2f um" $spine]
 }
+puts [format "tile outline %.3f x %.3f um, north channel %.2f, spine %.2f, south channel %.2f um" \
+  $core_width $core_height $north_channel $spine $recursion_y]
+
 set x $ingest_channel
 foreach lane $lanes {
   place_macro_at $lane $x $lane_y R0
@@ -36,6 +30,9 @@ foreach lane $lanes {
 # the recursion partition ends one channel west of the keep-out, so the
 # dispatch region lies west of it and the egress region above the keep-out
 set recursion_x [snap_up [expr {$core_width - $keepout_side - $channel - $recursion_width}] $partition_grid_x]
+if {$recursion_x < $dispatch_width_least} {
+  fail [format "the dispatch region is %.2f um wide, under %.1f um" $recursion_x $dispatch_width_least]
+}
 place_macro_at $recursion $recursion_x $recursion_y R0
 set recursion_east [expr {$recursion_x + $recursion_width}]
 set recursion_north [expr {$recursion_y + $recursion_height}]

@@ -3,12 +3,15 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 
-# the tile plan: partition outlines and the top's channels
-set lane_width 80.784
-set lane_height 180.630
-set recursion_width 252.288
-set recursion_height 55.350
+# the tile plan: a rectangle 1.3 times as wide as high, top channels of at
+# most 12 um, a strip of 0.07 x height ceded later at the north, and the
+# keep-out square of 0.12 x width; the recursion row is two stacked 21.6 um
+# memories high with a 12 um strip for the pins and port logic above them
+set aspect_ratio 1.3
 set channel 12.0
+set strip_share 0.07
+set keepout_share 0.12
+set recursion_height 55.350
 
 # partitions sit at the top on a grid of sites and M5 tracks, so that their
 # M5 pins meet the top's tracks; their widths are multiples of it

@@ -1,6 +1,5 @@
-# outline: tall, two columns of three 42 um memories
-set core_width $lane_width
-set core_height $lane_height
+# outline: tall, two columns of three 42 um memories; the core holds the
+# synthesized cells, scan flip-flops and memories at this utilization
 set target_utilization 0.46
 
 # routing

@@ -1,6 +1,5 @@
-# outline: wide, one row of memories along the south edge
-set core_width $recursion_width
-set core_height $recursion_height
+# outline: wide, one row of memories along the south edge; the core holds
+# the synthesized cells, scan flip-flops and memories at this utilization
 set target_utilization 0.52
 
 # routing

@@ -1,13 +1,5 @@
-# outline: four abutting lanes between the ingest and egress channels give the
-# width, 1.3 times the height; the first lane stands on the site and track grid
-set ingest_channel [expr {floor($channel / $partition_grid_x) * $partition_grid_x}]
-set core_width [expr {$ingest_channel + 4 * $lane_width + $channel}]
-set core_height [expr {round($core_width / 1.3 / $row_height) * $row_height}]
-
-# the strip ceded later along the north edge, and the process monitor's
-# keep-out square in the south-east corner
-set strip_share 0.07
-set keepout_side [expr {ceil(0.12 * $core_width / $partition_grid_x) * $partition_grid_x}]
+# the dispatch region west of the recursion partition is at least this wide
+set dispatch_width_least 20.0
 
 # top logic regions, by the hierarchy of the top's own cells
 set regions {
