@@ -42,7 +42,7 @@ module saca_lane_prefix (
   logic [10:0] sum;
   logic [10:0] count_even;
   logic [10:0] count_odd;
-  logic [31:0] ends;
+  logic [21:0] ends;
 
   assign issue = active;
 
@@ -87,7 +87,7 @@ module saca_lane_prefix (
       count_even <= even_pointer;
       count_odd <= odd_pointer;
     end
-    ends <= counts_read_data;
+    ends <= counts_read_data[21:0];
   end
 
   // running sum of the counts below the pair, and the ends of the pair before

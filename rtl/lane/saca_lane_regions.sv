@@ -41,7 +41,7 @@ module saca_lane_regions
 
   state_t      state;
   logic [7:0]  symbol;
-  logic [31:0] pair_ends;
+  logic [21:0] pair_ends;
   logic [10:0] pair_even;
   logic [10:0] pair_odd;
   logic [10:0] start_slot;
@@ -85,7 +85,7 @@ module saca_lane_regions
         end
         SELECT: state <= PAIR;
         PAIR: begin
-          pair_ends <= counts_read_data;
+          pair_ends <= counts_read_data[21:0];
           pair_even <= even_pointer;
           pair_odd <= odd_pointer;
           state <= CHECK;

@@ -202,7 +202,7 @@ module saca_lane_typing
   logic [6:0]  map_low_word;
   logic        map_flush;
   logic        map_pending;
-  logic [31:0] read_low;
+  logic [21:0] read_low;
 
   assign map_ready = ~map_busy;
   assign map_busy = map_high & (map_phase != 2'd0);
@@ -245,7 +245,7 @@ module saca_lane_typing
             counts_enable <= 1'b1;
             counts_write <= 1'b1;
             counts_address <= {1'b0, map_low_word};
-            counts_write_data <= {map_position, read_low[21:0]};
+            counts_write_data <= {map_position, read_low};
             map_phase <= 2'd0;
           end
         endcase
@@ -290,7 +290,7 @@ module saca_lane_typing
 
   always_ff @(posedge clk) begin
     if (map_phase == 2'd2)
-      read_low <= counts_read_data;
+      read_low <= counts_read_data[21:0];
   end
 
   // group sequencing
