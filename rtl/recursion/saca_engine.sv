@@ -38,6 +38,14 @@ module saca_engine
   logic                    table_stored;
   logic [6:0]              child_table_base;
   logic                    child_table_stored;
+  logic                    text_in_counts;
+  logic [6:0]              text_word_base;
+  logic                    child_text_in_counts;
+  logic [6:0]              child_text_word_base;
+  logic                    packed_text;
+  logic [63:0]             text_word_q;
+  logic                    unit_text_read;
+  logic [6:0]              unit_text_address;
   logic                    scan_phase;
   logic                    table_phase;
 
@@ -182,6 +190,7 @@ module saca_engine
   logic [31:0] build_sa_write_data;
   logic        build_rf_read_enable;
   logic [6:0]  build_rf_read_address;
+  logic        build_counts_enable;
   logic        build_counts_write;
   logic [6:0]  build_counts_address;
   logic [63:0] build_counts_write_data;
@@ -211,6 +220,10 @@ module saca_engine
     .table_stored         (table_stored),
     .child_table_base     (child_table_base),
     .child_table_stored   (child_table_stored),
+    .text_in_counts       (text_in_counts),
+    .text_word_base       (text_word_base),
+    .child_text_in_counts (child_text_in_counts),
+    .child_text_word_base (child_text_word_base),
     .receive_busy         (receive_busy),
     .receive_length       (receive_length),
     .receive_bucket_count (receive_bucket_count),
@@ -309,13 +322,13 @@ module saca_engine
     .clk               (clk),
     .rst               (rst),
     .start             (phase_start && (phase == PHASE_SEED)),
-    .level_zero        (level_zero),
+    .packed_text       (packed_text),
     .text_base         (text_base),
     .length            (length),
     .busy              (seed_busy),
     .text_read_enable  (seed_text_read_enable),
     .text_read_address (seed_text_read_address),
-    .text_q            (text_q),
+    .text_q            (text_word_q),
     .sa_read_enable    (seed_sa_read_enable),
     .sa_read_address   (seed_sa_read_address),
     .sa_q              (sa_q),
@@ -345,7 +358,7 @@ module saca_engine
     .start             (phase_start && scan_phase),
     .mode              (induce_mode),
     .count             (induce_count),
-    .text_level_zero   (level_zero && (phase != PHASE_MAP)),
+    .packed_text       (packed_text && (phase != PHASE_MAP)),
     .text_base         ((phase == PHASE_MAP) ? child_base : text_base),
     .round             (round),
     .filter_enable     (!mapped),
@@ -358,7 +371,7 @@ module saca_engine
     .sa_q              (sa_q),
     .text_read_enable  (induce_text_read_enable),
     .text_read_address (induce_text_read_address),
-    .text_q            (text_q),
+    .text_q            (text_word_q),
     .write_valid       (write_valid),
     .write_slot        (write_slot),
     .write_data        (write_data),
@@ -417,8 +430,8 @@ module saca_engine
     .round            (round),
     .hazard_enable    ((phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S) || (phase == PHASE_PLACE)
                        || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S)),
-    .chain_enable     (level_zero && ((phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S)
-                                      || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S))),
+    .chain_enable     (packed_text && ((phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S)
+                                       || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S))),
     .scan_backward    (induce_mode != SCAN_L),
     .fetch_reach      (fetch_reach),
     .step_valid       (step_valid),
@@ -452,7 +465,7 @@ module saca_engine
     .clk               (clk),
     .rst               (rst),
     .start             (phase_start && (phase == PHASE_NAME)),
-    .level_zero        (level_zero),
+    .packed_text       (packed_text),
     .text_base         (text_base),
     .length            (length),
     .round             (round),
@@ -464,7 +477,7 @@ module saca_engine
     .sa_q              (sa_q),
     .text_read_enable  (name_text_read_enable),
     .text_read_address (name_text_read_address),
-    .text_q            (text_q),
+    .text_q            (text_word_q),
     .rf_write_enable   (name_rf_write_enable),
     .rf_write_address  (name_rf_write_address),
     .rf_write_mask     (name_rf_write_mask),
@@ -475,20 +488,24 @@ module saca_engine
     .clk               (clk),
     .rst               (rst),
     .start             (phase_start && (phase == PHASE_BUILD)),
-    .level_zero        (level_zero),
+    .packed_text       (packed_text),
+    .text_in_counts    (text_in_counts),
     .text_base         (text_base),
     .child_base        (child_base),
     .length            (length),
     .lms_count          (lms_count),
     .child_table_base   (child_table_base),
     .child_table_stored (child_table_stored),
+    .child_text_in_counts (child_text_in_counts),
+    .child_text_word_base (child_text_word_base),
     .busy               (build_busy),
+    .counts_enable      (build_counts_enable),
     .counts_write       (build_counts_write),
     .counts_address     (build_counts_address),
     .counts_write_data  (build_counts_write_data),
     .text_read_enable  (build_text_read_enable),
     .text_read_address (build_text_read_address),
-    .text_q            (text_q),
+    .text_q            (text_word_q),
     .sa_enable         (build_sa_enable),
     .sa_write          (build_sa_write),
     .sa_address        (build_sa_address),
@@ -567,50 +584,63 @@ module saca_engine
     end
   end
 
-  // text
+  // Text of the current level: level 0's in the text memory, a deeper level's
+  // in the counts memory when it fits there, four positions a word either way.
+  assign packed_text = level_zero || text_in_counts;
+
   always_comb begin
-    text_enable = 1'b0;
-    text_write = 1'b0;
-    text_address = '0;
-    text_write_data = pack_text_write_data;
     case (phase)
-      PHASE_PACK: begin
-        text_enable = pack_text_write_enable;
-        text_write = pack_text_write_enable;
-        text_address = pack_text_write_address;
-      end
       PHASE_SEED: begin
-        text_enable = seed_text_read_enable;
-        text_address = seed_text_read_address;
+        unit_text_read = seed_text_read_enable;
+        unit_text_address = seed_text_read_address;
       end
       PHASE_NAME: begin
-        text_enable = name_text_read_enable;
-        text_address = name_text_read_address;
+        unit_text_read = name_text_read_enable;
+        unit_text_address = name_text_read_address;
       end
       PHASE_BUILD: begin
-        text_enable = build_text_read_enable;
-        text_address = build_text_read_address;
+        unit_text_read = build_text_read_enable;
+        unit_text_address = build_text_read_address;
       end
       default: begin
-        text_enable = induce_text_read_enable && scan_phase;
-        text_address = induce_text_read_address;
+        unit_text_read = induce_text_read_enable && scan_phase;
+        unit_text_address = induce_text_read_address;
       end
     endcase
   end
 
-  // counts
   always_comb begin
-    if (phase == PHASE_BUILD) begin
-      counts_enable = build_counts_write;
+    text_enable = 1'b0;
+    text_write = 1'b0;
+    text_address = unit_text_address;
+    text_write_data = pack_text_write_data;
+    if (phase == PHASE_PACK) begin
+      text_enable = pack_text_write_enable;
+      text_write = pack_text_write_enable;
+      text_address = pack_text_write_address;
+    end
+    else if (!text_in_counts)
+      text_enable = unit_text_read;
+  end
+
+  assign text_word_q = text_in_counts ? counts_q : text_q;
+
+  // counts: bucket starts, and the text of a deeper level
+  always_comb begin
+    counts_enable = table_counts_enable;
+    counts_write = table_counts_write;
+    counts_address = table_counts_address;
+    counts_write_data = table_counts_write_data;
+    if (phase == PHASE_BUILD && build_counts_enable) begin
+      counts_enable = 1'b1;
       counts_write = build_counts_write;
       counts_address = build_counts_address;
       counts_write_data = build_counts_write_data;
     end
-    else begin
-      counts_enable = table_counts_enable;
-      counts_write = table_counts_write;
-      counts_address = table_counts_address;
-      counts_write_data = table_counts_write_data;
+    else if (text_in_counts && unit_text_read) begin
+      counts_enable = 1'b1;
+      counts_write = 1'b0;
+      counts_address = text_word_base + unit_text_address;
     end
   end
 

@@ -4,16 +4,21 @@ module saca_engine_build
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    start,
-  input  logic                    level_zero,
+  input  logic                    packed_text,
+  input  logic                    text_in_counts,
   input  logic [POS_BITS-1:0]     text_base,
   input  logic [POS_BITS-1:0]     child_base,
   input  logic [POINTER_BITS-1:0] length,
   input  logic [POINTER_BITS-1:0] lms_count,
   input  logic [6:0]              child_table_base,
   input  logic                    child_table_stored,
+  input  logic                    child_text_in_counts,
+  input  logic [6:0]              child_text_word_base,
   output logic                    busy,
 
-  // copy of the bucket starts, when they fit beside those of the levels above
+  // the next level's bucket starts and text words, when they fit in the
+  // counts memory beside those of the levels above
+  output logic                    counts_enable,
   output logic                    counts_write,
   output logic [6:0]              counts_address,
   output logic [63:0]             counts_write_data,
@@ -80,10 +85,22 @@ module saca_engine_build
   logic                    write_lms;
   logic                    final_write;
 
+  // text words of the next level for the counts memory
+  logic                    start_copy;
+  logic                    counts_busy;
+  logic [SLOT_WIDTH-1:0]   word_slot [4];
+  logic                    word_pending;
+  logic [6:0]              word_index;
+  logic [63:0]             word_data;
+  logic                    have_lms;
+  logic [POS_BITS-1:0]     next_lms;
+  logic [DISTANCE_BITS-1:0] write_distance;
+  logic [8:0]              lms_gap;
+
   // scanner
   always_ff @(posedge clk) begin
     if (start)
-      scan_group <= level_zero ? 9'((length + 3) >> 2) : 9'((length + 1) >> 1);
+      scan_group <= packed_text ? 9'((length + 3) >> 2) : 9'((length + 1) >> 1);
     else if (scan_issue)
       scan_group <= scan_group - 1'b1;
   end
@@ -99,9 +116,9 @@ module saca_engine_build
 
   assign scan_issue = scan_active && (scan_group != '0)
                       && ((scan_pipe[0] + scan_pipe[1] + scan_count) < 3'd4)
-                      && (level_zero || !write_now);
+                      && (packed_text ? !(text_in_counts && counts_busy) : !write_now);
 
-  assign text_read_enable = scan_issue && level_zero;
+  assign text_read_enable = scan_issue && packed_text;
   assign text_read_address = 7'(scan_group - 1'b1);
 
   always_ff @(posedge clk) begin
@@ -120,12 +137,12 @@ module saca_engine_build
     for (int s = 0; s < 4; s++) begin
       text_fields_t fields;
       logic [POINTER_BITS:0] position;
-      if (level_zero)
+      if (packed_text)
         position = {1'b0, scan_arrival_group[1], 2'(s)};
       else
         position = {2'b0, scan_arrival_group[1], 1'(s)};
-      fields = text_decode(level_zero, text_q, sa_q[s % 2], 2'(s));
-      scan_lms[s] = fields.lms && (position < {1'b0, length}) && (level_zero || (s < 2));
+      fields = text_decode(packed_text, text_q, sa_q[s % 2], 2'(s));
+      scan_lms[s] = fields.lms && (position < {1'b0, length}) && (packed_text || (s < 2));
     end
   end
 
@@ -156,7 +173,7 @@ module saca_engine_build
         scan_slot = 2'(s);
   end
 
-  assign scan_position = level_zero ? {scan_head[10:4], scan_slot} : {scan_head[11:4], scan_slot[0]};
+  assign scan_position = packed_text ? {scan_head[10:4], scan_slot} : {scan_head[11:4], scan_slot[0]};
   assign scan_pop = request_name && ((scan_left & ~(4'b0001 << scan_slot)) == '0);
 
   always_ff @(posedge clk) begin
@@ -215,10 +232,15 @@ module saca_engine_build
     tag_k[1] <= tag_k[0];
   end
 
-  // returns
-  assign counts_write = tag_valid[1] && tag_start[1] && child_table_stored;
-  assign counts_address = child_table_base + 7'(tag_k[1] >> 2);
-  assign counts_write_data = rf_q;
+  // Start words are copied as they arrive from the register file. A finished
+  // text word waits a cycle when a start word takes the port.
+  assign start_copy = tag_valid[1] && tag_start[1] && child_table_stored;
+  assign counts_busy = start_copy || word_pending;
+  assign counts_enable = start_copy || word_pending;
+  assign counts_write = counts_enable;
+  assign counts_address = start_copy ? child_table_base + 7'(tag_k[1] >> 2)
+                                     : child_text_word_base + word_index;
+  assign counts_write_data = start_copy ? rf_q : word_data;
 
   always_ff @(posedge clk) begin
     if (tag_valid[1] && tag_start[1])
@@ -257,6 +279,53 @@ module saca_engine_build
     end
   end
 
+  // distance of the entry being written to the next LMS entry above it
+  assign lms_gap = next_lms - pending_k;
+
+  always_comb begin
+    if (!have_lms)
+      write_distance = DISTANCE_NONE;
+    else if (lms_gap > 9'd7)
+      write_distance = DISTANCE_LONG;
+    else
+      write_distance = lms_gap[DISTANCE_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      have_lms <= 1'b0;
+    else if (write_now && write_lms)
+      have_lms <= 1'b1;
+    if (write_now && write_lms)
+      next_lms <= pending_k;
+  end
+
+  // the entry joins its word, which is written once its lowest position is in
+  always_ff @(posedge clk) begin
+    if (write_now)
+      word_slot[pending_k[1:0]] <= {1'b0, write_distance, final_write ? 1'b0 : stype_now, write_lms,
+                                    pending_stype, pending_name};
+    if (start)
+      for (int s = 0; s < 4; s++)
+        word_slot[s] <= '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      word_pending <= 1'b0;
+    else if (write_now && (pending_k[1:0] == 2'd0) && child_text_in_counts)
+      word_pending <= 1'b1;
+    else if (!start_copy)
+      word_pending <= 1'b0;
+    if (write_now && (pending_k[1:0] == 2'd0)) begin
+      word_index <= 7'(pending_k >> 2);
+      for (int s = 0; s < 4; s++)
+        word_data[SLOT_WIDTH*s +: SLOT_WIDTH] <= (s == 0)
+          ? {1'b0, write_distance, final_write ? 1'b0 : stype_now, write_lms, pending_stype, pending_name}
+          : word_slot[s];
+    end
+  end
+
   always_comb begin
     logic [POS_BITS-1:0] entry;
     entry = child_base | pending_k;
@@ -276,11 +345,11 @@ module saca_engine_build
       sa_write[entry[0]] = 1'b1;
       sa_address[entry[0]] = entry[8:1];
     end
-    else if (scan_issue && !level_zero)
+    else if (scan_issue && !packed_text)
       sa_enable = 2'b11;
   end
 
   assign busy = scan_active || (scan_pipe != '0) || request_active || (tag_valid != '0)
-                || final_write;
+                || final_write || word_pending;
 
 endmodule

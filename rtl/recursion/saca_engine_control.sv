@@ -24,6 +24,10 @@ module saca_engine_control
   output logic                    table_stored,
   output logic [6:0]              child_table_base,
   output logic                    child_table_stored,
+  output logic                    text_in_counts,
+  output logic [6:0]              text_word_base,
+  output logic                    child_text_in_counts,
+  output logic [6:0]              child_text_word_base,
 
   // units
   input  logic                    receive_busy,
@@ -49,6 +53,10 @@ module saca_engine_control
   logic [6:0]              base_stack [LEVELS];
   logic [POINTER_BITS-1:0] table_end;
   logic [LEVELS-1:0]       stored_stack;
+  logic [6:0]              text_base_stack [LEVELS];
+  logic [LEVELS-1:0]       text_stack;
+  logic [POINTER_BITS-1:0] counts_end;
+  logic [POINTER_BITS-1:0] child_text_start;
   logic [POINTER_BITS-1:0] next_bucket_count;
   logic                    phase_done;
   logic                    units_busy;
@@ -151,31 +159,63 @@ module saca_engine_control
       bucket_stack[0] <= receive_bucket_count;
       base_stack[0] <= '0;
       stored_stack[0] <= 1'b1;
+      text_stack[0] <= 1'b0;
     end
     if (phase == PHASE_NAME && phase_done) begin
       lms_count <= name_lms_count;
       next_bucket_count <= name_count;
-      child_table_base <= 7'(table_end);
-      child_table_stored <= (table_end + ((name_count + 3) >> 2)) <= 10'd128;
+      child_table_base <= 7'(counts_end);
+      child_table_stored <= (counts_end + ((name_count + 3) >> 2)) <= 10'd128;
+      child_text_word_base <= 7'(child_text_start);
+      child_text_in_counts <= (child_text_start + ((name_lms_count + 3) >> 2)) <= 10'd128;
     end
     if (phase == PHASE_BUILD && phase_done) begin
       length_stack[level + 1'b1] <= lms_count;
       bucket_stack[level + 1'b1] <= next_bucket_count;
       base_stack[level + 1'b1] <= child_table_base;
       stored_stack[level + 1'b1] <= child_table_stored;
+      text_base_stack[level + 1'b1] <= child_text_word_base;
+      text_stack[level + 1'b1] <= child_text_in_counts;
     end
   end
 
-  // Bucket starts of each level follow those of the level above in the
-  // counts memory while they fit. A level whose table does not fit reads its
-  // starts from its own text entries instead.
-  assign table_end = {3'b0, base_stack[level]} + ((bucket_stack[level] + 3) >> 2);
-  assign table_base = base_stack[level];
-  assign table_stored = stored_stack[level];
+  // The counts memory holds level 0's bucket starts, then for each deeper
+  // level its starts and its text, four to a word, while they fit. A level
+  // whose starts do not fit reads them from its text entries in the
+  // suffix-array space, and a level whose text does not fit reads that text.
+  assign table_end = {3'b0, table_base} + ((bucket_count + 3) >> 2);
+  assign counts_end = text_in_counts ? {3'b0, text_word_base} + ((length + 3) >> 2) : table_end;
+  assign child_text_start = counts_end + ((name_count + 3) >> 2);
 
-  assign length = length_stack[level];
-  assign bucket_count = bucket_stack[level];
-  assign child_length = (level == LEVEL_BITS'(LEVELS - 1)) ? '0 : length_stack[level + 1'b1];
+  // the current level's figures, held in registers for the units
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_RECEIVE && phase_done) begin
+      length <= receive_length;
+      bucket_count <= receive_bucket_count;
+      table_base <= '0;
+      table_stored <= 1'b1;
+      text_in_counts <= 1'b0;
+      text_word_base <= '0;
+    end
+    else if (phase == PHASE_BUILD && phase_done) begin
+      length <= lms_count;
+      bucket_count <= next_bucket_count;
+      table_base <= child_table_base;
+      table_stored <= child_table_stored;
+      text_in_counts <= child_text_in_counts;
+      text_word_base <= child_text_word_base;
+    end
+    else if (phase == PHASE_FINAL_S && phase_done && (level != '0)) begin
+      child_length <= length;
+      length <= length_stack[level - 1'b1];
+      bucket_count <= bucket_stack[level - 1'b1];
+      table_base <= base_stack[level - 1'b1];
+      table_stored <= stored_stack[level - 1'b1];
+      text_in_counts <= text_stack[level - 1'b1];
+      text_word_base <= text_base_stack[level - 1'b1];
+    end
+  end
+
   // level 0 steers most multiplexers of the engine, so it has a register of its own
   always_ff @(posedge clk) begin
     if (rst)
@@ -187,6 +227,7 @@ module saca_engine_control
     else if (phase_done && (phase == PHASE_FINAL_S))
       level_zero <= (level == LEVEL_BITS'(1)) || (level == '0);
   end
+
   assign text_base = 9'(10'd512 >> level);
   assign child_base = 9'(9'd256 >> level);
 

@@ -8,7 +8,7 @@ module saca_engine_induce
   input  logic                        start,
   input  scan_mode_t                  mode,
   input  logic [POINTER_BITS-1:0]     count,
-  input  logic                        text_level_zero,
+  input  logic                        packed_text,
   input  logic [POS_BITS-1:0]         text_base,
   input  logic [ROUND_BITS-1:0]       round,
   input  logic                        filter_enable,
@@ -147,11 +147,11 @@ module saca_engine_induce
   end
 
   assign text_bank = head_j[0];
-  assign text_issue = !queue_empty && (text_level_zero || !write_queue_full[text_bank]);
+  assign text_issue = !queue_empty && (packed_text || !write_queue_full[text_bank]);
 
   always_comb begin
     bank_taken = write_queue_full;
-    if (text_issue && !text_level_zero)
+    if (text_issue && !packed_text)
       bank_taken[text_bank] = 1'b1;
   end
 
@@ -250,7 +250,7 @@ module saca_engine_induce
         sa_address[fetch_slot[f][0]] = fetch_slot[f][8:1];
         drain[fetch_slot[f][0]] = 1'b0;
       end
-    if (text_issue && !text_level_zero) begin
+    if (text_issue && !packed_text) begin
       sa_enable[text_bank] = 1'b1;
       sa_address[text_bank] = text_base[8:1] | head_j[8:1];
       drain[text_bank] = 1'b0;
@@ -414,7 +414,7 @@ module saca_engine_induce
   assign head_j = queue_j[0];
 
   // text read
-  assign text_read_enable = text_level_zero && text_issue;
+  assign text_read_enable = packed_text && text_issue;
   assign text_read_address = head_j[8:2];
 
   always_ff @(posedge clk) begin
@@ -436,7 +436,7 @@ module saca_engine_induce
   end
 
   // symbol of the position, and the bucket step it makes
-  assign symbol = text_decode(text_level_zero, text_q, sa_q[symbol_j[0]], symbol_j[1:0]);
+  assign symbol = text_decode(packed_text, text_q, sa_q[symbol_j[0]], symbol_j[1:0]);
 
   assign step_valid = symbol_valid;
   assign step_plain = (mode == SCAN_MAP);

@@ -4,7 +4,7 @@ module saca_engine_name
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    start,
-  input  logic                    level_zero,
+  input  logic                    packed_text,
   input  logic [POS_BITS-1:0]     text_base,
   input  logic [POINTER_BITS-1:0] length,
   input  logic [ROUND_BITS-1:0]   round,
@@ -165,7 +165,7 @@ module saca_engine_name
   logic                    slow_result_valid;
   logic                    slow_result_equal;
 
-  assign group_width_two = !level_zero;
+  assign group_width_two = !packed_text;
 
   // scanner
   always_ff @(posedge clk) begin
@@ -189,7 +189,7 @@ module saca_engine_name
   // a deeper level reads its text from the same banks, ahead of the scanner
   assign scan_issue = scan_active && (scan_pair != scan_total)
                       && ((scan_pipe[0] + scan_pipe[1] + scan_count) < 3'd4)
-                      && (level_zero || !(reader_issue || slow_issue));
+                      && (packed_text || !(reader_issue || slow_issue));
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -261,7 +261,7 @@ module saca_engine_name
     if (reader_take) begin
       reader_p <= scan_p;
       reader_first <= 1'b1;
-      reader_skip <= level_zero && ((scan_distance == DISTANCE_NONE) || (scan_distance == DISTANCE_LONG));
+      reader_skip <= packed_text && ((scan_distance == DISTANCE_NONE) || (scan_distance == DISTANCE_LONG));
       reader_skip_kind <= (scan_distance == DISTANCE_NONE) ? KIND_SENTINEL : KIND_LONG;
       if (group_width_two) begin
         reader_group <= 8'(scan_p >> 1);
@@ -292,13 +292,13 @@ module saca_engine_name
   always_comb begin
     logic [7:0] group;
     group = (slow_issue) ? slow_position[8:1] : reader_group;
-    if (level_zero)
+    if (packed_text)
       group = (slow_issue) ? {1'b0, slow_position[8:2]} : reader_group;
-    text_read_enable = level_zero && ((reader_issue && !reader_skip) || slow_issue);
+    text_read_enable = packed_text && ((reader_issue && !reader_skip) || slow_issue);
     text_read_address = group[6:0];
     sa_read_enable = '0;
     sa_read_address = scan_pair[7:0];
-    if (!level_zero && ((reader_issue && !reader_skip) || slow_issue)) begin
+    if (!packed_text && ((reader_issue && !reader_skip) || slow_issue)) begin
       sa_read_enable = 2'b11;
       sa_read_address = text_base[8:1] | group;
     end
@@ -344,7 +344,7 @@ module saca_engine_name
     for (int s = 0; s < 4; s++) begin
       text_fields_t fields;
       logic [POS_BITS+1:0] position;
-      fields = text_decode(level_zero, text_q, sa_q[s % 2], 2'(s));
+      fields = text_decode(packed_text, text_q, sa_q[s % 2], 2'(s));
       if (group_width_two)
         position = {2'b0, tag_group[1], 1'(s)};
       else
@@ -606,7 +606,7 @@ module saca_engine_name
     text_fields_t fields;
     logic [POS_BITS:0] position;
     position = slow_read_position;
-    fields = text_decode(level_zero, text_q, sa_q[position[0]], position[1:0]);
+    fields = text_decode(packed_text, text_q, sa_q[position[0]], position[1:0]);
     if (slow == SLOW_WAIT_Q && slow_wait == '0) begin
       slow_name_q <= fields.name;
       slow_lms_q <= fields.lms;

@@ -4,7 +4,7 @@ module saca_engine_seed
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    start,
-  input  logic                    level_zero,
+  input  logic                    packed_text,
   input  logic [POS_BITS-1:0]     text_base,
   input  logic [POINTER_BITS-1:0] length,
   output logic                    busy,
@@ -52,7 +52,7 @@ module saca_engine_seed
   always_ff @(posedge clk) begin
     if (start) begin
       issue_group <= '0;
-      group_total <= level_zero ? 9'((length + 3) >> 2) : 9'((length + 1) >> 1);
+      group_total <= packed_text ? 9'((length + 3) >> 2) : 9'((length + 1) >> 1);
     end
     else if (issue)
       issue_group <= issue_group + 1'b1;
@@ -69,11 +69,11 @@ module saca_engine_seed
 
   assign issue = issuing && (issue_group != group_total)
                  && ((read_pipe[0] + read_pipe[1] + queue_count) < 3'd4)
-                 && (level_zero || !write_valid);
+                 && (packed_text || !write_valid);
 
-  assign text_read_enable = issue && level_zero;
+  assign text_read_enable = issue && packed_text;
   assign text_read_address = issue_group[6:0];
-  assign sa_read_enable = {2{issue && !level_zero}};
+  assign sa_read_enable = {2{issue && !packed_text}};
   assign sa_read_address = text_base[8:1] | issue_group[7:0];
 
   always_ff @(posedge clk) begin
@@ -95,13 +95,13 @@ module saca_engine_seed
     for (int s = 0; s < 4; s++) begin
       text_fields_t fields;
       logic [POINTER_BITS:0] position;
-      if (level_zero)
+      if (packed_text)
         position = {1'b0, arrival_group[1], 2'(s)};
       else
         position = {2'b0, arrival_group[1], 1'(s)};
-      fields = text_decode(level_zero, text_q, sa_q[s % 2], 2'(s));
+      fields = text_decode(packed_text, text_q, sa_q[s % 2], 2'(s));
       arrival_name[s] = fields.name;
-      arrival_lms[s] = fields.lms && (position < {1'b0, length}) && (level_zero || (s < 2));
+      arrival_lms[s] = fields.lms && (position < {1'b0, length}) && (packed_text || (s < 2));
     end
   end
 
@@ -146,7 +146,7 @@ module saca_engine_seed
 
   assign step_valid = !queue_empty;
   assign step_bucket = queue_head[9*head_slot +: 9];
-  assign step_value = level_zero ? {head_group[6:0], head_slot} : {head_group, head_slot[0]};
+  assign step_value = packed_text ? {head_group[6:0], head_slot} : {head_group, head_slot[0]};
 
   assign busy = issuing || (read_pipe != '0) || !queue_empty;
 

@@ -456,6 +456,23 @@ module saca_recursion_tb;
     text = {};
     for (int i = 0; i < 512; i++) text.push_back(random_below(generator_state, 512));
     strings.push_back(dense(text));
+    // many distinct names with a few repeated stretches: the deeper level's
+    // text, and for the second string its bucket starts too, no longer fit in
+    // the counts memory
+    for (int s = 0; s < 2; s++) begin
+      text = {};
+      for (int i = 0; i < 512; i++) text.push_back(i);
+      for (int i = 511; i > 0; i--) begin
+        int j = random_below(generator_state, i + 1);
+        int swap = text[i];
+        text[i] = text[j];
+        text[j] = swap;
+      end
+      for (int copy = 1; copy < 4; copy++)
+        for (int i = 0; i < 12 + 48 * (1 - s); i++)
+          text[100 * copy + i] = text[i];
+      strings.push_back(dense(text));
+    end
     note_depth(strings);
     run_lanes(strings, 0, 0);
   endtask
