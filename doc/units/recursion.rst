@@ -112,17 +112,17 @@ Memories
    * - ``g_bank[0].u_array``, ``g_bank[1].u_array``
      - ``fakeram7_256x32`` (2)
      - the suffix-array space of 512 words, word w in bank w mod 2 at address w/2: received names,
-       the suffix array of every level, the text of the levels below 0
+       the suffix array of every level, the text entries of the levels below 0
    * - ``u_counts``
      - ``fakeram7_128x64``
-     - bucket starts, four a word: level 0's from word 0, each deeper level's after those of the
-       level above while they fit in the 128 words
+     - bucket starts of level 0 from word 0, then for each deeper level its bucket starts and its
+       text, four to a word, while they fit in the 128 words
    * - ``u_pointers``
      - ``fakeregfile_128x64``
      - 512 slots of 16 bits, slot s in word s/4: counts while receiving, bucket pointers in the
        scans, names and the next level's bucket starts while naming
 
-.. list-table:: Text slot of level 0, 16 bits
+.. list-table:: Text slot, 16 bits, in the text memory (level 0) or the counts memory
    :header-rows: 1
 
    * - bits
@@ -230,10 +230,16 @@ memories by an earlier string or by a reset never reach a result.
      - read
      - dead
 
-The control keeps, for every level, its length, its number of names and the place of its bucket
-starts. Level 0's starts come from the counts gathered while receiving. A deeper level's starts
-come from the naming of the level above, which writes them to the pointer file, and the build
-copies them into the level's text entries and, while they fit, into the counts memory.
+The control keeps, for every level, its length, its number of names and the places of its bucket
+starts and text. Level 0's starts come from the counts gathered while receiving. A deeper level's
+starts come from the naming of the level above, which writes them to the pointer file. The build
+copies them into the level's text entries and, while they fit, into the counts memory after the
+words of the level above, and it writes the level's text there too, in text slots, when that also
+fits. A level whose text is in the counts memory reads it as level 0 reads the text memory, four
+positions a read, with LMS distances and chain steps. Otherwise it reads its text entries, one
+position a bank read, and a level whose starts did not fit reloads them from its text entries, two
+a cycle. The suffix-array space always holds the text entries, since the map reads the positions
+in the level above from them.
 
 Phases
 ~~~~~~
@@ -260,22 +266,22 @@ Phases
      - the larger of m0/2 and K/4, + 5
    * - tails, heads
      - table
-     - bucket ends or starts loaded into the pointers, four a cycle (two a cycle for a deeper level
-       whose starts did not fit in the counts memory)
+     - bucket ends or starts loaded into the pointers, four a cycle, or two a cycle for a deeper
+       level whose starts did not fit in the counts memory
      - K/4 + 6
    * - seed (first round)
      - seed, bucket
      - LMS positions placed at the bucket tails, one a cycle, in text order
-     - about the larger of m/4 and n, + 6 (level 0)
+     - about the larger of m/4 and n, + 6
    * - L scan, S scan
      - induce, bucket
      - induced sorting, see below
-     - about 0.85 m, + 8 for each flush (level 0)
+     - about 0.85 m, + 8 for each flush
    * - naming
      - name
      - LMS substrings compared in sorted order, names written at slot p/2 of the pointer file,
        the next level's bucket starts at slots 256 and up
-     - about the larger of m/2 and 2.3 n (level 0)
+     - about the larger of m/2 and 2.3 n
    * - build (when names repeat)
      - build
      - the next level's text entries written from the top down, with types, LMS flags, bucket starts
@@ -349,10 +355,11 @@ removed, from the fetch stages, the step queue, the text stages and the pointer 
 starts again at the target. No younger step has reached the bucket stage, so no pointer is undone.
 
 A write into the very next slot in scan order is a chain, as in a run of one name. When position
-j - 1 is in the text word already read (j not a multiple of four, level 0), the step that slot would
-make is formed in the bucket stage from that word, and the fetch resumes after the slot. It reaches
-the bucket stage in the next cycle when its bucket is the same, and three cycles later otherwise. A
-deeper level, and a chain at a word boundary, take the flush. The first step of the L scan is the
+j - 1 is in the text word already read (j not a multiple of four), the step that slot would make is
+formed in the bucket stage from that word, and the fetch resumes after the slot. It reaches the
+bucket stage in the next cycle when its bucket is the same, and three cycles later otherwise. A
+chain at a word boundary, and every chain of a level whose text is in the suffix-array space, take
+the flush. The first step of the L scan is the
 sentinel's: it induces m - 1 without a fetch.
 
 Naming
@@ -360,11 +367,11 @@ Naming
 
 The naming reads the first round's suffix array two slots a cycle and takes its LMS entries in order.
 It reads the text of each LMS substring into a buffer of eight names and compares it with the
-substring before: two substrings are equal when they have the same length and the same names up to
-and including their closing LMS position. At level 0 the LMS distance carried in the entry tells the
-length before any text is read, so only the words of the substring are read, and a substring that
-ends at the sentinel or is longer than the buffer is not read at all. At a deeper level the first
-eight positions are read, two a cycle. When two substrings in a row are both longer than the buffer,
+substring before. Two substrings are equal when they have the same length and the same names up to
+and including their closing LMS position. When the text is in text slots, the LMS distance carried
+in the entry gives the length before any text is read, so only the words of the substring are read,
+and a substring that ends at the sentinel or is longer than the buffer is not read at all. Text
+entries in the suffix-array space are read for the first eight positions, two a cycle. When two substrings in a row are both longer than the buffer,
 they are compared position by position from the text. Up to four substrings are in progress at once.
 Each name is written at slot p/2 of the pointer file, and the first sorted index of each new name,
 the next level's bucket start, at slot 256 + name, four names to a write. The build then reads the
@@ -386,15 +393,16 @@ Cycle counts
      - 338
      - 134
      - 1 (120 positions, 119 names)
-     - 4,567
+     - 4,248
    * - reduced string of a typical genomic block
      - 289
      - 151
      - 0
-     - 2,726
+     - 2,732
 
 The budget of the specification's plan, 2,700 cycles for a string of about 340 names with one
-deeper level, is not met. The induce scans of level 0 are bound by the two single-port banks, which
-give each scan about 0.75 m cycles before flushes, and the deeper level runs its text reads through
-the same banks and has no chain steps. A reduced string of a typical genomic block, with no deeper
-level, takes about the budget.
+deeper level, is not met. The four induce scans of each level are bound by the two single-port
+banks, which give a scan about 0.75 m cycles before flushes, and each flush costs about eight
+cycles. Of the 4,248 cycles of the English-like string, level 0 takes about 2,960 (1,130 in its four
+scans), level 1 about 1,150 with its build, and the receive and the output 685. A reduced string of
+a typical genomic block, with no deeper level, takes about the budget.
