@@ -403,6 +403,7 @@ Cycle counts
 The budget of the specification's plan, 2,700 cycles for a string of about 340 names with one
 deeper level, is not met. The four induce scans of each level are bound by the two single-port
 banks, which give a scan about 0.75 m cycles before flushes, and each flush costs about eight
-cycles. Of the 4,248 cycles of the English-like string, level 0 takes about 2,960 (1,130 in its four
-scans), level 1 about 1,150 with its build, and the receive and the output 685. A reduced string of
+cycles. Of the 4,248 cycles of the English-like string, level 0 takes about 2,280 (1,130 in its four
+scans), level 1 about 1,150 with its build, the receive and the output 685, and the changes of phase
+the rest. A reduced string of
 a typical genomic block, with no deeper level, takes about the budget.
