@@ -47,9 +47,10 @@ FORCE:
 all: place
 
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
-place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_4_place_detail.odb)
+place: $(LEVELS)
 abstracts: $(foreach l,$(PARTITIONS),$(foreach c,$(CORNERS),$(BUILD)/$(l)/abstract/$(l)_$(c).lib) $(BUILD)/$(l)/abstract/$(l).lef)
 $(LEVELS): %: $(BUILD)/%/3_4_place_detail.odb
+	@python3 scripts/count_cells.py $(BUILD)/$*/3_4_place_detail.def $(BUILD)/$*/reports/place_cells.txt > /dev/null
 
 # synthesis at the slow corner
 $(BUILD)/%/synth.sum: $$(call rtl_of,$$*) $$(call sdc_of,$$*) tools/synth.tcl FORCE
