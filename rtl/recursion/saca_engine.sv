@@ -164,7 +164,7 @@ module saca_engine
   logic [63:0]                 induce_step_word;
   logic                        write_valid;
   logic [POS_BITS-1:0]         write_slot;
-  logic [31:0]                 write_data;
+  logic [COMPACT_BITS-1:0]     write_data;
   logic                        bucket_idle;
 
   // name
@@ -537,7 +537,7 @@ module saca_engine
       sa_enable[b] = 1'b0;
       sa_write[b] = 1'b0;
       sa_address[b] = '0;
-      sa_write_data[b] = write_data;
+      sa_write_data[b] = expand_word(write_data);
       if (phase == PHASE_RECEIVE) begin
         sa_enable[b] = receive_sa_write[b];
         sa_write[b] = receive_sa_write[b];

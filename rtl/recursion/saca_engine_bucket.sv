@@ -39,7 +39,7 @@ module saca_engine_bucket
   // suffix-array write stage
   output logic                        write_valid,
   output logic [POS_BITS-1:0]         write_slot,
-  output logic [31:0]                 write_data,
+  output logic [COMPACT_BITS-1:0]     write_data,
 
   output logic                        idle
 );
@@ -283,9 +283,10 @@ module saca_engine_bucket
   always_ff @(posedge clk) begin
     write_slot <= target[POS_BITS-1:0];
     if (update.plain)
-      write_data <= {{(32-POS_BITS){1'b0}}, update.value};
+      write_data <= compact_word({{(32-POS_BITS){1'b0}}, update.value});
     else
-      write_data <= entry_word(round, update.lms, update.left_stype, update.distance, update.value);
+      write_data <= compact_word(entry_word(round, update.lms, update.left_stype, update.distance,
+                                            update.value));
   end
 
   always_ff @(posedge clk) begin

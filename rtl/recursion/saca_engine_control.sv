@@ -45,7 +45,10 @@ module saca_engine_control
   input  logic                    output_busy
 );
 
-  localparam int LEVELS = 9;
+  // Levels 0 to 8 can run SA-IS (a level of m positions has at most m/2 LMS
+  // positions), and only a level with a child is ever returned to, so the
+  // stack holds levels 0 to 7.
+  localparam int LEVELS = 8;
 
   logic [LEVEL_BITS-1:0]   level;
   logic [POINTER_BITS-1:0] length_stack [LEVELS];
@@ -169,7 +172,7 @@ module saca_engine_control
       child_text_word_base <= 7'(child_text_start);
       child_text_in_counts <= (child_text_start + ((name_lms_count + 3) >> 2)) <= 10'd128;
     end
-    if (phase == PHASE_BUILD && phase_done) begin
+    if (phase == PHASE_BUILD && phase_done && (level != LEVEL_BITS'(LEVELS - 1))) begin
       length_stack[level + 1'b1] <= lms_count;
       bucket_stack[level + 1'b1] <= next_bucket_count;
       base_stack[level + 1'b1] <= child_table_base;

@@ -28,7 +28,7 @@ module saca_engine_induce
   // bucket unit
   input  logic                        write_valid,
   input  logic [POS_BITS-1:0]         write_slot,
-  input  logic [31:0]                 write_data,
+  input  logic [COMPACT_BITS-1:0]     write_data,
   input  logic                        flush,
   input  logic signed [SLOT_BITS-1:0] flush_slot,
   input  logic signed [SLOT_BITS-1:0] refetch_slot,
@@ -58,7 +58,7 @@ module saca_engine_induce
   // write queues, one a bank
   logic [WRITE_DEPTH-1:0]  write_queue_valid [2];
   logic [POS_BITS-1:0]     write_queue_slot [2][WRITE_DEPTH];
-  logic [31:0]             write_queue_data [2][WRITE_DEPTH];
+  logic [COMPACT_BITS-1:0] write_queue_data [2][WRITE_DEPTH];
   logic [1:0]              write_queue_full;
   logic [1:0]              write_queue_empty;
   logic [1:0]              drain;
@@ -73,7 +73,7 @@ module saca_engine_induce
   logic [1:0]                  fetch_in_range;
   logic signed [SLOT_BITS-1:0] fetch_slot [2];
   logic [1:0]                  fetch_forward;
-  logic [31:0]                 fetch_forward_data [2];
+  logic [COMPACT_BITS-1:0]     fetch_forward_data [2];
   logic [1:0]                  fetch_ready;
   logic [1:0]                  fetch_issue;
   logic [2:0]                  in_flight;
@@ -84,12 +84,12 @@ module saca_engine_induce
   logic signed [SLOT_BITS-1:0] return_slot [2];
   logic                        return_sentinel;
   logic [1:0]                  return_forward;
-  logic [31:0]                 return_forward_data [2];
+  logic [COMPACT_BITS-1:0]     return_forward_data [2];
   logic [1:0]                  decode_valid;
   logic signed [SLOT_BITS-1:0] decode_slot [2];
   logic                        decode_sentinel;
   logic [1:0]                  decode_forward;
-  logic [31:0]                 decode_forward_data [2];
+  logic [COMPACT_BITS-1:0]     decode_forward_data [2];
   logic [1:0]                  decode_need;
   logic [POS_BITS-1:0]         decode_j [2];
 
@@ -242,7 +242,7 @@ module saca_engine_induce
       sa_enable[b] = 1'b0;
       sa_write[b] = 1'b0;
       sa_address[b] = write_queue_slot[b][0][8:1];
-      sa_write_data[b] = write_queue_data[b][0];
+      sa_write_data[b] = expand_word(write_queue_data[b][0]);
     end
     for (int f = 0; f < 2; f++)
       if (fetch_issue[f] && !fetch_forward[f] && !fetch_sentinel) begin
@@ -268,7 +268,7 @@ module saca_engine_induce
     for (int b = 0; b < 2; b++) begin
       logic [WRITE_DEPTH-1:0] valid_next;
       logic [POS_BITS-1:0] slot_next [WRITE_DEPTH];
-      logic [31:0] data_next [WRITE_DEPTH];
+      logic [COMPACT_BITS-1:0] data_next [WRITE_DEPTH];
       logic placed;
       valid_next = write_queue_valid[b];
       slot_next = write_queue_slot[b];
@@ -327,7 +327,7 @@ module saca_engine_induce
   always_comb begin
     for (int f = 0; f < 2; f++) begin
       logic [31:0] word;
-      word = decode_forward[f] ? decode_forward_data[f] : sa_q[decode_slot[f][0]];
+      word = decode_forward[f] ? expand_word(decode_forward_data[f]) : sa_q[decode_slot[f][0]];
       decode_need[f] = 1'b1;
       decode_j[f] = word[POS_BITS-1:0];
       if (decode_sentinel) begin

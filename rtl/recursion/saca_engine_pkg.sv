@@ -106,6 +106,18 @@ package saca_engine_pkg;
     return word;
   endfunction
 
+  // A suffix-array word written by a scan or the map has bits 25:14 clear,
+  // so the write queues and forwarding registers hold the other 20 bits.
+  localparam int COMPACT_BITS = 20;
+
+  function automatic logic [COMPACT_BITS-1:0] compact_word(input logic [31:0] word);
+    return {word[31:26], word[13:0]};
+  endfunction
+
+  function automatic logic [31:0] expand_word(input logic [COMPACT_BITS-1:0] compact);
+    return {compact[19:14], 12'd0, compact[13:0]};
+  endfunction
+
   function automatic logic entry_current(input logic [31:0] word,
                                          input logic [ROUND_BITS-1:0] round);
     return word[ENTRY_KIND_BIT] && (word[ENTRY_ROUND_LSB +: ROUND_BITS] == round);

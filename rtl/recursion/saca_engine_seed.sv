@@ -41,7 +41,7 @@ module saca_engine_seed
   logic                    queue_pop;
   logic [GROUP_BITS-1:0]   queue_head;
   logic                    queue_empty;
-  logic [2:0]              queue_count;
+  logic [1:0]              queue_count;
   logic [3:0]              head_lms;
   logic [3:0]              head_taken;
   logic [3:0]              head_left;
@@ -68,7 +68,7 @@ module saca_engine_seed
   end
 
   assign issue = issuing && (issue_group != group_total)
-                 && ((read_pipe[0] + read_pipe[1] + queue_count) < 3'd4)
+                 && ((read_pipe[0] + read_pipe[1] + queue_count) < 3'd3)
                  && (packed_text || !write_valid);
 
   assign text_read_enable = issue && packed_text;
@@ -109,7 +109,7 @@ module saca_engine_seed
 
   saca_engine_queue #(
     .WIDTH (GROUP_BITS),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
