@@ -1,0 +1,160 @@
+Runs
+====
+
+Each run below was made with ``make`` from the commit named, in a fresh clone unless the record
+says otherwise. Timing is setup at the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints, 5% derates and 10% on the memories' typical-only views, clocks still ideal; the
+figures that rest on those views are estimates. Hold is not timed before the clock tree, and
+nothing has been routed, so the hold and DRC columns are empty. Overflow is the global placement's
+final density overflow. Area is the placed cell area with the memories; cells are the placed
+standard cells without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - R1
+     - f635ea2 and stand-ins
+     - all three
+     - detailed placement
+     - stand-in netlists, not the design
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R2a
+     - f635ea2, working tree
+     - ``saca_lane``
+     - detailed placement
+     - -211.8
+     - -193,679
+     -
+     - 0.10
+     -
+     - 6,524
+     - 21,895 (synthesized)
+   * - R2b
+     - f635ea2, working tree
+     - ``saca_lane``
+     - detailed placement
+     - -164.9
+     - -106,833
+     -
+     - 0.10
+     -
+     -
+     - 21,895 (synthesized)
+   * - R2c
+     - f635ea2, working tree
+     - ``saca_lane``
+     - detailed placement, setup repair
+     - 64.6
+     - 0
+     -
+     - 0.10
+     -
+     -
+     - 21,895 (synthesized)
+   * - R3
+     - 7816929
+     - ``saca_lane``
+     - detailed placement, CI
+     - 77.0
+     - 0
+     -
+     - 0.10
+     -
+     - 7,014
+     - 24,976
+   * - R4
+     - b2cb0dd
+     - ``saca_lane``
+     - detailed placement
+     - 50.1
+     - 0
+     -
+     - 0.10
+     -
+     - 7,292
+     - 27,680
+   * - R4
+     - b2cb0dd
+     - ``saca_recursion``
+     - detailed placement
+     - 61.7
+     - 0
+     -
+     - 0.10
+     -
+     - 7,980
+     - 28,702
+   * - R4
+     - b2cb0dd
+     - ``saca_tile``
+     - detailed placement
+     - 111.1
+     - 0
+     -
+     - 0.10
+     -
+     - 73,164
+     - 4,640
+   * - R5
+     - e484dca
+     - ``saca_lane``
+     - detailed placement
+     - 57.1
+     - 0
+     -
+     - 0.10
+     -
+     - 7,208
+     - 26,299
+   * - R5
+     - e484dca
+     - ``saca_recursion``
+     - detailed placement
+     - 57.9
+     - 0
+     -
+     - 0.10
+     -
+     - 7,970
+     - 28,661
+   * - R5
+     - e484dca
+     - ``saca_tile``
+     - detailed placement
+     - 123.1
+     - 0
+     -
+     - 0.10
+     -
+     - 76,615
+     - 4,618
+
+The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in the
+shared working tree, whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
+
+Records
+-------
+
+- ``R1.rst``: bring-up on stand-in netlists, the keep-out's rows, the top's chain numbering and the
+  asynchronous inputs.
+- ``R2.rst``: the first lane from its RTL, its outline and the setup repair after placement.
+- ``R3.rst``: the first CI run from a clone and the equivalence job.
+- ``R4.rst``: outlines that drift as the RTL grows, and outlines derived at every run.
+- ``R5.rst``: all three levels placed, the worst paths, and CI time.
+- ``R6.rst``: each CI check seen to fail on a bad input.
