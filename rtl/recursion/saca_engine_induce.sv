@@ -164,11 +164,9 @@ module saca_engine_induce
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      logic [1:0] bank;
       fetch_in_range[f] = in_scan(fetch_slot[f]);
       fetch_forward[f] = 1'b0;
       fetch_forward_data[f] = write_data;
-      bank = {1'b0, fetch_slot[f][0]};
       for (int e = 0; e < WRITE_DEPTH; e++)
         if (write_queue_valid[fetch_slot[f][0]][e]
             && (write_queue_slot[fetch_slot[f][0]][e] == fetch_slot[f][POS_BITS-1:0])) begin
@@ -179,7 +177,7 @@ module saca_engine_induce
         fetch_forward[f] = 1'b1;
         fetch_forward_data[f] = write_data;
       end
-      fetch_ready[f] = fetch_forward[f] || !bank_taken[bank[0]];
+      fetch_ready[f] = fetch_forward[f] || !bank_taken[fetch_slot[f][0]];
     end
   end
 

@@ -186,7 +186,7 @@ module saca_engine_name
       scan_active <= 1'b0;
   end
 
-  // a deeper level reads its text from the same banks, ahead of the scanner
+  // text entries in the banks are read ahead of the scanner
   assign scan_issue = scan_active && (scan_pair != scan_total)
                       && ((scan_pipe[0] + scan_pipe[1] + scan_count) < 3'd4)
                       && (packed_text || !(reader_issue || slow_issue));
@@ -240,10 +240,10 @@ module saca_engine_name
       scan_taken[scan_slot] <= 1'b1;
   end
 
-  // Reader: the groups that hold the substring. At level 0 the distance to
+  // Reader: the groups that hold the substring. In text slots the distance to
   // the next LMS position bounds them, and a substring that ends at the
-  // sentinel or runs past the buffer needs no read at all. Deeper levels read
-  // the groups of the first eight symbols.
+  // sentinel or runs past the buffer needs no read at all. Text entries in the
+  // banks are read for the first eight symbols.
   assign reader_next = !reader_active || (reader_issue && (reader_group == reader_last_group));
   assign reader_take = reader_next && !scan_empty && (outstanding < OUTSTANDING) && (slow == SLOW_IDLE);
   assign reader_issue = reader_active && (slow == SLOW_IDLE);

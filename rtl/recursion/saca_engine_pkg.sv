@@ -21,7 +21,7 @@ package saca_engine_pkg;
   localparam int TEXT_POS_LSB = 20;
   localparam int TEXT_LEFT_BIT = 29;
 
-  // text SRAM slot, four a word
+  // text slot, four a word of the text or counts memory
   localparam int SLOT_WIDTH = 16;
   localparam int SLOT_LEFT_BIT = 11;
   localparam int SLOT_DISTANCE_LSB = 12;
@@ -123,9 +123,9 @@ package saca_engine_pkg;
     return word[ENTRY_KIND_BIT] && (word[ENTRY_ROUND_LSB +: ROUND_BITS] == round);
   endfunction
 
-  // one position of the level's text, from a text SRAM word (level 0) or a
-  // suffix-array word (deeper levels)
-  function automatic text_fields_t text_decode(input logic level_zero,
+  // one position of the level's text, from a word of four text slots or from a
+  // text entry in the suffix-array space
+  function automatic text_fields_t text_decode(input logic packed_text,
                                                input logic [63:0] text_word,
                                                input logic [31:0] array_word,
                                                input logic [1:0] slot);
@@ -133,7 +133,7 @@ package saca_engine_pkg;
     logic [SLOT_WIDTH-1:0] text_slot;
     text_slot = text_word[SLOT_WIDTH*slot +: SLOT_WIDTH];
     fields = '0;
-    if (level_zero) begin
+    if (packed_text) begin
       fields.name = text_slot[8:0];
       fields.stype = text_slot[TEXT_STYPE_BIT];
       fields.lms = text_slot[TEXT_LMS_BIT];

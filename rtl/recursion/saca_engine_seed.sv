@@ -48,7 +48,7 @@ module saca_engine_seed
   logic [1:0]              head_slot;
   logic [7:0]              head_group;
 
-  // groups of four positions (level 0) or two (deeper levels)
+  // groups of four positions (text slots) or two (text entries in the banks)
   always_ff @(posedge clk) begin
     if (start) begin
       issue_group <= '0;

@@ -13,14 +13,14 @@ module saca_engine_table
   input  logic [POINTER_BITS-1:0] length,
   output logic                    busy,
 
-  // bucket starts of level 0
+  // bucket starts in the counts memory
   output logic                    counts_enable,
   output logic                    counts_write,
   output logic [6:0]              counts_address,
   output logic [63:0]             counts_write_data,
   input  logic [63:0]             counts_q,
 
-  // bucket starts of a deeper level
+  // bucket starts in the text entries of a deeper level
   output logic [1:0]              sa_read_enable,
   output logic [7:0]              sa_read_address,
   input  logic [31:0]             sa_q [2],
