@@ -19,7 +19,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# design files: sources, include folders and the flow's constraints
+# design files: top, sources, the flow's constraints, clocks and resets
 design_field = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGNS)/$(1).json")); v=eval(sys.argv[1]); print(" ".join(v) if isinstance(v,list) else v)' '$(2)')
 top_of = $(call design_field,$(1),d["top"])
 rtl_of = $(call design_field,$(1),d["files"])
@@ -133,7 +133,8 @@ check-floorplan-%: $(BUILD)/%/3_4_place_detail.odb
 # continuous integration: each step passes, or fails and is listed with its
 # reason in signoff/pending under the step's name
 CI_STEPS := bench-saca_lane bench-saca_recursion bench-saca_tile flow-saca_lane equivalence-saca_lane \
-  early-saca_lane early-saca_recursion early-saca_tile floorplan-saca_lane
+  early-saca_lane early-saca_recursion early-saca_tile floorplan-saca_lane floorplan-saca_recursion \
+  floorplan-saca_tile
 
 ci: tools-present
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; listed=0; start=$$(date +%s); \
@@ -161,13 +162,11 @@ ci-flow-%:
 ci-equivalence-%:
 	$(MAKE) equivalence-$*
 
-ci-early-saca_lane:
-	$(MAKE) saca_lane
-	signoff run signoff/saca_lane.toml --early $(BUILD)/saca_lane/3_4_place_detail.def -j $(THREADS) --out $(BUILD)/ci/saca_lane-early
-
+# placing the recursion partition and the top takes a minute more, so every
+# level's early run reads its placed DEF
 ci-early-%:
-	$(MAKE) $(BUILD)/$*/synth.v
-	signoff run signoff/$*.toml --early $(BUILD)/$*/synth.v -j $(THREADS) --out $(BUILD)/ci/$*-early
+	$(MAKE) $*
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_4_place_detail.def -j $(THREADS) --out $(BUILD)/ci/$*-early
 
 ci-floorplan-%:
 	$(MAKE) check-floorplan-$*
