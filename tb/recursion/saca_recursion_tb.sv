@@ -44,6 +44,14 @@ module saca_recursion_tb;
     .scan_out     (scan_out)
   );
 
+  // Cycle limits, about 5% above the measured figures, so that a change that
+  // slows the engine down fails a run as a wrong result does.
+  localparam longint BUDGET_STRING_CYCLES = 4480;
+  localparam longint GENOMIC_STRING_CYCLES = 2890;
+  localparam longint DIRECTED_CYCLES = 41200;
+  localparam longint WORKLOAD_CYCLES = 37800;
+  localparam longint EXHAUSTIVE_CYCLES = 16200000;
+
   // bookkeeping
   longint cycle = 0;
   longint watchdog_limit = 2000000;
@@ -544,6 +552,8 @@ module saca_recursion_tb;
     engine_alone(text, cycles);
     $display("budget string: %0d names, %0d distinct, one deeper level", text.size(), distinct(text));
     $display("FIGURE engine_cycles %0d", cycles);
+    if (cycles > BUDGET_STRING_CYCLES)
+      fail($sformatf("budget string took %0d cycles, above %0d", cycles, BUDGET_STRING_CYCLES));
     state = 32'h6E0_0001;
     forever begin
       text_t block = genomic_block(state, 1024);
@@ -555,6 +565,8 @@ module saca_recursion_tb;
     engine_alone(text, cycles);
     $display("genomic string: %0d names, %0d distinct, %0d deeper levels, %0d engine cycles",
              text.size(), distinct(text), deeper_levels(text), cycles);
+    if (cycles > GENOMIC_STRING_CYCLES)
+      fail($sformatf("genomic string took %0d cycles, above %0d", cycles, GENOMIC_STRING_CYCLES));
   endtask
 
   // reset in mid-traffic, then every lane again from idle
@@ -668,6 +680,10 @@ module saca_recursion_tb;
     repeat (20) @(negedge clk);
     if (order_valid != '0)
       fail("an answer is left over");
+    if (((test == "directed") && (cycle > DIRECTED_CYCLES))
+        || ((test == "workload") && (cycle > WORKLOAD_CYCLES))
+        || ((test == "exhaustive") && (cycle > EXHAUSTIVE_CYCLES)))
+      fail($sformatf("test %s took %0d cycles, above its limit", test, cycle));
     $display("test %s: %0d strings, %0d names, deepest recursion %0d, %0d cycles", test,
              strings_checked, names_checked, deepest, cycle);
     if (errors == 0)
