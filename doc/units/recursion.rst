@@ -407,3 +407,46 @@ cycles. Of the 4,248 cycles of the English-like string, level 0 takes about 2,28
 scans), level 1 about 1,150 with its build, the receive and the output 685, and the changes of phase
 the rest. A reduced string of
 a typical genomic block, with no deeper level, takes about the budget.
+
+Testbench
+~~~~~~~~~
+
+The partition's testbench (``tb/recursion/saca_recursion_tb.sv``, run by ``tb/recursion/run.sh``)
+plays the four lanes. Each lane sends its names in a random order and checks every index it receives,
+and the ``order_last`` flag, against a suffix sort of the string in the bench, and any ``order_valid``
+on a lane that waits for no answer is an error. The bench draws its strings from its own generator,
+so every simulator sees the same ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - strings
+   * - ``+test=directed``
+     - one name, two names, 512 equal names, 512 increasing and 512 decreasing names, periodic
+       strings, the design review's hazard strings as names, four 512-name strings with many
+       repeats, 512 random names, and two 512-name strings with few repeats whose deeper tables do
+       not fit in the counts memory
+   * - ``+test=random +seed=N``
+     - 48 strings with many repeats (small alphabets, repeated units, a few words, Fibonacci
+       strings), with gaps in the sending and 30% of the cycles without ``order_ready``
+   * - ``+test=contention``
+     - 32 strings on the four lanes at once, with ``order_ready`` low 60% of the cycles
+   * - ``+test=blocks``
+     - the reduced strings of genomic and English-like blocks, formed in the bench as a lane forms
+       them
+   * - ``+test=budget``
+     - alone and at full rate, a reduced string of about 340 names with one deeper level, whose
+       engine cycles it prints as ``FIGURE engine_cycles``, and the reduced string of a genomic
+       block
+   * - ``+test=reset``
+     - traffic cut by a reset, ports checked low while it lasts, then new strings on every lane
+   * - ``+test=workload``
+     - 24 reduced strings of genomic and English-like blocks on all lanes without stalls
+   * - ``+test=exhaustive``
+     - every string of up to ten names over three values, 88,572 strings (38 s in Verilator)
+
+A run also fails when the engine is more than about 5% slower than the figures above: 4,480 cycles
+for the budget string, 2,890 for the genomic string, 41,200 cycles for the directed run, 37,800 for
+the workload and 16.2 million for the exhaustive run.
+
