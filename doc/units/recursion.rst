@@ -393,17 +393,17 @@ Cycle counts
      - 338
      - 134
      - 1 (120 positions, 119 names)
-     - 4,248
+     - 4,268
    * - reduced string of a typical genomic block
      - 289
      - 151
      - 0
-     - 2,732
+     - 2,749
 
 The budget of the specification's plan, 2,700 cycles for a string of about 340 names with one
 deeper level, is not met. The four induce scans of each level are bound by the two single-port
 banks, which give a scan about 0.75 m cycles before flushes, and each flush costs about eight
-cycles. Of the 4,248 cycles of the English-like string, level 0 takes about 2,280 (1,130 in its four
+cycles. Of the 4,268 cycles of the English-like string, level 0 takes about 2,280 (1,130 in its four
 scans), level 1 about 1,150 with its build, the receive and the output 685, and the changes of phase
 the rest. A reduced string of
 a typical genomic block, with no deeper level, takes about the budget.
