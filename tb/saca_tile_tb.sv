@@ -1067,8 +1067,62 @@ module saca_tile_tb;
       $display("FIGURE %s %0d", figure, deliver_cycle[number] - accept_cycle[number]);
   endtask
 
+  // Blocks sent with egress stopped fill the lanes in order, two each, so four copies of a
+  // case in a group of eight reach four different lanes.
+  task automatic send_spread(Block blocks[$]);
+    int position;
+    int group;
+    int limit;
+    int mode;
+    longint count;
+    bit [31:0] value;
+    bit done;
+    position = 0;
+    while (position < blocks.size() && !finished) begin
+      mode = ready_mode;
+      ready_mode = 2;
+      count = blocks_accepted;
+      group = 0;
+      while (group < 8 && position < blocks.size()) begin
+        send(blocks[position]);
+        position++;
+        group++;
+      end
+      limit = 40000;
+      while (blocks_accepted < count + group && limit > 0 && !finished) begin
+        @(posedge clk);
+        limit--;
+      end
+
+      // eight blocks held means two in every lane
+      if (group == 8) begin
+        wait_cycles(80);
+        reg_read(ADDR_STATUS, value, done);
+        if (value !== 32'h0008_000F)
+          fail($sformatf("STATUS %08x with eight blocks held", value));
+      end
+      ready_mode = mode;
+      wait_idle();
+    end
+  endtask
+
+  // copies of a text, framed in turn cleanly, with junk, and with an extra empty beat
+  task automatic add_copies(ref Block blocks[$], input byte unsigned text[], input string kind, input int copies = 4);
+    for (int copy = 0; copy < copies; copy++)
+      blocks.push_back(make_block(text, copy % 3, rng_scenario, kind));
+  endtask
+
+  // a block of count symbols from low to low + letters - 1
+  function automatic void letters_from(ref byte unsigned text[], input int count, input int low, input int letters);
+    text = new[count];
+    foreach (text[k])
+      text[k] = byte'(low + rng_scenario.range(0, letters - 1));
+  endfunction
+
   task automatic run_edge();
     byte unsigned text[];
+    Block blocks[$];
+    Block block;
     in_gap_percent = 5;
     ready_mode = 1;
     ready_percent = 90;
@@ -1079,107 +1133,155 @@ module saca_tile_tb;
     send_alone(text, "homopolymer", "homopolymer_cycles");
 
     // lengths
-    random_bytes(text, 1, 256, rng_scenario);
-    send_text(text, "one symbol");
-    random_bytes(text, 2, 256, rng_scenario);
-    send_text(text, "two symbols");
-    repeat_text(text, 2, "b");
-    send_text(text, "two equal symbols");
-    random_bytes(text, 1023, 4, rng_scenario);
-    send_text(text, "1023 symbols");
-    genomic_typical(text, MAX_SYMBOLS, rng_scenario);
-    send_text(text, "1024 symbols");
+    from_string(text, "Q");
+    add_copies(blocks, text, "one symbol");
+    from_string(text, "QA");
+    add_copies(blocks, text, "two symbols");
+    from_string(text, "AQ");
+    add_copies(blocks, text, "two symbols");
+    from_string(text, "bb");
+    add_copies(blocks, text, "two equal symbols");
+    from_string(text, "BAB");
+    add_copies(blocks, text, "three symbols");
     random_bytes(text, 7, 3, rng_scenario);
-    send_text(text, "seven symbols");
+    add_copies(blocks, text, "seven symbols");
     random_bytes(text, 9, 3, rng_scenario);
-    send_text(text, "nine symbols");
+    add_copies(blocks, text, "nine symbols");
+    random_bytes(text, 1023, 4, rng_scenario);
+    add_copies(blocks, text, "1023 symbols", 1);
+    genomic_typical(text, MAX_SYMBOLS, rng_scenario);
+    add_copies(blocks, text, "1024 symbols", 1);
 
     // one symbol throughout
     fill_text(text, MAX_SYMBOLS, 8'h00);
-    send_text(text, "zeros");
+    add_copies(blocks, text, "zeros", 1);
     fill_text(text, 1023, 8'hFF);
-    send_text(text, "ones");
+    add_copies(blocks, text, "ones", 1);
     repeat_text(text, 37, "G");
-    send_text(text, "short homopolymer");
+    add_copies(blocks, text, "short homopolymer");
 
-    // periodic
+    // periodic, some with long LMS substrings that repeat
     repeat_text(text, MAX_SYMBOLS, "ab");
-    send_text(text, "period 2");
+    add_copies(blocks, text, "period 2", 1);
     repeat_text(text, 1000, "abc");
-    send_text(text, "period 3");
-    repeat_text(text, MAX_SYMBOLS, "ACGT");
-    send_text(text, "period 4");
+    add_copies(blocks, text, "period 3", 1);
     repeat_text(text, 999, "abaabab");
-    send_text(text, "period 7");
+    add_copies(blocks, text, "period 7", 1);
     repeat_text(text, MAX_SYMBOLS, "ACGTACGTACGA");
-    send_text(text, "period 12");
+    add_copies(blocks, text, "period 12", 1);
+    repeat_text(text, 440, "AAAAAAAAAAB");
+    add_copies(blocks, text, "runs of 10");
+    repeat_text(text, 640, "CAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAAT");
+    add_copies(blocks, text, "runs of 63");
 
-    // empty blocks, alone and back to back
+    // nested periods: runs of one name in the reduced string, so the engines recurse again
+    for (int run = 8; run <= 40; run += 16) begin
+      string unit;
+      unit = "";
+      for (int k = 0; k < run; k++)
+        unit = {unit, "AB"};
+      unit = {unit, "AAB"};
+      repeat_text(text, MAX_SYMBOLS, unit);
+      add_copies(blocks, text, "nested period");
+    end
+
+    // symbol ranges with each parity of their ends
+    letters_from(text, 300, 8'h41, 2);
+    add_copies(blocks, text, "range 41 to 42");
+    letters_from(text, 300, 8'h42, 2);
+    add_copies(blocks, text, "range 42 to 43");
+    letters_from(text, 300, 8'h00, 3);
+    add_copies(blocks, text, "range 00 to 02");
+    letters_from(text, 300, 8'hFD, 3);
+    add_copies(blocks, text, "range fd to ff");
+    letters_from(text, 400, 8'h00, 256);
+    add_copies(blocks, text, "all bytes");
+
+    // empty blocks between others
     text = new[0];
-    send_text(text, "empty", 0);
-    send_text(text, "empty", 1);
-    send_text(text, "empty", 1);
+    add_copies(blocks, text, "empty");
     random_bytes(text, 5, 4, rng_scenario);
-    send_text(text, "five symbols");
-    text = new[0];
-    send_text(text, "empty", 1);
+    add_copies(blocks, text, "five symbols");
 
-    // over-long
+    // over-long, and the 1,024-symbol boundary with a last beat that adds nothing
     genomic_typical(text, 1100, rng_scenario);
-    send_text(text, "1100 symbols");
+    add_copies(blocks, text, "1100 symbols", 1);
     random_bytes(text, 1025, 256, rng_scenario);
-    send_text(text, "1025 symbols");
+    add_copies(blocks, text, "1025 symbols");
+    random_bytes(text, 1031, 4, rng_scenario);
+    add_copies(blocks, text, "1031 symbols", 1);
+    random_bytes(text, 1033, 4, rng_scenario);
+    add_copies(blocks, text, "1033 symbols");
     repeat_text(text, 2050, "A");
-    send_text(text, "2050 symbols of one");
+    add_copies(blocks, text, "2050 symbols of one", 1);
     archive_text(text, 1500, 600, rng_scenario);
-    send_text(text, "1500 symbols with zero tail");
+    add_copies(blocks, text, "1500 symbols with zero tail", 1);
+    genomic_typical(text, MAX_SYMBOLS, rng_scenario);
+    for (int copy = 0; copy < 4; copy++) begin
+      block = make_block(text, 2, rng_scenario, "1024 symbols and an empty last beat");
+      block.beat_keep[block.beats - 1] = copy == 0 ? 8'h00 : 8'(rng_scenario.next() & 8'hFE);
+      blocks.push_back(block);
+    end
 
     // hazard strings
     from_string(text, "CAAABBA");
-    send_text(text, "hazard");
+    add_copies(blocks, text, "hazard");
     from_string(text, "mmiissiissii");
-    send_text(text, "hazard");
+    add_copies(blocks, text, "hazard");
     from_string(text, "ACGTACGTACGA");
-    send_text(text, "hazard");
+    add_copies(blocks, text, "hazard");
     from_string(text, "mississippi");
-    send_text(text, "hazard");
+    add_copies(blocks, text, "hazard");
     from_string(text, "abracadabra");
-    send_text(text, "hazard");
-    wait_idle();
+    add_copies(blocks, text, "hazard");
+
+    send_spread(blocks);
   endtask
 
-  // every value of in_keep on a last beat
+  // every value of in_keep on a last beat, ordered by symbol count and dealt over the four
+  // lanes, with the counts that few values give repeated so that each lane sees every count
   task automatic run_keep();
+    Block blocks[$];
     Block block;
     byte unsigned text[];
+    int values[$];
     int count;
     int preceding;
+    int keep;
     in_gap_percent = 10;
     ready_mode = 1;
     ready_percent = 85;
-    for (int keep = 0; keep < 256; keep++) begin
-      count = 0;
-      while (count < 8 && keep[count])
-        count++;
-      preceding = rng_scenario.range(0, 2);
-      random_bytes(text, 8 * preceding + count, rng_scenario.chance(50) ? 4 : 256, rng_scenario);
-      block = make_block(text, 1, rng_scenario, "keep");
-      block.beat_keep[block.beats - 1] = 8'(keep);
-      if (count == 8 || (count == 0 && preceding > 0)) begin
-        // the keep value would add or drop a beat: send it on a beat of its own
-        block.beats = preceding + 1;
-        block.wire_bytes = new[8 * block.beats](block.wire_bytes);
-        for (int k = 8 * preceding + count; k < 8 * block.beats; k++)
-          if (k >= text.size())
-            block.wire_bytes[k] = 8'(rng_scenario.next());
-        block.beat_keep = new[block.beats](block.beat_keep);
-        for (int b = 0; b < preceding; b++)
-          block.beat_keep[b] = 8'(rng_scenario.next());
-        block.beat_keep[preceding] = 8'(keep);
+    for (int wanted = 0; wanted <= 8; wanted++) begin
+      values.delete();
+      for (int value = 0; value < 256; value++) begin
+        count = 0;
+        while (count < 8 && value[count])
+          count++;
+        if (count == wanted)
+          values.push_back(value);
       end
-      send(block);
+      while (values.size() % 4 != 0 || values.size() < 4)
+        values.push_back(values[rng_scenario.range(0, values.size() - 1)]);
+      foreach (values[v]) begin
+        keep = values[v];
+        preceding = rng_scenario.range(0, 2);
+        random_bytes(text, 8 * preceding + wanted, rng_scenario.chance(50) ? 4 : 256, rng_scenario);
+        block = make_block(text, 1, rng_scenario, "keep");
+        if (wanted == 0 && preceding > 0) begin
+          // a last beat with no symbol comes after the full beats
+          block.beats = preceding + 1;
+          block.wire_bytes = new[8 * block.beats](block.wire_bytes);
+          for (int k = 8 * preceding; k < 8 * block.beats; k++)
+            block.wire_bytes[k] = 8'(rng_scenario.next());
+          block.beat_keep = new[block.beats](block.beat_keep);
+          for (int b = 0; b < preceding; b++)
+            block.beat_keep[b] = 8'(rng_scenario.next());
+        end
+        block.beat_keep[block.beats - 1] = 8'(keep);
+        blocks.push_back(block);
+      end
     end
-    wait_idle();
+    send_spread(blocks);
   endtask
 
   task automatic run_backpressure();

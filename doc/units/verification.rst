@@ -202,17 +202,23 @@ English-like archive text with and without zero-padded tails, and random bytes o
        ``out_ready`` 80%
      -
    * - ``edge``
-     - a typical genomic block and a block of 1,024 A, each alone on the idle tile; lengths 1, 2, 7,
-       9, 1,023 and 1,024; runs of 0x00, 0xFF and G; periodic text of periods 2, 3, 4, 7 and 12;
-       empty blocks alone and back to back; blocks of 1,025, 1,100, 1,500 and 2,050 symbols;
-       CAAABBA, mmiissiissii, ACGTACGTACGA, mississippi, abracadabra
+     - a typical genomic block and a block of 1,024 A, each alone on the idle tile; then directed
+       blocks spread over the lanes (see below): lengths 1, 2, 3, 5, 7, 9, 1,023 and 1,024; runs of
+       0x00, 0xFF and G; periodic text of periods 2, 3, 7 and 12; runs of 10 and 63 A; nested
+       periods (AB repeated 8, 24 or 40 times, then AAB), whose reduced strings hold runs of one
+       name; symbol ranges 0x41 to 0x42, 0x42 to 0x43, 0x00 to 0x02, 0xFD to 0xFF and all bytes;
+       empty blocks; blocks of 1,025, 1,031, 1,033, 1,100, 1,500 and 2,050 symbols, and of 1,024
+       symbols with a last beat that adds none; CAAABBA, mmiissiissii, ACGTACGTACGA, mississippi,
+       abracadabra
      - prints ``FIGURE typical_block_cycles`` and ``FIGURE homopolymer_cycles``, the cycles from the
-       first beat accepted to the ``out_last`` beat taken
+       first beat accepted to the ``out_last`` beat taken; ``STATUS`` is 0x0008000F whenever eight
+       blocks are held
    * - ``keep``
-     - 256 blocks, one for each ``in_keep`` value of the last beat, after 0 to 2 full beats, with
-       random bytes in every position
+     - every ``in_keep`` value of the last beat once, after 0 to 2 full beats with junk ``in_keep``,
+       with random bytes in every position, ordered by the number of symbols it keeps and spread
+       over the lanes, the values of 6, 7 and 8 symbols repeated up to four
      - only the contiguous low bits of ``in_keep`` count; a last ``in_keep`` with bit 0 clear and no
-       beat before it is an empty block
+       beat before it is an empty block; every lane's framing sees every count of symbols
    * - ``backpressure``
      - six phases of three mixed blocks with ``out_ready`` at 50%, alternating, 10% and 70%, the last
        three with a stall of 3,000 to 15,000 cycles; then ten short genomic blocks with egress stopped
@@ -259,6 +265,12 @@ English-like archive text with and without zero-padded tails, and random bytes o
    * - ``cases``
      - every directed case of ``tests/cases`` back to back, as the files give the beats
      - the bench's reference agrees with the case files, and every egress beat equals the file's
+
+The ``edge`` and ``keep`` runs send most blocks in groups of eight with ``out_ready`` low until
+the whole group is accepted. Blocks then fill the lanes in order, two in each (lane 0, 1, 2, 3, then
+each again as it finishes), so four copies of a case in a row reach the four lanes, the first copy
+framed cleanly, the second with junk and the third with an extra last beat that adds no symbol. The
+longest cases are sent once.
 
 Throughput
 ~~~~~~~~~~
