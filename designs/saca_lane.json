@@ -52,7 +52,8 @@
       "+test=error",
       "+test=genomic",
       "+test=runheavy",
-      "+test=homopolymer"
+      "+test=homopolymer",
+      "+test=repeats"
     ]
   },
   "spec": "doc/plan.rst",

@@ -80,6 +80,11 @@ module saca_lane_step_check
   // a reset abandons the scan in progress; the power-on reset finds the lane in any phase
   logic reset_seen = 1'b0;
   bit   loaded = 1'b0;
+  bit   final_scan_reset = 1'b0;
+
+  final
+    if (test_name == "reset" && !final_scan_reset)
+      $error("the reset run reset no block in its final S scan");
 
   always @(posedge clk) begin
     reset_seen <= reset;
@@ -88,10 +93,9 @@ module saca_lane_step_check
     if (reset && !reset_seen && loaded && u_control.phase != PHASE_IDLE)
       $display("step check: lane reset in phase %s of the %s pass", u_control.phase.name(),
                u_control.induce_final ? "final" : "first");
-    // the reset run must catch the block in its final S scan, with the slots full of entries
-    if (reset && !reset_seen && loaded && test_name == "reset" && u_control.phase != PHASE_IDLE
-        && !(u_control.phase == PHASE_SCAN_S && u_control.induce_final))
-      $error("the reset run reset the lane outside the final S scan");
+    // one reset of the reset run must catch a block in its final S scan, with the slots full of entries
+    if (reset && !reset_seen && loaded && u_control.phase == PHASE_SCAN_S && u_control.induce_final)
+      final_scan_reset = 1'b1;
     if (reset) begin
       scanning = 1'b0;
     end

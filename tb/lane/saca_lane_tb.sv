@@ -77,6 +77,7 @@ module saca_lane_tb;
     cycle <= cycle + 1;
 
   int errors = 0;
+  int resets = 0;
   int checked_blocks = 0;
   string test_name;
 
@@ -172,7 +173,7 @@ module saca_lane_tb;
     do begin
       taken = load_ready;
       tick();
-    end while (!taken);
+    end while (!taken && !rst);
     load_valid = 1'b0;
   endtask
 
@@ -182,7 +183,9 @@ module saca_lane_tb;
       block_t block;
       int n;
       int kept;
+      int generation;
       wait (to_send.size() != 0);
+      generation = resets;
       sender_idle = 1'b0;
       item = to_send.pop_front();
       n = item.symbols.size();
@@ -209,13 +212,14 @@ module saca_lane_tb;
       n = item.symbols.size();
       if (item.raw.size() != 0) begin
         foreach (item.raw[k])
-          send_beat(item.raw[k][63:0], item.raw[k][71:64], item.raw[k][72]);
+          if (generation == resets)
+            send_beat(item.raw[k][63:0], item.raw[k][71:64], item.raw[k][72]);
       end
       else if (n == 0) begin
         send_beat(64'd0, (item.last_keep < 0) ? 8'h00 : 8'(item.last_keep), 1'b1);
       end
       else begin
-        for (int k = 0; k < n; k += 8) begin
+        for (int k = 0; k < n && generation == resets; k += 8) begin
           logic [63:0] data;
           logic [7:0]  keep;
           bit          last;
@@ -244,7 +248,9 @@ module saca_lane_tb;
   int order_first_delay = 0;
   int order_gap = 0;
   int reduced_strings = 0;
-  bit corrupt_order = 1'b0;
+  // ranks out of range: 1 puts one in the middle, 2 every other one
+  int corrupt_order = 0;
+  int order_change = 0;
 
   initial begin
     forever begin
@@ -255,6 +261,8 @@ module saca_lane_tb;
       int         m;
       bit         done;
       bit         seen [];
+      int         generation;
+      int         sent;
       index.delete();
       name.delete();
       while (rst)
@@ -276,6 +284,7 @@ module saca_lane_tb;
           reduce_ready = ($urandom_range(0, 3) != 0);
       end
       reduce_ready = 1'b0;
+      generation = resets;
       m = index.size();
       reduced = new[m];
       seen = new[m];
@@ -291,23 +300,32 @@ module saca_lane_tb;
       if ($test$plusargs("verbose"))
         $display("reduced string of %0d names", m);
       order = suffix_array(reduced);
-      if (corrupt_order) begin
-        order[m / 2] = m;
-        corrupt_order = 1'b0;
+      if (corrupt_order != 0) begin
+        foreach (order[k])
+          if ((corrupt_order == 1) ? (k == m / 2) : (k % 2 == 1))
+            order[k] = m;
+        corrupt_order = 0;
+        if (expected.size() != 0)
+          expected[0].unordered = 1'b1;
+      end
+      // a count of ranks other than m: one rank less, or the first rank again at the end
+      sent = m + order_change;
+      if (order_change != 0) begin
+        order_change = 0;
         if (expected.size() != 0)
           expected[0].unordered = 1'b1;
       end
       // a reset of the lane abandons the answer, as a core reset does in the tile
       repeat (order_first_delay) tick();
-      for (int k = 0; k < m && !rst; k++) begin
+      for (int k = 0; k < sent && generation == resets; k++) begin
         bit taken;
         order_valid = 1'b1;
-        order_data = 9'(order[k]);
-        order_last = k == m - 1;
+        order_data = 9'(order[k % m]);
+        order_last = k == sent - 1;
         do begin
           taken = order_ready;
           tick();
-        end while (!taken && !rst);
+        end while (!taken && generation == resets);
         order_valid = 1'b0;
         if (order_gap > 0)
           repeat ($urandom_range(0, order_gap)) tick();
@@ -387,6 +405,11 @@ module saca_lane_tb;
       // nothing is taken from the lane before its registered reset has acted
       drain_ready = !rst && ((drain_stall_percent == 0) || ($urandom_range(0, 99) >= drain_stall_percent));
       taken = drain_valid && drain_ready;
+      // a reset ends a block on egress without its last beat
+      if (rst) begin
+        entries.delete();
+        beats.delete();
+      end
       if (taken) begin
         entries.push_back(drain_data[31:0]);
         entries.push_back(drain_data[63:32]);
@@ -458,6 +481,47 @@ module saca_lane_tb;
     return text;
   endfunction
 
+  // rising pieces of 16 or 20 symbols that differ only at offset 12 or later, so that equal-length
+  // LMS substrings agree beyond the namer's window
+  function automatic int_array_t long_substring_text(int n);
+    int_array_t text = new[n];
+    int i = 1;
+    text[0] = "z";
+    while (i + 24 < n) begin
+      int piece = $urandom_range(0, 1) ? 20 : 16;
+      int first = ($urandom_range(0, 4) == 0) ? 1 : 0;
+      int change = $urandom_range(12, piece - 2);
+      for (int k = 0; k < piece - 1; k++)
+        text[i + k] = "a" + first + k;
+      if ($urandom_range(0, 1))
+        text[i + change]++;
+      text[i + piece - 1] = "z";
+      i += piece;
+    end
+    while (i < n) begin
+      text[i] = ((n - i) % 2 == 1) ? "a" : "b";
+      i++;
+    end
+    return text;
+  endfunction
+
+  // a random pattern of runs over a wide alphabet, repeated with a few changes, so that names repeat
+  // and the final L scan chains through runs while the seeder reads many LMS parts
+  function automatic int_array_t repeated_runs_text(int n, int pattern_length, int alphabet);
+    int_array_t text = new[n];
+    int_array_t pattern = new[pattern_length];
+    int i = 0;
+    while (i < pattern_length) begin
+      int symbol = 1 + $urandom_range(0, alphabet - 1);
+      int run = $urandom_range(1, 8);
+      for (int k = 0; k < run && i < pattern_length; k++)
+        pattern[i++] = symbol;
+    end
+    foreach (text[k])
+      text[k] = ($urandom_range(0, 99) == 0) ? 1 + $urandom_range(0, alphabet - 1) : pattern[k % pattern_length];
+    return text;
+  endfunction
+
   task automatic wait_idle();
     int quiet = 0;
     while (quiet < 20) begin
@@ -469,9 +533,13 @@ module saca_lane_tb;
     end
   endtask
 
+  // the blocks in flight are lost
   task automatic reset_lane(int cycles);
     rst = 1'b1;
+    resets++;
     repeat (cycles) tick();
+    expected.delete();
+    to_send.delete();
     rst = 1'b0;
     tick();
   endtask
@@ -566,23 +634,46 @@ module saca_lane_tb;
         int_array_t long_text;
         int measured;
         int start_cycle;
+        // reset points in percent of the long block's time: load, typing, scans, naming, sending, ranks, drain
+        static int points [12] = '{1, 8, 17, 22, 30, 42, 55, 64, 69, 77, 88, 98};
         long_text = random_text(1024, 4, "a");
         send_block(long_text);
-        start_cycle = cycle;
         wait_idle();
         measured = last_block_cycles;
         $display("reset: the long block takes %0d cycles from its first beat to its last entry", measured);
+        foreach (points[p]) begin
+          send_block(long_text);
+          start_cycle = cycle;
+          while (cycle - start_cycle < measured * points[p] / 100)
+            tick();
+          reset_lane(1 + p % 4);
+          send_block(random_text(37, 256, 0));
+          wait_idle();
+        end
         send_block(long_text);
         start_cycle = cycle;
         while (cycle - start_cycle < measured - 900)
           tick();
         reset_lane(4);
-        expected.delete();
-        to_send.delete();
-        sender_idle = 1'b1;
         send_block(from_string("CAAABBA"));
         send_block(random_text(1024, 4, "a"));
         send_block(random_text(37, 256, 0));
+        wait_idle();
+      end
+      "repeats": begin
+        send_block(from_string("zabcdefghijklmnoz"));
+        send_block(from_string("zabcdefghijklmnozabcdefghijklmnpzaba"));
+        send_block(from_string("zabcdefghijklmnozabcdefghijklmnpzabcdefghijklmnozabcdefghijklmnpzaba"));
+        send_block(from_string("zabcdefghijklmnpzabcdefghijklmnozabcdefghijklmnozabcdefghijklmnpzaba"));
+        for (int k = 0; k < 3; k++)
+          send_block(long_substring_text(1024));
+        send_block(long_substring_text(517));
+        for (int k = 0; k < 4; k++)
+          send_block(repeated_runs_text(1024, 100 + 50 * k, 250));
+        wait_idle();
+        order_gap = 3;
+        for (int k = 0; k < 2; k++)
+          send_block(repeated_runs_text(1024, 120 + 90 * k, 200));
         wait_idle();
       end
       "backpressure": begin
@@ -689,14 +780,32 @@ module saca_lane_tb;
         wait_idle();
       end
       "error": begin
-        corrupt_order = 1'b1;
+        corrupt_order = 1;
         send_block(genomic_text(1024, 8, 8));
         wait_idle();
         if (!status_error)
           fail("status_error stays low after an order with an index out of range");
+        // the slots that an inconsistent order leaves are cleared behind the drain
+        corrupt_order = 2;
+        send_block(genomic_text(1024, 8, 8));
+        send_block(genomic_text(1024, 8, 8));
+        send_block(random_text(1024, 2, "a"));
+        wait_idle();
         reset_lane(4);
         if (status_error)
           fail("status_error stays set after the reset");
+        order_change = -1;
+        send_block(genomic_text(1024, 8, 8));
+        wait_idle();
+        if (!status_error)
+          fail("status_error stays low after an order of m - 1 ranks");
+        reset_lane(4);
+        order_change = 1;
+        send_block(genomic_text(1024, 8, 8));
+        wait_idle();
+        if (!status_error)
+          fail("status_error stays low after an order of m + 1 ranks");
+        reset_lane(4);
         send_block(genomic_text(600, 8, 8));
         wait_idle();
       end
