@@ -342,7 +342,7 @@ bucket pointer.
 
 The pointer of a bucket written in either of the two previous cycles is taken from the bucket stage
 instead of the pointer file, which returns the old word for a read in the cycle of the write. Each
-bank has a write queue of four entries. A full queue writes first. Otherwise a bank writes when
+bank has a write queue of three entries. A full queue writes first. Otherwise a bank writes when
 neither the text read of a deeper level nor a fetch needs it, and the text read comes before the
 fetch. Every fetch searches the write stage and its bank's queue and takes the newest value for its
 slot, without reading the bank.
@@ -366,8 +366,8 @@ Naming
 ~~~~~~
 
 The naming reads the first round's suffix array two slots a cycle and takes its LMS entries in order.
-It reads the text of each LMS substring into a buffer of eight names and compares it with the
-substring before. Two substrings are equal when they have the same length and the same names up to
+It reads the text of each LMS substring into a buffer of eight names and, in the cycle after its
+last name arrives, compares the buffer with the names of the substring before. Two substrings are equal when they have the same length and the same names up to
 and including their closing LMS position. When the text is in text slots, the LMS distance carried
 in the entry gives the length before any text is read, so only the words of the substring are read,
 and a substring that ends at the sentinel or is longer than the buffer is not read at all. Text
@@ -393,18 +393,18 @@ Cycle counts
      - 338
      - 134
      - 1 (120 positions, 119 names)
-     - 4,268
+     - 4,308
    * - reduced string of a typical genomic block
      - 289
      - 151
      - 0
-     - 2,749
+     - 2,768
 
 The budget of the specification's plan, 2,700 cycles for a string of about 340 names with one
 deeper level, is not met. The four induce scans of each level are bound by the two single-port
 banks, which give a scan about 0.75 m cycles before flushes, and each flush costs about eight
-cycles. Of the 4,268 cycles of the English-like string, level 0 takes about 2,280 (1,130 in its four
-scans), level 1 about 1,150 with its build, the receive and the output 685, and the changes of phase
+cycles. Of the 4,308 cycles of the English-like string, level 0 takes about 2,320 (1,140 in its four
+scans), level 1 about 1,170 with its build, the receive and the output 685, and the changes of phase
 the rest. A reduced string of
 a typical genomic block, with no deeper level, takes about the budget.
 

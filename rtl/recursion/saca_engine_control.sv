@@ -186,8 +186,12 @@ module saca_engine_control
   // level its starts and its text, four to a word, while they fit. A level
   // whose starts do not fit reads them from its text entries in the
   // suffix-array space, and a level whose text does not fit reads that text.
+  // the end of the level's words settles long before its naming ends
   assign table_end = {3'b0, table_base} + ((bucket_count + 3) >> 2);
-  assign counts_end = text_in_counts ? {3'b0, text_word_base} + ((length + 3) >> 2) : table_end;
+
+  always_ff @(posedge clk)
+    counts_end <= text_in_counts ? {3'b0, text_word_base} + ((length + 3) >> 2) : table_end;
+
   assign child_text_start = counts_end + ((name_count + 3) >> 2);
 
   // the current level's figures, held in registers for the units

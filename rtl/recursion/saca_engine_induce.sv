@@ -47,7 +47,7 @@ module saca_engine_induce
 );
 
   localparam int QUEUE_DEPTH = 6;
-  localparam int WRITE_DEPTH = 4;
+  localparam int WRITE_DEPTH = 3;
 
   logic                        active;
   logic                        backward;

@@ -102,7 +102,6 @@ module saca_engine_name
   logic signed [4:0]       k_first;
   logic [8:0]              current [BUFFER];
   logic [8:0]              previous [BUFFER];
-  logic                    equal_so_far;
   logic [8:0]              slot_name [4];
   logic [3:0]              slot_lms;
   logic [3:0]              slot_exists;
@@ -114,7 +113,11 @@ module saca_engine_name
   logic                    group_term;
   logic                    group_sentinel;
   logic [2:0]              group_length;
-  logic                    group_equal;
+  logic                    finished_valid;
+  logic [POS_BITS-1:0]     finished_p;
+  kind_t                   finished_kind;
+  logic [2:0]              finished_length;
+  logic                    finished_equal;
   logic                    finish;
   kind_t                   finish_kind;
 
@@ -365,13 +368,6 @@ module saca_engine_name
     end
   end
 
-  always_comb begin
-    group_equal = 1'b1;
-    for (int s = 0; s < 4; s++)
-      if (slot_keep[s] && (slot_name[s] != previous[slot_k[s][2:0]]))
-        group_equal = 1'b0;
-  end
-
   assign finish = process_valid && !(!tag_first[1] && process_done) && (group_term || tag_last[1]);
 
   always_comb begin
@@ -390,7 +386,6 @@ module saca_engine_name
   always_ff @(posedge clk) begin
     if (process_valid) begin
       k_base <= (tag_first[1] ? k_first : k_base) + (group_width_two ? 5'sd2 : 5'sd4);
-      equal_so_far <= (tag_first[1] || equal_so_far) && group_equal;
       for (int s = 0; s < 4; s++)
         if (slot_keep[s])
           current[slot_k[s][2:0]] <= slot_name[s];
@@ -408,18 +403,31 @@ module saca_engine_name
     end
   end
 
-  // the symbols of a finished substring become the reference for the next
+  // A finished substring is compared with the one before in the next cycle,
+  // once its last names are in the buffer, and then becomes the reference.
   always_ff @(posedge clk) begin
-    if (finish)
-      for (int k = 0; k < BUFFER; k++) begin
-        previous[k] <= current[k];
-        for (int s = 0; s < 4; s++)
-          if (slot_keep[s] && (slot_k[s][2:0] == k[2:0]))
-            previous[k] <= slot_name[s];
-      end
+    finished_p <= tag_p[1];
+    finished_kind <= finish_kind;
+    finished_length <= finish_length;
+    if (finished_valid)
+      previous <= current;
   end
 
-  assign result_push = finish;
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      finished_valid <= 1'b0;
+    else
+      finished_valid <= finish;
+  end
+
+  always_comb begin
+    finished_equal = 1'b1;
+    for (int k = 0; k < BUFFER; k++)
+      if ((k <= finished_length) && (current[k] != previous[k]))
+        finished_equal = 1'b0;
+  end
+
+  assign result_push = finished_valid;
 
   saca_engine_queue #(
     .WIDTH (POS_BITS + 2 + 3 + 1),
@@ -429,8 +437,7 @@ module saca_engine_name
     .rst       (rst),
     .clear     (start),
     .push      (result_push),
-    .push_data ({tag_p[1], finish_kind, finish_length,
-                 (tag_first[1] || equal_so_far) && group_equal}),
+    .push_data ({finished_p, finished_kind, finished_length, finished_equal}),
     .pop       (result_pop),
     .head      (result_head),
     .empty     (result_empty),
@@ -620,6 +627,6 @@ module saca_engine_name
   end
 
   assign busy = !scan_done || reader_active || (outstanding != '0) || (tag_valid != '0)
-                || start_pending || start_dirty;
+                || finished_valid || start_pending || start_dirty;
 
 endmodule
