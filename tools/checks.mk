@@ -1,0 +1,138 @@
+# the project's own checks beside sign-off: scan shift and four-state
+# simulation (poppy), flat timing and the targets on the databases (laypnr);
+# each check passes only on its own PASS line and a zero exit
+
+CHECKS_DIR ?= $(BUILD)/checks
+SIGNOFF_OUT ?= $(BUILD)/signoff
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+
+.PHONY: check-own check-scan-shift check-four-state check-flat-timing check-targets
+
+# inputs of a level: its netlist and database (routed once the flow writes
+# final.v and final.odb, placed until then), the partitions it holds and the
+# models of the memories inside them
+check_partitions = $(if $(filter saca_tile,$(1)),$(PARTITIONS))
+check_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/3_4_place_detail.v)
+check_database = $(firstword $(wildcard $(BUILD)/$(1)/final.odb) $(BUILD)/$(1)/3_4_place_detail.odb)
+check_memories = $(sort $(SRAMS_$(1)) $(foreach p,$(call check_partitions,$(1)),$(SRAMS_$(p))))
+check_memory_models = $(foreach m,$(call check_memories,$(1)),tb/macros/$(m).v)
+SCAN_CHAIN_LIMIT := $(shell sed -n 's/^set scan_chain_limit \([0-9]*\).*/\1/p' flow/settings/common.tcl)
+
+# every level is checked, and the check fails at the end if one level failed
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+define check_levels
+@failed=0; for level in $(LEVELS); do \
+  $(CHECKS_MAKE) $(1)-$$level || failed=$$((failed + 1)); \
+done; \
+echo "$(1): $$failed of $(words $(LEVELS)) levels failed"; test $$failed -eq 0
+endef
+
+check-own:
+	@failed=0; for check in check-scan-shift check-four-state check-flat-timing check-targets; do \
+	  $(CHECKS_MAKE) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of 4 failed"; test $$failed -eq 0
+
+# cell models of every threshold flavour, from the kit's RVT models
+$(CHECKS_DIR)/cells.v: scripts/scan_shift/cell_models.py
+	@mkdir -p $(@D)
+	@python3 $< $(PLATFORM_DIR)/verilog/stdcell $@
+
+# scan shift: the chains traced in the netlists, then shifted in simulation
+check-scan-shift:
+	$(call check_levels,check-scan-shift)
+
+check-scan-shift-%: $(CHECKS_DIR)/cells.v
+	@dir=$(CHECKS_DIR)/scan_shift/$*; rm -rf $$dir; mkdir -p $$dir; \
+	$(foreach l,$* $(call check_partitions,$*),cp $(call check_netlist,$(l)) $$dir/$(l).v;) \
+	echo "scan shift of $* on $(foreach l,$* $(call check_partitions,$*),$(call check_netlist,$(l)))"; \
+	python3 scripts/scan_shift/chains.py --design designs/$*.json --limit $(SCAN_CHAIN_LIMIT) --out $$dir \
+	  $(foreach l,$* $(call check_partitions,$*),--netlist $$dir/$(l).v) > $$dir/chains.log 2>&1 \
+	  || { cat $$dir/chains.log; exit 1; }; \
+	status=0; poppy sim -nospecify +incdir+$$dir $< $(call check_memory_models,$*) \
+	  $(foreach l,$* $(call check_partitions,$*),$$dir/$(l).v) scripts/scan_shift/scan_shift_tb.sv \
+	  --top scan_shift_tb > $$dir/sim.log 2>&1 || status=$$?; \
+	grep -E "^(chain [0-9]+:|SCAN SHIFT)" $$dir/sim.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q "^SCAN SHIFT PASS" $$dir/sim.log; then \
+	  grep -q "^SCAN SHIFT" $$dir/sim.log || { tail -n 5 $$dir/sim.log; echo "SCAN SHIFT FAIL $*: the simulation did not finish (exit $$status)"; }; \
+	  exit 1; \
+	fi
+
+# four-state simulation from X after the shortest reset, on the RTL, the
+# synthesized netlist and the layout's netlist
+check-four-state:
+	$(call check_levels,check-four-state)
+
+four_state_bench = scripts/four_state/four_state_$(patsubst saca_%,%,$(1))_tb
+four_state_sources = rtl synth layout
+
+check-four-state-%: $(CHECKS_DIR)/cells.v
+	@failed=0; for source in $(four_state_sources); do \
+	  dir=$(CHECKS_DIR)/four_state/$*/$$source; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$source in \
+	    rtl) files="$(call rtl_of,$*) $(call check_memory_models,$*) tb/macros/ICGx1_ASAP7_75t_L.v"; options= ;; \
+	    synth) files="$< $(call check_memory_models,$*) $(foreach l,$* $(call check_partitions,$*),$(BUILD)/$(l)/synth.v)"; options=-nospecify ;; \
+	    layout) files="$< $(call check_memory_models,$*) $(foreach l,$* $(call check_partitions,$*),$(call check_netlist,$(l)))"; options=-nospecify ;; \
+	  esac; \
+	  status=0; poppy sim $$options $$files scripts/four_state/four_state_watch.sv $(call four_state_bench,$*).sv \
+	    --top $(notdir $(call four_state_bench,$*)) > $$dir/sim.log 2>&1 || status=$$?; \
+	  echo "$$source: $$(grep -E '^FOUR STATE' $$dir/sim.log || echo "FOUR STATE FAIL $*: the simulation did not finish (exit $$status)")"; \
+	  grep -E "unknown at|^no .* edge" $$dir/sim.log | sed 's/^/  /' || true; \
+	  if [ $$status -ne 0 ] || ! grep -q "^FOUR STATE PASS" $$dir/sim.log; then failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
+
+# flat timing of the tile over every partition instance, one mode and
+# corner a session: the sign-off run's netlists and extracted parasitics
+# where every level has them, else the placed netlists with parasitics
+# estimated from each level's placement
+FLAT_ROUTED := $(if $(filter $(words $(LEVELS)),$(words $(wildcard $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l)/layout/final.v)))),yes)
+flat_dir = $(CHECKS_DIR)/flat_timing
+flat_netlist = $(if $(FLAT_ROUTED),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(BUILD)/$(1)/3_4_place_detail.v)
+flat_spef = $(if $(FLAT_ROUTED),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(flat_dir)/$(1).spef)
+flat_memory_libs = $(foreach m,$(call check_memories,$(1)),$(LIB_DIR)/$(m).lib)
+flat_views = $(foreach p,$(call check_partitions,$(1)),$(BUILD)/$(p)/abstract/$(p)_SS.lib)
+flat_instances = top u_lane0 u_lane1 u_lane2 u_lane3 u_recursion
+flat_level = $(if $(filter top,$(1)),saca_tile,$(if $(filter u_lane%,$(1)),saca_lane,saca_recursion))
+
+# estimates are made afresh at every call: a make prerequisite on a
+# flow database would let this check rebuild the flow
+define flat_estimate
+STEP=estimate CORNER=SS LIBS="$(SLOW_LIBS) $(call flat_memory_libs,$(1)) $(call flat_views,$(1))" \
+DATABASE=$(BUILD)/$(1)/3_4_place_detail.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(flat_dir)/$(1).spef \
+laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(flat_dir)/estimate_$(1).log scripts/flat_timing.tcl > /dev/null \
+|| { grep "FAIL" $(flat_dir)/estimate_$(1).log; echo "FLAT TIMING FAIL: no parasitics estimated for $(1)"; exit 1; }
+endef
+
+check-flat-timing:
+	@mkdir -p $(flat_dir)
+	@$(if $(FLAT_ROUTED),true,$(foreach l,$(LEVELS),$(call flat_estimate,$(l));) true)
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  if [ $$corner = SS ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  log=$(flat_dir)/$${mode}_$${corner}.log; status=0; \
+	  STEP=time MODE=$$mode CORNER=$$corner TOP=saca_tile LIBS="$$libs $(call flat_memory_libs,saca_tile)" \
+	    NETLISTS="$(foreach l,$(LEVELS),$(call flat_netlist,$(l)))" \
+	    SDC="constraints/saca_tile.$$mode.sdc constraints/saca_tile.drivers.sdc" \
+	    SPEFS="$(foreach i,$(flat_instances),$(i) $(call flat_spef,$(call flat_level,$(i)),$$corner))" \
+	    CLOCKS=$(if $(FLAT_ROUTED),propagated,ideal) \
+	    PARASITICS="$(if $(FLAT_ROUTED),extracted from the routed layouts,estimated from placement with the platform's wire values)" \
+	    REPORT=$(flat_dir)/$${mode}_$${corner}.rpt \
+	    laypnr -no_init -no_splash -threads $(THREADS) -exit -log $$log scripts/flat_timing.tcl > /dev/null || status=$$?; \
+	  grep -E "^FLAT TIMING" $$log || { tail -n 5 $$log; echo "FLAT TIMING FAIL $$mode $$corner: the session did not finish"; }; \
+	  if [ $$status -ne 0 ] || ! grep -q "^FLAT TIMING PASS" $$log; then failed=$$((failed + 1)); fi; \
+	done; done; test $$failed -eq 0
+
+# targets the sign-off command does not measure, on each level's database;
+# the tile counts its partitions from their own runs
+check-targets:
+	$(call check_levels,check-targets)
+
+check-targets-%:
+	@mkdir -p $(CHECKS_DIR)/targets
+	@$(foreach p,$(call check_partitions,$*),[ $(CHECKS_DIR)/targets/$(p).cells -nt $(call check_database,$(p)) ] \
+	  || $(CHECKS_MAKE) check-targets-$(p) > /dev/null || true;)
+	@status=0; LEVEL=$* DATABASE=$(call check_database,$*) COUNTS=$(CHECKS_DIR)/targets/$*.cells \
+	PARTITION_COUNTS="$(foreach p,$(call check_partitions,$*),$(p) $(CHECKS_DIR)/targets/$(p).cells)" \
+	laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(CHECKS_DIR)/targets/$*.log scripts/check_targets.tcl > /dev/null \
+	|| status=$$?; grep -E "^(pass|FAIL|skip|TARGETS)" $(CHECKS_DIR)/targets/$*.log; \
+	grep -q "^TARGETS PASS" $(CHECKS_DIR)/targets/$*.log && [ $$status -eq 0 ]
