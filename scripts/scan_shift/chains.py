@@ -114,10 +114,9 @@ def parse_statement(module, tokens):
         right, _ = parse_expression(module, tokens, split + 1)
         module.aliases += list(zip(left, right))
         return
-    master, name = tokens[0], tokens[1]
-    at = 2
     if tokens[1] == "#":
         sys.exit(f"parameterized instance in {module.name} is not read")
+    master, name = tokens[0], tokens[1]
     pins = {}
     at = 3
     while at < len(tokens) and tokens[at] != ")":
@@ -137,9 +136,8 @@ def parse_statement(module, tokens):
     module.instances.append((master, name, pins))
 
 
+# loads of each net of a module, nets joined by assign statements merged
 class Graph:
-    """Loads of each net of a module, with assign statements merged."""
-
     def __init__(self, module, modules):
         self.module = module
         parent = {}
@@ -184,10 +182,13 @@ class Graph:
                         self.cell_outputs[(name, pin)] = find(bits[0])
 
 
+# module of each instance path that a chain has entered
+path_modules = {}
+
+
+# the next scan input reached from a net through buffers, inverters and the
+# hierarchy: a flip-flop, the level's scan output, or the reason for none
 def next_link(graphs, modules, path, module_name, net, limit=4096):
-    """The next scan input reached from a net through buffers, inverters and
-    the hierarchy: ('flop', path, module, instance, inversions),
-    ('out', port bit, inversions) or an error text."""
     found = []
     queue = [(path, module_name, graphs[module_name].find(net), 0)]
     seen = set()
@@ -223,14 +224,13 @@ def next_link(graphs, modules, path, module_name, net, limit=4096):
                 output = graph.cell_outputs.get((instance, "Y"))
                 if output is not None:
                     queue.append((path, module_name, output, inversions + 1))
+    if queue and len(seen) >= limit:
+        return f"buffer and inverter trees of more than {limit} nets"
     if not found:
         return "reaches no scan input and no scan output"
     if len(found) > 1:
         return f"branches to {len(found)} scan inputs or outputs"
     return found[0]
-
-
-path_modules = {}
 
 
 def trace(graphs, modules, top, scan_in_bit, limit):
