@@ -68,6 +68,7 @@ four_state_bench = scripts/four_state/four_state_$(patsubst saca_%,%,$(1))_tb
 four_state_sources = rtl synth layout
 
 check-four-state-%: $(CHECKS_DIR)/cells.v
+	@echo "four-state simulation of $* on the RTL, $(foreach l,$* $(call check_partitions,$*),$(BUILD)/$(l)/synth.v) and $(foreach l,$* $(call check_partitions,$*),$(call check_netlist,$(l)))"
 	@failed=0; for source in $(four_state_sources); do \
 	  dir=$(CHECKS_DIR)/four_state/$*/$$source; rm -rf $$dir; mkdir -p $$dir; \
 	  case $$source in \
