@@ -26,7 +26,7 @@ proc macro_height {inst} {
 # place_macro puts the pins on tracks and may move a macro by up to a track
 # pitch; read back where it landed
 proc place_macro_at {inst x y orientation} {
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus NONE
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$inst getBBox]

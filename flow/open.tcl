@@ -22,7 +22,6 @@ foreach lib $::env($corner_libs) {
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
-set_dont_use $::env(DONT_USE)
 foreach partition $::env(PARTITIONS) {
   read_liberty $::env(PARTITION_DIR)/$partition/abstract/${partition}_$corner.lib
 }
@@ -34,18 +33,26 @@ proc load_stage {} {
 
 # a constraint that names nothing stops the flow
 proc load_constraints {files} {
-  with_output_to_variable messages {
-    foreach sdc $files {
-      read_sdc $sdc
-    }
+  set ::constraints_read 0
+  set commands {}
+  foreach sdc $files {
+    lappend commands [list read_sdc $sdc]
   }
+  lappend commands {set ::constraints_read 1}
+
+  # the capture runs its script in a scope of its own and drops its errors
+  with_output_to_variable messages [join $commands \n]
   puts -nonewline $messages
+  if {!$::constraints_read} {
+    fail "the constraints could not be read: $files"
+  }
   foreach line [split $messages \n] {
     if {[string match "*not found*" $line]} {
       fail "constraint matches nothing: $line"
     }
   }
   source $::platform/setRC.tcl
+  set_dont_use $::env(DONT_USE)
 }
 
 # an endpoint without a setup check, an unclocked register or a loop stops
