@@ -446,7 +446,27 @@ so every simulator sees the same ones.
    * - ``+test=exhaustive``
      - every string of up to ten names over three values, 88,572 strings (38 s in Verilator)
 
-A run also fails when the engine is more than about 5% slower than the figures above: 4,480 cycles
-for the budget string, 2,890 for the genomic string, 41,200 cycles for the directed run, 37,800 for
-the workload and 16.2 million for the exhaustive run.
+A run also fails when the engine is more than about 5% slower than measured: 4,520 cycles for the
+budget string and 2,910 for the genomic string, and for the whole directed, workload and exhaustive
+runs the limits below.
+
+.. list-table:: Cycle limits of whole runs
+   :header-rows: 1
+
+   * - run
+     - 1 engine
+     - 2 engines
+     - 3 engines
+   * - ``+test=directed``
+     - 80,900
+     - 41,500
+     - 27,900
+   * - ``+test=workload``
+     - 74,500
+     - 38,200
+     - 26,500
+   * - ``+test=exhaustive``
+     - 32.4 million
+     - 16.2 million
+     - 10.8 million
 

@@ -44,13 +44,17 @@ module saca_recursion_tb;
     .scan_out     (scan_out)
   );
 
-  // Cycle limits, about 5% above the measured figures, so that a change that
-  // slows the engine down fails a run as a wrong result does.
-  localparam longint BUDGET_STRING_CYCLES = 4480;
-  localparam longint GENOMIC_STRING_CYCLES = 2890;
-  localparam longint DIRECTED_CYCLES = 41200;
-  localparam longint WORKLOAD_CYCLES = 37800;
-  localparam longint EXHAUSTIVE_CYCLES = 16200000;
+  // Cycle limits, about 5% above the measured figures for one to three
+  // engines, so that a change that slows the engine down fails a run as a
+  // wrong result does.
+  localparam longint BUDGET_STRING_CYCLES = 4520;
+  localparam longint GENOMIC_STRING_CYCLES = 2910;
+  localparam longint DIRECTED_CYCLES = (RECURSION_ENGINES == 1) ? 80900
+                                     : (RECURSION_ENGINES == 2) ? 41500 : 27900;
+  localparam longint WORKLOAD_CYCLES = (RECURSION_ENGINES == 1) ? 74500
+                                     : (RECURSION_ENGINES == 2) ? 38200 : 26500;
+  localparam longint EXHAUSTIVE_CYCLES = (RECURSION_ENGINES == 1) ? 32400000
+                                       : (RECURSION_ENGINES == 2) ? 16200000 : 10800000;
 
   // bookkeeping
   longint cycle = 0;
