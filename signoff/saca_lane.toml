@@ -47,3 +47,8 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "saca_lane_namer"
+text = ["default: ;"]
+reason = "the namer enters the slow mode in the first of the four states of the slow comparison and leaves it from the last, so no other state is seen in the slow mode"

@@ -522,6 +522,28 @@ module saca_lane_tb;
     return text;
   endfunction
 
+  // runs over a wide alphabet, repeated until the block is full with some of them made longer: the
+  // LMS substrings of unchanged runs repeat, and the extra symbols of a longer run chain in the L scans
+  function automatic int_array_t stretched_runs_text(int n, int alphabet, int longest, int stretch);
+    int_array_t text = new[n];
+    int symbols [$];
+    int runs [$];
+    int total = 0;
+    int i = 0;
+    while (total < n / 2) begin
+      symbols.push_back(1 + $urandom_range(0, alphabet - 1));
+      runs.push_back($urandom_range(1, longest));
+      total += runs[$];
+    end
+    for (int copy = 0; copy < 3; copy++)
+      foreach (runs[r]) begin
+        int run = runs[r] + ((copy > 0 && $urandom_range(0, 1)) ? $urandom_range(1, stretch) : 0);
+        for (int k = 0; k < run && i < n; k++)
+          text[i++] = symbols[r];
+      end
+    return text;
+  endfunction
+
   task automatic wait_idle();
     int quiet = 0;
     while (quiet < 20) begin
@@ -671,9 +693,14 @@ module saca_lane_tb;
         for (int k = 0; k < 4; k++)
           send_block(repeated_runs_text(1024, 100 + 50 * k, 250));
         wait_idle();
-        order_gap = 3;
-        for (int k = 0; k < 2; k++)
-          send_block(repeated_runs_text(1024, 120 + 90 * k, 200));
+        // ranks trickle in, so the seeder reads the list of LMS parts while the final L scan chains
+        order_gap = 5;
+        for (int k = 0; k < 4; k++)
+          send_block(stretched_runs_text(1024, 240, 12, 20));
+        wait_idle();
+        order_gap = 12;
+        for (int k = 0; k < 4; k++)
+          send_block(stretched_runs_text(1024, 240, 12, 40));
         wait_idle();
       end
       "backpressure": begin
