@@ -37,8 +37,18 @@ foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
 link_design -hier $::env(TOP)
-foreach sdc $::env(SDC) {
-  read_sdc $sdc
+
+# a constraint that matches nothing in the flat netlist fails the check
+with_output_to_variable messages {
+  foreach sdc $::env(SDC) {
+    read_sdc $sdc
+  }
+}
+puts -nonewline $messages
+foreach line [split $messages \n] {
+  if {[string match "*not found*" $line]} {
+    fail "$mode $corner: constraint matches nothing: $line"
+  }
 }
 
 # the tile's constraints meet the memories only inside the partitions'
@@ -115,6 +125,9 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $rep
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 >> $report
 
+if {[llength [find_timing_paths -path_delay max]] == 0 || [llength [find_timing_paths -path_delay min]] == 0} {
+  fail "$mode $corner: no timed path"
+}
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
