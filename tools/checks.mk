@@ -49,7 +49,7 @@ check-scan-shift-%: $(CHECKS_DIR)/cells.v
 	echo "scan shift of $* on $(foreach l,$* $(call check_partitions,$*),$(call check_netlist,$(l)))"; \
 	python3 scripts/scan_shift/chains.py --design designs/$*.json --limit $(SCAN_CHAIN_LIMIT) --out $$dir \
 	  $(foreach l,$* $(call check_partitions,$*),--netlist $$dir/$(l).v) > $$dir/chains.log 2>&1 \
-	  || { cat $$dir/chains.log; exit 1; }; \
+	  || { cat $$dir/chains.log; grep -q "^SCAN SHIFT FAIL" $$dir/chains.log || echo "SCAN SHIFT FAIL $*: the chains were not traced"; exit 1; }; \
 	status=0; poppy sim -nospecify +incdir+$$dir $< $(call check_memory_models,$*) \
 	  $(foreach l,$* $(call check_partitions,$*),$$dir/$(l).v) scripts/scan_shift/scan_shift_tb.sv \
 	  --top scan_shift_tb > $$dir/sim.log 2>&1 || status=$$?; \
@@ -135,5 +135,6 @@ check-targets-%:
 	@status=0; LEVEL=$* DATABASE=$(call check_database,$*) COUNTS=$(CHECKS_DIR)/targets/$*.cells \
 	PARTITION_COUNTS="$(foreach p,$(call check_partitions,$*),$(p) $(CHECKS_DIR)/targets/$(p).cells)" \
 	laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(CHECKS_DIR)/targets/$*.log scripts/check_targets.tcl > /dev/null \
-	|| status=$$?; grep -E "^(pass|FAIL|skip|TARGETS)" $(CHECKS_DIR)/targets/$*.log; \
+	|| status=$$?; grep -E "^(pass|FAIL|skip|TARGETS)" $(CHECKS_DIR)/targets/$*.log || true; \
+	grep -q "^TARGETS" $(CHECKS_DIR)/targets/$*.log || { tail -n 5 $(CHECKS_DIR)/targets/$*.log; echo "TARGETS FAIL $*: the check did not finish"; }; \
 	grep -q "^TARGETS PASS" $(CHECKS_DIR)/targets/$*.log && [ $$status -eq 0 ]
