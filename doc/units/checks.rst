@@ -1,0 +1,272 @@
+Own checks
+----------
+
+The sign-off command judges most of the design. Four checks that it does not make are the
+project's own: a scan shift through every chain, a short four-state simulation after reset, flat
+timing of the tile across its partitions, and the targets of the specification that the command
+does not measure. Each is a short script run by make, prints one ``PASS`` or ``FAIL`` line with
+its figures, and exits non-zero on a failure. A script that cannot run, finds no input or cannot
+read a report fails as well. ``make check-own`` runs all four over every level and fails if any
+level fails one of them. The tools behind each target are named in ``tools/checks.mk``.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - target
+     - script
+     - data
+     - passes when
+   * - ``check-scan-shift``
+     - ``scripts/scan_shift/``
+     - the level's netlist after scan stitching (the routed netlist once it exists), with the
+       partitions' netlists at the tile
+     - every scan input reaches the scan output of the same index through a chain of at most
+       1,100 flip-flops, and a pattern longer than the chain leaves it after exactly its length
+   * - ``check-four-state``
+     - ``scripts/four_state/``
+     - the RTL, the synthesized netlist and the layout's netlist of each level
+     - no control output is X or Z at any clock edge after the shortest reset
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - every level's netlist, the tile linked flat over each partition instance, with each level's
+       parasitics
+     - setup and hold slack are not negative in ``func`` and ``shift`` at the slow and the fast
+       corner, and every loaded driver has parasitics
+   * - ``check-targets``
+     - ``scripts/check_targets.tcl``
+     - each level's placed (later routed) database
+     - the utilization, SLVT share and top-level gaps below are within their limits
+
+Scan shift
+~~~~~~~~~~
+
+``chains.py`` reads the netlists and follows each ``scan_in`` bit from scan input to scan input
+(``SI``) through buffers, inverters and the partitions' ports until it reaches a ``scan_out``
+bit. A chain that ends nowhere, branches, ends at another index's output or has no flip-flop fails
+here. The chain's length and its polarity come from the same trace: each scan flip-flop (SDFH,
+which has only ``QN``) and each inverter on the path inverts. The limit of 1,100 flip-flops is the
+flow's ``scan_chain_limit``, the plan's 1,000 with 10% let pass.
+
+The testbench ``scan_shift_tb.sv`` then holds ``scan_en`` high, runs every clock at the 10 ns shift
+period from an unknown state, and shifts into every chain at once a pattern 320 bits longer than
+the longest chain: 64 alternating bits, a one walking through runs of zeros that widen by one
+each time, and a pseudo-random tail that differs per chain, so that no shift by a few places
+matches. Each scan output must show its first known bit exactly one chain length after the first
+shifted bit, and then every bit of the pattern, inverted where the chain inverts. The simulation
+uses the ASAP7 cell models with their timing off; the kit has models of the RVT cells only, and
+``cell_models.py`` makes run-time copies under the LVT and SLVT names.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level has its own testbench (``four_state_tile_tb.sv``, ``four_state_lane_tb.sv``,
+``four_state_recursion_tb.sv``). Every register and memory starts unknown, the level's reset is
+applied from the first edge for exactly its minimum length, and the inputs stay idle apart from a
+little legal traffic. From the edge at which a reset is released, the watched outputs are sampled
+before every rising edge of their clock.
+
+.. list-table:: Four-state runs
+   :header-rows: 1
+
+   * - level
+     - reset
+     - traffic
+     - outputs watched
+     - length
+   * - ``saca_tile``
+     - ``rst_n`` for 4 ``clk`` cycles, ``reg_rst_n`` for 4 ``reg_clk`` cycles, both from the start
+     - one block of 12 symbols (ACGTACGTACGA), one read of register 0x00
+     - ``in_ready``, ``out_valid``, ``out_last`` at ``clk``; ``reg_ack`` at ``reg_clk``
+     - 400 ``clk`` cycles
+   * - ``saca_lane``
+     - ``rst`` for 4 cycles
+     - the same block on the load port, ``drain_ready`` and ``reduce_ready`` high
+     - ``load_ready``, ``drain_valid``, ``drain_last``, ``reduce_valid``, ``reduce_last``,
+       ``order_ready``, ``status_busy``, ``status_error``
+     - 600 cycles
+   * - ``saca_recursion``
+     - ``rst`` for 4 cycles
+     - the reduced string 1 1 0 from lane 1, every ``order_ready`` high
+     - ``reduce_ready``, ``order_valid``, ``order_last`` of every lane
+     - 600 cycles
+
+The partitions' reset is held for 4 cycles because the tile's shortest ``rst_n`` reaches them as a
+``rst`` of that length. The netlists run with the cell models of the scan shift and the
+memories' simulation models.
+
+Flat timing
+~~~~~~~~~~~
+
+``flat_timing.tcl`` reads the netlists of the tile and both partitions and links the tile flat
+with its hierarchy kept, so that every one of the five partition instances is timed through its
+own cells. Each level's parasitics are read once for the tile and once for each instance of a
+partition (``read_spef -path``). The tile's ``func`` or ``shift`` constraints and its driver
+constraints are read as they stand, with their 5% derate. The memories sit inside the partitions,
+so the script sets the partitions' 10% derate on the memories' typical-only views. Each session
+times one mode at one corner: SS Liberty at the slow corner and FF at the fast one, with
+parasitics for the maximum and minimum RC respectively (ASAP7 has one RC set, so both are the
+same). The session fails on a negative setup or hold slack, and on any driver without parasitics that has a load, as
+a level's file that does not match its netlist would leave.
+
+Until the layouts are routed, the check runs on the placed databases: the script first estimates
+each level's parasitics from its placement with the platform's wire values and writes them as
+SPEF, and the clocks are ideal. Once the sign-off command has written every level's routed netlist
+and extracted parasitics (``build/signoff/LEVEL/layout/final.v`` and
+``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``), the check takes those and propagates
+the clocks. Every result line names the parasitics and clocks that it used.
+
+Targets
+~~~~~~~
+
+``check_targets.tcl`` reads one level's database and holds it to these targets:
+
+- The utilization of each partition after placement, counting every cell (buffers and taps of the
+  placement included) and the memories over the core, lies within the floorplan check's tolerance
+  of 3 points around the floorplan's target (46% for the lane, 52% for the recursion partition)
+  and at most at 70%.
+- At most 35% of the standard cells are SLVT (their names end in ``_SL``), at each level and over
+  the whole tile with every partition counted at each of its instances. Taps, fill and decap cells
+  are not counted. The tile takes the partitions' counts from their own runs of the check.
+- No gap of the tile's top-level space is wider than 12 um outside the two named regions, in the
+  base outline and in the second revision. The space is the die less the partitions, the keep-out
+  and the regions. The widest gap equals the side of the largest empty square that fits in that
+  space, which the script finds on the grid of all edges. The second revision removes 0.07 x height
+  at the north and moves the partitions, with the regions around them, south as whole instances by
+  the south channel. The keep-out stays in the south-east corner, and the partitions must end
+  below the new north edge.
+
+The outline's aspect ratio, the keep-out's size and position, the cells and wires inside it, and
+the edges and layers of every pin are held by the floorplan check (``scripts/check_floorplan.tcl``)
+on the same database, so this script leaves them out and says so in its output. The flow's cell
+count after placement also holds each level's own SLVT share.
+
+Results
+~~~~~~~
+
+The checks ran at commit a52158c on the flow's placed outputs then in the build folder (stage
+``3_4_place_detail``; no level is routed yet).
+
+.. list-table:: Results on the placed levels (commit a52158c)
+   :header-rows: 1
+
+   * - check
+     - ``saca_lane``
+     - ``saca_recursion``
+     - ``saca_tile``
+   * - scan shift
+     - FAIL: 6 chains shift correctly, all longer than 1,100 (1,216 and 1,217)
+     - FAIL: 4 chains shift correctly, all longer than 1,100 (1,537 to 1,540)
+     - FAIL: 31 chains shift correctly through the partitions, 28 longer than 1,100 (up to 1,540)
+   * - four-state, RTL
+     - FAIL: ``drain_last`` unknown at 495 of 600 edges, ``reduce_last`` at 261
+     - FAIL: ``order_last[1]`` unknown at 126 of 600 edges from edge 135
+     - FAIL: ``out_last`` unknown at all 400 edges
+   * - four-state, synthesized and placed netlists
+     - FAIL: as the RTL
+     - FAIL: as the RTL
+     - FAIL: ``in_ready`` unknown from edge 11, ``out_valid`` from edge 267, ``out_last`` at all
+       edges
+   * - targets
+     - PASS: utilization 47.4%, SLVT 4.9%
+     - PASS: utilization 53.2%, SLVT 4.4%
+     - PASS: SLVT 3.4% own, 4.8% of 137,643 cells over the tile; widest gap 12.00 um in both
+       revisions
+
+.. list-table:: Flat timing of the placed tile (commit a52158c), estimated parasitics, ideal clocks
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+     - result
+   * - ``func``
+     - SS
+     - 55.2
+     - 0
+     - 29.1
+     - 0
+     - PASS
+   * - ``func``
+     - FF
+     - 290.1
+     - 0
+     - -5.4
+     - -391.4
+     - FAIL
+   * - ``shift``
+     - SS
+     - 446.9
+     - 0
+     - 29.1
+     - 0
+     - PASS
+   * - ``shift``
+     - FF
+     - 791.0
+     - 0
+     - -5.4
+     - -391.4
+     - FAIL
+
+The chains are too long because each level still has the chain count of its first plan (six in a
+lane, four in the recursion partition) for 7,301 and 6,157 flip-flops. The unknown ``last`` flags
+travel in data registers without a reset and are unknown while their ``valid`` is low. In the
+tile's netlists the register port front end has not yet been reset when the core leaves its
+4-cycle reset (the front end's synchronizer needs two ``reg_clk`` edges, 10 ns apart), so the core
+samples an unknown request and its ``lane_enable`` register becomes unknown, which reaches the dispatch's lane choice and ``in_ready``; the RTL hides this because an
+unknown ``if`` condition takes its ``else`` branch. The hold misses at the fast corner are inputs of
+the recursion partition's text memories (``wd_in``), which need about 50 ps of hold and have had no
+hold repair before the clock tree.
+
+Failures on bad inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on inputs broken on purpose, in scratch copies outside the repository.
+
+.. list-table:: Checks seen to fail
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - output
+   * - scan shift
+     - the lane's placed netlist with the ``SI`` pin of ``u_induce.descending``, flip-flop 636 of
+       chain 4, tied to 0
+     - ``chain 4: broken after 635 flip-flops: reaches no scan input and no scan output`` and
+       ``SCAN SHIFT FAIL saca_lane: 1 of 6 chains broken or missing``
+   * - scan shift
+     - the same netlist with that flip-flop's ``SE`` pin tied to 0, which the trace cannot see
+     - ``chain 4: FAIL, 1217 flip-flops, 894 of 1537 bits wrong from bit 0, first known output at
+       cycle 1310``
+   * - four-state simulation
+     - the lane's synthesized netlist with the driver of ``status_busy`` cut from the port
+     - ``status_busy: unknown at 600 of 600 clk edges after reset, first at edge 1`` beside the two
+       outputs above, and ``FOUR STATE FAIL saca_lane: 3 control outputs unknown``
+   * - flat timing
+     - every second net of the first 4,000 removed from the lane's parasitics for instance
+       ``u_lane1``
+     - ``FLAT TIMING FAIL func SS: 1999 loaded drivers without parasitics, such as
+       u_lane1/u_control.length[0]$_DFFE_PP_/QN ...``
+   * - flat timing
+     - the placed design as it stands, at the fast corner
+     - ``FLAT TIMING FAIL func FF: ... hold WNS -5.4 ps, TNS -391.4 ps``
+   * - targets
+     - the tile's database with ``u_recursion`` moved 6 um west
+     - ``FAIL base revision (351.98 x 270.81 um): widest top-level gap outside the named regions
+       18.00 um, in 291.65 0.00 309.65 42.34`` and the same in the second revision
+   * - targets
+     - the lane's database with 9,000 cells swapped to their SLVT twins
+     - ``FAIL SLVT 10291 of 26295 cells, 39.1% (at most 35%)``
+
+Not checked yet
+~~~~~~~~~~~~~~~
+
+No level is routed, so every check above ran on placed data, and flat timing with ideal clocks and
+estimated parasitics. The routed inputs of the flat timing follow the sign-off command's output
+folder, and the scan shift and four-state runs take ``build/LEVEL/final.v`` once the flow writes
+it; neither path has been exercised. The scan shift checks shifting only, not capture. The
+four-state runs cover one short traffic pattern each, with both resets of the tile applied
+together from the start, not each reset alone.
