@@ -27,9 +27,9 @@ lane's ``order_`` port, smallest suffix first.
 Ports and arbiter
 ~~~~~~~~~~~~~~~~~
 
-Every output port comes from a register of a slice: ``reduce_ready``, ``order_valid``,
-``order_data`` and ``order_last``. ``reduce_data``, ``reduce_last`` and the ``order_ready`` inputs
-pass a few gates to the slice registers. A slice holds two transfers, so it takes one a cycle while
+Every output port (``reduce_ready``, ``order_valid``, ``order_data`` and ``order_last``) comes
+from a register of a slice. The inputs ``reduce_valid``, ``reduce_data``, ``reduce_last`` and
+``order_ready`` pass a few gates to the slice registers. A slice holds two transfers, so it takes one a cycle while
 its reader keeps up and its ready falls one cycle after its reader stops. ``rst`` is registered
 once at the boundary and resets every control register of the partition.
 
@@ -48,12 +48,13 @@ Engine
 
 An engine receives a reduced string of m0 names, each between 0 and 511, as (index, name) pairs in
 any order. The string ends with an implicit sentinel smaller than every name. Level 0 is that
-string. Each level runs two rounds of induced sorting: the first sorts its LMS substrings, which
+string. Each level runs two rounds of induced sorting. The first sorts its LMS substrings, which
 are then named. When two of them share a name, the string of names in text order is the next level,
 sorted by the same steps, and its order places the final seeds of this level. When every name is
 unique, the first round's order of the LMS suffixes places them directly. The second round gives the
 level's suffix array. A level of m positions has at most m/2 LMS positions, so a string of 512 names
-has at most nine levels.
+has at most nine levels. The answer is defined when the m transfers carry each index from 0 to
+m - 1 once. Otherwise the engine still sends m indices, in an order that is not specified.
 
 .. list-table:: Units of the engine
    :header-rows: 1
@@ -405,7 +406,7 @@ deeper level, is not met. The four induce scans of each level are bound by the t
 banks, which give a scan about 0.75 m cycles before flushes, and each flush costs about eight
 cycles. Of the 4,308 cycles of the English-like string, level 0 takes about 2,320 (1,140 in its four
 scans), level 1 about 1,170 with its build, the receive and the output 685, and the changes of phase
-the rest. A reduced string of
+the rest, as the engine's phase register shows in a simulation of the budget run. A reduced string of
 a typical genomic block, with no deeper level, takes about the budget.
 
 Testbench
