@@ -337,6 +337,10 @@ The register port front end handles a reset of either domain alone:
   after the reset. A core answer to an abandoned access is never taken as the answer to a later one:
   after ``reg_rst_n``, the front end waits until the core has dropped its answer before it passes on
   the next request.
+- The core side takes no request while ``reg_rst_n`` is low, which it sees through a synchronizer
+  of its own. A front end whose registers have not yet been reset, as after power-up with both
+  resets asserted together, therefore cannot start an access in the core, and the core's registers
+  hold their reset values until the first access after both resets.
 - During a core reset the front end keeps the request pending and ``reg_ack`` stays low. A request
   that the core had not carried out when its reset took effect is carried out after the core reset
   has been released, on the registers' reset values. A request that the core carried out before its

@@ -19,7 +19,7 @@ package saca_pkg;
   localparam int ENTRY_VALID_BIT = 31;
 
   // scan chains per level
-  localparam int LANE_SCAN_CHAINS = 6;
+  localparam int LANE_SCAN_CHAINS = 8;
   localparam int RECURSION_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = 3;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + RECURSION_SCAN_CHAINS + TOP_SCAN_CHAINS;
