@@ -447,6 +447,14 @@ so every simulator sees the same ones.
    * - ``+test=exhaustive``
      - every string of up to ten names over three values, 88,572 strings (38 s in Verilator)
 
+The step checker (``tb/recursion/saca_engine_step_check.sv``), bound into each engine in a second
+build of the bench, follows every induce scan with the sequential algorithm. It keeps a copy of the
+suffix-array space that takes each write when the bucket stage resolves it, and checks that the
+steps reach the bucket stage in scan order, that each takes the value the sequential algorithm reads
+in its slot, and that no slot the sequential algorithm steps on is passed over. ``run.sh`` runs the
+directed, random and contention runs with it as well (``-c`` for others). On the exhaustive run it
+follows 1.87 million steps of the two engines without a difference.
+
 A run also fails when the engine is more than about 5% slower than measured: 4,520 cycles for the
 budget string and 2,910 for the genomic string, and for the whole directed, workload and exhaustive
 runs the limits below.
