@@ -41,7 +41,8 @@ top's logic and a partition starts and ends at a flip-flop, and every route long
    * - ``u_register_core``
      - ``saca_register_core``
      - beside the dispatch region
-     - core side of the register port, registers and counters
+     - core side of the register port, registers and counters, ``reg_rst_n`` synchronizer of the
+       core
 
 The dispatch and egress logic are separate modules so that the flow places them in their named
 regions by hierarchy. Every buffer on the data path is a two-entry skid buffer
@@ -191,6 +192,10 @@ two synchronizer stages before the other side uses them (a qualified crossing).
      - ``clk``
      - ``u_register_front.u_answer_sync``
      - level, two-stage synchronizer
+   * - ``reg_rst_n``
+     - pin
+     - ``u_register_core.u_front_reset_sync``
+     - level, two-stage synchronizer
    * - ``request_write``, ``request_address``, ``request_data``
      - ``reg_clk``
      - core registers and read multiplexer
@@ -225,7 +230,8 @@ The front end has three states, kept in the request and acknowledge registers.
      - ``reg_req`` is low: ``reg_ack`` and ``reg_rdata`` return to zero
 
 The core makes the access at the first ``clk`` edge at which the synchronized request is high, its
-answer is low and the core is out of reset. At that edge it writes the register, loads the read data
+answer is low, the core is out of reset and its own synchronized copy of ``reg_rst_n`` is high. At
+that edge it writes the register, loads the read data
 and raises the answer. The answer falls when the synchronized request falls. It has no reset, so an
 access made just before a core reset is still answered, with its own data, while the core is in
 reset. An access is never made at an edge at which the core's registers are being reset, so a request
@@ -237,6 +243,14 @@ by the synchronized ``reg_rst_n`` from its second edge on. The front end leaves 
 synchronized answer is low, so an answer to an abandoned access is never taken for a new one. With
 the specified clocks and minimum reset length the core has dropped such an answer before the front
 end leaves reset. The wait matters only when ``reg_clk`` runs faster than ``clk``.
+
+The core takes no request while ``reg_rst_n`` is low, because the front end's request register is
+reset only from the third ``reg_clk`` edge of its reset. When both resets are asserted together from
+an unknown state, the core leaves reset about 8 ns in and would otherwise take the request of a front
+end that is still unreset, up to 20 ns in. The core therefore passes the ``reg_rst_n`` pin through a
+``saca_sync`` of its own (``u_front_reset_sync``) and gates its access with the output. That output
+rises two ``clk`` edges after the release, well before the front end can raise a request at the third
+``reg_clk`` edge after it.
 
 .. list-table:: Sources of the read-only registers
    :header-rows: 1
@@ -270,7 +284,8 @@ Reset distribution
 mask on ``in_ready`` and ``out_valid``, the synchronous reset of the top's core logic, and one
 register per partition that drives the partition's ``rst``. Each partition registers ``rst`` once more
 at its boundary. ``reg_rst_n`` passes its own ``saca_reset_sync`` in the front end, whose output masks
-``reg_ack`` and ``reg_rdata`` and resets the front end. Every mask is an AND of two registers of the
+``reg_ack`` and ``reg_rdata`` and resets the front end, and a ``saca_sync`` in the register core, whose
+output holds off the core's accesses. Every mask is an AND of two registers of the
 same clock, so the port outputs change only just after a clock edge.
 
 .. list-table:: Edges of a core reset (E1 is the first ``clk`` edge at which ``rst_n`` is low)

@@ -3,6 +3,7 @@ module saca_register_core
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reg_rst_n,
 
   // crossing from the front end
   input  logic             request,
@@ -45,6 +46,7 @@ module saca_register_core
   localparam logic [31:0] CONFIG_VALUE = {24'd0, 4'(RECURSION_ENGINES), 4'(LANES)};
 
   logic             request_seen;
+  logic             front_running;
   logic             access;
   logic             write_access;
   logic             clear;
@@ -67,9 +69,19 @@ module saca_register_core
     .sync_out (request_seen)
   );
 
+  // the front end's registers may not be reset yet while reg_rst_n is low, as after power-up, so
+  // its request is taken only once the core has seen the pin high through a synchronizer of its own
+  saca_sync #(
+    .WIDTH (1)
+  ) u_front_reset_sync (
+    .clk      (clk),
+    .async_in (reg_rst_n),
+    .sync_out (front_running)
+  );
+
   // access: the held request fields are stable while request_seen is high, and no access is made
   // at an edge where the registers are being reset
-  assign access = request_seen && !answer && !reset;
+  assign access = request_seen && front_running && !answer && !reset;
   assign write_access = access && request_write;
   assign clear = write_access && request_address == CLEAR_ADDRESS;
 

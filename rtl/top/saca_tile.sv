@@ -259,6 +259,7 @@ module saca_tile
   saca_register_core u_register_core (
     .clk             (clk),
     .reset           (reset),
+    .reg_rst_n       (reg_rst_n),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
