@@ -145,6 +145,40 @@ standard cells without taps.
      - 76,615
      - 4,618
 
+   * - R7
+     - 7403073
+     - ``saca_lane``
+     - detailed placement, CI
+     - 57.1
+     - 0
+     -
+     - 0.10
+     -
+     - 7,208
+     - 26,299
+   * - R7
+     - 7403073
+     - ``saca_recursion``
+     - detailed placement, CI
+     - 59.6
+     - 0
+     -
+     - 0.10
+     -
+     - 7,836
+     - 27,854
+   * - R7
+     - 7403073
+     - ``saca_tile``
+     - detailed placement, CI
+     - 110.2
+     - 0
+     -
+     - 0.10
+     -
+     - 76,383
+     - 4,687
+
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in the
 shared working tree, whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
 
@@ -158,3 +192,4 @@ Records
 - ``R4.rst``: outlines that drift as the RTL grows, and outlines derived at every run.
 - ``R5.rst``: all three levels placed, the worst paths, and CI time.
 - ``R6.rst``: each CI check seen to fail on a bad input.
+- ``R7.rst``: CI from a fresh clone as CI runs it, with every level placed.
