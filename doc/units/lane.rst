@@ -53,7 +53,9 @@ the previous one drains, because the drain uses only the suffix-array banks.
 Every output port comes from a register. ``load_data``, ``load_keep`` and ``load_last`` go straight
 into the beat queue, ``order_data`` into a rank register, and the ready inputs pass a few gates to
 the queue registers. ``rst`` is registered once at the boundary and resets the control registers of
-every unit. The scan ports are declared, ``scan_out`` is driven 0, and ``scan_en`` reaches only the
+every unit, the output registers of the valid, ready, status and last flags included. ``drain_last``
+and ``reduce_last`` are loaded only together with a beat, so they are low whenever their valid is
+low. The scan ports are declared, ``scan_out`` is driven 0, and ``scan_en`` reaches only the
 test enables of the bucket file's clock gates.
 
 Memories

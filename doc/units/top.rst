@@ -116,14 +116,15 @@ output buffer's ready register, gated by the open block and the source, so ``dra
 from flip-flops and falls in the cycle after the ``drain_last`` beat has been taken. The next block
 is opened in the following cycle.
 
-The west merge in the spine channel is a skid buffer whose input is the lane named by the last
-start command. It drives ``drain_ready`` of lanes 0 and 1 and closes its block when it takes the
+The west merge in the spine channel is a skid buffer whose input is the lane named by the last start
+command. It drives ``drain_ready`` of lanes 0 and 1 and closes its block when it takes the
 ``drain_last`` beat. The output buffer in the egress region takes beats from the west merge or from
 lanes 2 and 3, and its head registers are ``out_data`` and ``out_last``. ``out_valid`` is the head's
-valid register, masked by the synchronized core reset. Inside a block the egress runs at one beat a
-cycle. Between blocks the output buffer loses one cycle, and the first beat of a block of lane 0 or
-1 can reach it three cycles after the block opens, because the start command and the beat each
-cross the channel.
+valid register, masked by the synchronized core reset. The ``out_last`` register has a synchronous
+reset and is loaded only with a beat, so it is low from the reset until the first beat. Inside a
+block the egress runs at one beat a cycle. Between blocks the output buffer loses one cycle, and the
+first beat of a block of lane 0 or 1 can reach it three cycles after the block opens, because the
+start command and the beat each cross the channel.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

@@ -142,9 +142,21 @@ module saca_lane_drain
       queue[queue_tail] <= pushed;
     if (refill) begin
       if (queue_count != 3'd0)
-        {drain_last, drain_data} <= queue[queue_head];
+        drain_data <= queue[queue_head][63:0];
       else
-        {drain_last, drain_data} <= pushed;
+        drain_data <= pushed[63:0];
+    end
+  end
+
+  // the last flag is low whenever drain_valid is
+  always_ff @(posedge clk) begin
+    if (rst)
+      drain_last <= 1'b0;
+    else if (refill) begin
+      if (queue_count != 3'd0)
+        drain_last <= queue[queue_head][64];
+      else
+        drain_last <= push & raw_last;
     end
   end
 

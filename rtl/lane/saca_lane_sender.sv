@@ -24,6 +24,7 @@ module saca_lane_sender
   logic [9:0]  sent;
   logic        push;
   logic        pop;
+  logic        pushed_last;
   logic [18:0] pushed_pair;
   logic [8:0]  index;
 
@@ -31,11 +32,13 @@ module saca_lane_sender
   assign push = stream_valid & stream_ready;
   assign pop = reduce_valid & reduce_ready;
   assign index = 9'(lms_count - 10'd1 - {1'b0, stream_entry[SLOT_RANK_LSB +: 9]});
-  assign pushed_pair = {sent + 10'd1 == lms_count, index, stream_entry[SLOT_NAME_LSB +: 9]};
+  assign pushed_last = sent + 10'd1 == lms_count;
+  assign pushed_pair = {pushed_last, index, stream_entry[SLOT_NAME_LSB +: 9]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reduce_valid <= 1'b0;
+      reduce_last <= 1'b0;
       held_valid <= 1'b0;
       sent <= 10'd0;
       done <= 1'b0;
@@ -55,7 +58,8 @@ module saca_lane_sender
         end
         else begin
           reduce_valid <= push;
-          {reduce_last, reduce_data} <= pushed_pair;
+          reduce_last <= push & pushed_last;
+          reduce_data <= pushed_pair[17:0];
         end
       end
       else if (push) begin

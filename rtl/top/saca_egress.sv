@@ -113,7 +113,8 @@ module saca_egress
 
   // output buffer
   saca_skid_buffer #(
-    .WIDTH (65)
+    .WIDTH (65),
+    .FLAGS ({1'b1, 64'd0})
   ) u_buffer (
     .clk       (clk),
     .reset     (reset),

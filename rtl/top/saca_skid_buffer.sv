@@ -1,5 +1,6 @@
 module saca_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int               WIDTH = 8,
+  parameter logic [WIDTH-1:0] FLAGS = '0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -35,11 +36,16 @@ module saca_skid_buffer #(
       out_valid <= skid_valid || push;
   end
 
+  // flag bits of the head are reset, so a flag such as the last beat's reads low until the first beat
   always_ff @(posedge clk) begin
-    if (head_free && skid_valid)
-      out_data <= skid_data;
-    else if (head_free && push)
-      out_data <= in_data;
+    for (int i = 0; i < WIDTH; i++) begin
+      if (reset && FLAGS[i])
+        out_data[i] <= 1'b0;
+      else if (head_free && skid_valid)
+        out_data[i] <= skid_data[i];
+      else if (head_free && push)
+        out_data[i] <= in_data[i];
+    end
   end
 
   // skid
