@@ -1,8 +1,8 @@
 R2: the first lane from its RTL
 ===============================
 
-The first lane RTL ran in the shared working tree on commit f635ea2, so its lane sources held edits
-that were not yet committed, and the run cannot be repeated exactly. Synthesis gave 21,895 cells,
+The first lane RTL ran in a working tree on commit f635ea2 whose lane sources held edits that were
+not yet committed, so the run cannot be repeated exactly. Synthesis gave 21,895 cells,
 6,299 of them flip-flops. Three things followed.
 
 Outline

@@ -144,7 +144,6 @@ standard cells without taps.
      -
      - 76,615
      - 4,618
-
    * - R7
      - 7403073
      - ``saca_lane``
@@ -179,8 +178,8 @@ standard cells without taps.
      - 76,383
      - 4,687
 
-The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in the
-shared working tree, whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
+The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
+working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
 
 Records
 -------
