@@ -269,7 +269,7 @@ Phases
      - table
      - bucket ends or starts loaded into the pointers, four a cycle, or two a cycle for a deeper
        level whose starts did not fit in the counts memory
-     - K/4 + 6
+     - K/4 + 6, or hidden behind the L scan (see below)
    * - seed (first round)
      - seed, bucket
      - LMS positions placed at the bucket tails, one a cycle, in text order
@@ -306,6 +306,12 @@ Phases
 A level's phases run in this order: tails, seed, heads, first L scan, tails, first S scan, naming,
 then either build and the next level followed by the map, or nothing, and then tails, place, heads,
 final L scan, tails and final S scan. Level 0 starts with receive and pack and ends with output.
+
+A level with at most 256 names whose bucket starts are in the counts memory keeps its heads in
+pointer slots 0 to 255 and its tails in slots 256 to 511. The tails for each S scan are then
+reloaded behind the L scan before it, one word at a time and only in cycles in which the L scan
+leaves the pointer file's write port free, and the tails phase before the S scan is left out. The
+seeds, the placement and the S scans use the upper half, the L scans the lower.
 
 Induce pipeline
 ~~~~~~~~~~~~~~~
@@ -394,18 +400,18 @@ Cycle counts
      - 338
      - 134
      - 1 (120 positions, 119 names)
-     - 4,308
+     - 4,206
    * - reduced string of a typical genomic block
      - 289
      - 151
      - 0
-     - 2,768
+     - 2,680
 
 The budget of the specification's plan, 2,700 cycles for a string of about 340 names with one
 deeper level, is not met. The four induce scans of each level are bound by the two single-port
 banks, which give a scan about 0.75 m cycles before flushes, and each flush costs about eight
-cycles. Of the 4,308 cycles of the English-like string, level 0 takes about 2,320 (1,140 in its four
-scans), level 1 about 1,170 with its build, the receive and the output 685, and the changes of phase
+cycles. Of the 4,206 cycles of the English-like string, level 0 takes about 2,240 (1,140 in its four
+scans), level 1 about 1,150 with its build, the receive and the output 685, and the changes of phase
 the rest, as the engine's phase register shows in a simulation of the budget run. A reduced string of
 a typical genomic block, with no deeper level, takes about the budget.
 
@@ -455,8 +461,8 @@ in its slot, and that no slot the sequential algorithm steps on is passed over. 
 directed, random and contention runs with it as well (``-c`` for others). On the exhaustive run it
 follows 1.87 million steps of the two engines without a difference.
 
-A run also fails when the engine is more than about 5% slower than measured: 4,520 cycles for the
-budget string and 2,910 for the genomic string, and for the whole directed, workload and exhaustive
+A run also fails when the engine is more than about 5% slower than measured: 4,420 cycles for the
+budget string and 2,820 for the genomic string, and for the whole directed, workload and exhaustive
 runs the limits below.
 
 .. list-table:: Cycle limits of whole runs
@@ -467,15 +473,15 @@ runs the limits below.
      - 2 engines
      - 3 engines
    * - ``+test=directed``
-     - 80,900
-     - 41,500
-     - 27,900
+     - 80,400
+     - 41,100
+     - 27,600
    * - ``+test=workload``
-     - 74,500
-     - 38,200
-     - 26,500
+     - 72,300
+     - 37,100
+     - 25,800
    * - ``+test=exhaustive``
-     - 32.4 million
-     - 16.2 million
-     - 10.8 million
+     - 31.2 million
+     - 15.6 million
+     - 10.4 million
 

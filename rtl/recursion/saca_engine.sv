@@ -43,6 +43,9 @@ module saca_engine
   logic                    child_text_in_counts;
   logic [6:0]              child_text_word_base;
   logic                    packed_text;
+  logic                    dual_tables;
+  logic                    table_behind;
+  logic                    pointer_upper;
   logic [63:0]             text_word_q;
   logic                    unit_text_read;
   logic [6:0]              unit_text_address;
@@ -224,6 +227,7 @@ module saca_engine
     .text_word_base       (text_word_base),
     .child_text_in_counts (child_text_in_counts),
     .child_text_word_base (child_text_word_base),
+    .dual_tables          (dual_tables),
     .receive_busy         (receive_busy),
     .receive_length       (receive_length),
     .receive_bucket_count (receive_bucket_count),
@@ -279,12 +283,18 @@ module saca_engine
     .text_write_data    (pack_text_write_data)
   );
 
+  // The reload of the tails runs behind the L scan when the level has both
+  // tables at once.
+  assign table_behind = dual_tables && ((phase == PHASE_FIRST_L) || (phase == PHASE_FINAL_L));
+  assign pointer_upper = dual_tables && ((phase == PHASE_SEED) || (phase == PHASE_PLACE)
+                                         || (phase == PHASE_FIRST_S) || (phase == PHASE_FINAL_S));
+
   always_comb begin
     case (phase)
       PHASE_PACK:                                                 table_command = TABLE_PREFIX;
       PHASE_FIRST_HEADS, PHASE_FINAL_HEADS:                       table_command = TABLE_HEADS;
       PHASE_FIRST_TAILS, PHASE_FIRST_TAILS_S, PHASE_FINAL_TAILS,
-      PHASE_FINAL_TAILS_S:                                        table_command = TABLE_TAILS;
+      PHASE_FINAL_TAILS_S, PHASE_FIRST_L, PHASE_FINAL_L:          table_command = TABLE_TAILS;
       default:                                                    table_command = TABLE_CLEAR;
     endcase
   end
@@ -292,9 +302,11 @@ module saca_engine
   saca_engine_table u_table (
     .clk               (clk),
     .rst               (rst),
-    .start             (phase_start && (table_phase || (phase == PHASE_PACK) || (phase == PHASE_CLEAR)
-                                        || (phase == PHASE_OUTPUT))),
+    .start             (phase_start && (table_phase || table_behind || (phase == PHASE_PACK)
+                                        || (phase == PHASE_CLEAR) || (phase == PHASE_OUTPUT))),
     .command           (table_command),
+    .background        (table_behind),
+    .upper_half        (dual_tables && (table_command == TABLE_TAILS)),
     .level_zero        (level_zero),
     .text_base         (text_base),
     .table_base        (table_base),
@@ -315,7 +327,9 @@ module saca_engine
     .rf_q              (rf_q),
     .rf_write_enable   (table_rf_write_enable),
     .rf_write_address  (table_rf_write_address),
-    .rf_write_data     (table_rf_write_data)
+    .rf_write_data     (table_rf_write_data),
+    .counts_taken      (text_in_counts && unit_text_read),
+    .rf_write_taken    (bucket_rf_write_enable)
   );
 
   saca_engine_seed u_seed (
@@ -432,6 +446,7 @@ module saca_engine
                        || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S)),
     .chain_enable     (packed_text && ((phase == PHASE_FIRST_L) || (phase == PHASE_FIRST_S)
                                        || (phase == PHASE_FINAL_L) || (phase == PHASE_FINAL_S))),
+    .pointer_upper    (pointer_upper),
     .scan_backward    (induce_mode != SCAN_L),
     .fetch_reach      (fetch_reach),
     .step_valid       (step_valid),
@@ -666,7 +681,8 @@ module saca_engine
       rf_write_mask = name_rf_write_mask;
       rf_write_data = name_rf_write_data;
     end
-    else if (table_phase || (phase == PHASE_CLEAR) || (phase == PHASE_OUTPUT)) begin
+    else if (table_phase || (phase == PHASE_CLEAR) || (phase == PHASE_OUTPUT)
+             || (table_behind && !bucket_rf_write_enable)) begin
       rf_write_enable = table_rf_write_enable;
       rf_write_address = table_rf_write_address;
       rf_write_mask = '1;

@@ -6,6 +6,7 @@ module saca_engine_bucket
   input  logic [ROUND_BITS-1:0]       round,
   input  logic                        hazard_enable,
   input  logic                        chain_enable,
+  input  logic                        pointer_upper,
   input  logic                        scan_backward,
   input  logic signed [SLOT_BITS-1:0] fetch_reach,
 
@@ -157,7 +158,7 @@ module saca_engine_bucket
   end
 
   assign rf_read_enable = (step_valid || inject_valid) && (entry.op != BUCKET_NONE);
-  assign rf_read_address = entry.bucket[8:2];
+  assign rf_read_address = {entry.bucket[8] | pointer_upper, entry.bucket[7:2]};
 
   always_ff @(posedge clk) begin
     read <= entry;
@@ -218,7 +219,7 @@ module saca_engine_bucket
   end
 
   assign rf_write_enable = update_touches;
-  assign rf_write_address = update.bucket[8:2];
+  assign rf_write_address = {update.bucket[8] | pointer_upper, update.bucket[7:2]};
   assign rf_write_mask = 64'hFFFF << (16*update.bucket[1:0]);
   assign rf_write_data = {4{{(16-POINTER_BITS){1'b0}}, pointer_next}};
 

@@ -28,6 +28,7 @@ module saca_engine_control
   output logic [6:0]              text_word_base,
   output logic                    child_text_in_counts,
   output logic [6:0]              child_text_word_base,
+  output logic                    dual_tables,
 
   // units
   input  logic                    receive_busy,
@@ -73,13 +74,19 @@ module saca_engine_control
       PHASE_NAME:         units_busy = name_busy;
       PHASE_BUILD:        units_busy = build_busy;
       PHASE_OUTPUT:       units_busy = output_busy || table_busy;
-      PHASE_FIRST_L, PHASE_FIRST_S, PHASE_MAP, PHASE_PLACE, PHASE_FINAL_L, PHASE_FINAL_S:
+      PHASE_FIRST_L, PHASE_FINAL_L:
+                          units_busy = induce_busy || (dual_tables && table_busy);
+      PHASE_FIRST_S, PHASE_MAP, PHASE_PLACE, PHASE_FINAL_S:
                           units_busy = induce_busy;
       default:            units_busy = table_busy;
     endcase
   end
 
   assign phase_done = !phase_start && !units_busy && (phase != PHASE_FREE);
+
+  // With at most 256 buckets the heads and the tails sit in the two halves of
+  // the pointer file, and the tails are reloaded behind the L scan.
+  assign dual_tables = table_stored && (bucket_count <= POINTER_BITS'(256));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,7 +110,7 @@ module saca_engine_control
           PHASE_FIRST_TAILS:   phase <= PHASE_SEED;
           PHASE_SEED:          phase <= PHASE_FIRST_HEADS;
           PHASE_FIRST_HEADS:   phase <= PHASE_FIRST_L;
-          PHASE_FIRST_L:       phase <= PHASE_FIRST_TAILS_S;
+          PHASE_FIRST_L:       phase <= dual_tables ? PHASE_FIRST_S : PHASE_FIRST_TAILS_S;
           PHASE_FIRST_TAILS_S: phase <= PHASE_FIRST_S;
           PHASE_FIRST_S:       phase <= PHASE_NAME;
           PHASE_NAME:          phase <= (name_count < name_lms_count) ? PHASE_BUILD : PHASE_FINAL_TAILS;
@@ -112,7 +119,7 @@ module saca_engine_control
           PHASE_FINAL_TAILS:   phase <= PHASE_PLACE;
           PHASE_PLACE:         phase <= PHASE_FINAL_HEADS;
           PHASE_FINAL_HEADS:   phase <= PHASE_FINAL_L;
-          PHASE_FINAL_L:       phase <= PHASE_FINAL_TAILS_S;
+          PHASE_FINAL_L:       phase <= dual_tables ? PHASE_FINAL_S : PHASE_FINAL_TAILS_S;
           PHASE_FINAL_TAILS_S: phase <= PHASE_FINAL_S;
           PHASE_FINAL_S:       phase <= (level == '0) ? PHASE_OUTPUT : PHASE_MAP;
           default:             begin phase <= PHASE_FREE; phase_start <= 1'b0; end

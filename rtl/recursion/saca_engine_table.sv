@@ -5,6 +5,8 @@ module saca_engine_table
   input  logic                    rst,
   input  logic                    start,
   input  table_cmd_t              command,
+  input  logic                    background,
+  input  logic                    upper_half,
   input  logic                    level_zero,
   input  logic [POS_BITS-1:0]     text_base,
   input  logic [6:0]              table_base,
@@ -31,7 +33,11 @@ module saca_engine_table
   input  logic [63:0]             rf_q,
   output logic                    rf_write_enable,
   output logic [6:0]              rf_write_address,
-  output logic [63:0]             rf_write_data
+  output logic [63:0]             rf_write_data,
+
+  // the counts port and the pointer file's write port taken by a scan this cycle
+  input  logic                    counts_taken,
+  input  logic                    rf_write_taken
 );
 
   table_cmd_t command_held;
@@ -58,6 +64,15 @@ module saca_engine_table
   logic [POINTER_BITS-1:0] history [8];
   logic [POINTER_BITS-1:0] history_next [8];
   logic [8:0]              arrival_for_word;
+
+  // In the background of a scan, one word is read at a time and waits in a
+  // register until the scan leaves the pointer file's write port free.
+  logic                    background_held;
+  logic                    upper_half_held;
+  logic                    pending_valid;
+  logic [6:0]              pending_address;
+  logic [63:0]             pending_data;
+  logic [63:0]             word_data;
   logic                    word_due;
   logic [POINTER_BITS-1:0] slot_value [4];
   logic [POINTER_BITS:0]   slot_index [4];
@@ -67,6 +82,8 @@ module saca_engine_table
     if (start) begin
       pair_source <= !level_zero && !table_stored && (command != TABLE_PREFIX);
       shifted <= (command == TABLE_TAILS);
+      background_held <= background;
+      upper_half_held <= upper_half;
     end
   end
 
@@ -92,7 +109,9 @@ module saca_engine_table
       arrival_total = {1'b0, word_total} + shifted;
   end
 
-  assign issue = busy && (command_held != TABLE_CLEAR) && (issue_index < arrival_total);
+  assign issue = busy && (command_held != TABLE_CLEAR) && (issue_index < arrival_total)
+                 && (!background_held || ((read_pipe == '0) && (!pending_valid || !rf_write_taken)
+                                          && !counts_taken));
   assign arrival = read_pipe[1];
 
   always_ff @(posedge clk) begin
@@ -104,7 +123,7 @@ module saca_engine_table
       read_pipe <= {read_pipe[0], issue};
       if (start)
         busy <= 1'b1;
-      else if (word_index == word_total)
+      else if ((word_index == word_total) && !pending_valid)
         busy <= 1'b0;
     end
   end
@@ -207,19 +226,42 @@ module saca_engine_table
     end
   end
 
-  assign rf_write_enable = busy && ((command_held == TABLE_CLEAR) || word_due);
-  assign rf_write_address = word_index[6:0];
-
   always_comb begin
     for (int s = 0; s < 4; s++)
-      rf_write_data[16*s +: 16] = (command_held == TABLE_CLEAR) ? 16'd0
-                                  : {{(16-POINTER_BITS){1'b0}}, slot_value[s]};
+      word_data[16*s +: 16] = (command_held == TABLE_CLEAR) ? 16'd0
+                              : {{(16-POINTER_BITS){1'b0}}, slot_value[s]};
+  end
+
+  always_comb begin
+    if (background_held) begin
+      rf_write_enable = pending_valid && !rf_write_taken;
+      rf_write_address = pending_address;
+      rf_write_data = pending_data;
+    end
+    else begin
+      rf_write_enable = busy && ((command_held == TABLE_CLEAR) || word_due);
+      rf_write_address = {upper_half_held, word_index[5:0]} | word_index[6:0];
+      rf_write_data = word_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      pending_valid <= 1'b0;
+    else if (background_held && word_due)
+      pending_valid <= 1'b1;
+    else if (rf_write_enable)
+      pending_valid <= 1'b0;
+    if (word_due) begin
+      pending_address <= {upper_half_held, word_index[5:0]} | word_index[6:0];
+      pending_data <= word_data;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (start)
       word_index <= '0;
-    else if (rf_write_enable || (sum_valid && busy))
+    else if ((busy && ((command_held == TABLE_CLEAR) || word_due)) || (sum_valid && busy))
       word_index <= word_index + 1'b1;
   end
 

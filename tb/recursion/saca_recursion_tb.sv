@@ -47,14 +47,14 @@ module saca_recursion_tb;
   // Cycle limits, about 5% above the measured figures for one to three
   // engines, so that a change that slows the engine down fails a run as a
   // wrong result does.
-  localparam longint BUDGET_STRING_CYCLES = 4520;
-  localparam longint GENOMIC_STRING_CYCLES = 2910;
-  localparam longint DIRECTED_CYCLES = (RECURSION_ENGINES == 1) ? 80900
-                                     : (RECURSION_ENGINES == 2) ? 41500 : 27900;
-  localparam longint WORKLOAD_CYCLES = (RECURSION_ENGINES == 1) ? 74500
-                                     : (RECURSION_ENGINES == 2) ? 38200 : 26500;
-  localparam longint EXHAUSTIVE_CYCLES = (RECURSION_ENGINES == 1) ? 32400000
-                                       : (RECURSION_ENGINES == 2) ? 16200000 : 10800000;
+  localparam longint BUDGET_STRING_CYCLES = 4420;
+  localparam longint GENOMIC_STRING_CYCLES = 2820;
+  localparam longint DIRECTED_CYCLES = (RECURSION_ENGINES == 1) ? 80400
+                                     : (RECURSION_ENGINES == 2) ? 41100 : 27600;
+  localparam longint WORKLOAD_CYCLES = (RECURSION_ENGINES == 1) ? 72300
+                                     : (RECURSION_ENGINES == 2) ? 37100 : 25800;
+  localparam longint EXHAUSTIVE_CYCLES = (RECURSION_ENGINES == 1) ? 31200000
+                                       : (RECURSION_ENGINES == 2) ? 15600000 : 10400000;
 
   // bookkeeping
   longint cycle = 0;
