@@ -253,7 +253,9 @@ a write to it, or to a read-only register, has no effect. Counters wrap.
      - read
      - 0x00000000 after the lanes have left reset
      - bits 3:0 lane busy, bits 7:4 lane error, bit 8 ingest inside a block, bit 9 egress inside a
-       block, bits 19:16 blocks waiting for egress
+       block, bits 19:16 blocks waiting for egress, bits 23:20 lane holds a block (from the first
+       beat of a block the lane takes in until the last beat of the last block it holds has left
+       the lane)
    * - 0x04
      - ``BLOCKS_IN``
      - read

@@ -55,8 +55,11 @@ into the beat queue, ``order_data`` into a rank register, and the ready inputs p
 the queue registers. ``rst`` is registered once at the boundary and resets the control registers of
 every unit, the output registers of the valid, ready, status and last flags included. ``drain_last``
 and ``reduce_last`` are loaded only together with a beat, so they are low whenever their valid is
-low. The scan ports are declared, ``scan_out`` is driven 0, and ``scan_en`` reaches only the
-test enables of the bucket file's clock gates.
+low. ``status_busy`` is high from the first ``load_`` beat of a block until the last ``drain_`` beat
+of the last block that the lane holds has been taken, one cycle late. The clearing of the slots
+after a reset does not count, because the lane then holds no block. The scan ports are declared,
+``scan_out`` is driven 0, and ``scan_en`` reaches only the test enables of the bucket file's clock
+gates.
 
 Memories
 ~~~~~~~~

@@ -157,7 +157,7 @@ at the boundary of lanes 1 and 2, which splits every longer route into two of le
    * - egress events to the dispatch and register core
      - about 270 um
      - west merge (``out_last`` taken, egress inside a block, lane busy)
-   * - ``status_error`` of lanes 2 and 3 to the register core
+   * - ``status_error`` and ``status_busy`` of lanes 2 and 3 to the register core
      - 170 to 260 um
      - dispatch channel stage
    * - ``reduce_`` and ``order_``
@@ -270,13 +270,17 @@ rises two ``clk`` edges after the release, well before the front end can raise a
      - blocks whose ``in_last`` beat has been taken in and whose ``out_last`` beat has not been
        taken, counted from the same events as ``BLOCKS_IN`` and ``BLOCKS_OUT`` and cleared only by
        the core reset
+   * - ``STATUS`` bits 23:20
+     - ``status_busy`` of each lane, registered (lanes 2 and 3 through the dispatch channel stage)
    * - ``BLOCKS_IN``, ``SYMBOLS_IN``, ``TRUNCATED``, ``EMPTY``
      - ingest events, one cycle after the port plus one for the event register
    * - ``BLOCKS_OUT``
      - ``out_last`` taken, through the west merge
 
-The lanes' ``status_busy`` outputs are not used, because the order queue gives the busy time at the
-ports exactly, including the beats that wait in the top's buffers.
+Bits 3:0 come from the order queue, which gives the busy time at the tile's ports exactly, including
+the beats that wait in the top's buffers. Bits 23:20 give the time inside each lane instead, from its
+first ``load_`` beat until the last ``drain_`` beat of its last block has left it. The two differ
+while beats wait in the top's buffers on their way in or out.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~

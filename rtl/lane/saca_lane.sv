@@ -155,6 +155,7 @@ module saca_lane
   logic            drain_truncated;
   logic            drain_owns_banks;
   logic            drain_busy;
+  logic            drain_holding;
   logic [3:0]      drain_bank_enable;
   logic [3:0]      drain_bank_write;
   logic [3:0][7:0] drain_bank_address;
@@ -469,6 +470,7 @@ module saca_lane
     .truncated      (drain_truncated),
     .owns_banks     (drain_owns_banks),
     .busy           (drain_busy),
+    .holding        (drain_holding),
     .bank_enable    (drain_bank_enable),
     .bank_write     (drain_bank_write),
     .bank_address   (drain_bank_address),
@@ -597,7 +599,7 @@ module saca_lane
       status_error <= 1'b0;
     end
     else begin
-      status_busy <= holds_block | drain_busy;
+      status_busy <= holds_block | drain_holding;
       if (seeding_error)
         status_error <= 1'b1;
     end

@@ -12,6 +12,7 @@ module saca_lane_drain
   input  logic             truncated,
   output logic             owns_banks,
   output logic             busy,
+  output logic             holding,
 
   output logic [3:0]       bank_enable,
   output logic [3:0]       bank_write,
@@ -220,5 +221,6 @@ module saca_lane_drain
 
   assign owns_banks = state != IDLE;
   assign busy = (state != IDLE) | read_valid | raw_valid | drain_valid;
+  assign holding = (state == DRAIN) | read_valid | raw_valid | drain_valid;
 
 endmodule

@@ -27,7 +27,9 @@ module saca_dispatch_channel (
   output logic        order_push_out,
   output logic [1:0]  order_lane_out,
   input  logic [1:0]  lane_error_in,
-  output logic [1:0]  lane_error_out
+  output logic [1:0]  lane_error_out,
+  input  logic [1:0]  lane_holding_in,
+  output logic [1:0]  lane_holding_out
 );
 
   localparam int BEAT_WIDTH = 1 + 1 + 8 + 64;
@@ -83,6 +85,7 @@ module saca_dispatch_channel (
   always_ff @(posedge clk) begin
     order_lane_out <= order_lane_in;
     lane_error_out <= lane_error_in;
+    lane_holding_out <= lane_holding_in;
   end
 
 endmodule

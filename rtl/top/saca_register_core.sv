@@ -27,6 +27,7 @@ module saca_register_core
   // lanes
   input  logic [LANES-1:0] lane_busy,
   input  logic [LANES-1:0] lane_error,
+  input  logic [LANES-1:0] lane_holding,
   output logic [LANES-1:0] lane_enable
 );
 
@@ -60,6 +61,7 @@ module saca_register_core
   logic [31:0]      empty;
   logic [3:0]       waiting;
   logic [LANES-1:0] error_seen;
+  logic [LANES-1:0] holding_seen;
 
   saca_sync #(
     .WIDTH (1)
@@ -97,7 +99,7 @@ module saca_register_core
   end
 
   // read
-  assign status = {12'd0, waiting, 6'd0, egress_block, ingest_block, error_seen, lane_busy};
+  assign status = {8'd0, holding_seen, waiting, 6'd0, egress_block, ingest_block, error_seen, lane_busy};
 
   always_comb begin
     case (request_address)
@@ -155,6 +157,7 @@ module saca_register_core
 
   always_ff @(posedge clk) begin
     error_seen <= lane_error;
+    holding_seen <= lane_holding;
   end
 
 endmodule

@@ -82,6 +82,7 @@ module saca_tile
   logic             relayed_egress_block;
   logic [LANES-1:0] relayed_lane_busy;
   logic [1:0]       relayed_error;
+  logic [1:0]       relayed_holding;
   logic [LANES-1:0] lane_enable;
 
   // register crossing
@@ -156,27 +157,29 @@ module saca_tile
   );
 
   saca_dispatch_channel u_dispatch_channel (
-    .clk             (clk),
-    .reset           (reset),
-    .beat_valid      (far_valid),
-    .beat_ready      (far_ready),
-    .beat_lane       (far_lane),
-    .beat_data       (dispatch_data),
-    .beat_keep       (dispatch_keep),
-    .beat_last       (dispatch_last),
-    .load_valid      (load_valid[3:2]),
-    .load_ready      (load_ready[3:2]),
-    .load_data       (far_data),
-    .load_keep       (far_keep),
-    .load_last       (far_last),
-    .load_ready_seen (far_load_ready),
-    .delivered       (far_delivered),
-    .order_push_in   (order_push),
-    .order_lane_in   (order_lane),
-    .order_push_out  (relayed_push),
-    .order_lane_out  (relayed_lane),
-    .lane_error_in   (status_error[3:2]),
-    .lane_error_out  (relayed_error)
+    .clk              (clk),
+    .reset            (reset),
+    .beat_valid       (far_valid),
+    .beat_ready       (far_ready),
+    .beat_lane        (far_lane),
+    .beat_data        (dispatch_data),
+    .beat_keep        (dispatch_keep),
+    .beat_last        (dispatch_last),
+    .load_valid       (load_valid[3:2]),
+    .load_ready       (load_ready[3:2]),
+    .load_data        (far_data),
+    .load_keep        (far_keep),
+    .load_last        (far_last),
+    .load_ready_seen  (far_load_ready),
+    .delivered        (far_delivered),
+    .order_push_in    (order_push),
+    .order_lane_in    (order_lane),
+    .order_push_out   (relayed_push),
+    .order_lane_out   (relayed_lane),
+    .lane_error_in    (status_error[3:2]),
+    .lane_error_out   (relayed_error),
+    .lane_holding_in  (status_busy[3:2]),
+    .lane_holding_out (relayed_holding)
   );
 
   assign load_data[0] = dispatch_data;
@@ -275,6 +278,7 @@ module saca_tile
     .egress_block    (relayed_egress_block),
     .lane_busy       (relayed_lane_busy),
     .lane_error      ({relayed_error, status_error[1:0]}),
+    .lane_holding    ({relayed_holding, status_busy[1:0]}),
     .lane_enable     (lane_enable)
   );
 
