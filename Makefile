@@ -96,7 +96,7 @@ $(eval $(call layout_stage,2_1_floorplan,floorplan.tcl,synth.v,flow/floorplan/$$
 $(eval $(call layout_stage,2_2_scan_swap,scan_swap.tcl,2_1_floorplan.odb))
 $(eval $(call layout_stage,2_3_pdn,pdn.tcl,2_2_scan_swap.odb,flow/settings/$$$$*_grid.tcl))
 $(eval $(call layout_stage,3_1_place_first,place_first.tcl,2_3_pdn.odb))
-$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_place_first.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_place_first.odb,rtl/common/saca_pkg.sv))
 $(eval $(call layout_stage,3_3_place_global,place_global.tcl,3_2_scan_stitch.odb))
 $(eval $(call layout_stage,3_4_place_detail,place_detail.tcl,3_3_place_global.odb))
 

@@ -29,6 +29,7 @@ foreach partition $::env(PARTITIONS) {
 proc load_stage {} {
   read_db $::env(INPUT)
   load_constraints $::env(SDC)
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }
 
 # a constraint that names nothing stops the flow

@@ -32,13 +32,21 @@ foreach inst [$block getInsts] {
   dict lappend domains [get_property [lindex $clocks 0] full_name] $inst
 }
 
-# chains of each domain, in the order of the scan ports; a level's own
-# chains are its last scan ports, after those of the partitions it holds
-set scan_ports [llength [get_ports scan_in*]]
-set own_chains 0
-foreach {domain count} $scan_domains {
-  incr own_chains $count
+# the level's own chains, as the RTL's package counts them, are its last
+# scan ports, after those of the partitions it holds; a domain counted as
+# rest takes the chains that the other domains leave
+set package [read [open $scan_package]]
+if {![regexp "$scan_chain_parameter = (\\d+)" $package -> own_chains]} {
+  fail "$scan_chain_parameter not found in $scan_package"
 }
+set fixed 0
+foreach {domain count} $scan_domains {
+  if {$count ne "rest"} {
+    incr fixed $count
+  }
+}
+set scan_domains [string map [list rest [expr {$own_chains - $fixed}]] $scan_domains]
+set scan_ports [llength [get_ports scan_in*]]
 set chain [expr {$scan_ports - $own_chains}]
 set record [open $level_dir/reports/scan_chains.tsv w]
 puts $record "chain\tdomain\tposition\tinstance"

@@ -26,7 +26,9 @@ set macro_row_halo 2.0
 # memories keep their pins on M4 at the west edge
 set macro_orientations {R0 MY MX R180}
 
-# scan flip-flops replace the plain ones of the same drive
+# scan flip-flops replace the plain ones of the same drive; the chain counts
+# are the RTL package's
+set scan_package rtl/common/saca_pkg.sv
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # the plan asks for chains of about 1,000 flip-flops; 10% over is let pass
 set scan_chain_limit 1100

@@ -13,5 +13,6 @@ set pin_layer M5
 # placement
 set place_density 0.65
 
-# scan: clock domain and its chains, in the order of scan_in
-set scan_domains {clk 4}
+# scan: one clock domain on every chain of the level
+set scan_chain_parameter RECURSION_SCAN_CHAINS
+set scan_domains {clk rest}

@@ -19,6 +19,7 @@ set edge_layer M7
 # placement
 set place_density 0.55
 
-# scan: clock domains and their chains, in the order of scan_in; the top's
-# chains are the last scan ports, the partitions' come before them
-set scan_domains {clk 2 reg_clk 1}
+# scan: the top's chains by clock domain, in the order of their scan ports;
+# the register port front end is the last chain
+set scan_chain_parameter TOP_SCAN_CHAINS
+set scan_domains {clk rest reg_clk 1}
