@@ -93,10 +93,16 @@ foreach {domain count} $scan_domains {
       set left [lreplace $left $best [expr {$best + 1}]]
     }
 
-    # a synchronizer's first stage must not drive the scan output
-    if {[string match $synchronizer_first_stage [[lindex $order end] getName]] && [llength $order] > 1} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # a synchronizer's first stage must not drive the scan output: the last
+    # flip-flop of another kind moves to the end
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [string match $synchronizer_first_stage [[lindex $order $last] getName]]} {
+      incr last -1
     }
+    if {$last < 0} {
+      fail "chain $chain holds only synchronizer first stages"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     # scan input, flip-flop to flip-flop, scan output
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
