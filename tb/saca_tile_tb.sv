@@ -1185,6 +1185,16 @@ module saca_tile_tb;
       add_copies(blocks, text, "nested period");
     end
 
+    // alternating low and high symbols: an LMS position at every other symbol, so the
+    // reduced string has about 511 names, of up to 8 or 512 different values
+    for (int letters = 2; letters <= 8; letters *= 4) begin
+      text = new[MAX_SYMBOLS - (letters == 8 ? 1 : 0)];
+      foreach (text[k])
+        text[k] = (k % 2 == 0) ? byte'(8'h10 + rng_scenario.range(0, letters - 1))
+                               : byte'(8'h80 + rng_scenario.range(0, letters - 1));
+      add_copies(blocks, text, "alternating");
+    end
+
     // symbol ranges with each parity of their ends
     letters_from(text, 300, 8'h41, 2);
     add_copies(blocks, text, "range 41 to 42");
@@ -1868,7 +1878,7 @@ module saca_tile_tb;
     rng_egress = new(64'(seed) * 4 + 2);
     rng_register = new(64'(seed) * 4 + 3);
     reg_offset = 3.137 + 0.713 * (seed % 7);
-    cycle_limit = 400000;
+    cycle_limit = 600000;
 
     errors = 0;
     finished = 0;
