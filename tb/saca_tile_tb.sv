@@ -819,12 +819,15 @@ module saca_tile_tb;
       ADDR_STATUS: begin
         if (value[7:4] !== 4'h0)
           fail($sformatf("STATUS %08x reports a lane error", value));
-        if (value[15:10] !== 6'h0 || value[31:20] !== 12'h0)
+        if (value[15:10] !== 6'h0 || value[31:24] !== 8'h0)
           fail($sformatf("STATUS %08x has reserved bits set", value));
         if (value[19:16] > 4'd8)
           fail($sformatf("STATUS %08x has more blocks waiting than four lanes hold", value));
         if (access.quiet && value !== 32'h0)
           fail($sformatf("STATUS %08x with the tile idle", value));
+        // a lane leaves its last block before the block's out_last beat is taken
+        if (access.still && (value[23:20] & ~value[3:0]) !== 4'h0)
+          fail($sformatf("STATUS %08x: a lane holds a block but is not busy", value));
         if (access.still && (value[19:16] !== 4'(access.waiting) || value[8] !== access.ingest_inside
                              || value[9] !== access.egress_inside))
           fail($sformatf("STATUS %08x with no transfer for 64 cycles: %0d blocks waiting, ingest %0s, egress %0s",
@@ -1098,7 +1101,7 @@ module saca_tile_tb;
       if (group == 8) begin
         wait_cycles(80);
         reg_read(ADDR_STATUS, value, done);
-        if (value !== 32'h0008_000F)
+        if (value !== 32'h00F8_000F)
           fail($sformatf("STATUS %08x with eight blocks held", value));
       end
       ready_mode = mode;
@@ -1545,7 +1548,7 @@ module saca_tile_tb;
     wait_accepted(count + 2);
     wait_cycles(3000);
     reg_read(ADDR_STATUS, value, done);
-    if (value !== 32'h0002_0004)
+    if (value !== 32'h0042_0004)
       fail($sformatf("STATUS %08x with lane 2 holding two blocks", value));
     send(genomic_block(64, 0, rng_scenario));
     wait_cycles(3000);
@@ -1569,7 +1572,7 @@ module saca_tile_tb;
     wait_accepted(count + 2);
     wait_cycles(80);
     reg_read(ADDR_STATUS, value, done);
-    if (value !== 32'h0002_000A)
+    if (value !== 32'h00A2_000A)
       fail($sformatf("STATUS %08x after two blocks with lanes 1 and 3 enabled", value));
     ready_mode = 1;
     wait_idle();
@@ -1583,7 +1586,7 @@ module saca_tile_tb;
       wait_accepted(count + b + 1);
       wait_cycles(80);
       reg_read(ADDR_STATUS, value, done);
-      lanes = ((b + 1) << 16) | ((1 << (b + 1)) - 1);
+      lanes = ((1 << (b + 1)) - 1) * 32'h0010_0001 + ((b + 1) << 16);
       if (value !== 32'(lanes))
         fail($sformatf("STATUS %08x after block %0d of four", value, b + 1));
     end

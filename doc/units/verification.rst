@@ -162,7 +162,8 @@ raised early and meets no reset.
      - no lane error bit and no reserved bit set, at most 8 blocks waiting; zero when no block is
        outstanding and no transfer or reset happened for 64 cycles before the access; when no
        transfer happened for 64 cycles, bits 19:16, 8 and 9 equal the bench's count of blocks
-       between ``in_last`` and ``out_last`` and its ingest and egress framing states
+       between ``in_last`` and ``out_last`` and its ingest and egress framing states, and no lane
+       holds a block (bits 23:20) without being busy (bits 3:0)
    * - ``BLOCKS_IN``, ``BLOCKS_OUT``, ``SYMBOLS_IN``, ``TRUNCATED``, ``EMPTY``
      - between the bench's count 8 ``clk`` cycles before ``reg_req`` rose and its count when
        ``reg_ack`` was seen, less the count at the last ``CLEAR`` (taken between that write's request
@@ -211,7 +212,7 @@ English-like archive text with and without zero-padded tails, and random bytes o
        symbols with a last beat that adds none; CAAABBA, mmiissiissii, ACGTACGTACGA, mississippi,
        abracadabra
      - prints ``FIGURE typical_block_cycles`` and ``FIGURE homopolymer_cycles``, the cycles from the
-       first beat accepted to the ``out_last`` beat taken; ``STATUS`` is 0x0008000F whenever eight
+       first beat accepted to the ``out_last`` beat taken; ``STATUS`` is 0x00F8000F whenever eight
        blocks are held
    * - ``keep``
      - every ``in_keep`` value of the last beat once, after 0 to 2 full beats with junk ``in_keep``,
@@ -234,9 +235,9 @@ English-like archive text with and without zero-padded tails, and random bytes o
        ``CLEAR`` when idle; background accesses with ``CLEAR`` and random ``CONTROL`` values during
        traffic with an over-long and an empty block; then lane enables with egress stopped
      - ``CONTROL`` keeps bits 3:0; with every lane disabled no block is taken for 2,000 cycles; with
-       lane 2 alone, ``STATUS`` is 0x00020004 with one finished and one loaded block and a third
-       block is not taken; with lanes 1 and 3, two long blocks give 0x0002000A; with all lanes, four
-       long blocks give busy bits 0x1, 0x3, 0x7, 0xF in turn (lowest free lane first); ``STATUS``
+       lane 2 alone, ``STATUS`` is 0x00420004 with one finished and one loaded block and a third
+       block is not taken; with lanes 1 and 3, two long blocks give 0x00A2000A; with all lanes, four
+       long blocks give busy and holding bits 0x1, 0x3, 0x7, 0xF in turn (lowest free lane first); ``STATUS``
        bit 8 with ingest paused inside a block and bit 9 with egress stalled inside a block
    * - ``reset_alone``
      - ten rounds of five mixed blocks with background register traffic; ``rst_n`` alone (4 to 20
