@@ -277,7 +277,7 @@ Phases
    * - L scan, S scan
      - induce, bucket
      - induced sorting, see below
-     - about 0.85 m, + 8 for each flush
+     - about 0.85 m, + up to 8 for each flush
    * - naming
      - name
      - LMS substrings compared in sorted order, names written at slot p/2 of the pointer file,
@@ -358,8 +358,12 @@ The hazard rule is that of the lane. A step may read a slot that an older step i
 write. When a step resolves its target, the target is compared with the slots of every younger step
 in flight, whatever each of them read: these are the slots between the step's own slot and the
 farthest slot fetched in that cycle. On a match every step at or beyond the target in scan order is
-removed, from the fetch stages, the step queue, the text stages and the pointer read, and the fetch
-starts again at the target. No younger step has reached the bucket stage, so no pointer is undone.
+removed, from the fetch stages, the step queue, the text stages and the pointer read. No younger step
+has reached the bucket stage, so no pointer is undone. The entry just written to the target is known,
+so the step of the target slot is formed from it and joins the step queue in the next cycle, and the
+fetch resumes at the slot after the target. This needs that no slot before the target is fetched in
+the cycle of the flush, so that the formed step passes no older one, and that the step queue has
+room for it beyond the fetches in flight; otherwise the fetch starts again at the target.
 
 A write into the very next slot in scan order is a chain, as in a run of one name. When position
 j - 1 is in the text word already read (j not a multiple of four), the step that slot would make is
@@ -400,20 +404,20 @@ Cycle counts
      - 338
      - 134
      - 1 (120 positions, 119 names)
-     - 4,206
+     - 4,195
    * - reduced string of a typical genomic block
      - 289
      - 151
      - 0
-     - 2,680
+     - 2,618
 
 The budget of the specification's plan, 2,700 cycles for a string of about 340 names with one
 deeper level, is not met. The four induce scans of each level are bound by the two single-port
-banks, which give a scan about 0.75 m cycles before flushes, and each flush costs about eight
-cycles. Of the 4,206 cycles of the English-like string, level 0 takes about 2,240 (1,140 in its four
+banks, which give a scan about 0.75 m cycles before flushes, and a flush costs up to about eight
+cycles. Of the 4,195 cycles of the English-like string, level 0 takes about 2,240 (1,140 in its four
 scans), level 1 about 1,150 with its build, the receive and the output 685, and the changes of phase
 the rest, as the engine's phase register shows in a simulation of the budget run. A reduced string of
-a typical genomic block, with no deeper level, takes about the budget.
+a typical genomic block, with no deeper level, takes 2,618 cycles, within the budget.
 
 Testbench
 ~~~~~~~~~
@@ -461,8 +465,8 @@ in its slot, and that no slot the sequential algorithm steps on is passed over. 
 directed, random and contention runs with it as well (``-c`` for others). On the exhaustive run it
 follows 1.87 million steps of the two engines without a difference.
 
-A run also fails when the engine is more than about 5% slower than measured: 4,420 cycles for the
-budget string and 2,820 for the genomic string, and for the whole directed, workload and exhaustive
+A run also fails when the engine is more than about 5% slower than measured: 4,400 cycles for the
+budget string and 2,750 for the genomic string, and for the whole directed, workload and exhaustive
 runs the limits below.
 
 .. list-table:: Cycle limits of whole runs
@@ -473,15 +477,15 @@ runs the limits below.
      - 2 engines
      - 3 engines
    * - ``+test=directed``
-     - 80,400
-     - 41,100
-     - 27,600
+     - 78,000
+     - 40,100
+     - 26,700
    * - ``+test=workload``
-     - 72,300
-     - 37,100
-     - 25,800
+     - 71,100
+     - 36,500
+     - 25,300
    * - ``+test=exhaustive``
-     - 31.2 million
-     - 15.6 million
-     - 10.4 million
+     - 30.1 million
+     - 15.0 million
+     - 10.0 million
 

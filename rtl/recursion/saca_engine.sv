@@ -164,6 +164,9 @@ module saca_engine
   logic                        flush;
   logic signed [SLOT_BITS-1:0] flush_slot;
   logic signed [SLOT_BITS-1:0] refetch_slot;
+  logic                        flush_chain;
+  logic [POS_BITS-1:0]         flush_value;
+  logic                        flush_left_stype;
   logic [63:0]                 induce_step_word;
   logic                        write_valid;
   logic [POS_BITS-1:0]         write_slot;
@@ -392,6 +395,9 @@ module saca_engine
     .flush             (flush),
     .flush_slot        (flush_slot),
     .refetch_slot      (refetch_slot),
+    .flush_chain       (flush_chain),
+    .flush_value       (flush_value),
+    .flush_left_stype  (flush_left_stype),
     .bucket_idle       (bucket_idle),
     .fetch_reach       (fetch_reach),
     .step_valid        (induce_step_valid),
@@ -470,6 +476,9 @@ module saca_engine
     .flush            (flush),
     .flush_slot       (flush_slot),
     .refetch_slot     (refetch_slot),
+    .flush_chain      (flush_chain),
+    .flush_value      (flush_value),
+    .flush_left_stype (flush_left_stype),
     .write_valid      (write_valid),
     .write_slot       (write_slot),
     .write_data       (write_data),

@@ -36,6 +36,9 @@ module saca_engine_bucket
   output logic                        flush,
   output logic signed [SLOT_BITS-1:0] flush_slot,
   output logic signed [SLOT_BITS-1:0] refetch_slot,
+  output logic                        flush_chain,
+  output logic [POS_BITS-1:0]         flush_value,
+  output logic                        flush_left_stype,
 
   // suffix-array write stage
   output logic                        write_valid,
@@ -263,12 +266,11 @@ module saca_engine_bucket
   assign chain_step = chain_hit && (scan_backward ? update_chain.stype : !update_chain.stype);
   assign chain_same_bucket = (update_chain.bucket == update.bucket);
 
-  always_comb begin
-    if (chain_hit)
-      refetch_slot = scan_backward ? target - 1 : target + 1;
-    else
-      refetch_slot = target;
-  end
+  // the slot after the target, for a chain or for a step formed from the entry
+  assign refetch_slot = scan_backward ? target - 1 : target + 1;
+  assign flush_chain = chain_hit;
+  assign flush_value = update.value;
+  assign flush_left_stype = update.left_stype;
 
   always_comb begin
     chained = update;

@@ -32,6 +32,9 @@ module saca_engine_induce
   input  logic                        flush,
   input  logic signed [SLOT_BITS-1:0] flush_slot,
   input  logic signed [SLOT_BITS-1:0] refetch_slot,
+  input  logic                        flush_chain,
+  input  logic [POS_BITS-1:0]         flush_value,
+  input  logic                        flush_left_stype,
   input  logic                        bucket_idle,
   output logic signed [SLOT_BITS-1:0] fetch_reach,
   output logic                        step_valid,
@@ -54,6 +57,11 @@ module saca_engine_induce
   logic signed [SLOT_BITS-1:0] next_slot;
   logic signed [SLOT_BITS-1:0] step_direction;
   logic signed [SLOT_BITS-1:0] fetch_after;
+  logic                        inject;
+  logic                        inject_late;
+  logic signed [SLOT_BITS-1:0] inject_slot;
+  logic [POS_BITS-1:0]         inject_j;
+  logic                        inject_need;
 
   // write queues, one a bank
   logic [WRITE_DEPTH-1:0]  write_queue_valid [2];
@@ -215,12 +223,31 @@ module saca_engine_induce
       else
         next_slot <= $signed({1'b0, count}) - 1;
     end
-    else if (flush && (refetch_slot != flush_slot))
+    else if (flush && (flush_chain || inject))
       next_slot <= refetch_slot;
     else if (flush && (backward ? (flush_slot > fetch_after) : (flush_slot < fetch_after)))
       next_slot <= flush_slot;
     else
       next_slot <= fetch_after;
+  end
+
+  // The entry just written to the target slot is known, so the step that
+  // slot makes is formed from it and joins the step queue in the next cycle,
+  // in place of fetching the slot again. It must not pass a step of an older
+  // slot, so no slot before the target may be fetched in this cycle, and it
+  // needs room for one entry more than the fetches in flight can fill.
+  assign inject = flush && !flush_chain && (mode == SCAN_L || mode == SCAN_S)
+                  && (backward ? (flush_slot >= next_slot) : (flush_slot <= next_slot))
+                  && (({1'b0, queue_count} + {1'b0, in_flight}) < 4'(QUEUE_DEPTH));
+
+  always_ff @(posedge clk) begin
+    inject_slot <= flush_slot;
+    inject_j <= flush_value - 1'b1;
+    inject_need <= (flush_value != '0) && (flush_left_stype == (mode == SCAN_S));
+    if (rst || start)
+      inject_late <= 1'b0;
+    else
+      inject_late <= inject;
   end
 
   // first slot not fetched once this cycle's fetches are issued
@@ -393,6 +420,19 @@ module saca_engine_induce
             placed = 1'b1;
           end
       end
+    // the formed step is younger than every entry that survives its flush
+    if (inject_late && inject_need) begin
+      logic placed;
+      placed = 1'b0;
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        if (!survives[e] && !placed) begin
+          occupied[e] = 1'b1;
+          survives[e] = 1'b1;
+          slot_next[e] = inject_slot;
+          j_next[e] = inject_j;
+          placed = 1'b1;
+        end
+    end
     queue_slot <= slot_next;
     queue_j <= j_next;
     if (rst || start)

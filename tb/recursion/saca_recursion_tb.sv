@@ -47,14 +47,14 @@ module saca_recursion_tb;
   // Cycle limits, about 5% above the measured figures for one to three
   // engines, so that a change that slows the engine down fails a run as a
   // wrong result does.
-  localparam longint BUDGET_STRING_CYCLES = 4420;
-  localparam longint GENOMIC_STRING_CYCLES = 2820;
-  localparam longint DIRECTED_CYCLES = (RECURSION_ENGINES == 1) ? 80400
-                                     : (RECURSION_ENGINES == 2) ? 41100 : 27600;
-  localparam longint WORKLOAD_CYCLES = (RECURSION_ENGINES == 1) ? 72300
-                                     : (RECURSION_ENGINES == 2) ? 37100 : 25800;
-  localparam longint EXHAUSTIVE_CYCLES = (RECURSION_ENGINES == 1) ? 31200000
-                                       : (RECURSION_ENGINES == 2) ? 15600000 : 10400000;
+  localparam longint BUDGET_STRING_CYCLES = 4400;
+  localparam longint GENOMIC_STRING_CYCLES = 2750;
+  localparam longint DIRECTED_CYCLES = (RECURSION_ENGINES == 1) ? 78000
+                                     : (RECURSION_ENGINES == 2) ? 40100 : 26700;
+  localparam longint WORKLOAD_CYCLES = (RECURSION_ENGINES == 1) ? 71100
+                                     : (RECURSION_ENGINES == 2) ? 36500 : 25300;
+  localparam longint EXHAUSTIVE_CYCLES = (RECURSION_ENGINES == 1) ? 30100000
+                                       : (RECURSION_ENGINES == 2) ? 15000000 : 10000000;
 
   // bookkeeping
   longint cycle = 0;
@@ -641,6 +641,7 @@ module saca_recursion_tb;
         strings.push_back(text);
       end
     end
+    note_depth(strings);
     watchdog_limit = 200000000;
     run_lanes(strings, 0, 0);
   endtask
