@@ -177,6 +177,39 @@ standard cells without taps.
      -
      - 76,383
      - 4,687
+   * - R8
+     - 1b38c06
+     - ``saca_lane``
+     - detailed placement, CI
+     - 66.0
+     - 0
+     -
+     - 0.10
+     -
+     - 7,220
+     - 26,427
+   * - R8
+     - 1b38c06
+     - ``saca_recursion``
+     - detailed placement, CI
+     - 57.7
+     - 0
+     -
+     - 0.10
+     -
+     - 7,931
+     - 28,255
+   * - R8
+     - 1b38c06
+     - ``saca_tile``
+     - detailed placement, CI
+     - 112.5
+     - 0
+     -
+     - 0.10
+     -
+     - 76,575
+     - 4,715
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -192,3 +225,4 @@ Records
 - ``R5.rst``: all three levels placed, the worst paths, and CI time.
 - ``R6.rst``: each CI check seen to fail on a bad input.
 - ``R7.rst``: CI from a fresh clone as CI runs it, with every level placed.
+- ``R8.rst``: chain counts taken from the RTL, and a chain that ended on a synchronizer.

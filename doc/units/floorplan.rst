@@ -204,10 +204,11 @@ front end is its own chain, the last of the top's three. No chain ends on a sync
 stage, and ``scan_en`` reaches the flip-flops and clock gates through a buffer tree built by the
 placement repair.
 
-At run R5 the lane has 7,301 flip-flops in six chains of up to 1,217, and the recursion partition
-6,163 in four chains of up to 1,541. Both are over the plan's 1,000, which the floorplan check
-fails: the lane needs eight scan ports and the recursion partition seven. The top's chains hold
-462, 462 and 79 flip-flops.
+The chain count of each level is its RTL package's (``LANE_SCAN_CHAINS``,
+``RECURSION_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``). At run R8 the lane has 7,301 flip-flops in
+eight chains of up to 913, and the top 1,011 in chains of 466, 466 and 79. The recursion partition
+has 6,305 flip-flops in four chains of up to 1,577, over the plan's 1,000, which the floorplan check
+fails: it needs seven scan ports.
 
 Checks
 ~~~~~~
