@@ -20,7 +20,7 @@ package saca_pkg;
 
   // scan chains per level
   localparam int LANE_SCAN_CHAINS = 8;
-  localparam int RECURSION_SCAN_CHAINS = 4;
+  localparam int RECURSION_SCAN_CHAINS = 7;
   localparam int TOP_SCAN_CHAINS = 3;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + RECURSION_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
