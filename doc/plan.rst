@@ -67,3 +67,5 @@ these steps.
 .. include:: units/constraints.rst
 
 .. include:: units/verification.rst
+
+.. include:: units/checks.rst
