@@ -51,7 +51,8 @@ any order. The string ends with an implicit sentinel smaller than every name. Le
 string. Each level runs two rounds of induced sorting. The first sorts its LMS substrings, which
 are then named. When two of them share a name, the string of names in text order is the next level,
 sorted by the same steps, and its order places the final seeds of this level. When every name is
-unique, the first round's order of the LMS suffixes places them directly. The second round gives the
+unique, the first round's order of the LMS substrings is that of the LMS suffixes, and the final
+L scan takes the first round's LMS entries as its seeds where they lie. The second round gives the
 level's suffix array. A level of m positions has at most m/2 LMS positions, so a string of 512 names
 has at most nine levels. The answer is defined when the m transfers carry each index from 0 to
 m - 1 once. Otherwise the engine still sends m indices, in an order that is not specified.
@@ -292,20 +293,28 @@ Phases
      - induce
      - the deeper level's order turned into this level's LMS positions
      - about 1.7 n
-   * - place (final round)
+   * - place (final round, after a map)
      - induce, bucket
      - sorted LMS positions placed at the bucket tails from the largest down, taken from the mapped
-       words 0 to n - 1 after a deeper level, or else from the LMS entries of the first round in
-       every slot
-     - about 1.1 n after a map, 0.6 m otherwise
+       words 0 to n - 1
+     - about 1.1 n
    * - output (level 0)
      - output, table
      - level 0's suffix array read from slot 0 up, one index a cycle on ``out_``
      - m0 + 5
 
 A level's phases run in this order: tails, seed, heads, first L scan, tails, first S scan, naming,
-then either build and the next level followed by the map, or nothing, and then tails, place, heads,
-final L scan, tails and final S scan. Level 0 starts with receive and pack and ends with output.
+then either build, the next level, the map, tails and place, or, when the names are unique, nothing,
+and then heads, final L scan, tails and final S scan. Level 0 starts with receive and pack and ends
+with output.
+
+A level whose names are unique has no placement. Its first S scan has left every LMS entry of the
+first round in the S part of its bucket, in the order of the LMS suffixes, and the remaining slots of
+the S parts hold the first round's other S entries. The final L scan takes as a seed every entry of
+the first round that carries the LMS flag, beside the entries of its own round, and reads them in the
+order in which the placement would have put them at the tails. The final S scan writes every slot of
+the S parts before it reads it, so it never sees the old entries. This saves the tails phase and the
+placement's pass over all m slots, about 0.6 m + K/4 cycles a level.
 
 A level with at most 256 names whose bucket starts are in the counts memory keeps its heads in
 pointer slots 0 to 255 and its tails in slots 256 to 511. The tails for each S scan are then
@@ -404,20 +413,73 @@ Cycle counts
      - 338
      - 134
      - 1 (120 positions, 119 names)
-     - 4,195
+     - 3,938
    * - reduced string of a typical genomic block
      - 289
      - 151
      - 0
-     - 2,618
+     - 2,377
+
+The engine is free when each string comes: the clearing after reset (about 130 cycles, once) is
+not counted. The phases take these cycles, as the engine's phase register shows in a simulation of
+the same run; the partition's registers add two cycles.
+
+.. list-table:: Engine cycles per phase, ``+test=budget``
+   :header-rows: 1
+
+   * - phase
+     - genomic string, level 0
+     - English-like string, level 0
+     - English-like string, level 1
+   * - receive
+     - 293
+     - 342
+     -
+   * - pack
+     - 150
+     - 174
+     -
+   * - tails, seed, heads
+     - 44 + 113 + 43
+     - 40 + 143 + 39
+     - 36 + 52 + 35
+   * - first L scan, first S scan
+     - 290 + 296
+     - 284 + 284
+     - 160 + 140
+   * - naming
+     - 222
+     - 286
+     - 101
+   * - build; map
+     - none
+     - 158; 204
+     - none
+   * - tails, place
+     - none
+     - 40 + 132
+     - none
+   * - heads, final L scan, final S scan
+     - 43 + 291 + 296
+     - 39 + 285 + 284
+     - 35 + 160 + 140
+   * - output
+     - 294
+     - 343
+     -
+   * - total
+     - 2,375
+     - 3,077
+     - 859
 
 The budget of the specification's plan, 2,700 cycles for a string of about 340 names with one
-deeper level, is not met. The four induce scans of each level are bound by the two single-port
-banks, which give a scan about 0.75 m cycles before flushes, and a flush costs up to about eight
-cycles. Of the 4,195 cycles of the English-like string, level 0 takes about 2,240 (1,140 in its four
-scans), level 1 about 1,150 with its build, the receive and the output 685, and the changes of phase
-the rest, as the engine's phase register shows in a simulation of the budget run. A reduced string of
-a typical genomic block, with no deeper level, takes 2,618 cycles, within the budget.
+deeper level, is not met: the English-like string takes 3,938 cycles, at the top of the 3,664 to
+3,954 that the reference model's schedule gives for the archive blocks of this kind
+(``doc/budget.rst``). The four induce scans of each level are bound by the two single-port banks,
+which give a scan about 0.75 m cycles before flushes, and a flush costs up to about eight cycles,
+fewer when the step of the target is formed from the written entry (the genomic string's first L
+scan has 29 flushes in 290 cycles). A reduced string of a typical genomic block, with no deeper
+level, takes 2,377 cycles, within the budget, against a mean of 2,301 in the reference model.
 
 Testbench
 ~~~~~~~~~
@@ -455,7 +517,7 @@ so every simulator sees the same ones.
    * - ``+test=workload``
      - 24 reduced strings of genomic and English-like blocks on all lanes without stalls
    * - ``+test=exhaustive``
-     - every string of up to ten names over three values, 88,572 strings (38 s in Verilator)
+     - every string of up to ten names over three values, 88,572 strings (36 s in Verilator)
 
 The step checker (``tb/recursion/saca_engine_step_check.sv``), bound into each engine in a second
 build of the bench, follows every induce scan with the sequential algorithm. It keeps a copy of the
@@ -463,10 +525,10 @@ suffix-array space that takes each write when the bucket stage resolves it, and 
 steps reach the bucket stage in scan order, that each takes the value the sequential algorithm reads
 in its slot, and that no slot the sequential algorithm steps on is passed over. ``run.sh`` runs the
 directed, random and contention runs with it as well (``-c`` for others). On the exhaustive run it
-follows 1.87 million steps of the two engines without a difference.
+follows 1.71 million steps of the two engines without a difference.
 
-A run also fails when the engine is more than about 5% slower than measured: 4,400 cycles for the
-budget string and 2,750 for the genomic string, and for the whole directed, workload and exhaustive
+A run also fails when the engine is more than about 5% slower than measured: 4,130 cycles for the
+budget string and 2,500 for the genomic string, and for the whole directed, workload and exhaustive
 runs the limits below.
 
 .. list-table:: Cycle limits of whole runs
@@ -477,15 +539,15 @@ runs the limits below.
      - 2 engines
      - 3 engines
    * - ``+test=directed``
-     - 78,000
-     - 40,100
-     - 26,700
+     - 75,300
+     - 38,800
+     - 26,200
    * - ``+test=workload``
-     - 71,100
-     - 36,500
-     - 25,300
+     - 65,200
+     - 33,600
+     - 23,500
    * - ``+test=exhaustive``
-     - 30.1 million
-     - 15.0 million
-     - 10.0 million
+     - 27.9 million
+     - 13.9 million
+     - 9.3 million
 

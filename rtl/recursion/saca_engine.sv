@@ -50,6 +50,7 @@ module saca_engine
   logic                    unit_text_read;
   logic [6:0]              unit_text_address;
   logic                    scan_phase;
+  logic                    induce_seed;
   logic                    table_phase;
 
   // memories and their registered read data
@@ -355,6 +356,13 @@ module saca_engine
     .step_value        (seed_step_value)
   );
 
+  // A level whose names are unique has no placement: its final L scan takes
+  // as seeds the LMS entries of the first round, which the first S scan left
+  // in sorted order in the S parts of their buckets, as the placement would
+  // have found them. The final scans of a level after a map take the seeds
+  // the placement wrote.
+  assign induce_seed = (phase == PHASE_FINAL_L) && !mapped;
+
   always_comb begin
     case (phase)
       PHASE_FIRST_S, PHASE_FINAL_S: induce_mode = SCAN_S;
@@ -380,6 +388,7 @@ module saca_engine
     .round             (round),
     .filter_enable     (!mapped),
     .filter_round      (round - 1'b1),
+    .seed_enable       (induce_seed),
     .busy              (induce_busy),
     .sa_enable         (induce_sa_enable),
     .sa_write          (induce_sa_write),

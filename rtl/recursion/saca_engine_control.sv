@@ -113,7 +113,7 @@ module saca_engine_control
           PHASE_FIRST_L:       phase <= dual_tables ? PHASE_FIRST_S : PHASE_FIRST_TAILS_S;
           PHASE_FIRST_TAILS_S: phase <= PHASE_FIRST_S;
           PHASE_FIRST_S:       phase <= PHASE_NAME;
-          PHASE_NAME:          phase <= (name_count < name_lms_count) ? PHASE_BUILD : PHASE_FINAL_TAILS;
+          PHASE_NAME:          phase <= (name_count < name_lms_count) ? PHASE_BUILD : PHASE_FINAL_HEADS;
           PHASE_BUILD:         phase <= PHASE_FIRST_TAILS;
           PHASE_MAP:           phase <= PHASE_FINAL_TAILS;
           PHASE_FINAL_TAILS:   phase <= PHASE_PLACE;

@@ -13,6 +13,7 @@ module saca_engine_induce
   input  logic [ROUND_BITS-1:0]       round,
   input  logic                        filter_enable,
   input  logic [ROUND_BITS-1:0]       filter_round,
+  input  logic                        seed_enable,
   output logic                        busy,
 
   // suffix-array banks and text
@@ -363,8 +364,10 @@ module saca_engine_induce
         case (mode)
           SCAN_L:
             begin
-              decode_need[f] = entry_current(word, round) && (word[POS_BITS-1:0] != '0)
-                               && !word[ENTRY_LEFT_BIT];
+              decode_need[f] = (entry_current(word, round)
+                                || (seed_enable && entry_current(word, filter_round)
+                                    && word[ENTRY_LMS_BIT]))
+                               && (word[POS_BITS-1:0] != '0) && !word[ENTRY_LEFT_BIT];
               decode_j[f] = word[POS_BITS-1:0] - 1'b1;
             end
           SCAN_S:

@@ -9,6 +9,7 @@ module saca_engine_step_check
   input logic [POINTER_BITS-1:0] induce_count,
   input logic [ROUND_BITS-1:0] round,
   input logic                  mapped,
+  input logic                  induce_seed,
   input logic [POS_BITS-1:0]   child_base
 );
 
@@ -22,6 +23,7 @@ module saca_engine_step_check
   int          model_count;
   int          model_next;
   bit          model_down;
+  bit          model_seed;
   int          step_errors = 0;
   int          scans = 0;
   int          steps = 0;
@@ -38,7 +40,9 @@ module saca_engine_step_check
     word = shadow[slot];
     case (model_mode)
       SCAN_L:
-        return entry_current(word, round) && (word[POS_BITS-1:0] != '0) && !word[ENTRY_LEFT_BIT];
+        return (entry_current(word, round)
+                || (model_seed && entry_current(word, round - 1'b1) && word[ENTRY_LMS_BIT]))
+               && (word[POS_BITS-1:0] != '0) && !word[ENTRY_LEFT_BIT];
       SCAN_S:
         return entry_current(word, round) && (word[POS_BITS-1:0] != '0) && word[ENTRY_LEFT_BIT];
       SCAN_PLACE:
@@ -85,6 +89,7 @@ module saca_engine_step_check
       scanning = 1'b1;
       scans++;
       model_mode = induce_mode;
+      model_seed = induce_seed;
       model_count = int'(induce_count);
       model_down = (induce_mode == SCAN_S) || (induce_mode == SCAN_PLACE);
       case (induce_mode)
@@ -134,5 +139,6 @@ bind saca_engine saca_engine_step_check u_step_check (
   .induce_count (induce_count),
   .round        (round),
   .mapped       (mapped),
+  .induce_seed  (induce_seed),
   .child_base   (child_base)
 );

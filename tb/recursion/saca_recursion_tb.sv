@@ -47,14 +47,14 @@ module saca_recursion_tb;
   // Cycle limits, about 5% above the measured figures for one to three
   // engines, so that a change that slows the engine down fails a run as a
   // wrong result does.
-  localparam longint BUDGET_STRING_CYCLES = 4400;
-  localparam longint GENOMIC_STRING_CYCLES = 2750;
-  localparam longint DIRECTED_CYCLES = (RECURSION_ENGINES == 1) ? 78000
-                                     : (RECURSION_ENGINES == 2) ? 40100 : 26700;
-  localparam longint WORKLOAD_CYCLES = (RECURSION_ENGINES == 1) ? 71100
-                                     : (RECURSION_ENGINES == 2) ? 36500 : 25300;
-  localparam longint EXHAUSTIVE_CYCLES = (RECURSION_ENGINES == 1) ? 30100000
-                                       : (RECURSION_ENGINES == 2) ? 15000000 : 10000000;
+  localparam longint BUDGET_STRING_CYCLES = 4130;
+  localparam longint GENOMIC_STRING_CYCLES = 2500;
+  localparam longint DIRECTED_CYCLES = (RECURSION_ENGINES == 1) ? 75300
+                                     : (RECURSION_ENGINES == 2) ? 38800 : 26200;
+  localparam longint WORKLOAD_CYCLES = (RECURSION_ENGINES == 1) ? 65200
+                                     : (RECURSION_ENGINES == 2) ? 33600 : 23500;
+  localparam longint EXHAUSTIVE_CYCLES = (RECURSION_ENGINES == 1) ? 27900000
+                                       : (RECURSION_ENGINES == 2) ? 13900000 : 9300000;
 
   // bookkeeping
   longint cycle = 0;
@@ -553,6 +553,10 @@ module saca_recursion_tb;
       end
     end
     deepest = 1;
+    // the engines clear their memories for about 130 cycles after reset, once;
+    // the figure is that of an engine that is free when the string comes
+    repeat (300)
+      @(negedge clk);
     engine_alone(text, cycles);
     $display("budget string: %0d names, %0d distinct, one deeper level", text.size(), distinct(text));
     $display("FIGURE engine_cycles %0d", cycles);
