@@ -56,3 +56,17 @@ proc lane_outline {core_area} {
 proc recursion_outline {core_area} {
   list [snap_up [expr {$core_area / $::recursion_height}] $::partition_grid_x] $::recursion_height
 }
+
+# edge ranges kept free of pins over a pair of supply straps that cross the
+# edge: pdngen draws the straps after the pins are placed and does not go
+# round them, so a pin there lies on a strap or too near it to be routed
+proc strap_exclusions {edge offset width spacing pitch length} {
+  set clearance 0.1
+  set ranges {}
+  for {set start [expr {$offset - $width / 2}]} {$start < $length} {set start [expr {$start + $pitch}]} {
+    set from [expr {max(0.0, $start - $clearance)}]
+    set to [expr {min($length, $start + 2 * $width + $spacing + $clearance)}]
+    lappend ranges -exclude [format "%s:%.3f-%.3f" $edge $from $to]
+  }
+  return $ranges
+}

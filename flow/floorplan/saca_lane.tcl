@@ -24,15 +24,20 @@ set bank_rams [lsort -command compare_names $bank_rams]
 # lowest, nearest the load port and the spine
 set west_column [list [lindex $bank_rams 0] [lindex $bank_rams 1] $text_ram]
 set east_column [list [lindex $bank_rams 2] [lindex $bank_rams 3] $count_ram]
+
+# stacked memories stand two rows apart: a pin at a memory's lower corner
+# cannot be reached beside the obstruction of one that abuts it
+set stack_gap [expr {2 * $row_height}]
 set west_top $core_height
 foreach inst $west_column {
-  set west_top [place_macro_below $inst 0 $west_top MY]
+  set west_top [expr {[place_macro_below $inst 0 $west_top MY] - $stack_gap}]
 }
 set east_top $core_height
 foreach inst $east_column {
-  set east_top [place_macro_below $inst [expr {$core_width - [macro_width $inst]}] $east_top R0]
+  set east_top [expr {[place_macro_below $inst [expr {$core_width - [macro_width $inst]}] $east_top R0] - $stack_gap}]
 }
 
-# every pin on the south edge
+# every pin on the south edge, clear of the M5 straps
 set_io_pin_constraint -region $pin_edge:* -pin_names [get_ports *]
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks \
+  {*}[strap_exclusions $pin_edge 0.3 0.12 0.072 5.4 $core_width]

@@ -46,11 +46,13 @@ foreach engine_columns $columns {
 set channel [expr {($core_width - $used) / 5.0}]
 set channel [expr {floor($channel / $site_width) * $site_width}]
 
+# stacked memories stand two rows apart: a pin at a memory's lower corner
+# cannot be reached beside the obstruction of one that abuts it
 proc place_column {column x orientation} {
   set y 0.0
   foreach inst $column {
     place_macro_at $inst $x $y $orientation
-    set y [expr {$y + [macro_height $inst]}]
+    set y [expr {$y + [macro_height $inst] + 2 * $::row_height}]
   }
   return [expr {$x + [macro_width [lindex $column 0]]}]
 }
@@ -85,4 +87,5 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set_io_pin_constraint -region $pin_edge:$x0-$x1 -pin_names $pins
 }
 set_io_pin_constraint -region $pin_edge:* -pin_names [get_ports {clk rst scan_en scan_in* scan_out*}]
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks \
+  {*}[strap_exclusions $pin_edge 0.3 0.12 0.072 5.4 $core_width]

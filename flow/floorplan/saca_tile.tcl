@@ -101,4 +101,8 @@ set_io_pin_constraint -region left:$west_y0-$west_y1 -pin_names [get_ports {in_*
 set_io_pin_constraint -region right:$east_y0-$east_y1 -pin_names [get_ports {out_*}]
 set_io_pin_constraint -region top:* -pin_names [get_ports {reg_*}]
 set_io_pin_constraint -region bottom:0-[expr {$core_width - $keepout_side}] -pin_names [get_ports {clk rst_n scan_*}]
-place_pins -hor_layers $side_layers -ver_layers $edge_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $side_layers -ver_layers $edge_layer -min_distance 2 -min_distance_in_tracks \
+  {*}[strap_exclusions top 2.0 0.544 0.448 10.8 $core_width] \
+  {*}[strap_exclusions bottom 2.0 0.544 0.448 10.8 $core_width] \
+  {*}[strap_exclusions left 0.513 0.288 0.096 5.4 $core_height] \
+  {*}[strap_exclusions right 0.513 0.288 0.096 5.4 $core_height]
