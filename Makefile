@@ -173,3 +173,5 @@ ci-floorplan-%:
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+include flow/backend.mk

@@ -1,0 +1,49 @@
+# timing from the clock tree on: both modes at the slow and fast corners
+set modes {func shift}
+set scene_corners {SS FF}
+
+# clock tree: LVT buffers, whose insertion delay is the shortest that the
+# tree's slew allows; clock wires are priced and routed on M4 to M6, mostly
+# M5, whose resistance is 19 ohm/um against the platform's estimate of 51
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_layers M4-$max_routing_layer
+set clock_max_skew 25
+set clock_sink_cluster 24
+
+# the memories' clock pins, which join the register tree after it is built
+set memory_clock_pins {clk wclk rclk}
+
+# repair after the tree and on the global routes (ps); hold inside a
+# partition reads a few ps worse in the tile than alone
+set setup_margin_tree 20
+set hold_margin_tree 10
+set setup_margin_route 10
+set hold_margin_route 8
+
+# global routing: capacity held back on the crowded lower layers
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.1}
+
+# detailed routing
+set route_iterations 64
+
+# the routed ECO aims this far past the constraints (ps)
+set setup_margin_eco 5
+set hold_margin_eco 5
+
+# fill: plain filler cells of each threshold flavour, so that every gap
+# finds its implant and no decap breaks spacing to routed wires
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# register port of the top: its outputs are closed against about 160 um
+# more of M7 wire (0.147 fF/um) beside their load in the constraints
+set register_port_outputs {reg_ack reg_rdata*}
+set register_port_load_ff 4.0
+set register_port_margin_ff 0.0
+if {$level eq "saca_tile"} {
+  set register_port_margin_ff 24.0
+}
