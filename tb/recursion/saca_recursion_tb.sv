@@ -92,18 +92,27 @@ module saca_recursion_tb;
       if (!in_reset && order_valid[l] && !lane_waiting[l])
         fail($sformatf("lane %0d: order_valid without a pending reduced string", l));
 
-  // random numbers of the bench's own, the same in every simulator
-  int unsigned generator_state = 32'h5ACA_0001;
+  // random numbers of the bench's own, the same in every simulator, from one
+  // stream for each lane, one for the strings and one for the budget strings
+  localparam int MAIN = LANES;
+  localparam int SIDE = LANES + 1;
 
-  function automatic int unsigned next_random(ref int unsigned state);
+  // Each stream keeps its state here rather than in a ref argument, since a
+  // function with one is emitted as invalid C++ once Verilator splits functions
+  // across files.
+  int unsigned random_state [LANES + 2];
+
+  function automatic int unsigned next_random(input int stream);
+    int unsigned state = random_state[stream];
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
+    random_state[stream] = state;
     return state;
   endfunction
 
-  function automatic int random_below(ref int unsigned state, input int limit);
-    return int'(next_random(state) % limit);
+  function automatic int random_below(input int stream, input int limit);
+    return int'(next_random(stream) % limit);
   endfunction
 
   // suffix order with an implicit sentinel smaller than every name
@@ -236,24 +245,24 @@ module saca_recursion_tb;
   endfunction
 
   // blocks of genomic and of English-like text, as the lanes see them
-  function automatic text_t genomic_block(ref int unsigned state, input int length);
+  function automatic text_t genomic_block(input int stream, input int length);
     text_t block;
     while (block.size() < length) begin
-      int roll = random_below(state, 100);
+      int roll = random_below(stream, 100);
       if (roll < 2) begin
-        int unit_length = 2 + random_below(state, 2);
-        int repeats = 3 + random_below(state, 4);
+        int unit_length = 2 + random_below(stream, 2);
+        int repeats = 3 + random_below(stream, 4);
         int unit[$];
         for (int u = 0; u < unit_length; u++)
-          unit.push_back(random_below(state, 4));
+          unit.push_back(random_below(stream, 4));
         for (int r = 0; r < repeats; r++)
           foreach (unit[u])
             block.push_back(unit[u]);
       end
       else begin
-        int base = random_below(state, 4);
+        int base = random_below(stream, 4);
         int run = 1;
-        while ((random_below(state, 100) < 8) && (run < 8))
+        while ((random_below(stream, 100) < 8) && (run < 8))
           run++;
         for (int r = 0; r < run; r++)
           block.push_back(base);
@@ -264,7 +273,7 @@ module saca_recursion_tb;
     return block;
   endfunction
 
-  function automatic text_t english_block(ref int unsigned state, input int length);
+  function automatic text_t english_block(input int stream, input int length);
     string words[] = '{"the", "of", "and", "to", "in", "is", "that", "for", "it", "as", "was",
                        "with", "be", "by", "on", "not", "this", "are", "or", "from", "at",
                        "which", "but", "have", "an", "they", "you", "were", "there", "been",
@@ -274,12 +283,12 @@ module saca_recursion_tb;
                        "length", "offset", "version", "field", "entry", "order"};
     text_t block;
     while (block.size() < length) begin
-      string word = words[random_below(state, words.size())];
+      string word = words[random_below(stream, words.size())];
       for (int c = 0; c < word.len(); c++)
         block.push_back(int'(word[c]));
-      if (random_below(state, 10) == 0)
+      if (random_below(stream, 10) == 0)
         block.push_back(int'("."));
-      block.push_back((random_below(state, 12) == 0) ? 10 : int'(" "));
+      block.push_back((random_below(stream, 12) == 0) ? 10 : int'(" "));
     end
     while (block.size() > length)
       void'(block.pop_back());
@@ -287,34 +296,34 @@ module saca_recursion_tb;
   endfunction
 
   // strings with many repeated names, so that the engine recurses
-  function automatic text_t repetitive_string(ref int unsigned state, input int length);
+  function automatic text_t repetitive_string(input int stream, input int length);
     text_t text;
-    int style = random_below(state, 4);
+    int style = random_below(stream, 4);
     case (style)
       0: begin
-        int alphabet = 2 + random_below(state, 3);
+        int alphabet = 2 + random_below(stream, 3);
         for (int i = 0; i < length; i++)
-          text.push_back(random_below(state, alphabet));
+          text.push_back(random_below(stream, alphabet));
       end
       1: begin
         int unit[$];
-        int unit_length = 2 + random_below(state, 7);
+        int unit_length = 2 + random_below(stream, 7);
         for (int u = 0; u < unit_length; u++)
-          unit.push_back(random_below(state, 5));
+          unit.push_back(random_below(stream, 5));
         while (text.size() < length) begin
           foreach (unit[u])
             text.push_back(unit[u]);
-          if (random_below(state, 4) == 0)
-            text.push_back(random_below(state, 5));
+          if (random_below(stream, 4) == 0)
+            text.push_back(random_below(stream, 5));
         end
       end
       2: begin
         int vocabulary[4][$];
         for (int w = 0; w < 4; w++)
-          for (int u = 0; u < 2 + random_below(state, 5); u++)
-            vocabulary[w].push_back(random_below(state, 8));
+          for (int u = 0; u < 2 + random_below(stream, 5); u++)
+            vocabulary[w].push_back(random_below(stream, 8));
         while (text.size() < length) begin
-          int word[$] = vocabulary[random_below(state, 4)];
+          int word[$] = vocabulary[random_below(stream, 4)];
           foreach (word[u])
             text.push_back(word[u]);
         end
@@ -341,20 +350,18 @@ module saca_recursion_tb;
   endfunction
 
   // lane side of the protocol
-  int unsigned lane_state [LANES];
-
   task automatic send_string(input int lane, input text_t text, input int gap_percent);
     int order[$];
     foreach (text[i])
       order.push_back(i);
     for (int i = order.size() - 1; i > 0; i--) begin
-      int j = random_below(lane_state[lane], i + 1);
+      int j = random_below(lane, i + 1);
       int swap = order[i];
       order[i] = order[j];
       order[j] = swap;
     end
     foreach (order[k]) begin
-      while (random_below(lane_state[lane], 100) < gap_percent)
+      while (random_below(lane, 100) < gap_percent)
         @(negedge clk);
       if (abort_traffic)
         return;
@@ -380,7 +387,7 @@ module saca_recursion_tb;
       bit last;
       if (abort_traffic)
         return;
-      order_ready[lane] = (random_below(lane_state[lane], 100) >= stall_percent);
+      order_ready[lane] = (random_below(lane, 100) >= stall_percent);
       take = order_valid[lane] && order_ready[lane];
       index = order_data[NAME_BITS*lane +: NAME_BITS];
       last = order_last[lane];
@@ -464,9 +471,9 @@ module saca_recursion_tb;
     strings.push_back('{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 0});
     // worst case: 512 names, long runs and a deep recursion
     for (int s = 0; s < 4; s++)
-      strings.push_back(repetitive_string(generator_state, 512));
+      strings.push_back(repetitive_string(MAIN, 512));
     text = {};
-    for (int i = 0; i < 512; i++) text.push_back(random_below(generator_state, 512));
+    for (int i = 0; i < 512; i++) text.push_back(random_below(MAIN, 512));
     strings.push_back(dense(text));
     // many distinct names with a few repeated stretches: the deeper level's
     // text, and for the second string its bucket starts too, no longer fit in
@@ -475,7 +482,7 @@ module saca_recursion_tb;
       text = {};
       for (int i = 0; i < 512; i++) text.push_back(i);
       for (int i = 511; i > 0; i--) begin
-        int j = random_below(generator_state, i + 1);
+        int j = random_below(MAIN, i + 1);
         int swap = text[i];
         text[i] = text[j];
         text[j] = swap;
@@ -492,8 +499,8 @@ module saca_recursion_tb;
   task automatic test_random();
     text_t strings[$];
     for (int s = 0; s < 48; s++) begin
-      int length = 1 + random_below(generator_state, (s % 4 == 0) ? 512 : 80);
-      strings.push_back(repetitive_string(generator_state, length));
+      int length = 1 + random_below(MAIN, (s % 4 == 0) ? 512 : 80);
+      strings.push_back(repetitive_string(MAIN, length));
     end
     note_depth(strings);
     run_lanes(strings, 20, 30);
@@ -502,7 +509,7 @@ module saca_recursion_tb;
   task automatic test_contention();
     text_t strings[$];
     for (int s = 0; s < 32; s++)
-      strings.push_back(repetitive_string(generator_state, 40 + random_below(generator_state, 200)));
+      strings.push_back(repetitive_string(MAIN, 40 + random_below(MAIN, 200)));
     note_depth(strings);
     run_lanes(strings, 0, 60);
   endtask
@@ -510,8 +517,8 @@ module saca_recursion_tb;
   task automatic test_blocks();
     text_t strings[$];
     for (int s = 0; s < 8; s++) begin
-      text_t block = (s % 2 == 0) ? genomic_block(generator_state, 1024)
-                                  : english_block(generator_state, 1024);
+      text_t block = (s % 2 == 0) ? genomic_block(MAIN, 1024)
+                                  : english_block(MAIN, 1024);
       bit unique_names;
       text_t reduced = reduce_text(block, unique_names);
       if (!unique_names)
@@ -539,9 +546,9 @@ module saca_recursion_tb;
     text_t  text;
     int     attempts = 0;
     longint cycles;
-    int unsigned state = 32'hB0D6_E7;
+    random_state[SIDE] = 32'hB0D6_E7;
     forever begin
-      text_t block = english_block(state, 1024 + 8 * attempts);
+      text_t block = english_block(SIDE, 1024 + 8 * attempts);
       bit unique_names;
       text = reduce_text(block, unique_names);
       attempts++;
@@ -562,9 +569,9 @@ module saca_recursion_tb;
     $display("FIGURE engine_cycles %0d", cycles);
     if (cycles > BUDGET_STRING_CYCLES)
       fail($sformatf("budget string took %0d cycles, above %0d", cycles, BUDGET_STRING_CYCLES));
-    state = 32'h6E0_0001;
+    random_state[SIDE] = 32'h6E0_0001;
     forever begin
-      text_t block = genomic_block(state, 1024);
+      text_t block = genomic_block(SIDE, 1024);
       bit unique_names;
       text = reduce_text(block, unique_names);
       if (!unique_names)
@@ -581,11 +588,11 @@ module saca_recursion_tb;
   task automatic test_reset();
     text_t strings[$];
     for (int s = 0; s < 8; s++)
-      strings.push_back(repetitive_string(generator_state, 100 + random_below(generator_state, 300)));
+      strings.push_back(repetitive_string(MAIN, 100 + random_below(MAIN, 300)));
     fork
       run_lanes(strings, 5, 10);
       begin
-        repeat (600 + random_below(generator_state, 400)) @(negedge clk);
+        repeat (600 + random_below(MAIN, 400)) @(negedge clk);
         abort_traffic = 1'b1;
       end
     join
@@ -607,7 +614,7 @@ module saca_recursion_tb;
     in_reset = 1'b0;
     strings = {};
     for (int s = 0; s < 8; s++)
-      strings.push_back(repetitive_string(generator_state, 1 + random_below(generator_state, 300)));
+      strings.push_back(repetitive_string(MAIN, 1 + random_below(MAIN, 300)));
     note_depth(strings);
     run_lanes(strings, 10, 10);
   endtask
@@ -617,8 +624,8 @@ module saca_recursion_tb;
     text_t strings[$];
     longint first = cycle;
     for (int s = 0; s < 24; s++) begin
-      text_t block = (s % 3 == 2) ? english_block(generator_state, 1024)
-                                  : genomic_block(generator_state, 1024);
+      text_t block = (s % 3 == 2) ? english_block(MAIN, 1024)
+                                  : genomic_block(MAIN, 1024);
       bit unique_names;
       text_t reduced = reduce_text(block, unique_names);
       strings.push_back(reduced);
@@ -657,12 +664,13 @@ module saca_recursion_tb;
     test = "directed";
     longest = 10;
     void'($value$plusargs("test=%s", test));
+    random_state[MAIN] = 32'h5ACA_0001;
     if ($value$plusargs("seed=%d", seed))
-      generator_state = 32'h5ACA_0001 ^ (32'(seed) * 32'h0101_0101);
+      random_state[MAIN] = 32'h5ACA_0001 ^ (32'(seed) * 32'h0101_0101);
     void'($value$plusargs("longest=%d", longest));
     for (int l = 0; l < LANES; l++) begin
       lane_waiting[l] = 1'b0;
-      lane_state[l] = 32'h1234_5678 + 32'(l) * 32'h9E37_79B9;
+      random_state[l] = 32'h1234_5678 + 32'(l) * 32'h9E37_79B9;
     end
 
     repeat (2) @(negedge clk);
