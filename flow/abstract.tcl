@@ -10,5 +10,5 @@ run_hook abstract
 file mkdir $level_dir/abstract
 write_timing_model -library_name ${top}_$corner $level_dir/abstract/${top}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/abstract/$top.lef
+  write_partition_lef $level_dir/abstract/$top.lef
 }

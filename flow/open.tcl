@@ -106,3 +106,83 @@ proc fail {message} {
   puts "FLOW FAIL: $message"
   exit 1
 }
+
+# a partition's abstract: each layer that it uses is blocked over the die,
+# and beyond the die only where its own metal lies (rails, strap ends and
+# their vias on the pin edge); a whole layer blocked past the edge would
+# also close the way into the pins from outside
+proc write_partition_lef {file} {
+  write_abstract_lef -bloat_occupied_layers $file
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+
+  # shapes of the supply nets outside the die, by layer
+  set outside {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set shapes {}
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            lappend shapes [$box getTechLayer] [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
+              [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]
+          }
+        } else {
+          lappend shapes [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        }
+        foreach {layer bx0 by0 bx1 by1} $shapes {
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+          }
+          foreach part [list [list $bx0 $by0 $bx1 [expr {min($by1, 0)}]] [list $bx0 [expr {max($by0, $y1)}] $bx1 $by1] \
+                             [list $bx0 $by0 [expr {min($bx1, 0)}] $by1] [list [expr {max($bx0, $x1)}] $by0 $bx1 $by1]] {
+            lassign $part px0 py0 px1 py1
+            if {$px1 > $px0 && $py1 > $py0} {
+              dict lappend outside [$layer getName] [lmap value $part {format %.3f [expr {$value / double($units)}]}]
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # the obstruction of each routing layer becomes the die and those shapes
+  set die_rect [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$x1 / double($units)}] [expr {$y1 / double($units)}]]
+  set text [read [set channel [open $file]]]
+  close $channel
+  set result {}
+  set layer ""
+  set in_obstruction 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"} {
+        lappend result "${indent}RECT  $die_rect ;"
+        foreach rect [lsort -unique [expr {[dict exists $outside $layer] ? [dict get $outside $layer] : {}}]] {
+          lappend result "${indent}RECT  [join $rect] ;"
+        }
+        continue
+      }
+    }
+    lappend result $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+}
