@@ -65,6 +65,15 @@ foreach row [$block getRows] {
   }
 }
 
+# north channel: no rows, so that no top cell stands in the strip that the
+# second revision cedes; the register port's wires cross it to their pins
+set lane_top [expr {round(($lane_y + $lane_height) * $units)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $lane_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # named top-logic regions
 set region_boxes [dict create \
   dispatch [list 0 0 $recursion_x $recursion_north] \
