@@ -1,4 +1,5 @@
-# stages after placement
+# stages after placement: the clock tree, global and detailed routing, the
+# routed ECO, fill, the final files, the GDS and the partitions' routed views
 
 MODES := func shift
 SIGNOFF_RUNS ?= /var/cache/saca/backend
@@ -28,3 +29,68 @@ $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sum
 endef
 
 $(eval $(call backend_stage,4_1_cts,cts.tcl,3_4_place_detail.odb,$$$$(call routed_views,$$$$*)))
+$(eval $(call backend_stage,5_1_route_global,route_global.tcl,4_1_cts.odb))
+$(eval $(call backend_stage,5_2_route_detail,route_detail.tcl,5_1_route_global.odb))
+$(eval $(call backend_stage,5_3_eco,eco.tcl,5_2_route_detail.odb))
+$(eval $(call backend_stage,6_1_finish,finish.tcl,5_3_eco.odb))
+
+.PHONY: route views-all gds-all $(foreach l,$(LEVELS),route-$(l) signoff-$(l) signoff-quick-$(l))
+
+route: $(foreach l,$(LEVELS),route-$(l))
+$(foreach l,$(LEVELS),route-$(l)): route-%: $(BUILD)/%/final.gds $$(if $$(filter $$*,$(PARTITIONS)),$(BUILD)/%/views/done)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.odb $(BUILD)/%/final.v: $(BUILD)/%/6_1_finish.odb
+	@test -f $@
+
+# the GDS: the final DEF with the cells' layouts, and at the top the
+# partitions' own GDS, merged by KLayout; memories have no layout
+GDS_LIBRARIES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(call partition_gds,$$*)
+	@echo "gds of $*"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call sram_lefs,$*) $(filter %.lef,$(call routed_views,$*))" \
+	  -rd def_file=$< -rd design=$(call top_of,$*) -rd gds_files="$(GDS_LIBRARIES) $(call partition_gds,$*)" \
+	  -rd allow_empty='fakeram.*|fakeregfile.*' -rd out=$(BUILD)/$*/final.new.gds > $(BUILD)/$*/logs/gds.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@mv $(BUILD)/$*/final.new.gds $@
+
+# a partition's timing views from its routed layout, one session a corner
+$(BUILD)/%/views/views.sum: $(BUILD)/%/final.odb flow/views.tcl $(FLOW_COMMON) $$(call level_files,$$*) FORCE
+	@$(call stamp)
+
+$(BUILD)/%/views/done: $(BUILD)/%/views/views.sum
+	@echo "views of $*"
+	@for corner in $(CORNERS); do \
+	  STAGE=views_$$corner CORNER=$$corner INPUT=$(BUILD)/$*/final.odb $(layout_env) \
+	  $(call run_layout,flow/views.tcl,$(BUILD)/$*/logs/views_$$corner); \
+	done
+	@touch $@
+
+define routed_views_rule
+$(BUILD)/$(1)/views/$(1).lef $(foreach c,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).lib): $(BUILD)/$(1)/views/done
+	@test -f $$@
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call routed_views_rule,$(p))))
+
+# sign-off of a routed level; the top's levels check finds the partitions'
+# runs under build/signoff, which points at their run folders
+signoff-%: route-%
+	@mkdir -p $(BUILD)/signoff
+	@ln -sfn $(SIGNOFF_RUNS)/$* $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS)
+
+signoff-quick-%: route-%
+	signoff run signoff/$*.toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(THREADS)
+
+# pictures of the routed levels, drawn by OpenROAD from the final DEF and
+# cut to 64 colours
+IMAGE_WIDTH ?= 800
+.PHONY: pictures
+pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
+
+doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
+	@mkdir -p $(BUILD)/$*/pictures $(@D)
+	@DEF=$< WIDTH=$(IMAGE_WIDTH) IMAGE=$(BUILD)/$*/pictures/$*.png TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$(call sram_lefs,$*) $(filter %.lef,$(call routed_views,$*))" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	@convert $(BUILD)/$*/pictures/$*.png -colors 64 $@
