@@ -18,15 +18,15 @@ sdc = ["constraints/saca_tile.shift.sdc", "constraints/saca_tile.drivers.sdc"]
 # partitions
 [[macro]]
 name = "saca_lane"
-lef = "build/saca_lane/abstract/saca_lane.lef"
+lef = "build/saca_lane/views/saca_lane.lef"
 gds = "build/saca_lane/final.gds"
-lib = { slow = "build/saca_lane/abstract/saca_lane_SS.lib", typical = "build/saca_lane/abstract/saca_lane_TT.lib", fast = "build/saca_lane/abstract/saca_lane_FF.lib" }
+lib = { slow = "build/saca_lane/views/saca_lane_SS.lib", typical = "build/saca_lane/views/saca_lane_TT.lib", fast = "build/saca_lane/views/saca_lane_FF.lib" }
 
 [[macro]]
 name = "saca_recursion"
-lef = "build/saca_recursion/abstract/saca_recursion.lef"
+lef = "build/saca_recursion/views/saca_recursion.lef"
 gds = "build/saca_recursion/final.gds"
-lib = { slow = "build/saca_recursion/abstract/saca_recursion_SS.lib", typical = "build/saca_recursion/abstract/saca_recursion_TT.lib", fast = "build/saca_recursion/abstract/saca_recursion_FF.lib" }
+lib = { slow = "build/saca_recursion/views/saca_recursion_SS.lib", typical = "build/saca_recursion/views/saca_recursion_TT.lib", fast = "build/saca_recursion/views/saca_recursion_FF.lib" }
 
 # memories inside the partitions
 [[macro]]
@@ -79,3 +79,26 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 
 [power]
 workload = "test=workload"
+# bumps on a 54 um grid above the M7 straps, every fifth strap of each supply, none over the keep-out
+sources.VDD = [
+  ["M7", 2.992, 27.0], ["M7", 2.992, 81.0], ["M7", 2.992, 135.0], ["M7", 2.992, 189.0],
+  ["M7", 2.992, 243.0], ["M7", 56.992, 27.0], ["M7", 56.992, 81.0], ["M7", 56.992, 135.0],
+  ["M7", 56.992, 189.0], ["M7", 56.992, 243.0], ["M7", 110.992, 27.0], ["M7", 110.992, 81.0],
+  ["M7", 110.992, 135.0], ["M7", 110.992, 189.0], ["M7", 110.992, 243.0], ["M7", 164.992, 27.0],
+  ["M7", 164.992, 81.0], ["M7", 164.992, 135.0], ["M7", 164.992, 189.0], ["M7", 164.992, 243.0],
+  ["M7", 218.992, 27.0], ["M7", 218.992, 81.0], ["M7", 218.992, 135.0], ["M7", 218.992, 189.0],
+  ["M7", 218.992, 243.0], ["M7", 272.992, 27.0], ["M7", 272.992, 81.0], ["M7", 272.992, 135.0],
+  ["M7", 272.992, 189.0], ["M7", 272.992, 243.0], ["M7", 326.992, 81.0], ["M7", 326.992, 135.0],
+  ["M7", 326.992, 189.0], ["M7", 326.992, 243.0],
+]
+sources.VSS = [
+  ["M7", 23.600, 27.0], ["M7", 23.600, 81.0], ["M7", 23.600, 135.0], ["M7", 23.600, 189.0],
+  ["M7", 23.600, 243.0], ["M7", 77.600, 27.0], ["M7", 77.600, 81.0], ["M7", 77.600, 135.0],
+  ["M7", 77.600, 189.0], ["M7", 77.600, 243.0], ["M7", 131.600, 27.0], ["M7", 131.600, 81.0],
+  ["M7", 131.600, 135.0], ["M7", 131.600, 189.0], ["M7", 131.600, 243.0], ["M7", 185.600, 27.0],
+  ["M7", 185.600, 81.0], ["M7", 185.600, 135.0], ["M7", 185.600, 189.0], ["M7", 185.600, 243.0],
+  ["M7", 239.600, 27.0], ["M7", 239.600, 81.0], ["M7", 239.600, 135.0], ["M7", 239.600, 189.0],
+  ["M7", 239.600, 243.0], ["M7", 293.600, 27.0], ["M7", 293.600, 81.0], ["M7", 293.600, 135.0],
+  ["M7", 293.600, 189.0], ["M7", 293.600, 243.0], ["M7", 347.600, 81.0], ["M7", 347.600, 135.0],
+  ["M7", 347.600, 189.0], ["M7", 347.600, 243.0],
+]
