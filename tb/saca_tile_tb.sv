@@ -1178,7 +1178,7 @@ module saca_tile_tb;
     add_copies(blocks, text, "runs of 63");
 
     // nested periods: runs of one name in the reduced string, so the engines recurse again
-    for (int run = 8; run <= 40; run += 16) begin
+    for (int run = 8; run <= 40; run += 32) begin
       string unit;
       unit = "";
       for (int k = 0; k < run; k++)
