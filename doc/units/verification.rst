@@ -303,14 +303,13 @@ What the bench does not check
   not show.
 - Internal order: which lane or engine takes a block, the step order of the scans and the hazard
   replays are covered by the lane and recursion benches and their step traces. The tile bench sees
-  only the busy bits of ``STATUS`` at moments with no transfer.
+  only the busy and holding bits of ``STATUS`` at moments with no transfer.
 - That the four copies of an ``edge`` or ``keep`` case reach four different lanes. The fill order
   follows from the dispatch rule, and the bench checks only that eight held blocks keep every lane
   busy and holding.
 - The lane error bits are only checked to stay clear. Setting one needs an inconsistent answer from
   the recursion partition, which the ports cannot cause.
-- That register traffic never stalls ingest or egress: the bench sees no difference with the traffic
-  on or off, but does not measure it.
+- That register traffic never stalls ingest or egress, which no run measures.
 - Which value ``CONTROL`` applies to a block whose first beat is accepted while the write is in
   progress (both are allowed), and counter wrapping at 2^32.
 - Resets shorter than the minimum length, and the scan ports, which are held at zero.
