@@ -373,12 +373,16 @@ Drain and clearing
 ~~~~~~~~~~~~~~~~~~
 
 The drain reads two slots a beat from two banks, registers the bank outputs, and packs them as the
-egress entries of the specification, with the sentinel flag on suffix 0 (whose BWT byte is T[n-1]), the truncated flag of
-the block and a zero upper entry after an odd last slot. An empty block leaves as one zero beat with
-``drain_last``. The two banks that a beat does not read are cleared at the row behind, so each row is
-cleared four slots a cycle as soon as it has been read, and the last row is cleared after the last
-beat. The drain has an output register with a short queue behind it, and reads only into free room, so
-it runs at a beat a cycle while ``drain_ready`` is high.
+egress entries of the specification, with the sentinel flag on suffix 0 (whose BWT byte is T[n-1]),
+the truncated flag of the block and a zero upper entry after an odd last slot. An empty block leaves
+as one zero beat with ``drain_last``. The two banks that a beat does not read are cleared at the row
+behind, so each row is cleared four slots a cycle as soon as it has been read, and the last row is
+cleared after the last beat. The drain has an output register with a short queue behind it, and
+reads only into free room, so it runs at a beat a cycle while ``drain_ready`` is high.
+``drain_ready`` passes one gate, which forms the refill of the output register, and then only
+enables that register or selects between a queue count and head pointer formed ahead for both
+outcomes. A beat from the banks is written into the tail entry of the queue even when it goes
+straight to the output register, so ``drain_ready`` reaches no queue entry.
 
 After every reset the drain unit clears all 1,024 slots, four a cycle for 256 cycles, starting in
 the first cycle after the reset, because the memories keep their contents through a reset and start

@@ -54,17 +54,24 @@ module saca_lane_drain
   logic [3:0][31:0] raw_data;
   logic        issue;
   logic        push;
-  logic        pop;
   logic        refill;
+  logic        queue_empty;
   logic        queue_push;
   logic        queue_pop;
+  logic [2:0]  count_refilled;
+  logic [2:0]  count_kept;
   logic [64:0] pushed;
 
-  assign pop = drain_valid & drain_ready;
   assign issue = (state == DRAIN) & ((3'(drain_valid) + queue_count + 3'(read_valid) + 3'(raw_valid)) < 3'd4);
-  assign refill = pop | ~drain_valid;
-  assign queue_pop = refill & (queue_count != 3'd0);
-  assign queue_push = push & ~(refill & (queue_count == 3'd0));
+
+  // drain_ready only selects between outcomes formed from registers, so the port passes the refill
+  // gate and a select or enable before the flip-flops
+  assign refill = drain_ready | ~drain_valid;
+  assign queue_empty = queue_count == 3'd0;
+  assign queue_pop = refill & ~queue_empty;
+  assign queue_push = push & ~(refill & queue_empty);
+  assign count_refilled = queue_empty ? 3'd0 : queue_count - 3'd1 + 3'(push);
+  assign count_kept = queue_count + 3'(push);
 
   // each beat reads two banks, and the other two banks of the row behind it are cleared
   logic [1:0] low_bank;
@@ -138,11 +145,13 @@ module saca_lane_drain
                    egress(raw_data[raw_bank + 2'd1], read_slot + 11'd1 < block_length, block_truncated),
                    egress(raw_data[raw_bank], block_length != 11'd0, block_truncated)};
 
+  // the tail entry is free whenever a beat arrives, so it is written even when the beat goes
+  // straight to the output register, which keeps drain_ready off the queue's enables
   always_ff @(posedge clk) begin
-    if (queue_push)
+    if (push)
       queue[queue_tail] <= pushed;
     if (refill) begin
-      if (queue_count != 3'd0)
+      if (!queue_empty)
         drain_data <= queue[queue_head][63:0];
       else
         drain_data <= pushed[63:0];
@@ -154,7 +163,7 @@ module saca_lane_drain
     if (rst)
       drain_last <= 1'b0;
     else if (refill) begin
-      if (queue_count != 3'd0)
+      if (!queue_empty)
         drain_last <= queue[queue_head][64];
       else
         drain_last <= push & raw_last;
@@ -177,13 +186,13 @@ module saca_lane_drain
       read_beat <= beat;
       read_bank <= low_bank;
       read_last <= beat == last_beat;
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      queue_count <= refill ? count_refilled : count_kept;
       if (queue_push)
         queue_tail <= queue_tail + 2'd1;
       if (queue_pop)
         queue_head <= queue_head + 2'd1;
       if (refill)
-        drain_valid <= (queue_count != 3'd0) | push;
+        drain_valid <= ~queue_empty | push;
       case (state)
         IDLE: begin
           if (clear_start) begin
@@ -217,6 +226,11 @@ module saca_lane_drain
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && push)
+      assert (queue_count != 3'd4) else $error("drain queue entry overwritten");
   end
 
   assign owns_banks = state != IDLE;
