@@ -318,8 +318,9 @@ registers are reset from the third.
 Scan chains
 ~~~~~~~~~~~
 
-The tile has ``SCAN_CHAINS`` chains. The partitions' chains run straight between the tile's ports and
-the instances, and the top's own chains are declared with ``scan_out`` driven to zero and stitched
+The tile has ``SCAN_CHAINS`` chains, numbered in the order of the table below, each range as long
+as its count in ``saca_pkg``. The partitions' chains run straight between the tile's ports and the
+instances, and the top's own chains are declared with ``scan_out`` driven to zero and stitched
 after placement. Each chain stays in one clock domain, and no chain ends on a synchronizer's first
 stage.
 
@@ -328,11 +329,11 @@ stage.
 
    * - chains
      - runs through
-   * - 6l to 6l + 5
+   * - 8l to 8l + 7
      - lane l (``LANE_SCAN_CHAINS`` each)
-   * - 24 to 27
+   * - 32 to 38
      - recursion partition (``RECURSION_SCAN_CHAINS``)
-   * - 28 and 29
+   * - 39 and 40
      - the top's ``clk`` registers
-   * - 30
+   * - 41
      - the register port front end (``reg_clk``)
