@@ -50,7 +50,8 @@
       "+test=contention",
       "+test=blocks",
       "+test=budget",
-      "+test=reset"
+      "+test=reset",
+      "+test=names"
     ]
   },
   "spec": "doc/plan.rst",

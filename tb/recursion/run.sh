@@ -47,6 +47,7 @@ else
     "plain +test=budget"
     "plain +test=reset"
     "plain +test=workload"
+    "plain +test=names"
     "plain +test=exhaustive"
     "checked +test=directed"
     "checked +test=random +seed=1"

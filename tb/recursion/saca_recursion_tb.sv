@@ -349,6 +349,74 @@ module saca_recursion_tb;
     return dense(text);
   endfunction
 
+  // Pairs of LMS substrings of eight names that differ in one bit of one inner
+  // name, for every bit and every inner place of the naming buffer. Each pair
+  // has a first name of its own and the same name before it, and the one with
+  // the bit set is followed by the smaller continuation, so that a false tie
+  // between the two reverses their order in the answer.
+  function automatic text_t naming_pairs(input int first, input int count);
+    int    high[5] = '{510, 500, 490, 480, 470};
+    int    low[5] = '{140, 135, 130, 125, 121};
+    int    follow[7] = '{70, 500, 400, 300, 200, 150, 120};
+    text_t text;
+    text.push_back(120);
+    for (int i = 0; i < count; i++) begin
+      int place = 1 + (first + i) / 9;
+      int bit_index = (first + i) % 9;
+      int value = (bit_index == 8) ? 150 : (300 & ~(1 << bit_index));
+      int substring[7];
+      substring[0] = i + 1;
+      for (int j = 1; j < 7; j++)
+        substring[j] = (j < place) ? high[j-1] : (j == place) ? value : low[j-place-1];
+      foreach (substring[j])
+        text.push_back(substring[j]);
+      follow[1] = 500;
+      foreach (follow[j])
+        text.push_back(follow[j]);
+      substring[place] = value | (1 << bit_index);
+      foreach (substring[j])
+        text.push_back(substring[j]);
+      follow[1] = 490;
+      foreach (follow[j])
+        text.push_back(follow[j]);
+    end
+    return text;
+  endfunction
+
+  // LMS substrings longer than the naming buffer: two equal ones, two with the
+  // same names where only one has its closing LMS position, and pairs one bit
+  // apart in the tenth name, past the buffer
+  function automatic text_t long_substrings();
+    int    descent[9] = '{500, 480, 460, 440, 420, 400, 380, 360, 340};
+    text_t text;
+    text.push_back(120);
+    for (int copy = 0; copy < 2; copy++) begin
+      text.push_back(10);
+      foreach (descent[j])
+        text.push_back(descent[j]);
+      text = {text, 20, 450, 120};
+    end
+    for (int longer = 0; longer < 2; longer++) begin
+      text.push_back(11);
+      foreach (descent[j])
+        text.push_back(descent[j]);
+      text.push_back(30);
+      if (longer)
+        text.push_back(29);
+      text = {text, 450, 120};
+    end
+    for (int bit_index = 0; bit_index < 9; bit_index++)
+      for (int raised = 0; raised < 2; raised++) begin
+        int value = (bit_index == 8) ? 74 : (200 & ~(1 << bit_index));
+        text.push_back(40 + bit_index);
+        for (int j = 0; j < 8; j++)
+          text.push_back(descent[j]);
+        text.push_back(raised ? (value | (1 << bit_index)) : value);
+        text = {text, 65, raised ? 290 : 300, 120};
+      end
+    return text;
+  endfunction
+
   // lane side of the protocol
   task automatic send_string(input int lane, input text_t text, input int gap_percent);
     int order[$];
@@ -619,6 +687,26 @@ module saca_recursion_tb;
     run_lanes(strings, 10, 10);
   endtask
 
+  // The naming's comparisons. Each string goes to two lanes at once while both
+  // engines are free, so that both engines sort it.
+  task automatic test_names();
+    text_t strings[$];
+    for (int first = 0; first < 54; first += 18)
+      strings.push_back(naming_pairs(first, 18));
+    strings.push_back(long_substrings());
+    note_depth(strings);
+    foreach (strings[s]) begin
+      text_t copy[$] = '{strings[s]};
+      int    lane = 2 * (s % 2);
+      fork
+        lane_run(lane, copy, 0, 20);
+        lane_run(lane + 1, copy, 0, 20);
+      join
+      repeat (300)
+        @(negedge clk);
+    end
+  endtask
+
   // sustained load on all lanes
   task automatic test_workload();
     text_t strings[$];
@@ -690,6 +778,7 @@ module saca_recursion_tb;
       "budget":      test_budget();
       "reset":       test_reset();
       "workload":    test_workload();
+      "names":       test_names();
       "exhaustive":  test_exhaustive(longest);
       default:       fail({"unknown test ", test});
     endcase
