@@ -51,3 +51,8 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "saca_engine"
+text = ["PHASE_PLACE: induce_count = mapped ? child_length : length;"]
+reason = "the placement follows only a map, and the map's end sets mapped, so the arm with the level's own length is never taken"
