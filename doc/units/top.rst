@@ -246,12 +246,13 @@ the specified clocks and minimum reset length the core has dropped such an answe
 end leaves reset. The wait matters only when ``reg_clk`` runs faster than ``clk``.
 
 The core takes no request while ``reg_rst_n`` is low, because the front end's request register is
-reset only from the third ``reg_clk`` edge of its reset. When both resets are asserted together from
-an unknown state, the core leaves reset about 8 ns in and would otherwise take the request of a front
-end that is still unreset, up to 20 ns in. The core therefore passes the ``reg_rst_n`` pin through a
-``saca_sync`` of its own (``u_front_reset_sync``) and gates its access with the output. That output
-rises two ``clk`` edges after the release, well before the front end can raise a request at the third
-``reg_clk`` edge after it.
+reset only at the third ``reg_clk`` edge of its reset, 20 to 30 ns after ``reg_rst_n`` falls. When
+both resets are asserted together at their minimum lengths from an unknown state, the core's
+registers run again about 7 ns in and would otherwise take the unknown request of a front end that
+is not yet reset. The core therefore passes the ``reg_rst_n`` pin through a ``saca_sync`` of its own
+(``u_front_reset_sync``) and gates its access with the output. That output rises two ``clk`` edges
+after the release, well before the front end can raise a request at the third ``reg_clk`` edge after
+it.
 
 .. list-table:: Sources of the read-only registers
    :header-rows: 1
