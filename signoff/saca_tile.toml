@@ -47,9 +47,15 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 
 # crossings
 [[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["u_register_core.u_front_reset_sync.*"]
+reason = "register-port reset pin, also sampled in the core domain by a two-stage synchronizer whose output only holds off the core's register accesses"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "asynchronous reset pins, each sampled only by the two-stage reset synchronizer of its own domain"
+reason = "asynchronous reset pins, each sampled by the two-stage reset synchronizer of its own domain, reg_rst_n also by the core's synchronizer listed above"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -89,14 +89,14 @@ this is the clock edge itself. Minimum delays are 0 throughout, both for inputs 
      - 5 ns
      - 4 ns
      - 4 fF
-   * - scan, chains 0 to 29
+   * - scan, chains 0 to 40
      - ``scan_in``, ``scan_out``
      - ``clk``
      - 445 ps
      - 4 ns
      - 4 fF
-   * - scan, chain 30
-     - ``scan_in[30]``, ``scan_out[30]``
+   * - scan, chain 41
+     - ``scan_in[41]``, ``scan_out[41]``
      - ``reg_clk``
      - 4 ns
      - 4 ns
@@ -109,9 +109,9 @@ this is the clock edge itself. Minimum delays are 0 throughout, both for inputs 
      -
 
 Every input, clocks included, is driven by ``BUFx2_ASAP7_75t_L``. The register port front end is
-stitched alone into the last chain (``scan_in[30]`` to ``scan_out[30]``), which is therefore timed
-against ``reg_clk``. Chains 0 to 23 run through the lanes, 24 to 27 through the recursion partition,
-and 28 and 29 through the top's own core registers.
+stitched alone into the last chain (``scan_in[41]`` to ``scan_out[41]``), which is therefore timed
+against ``reg_clk``. Chains 0 to 31 run through the lanes, 32 to 38 through the recursion partition,
+and 39 and 40 through the top's own core registers.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
