@@ -1,5 +1,9 @@
 source flow/scenes.tcl
 load_scenes
+
+# a buffer at every port that switches, so no port meets logic directly
+buffer_ports -inputs -outputs
+detailed_placement
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -38,8 +42,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
 run_hook cts
 
-# each memory hangs on the leaf net whose buffer is nearest its clock pin,
-# so it is clocked with the registers around it
+# each memory clock pin gets a buffer of its own beside it, fed from the
+# net that feeds the nearest leaf buffer, so it is clocked with the
+# registers around it; its 25 fF on a leaf net would slow that leaf's edge
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -57,27 +62,49 @@ foreach inst [$block getInsts] {
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-      dict set leaves [$net getName] [center_of [$driver getBBox]]
+      dict set leaves [$net getName] [list [center_of [$driver getBBox]] [[$driver findITerm A] getNet]]
     }
   }
 }
 if {[llength $memory_clocks] > 0 && [dict size $leaves] == 0} {
   fail "the tree has no buffered leaf net for the memories"
 }
+set units [$block getDbUnitsPerMicron]
+set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
+set count 0
 foreach pin $memory_clocks {
   lassign [center_of [$pin getBBox]] x y
   set best ""
-  foreach {name place} $leaves {
-    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+  foreach {name leaf} $leaves {
+    lassign [lindex $leaf 0] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $name
       set best_distance $distance
+      set feed [lindex $leaf 1]
     }
   }
-  $pin connect [$block findNet $best]
-  puts [format "memory %s on %s, %.1f um from its buffer" [[$pin getInst] getName] $best \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # the buffer stands just outside the memory's edge that holds the pin
+  set macro [[$pin getInst] getBBox]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set buffer_x [expr {[$macro xMin] - $units - [$memory_buffer getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + $units}]
+  }
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
+  set net [odb::dbNet_create $block clknet_memory_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "memory pin %s/%s through %s from %s, %.1f um from the nearest leaf buffer" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$buffer getName] [$feed getName] [expr {$best_distance / double($units)}]]
+  incr count
 }
+detailed_placement
 
 # latencies now propagate, and the port budgets follow the tree
 read_modes_after_tree
