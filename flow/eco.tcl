@@ -83,4 +83,5 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
 } else {
   report_stage eco
   file copy -force $::env(INPUT) $level_dir/$stage.odb
+  file mtime $level_dir/$stage.odb [clock seconds]
 }
