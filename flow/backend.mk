@@ -83,7 +83,7 @@ signoff-quick-%: route-%
 	signoff run signoff/$*.toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(THREADS)
 
 # pictures of the routed levels, drawn by OpenROAD from the final DEF and
-# cut to 64 colours
+# cut to 32 colours
 IMAGE_WIDTH ?= 800
 .PHONY: pictures
 pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
@@ -93,4 +93,4 @@ doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
 	@DEF=$< WIDTH=$(IMAGE_WIDTH) IMAGE=$(BUILD)/$*/pictures/$*.png TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	MACRO_LEFS="$(call sram_lefs,$*) $(filter %.lef,$(call routed_views,$*))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
-	@convert $(BUILD)/$*/pictures/$*.png -colors 64 $@
+	@convert $(BUILD)/$*/pictures/$*.png -colors 32 $@
