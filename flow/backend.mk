@@ -3,6 +3,7 @@
 
 MODES := func shift
 SIGNOFF_RUNS ?= /var/cache/saca/backend
+SIGNOFF_FLAGS ?= --record
 KLAYOUT ?= klayout
 
 BACKEND_COMMON := flow/scenes.tcl flow/settings/backend.tcl
@@ -77,7 +78,7 @@ $(foreach p,$(PARTITIONS),$(eval $(call routed_views_rule,$(p))))
 signoff-%: route-%
 	@mkdir -p $(BUILD)/signoff
 	@ln -sfn $(SIGNOFF_RUNS)/$* $(BUILD)/signoff/$*
-	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS)
+	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-quick-%: route-%
 	signoff run signoff/$*.toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(THREADS)
