@@ -392,9 +392,16 @@ module saca_lane_typing
   logic [1:0]  typed_slot_hold;
   logic [1:0]  read_slot;
   logic [1:0]  write_slot;
+  logic [1:0]  hold_index;
+  logic [1:0]  write_index;
 
   assign read_slot = 2'(step - 3'd1);
   assign write_slot = 2'(step - 3'd4);
+
+  // slot 3 occurs only outside the reads and writes, and is folded onto slot 2 so that no index
+  // leaves the three entries
+  assign hold_index = (typed_slot_hold == 2'd3) ? 2'd2 : typed_slot_hold;
+  assign write_index = (write_slot == 2'd3) ? 2'd2 : write_slot;
 
   always_ff @(posedge clk) begin
     read_word <= word;
@@ -402,8 +409,8 @@ module saca_lane_typing
     typed_data <= text_read_data;
     typed_slot <= read_slot;
     if (typed_valid) begin
-      write_register[typed_slot_hold] <= write_back;
-      write_word[typed_slot_hold] <= typed_word;
+      write_register[hold_index] <= write_back;
+      write_word[hold_index] <= typed_word;
     end
   end
 
@@ -414,7 +421,7 @@ module saca_lane_typing
     text_enable = 1'b0;
     text_write = 1'b0;
     text_address = word;
-    text_write_data = write_register[write_slot];
+    text_write_data = write_register[write_index];
     if (state == RUN && step != 3'd0) begin
       if (step <= 3'(group)) begin
         text_enable = 1'b1;
@@ -422,7 +429,7 @@ module saca_lane_typing
       else if (step >= 3'd4 && step <= 3'(group) + 3'd3) begin
         text_enable = 1'b1;
         text_write = 1'b1;
-        text_address = write_word[write_slot];
+        text_address = write_word[write_index];
       end
     end
   end
