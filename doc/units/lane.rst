@@ -328,9 +328,11 @@ two cycles a word. Each word is typed in the cycle after its read data are regis
 data are registered before the write. The types of a word come from a two-level prefix over the
 generate (T[q] < T[q+1]) and propagate (T[q] = T[q+1]) terms of its four positions, with the type and
 symbol of the word to its right as the carry, and position n-1 taken as L. Each LMS position found
-gets the next reverse index, goes into its word's field, and enters an eight-entry queue, from which
-it is placed at the tail of its bucket through the bucket loop and written to the map. A group starts
-only when the queue has room for its six possible seeds. Word 0 receives T[n-1] in its first byte.
+gets the next reverse index in its word's field and enters an eight-entry queue, from which it is
+placed at the tail of its bucket through the bucket loop and written to the map. The queue holds no
+index, and a seed's entry carries 0 in bits 30:22, since the first S scan writes every LMS entry again
+with the index from its text word. A group starts only when the queue has room for its six possible
+seeds. Word 0 receives T[n-1] in its first byte.
 
 Naming
 ~~~~~~

@@ -87,7 +87,6 @@ module saca_lane
   logic            seed_valid;
   logic [7:0]      seed_symbol;
   logic [9:0]      seed_position;
-  logic [8:0]      seed_rank;
   logic            typing_counts_enable;
   logic            typing_counts_write;
   logic [7:0]      typing_counts_address;
@@ -276,7 +275,6 @@ module saca_lane
     .seed_valid        (seed_valid),
     .seed_symbol       (seed_symbol),
     .seed_position     (seed_position),
-    .seed_rank         (seed_rank),
     .counts_enable     (typing_counts_enable),
     .counts_write      (typing_counts_write),
     .counts_address    (typing_counts_address),
@@ -435,7 +433,6 @@ module saca_lane
     .direct_decrement (direct_decrement),
     .direct_write     (direct_write),
     .direct_position  (seed_position),
-    .direct_rank      (seed_rank),
     .external_valid   (name_write_valid | seed_write_valid),
     .external_slot    (seed_write_valid ? seed_write_slot : name_write_slot),
     .external_data    (seed_write_valid ? seed_write_data : name_write_data),

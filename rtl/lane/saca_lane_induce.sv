@@ -30,7 +30,6 @@ module saca_lane_induce
   input  logic        direct_decrement,
   input  logic        direct_write,
   input  logic [9:0]  direct_position,
-  input  logic [8:0]  direct_rank,
 
   // entry writes from other units, taken when stage 6 writes nothing
   input  logic        external_valid,
@@ -659,7 +658,7 @@ module saca_lane_induce
       r5_previous <= 8'd0;
       r5_lms <= 1'b1;
       r5_left_stype <= 1'b0;
-      r5_rank <= direct_rank;
+      r5_rank <= 9'd0;
     end
   end
 

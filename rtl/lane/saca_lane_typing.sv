@@ -19,7 +19,6 @@ module saca_lane_typing
   output logic        seed_valid,
   output logic [7:0]  seed_symbol,
   output logic [9:0]  seed_position,
-  output logic [8:0]  seed_rank,
 
   // map from reverse LMS index to position, in the counts memory
   output logic        counts_enable,
@@ -135,7 +134,6 @@ module saca_lane_typing
   // seed and map queue, eight deep, with room for a whole group before the group starts
   logic [9:0] queue_position [8];
   logic [7:0] queue_symbol [8];
-  logic [9:0] queue_rank [8];
   logic [3:0] queue_count;
   logic [2:0] queue_read;
   logic [2:0] queue_write;
@@ -157,12 +155,10 @@ module saca_lane_typing
       if (typed_valid && high_lms && queue_write == 3'(e)) begin
         queue_position[e] <= {typed_word, high_lane};
         queue_symbol[e] <= symbol[{1'b0, high_lane} + 3'd1];
-        queue_rank[e] <= rank_of[3];
       end
       else if (typed_valid && low_lms && low_slot == 3'(e)) begin
         queue_position[e] <= {typed_word, low_lane};
         queue_symbol[e] <= symbol[{1'b0, low_lane} + 3'd1];
-        queue_rank[e] <= rank_of[0];
       end
     end
   end
@@ -175,7 +171,6 @@ module saca_lane_typing
   assign seed_valid = queue_pop;
   assign seed_symbol = queue_symbol[queue_read];
   assign seed_position = queue_position[queue_read];
-  assign seed_rank = queue_rank[queue_read][8:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
