@@ -35,7 +35,7 @@ $(eval $(call backend_stage,5_2_route_detail,route_detail.tcl,5_1_route_global.o
 $(eval $(call backend_stage,5_3_eco,eco.tcl,5_2_route_detail.odb))
 $(eval $(call backend_stage,6_1_finish,finish.tcl,5_3_eco.odb))
 
-.PHONY: route views-all gds-all $(foreach l,$(LEVELS),route-$(l) signoff-$(l) signoff-quick-$(l))
+.PHONY: route $(foreach l,$(LEVELS),route-$(l) signoff-$(l) signoff-quick-$(l))
 
 route: $(foreach l,$(LEVELS),route-$(l))
 $(foreach l,$(LEVELS),route-$(l)): route-%: $(BUILD)/%/final.gds $$(if $$(filter $$*,$(PARTITIONS)),$(BUILD)/%/views/done)
@@ -75,12 +75,12 @@ $(foreach p,$(PARTITIONS),$(eval $(call routed_views_rule,$(p))))
 
 # sign-off of a routed level; the top's levels check finds the partitions'
 # runs under build/signoff, which points at their run folders
-signoff-%: route-%
+$(foreach l,$(LEVELS),signoff-$(l)): signoff-%: route-%
 	@mkdir -p $(BUILD)/signoff
 	@ln -sfn $(SIGNOFF_RUNS)/$* $(BUILD)/signoff/$*
 	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-quick-%: route-%
+$(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
 	signoff run signoff/$*.toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(THREADS)
 
 # pictures of the routed levels, drawn by OpenROAD from the final DEF and
