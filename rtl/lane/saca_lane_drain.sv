@@ -228,8 +228,15 @@ module saca_lane_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst && push)
+  // checks start at the first reset, since every register holds a random value until then
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    else if (reset_seen && push)
       assert (queue_count != 3'd4) else $error("drain queue entry overwritten");
   end
 

@@ -199,8 +199,15 @@ module saca_dispatch
       lane_open <= (lane_open | assign_mask) & ~close_mask;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset)
+  // checks start at the first reset, since every register holds a random value until then
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert ((assign_mask & (lane_open | close_mask)) == '0)
         else $error("block given to a lane that holds an open block");
   end

@@ -55,8 +55,15 @@ module saca_drain_channel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset && start)
+  // checks start at the first reset, since every register holds a random value until then
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen && start)
       assert (!active) else $error("west merge started while a block was open");
   end
 

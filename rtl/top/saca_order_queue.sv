@@ -72,8 +72,15 @@ module saca_order_queue
         lane_busy[lanes[i]] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
+  // checks start at the first reset, since every register holds a random value until then
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen) begin
       assert (!(push && held[write_index] && !(retire && retire_pointer == write_index)))
         else $error("order queue overflow");
       assert (!(start && !pending)) else $error("order queue started with no entry");

@@ -69,8 +69,15 @@ module saca_skid_buffer #(
       in_ready <= !skid_valid_next && allow;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset && push)
+  // checks start at the first reset, since every register holds a random value until then
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen && push)
       assert (!skid_valid) else $error("skid buffer took a beat while full");
   end
 
