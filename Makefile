@@ -5,6 +5,7 @@ SHELL := bash
 .SECONDARY:
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/platform.mk
 
 BUILD ?= build
@@ -131,8 +132,9 @@ check-floorplan-%: $(BUILD)/%/3_4_place_detail.odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt | grep -E "^(pass|FAIL|FLOORPLAN)"
 
 # continuous integration: each step passes, or fails and is listed with its
-# reason in signoff/pending under the step's name
-CI_STEPS := bench-saca_lane bench-saca_recursion bench-saca_tile flow-saca_lane equivalence-saca_lane \
+# reason in tb/pending under the step's name
+CI_STEPS := bench-saca_lane bench-saca_recursion bench-saca_tile mutants-saca_lane mutants-saca_recursion \
+  mutants-saca_tile flow-saca_lane equivalence-saca_lane \
   early-saca_lane early-saca_recursion early-saca_tile floorplan-saca_lane floorplan-saca_recursion \
   floorplan-saca_tile
 
@@ -142,19 +144,24 @@ ci: tools-present
 	  begin=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
 	    result=pass; passed=$$((passed + 1)); \
-	  elif grep -qs "^$$step[[:space:]]" signoff/pending; then \
+	  elif grep -qs "^$$step[[:space:]]" tb/pending; then \
 	    result=listed; listed=$$((listed + 1)); \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); tail -n 15 $(BUILD)/ci/$$step.log; \
 	  fi; \
 	  echo "$$result $$step ($$(( $$(date +%s) - begin )) s)"; \
 	done; \
-	echo "ci took $$(( $$(date +%s) - start )) s; $$listed failing steps are listed in signoff/pending"; \
+	echo "ci took $$(( $$(date +%s) - start )) s; $$listed failing steps are listed in tb/pending"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/$*-bench
+	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/ci/$*-bench
+
+# mutant runs are many short simulations, so they take the cores that CI has
+MUTANT_THREADS ?= 12
+ci-mutants-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(MUTANT_THREADS) --out $(BUILD)/ci/$*-mutants
 
 ci-flow-%:
 	$(MAKE) $*
