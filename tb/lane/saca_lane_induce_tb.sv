@@ -17,7 +17,6 @@ module saca_lane_induce_tb;
   logic            direct_valid;
   logic [7:0]      direct_symbol;
   logic [9:0]      direct_position;
-  logic [8:0]      direct_rank;
   logic            reload_valid;
   logic [6:0]      reload_pair;
   logic [10:0]     reload_even;
@@ -62,7 +61,6 @@ module saca_lane_induce_tb;
     .direct_decrement (1'b1),
     .direct_write     (1'b1),
     .direct_position  (direct_position),
-    .direct_rank      (direct_rank),
     .external_valid   (1'b0),
     .external_slot    (10'd0),
     .external_data    (32'd0),
@@ -267,7 +265,6 @@ module saca_lane_induce_tb;
         direct_valid <= 1'b1;
         direct_symbol <= 8'(text[i]);
         direct_position <= 10'(i);
-        direct_rank <= 9'(rank[i]);
         tick();
       end
     end
