@@ -54,6 +54,12 @@ strings. The sorted LMS suffixes are placed at the tails of their buckets, and a
 final S scan give the suffix array. The reference model (model/saca_model.py) implements exactly
 these steps.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5b92024. From there on, an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.
+
 .. include:: units/lane.rst
 
 .. include:: units/recursion.rst
