@@ -51,7 +51,8 @@
       "+test=blocks",
       "+test=budget",
       "+test=reset",
-      "+test=names"
+      "+test=names",
+      "+test=counts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,6 +48,7 @@ else
     "plain +test=reset"
     "plain +test=workload"
     "plain +test=names"
+    "plain +test=counts"
     "plain +test=exhaustive"
     "checked +test=directed"
     "checked +test=random +seed=1"

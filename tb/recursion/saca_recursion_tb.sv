@@ -417,6 +417,30 @@ module saca_recursion_tb;
     return text;
   endfunction
 
+  // A permutation of some names, filled up to 512 with random ones, with
+  // stretches of its start copied further on so that some names repeat.
+  function automatic text_t stretched_string(input int stream, input int names, input int copies,
+                                             input int stretch);
+    text_t base;
+    text_t text;
+    for (int i = 0; i < names; i++)
+      base.push_back(i);
+    for (int i = names - 1; i > 0; i--) begin
+      int j = random_below(stream, i + 1);
+      int swap = base[i];
+      base[i] = base[j];
+      base[j] = swap;
+    end
+    for (int i = 0; i < 512; i++)
+      text.push_back((i < names) ? base[i] : random_below(stream, names));
+    for (int copy = 1; copy <= copies; copy++) begin
+      int start = (copy * 97) % (512 - stretch);
+      for (int i = 0; i < stretch; i++)
+        text[start + i] = text[i];
+    end
+    return dense(text);
+  endfunction
+
   // lane side of the protocol
   task automatic send_string(input int lane, input text_t text, input int gap_percent);
     int order[$];
@@ -687,13 +711,9 @@ module saca_recursion_tb;
     run_lanes(strings, 10, 10);
   endtask
 
-  // The naming's comparisons. Each string goes to two lanes at once while both
-  // engines are free, so that both engines sort it.
-  task automatic test_names();
-    text_t strings[$];
-    for (int first = 0; first < 54; first += 18)
-      strings.push_back(naming_pairs(first, 18));
-    strings.push_back(long_substrings());
+  // Each string goes to two lanes at once while both engines are free, so that
+  // both engines sort it.
+  task automatic run_both_engines(input text_t strings[$]);
     note_depth(strings);
     foreach (strings[s]) begin
       text_t copy[$] = '{strings[s]};
@@ -705,6 +725,71 @@ module saca_recursion_tb;
       repeat (300)
         @(negedge clk);
     end
+  endtask
+
+  // the naming's comparisons
+  task automatic test_names();
+    text_t strings[$];
+    for (int first = 0; first < 54; first += 18)
+      strings.push_back(naming_pairs(first, 18));
+    strings.push_back(long_substrings());
+    run_both_engines(strings);
+  endtask
+
+  // Level 1's bucket starts, and then its text, each filling the counts memory
+  // after level 0's starts exactly or missing it by one word, and a string of
+  // three deeper levels whose level 1 starts miss it. In a miss by one word the
+  // starts or the text hold 4k + 1 entries, so that their last word holds one.
+  task automatic test_counts();
+    text_t bounds[5];
+    text_t strings[$];
+    bit    found[5] = '{5{1'b0}};
+    int    attempts = 0;
+    while (!(found[0] && found[1] && found[2] && found[3] && found[4])) begin
+      text_t text = stretched_string(MAIN, 150 + random_below(MAIN, 363), 1 + random_below(MAIN, 7),
+                                     4 + random_below(MAIN, 76));
+      bit    unique_names;
+      text_t reduced = reduce_text(text, unique_names);
+      int    starts = distinct(reduced);
+      int    table_words = (distinct(text) + 3) / 4 + (starts + 3) / 4;
+      int    text_words = table_words + (reduced.size() + 3) / 4;
+      attempts++;
+      if (attempts > 5000) begin
+        fail("no strings found at the bounds of the counts memory");
+        return;
+      end
+      if (unique_names)
+        continue;
+      if ((table_words == 128) && !found[0]) begin
+        bounds[0] = text;
+        found[0] = 1'b1;
+      end
+      if ((table_words == 129) && (starts % 4 == 1) && !found[1]) begin
+        bounds[1] = text;
+        found[1] = 1'b1;
+      end
+      if ((table_words <= 128) && (text_words == 128) && !found[2]) begin
+        bounds[2] = text;
+        found[2] = 1'b1;
+      end
+      if ((table_words <= 128) && (text_words == 129) && (reduced.size() % 4 == 1) && !found[3]) begin
+        bounds[3] = text;
+        found[3] = 1'b1;
+      end
+      if ((table_words > 128) && !found[4] && (deeper_levels(text) >= 3)) begin
+        bounds[4] = text;
+        found[4] = 1'b1;
+      end
+    end
+    $display("counts memory bounds: %0d strings drawn", attempts);
+    foreach (bounds[b]) begin
+      bit    unique_names;
+      text_t reduced = reduce_text(bounds[b], unique_names);
+      $display("string %0d: %0d distinct names, level 1 of %0d positions and %0d names, %0d deeper levels",
+               b, distinct(bounds[b]), reduced.size(), distinct(reduced), deeper_levels(bounds[b]));
+      strings.push_back(bounds[b]);
+    end
+    run_both_engines(strings);
   endtask
 
   // sustained load on all lanes
@@ -779,6 +864,7 @@ module saca_recursion_tb;
       "reset":       test_reset();
       "workload":    test_workload();
       "names":       test_names();
+      "counts":      test_counts();
       "exhaustive":  test_exhaustive(longest);
       default:       fail({"unknown test ", test});
     endcase
