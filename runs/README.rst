@@ -210,9 +210,59 @@ standard cells without taps.
      -
      - 76,575
      - 4,715
+   * - R9
+     - b731328 and the layout stages
+     - ``saca_lane``
+     - routed, fill, GDS
+     - 45.6
+     - 0
+     - 7.2
+     - 0
+     - 0
+     - 7,411
+     - -
+   * - R9
+     - b731328 and the layout stages
+     - ``saca_recursion``
+     - routed, fill, GDS
+     - 50.5
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 8,143
+     - -
+   * - R10
+     - b731328 and the layout stages
+     - ``saca_tile``
+     - routed, fill, GDS
+     - 113.9
+     - 0
+     - 11.3
+     - 7
+     - 0
+     - 76,651
+     - -
+   * - R11
+     - 978fc7c
+     - ``saca_lane``
+     - sign-off: PASS
+     - 39.9
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 7,395
+     - 28,002
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
+
+From R9 on the levels are routed. WNS and TNS are then the worst setup slack at the slow corner
+over both modes on routed parasitics, hold is the worst hold slack at the fast corner over both
+modes, overflow is the global route's (tracks over the capacity that the layer adjustments leave),
+DRC is the count of the router's violations, and area is the final cell area with the memories.
+A row that names sign-off gives the sign-off command's own figures.
 
 Records
 -------
@@ -226,3 +276,6 @@ Records
 - ``R6.rst``: each CI check seen to fail on a bad input.
 - ``R7.rst``: CI from a fresh clone as CI runs it, with every level placed.
 - ``R8.rst``: chain counts taken from the RTL, and a chain that ended on a synchronizer.
+- ``R9.rst``: the partitions routed, pins off the straps and stacked memories apart.
+- ``R10.rst``: the tile routed, the partitions' abstracts and the empty north channel.
+- ``R11.rst``: the lane's first sign-off runs, port buffers and the memories' clock buffers.
