@@ -38,5 +38,8 @@ for name in empty:
     print(f"gds: {name} has no layout{'' if name in missing else ' (allowed)'}")
 if missing:
     sys.exit(f"gds: {len(missing)} cells without layout")
-result.write(out)
+# no time stamps, so the same layout always streams to the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"gds: {out} with {result.cells()} cells")

@@ -24,8 +24,13 @@ set hold_margin_tree 10
 set setup_margin_route 10
 set hold_margin_route 8
 
-# global routing: capacity held back on the crowded lower layers
+# global routing: capacity held back on the crowded lower layers; the top's
+# channels meet the partitions' pins densely but hold few cells, so less
+# is held back there
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.1}
+if {$level eq "saca_tile"} {
+  set layer_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.05}
+}
 
 # detailed routing
 set route_iterations 64
