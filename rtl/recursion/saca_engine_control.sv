@@ -175,7 +175,7 @@ module saca_engine_control
       lms_count <= name_lms_count;
       next_bucket_count <= name_count;
       child_table_base <= 7'(counts_end);
-      child_table_stored <= (counts_end + ((name_count + 3) >> 2)) <= 10'd128;
+      child_table_stored <= (counts_end + ((name_lms_count + 3) >> 2)) <= 10'd128;
       child_text_word_base <= 7'(child_text_start);
       child_text_in_counts <= (child_text_start + ((name_lms_count + 3) >> 2)) <= 10'd128;
     end
@@ -193,8 +193,11 @@ module saca_engine_control
   // level its starts and its text, four to a word, while they fit. A level
   // whose starts do not fit reads them from its text entries in the
   // suffix-array space, and a level whose text does not fit reads that text.
+  // The build copies one start word for every four positions of the next
+  // level, so the fit is judged on its positions, and a level whose starts
+  // are not stored ends the memory, so no deeper level wraps onto level 0.
   // the end of the level's words settles long before its naming ends
-  assign table_end = {3'b0, table_base} + ((bucket_count + 3) >> 2);
+  assign table_end = table_stored ? {3'b0, table_base} + ((bucket_count + 3) >> 2) : 10'd128;
 
   always_ff @(posedge clk)
     counts_end <= text_in_counts ? {3'b0, text_word_base} + ((length + 3) >> 2) : table_end;
