@@ -1187,6 +1187,10 @@ module saca_tile_tb;
       repeat_text(text, MAX_SYMBOLS, unit);
       add_copies(blocks, text, "nested period");
     end
+    for (int copy = 0; copy < 4; copy++) begin
+      nested_units(text, MAX_SYMBOLS - 8 * copy, rng_scenario);
+      add_copies(blocks, text, "nested units", 1);
+    end
 
     // alternating low and high symbols: an LMS position at every other symbol, so the
     // reduced string has about 511 names, of up to 8 or 512 different values
@@ -1196,6 +1200,13 @@ module saca_tile_tb;
         text[k] = (k % 2 == 0) ? byte'(8'h10 + rng_scenario.range(0, letters - 1))
                                : byte'(8'h80 + rng_scenario.range(0, letters - 1));
       add_copies(blocks, text, "alternating");
+    end
+
+    // with copied stretches: the deeper levels' bucket starts, or their text, do not fit beside
+    // the engine's level 0 and are read from the suffix-array space
+    for (int copy = 0; copy < 4; copy++) begin
+      alternating_copies(text, MAX_SYMBOLS, copy % 2 == 0 ? 4 : 20, rng_scenario);
+      add_copies(blocks, text, "alternating with copies", 1);
     end
 
     // symbol ranges with each parity of their ends

@@ -498,6 +498,56 @@ package saca_tile_tb_pkg;
       text[k] = unit[k % unit.len()];
   endfunction
 
+  // Units of AB repeated 8 to 12 times, closed by AAB, AAC or ABB and drawn at random. The
+  // reduced string then holds equal LMS substrings of more than eight names, followed by
+  // different contexts, so their order is decided beyond the substrings themselves.
+  function automatic void nested_units(ref byte unsigned text[], input int n, Rng rng);
+    string unit;
+    int k;
+    text = new[n];
+    k = 0;
+    while (k < n) begin
+      unit = "";
+      repeat (rng.range(8, 12))
+        unit = {unit, "AB"};
+      case (rng.range(0, 2))
+        0: unit = {unit, "AAB"};
+        1: unit = {unit, "AAC"};
+        default: unit = {unit, "ABB"};
+      endcase
+      for (int c = 0; c < unit.len() && k < n; c++) begin
+        text[k] = unit[c];
+        k++;
+      end
+    end
+  endfunction
+
+  // Low and high bytes in turn, an LMS position at every other symbol, with copies of earlier
+  // stretches in about percent of the draws. Rare copies leave most of the 511 names distinct
+  // but still repeat some, so the deeper levels of the reduced string are large.
+  function automatic void alternating_copies(ref byte unsigned text[], input int n, input int percent, Rng rng);
+    int k;
+    int from;
+    int length;
+    text = new[n];
+    k = 0;
+    while (k < n) begin
+      if (k > 40 && rng.chance(percent)) begin
+        from = rng.range(0, k - 20) & ~1;
+        length = 2 * rng.range(3, 8);
+        for (int c = 0; c < length && k < n; c++) begin
+          text[k] = text[from + c];
+          k++;
+        end
+      end else begin
+        text[k] = byte'(rng.range(8'h00, 8'h7F));
+        if (k + 1 < n)
+          text[k + 1] = byte'(rng.range(8'h80, 8'hFF));
+        k += 2;
+      end
+    end
+  endfunction
+
   function automatic void fill_text(ref byte unsigned text[], input int n, input byte unsigned symbol);
     text = new[n];
     foreach (text[k])

@@ -207,7 +207,11 @@ English-like archive text with and without zero-padded tails, and random bytes o
        blocks spread over the lanes (see below): lengths 1, 2, 3, 5, 7, 9, 1,023 and 1,024; runs of
        0x00, 0xFF and G; periodic text of periods 2, 3, 7 and 12; runs of 10 and 63 A; nested
        periods (AB repeated 8 or 40 times, then AAB), whose reduced strings hold runs of one
-       name; alternating low and high symbols, whose reduced strings have about 511 names; symbol ranges 0x41 to 0x42, 0x42 to 0x43, 0x00 to 0x02, 0xFD to 0xFF and all bytes;
+       name; units of AB repeated 8 to 12 times and closed by AAB, AAC or ABB at random, whose
+       reduced strings hold equal LMS substrings of more than eight names in different contexts;
+       alternating low and high symbols, whose reduced strings have about 511 names, and the same
+       with earlier stretches copied in 4% or 20% of the draws, whose deeper levels do not fit beside
+       the engine's level 0 in its counts memory; symbol ranges 0x41 to 0x42, 0x42 to 0x43, 0x00 to 0x02, 0xFD to 0xFF and all bytes;
        empty blocks; blocks of 1,025, 1,031, 1,033, 1,100, 1,500 and 2,050 symbols, and of 1,024
        symbols with a last beat that adds none; CAAABBA, mmiissiissii, ACGTACGTACGA, mississippi,
        abracadabra
