@@ -707,6 +707,8 @@ module saca_tile_tb;
     if (reg_low_run >= 3 || (reg_reset_seen && reg_high_run == 1)) begin
       if (reg_ack !== 1'b0)
         fail($sformatf("reg_ack is %b at the edge %0d after reg_rst_n fell", reg_ack, reg_low_run));
+      if (reg_rdata !== 32'h0)
+        fail($sformatf("reg_rdata is %08x at the edge %0d after reg_rst_n fell", reg_rdata, reg_low_run));
     end
     if (reg_checks_on) begin
       if ($isunknown(reg_ack))
@@ -1023,6 +1025,26 @@ module saca_tile_tb;
     hold_reg_rst_n(cycles);
   endtask
 
+  // Cycle figures of seed 1, measured on the RTL, each with 5% added. A run of that seed fails
+  // above them, so a slower lane, engine or dispatch shows even where every result is right.
+  function automatic longint cycle_limit_of(string figure);
+    case (figure)
+      "workload_window_cycles": return 35747 * 105 / 100;
+      "typical_block_cycles": return 7992 * 105 / 100;
+      "homopolymer_cycles": return 6951 * 105 / 100;
+      "contention_cycles": return 42046 * 105 / 100;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic cycle_figure(string figure, longint cycles);
+    longint limit;
+    $display("FIGURE %s %0d", figure, cycles);
+    limit = cycle_limit_of(figure);
+    if (seed == 1 && limit > 0 && cycles > limit)
+      fail($sformatf("%s is %0d, above the limit of %0d", figure, cycles, limit));
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1048,6 +1070,9 @@ module saca_tile_tb;
     cycles = accept_cycle[last] - accept_cycle[first];
     $display("steady state: %0d symbols in %0d cycles", symbols, cycles);
     $display("FIGURE symbols_per_kilocycle %0d", cycles > 0 ? (symbols * 1000) / cycles : 0);
+    if (symbols * 1000 < 400 * cycles)
+      fail("the tile takes fewer than 400 symbols a kilocycle");
+    cycle_figure("workload_window_cycles", cycles);
   endtask
 
   task automatic run_archive();
@@ -1067,7 +1092,7 @@ module saca_tile_tb;
     send_text(text, kind, 0);
     wait_idle();
     if (figure != "" && deliver_cycle.exists(number))
-      $display("FIGURE %s %0d", figure, deliver_cycle[number] - accept_cycle[number]);
+      cycle_figure(figure, deliver_cycle[number] - accept_cycle[number]);
   endtask
 
   // Blocks sent with egress stopped fill the lanes in order, two each, so four copies of a
@@ -1449,6 +1474,8 @@ module saca_tile_tb;
     for (int b = 0; b < 16; b++)
       send(genomic_block(MAX_SYMBOLS, 2, rng_scenario));
     wait_idle();
+    if (deliver_cycle.exists(15))
+      cycle_figure("contention_cycles", deliver_cycle[15] - accept_cycle[0]);
     if (blocks_reduced != blocks_accepted)
       fail($sformatf("only %0d of %0d blocks repeat LMS names, so not every lane used the recursion partition",
                      blocks_reduced, blocks_accepted));

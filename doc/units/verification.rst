@@ -124,8 +124,9 @@ release the first valid egress beat must start the first block accepted after th
 driver sends the cut-off block again from its first beat.
 
 At every ``reg_clk`` edge the bench counts the edges at which ``reg_rst_n`` has been low (F1 onwards).
-``reg_ack`` must be low at F3 and every later low edge and at the first edge after the release. The
-requester, which is reset with its domain, abandons its access at F1.
+``reg_ack`` and ``reg_rdata`` must be low at F3 and every later low edge and at the first edge after
+the release, the power-on reset included. The requester, which is reset with its domain, abandons
+its access at F1.
 
 Every reset ends with an access on each port in the first cycle after it: the driver offers a beat
 (a short block is queued if none is), ``out_ready`` is high for three cycles, and a register read is
@@ -197,7 +198,8 @@ English-like archive text with and without zero-padded tails, and random bytes o
    * - ``workload``
      - 24 genomic blocks of 1,024 symbols (every third run-heavy), ``in_valid`` always high,
        ``out_ready`` high 95% of cycles
-     - prints ``FIGURE symbols_per_kilocycle`` (see Throughput); gives the activity for power
+     - prints ``FIGURE symbols_per_kilocycle`` (see Throughput), at least 400, and
+       ``FIGURE workload_window_cycles`` within its cycle limit; gives the activity for power
    * - ``archive``
      - 14 archive blocks (10 of 1,024 symbols), half with zero-padded tails; 20% idle ingest cycles,
        ``out_ready`` 80%
@@ -216,8 +218,8 @@ English-like archive text with and without zero-padded tails, and random bytes o
        symbols with a last beat that adds none; CAAABBA, mmiissiissii, ACGTACGTACGA, mississippi,
        abracadabra
      - prints ``FIGURE typical_block_cycles`` and ``FIGURE homopolymer_cycles``, the cycles from the
-       first beat accepted to the ``out_last`` beat taken; ``STATUS`` is 0x00F8000F whenever eight
-       blocks are held
+       first beat accepted to the ``out_last`` beat taken, each within its cycle limit; ``STATUS`` is
+       0x00F8000F whenever eight blocks are held
    * - ``keep``
      - every ``in_keep`` value of the last beat once, after 0 to 2 full beats with junk ``in_keep``,
        with random bytes in every position, ordered by the number of symbols it keeps and spread
@@ -231,7 +233,8 @@ English-like archive text with and without zero-padded tails, and random bytes o
    * - ``contention``
      - 16 repetitive genomic blocks of 1,024 symbols back to back, ``out_ready`` 95%
      - the bench's own LMS naming finds repeated names in every block, so every lane sends a reduced
-       string and the lanes meet at the recursion engines
+       string and the lanes meet at the recursion engines; prints ``FIGURE contention_cycles``, from
+       the first beat accepted to the last ``out_last`` beat taken, within its cycle limit
    * - ``registers``
      - reset values of every register; a series of requests raised before ``reg_ack`` falls; a read
        of all 256 addresses and writes to read-only, unmapped and aliased addresses (0x12, 0x19,
@@ -286,7 +289,42 @@ before the fifth block is taken. ``symbols_per_kilocycle`` is the number of symb
 23rd block over the cycles from the acceptance of the 5th block's first beat to that of the 24th
 block's first beat, times 1,000 (19 blocks, 19,456 symbols). The window therefore measures the rate
 at which the tile takes blocks while all four lanes are busy, and excludes the start and the drain of
-the last blocks. The specification's bound is 400 (0.4 symbols a cycle).
+the last blocks. The run fails below the specification's bound of 400 (0.4 symbols a cycle).
+
+Cycle limits
+~~~~~~~~~~~~
+
+A figure that only a slower design changes, such as a lane that scans longer or reduced strings that
+all wait for one engine, leaves every result right. Four cycle figures are therefore held to the
+value measured with seed 1 plus 5%, and a run with seed 1 fails above it. Other seeds print the
+figures without a limit. The figures below were measured in Verilator on the RTL of commit fb1a77c
+by ``tb/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - measured
+     - limit
+   * - ``workload_window_cycles``, the throughput window
+     - ``workload``
+     - 35,747
+     - 37,534
+   * - ``typical_block_cycles``
+     - ``edge``
+     - 7,992
+     - 8,391
+   * - ``homopolymer_cycles``
+     - ``edge``
+     - 6,951
+     - 7,298
+   * - ``contention_cycles``
+     - ``contention``
+     - 42,046
+     - 44,148
+
+A change of the RTL that moves a figure by more than the margin needs the limit measured again.
 
 Running the bench
 ~~~~~~~~~~~~~~~~~
