@@ -1,5 +1,5 @@
 # synthesis: gatesyn, place and route: laypnr, equivalence: eqcheck,
-# simulation: poppy (the bench runs under signoff)
+# four-state simulation: poppy (the sign-off command runs the benches in Verilator)
 
 SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
@@ -43,6 +43,12 @@ sed -e 's|@TOP@|$(2)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(SL
   -e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && eqcheck --config job.yaml > equivalence.log 2>&1
 endef
+
+# the tile bench in the four-state simulator (tb/run.sh -s four-state), which
+# compiles and runs each plusargs entry at once; one thread a run, since the
+# script starts four runs side by side
+FOUR_STATE_SIM := poppy sim --threads 1
+export FOUR_STATE_SIM
 
 # the tools that the flow needs, checked before CI starts
 tools-present:
