@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: tb/run.sh [-s verilator|four-state] [-j jobs] [plusargs ...]
 # With no plusargs every run of the design description is made. The four-state
-# simulator's command comes from FOUR_STATE_SIM (see tools/tools.mk).
+# simulator's command comes from FOUR_STATE_SIM, by default as tools/tools.mk
+# defines it.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,7 +41,11 @@ case $simulator in
     command=("$build/obj/bench")
     ;;
   four-state)
-    [ -n "${FOUR_STATE_SIM:-}" ] || { echo "FOUR_STATE_SIM is not set"; exit 1; }
+    if [ -z "${FOUR_STATE_SIM:-}" ]; then
+      FOUR_STATE_SIM=$(make -s --no-print-directory -f tools/tools.mk \
+        --eval 'four-state-command: ; @echo "$(FOUR_STATE_SIM)"' four-state-command) || exit 1
+    fi
+    [ -n "$FOUR_STATE_SIM" ] || { echo "no four-state simulator command in tools/tools.mk"; exit 1; }
     read -r -a command <<< "$FOUR_STATE_SIM"
     command+=(-f "$build/files.f" --top saca_tile_tb)
     ;;

@@ -332,9 +332,11 @@ Running the bench
 ``tb/run.sh`` builds the bench with the RTL of the design description and the macro models of
 ``tb/files.f`` and makes every run of the description, four at a time, printing each run's verdict,
 time and figures. ``tb/run.sh -s four-state`` runs the same plusargs in the four-state simulator,
-whose command is taken from ``FOUR_STATE_SIM``. Plusargs given on the command line replace the
-description's list, for instance ``tb/run.sh "+test=reset_sweep +seed=7"``. ``+trace`` prints every
-register access and every core reset.
+whose command is ``FOUR_STATE_SIM`` from the environment or, when that is not set, from the tools'
+make include ``tools/tools.mk``. All twelve runs pass there with the same figures as in Verilator
+(RTL of commit fb1a77c, 23 s with four runs at a time). Plusargs given on the command line replace
+the description's list, for instance ``tb/run.sh "+test=reset_sweep +seed=7"``. ``+trace`` prints
+every register access and every core reset.
 
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
