@@ -358,3 +358,47 @@ What the bench does not check
   progress (both are allowed), and counter wrapping at 2^32.
 - Resets shorter than the minimum length, and the scan ports, which are held at zero.
 - Unknown values, which only the four-state simulator shows.
+- Internal state that no port shows. Six of the sign-off check's mutants survive for this reason,
+  listed below.
+
+Mutants
+~~~~~~~
+
+The sign-off run of the function checks (lock, design, bench, coverage and mutants) on commit bef4fd2
+catches 24 of the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20 in control
+logic (the bar is 14). The runs reach 99.5% of the RTL's lines and 99.1% of its branches. The twelve
+runs took 38 s of simulation together in this run, with every core of the machine busy, and 29 s in
+a run of the same bench on the RTL of commit c76f001 with half of them busy. The six survivors change nothing at the
+ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - a lane's region symbol set during reset (``saca_lane_regions``)
+     - the symbol is loaded with the lowest symbol when the regions pass starts, and the lane's
+       port multiplexers pass it only in that pass
+   * - the write-stage valid of engine 1 set during reset (``saca_engine_bucket``)
+     - it adds one write after the reset, to a slot taken from the register file's undefined read
+       data or, after a map step, to a slot of the old string. That write reaches a result only when
+       the reset fell in the engine's map and the slot holds one of its next string's seeds, which the
+       ports can neither arrange nor see
+   * - the read enable of engine 0's first bank held high in the scans (``saca_engine_induce``)
+     - extra reads whose data no unit takes
+   * - the prefix unit's counts captured during a tails pass (``saca_lane_prefix``)
+     - the captured counts feed only the counts memory's write data, which is written in the counts
+       pass, and the reload of that pass, both after fresh captures
+   * - bit 9 of the seed groups of a level whose text is in the suffix-array space
+       (``saca_engine_seed``)
+     - such a level is below level 0 and has at most 256 positions, so the bit is never set
+   * - every phase of a lane starting its induce unit (``saca_lane_control``)
+     - the start with no command stops nothing that runs, and a stream started where the block has no
+       LMS position is stopped by the next phase's start before it reads a row
+
+Four control mutants survive as well. A lane's ascending row requests that ignore the block's length
+fetch rows past its end, which the scan never issues. Engine 1's first substring taken as following
+another changed the contention run by 8 cycles and no result. The lane's bucket-loop valid set during
+reset meets a block length of zero, so it writes nothing. Engine 0's level-zero flag cleared after
+the final scan of level 0 holds only through the output phase, where a level 0 table is always
+stored and the text is not read.
