@@ -15,24 +15,26 @@ bench run, as its commit says.
 
 ## Status
 
-The design is not signed off. The lane has SIGNOFF PASS. The recursion partition and the tile are
-routed with GDS and have whole sign-off runs, but their last runs read layouts that predate the
-recursion fix 6fce909, so they are open. Open items are listed with their figures in `tb/pending`,
-the project's one pending list.
+The design is not signed off. The lane has SIGNOFF PASS. The tile and the recursion partition are
+routed with GDS and have whole sign-off runs in both modes, with their misses open in `tb/pending`
+(the project's one pending list): the tile's mutant bar, its IR drop as the command draws a
+partition's power, its levels check, and the recursion partition's register comparison with the
+RTL. The recursion partition's routed layout predates the fix 6fce909, and its rebuild from that
+commit leaves 370 router violations, so it has no clean layout of its current RTL yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 900 MHz | lane +48.0 ps setup, recursion +52.3 ps, all modes and corners | sign-off, lane at 8a6922d, recursion at 89f5da4 layout |
-| hold, fast corner | no negative slack | lane +9.2 ps, recursion +5.3 ps | same runs |
-| tile throughput | at least 400 symbols a kilocycle | 544 | tile bench `+test=workload`, 8a6922d |
+| clock, slow corner | 900 MHz | setup slack lane +48.0 ps, recursion +52.3 ps, tile +141.4 ps | sign-off runs R11/R12 (`runs/`) |
+| hold, fast corner | no negative slack | lane +9.2 ps, recursion +5.3 ps, tile +11.5 ps | same runs |
+| tile throughput | at least 400 symbols a kilocycle | 544 | tile bench `+test=workload`, 2b1d916 |
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | lane bench, 5b92024 |
 | engine cycles, 340 names with one deeper level | at most 2,700 | 3,938 (open) | recursion bench `+test=budget`, a47284c |
-| cells | about 109,000 | 130,881 synthesized, two engines | `runs/engine-count.rst` |
+| cells | about 109,000 | 130,447 at all levels, two engines | tile sign-off run R12; `runs/engine-count.rst` |
 | SRAMs | 34 | 34 | RTL |
 | SLVT share | at most 35% | 4.8% of the tile | own targets check, placed levels |
-| static IR drop | 1.5% partition, 1.0% top | lane 0.31%, recursion 0.69% | sign-off, as above |
+| static IR drop | 1.5% partition, 1.0% top | lane 0.31%, recursion 0.69%, top's own cells 0.60% VDD and 0.75% VSS (open, see `tb/pending`) | sign-off runs R11/R12 |
 | top channels | at most 12 um | widest gap 12.00 um in both outlines | own targets check, placed tile |
-| function checks | bench, 90% coverage, mutants | lane and recursion pass; tile mutants 22 of 30 (open) | `make ci` |
+| function checks | bench, 90% coverage, mutants | pass at lane and recursion; tile coverage 99.5% lines, mutants 24 of 30 (open) | `make ci` at 2b1d916 |
 
 Figures from placed levels, the model or a typical-only SRAM view are estimates.
 
