@@ -254,6 +254,39 @@ standard cells without taps.
      - 0
      - 7,395
      - 28,002
+   * - R12
+     - 754f255 and 89f5da4
+     - ``saca_lane``
+     - sign-off: PASS
+     - 48.0
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 7,331
+     - 27,418
+   * - R12
+     - 754f255 and 89f5da4
+     - ``saca_recursion``
+     - sign-off: OPEN (rtl)
+     - 52.3
+     - 0
+     - 5.3
+     - 4
+     - 0
+     - 8,175
+     - 30,539
+   * - R12
+     - 754f255 and 89f5da4
+     - ``saca_tile``
+     - sign-off: FAIL (ir)
+     - 141.4
+     - 0
+     - 11.5
+     - 0
+     - 0
+     - 76,499
+     - 5,746
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -279,3 +312,5 @@ Records
 - ``R9.rst``: the partitions routed, pins off the straps and stacked memories apart.
 - ``R10.rst``: the tile routed, the partitions' abstracts and the empty north channel.
 - ``R11.rst``: the lane's first sign-off runs, port buffers and the memories' clock buffers.
+- ``R12.rst``: every level routed and signed off on the frozen RTL.
+- ``R13.rst``: the tile's supplies fed on every M7 strap.
