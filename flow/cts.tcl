@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins off the clock net: [llength $memory_clocks]"
 
+set clock_tree_options {}
+run_hook cts_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
+  -sink_clustering_size $clock_sink_cluster {*}$clock_tree_options
 run_hook cts
 
 # each memory clock pin gets a buffer of its own beside it, fed from the

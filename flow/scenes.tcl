@@ -99,7 +99,7 @@ proc read_modes_after_tree {} {
 
 # worst slack of a check in one scene, in ps
 proc scene_slack {scene side} {
-  set paths [find_timing_paths -path_delay $side -scene $scene -sort_by_slack -group_path_count 1]
+  set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
   if {[llength $paths] == 0} {
     return ""
   }
