@@ -11,11 +11,24 @@ Pins behind the abstract's blockage
 
 The first detailed route of the tile ended with 2,177 violations:
 
-::
+.. list-table::
+   :header-rows: 1
 
-    1044 Short M6, 564 Lef58EolKeepOut M6, 324 Cut Spacing V6, 101 Short M5, ...
-
-    Short  (12.3410, 73.7280) - (12.4190, 73.7600) on M6   net:net58 inst:u_lane0
+   * - kind
+     - layer
+     - count
+   * - short
+     - M6
+     - 1,044
+   * - end-of-line keep-out
+     - M6
+     - 564
+   * - cut spacing
+     - V6
+     - 324
+   * - short
+     - M5
+     - 101
 
 Every one lay at a partition's pin edge. The abstract blocked each layer that a partition uses as
 one rectangle, and that rectangle reached 0.023 um past the die, as far as the partition's strap

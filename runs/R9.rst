@@ -11,15 +11,9 @@ one session, so that every repair sees setup and hold in ``func`` and ``shift`` 
 Pins on the straps
 ------------------
 
-The first detailed route of the lane ended with 28 violations that no further pass removed:
-
-::
-
-    Violations left: 8 Short on M5, 6 Lef58EolKeepOut on M5, 6 Metal Spacing on M4,
-      4 Lef58EolKeepOut on M4, 2 Lef58SpacingEndOfLine on M4, 2 Metal Spacing on M5.
-
-    Short  (43.4400, 0.0000) - (43.4640, 0.0840) on M5   net:reduce_data[4] net:VSS
-
+The first detailed route of the lane ended with 28 violations that no further pass removed, eight
+of them shorts on M5 between a pin and VSS, such as ``reduce_data[4]`` at (43.440, 0) to (43.464,
+0.084); the router's report lines are in ``tools/log_excerpts.rst``.
 The pins are placed in the floorplan, before the grid, and the grid generator draws its M5 straps
 across the pin edge without going round them, so eight lane pins lay on a VSS strap. Counted in the
 placed DEFs, 8 lane pins, 3 recursion pins and 21 tile pins lay on a strap or within 0.04 um of
@@ -29,13 +23,8 @@ with 0.1 um to spare (``strap_exclusions`` in ``flow/plan.tcl``, commit 09b1c9a)
 Stacked memories
 ----------------
 
-Four markers were left at the lane's memories, two at the recursion partition's:
-
-::
-
-    Metal Spacing (8.3360, 101.1840) - (8.4200, 101.2320) on M4   net:_07334_ inst:u_text.u_macro
-
-Each is at ``rd_out[0]``, 0.048 um above the lower edge of a memory that stood on another one, so
+Four spacing markers on M4 were left at the lane's memories, two at the recursion partition's, the
+first between a net and ``u_text.u_macro`` at (8.336, 101.184). Each is at ``rd_out[0]``, 0.048 um above the lower edge of a memory that stood on another one, so
 that its way out passed the obstruction of the memory below. Stacked memories now stand two rows
 (0.54 um) apart.
 
