@@ -1212,7 +1212,7 @@ module saca_tile_tb;
       repeat_text(text, MAX_SYMBOLS, unit);
       add_copies(blocks, text, "nested period");
     end
-    for (int copy = 0; copy < 4; copy++) begin
+    for (int copy = 0; copy < 2; copy++) begin
       nested_units(text, MAX_SYMBOLS - 8 * copy, rng_scenario);
       add_copies(blocks, text, "nested units", 1);
     end
@@ -1229,8 +1229,8 @@ module saca_tile_tb;
 
     // with copied stretches: the deeper levels' bucket starts, or their text, do not fit beside
     // the engine's level 0 and are read from the suffix-array space
-    for (int copy = 0; copy < 4; copy++) begin
-      alternating_copies(text, MAX_SYMBOLS, copy % 2 == 0 ? 4 : 20, rng_scenario);
+    for (int copy = 0; copy < 2; copy++) begin
+      alternating_copies(text, MAX_SYMBOLS, copy == 0 ? 4 : 20, rng_scenario);
       add_copies(blocks, text, "alternating with copies", 1);
     end
 

@@ -367,8 +367,9 @@ Mutants
 The sign-off run of the function checks (lock, design, bench, coverage and mutants) on commit bef4fd2
 catches 24 of the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20 in control
 logic (the bar is 14). The runs reach 99.5% of the RTL's lines and 99.1% of its branches. The twelve
-runs took 38 s of simulation together in this run, with every core of the machine busy, and 29 s in
-a run of the same bench on the RTL of commit c76f001 with half of them busy. The six survivors change nothing at the
+runs, with two blocks of each new kind in the ``edge`` run as now, take 29 s of simulation together
+in the sign-off bench check on the RTL of commit fb1a77c. With four of each they took 38 s in the
+mutants run, on a machine with every core busy. The six survivors change nothing at the
 ports:
 
 .. list-table::
