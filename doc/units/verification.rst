@@ -364,12 +364,10 @@ What the bench does not check
 Mutants
 ~~~~~~~
 
-The sign-off run of the function checks (lock, design, bench, coverage and mutants) on commit bef4fd2
+The sign-off run of the function checks (lock, design, bench, coverage and mutants) on commit 9cc9eca
 catches 24 of the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20 in control
 logic (the bar is 14). The runs reach 99.5% of the RTL's lines and 99.1% of its branches. The twelve
-runs, with two blocks of each new kind in the ``edge`` run as now, take 29 s of simulation together
-in the sign-off bench check on the RTL of commit fb1a77c. With four of each they took 38 s in the
-mutants run, on a machine with every core busy. The six survivors change nothing at the
+runs take 28 s of simulation together in the same run. The six survivors change nothing at the
 ports:
 
 .. list-table::
