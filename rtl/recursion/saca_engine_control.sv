@@ -179,7 +179,7 @@ module saca_engine_control
       child_text_word_base <= 7'(child_text_start);
       child_text_in_counts <= (child_text_start + ((name_lms_count + 3) >> 2)) <= 10'd128;
     end
-    if (phase == PHASE_BUILD && phase_done && (level != LEVEL_BITS'(LEVELS - 1))) begin
+    if (phase == PHASE_BUILD && phase_done && (level < LEVEL_BITS'(LEVELS - 1))) begin
       length_stack[level + 1'b1] <= lms_count;
       bucket_stack[level + 1'b1] <= next_bucket_count;
       base_stack[level + 1'b1] <= child_table_base;

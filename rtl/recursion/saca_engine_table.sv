@@ -60,9 +60,10 @@ module saca_engine_table
   logic [POINTER_BITS-1:0] accumulator;
   logic [POINTER_BITS-1:0] bucket_size [4];
 
-  // history of the last eight starts read, newest last
-  logic [POINTER_BITS-1:0] history [8];
-  logic [POINTER_BITS-1:0] history_next [8];
+  // the last three starts read, newest last, and the window of seven that
+  // they and the arriving starts make; no slot reaches further back
+  logic [POINTER_BITS-1:0] history [3];
+  logic [POINTER_BITS-1:0] window [7];
   logic [8:0]              arrival_for_word;
 
   // In the background of a scan, one word is read at a time and waits in a
@@ -184,23 +185,28 @@ module saca_engine_table
 
   // history and the word it completes
   always_comb begin
+    window[0] = history[0];
+    window[1] = history[1];
     if (pair_source) begin
-      for (int h = 0; h < 6; h++)
-        history_next[h] = history[h+2];
-      history_next[6] = {1'b0, sa_q[0][TEXT_START_LSB +: 9]};
-      history_next[7] = {1'b0, sa_q[1][TEXT_START_LSB +: 9]};
+      window[2] = history[0];
+      window[3] = history[1];
+      window[4] = history[2];
+      window[5] = {1'b0, sa_q[0][TEXT_START_LSB +: 9]};
+      window[6] = {1'b0, sa_q[1][TEXT_START_LSB +: 9]};
     end
     else begin
-      for (int h = 0; h < 4; h++) begin
-        history_next[h] = history[h+4];
-        history_next[h+4] = counts_q[16*h +: POINTER_BITS];
-      end
+      window[2] = history[2];
+      for (int h = 0; h < 4; h++)
+        window[h+3] = counts_q[16*h +: POINTER_BITS];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrival)
-      history <= history_next;
+    if (arrival) begin
+      history[0] <= window[4];
+      history[1] <= window[5];
+      history[2] <= window[6];
+    end
   end
 
   always_comb begin
@@ -216,11 +222,11 @@ module saca_engine_table
     for (int s = 0; s < 4; s++) begin
       slot_index[s] = {word_index, 2'(s)} + shifted;
       if (!shifted)
-        slot_value[s] = history_next[s+4];
+        slot_value[s] = window[s+3];
       else if (pair_source)
-        slot_value[s] = history_next[s+3];
+        slot_value[s] = window[s+2];
       else
-        slot_value[s] = history_next[s+1];
+        slot_value[s] = window[s];
       if (slot_index[s] >= {1'b0, bucket_count})
         slot_value[s] = length;
     end
