@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: the recursion partition's core at 52% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15300

@@ -65,3 +65,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbols_per_kilocycle"
 min = 400
+
+# outline at RTL freeze: 1.3:1, partitions at their start utilization, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 96500
