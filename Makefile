@@ -71,7 +71,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	@cp $(@D)/synth/synth.v $@
 
 # layout stages: each reads the database of the one before
-FLOW_COMMON := flow/open.tcl flow/plan.tcl flow/settings/common.tcl
+FLOW_COMMON := flow/open.tcl flow/settings/common.tcl
 level_files = flow/settings/$(1).tcl $(wildcard $(TOOL_HOOKS)/*.tcl)
 partition_views = $(if $(filter saca_tile,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib)))
 
@@ -93,7 +93,7 @@ $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sum
 	@STAGE=$(1) INPUT=$(BUILD)/$$*/$(3) $$(layout_env) $$(call run_layout,flow/$(2),$(BUILD)/$$*/logs/$(1))
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,floorplan.tcl,synth.v,flow/floorplan/$$$$*.tcl $$$$(call partition_views,$$$$*)))
+$(eval $(call layout_stage,2_1_floorplan,floorplan.tcl,synth.v,flow/floorplan/$$$$*.tcl flow/floorplan/pins/$$$$*.tcl $$$$(call partition_views,$$$$*)))
 $(eval $(call layout_stage,2_2_scan_swap,scan_swap.tcl,2_1_floorplan.odb))
 $(eval $(call layout_stage,2_3_pdn,pdn.tcl,2_2_scan_swap.odb,flow/settings/$$$$*_grid.tcl))
 $(eval $(call layout_stage,3_1_place_first,place_first.tcl,2_3_pdn.odb))

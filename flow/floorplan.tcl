@@ -69,6 +69,62 @@ proc floorplan_area {} {
   return $area
 }
 
+# the synthesized area in a frozen outline stays at the start utilization
+proc check_start_utilization {area} {
+  lassign $::outline width height
+  set utilization [expr {$area / ($width * $height)}]
+  puts [format "start utilization %.3f in the frozen outline, target %.2f" $utilization $::target_utilization]
+  if {abs($utilization - $::target_utilization) > $::utilization_margin + 1e-9} {
+    fail [format "the synthesized area of %.1f um2 gives %.1f%% in the frozen outline, not %.0f%% within %.0f points" \
+      $area [expr {100 * $utilization}] [expr {100 * $::target_utilization}] [expr {100 * $::utilization_margin}]]
+  }
+}
+
+# distance from an x position to the nearest M5 strap pair of a partition
+proc strap_clearance {x} {
+  dict with ::partition_m5_straps {
+    set start [expr {$offset - $width / 2.0}]
+    set span [expr {2 * $width + $spacing}]
+    set phase [expr {fmod($x - $start, $pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $pitch}]
+    }
+    if {$phase <= $span} {
+      return 0.0
+    }
+    return [expr {min($phase - $span, $pitch - $phase)}]
+  }
+}
+
+# each memory at its frozen origin, with its pin edge clear of the straps
+proc place_memories {} {
+  set block [ord::get_db_block]
+  set named {}
+  foreach {name origin} $::memory_origins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "memory $name not found"
+    }
+    lappend named $name
+    lassign $origin x y orientation
+    lassign [place_macro_at $inst $x $y $orientation] x0 y0 x1 y1
+    if {abs($x0 - $x) > 0.0005 || abs($y0 - $y) > 0.0005} {
+      fail [format "memory %s landed at (%.3f, %.3f), not at its origin (%.3f, %.3f)" $name $x0 $y0 $x $y]
+    }
+    set edge [expr {$orientation in {R0 MX} ? $x0 : $x1}]
+    set clearance [strap_clearance $edge]
+    puts [format "memory %s at (%.3f, %.3f) %s, pin edge %.3f, %.3f um from the M5 straps" $name $x0 $y0 $orientation $edge $clearance]
+    if {$clearance < $::memory_strap_clearance - 1e-6} {
+      fail [format "memory %s has its pin edge %.3f um from an M5 strap, under %.1f um" $name $clearance $::memory_strap_clearance]
+    }
+  }
+  foreach inst [find_macros fake*] {
+    if {[string map {\\ {}} [$inst getName]] ni $named} {
+      fail "memory [$inst getName] has no frozen origin"
+    }
+  }
+}
+
 read_verilog $::env(INPUT)
 link_design $top
 load_constraints $::env(SDC)

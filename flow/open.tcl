@@ -8,7 +8,6 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count $::env(THREADS)
 source flow/settings/common.tcl
 source flow/settings/$level.tcl
-source flow/plan.tcl
 
 # views at the corner of this session; the macros' Liberty comes last
 read_lef $::env(TECH_LEF)

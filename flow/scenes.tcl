@@ -7,7 +7,6 @@ set stage $::env(STAGE)
 set_thread_count $::env(THREADS)
 source flow/settings/common.tcl
 source flow/settings/$level.tcl
-source flow/plan.tcl
 source flow/settings/backend.tcl
 
 # views of the slow and fast corners in one session; memories have one

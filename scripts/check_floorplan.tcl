@@ -93,6 +93,51 @@ foreach inst [$block getInsts] {
   check $facing_free "[$inst getName] pins face the logic"
 }
 
+# memories at their frozen origins, each pin edge clear of the M5 straps
+if {[info exists memory_origins]} {
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5" && [$sbox getDY] > [$sbox getDX]} {
+          lappend straps [microns [$sbox xMin]] [microns [$sbox xMax]] [microns [$sbox yMin]] [microns [$sbox yMax]]
+        }
+      }
+    }
+  }
+  check {[llength $straps] > 0} "M5 straps found"
+  foreach {name origin} $memory_origins {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      check 0 "memory $name found"
+      continue
+    }
+    lassign $origin x y orientation
+    set box [$inst getBBox]
+    check {abs([microns [$box xMin]] - $x) < 0.0005 && abs([microns [$box yMin]] - $y) < 0.0005 && [$inst getOrient] eq $orientation} \
+      [format "%s at its frozen origin (%.3f, %.3f) %s" $name $x $y $orientation]
+    set edge [microns [expr {$orientation in {R0 MX} ? [$box xMin] : [$box xMax]}]]
+    set clearance 1e9
+    foreach {x0 x1 y0 y1} $straps {
+      if {$y1 <= [microns [$box yMin]] || $y0 >= [microns [$box yMax]]} {
+        continue
+      }
+      set distance [expr {$edge < $x0 ? $x0 - $edge : ($edge > $x1 ? $edge - $x1 : 0.0)}]
+      set clearance [expr {min($clearance, $distance)}]
+    }
+    check {$clearance >= $memory_strap_clearance - 1e-6} \
+      [format "%s pin edge %.3f um from the nearest M5 strap, at least %.1f" $name $clearance $memory_strap_clearance]
+  }
+}
+if {[info exists outline]} {
+  lassign $outline frozen_width frozen_height
+  check {abs($width - $frozen_width) < 0.0005 && abs($height - $frozen_height) < 0.0005} \
+    [format "die %.3f x %.3f um, the frozen outline %.3f x %.3f" $width $height $frozen_width $frozen_height]
+}
+
 # utilization of a partition as floorplanned: the synthesized cells, scan
 # flip-flops and memories over the core; taps and the buffers that placement
 # adds (named by the resizer, as load_slew12) come on top
@@ -251,7 +296,7 @@ proc buffered_nets {net} {
   for {set i 0} {$i < [llength $nets] && $i < 512} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]

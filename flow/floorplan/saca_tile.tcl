@@ -11,31 +11,40 @@ set lane_height [macro_height [lindex $lanes 0]]
 set recursion_width [macro_width $recursion]
 set recursion_height [macro_height $recursion]
 
-# outline and rows from the partitions' sizes
-lassign [tile_outline $lane_width] ingest_channel width height keepout_side
-make_outline $width $height
-lassign [tile_rows $core_height $lane_height] lane_y north_channel recursion_y spine
-if {$spine < 0 || $spine > $channel} {
-  fail [format "the outline leaves a spine of %.2f um" $spine]
+# frozen outline and partition origins; the lanes abut in their row
+make_outline {*}$outline
+foreach {name origin} $partition_origins {
+  lassign $origin x y orientation
+  lassign [place_macro_at [$block findInst $name] $x $y $orientation] x0 y0
+  if {abs($x0 - $x) > 0.0005 || abs($y0 - $y) > 0.0005} {
+    fail [format "partition %s landed at (%.3f, %.3f), not at its origin (%.3f, %.3f)" $name $x0 $y0 $x $y]
+  }
 }
-puts [format "tile outline %.3f x %.3f um, north channel %.2f, spine %.2f, south channel %.2f um" \
-  $core_width $core_height $north_channel $spine $recursion_y]
-
-set x $ingest_channel
-foreach lane $lanes {
-  place_macro_at $lane $x $lane_y R0
-  set x [expr {$x + $lane_width}]
+lassign [dict get $partition_origins u_lane0] ingest_channel lane_y
+lassign [dict get $partition_origins u_recursion] recursion_x recursion_y
+for {set lane 1} {$lane < 4} {incr lane} {
+  set x [lindex [dict get $partition_origins u_lane$lane] 0]
+  if {abs($x - $ingest_channel - $lane * $lane_width) > 0.0005} {
+    fail "u_lane$lane does not abut the lane west of it"
+  }
 }
-
-# the recursion partition ends one channel west of the keep-out, so the
-# dispatch region lies west of it and the egress region above the keep-out
-set recursion_x [snap_up [expr {$core_width - $keepout_side - $channel - $recursion_width}] $partition_grid_x]
+set north_channel [expr {$core_height - $lane_y - $lane_height}]
+set spine [expr {$lane_y - $recursion_y - $recursion_height}]
+set recursion_east [expr {$recursion_x + $recursion_width}]
+set recursion_north [expr {$recursion_y + $recursion_height}]
+set east_channel [expr {$core_width - $ingest_channel - 4 * $lane_width}]
+set keepout_channel [expr {$core_width - $keepout_side - $recursion_east}]
+foreach {label value} [list north $north_channel spine $spine ingest $ingest_channel egress $east_channel \
+                         "recursion to keep-out" $keepout_channel] {
+  if {$value < 0 || $value > $channel + 1e-6} {
+    fail [format "the %s channel is %.2f um, outside 0 to %.0f um" $label $value $channel]
+  }
+}
 if {$recursion_x < $dispatch_width_least} {
   fail [format "the dispatch region is %.2f um wide, under %.1f um" $recursion_x $dispatch_width_least]
 }
-place_macro_at $recursion $recursion_x $recursion_y R0
-set recursion_east [expr {$recursion_x + $recursion_width}]
-set recursion_north [expr {$recursion_y + $recursion_height}]
+puts [format "tile outline %.3f x %.3f um, north channel %.2f, spine %.2f, south channel %.2f um" \
+  $core_width $core_height $north_channel $spine $recursion_y]
 
 # keep-out: no cells and no routing on any layer
 set keepout [list [expr {$core_width - $keepout_side}] 0 $core_width $keepout_side]
@@ -100,18 +109,6 @@ foreach {name patterns} $regions {
   puts "region $name: $members cells"
 }
 
-# pins: west and east pins inside the height that both revisions keep
-set common_height [expr {(1.0 - $strip_share) * $core_height}]
-set west_y0 $recursion_y
-set west_y1 [expr {min($lane_y, $common_height)}]
-set east_y0 $keepout_side
-set east_y1 [expr {min($lane_y, $common_height)}]
-set_io_pin_constraint -region left:$west_y0-$west_y1 -pin_names [get_ports {in_*}]
-set_io_pin_constraint -region right:$east_y0-$east_y1 -pin_names [get_ports {out_*}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {reg_*}]
-set_io_pin_constraint -region bottom:0-[expr {$core_width - $keepout_side}] -pin_names [get_ports {clk rst_n scan_*}]
-place_pins -hor_layers $side_layers -ver_layers $edge_layer -min_distance 2 -min_distance_in_tracks \
-  {*}[strap_exclusions top 2.0 0.544 0.448 10.8 $core_width] \
-  {*}[strap_exclusions bottom 2.0 0.544 0.448 10.8 $core_width] \
-  {*}[strap_exclusions left 0.513 0.288 0.096 5.4 $core_height] \
-  {*}[strap_exclusions right 0.513 0.288 0.096 5.4 $core_height]
+# pins: west and east inside the height that both revisions keep, north
+# and south clear of the M7 straps
+source flow/floorplan/pins/saca_tile.tcl

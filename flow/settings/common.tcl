@@ -3,20 +3,8 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 
-# the tile plan: a rectangle 1.3 times as wide as high, top channels of at
-# most 12 um, a strip of 0.07 x height ceded later at the north, and the
-# keep-out square of 0.12 x width; the recursion row is two stacked 21.6 um
-# memories high with a 12 um strip for the pins and port logic above them
-set aspect_ratio 1.3
+# top-level channels are at most this wide
 set channel 12.0
-set strip_share 0.07
-set keepout_share 0.12
-set recursion_height 55.350
-
-# partitions sit at the top on a grid of sites and M5 tracks, so that their
-# M5 pins meet the top's tracks; their widths are multiples of it
-set partition_grid_x 0.432
-set partition_grid_y 0.270
 
 # taps, as the kit's rule of 30 um allows
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -25,6 +13,17 @@ set macro_row_halo 2.0
 
 # memories keep their pins on M4 at the west edge
 set macro_orientations {R0 MY MX R180}
+
+# a partition's M5 straps stand in VDD and VSS pairs at this offset and
+# pitch; every memory's pin edge keeps this clearance from each pair, so
+# that the router finds an access point on every pin beside the straps'
+# via stacks
+set partition_m5_straps {offset 0.3 width 0.12 spacing 0.072 pitch 5.4}
+set memory_strap_clearance 1.0
+
+# a frozen outline holds the synthesized area at its start utilization
+# within this margin
+set utilization_margin 0.03
 
 # scan flip-flops replace the plain ones of the same drive; the chain counts
 # are the RTL package's

@@ -1,3 +1,15 @@
+# floorplan frozen with the RTL (um): outline, partition origins, the
+# keep-out's side and the channels; pins in flow/floorplan/pins/saca_tile.tcl
+set outline {351.984 270.810}
+set partition_origins {
+  u_lane0     {11.664 74.520 R0}
+  u_lane1     {93.744 74.520 R0}
+  u_lane2     {175.824 74.520 R0}
+  u_lane3     {257.904 74.520 R0}
+  u_recursion {25.920 7.290 R0}
+}
+set keepout_side 42.336
+
 # the dispatch region west of the recursion partition is at least this wide
 set dispatch_width_least 20.0
 
