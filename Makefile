@@ -131,52 +131,38 @@ check-floorplan-%: $(BUILD)/%/3_4_place_detail.odb
 	MACRO_LIBS="$(call sram_libs,$*) $(filter %_SS.lib,$(call partition_views,$*))" \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt | grep -E "^(pass|FAIL|FLOORPLAN)"
 
-# continuous integration: each step passes, or fails and is listed with its
-# reason in tb/pending under the step's name
-CI_STEPS := bench-saca_lane bench-saca_recursion bench-saca_tile mutants-saca_lane mutants-saca_recursion \
-  mutants-saca_tile flow-saca_lane equivalence-saca_lane \
-  early-saca_lane early-saca_recursion early-saca_tile floorplan-saca_lane floorplan-saca_recursion \
-  floorplan-saca_tile
+# continuous integration in three groups side by side: the tile's function
+# checks, the partitions' function checks, and the layout steps; the
+# threads of each group add up to the machine's 15 cores
+CI_GROUPS := function-saca_tile \
+  function-saca_lane,function-saca_recursion \
+  flow-saca_lane,equivalence-saca_lane,early-saca_lane,early-saca_recursion,early-saca_tile,floorplan-saca_lane,floorplan-saca_recursion,floorplan-saca_tile
+CI_FUNCTION_THREADS_saca_tile := 8
+CI_FUNCTION_THREADS_saca_lane := 4
+CI_FUNCTION_THREADS_saca_recursion := 4
+CI_LAYOUT_THREADS := 3
 
 ci: tools-present
-	@mkdir -p $(BUILD)/ci; passed=0; failed=0; listed=0; start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  begin=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	    result=pass; passed=$$((passed + 1)); \
-	  elif grep -qs "^$$step[[:space:]]" tb/pending; then \
-	    result=listed; listed=$$((listed + 1)); \
-	  else \
-	    result=FAIL; failed=$$((failed + 1)); tail -n 15 $(BUILD)/ci/$$step.log; \
-	  fi; \
-	  echo "$$result $$step ($$(( $$(date +%s) - begin )) s)"; \
-	done; \
-	echo "ci took $$(( $$(date +%s) - start )) s; $$listed failing steps are listed in tb/pending"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@scripts/ci.sh $(BUILD)/ci $(CI_GROUPS)
 
-ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/ci/$*-bench
-
-# mutant runs are many short simulations, so they take the cores that CI has
-MUTANT_THREADS ?= 12
-ci-mutants-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(MUTANT_THREADS) --out $(BUILD)/ci/$*-mutants
+# bench, coverage and mutants in one run, so the bench is built once
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS_$*) --out $(BUILD)/ci/$*-function
 
 ci-flow-%:
-	$(MAKE) $*
+	$(MAKE) $* THREADS=$(CI_LAYOUT_THREADS)
 
 ci-equivalence-%:
-	$(MAKE) equivalence-$*
+	$(MAKE) equivalence-$* THREADS=$(CI_LAYOUT_THREADS)
 
 # placing the recursion partition and the top takes a minute more, so every
 # level's early run reads its placed DEF
 ci-early-%:
-	$(MAKE) $*
-	signoff run signoff/$*.toml --early $(BUILD)/$*/3_4_place_detail.def -j $(THREADS) --out $(BUILD)/ci/$*-early
+	$(MAKE) $* THREADS=$(CI_LAYOUT_THREADS)
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_4_place_detail.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/ci/$*-early
 
 ci-floorplan-%:
-	$(MAKE) check-floorplan-$*
+	$(MAKE) check-floorplan-$* THREADS=$(CI_LAYOUT_THREADS)
 
 clean-%:
 	rm -rf $(BUILD)/$*
