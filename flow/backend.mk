@@ -2,7 +2,7 @@
 # routed ECO, fill, the final files, the GDS and the partitions' routed views
 
 MODES := func shift
-SIGNOFF_RUNS ?= /var/cache/saca/backend
+SIGNOFF_RUNS ?= $(BUILD)/signoff-runs
 SIGNOFF_FLAGS ?= --record
 KLAYOUT ?= klayout
 
@@ -77,7 +77,7 @@ $(foreach p,$(PARTITIONS),$(eval $(call routed_views_rule,$(p))))
 # runs under build/signoff, which points at their run folders
 $(foreach l,$(LEVELS),signoff-$(l)): signoff-%: route-%
 	@mkdir -p $(BUILD)/signoff
-	@ln -sfn $(SIGNOFF_RUNS)/$* $(BUILD)/signoff/$*
+	@ln -sfn $(abspath $(SIGNOFF_RUNS))/$* $(BUILD)/signoff/$*
 	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS)
 
 $(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
