@@ -128,6 +128,41 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 >
 if {[llength [find_timing_paths -path_delay max]] == 0 || [llength [find_timing_paths -path_delay min]] == 0} {
   fail "$mode $corner: no timed path"
 }
+# the paths between the partitions and the top, group by group; a group
+# with no timed path fails
+set crossing_groups {
+  "dispatch to lane" {u_lane*/load_*}
+  "lane to recursion" {u_lane*/reduce_*}
+  "recursion to lane" {u_lane*/order_*}
+  "drain to egress" {u_lane*/drain_*}
+}
+set crossing_failures {}
+foreach {label pattern} $crossing_groups {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} {
+    fail "$mode $corner: no pins $pattern"
+  }
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+      lappend crossing_failures "$label has no $delay path"
+      lappend slacks nan
+      continue
+    }
+    set slack [lindex [lsort -real [lmap path $paths {get_property $path slack}]] 0]
+    lappend slacks $slack
+    if {$slack < 0} {
+      lappend crossing_failures [format "%s %s slack %.1f ps" $label $delay $slack]
+    }
+  }
+  puts [format "crossing %s (%s, %d pins): setup %s ps, hold %s ps" $label $pattern [llength $pins] \
+    [lindex $slacks 0] [lindex $slacks 1]]
+}
+if {[llength $crossing_failures] > 0} {
+  fail "$mode $corner: [join $crossing_failures {, }]"
+}
+
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
