@@ -7,6 +7,10 @@ above it: every M7 strap is now fed where an M8 strap crosses it, 27 um apart, 3
 each supply, none over the keep-out. With bumps on every fifth strap (R12) a strap between two fed
 ones was fed only sideways, through the partitions' and the top's M6 straps.
 
+The lists are now generated from the routed DEF by ``scripts/feed_points.py``, which gives the
+list of commit 221b3f9 unchanged for the DEF of R12 and R13, and takes the DEF as its argument so
+that the second revision gets its own list.
+
 ::
 
     OPEN  ir           0 of 2 items passed, 267 s

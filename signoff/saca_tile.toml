@@ -86,6 +86,8 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 [power]
 workload = "test=workload"
 # every M7 strap fed where the chip's M8 straps, 27 um apart, cross it; none over the keep-out
+# both lists are generated from the routed DEF by scripts/feed_points.py, and
+# python3 scripts/feed_points.py build/saca_tile/final.def prints them again
 sources.VDD = [
   ["M7", 2.992, 13.5], ["M7", 2.992, 40.5], ["M7", 2.992, 67.5], ["M7", 2.992, 94.5], ["M7", 2.992, 121.5],
   ["M7", 2.992, 148.5], ["M7", 2.992, 175.5], ["M7", 2.992, 202.5], ["M7", 2.992, 229.5], ["M7", 2.992, 256.5],
