@@ -1,12 +1,13 @@
 Own checks
 ----------
 
-The sign-off command judges most of the design. Four checks that it does not make are the
+The sign-off command judges most of the design. Five checks that it does not make are the
 project's own: a scan shift through every chain, a short four-state simulation after reset, flat
-timing of the tile across its partitions, and the targets of the specification that the command
-does not measure. Each is a short script run by make, prints one ``PASS`` or ``FAIL`` line with
-its figures, and exits non-zero on a failure. A script that cannot run, finds no input or cannot
-read a report fails as well. ``make check-own`` runs all four over every level and fails if any
+timing of the tile across its partitions, the targets of the specification that the command
+does not measure, and the static IR drop shared between the levels, which stands in for the
+command's drop analysis at the tile. Each is a short script run by make, prints one ``PASS`` or
+``FAIL`` line with its figures, and exits non-zero on a failure. A script that cannot run, finds no
+input or cannot read a report fails as well. ``make check-own`` runs all five and fails if any
 level fails one of them. The tools behind each target are named in ``tools/checks.mk``.
 
 .. list-table:: Own checks
@@ -36,6 +37,11 @@ level fails one of them. The tools behind each target are named in ``tools/check
      - ``scripts/check_targets.tcl``
      - each level's placed (later routed) database
      - the utilization, SLVT share and top-level gaps below are within their limits
+   * - ``check-ir-share``
+     - ``scripts/ir_share/ir_share.py``
+     - the voltage files of the tile's sign-off run and of each partition's own run
+     - the top's own cells drop at most 1.0%, each partition's cells at most 1.5%, and the two
+       together at most 2.5%, on each rail
 
 Scan shift
 ~~~~~~~~~~
@@ -139,6 +145,48 @@ The outline's aspect ratio, the keep-out's size and position, the cells and wire
 the edges and layers of every pin are held by the floorplan check (``scripts/check_floorplan.tcl``)
 on the same database, so this script leaves them out and says so in its output. The flow's cell
 count after placement also holds each level's own SLVT share.
+
+IR drop between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drops of the levels add, so the specification's static drop of 2.5% a rail is shared between
+them as the table below gives, and each level's sign-off limits hold its own share. The command's
+analysis of the tile reads a partition only through its supply pins and draws the partition's whole
+current at one node, which overstates the drop there (run record R13). ``ir_share.py`` therefore
+judges each level on the cells that it owns. It reads ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of the tile's run (``$(SIGNOFF_OUT)/saca_tile``) and of each partition's own
+run (``$(SIGNOFF_OUT)/saca_lane`` and ``$(SIGNOFF_OUT)/saca_recursion``). In the tile's files a row
+whose instance is a partition, by the cell that the run's ``power/instances.tsv`` gives it, is that
+partition's node. Every other row is a cell of the top.
+
+.. list-table:: IR share limits, on each rail
+   :header-rows: 1
+
+   * - figure
+     - data
+     - limit
+   * - the top's own cells
+     - the tile's run, partition nodes left out
+     - 1.0%
+   * - each partition
+     - every row of its own run
+     - 1.5%
+   * - the top and the worst partition together
+     - the two figures above
+     - 2.5%
+
+A drop is the distance of a node's voltage from its rail's supply, in percent of the VDD supply
+that the analysis used. That is the ``Supply voltage`` line of each run's ``ir/VDD.log``, 0.7 V
+at the typical corner, and every run must give the same value. The script prints each figure
+with its worst node, then the partitions' nodes in the tile's run as figures that are not judged,
+and a final ``IR SHARE PASS`` or ``IR SHARE FAIL`` line. A missing file or rail, a run of another
+design, a partition with no instance or no node, and an empty or unreadable line fail.
+
+On the tile's voltage files of run R13 and the partitions' own runs of R12 the check passes. The
+top's own cells drop 0.60% (VDD) and 0.75% (VSS), the lane 0.31% and 0.29%, the recursion
+partition 0.69% and 0.66%, and the top and the recursion partition together 1.29% and 1.41%. The
+drop of the top's grid at the partitions' pins, with each partition's current spread as it draws
+it, is not measured, and the top's own cells stand for it.
 
 Results
 ~~~~~~~
@@ -260,6 +308,19 @@ Each check was run once on inputs broken on purpose, in scratch copies outside t
    * - targets
      - the lane's database with 9,000 cells swapped to their SLVT twins
      - ``FAIL SLVT 10291 of 26295 cells, 39.1% (at most 35%)``
+   * - IR share
+     - a copy of the tile's ``ir/VDD.voltage.csv`` of run R13 with ``FILLER_0_10`` lowered from
+       0.699840 V to 0.690000 V
+     - ``top VDD: 10.00 mV, 1.43% at FILLER_0_10 (0.594, 0.270) over 352005 nodes, at most
+       1.0%: FAIL`` and ``IR SHARE FAIL: top VDD 1.43%``
+   * - IR share
+     - a copy of the recursion partition's ``ir/VSS.voltage.csv`` of run R12 with one filler
+       raised to 0.013 V
+     - ``IR SHARE FAIL: saca_recursion VSS 1.86%; top and saca_recursion VSS 2.61%``
+   * - IR share
+     - the tile's copy without ``ir/VSS.voltage.csv``, and with line 1000 of it emptied
+     - ``IR SHARE FAIL: .../ir/VSS.voltage.csv is missing`` and ``IR SHARE FAIL:
+       .../ir/VSS.voltage.csv line 1000 not read: ''``
 
 Not checked yet
 ~~~~~~~~~~~~~~~
