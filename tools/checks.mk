@@ -1,5 +1,6 @@
 # the project's own checks beside sign-off: scan shift and four-state
-# simulation (poppy), flat timing and the targets on the databases (laypnr);
+# simulation (poppy), flat timing and the targets on the databases (laypnr),
+# and the IR drop shared between the levels from the sign-off runs (python);
 # each check passes only on its own PASS line and a zero exit
 
 CHECKS_DIR ?= $(BUILD)/checks
@@ -7,7 +8,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
 
-.PHONY: check-own check-scan-shift check-four-state check-flat-timing check-targets
+.PHONY: check-own check-scan-shift check-four-state check-flat-timing check-targets check-ir-share
 
 # inputs of a level: its netlist and database (routed once the flow writes
 # final.v and final.odb, placed until then), the partitions it holds and the
@@ -29,10 +30,10 @@ echo "$(1): $$failed of $(words $(LEVELS)) levels failed"; test $$failed -eq 0
 endef
 
 check-own:
-	@failed=0; for check in check-scan-shift check-four-state check-flat-timing check-targets; do \
+	@failed=0; for check in check-scan-shift check-four-state check-flat-timing check-targets check-ir-share; do \
 	  $(CHECKS_MAKE) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own checks: $$failed of 4 failed"; test $$failed -eq 0
+	echo "own checks: $$failed of 5 failed"; test $$failed -eq 0
 
 # cell models of every threshold flavour, from the kit's RVT models
 $(CHECKS_DIR)/cells.v: scripts/scan_shift/cell_models.py
@@ -138,3 +139,14 @@ check-targets-%:
 	|| status=$$?; grep -E "^(pass|FAIL|skip|TARGETS)" $(CHECKS_DIR)/targets/$*.log || true; \
 	grep -q "^TARGETS" $(CHECKS_DIR)/targets/$*.log || { tail -n 5 $(CHECKS_DIR)/targets/$*.log; echo "TARGETS FAIL $*: the check did not finish"; }; \
 	grep -q "^TARGETS PASS" $(CHECKS_DIR)/targets/$*.log && [ $$status -eq 0 ]
+
+# static IR drop shared between the levels: the top's own cells from the
+# tile's sign-off run, each partition's cells from its own run
+check-ir-share:
+	@mkdir -p $(CHECKS_DIR)/ir_share
+	@log=$(CHECKS_DIR)/ir_share/ir_share.log; status=0; \
+	python3 scripts/ir_share/ir_share.py --tile $(SIGNOFF_OUT)/saca_tile \
+	  $(foreach p,$(PARTITIONS),--partition $(p)=$(SIGNOFF_OUT)/$(p)) > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	grep -q "^IR SHARE" $$log || echo "IR SHARE FAIL: the check did not finish (exit $$status)"; \
+	[ $$status -eq 0 ] && grep -q "^IR SHARE PASS" $$log
