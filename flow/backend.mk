@@ -78,7 +78,8 @@ $(foreach p,$(PARTITIONS),$(eval $(call routed_views_rule,$(p))))
 $(foreach l,$(LEVELS),signoff-$(l)): signoff-%: route-%
 	@mkdir -p $(BUILD)/signoff
 	@ln -sfn $(abspath $(SIGNOFF_RUNS))/$* $(BUILD)/signoff/$*
-	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$*.log || { echo "$* is not signed off"; exit 1; }
 
 $(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
 	signoff run signoff/$*.toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(THREADS)
@@ -95,3 +96,20 @@ doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
 	MACRO_LEFS="$(call sram_lefs,$*) $(filter %.lef,$(call routed_views,$*))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	@convert $(BUILD)/$*/pictures/$*.png -colors 32 $@
+
+# the whole sign-off from a clean checkout: every level and the second
+# revision routed to GDS, each level's sign-off run one at a time, the
+# hand-off views, the pin comparison and the project's own checks on the
+# routed layouts; every part runs, and the target fails at the end if one
+# part failed
+SIGNOFF_PARTS := signoff-saca_lane signoff-saca_recursion signoff-saca_tile signoff-saca_tile_ceded \
+  views compare-pins check-own
+
+.PHONY: signoff
+signoff:
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
+	  echo "== $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
