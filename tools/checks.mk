@@ -120,7 +120,7 @@ check-flat-timing:
 	    PARASITICS="$(if $(FLAT_ROUTED),extracted from the routed layouts,estimated from placement with the platform's wire values)" \
 	    REPORT=$(flat_dir)/$${mode}_$${corner}.rpt \
 	    laypnr -no_init -no_splash -threads $(THREADS) -exit -log $$log scripts/flat_timing.tcl > /dev/null || status=$$?; \
-	  grep -E "^FLAT TIMING" $$log || { tail -n 5 $$log; echo "FLAT TIMING FAIL $$mode $$corner: the session did not finish"; }; \
+	  grep -E "^(crossing|FLAT TIMING)" $$log || { tail -n 5 $$log; echo "FLAT TIMING FAIL $$mode $$corner: the session did not finish"; }; \
 	  if [ $$status -ne 0 ] || ! grep -q "^FLAT TIMING PASS" $$log; then failed=$$((failed + 1)); fi; \
 	done; done; test $$failed -eq 0
 
