@@ -168,3 +168,4 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 include flow/backend.mk
+include flow/views.mk
