@@ -44,7 +44,8 @@ The project needs the `signoff` command, whose verdict SIGNOFF PASS is the only 
 synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with
 OpenROAD, Yosys, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts. `make` builds
 each level through routing (`make route`), the partitions' views and the sign-off runs
-(`make signoff-LEVEL`), and the project's own checks (`make check-own`).
+(`make signoff-LEVEL`), and the project's own checks (`make check-own`). `make views` writes the
+hand-off views of both revisions, which the integration notes describe.
 
 ## Test
 
