@@ -27,14 +27,14 @@ set ::clock_tree_built 1
 read_parasitics
 
 if {[info exists ::env(HANDOFF_MODE)]} {
-  # one mode's constraints as sign-off reads them, drivers included; the
-  # written file needs no helper script
+  # one mode's constraints as sign-off reads them, drivers included, written
+  # out so that the file stands alone
   load_constraints $::env(HANDOFF_SDC)
   write_sdc -digits 4 $view_dir/$view.$::env(HANDOFF_MODE).sdc
 } else {
   # a timing model of one corner a session, without the inputs' driving
-  # cells, which would otherwise be counted into every arc; loads set after
-  # the SPEF count only once it is read again
+  # cells, which would otherwise be counted into every arc, and with the
+  # SPEF read again, since loads set after it count only then
   load_constraints $::env(ABSTRACT_SDC)
   read_parasitics
   write_timing_model -library_name ${view}_$corner -cell_name $top $view_dir/${view}_$corner.lib

@@ -1,7 +1,7 @@
 write_partition_lef $view_dir/$view.lef
 
-# the keep-out is the chip's: the abstract leaves it open on every layer,
-# and blocks no layer above the tile's own, which the chip routes over it
+# the keep-out is the chip's, so the abstract leaves it open on every layer,
+# and it blocks no layer above the tile's own, which the chip routes over
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]

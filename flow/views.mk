@@ -9,8 +9,8 @@ DESIGN_saca_tile_ceded := saca_tile
 design_of = $(or $(DESIGN_$(1)),$(1))
 is_partition = $(filter $(PARTITIONS),$(1))
 
-# the partitions' SPEF comes from their views session, the tile's from its
-# final stage; both are one extraction, since the platform has one RC set
+# the partitions' SPEF comes from their views session and the tile's from
+# its final stage, each one extraction, since the platform has one RC set
 handoff_spef = $(if $(call is_partition,$(1)),$(BUILD)/$(1)/views/$(1).spef,$(BUILD)/$(1)/final.spef)
 
 $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
@@ -30,9 +30,9 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .lef $(foreach c,$(
 .PHONY: views $(foreach l,$(HANDOFF_LEVELS),views-$(l))
 views: $(foreach l,$(HANDOFF_LEVELS),views-$(l))
 
-# every level: layout, netlist, SPEF under each corner's name, and each
+# every level's layout, netlist, SPEF under each corner's name, and each
 # mode's constraints written from the routed database with the tree's
-# latencies, so that they need no helper script
+# latencies, so that they stand alone
 define handoff_level
 views-$(1): $(call handoff_files,$(1))
 
@@ -62,7 +62,7 @@ $(foreach m,$(MODES),$(HANDOFF_DIR)/$(1)/$(1).$(m).sdc): $(HANDOFF_DIR)/$(1)/$(1
 	@test -f $$@
 endef
 
-# partitions: the abstract and timing views that the tile reads
+# the partitions' abstract and timing views, which the tile reads
 define handoff_partition
 $(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/views/done
 	@test -f $$@
@@ -72,8 +72,8 @@ $(HANDOFF_DIR)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(c
 	cp $$< $$@
 endef
 
-# tile revisions: a timing model of each corner in a session of its own,
-# from the functional constraints without the drivers, and the abstract
+# the tile revisions' timing model of each corner in a session of its own,
+# from the functional constraints without the drivers, and their abstract
 define handoff_tile
 $(BUILD)/$(1)/handoff/models.sum: $(BUILD)/$(1)/final.odb $(call handoff_spef,$(1)) flow/handoff.tcl flow/handoff_lef.tcl \
   $(FLOW_COMMON) $$(call level_files,$(call design_of,$(1))) constraints/$(call design_of,$(1)).func.sdc \
