@@ -33,6 +33,11 @@ def directed_cases():
 
 TRACED = ("hazard-caaabba", "hazard-mmiissiissii", "hazard-acgtacgtacga", "periodic", "genomic")
 
+# sustained streams of whole blocks, each block a function of its seed
+STREAMS = OrderedDict([
+    ("repetitive", ("repetitive-genomic", 24, 1)),
+])
+
 
 def input_beats(symbols, last_keep):
     """Ingest beats of one block, with filler in the bytes that the keep leaves out."""
@@ -89,6 +94,18 @@ def make(folder):
     write_lines(os.path.join(folder, "sequence.out.hex"), output_lines(stream_out),
                 "egress of the sequence, in arrival order")
     written += ["sequence.in.hex", "sequence.out.hex"]
+    for name, (workload, count, seed) in STREAMS.items():
+        beats_in = []
+        beats_out = []
+        for symbols in wl.blocks(workload, count, seed):
+            beats = input_beats(symbols, None)
+            beats_in += beats
+            beats_out += sm.expected_egress(beats)
+        write_lines(os.path.join(folder, name + ".in.hex"), input_lines(beats_in),
+                    "%d blocks of %s, seed %d" % (count, workload, seed))
+        write_lines(os.path.join(folder, name + ".out.hex"), output_lines(beats_out),
+                    "egress of the %d blocks, in arrival order" % count)
+        written += [name + ".in.hex", name + ".out.hex"]
     return written
 
 

@@ -82,6 +82,35 @@ def run_heavy_genomic(seed, length=BLOCK):
     return bytes(out[:length])
 
 
+def point_changes(rng, symbols, rate):
+    """A copy of symbols with each base replaced by another at the given rate."""
+    out = bytearray(symbols)
+    for k in range(len(out)):
+        if rng.random() < rate:
+            out[k] = rng.choice([base for base in BASES if base != out[k]])
+    return bytes(out)
+
+
+def repetitive_genomic(seed, length=BLOCK):
+    """Tandem repeats of 8- to 63-base units and segmental duplications of 64 to 400 bases from
+    earlier in the block, with few point changes, and short unique stretches between them."""
+    rng = random.Random(seed)
+    out = bytearray()
+    while len(out) < length:
+        roll = rng.random()
+        if roll < 0.4 or len(out) < 64:
+            unit = bytes(rng.choice(BASES) for _ in range(rng.randrange(8, 64)))
+            for _ in range(rng.randrange(3, 12)):
+                out += point_changes(rng, unit, 0.01)
+        elif roll < 0.8:
+            size = rng.randrange(64, min(400, len(out)) + 1)
+            start = rng.randrange(0, len(out) - size + 1)
+            out += point_changes(rng, out[start:start + size], 0.005)
+        else:
+            out += bytes(rng.choice(BASES) for _ in range(rng.randrange(16, 64)))
+    return bytes(out[:length])
+
+
 def random_bytes(seed, length=BLOCK):
     rng = random.Random(seed)
     return bytes(rng.randrange(256) for _ in range(length))
@@ -90,6 +119,7 @@ def random_bytes(seed, length=BLOCK):
 WORKLOADS = {
     "typical-genomic": typical_genomic,
     "run-heavy-genomic": run_heavy_genomic,
+    "repetitive-genomic": repetitive_genomic,
     "archive-text": archive_text,
     "random-bytes": random_bytes,
 }
