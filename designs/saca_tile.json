@@ -92,7 +92,7 @@
       "+test=edge",
       "+test=keep",
       "+test=backpressure",
-      "+test=contention",
+      "+test=repetitive",
       "+test=registers",
       "+test=reset_alone",
       "+test=reset_both",

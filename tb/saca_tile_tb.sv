@@ -1032,7 +1032,7 @@ module saca_tile_tb;
       "workload_window_cycles": return 35747 * 105 / 100;
       "typical_block_cycles": return 7992 * 105 / 100;
       "homopolymer_cycles": return 6951 * 105 / 100;
-      "contention_cycles": return 42046 * 105 / 100;
+      "repetitive_window_cycles": return 43064 * 105 / 100;
       default: return 0;
     endcase
   endfunction
@@ -1047,12 +1047,32 @@ module saca_tile_tb;
 
   // runs
 
-  task automatic run_workload();
-    int blocks;
+  // Steady-state rate of a sustained stream, from the first beat of the fifth block, when every
+  // lane is busy, to the first beat of the last block. It fails below 400 symbols a kilocycle.
+  task automatic throughput_window(int blocks, string prefix);
     int first;
     int last;
     longint symbols;
     longint cycles;
+    first = 4;
+    last = blocks - 1;
+    if (accept_cycle.size() < blocks) begin
+      fail($sformatf("%0d of %0d blocks accepted, no throughput window", accept_cycle.size(), blocks));
+      return;
+    end
+    symbols = 0;
+    for (int b = first; b < last; b++)
+      symbols += accept_length[b];
+    cycles = accept_cycle[last] - accept_cycle[first];
+    $display("steady state: %0d symbols in %0d cycles", symbols, cycles);
+    $display("FIGURE %ssymbols_per_kilocycle %0d", prefix, cycles > 0 ? (symbols * 1000) / cycles : 0);
+    if (symbols * 1000 < 400 * cycles)
+      fail("the tile takes fewer than 400 symbols a kilocycle");
+    cycle_figure({prefix == "" ? "workload_" : prefix, "window_cycles"}, cycles);
+  endtask
+
+  task automatic run_workload();
+    int blocks;
     blocks = 24;
     in_gap_percent = 0;
     ready_mode = 1;
@@ -1060,19 +1080,7 @@ module saca_tile_tb;
     for (int b = 0; b < blocks; b++)
       send(genomic_block(MAX_SYMBOLS, (b % 3 == 2) ? 1 : 0, rng_scenario));
     wait_idle();
-
-    // window: first beat of the fifth block to first beat of the last block
-    first = 4;
-    last = blocks - 1;
-    symbols = 0;
-    for (int b = first; b < last; b++)
-      symbols += accept_length[b];
-    cycles = accept_cycle[last] - accept_cycle[first];
-    $display("steady state: %0d symbols in %0d cycles", symbols, cycles);
-    $display("FIGURE symbols_per_kilocycle %0d", cycles > 0 ? (symbols * 1000) / cycles : 0);
-    if (symbols * 1000 < 400 * cycles)
-      fail("the tile takes fewer than 400 symbols a kilocycle");
-    cycle_figure("workload_window_cycles", cycles);
+    throughput_window(blocks, "");
   endtask
 
   task automatic run_archive();
@@ -1374,22 +1382,15 @@ module saca_tile_tb;
     wait_idle();
   endtask
 
-  // the directed cases of the reference model, back to back
+  // streams of blocks from the reference model: the beats to send and the egress they must give
   logic [75:0] case_in[0:8191];
   logic [67:0] case_out[0:32767];
 
-  task automatic run_cases();
+  task automatic read_stream(string name, ref Block blocks[$], ref logic [64:0] file_beats[$]);
     Block block;
-    Expect reference_block;
-    logic [64:0] file_beats[$];
     int first;
     int beats;
     int count;
-    int position;
-    int disagreements;
-    int blocks;
-    bit [31:0] low;
-    bit [31:0] high;
     byte unsigned symbols[$];
 
     // unread lines keep a top bit set, which no case line has
@@ -1397,27 +1398,20 @@ module saca_tile_tb;
       case_in[k] = '1;
     foreach (case_out[k])
       case_out[k] = '1;
-    $readmemh("tests/cases/sequence.in.hex", case_in);
-    $readmemh("tests/cases/sequence.out.hex", case_out);
+    $readmemh({"tests/cases/", name, ".in.hex"}, case_in);
+    $readmemh({"tests/cases/", name, ".out.hex"}, case_out);
     for (int k = 0; k <= $high(case_out) && case_out[k][67:65] == 3'b000; k++)
       file_beats.push_back(case_out[k][64:0]);
     if (case_in[0][75:73] != 3'b000 || file_beats.size() == 0)
-      fail("the case files are missing or empty");
+      fail($sformatf("the files of %s are missing or empty", name));
 
-    // each block as the file gives it, checked first against the bench's own reference
-    in_gap_percent = 10;
-    ready_mode = 1;
-    ready_percent = 80;
     first = 0;
-    blocks = 0;
-    disagreements = 0;
-    position = 0;
     while (first <= $high(case_in) && case_in[first][75:73] == 3'b000) begin
       beats = 1;
       while (case_in[first + beats - 1][72] !== 1'b1)
         beats++;
       block = new();
-      block.kind = "case";
+      block.kind = name;
       block.beats = beats;
       block.wire_bytes = new[8 * beats];
       block.beat_keep = new[beats];
@@ -1434,16 +1428,38 @@ module saca_tile_tb;
       block.text = new[symbols.size()];
       foreach (symbols[k])
         block.text[k] = symbols[k];
-      send(block);
-      blocks++;
+      blocks.push_back(block);
+      first += beats;
+    end
+  endtask
 
+  // the directed cases back to back, each block as the file gives it
+  task automatic run_cases();
+    Block blocks[$];
+    Expect reference_block;
+    logic [64:0] file_beats[$];
+    int position;
+    int disagreements;
+    bit [31:0] low;
+    bit [31:0] high;
+
+    read_stream("sequence", blocks, file_beats);
+    in_gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 80;
+
+    // the bench's own reference against the case files, before anything is sent
+    disagreements = 0;
+    position = 0;
+    foreach (blocks[b]) begin
+      send(blocks[b]);
       reference_block = new();
-      reference_block.length = symbols.size();
+      reference_block.length = blocks[b].text.size();
       reference_block.n = reference_block.length > MAX_SYMBOLS ? MAX_SYMBOLS : reference_block.length;
       reference_block.truncated = reference_block.length > MAX_SYMBOLS;
       reference_block.text = new[reference_block.n];
       foreach (reference_block.text[k])
-        reference_block.text[k] = symbols[k];
+        reference_block.text[k] = blocks[b].text[k];
       reference(reference_block);
       for (int k = 0; k < reference_block.n || (k == 0 && reference_block.n == 0); k += 2) begin
         low = k < reference_block.n ? reference_block.entries[k] : '0;
@@ -1452,13 +1468,12 @@ module saca_tile_tb;
           disagreements++;
         position++;
       end
-      first += beats;
     end
     if (disagreements != 0 || position != file_beats.size())
       fail($sformatf("the bench's reference differs from the case files in %0d of %0d beats", disagreements,
                      file_beats.size()));
     else
-      $display("%0d case blocks, %0d egress beats, the bench's reference agrees with the case files", blocks,
+      $display("%0d case blocks, %0d egress beats, the bench's reference agrees with the case files", blocks.size(),
                file_beats.size());
 
     case_beats = file_beats;
@@ -1467,15 +1482,22 @@ module saca_tile_tb;
       fail($sformatf("%0d beats of the case files never left", case_beats.size()));
   endtask
 
-  task automatic run_contention();
+  // Repetitive genomic blocks from the reference model, back to back. Every block needs the
+  // recursion, so the lanes also meet at the engines.
+  task automatic run_repetitive();
+    Block blocks[$];
+    logic [64:0] file_beats[$];
+    read_stream("repetitive", blocks, file_beats);
     in_gap_percent = 0;
     ready_mode = 1;
     ready_percent = 95;
-    for (int b = 0; b < 16; b++)
-      send(genomic_block(MAX_SYMBOLS, 2, rng_scenario));
+    foreach (blocks[b])
+      send(blocks[b]);
+    case_beats = file_beats;
     wait_idle();
-    if (deliver_cycle.exists(15))
-      cycle_figure("contention_cycles", deliver_cycle[15] - accept_cycle[0]);
+    if (case_beats.size() != 0)
+      fail($sformatf("%0d beats of the repetitive stream never left", case_beats.size()));
+    throughput_window(blocks.size(), "repetitive_");
     if (blocks_reduced != blocks_accepted)
       fail($sformatf("only %0d of %0d blocks repeat LMS names, so not every lane used the recursion partition",
                      blocks_reduced, blocks_accepted));
@@ -1851,8 +1873,8 @@ module saca_tile_tb;
   end
 
   initial begin
-    wait_start("contention");
-    run_contention();
+    wait_start("repetitive");
+    run_repetitive();
     run_done = 1;
   end
 

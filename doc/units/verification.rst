@@ -230,11 +230,13 @@ English-like archive text with and without zero-padded tails, and random bytes o
      - six phases of three mixed blocks with ``out_ready`` at 50%, alternating, 10% and 70%, the last
        three with a stall of 3,000 to 15,000 cycles; then ten short genomic blocks with egress stopped
      - the tile fills to exactly eight held blocks and takes no ninth
-   * - ``contention``
-     - 16 repetitive genomic blocks of 1,024 symbols back to back, ``out_ready`` 95%
-     - the bench's own LMS naming finds repeated names in every block, so every lane sends a reduced
-       string and the lanes meet at the recursion engines; prints ``FIGURE contention_cycles``, from
-       the first beat accepted to the last ``out_last`` beat taken, within its cycle limit
+   * - ``repetitive``
+     - the 24 blocks of the ``repetitive`` stream of ``tests/cases`` (repetitive genomic text of
+       1,024 symbols) back to back, ``in_valid`` always high, ``out_ready`` high 95% of cycles
+     - every egress beat equals the stream file's; the bench's own LMS naming finds repeated names
+       in every block, so every lane sends a reduced string and the lanes meet at the recursion
+       engines; prints ``FIGURE repetitive_symbols_per_kilocycle`` (see Throughput), at least 400,
+       and ``FIGURE repetitive_window_cycles`` within its cycle limit
    * - ``registers``
      - reset values of every register; a series of requests raised before ``reg_ack`` falls; a read
        of all 256 addresses and writes to read-only, unmapped and aliased addresses (0x12, 0x19,
@@ -291,14 +293,22 @@ block's first beat, times 1,000 (19 blocks, 19,456 symbols). The window therefor
 at which the tile takes blocks while all four lanes are busy, and excludes the start and the drain of
 the last blocks. The run fails below the specification's bound of 400 (0.4 symbols a cycle).
 
+The ``repetitive`` run measures the same window on the blocks that load the recursion engines
+most. Its blocks are repetitive genomic text from the reference model (tandem repeats and segmental
+duplications with few point changes), and each block's reduced string of 273 to 334 names recurses
+two or three levels further in an engine. It fails below 400 as well. With the design's two engines
+the tile takes 451 symbols a kilocycle (19,456 symbols in 43,064 cycles), in Verilator on the RTL
+of commit 56d8b8c. A copy of the RTL with ``RECURSION_ENGINES`` at 1 gives 240 on the same run,
+and 393 on the ``workload`` run, and both runs fail.
+
 Cycle limits
 ~~~~~~~~~~~~
 
 A figure that only a slower design changes, such as a lane that scans longer or reduced strings that
 all wait for one engine, leaves every result right. Four cycle figures are therefore held to the
 value measured with seed 1 plus 5%, and a run with seed 1 fails above it. Other seeds print the
-figures without a limit. The figures below were measured in Verilator on the RTL of commit fb1a77c
-by ``tb/run.sh``.
+figures without a limit. The figures below were measured in Verilator by ``tb/run.sh``, the first
+three on the RTL of commit fb1a77c and the last on that of commit 56d8b8c.
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +329,10 @@ by ``tb/run.sh``.
      - ``edge``
      - 6,951
      - 7,298
-   * - ``contention_cycles``
-     - ``contention``
-     - 42,046
-     - 44,148
+   * - ``repetitive_window_cycles``, the throughput window
+     - ``repetitive``
+     - 43,064
+     - 45,217
 
 A change of the RTL that moves a figure by more than the margin needs the limit measured again.
 
@@ -334,7 +344,7 @@ Running the bench
 time and figures. ``tb/run.sh -s four-state`` runs the same plusargs in the four-state simulator,
 whose command is ``FOUR_STATE_SIM`` from the environment or, when that is not set, from the tools'
 make include ``tools/tools.mk``. All twelve runs pass there with the same figures as in Verilator
-(RTL of commit fb1a77c, 23 s with four runs at a time). Plusargs given on the command line replace
+(RTL of commit 56d8b8c, 10 s with four runs at a time). Plusargs given on the command line replace
 the description's list, for instance ``tb/run.sh "+test=reset_sweep +seed=7"``. ``+trace`` prints
 every register access and every core reset.
 
@@ -397,7 +407,7 @@ ports:
 
 Four control mutants survive as well. A lane's ascending row requests that ignore the block's length
 fetch rows past its end, which the scan never issues. Engine 1's first substring taken as following
-another changed the contention run by 8 cycles and no result. The lane's bucket-loop valid set during
+another changes the repetitive run's window by 24 cycles and no result. The lane's bucket-loop valid set during
 reset meets a block length of zero, so it writes nothing. Engine 0's level-zero flag cleared after
 the final scan of level 0 holds only through the output phase, where a level 0 table is always
 stored and the text is not read.
