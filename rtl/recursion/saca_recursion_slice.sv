@@ -35,9 +35,16 @@ module saca_recursion_slice #(
     end
   end
 
+  // the output word changes only with a beat and is cleared by the reset,
+  // so the last flag that it carries is never unknown at the port
   always_ff @(posedge clk) begin
-    if (!out_valid || take)
+    if (rst)
+      out_data <= '0;
+    else if ((!out_valid || take) && (spare_valid || accept))
       out_data <= spare_valid ? spare_data : in_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (accept && (spare_valid || (out_valid && !take)))
       spare_data <= in_data;
   end
