@@ -43,6 +43,27 @@ proc microns {value} {
   expr {$value / double($::units)}
 }
 
+# start utilization of a partition: its floorplan database, scan flip-flops
+# swapped in, taps left out, with the memories, over the core
+if {[info exists ::env(STEP)] && $::env(STEP) eq "start"} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set utilization [expr {$area / $core_area}]
+  check {abs($utilization - $target_utilization) <= $utilization_tolerance + 1e-9} \
+    [format "start utilization %.1f%% (%.1f of %.1f um2), target %.0f%% +- %.0f" [expr {100 * $utilization}] \
+      $area $core_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+  puts "[expr {$failures == 0 ? "TARGETS PASS" : "TARGETS FAIL"}] $level start"
+  exit [expr {$failures == 0 ? 0 : 1}]
+}
+
 proc box_microns {box} {
   list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
@@ -54,6 +75,9 @@ set area 0.0
 set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     if {[$master getName] in {saca_lane saca_recursion}} {
@@ -78,16 +102,16 @@ close $counts
 check {$slvt <= $slvt_limit * $cells} \
   [format "SLVT %d of %d cells, %.1f%% (at most %.0f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_limit}]]
 
-# utilization after placement: every cell, buffers and taps included, and
-# the memories, over the core, as the floorplan counts its target
+# utilization of a partition in the checked database, every cell but fill
+# included, under the ceiling; the start utilization is the floorplan's
+# (STEP=start below)
 if {$level ne "saca_tile"} {
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {$area / $core_area}]
-  check {abs($utilization - $target_utilization) <= $utilization_tolerance + 1e-9 && $utilization <= $utilization_ceiling} \
-    [format "utilization %.1f%% after placement (%.1f of %.1f um2), floorplan target %.0f%% +- %.0f, at most %.0f%%" \
-      [expr {100 * $utilization}] $area $core_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}] \
-      [expr {100 * $utilization_ceiling}]]
+  check {$utilization <= $utilization_ceiling} \
+    [format "utilization %.1f%% in %s (%.1f of %.1f um2), at most %.0f%%" \
+      [expr {100 * $utilization}] [file tail $::env(DATABASE)] $area $core_area [expr {100 * $utilization_ceiling}]]
 }
 
 if {$level eq "saca_tile"} {
