@@ -133,7 +133,14 @@ check-targets-%:
 	@mkdir -p $(CHECKS_DIR)/targets
 	@$(foreach p,$(call check_partitions,$*),[ $(CHECKS_DIR)/targets/$(p).cells -nt $(call check_database,$(p)) ] \
 	  || $(CHECKS_MAKE) check-targets-$(p) > /dev/null || true;)
-	@status=0; LEVEL=$* DATABASE=$(call check_database,$*) COUNTS=$(CHECKS_DIR)/targets/$*.cells \
+	@status=0; if [ -n "$(filter $*,$(PARTITIONS))" ]; then \
+	  LEVEL=$* STEP=start DATABASE=$(BUILD)/$*/2_2_scan_swap.odb \
+	  laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(CHECKS_DIR)/targets/$*_start.log scripts/check_targets.tcl > /dev/null \
+	  || status=$$?; grep -E "^(pass|FAIL|TARGETS)" $(CHECKS_DIR)/targets/$*_start.log \
+	  || echo "TARGETS FAIL $* start: the check did not finish"; \
+	  grep -q "^TARGETS PASS" $(CHECKS_DIR)/targets/$*_start.log || status=1; \
+	fi; \
+	LEVEL=$* DATABASE=$(call check_database,$*) COUNTS=$(CHECKS_DIR)/targets/$*.cells \
 	PARTITION_COUNTS="$(foreach p,$(call check_partitions,$*),$(p) $(CHECKS_DIR)/targets/$(p).cells)" \
 	laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(CHECKS_DIR)/targets/$*.log scripts/check_targets.tcl > /dev/null \
 	|| status=$$?; grep -E "^(pass|FAIL|skip|TARGETS)" $(CHECKS_DIR)/targets/$*.log || true; \
