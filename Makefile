@@ -169,3 +169,4 @@ clean-%:
 
 include flow/backend.mk
 include flow/views.mk
+include eco/eco.mk
