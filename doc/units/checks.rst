@@ -141,10 +141,18 @@ Targets
   the south channel. The keep-out stays in the south-east corner, and the partitions must end
   below the new north edge.
 
-The outline's aspect ratio, the keep-out's size and position, the cells and wires inside it, and
-the edges and layers of every pin are held by the floorplan check (``scripts/check_floorplan.tcl``)
-on the same database, so this script leaves them out and says so in its output. The flow's cell
-count after placement also holds each level's own SLVT share.
+- The second revision's routed database (level ``saca_tile_ceded``) has the base's outline less
+  0.07 of its height at the north, taken from the base's DEF and rounded to the manufacturing
+  grid, and no top-level gap wider than 12 um outside the named regions. Its keep-out is a square
+  of 0.12 x width in the south-east corner with no cell and no signal wire in it, and every pin
+  is on its edge and layer (ingest west and egress east on M4 or M6, the register port north and
+  clock and test south on M7).
+
+For the base tile and the partitions, the outline's aspect ratio, the keep-out's size and
+position, the cells and wires inside it, and the edges and layers of every pin are held by the
+floorplan check (``scripts/check_floorplan.tcl``) on the same database, so this script leaves them
+out and says so in its output. The flow's cell count after placement also holds each level's own
+SLVT share.
 
 IR drop between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
