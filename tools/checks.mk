@@ -13,20 +13,21 @@ CHECK_MODES := func shift
 # inputs of a level: its netlist and database (routed once the flow writes
 # final.v and final.odb, placed until then), the partitions it holds and the
 # models of the memories inside them
-check_partitions = $(if $(filter saca_tile,$(1)),$(PARTITIONS))
+check_partitions = $(if $(filter saca_tile saca_tile_ceded,$(1)),$(PARTITIONS))
 check_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/3_4_place_detail.v)
 check_database = $(firstword $(wildcard $(BUILD)/$(1)/final.odb) $(BUILD)/$(1)/3_4_place_detail.odb)
 check_memories = $(sort $(SRAMS_$(1)) $(foreach p,$(call check_partitions,$(1)),$(SRAMS_$(p))))
 check_memory_models = $(foreach m,$(call check_memories,$(1)),tb/macros/$(m).v)
 SCAN_CHAIN_LIMIT := $(shell sed -n 's/^set scan_chain_limit \([0-9]*\).*/\1/p' flow/settings/common.tcl)
 
-# every level is checked, and the check fails at the end if one level failed
+# every level is checked (or those given), and the check fails at the end
+# if one level failed
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 define check_levels
-@failed=0; for level in $(LEVELS); do \
+@failed=0; for level in $(or $(2),$(LEVELS)); do \
   $(CHECKS_MAKE) $(1)-$$level || failed=$$((failed + 1)); \
 done; \
-echo "$(1): $$failed of $(words $(LEVELS)) levels failed"; test $$failed -eq 0
+echo "$(1): $$failed of $(words $(or $(2),$(LEVELS))) levels failed"; test $$failed -eq 0
 endef
 
 check-own:
@@ -124,10 +125,11 @@ check-flat-timing:
 	  if [ $$status -ne 0 ] || ! grep -q "^FLAT TIMING PASS" $$log; then failed=$$((failed + 1)); fi; \
 	done; done; test $$failed -eq 0
 
-# targets the sign-off command does not measure, on each level's database;
-# the tile counts its partitions from their own runs
+# targets the sign-off command does not measure, on each level's database
+# and on the second revision's, which is held to the base's outline; the
+# tile counts its partitions from their own runs
 check-targets:
-	$(call check_levels,check-targets)
+	$(call check_levels,check-targets,$(LEVELS) saca_tile_ceded)
 
 check-targets-%:
 	@mkdir -p $(CHECKS_DIR)/targets
@@ -140,7 +142,7 @@ check-targets-%:
 	  || echo "TARGETS FAIL $* start: the check did not finish"; \
 	  grep -q "^TARGETS PASS" $(CHECKS_DIR)/targets/$*_start.log || status=1; \
 	fi; \
-	LEVEL=$* DATABASE=$(call check_database,$*) COUNTS=$(CHECKS_DIR)/targets/$*.cells \
+	LEVEL=$* DATABASE=$(call check_database,$*) COUNTS=$(CHECKS_DIR)/targets/$*.cells BASE_DEF=$(BUILD)/saca_tile/final.def \
 	PARTITION_COUNTS="$(foreach p,$(call check_partitions,$*),$(p) $(CHECKS_DIR)/targets/$(p).cells)" \
 	laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(CHECKS_DIR)/targets/$*.log scripts/check_targets.tcl > /dev/null \
 	|| status=$$?; grep -E "^(pass|FAIL|skip|TARGETS)" $(CHECKS_DIR)/targets/$*.log || true; \
