@@ -287,6 +287,17 @@ standard cells without taps.
      - 0
      - 76,499
      - 5,746
+   * - R15
+     - cd881dc on the routed tile of R14
+     - ``saca_tile_ceded``
+     - routed ECO, fill, GDS
+     - 101.1
+     - 0
+     - 4.0
+     - 444
+     - 0
+     - 76,518
+     - 5,993
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -314,3 +325,4 @@ Records
 - ``R11.rst``: the lane's first sign-off runs, port buffers and the memories' clock buffers.
 - ``R12.rst``: every level routed and signed off on the frozen RTL.
 - ``R13.rst``: the tile's supplies fed on every M7 strap.
+- ``R15.rst``: the second revision, the north strip ceded as an ECO on the routed tile of R14.
