@@ -9,8 +9,9 @@ replays them through the schedule of this section, phase by phase, and an event-
 tile runs four lanes with one to three engines.
 
 Every figure in this section was made by ``python3 -m model.cycles --alternatives`` at commit
-a73ef5b, with 16 blocks of 1,024 symbols a workload and 240 blocks a tile run. The figures are model
-estimates, not simulation results.
+a73ef5b, with 16 blocks of 1,024 symbols a workload and 240 blocks a tile run, except those of the
+repetitive genomic workload and of the engine budget, whose sources are named where they appear.
+The model's figures are estimates, not simulation results.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -21,9 +22,11 @@ estimates, not simulation results.
    * - lane, own cycles, typical genomic block
      - at most 6,800
      - 5,286 mean, 5,370 highest
-   * - engine, one reduced string of a typical genomic block, transfers and deeper levels included
-     - at most 2,700
-     - 2,301 mean, 2,413 highest
+   * - engine, one reduced string, transfers and deeper levels included, averaged over a sustained
+       stream of blocks that all recurse
+     - at most 5,120 (derived from the tile's throughput, see Engine budget)
+     - 2,301 mean on typical genomic blocks, 3,513 mean and 4,179 highest on repetitive genomic
+       blocks
    * - tile with two engines, every workload
      - at least 400 symbols per kilocycle
      - 424 (run-heavy genomic) to 704 (random bytes)
@@ -48,6 +51,11 @@ run sees the same blocks.
      - the typical text with homopolymers of 10 to 40 symbols at 1.2% of the positions and single N
        symbols at 0.6%; every fourth block is archive text with a zero tail instead
      - 202
+   * - repetitive genomic
+     - tandem repeats of an 8- to 63-symbol unit copied 3 to 11 times with 1% point changes (40% of
+       the draws), copies of 64 to 400 earlier symbols with 0.5% point changes (40%), and unique
+       stretches of 16 to 63 symbols
+     - 290
    * - archive text
      - English-like text from a fixed list of 122 words, capitalized sentences of 6 to 18 words,
        numbers in 4% of the words, line breaks after one sentence in five
@@ -412,6 +420,39 @@ adds nothing there. One engine limits the tile on archive text and typical genom
 figures spread widely because a block with a long zero tail holds the in-order egress, and the
 lanes behind it wait to drain.
 
+Repetitive genomic text loads the engines most. Every block recurses, and its reduced string of
+about 290 names recurses two or three levels further in the engine. ``python3 -m model.cycles
+--workload repetitive-genomic`` at commit db92ac6 gives 5,373 lane cycles a block, 3,513 engine
+cycles a string (4,179 highest), and a tile figure of 289 (276 to 308) with one engine, 469 (462 to
+477) with two and 469 (464 to 477) with three.
+
+Engine budget
+~~~~~~~~~~~~~
+
+The specification binds the tile's throughput, and the engine budget of 2,700 cycles a string was
+derived from first estimates. It is derived again from the tile testbench's ``repetitive`` run
+(commit ce72825, RTL of commit 56d8b8c, Verilator), which sends 24 blocks of repetitive genomic
+text from ``tests/cases`` back to back. Each block's reduced string has 273 to 334 names and
+recurses two or three levels further. With the design's two engines the tile takes 451 symbols a
+kilocycle, one block every 2,266 cycles (19 blocks in 43,064 cycles).
+
+Two limits follow from the 400 symbols a kilocycle that the tile must hold, one block every 2,560
+cycles:
+
+- Four lanes share two engines, so each engine must release one string every two blocks, every
+  5,120 cycles on average.
+- Each lane waits for its own string. A lane takes one block in four, every 9,066 cycles in the run
+  against 10,240 allowed, so the wait may grow by 1,174 cycles a block.
+
+In the same run the engines held their strings for 3,741 to 4,813 cycles, 4,235 on average, from
+the grant to the last rank. These figures were read from the engines' phase registers in a copy of
+the testbench, because the testbench itself reads no signal inside the design. The lanes' wait
+allows 4,235 + 1,174 = 5,409 cycles a string, so the engines' share is the tighter limit. The
+engine budget is therefore 5,120 cycles a string, transfers and deeper levels included, averaged
+over a sustained stream of blocks that all recurse. A single string may take longer where its
+neighbours take less, and the ``repetitive`` run, which fails below 400, remains the check. The
+recursion bench's string of 338 names with one deeper level (3,938 cycles) is within the budget.
+
 Alternatives
 ~~~~~~~~~~~~
 
@@ -479,13 +520,12 @@ a string against receiving into the suffix-array banks and packing.
 Limits found
 ~~~~~~~~~~~~
 
-An engine cannot meet 2,700 cycles on a reduced string of about 340 names that needs one deeper
-level. With two single-port suffix-array banks a scan fetches m/2 rows on both banks and writes
-about m/2 entries, so each bank is busy for 0.75 m cycles a scan, and the four scans and the two
-transfers alone take about 5 m cycles (1,700 at m = 340). The archive blocks of this kind take 3,664
-to 3,954 cycles. Typical genomic reduced strings are shorter (283 names) and need no deeper level, so
-the budget holds for them, and the tile still reaches 0.40 symbols a cycle with two engines on every
-workload.
+An engine cannot meet the first budget of 2,700 cycles on a reduced string of about 340 names that
+needs one deeper level. With two single-port suffix-array banks a scan fetches m/2 rows on both
+banks and writes about m/2 entries, so each bank is busy for 0.75 m cycles a scan, and the four
+scans and the two transfers alone take about 5 m cycles (1,700 at m = 340). The archive blocks of
+this kind take 3,664 to 3,954 cycles. The tile still reaches 0.40 symbols a cycle with two engines on
+every workload, and the budget derived from the tile's throughput (Engine budget) is 5,120 cycles.
 
 A chain step of 2 cycles, and 5 at a word boundary, keeps the lane within 6,800 cycles on typical
 genomic blocks but not on blocks that are one long run: a block of one symbol takes 7,719 cycles and
@@ -493,5 +533,6 @@ a zero-padded archive block up to 7,833. A chain step of 1 cycle, and 2 at a wor
 induce pipeline's forwarding allows, brings the run-heavy mean to 5,524 cycles and its two-engine
 tile figure from 424 to 581.
 
-With one engine the tile falls to 338 symbols per kilocycle on archive text and 406 on run-heavy
-genomic text, with block sets as low as 359.
+With one engine the tile falls to 338 symbols per kilocycle on archive text, 406 on run-heavy
+genomic text, with block sets as low as 359, and 289 on repetitive genomic text. The tile
+testbench's ``repetitive`` run on a copy of the RTL with ``RECURSION_ENGINES`` at 1 gives 240.

@@ -35,10 +35,13 @@ covers it. The status of every check is kept in the README's results table and i
      - high
      - Chain forwarding, LMS placement folded into typing, bucket pointers over the seen range only,
        clearing hidden behind the drain and the recursion wait, ranks streamed smallest first, and a
-       budget of 6,800 own cycles a lane and 2,700 an engine.
-     - Per-phase cycle counts from the reference model and from the lane and engine benches, and the
-       tile bench's sustained workload (``FIGURE symbols_per_kilocycle``), also built once with
-       ``RECURSION_ENGINES`` at 1.
+       budget of 6,800 own cycles a lane and 2,700 an engine. The engine's budget is derived again
+       from the tile's throughput on repetitive genomic text, at 5,120 cycles a string on average.
+     - Per-phase cycle counts from the reference model and from the lane and engine benches. The tile
+       bench's sustained runs, each failing below 400 symbols a kilocycle: ``workload`` on typical
+       and run-heavy genomic blocks (544), and ``repetitive`` on repetitive genomic blocks whose
+       reduced strings recurse two or three levels further in an engine (451 with two engines, 240
+       with ``RECURSION_ENGINES`` at 1).
    * - R3
      - With ``scan_en`` held by case analysis in both modes, the inserted enable holds one value in
        every mode, and clock gates with the test enable at 1 pass no edge in the timer, so the bucket

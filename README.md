@@ -26,9 +26,10 @@ commit leaves 370 router violations, so it has no clean layout of its current RT
 |---|---|---|---|
 | clock, slow corner | 900 MHz | setup slack lane +48.0 ps, recursion +52.3 ps, tile +141.4 ps | sign-off runs R11/R12 (`runs/`) |
 | hold, fast corner | no negative slack | lane +9.2 ps, recursion +5.3 ps, tile +11.5 ps | same runs |
-| tile throughput | at least 400 symbols a kilocycle | 544 | tile bench `+test=workload`, 2b1d916 |
+| tile throughput | at least 400 symbols a kilocycle | 544 on typical and run-heavy genomic blocks | tile bench `+test=workload`, 2b1d916 |
+| tile throughput, repetitive genomic blocks | at least 400 symbols a kilocycle | 451 (240 with one engine) | tile bench `+test=repetitive`, ce72825 |
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | lane bench, 5b92024 |
-| engine cycles, 340 names with one deeper level | at most 2,700 | 3,938 (open) | recursion bench `+test=budget`, a47284c |
+| engine cycles a string, sustained stream | at most 5,120, derived from the tile throughput | 3,938 for 338 names with one deeper level | recursion bench `+test=budget`, a47284c; `doc/budget.rst` |
 | cells | about 109,000 | 130,447 at all levels, two engines | tile sign-off run R12; `runs/engine-count.rst` |
 | SRAMs | 34 | 34 | RTL |
 | SLVT share | at most 35% | 4.8% of the tile | own targets check, placed levels |
