@@ -374,11 +374,11 @@ What the bench does not check
 Mutants
 ~~~~~~~
 
-The sign-off run of the function checks (lock, design, bench, coverage and mutants) on commit 9cc9eca
-catches 24 of the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20 in control
-logic (the bar is 14). The runs reach 99.5% of the RTL's lines and 99.1% of its branches. The twelve
-runs take 28 s of simulation together in the same run. The six survivors change nothing at the
-ports:
+The sign-off run of lock, design, bench and mutants on commit c0e254f catches 24 of the 30 mutants
+drawn over all modules (the bar is 26) and 16 of the 20 in control logic (the bar is 14). The twelve
+runs took 48 s of simulation together in that run, with the machine loaded by other jobs, and 20 s
+in ``tb/run.sh`` on the same sources. The run of lock, design, bench and coverage on commit ce72825 reaches
+99.5% of the RTL's lines and 99.1% of its branches. No input reaches the six survivors:
 
 .. list-table::
    :header-rows: 1
@@ -389,10 +389,11 @@ ports:
      - the symbol is loaded with the lowest symbol when the regions pass starts, and the lane's
        port multiplexers pass it only in that pass
    * - the write-stage valid of engine 1 set during reset (``saca_engine_bucket``)
-     - it adds one write after the reset, to a slot taken from the register file's undefined read
-       data or, after a map step, to a slot of the old string. That write reaches a result only when
-       the reset fell in the engine's map and the slot holds one of its next string's seeds, which the
-       ports can neither arrange nor see
+     - the one write it adds enters the induce unit's write queue in the clear phase that follows
+       every reset, and the queue drains it there without a bank write, because the banks take that
+       queue only in scan phases. A simulation of that mutant with the reset at eight points of the
+       engine's map phase and two after it, each followed by the whole ``repetitive`` stream, saw no
+       bank write and every result right
    * - the read enable of engine 0's first bank held high in the scans (``saca_engine_induce``)
      - extra reads whose data no unit takes
    * - the prefix unit's counts captured during a tails pass (``saca_lane_prefix``)
@@ -407,7 +408,7 @@ ports:
 
 Four control mutants survive as well. A lane's ascending row requests that ignore the block's length
 fetch rows past its end, which the scan never issues. Engine 1's first substring taken as following
-another changes the repetitive run's window by 24 cycles and no result. The lane's bucket-loop valid set during
-reset meets a block length of zero, so it writes nothing. Engine 0's level-zero flag cleared after
-the final scan of level 0 holds only through the output phase, where a level 0 table is always
-stored and the text is not read.
+another changes the repetitive run's window by 24 cycles and no result. The lane's bucket-loop valid
+set during reset meets a block length of zero, so it writes nothing. Engine 0's level-zero flag
+cleared after the final scan of level 0 holds only through the output phase, where a level 0 table
+is always stored and the text is not read.
