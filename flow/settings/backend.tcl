@@ -24,6 +24,14 @@ set hold_margin_tree 10
 set setup_margin_route 10
 set hold_margin_route 8
 
+# the second revision moves the tile's spine cells and clock buffers and
+# routes nearly every top net again, with no repair; that moved hold by 11
+# ps at one scan hop (run R15), so the base tile keeps 10 ps more
+if {$level eq "saca_tile"} {
+  set hold_margin_tree 20
+  set hold_margin_route 18
+}
+
 # global routing: capacity held back on the crowded lower layers; the top's
 # channels meet the partitions' pins densely but hold few cells, so less
 # is held back there
@@ -35,9 +43,16 @@ if {$level eq "saca_tile"} {
 # detailed routing
 set route_iterations 64
 
-# the routed ECO aims this far past the constraints (ps)
+# the routed ECO runs a repair round when hold falls under its floor, and
+# then aims this far past the constraints (ps); hold at the tile reads about
+# 8 ps worse on extracted wires than on global routes
 set setup_margin_eco 5
 set hold_margin_eco 5
+set hold_floor_eco 0
+if {$level eq "saca_tile"} {
+  set hold_margin_eco 18
+  set hold_floor_eco 15
+}
 
 # fill: plain filler cells of each threshold flavour, so that every gap
 # finds its implant and no decap breaks spacing to routed wires
