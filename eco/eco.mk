@@ -48,3 +48,13 @@ signoff-$(CEDED): route-$(CEDED)
 compare-pins: $(BUILD)/saca_tile/final.def $(CEDED_DIR)/final.def
 	@mkdir -p $(CEDED_DIR)/reports
 	python3 scripts/compare_pins.py $^ | tee $(CEDED_DIR)/reports/pins.txt
+
+# the second revision's picture, drawn as the base's
+pictures: doc/images/$(CEDED).png
+
+doc/images/$(CEDED).png: $(CEDED_DIR)/final.def flow/picture.tcl
+	@mkdir -p $(CEDED_DIR)/pictures $(CEDED_DIR)/logs $(@D)
+	@DEF=$< WIDTH=$(IMAGE_WIDTH) IMAGE=$(CEDED_DIR)/pictures/$(CEDED).png TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$(filter %.lef,$(call routed_views,saca_tile))" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(CEDED_DIR)/logs/picture.log 2>&1
+	@convert $(CEDED_DIR)/pictures/$(CEDED).png -colors 32 $@
