@@ -153,9 +153,12 @@ check-targets-%:
 # tile's sign-off run, each partition's cells from its own run
 check-ir-share:
 	@mkdir -p $(CHECKS_DIR)/ir_share
-	@log=$(CHECKS_DIR)/ir_share/ir_share.log; status=0; \
-	python3 scripts/ir_share/ir_share.py --tile $(SIGNOFF_OUT)/saca_tile \
-	  $(foreach p,$(PARTITIONS),--partition $(p)=$(SIGNOFF_OUT)/$(p)) > $$log 2>&1 || status=$$?; \
-	cat $$log; \
-	grep -q "^IR SHARE" $$log || echo "IR SHARE FAIL: the check did not finish (exit $$status)"; \
-	[ $$status -eq 0 ] && grep -q "^IR SHARE PASS" $$log
+	@failed=0; for revision in saca_tile saca_tile_ceded; do \
+	  log=$(CHECKS_DIR)/ir_share/$$revision.log; status=0; \
+	  echo "$$revision:"; \
+	  python3 scripts/ir_share/ir_share.py --tile $(SIGNOFF_OUT)/$$revision \
+	    $(foreach p,$(PARTITIONS),--partition $(p)=$(SIGNOFF_OUT)/$(p)) > $$log 2>&1 || status=$$?; \
+	  cat $$log; \
+	  grep -q "^IR SHARE" $$log || echo "IR SHARE FAIL: the check did not finish (exit $$status)"; \
+	  { [ $$status -eq 0 ] && grep -q "^IR SHARE PASS" $$log; } || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
