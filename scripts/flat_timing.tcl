@@ -38,7 +38,25 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design -hier $::env(TOP)
 
-# a constraint that matches nothing in the flat netlist fails the check
+# parasitics of each level, the partitions' at each of their instances
+foreach {instance spef} $::env(SPEFS) {
+  if {![file exists $spef]} {
+    fail "no parasitics $spef"
+  }
+  if {$instance eq "top"} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
+}
+
+# a constraint that matches nothing in the flat netlist fails the check;
+# with the routed layouts the clocks propagate, and the port budgets count
+# from the registers' mean clock arrival, as in the flow after the tree, so
+# the parasitics are read first
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 with_output_to_variable messages {
   foreach sdc $::env(SDC) {
     read_sdc $sdc
@@ -51,6 +69,10 @@ foreach line [split $messages \n] {
   }
 }
 
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
 # the tile's constraints meet the memories only inside the partitions'
 # timing views, so the partitions' 10% derate on their typical-only views
 # is set here again for the flat netlist
@@ -60,21 +82,6 @@ if {[llength $memories] == 0} {
 }
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
-
-# parasitics of each level, the partitions' at each of their instances
-foreach {instance spef} $::env(SPEFS) {
-  if {![file exists $spef]} {
-    fail "no parasitics $spef"
-  }
-  if {$instance eq "top"} {
-    read_spef $spef
-  } else {
-    read_spef -path $instance $spef
-  }
-}
-if {$::env(CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
 
 # a driver without parasitics means that a level's file missed the netlist;
 # tie cells and outputs without a load need none
