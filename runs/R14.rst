@@ -80,3 +80,87 @@ Results
 The tile's global route left 4 tracks of overflow on 4 gcell edges, which detailed routing
 resolved. The floorplan check passes on both partitions' placed DEFs, with each memory's pin edge
 1.19 to 2.41 um from the nearest strap.
+
+Sign-off
+--------
+
+The whole sign-off runs of ``make signoff-saca_lane``, ``make signoff-saca_recursion`` and
+``make signoff-saca_tile`` then ran one at a time on these layouts (the recursion partition again
+after commit c0e254f cleared its port slices at reset, which its four-state check had found, and
+after its register comparison row was closed):
+
+::
+
+    SIGNOFF PASS saca_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS saca_recursion: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN saca_tile (not signed off): 27 passed; open: mutants, ir; not applicable: frozen,
+      antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures (ps unless named)
+   :header-rows: 1
+
+   * - figure
+     - ``saca_lane``
+     - ``saca_recursion``
+     - ``saca_tile``
+   * - setup, SS
+     - +56.1
+     - +43.0
+     - +115.5
+   * - hold, FF
+     - +5.0
+     - +7.5
+     - +3.9
+   * - power (mW)
+     - 29.5
+     - 50.3
+     - 170.0
+   * - synthesized cells
+     - 24,726
+     - 27,822
+     - 3,901
+
+The recursion partition's ``rtl`` item passes, with 6 of 19,849 compare points (the induce
+write queue's slots) resting on random cycles. The tile's ``levels`` item passes. Its two open
+items are listed: the mutants (24 of 30) and the IR analysis that draws each partition's current at
+one node (2.74% VDD, 2.77% VSS at ``u_recursion``).
+
+The tile's hold of +3.9 ps left too little for the second revision, whose first ECO on this base
+read -1.9 ps at a scan hop (run R15); commit 9cc2b17 closes the base tile with 15 ps of hold.
+
+Flat timing of these three sign-off runs' netlists and parasitics (``make check-flat-timing``,
+after commit a071c30) passes in both modes: setup at SS +43.4 ps (func) and hold at FF +2.7 ps,
+4.8 ps under the recursion partition's own figure, as hold inside a partition reads a few ps worse
+in the tile. The least margin of each group of paths between the partitions and the top:
+
+.. list-table:: Flat timing across the hierarchy, func mode (ps)
+   :header-rows: 1
+
+   * - paths through
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - dispatch to lane (``u_lane*/load_*``)
+     - +180.4
+     - +134.4
+     - +620.7
+     - +63.9
+   * - lane to recursion (``u_lane*/reduce_*``)
+     - +393.2
+     - +189.7
+     - +731.2
+     - +86.0
+   * - recursion to lane (``u_lane*/order_*``)
+     - +468.5
+     - +178.1
+     - +757.1
+     - +86.9
+   * - drain to egress (``u_lane*/drain_*``)
+     - +161.9
+     - +114.5
+     - +590.8
+     - +53.0
+
+Before commit a071c30 the same check failed with the port budgets counted from an ideal clock
+(``out_valid`` -196.6 ps setup, ``reg_clk`` inputs -425.8 ps hold).

@@ -3,44 +3,47 @@ saca_lane,bench_cycles,6005
 saca_lane,bench_lane_cycles_one_symbol_total,6901
 saca_lane,bench_lane_cycles_run_heavy_genomic_total,7031
 saca_lane,bench_lane_cycles_typical_genomic_total,6398
-saca_lane,cell_area_um2,4810.38
+saca_lane,cell_area_um2,4790.38
 saca_lane,core_area_um2,15136.4
 saca_lane,die_area_um2,15136.4
 saca_lane,excepted_endpoints,0
 saca_lane,exceptions,1
-saca_lane,hold_slack_ns,0.00921
+saca_lane,hold_slack_ns,0.004992
 saca_lane,period_ns,1.111
-saca_lane,power_mw,29.5362
-saca_lane,setup_slack_ns,0.048021
+saca_lane,power_mw,29.4732
+saca_lane,setup_slack_ns,0.056143
 saca_lane,synth_cells,24726
 saca_lane,timed_endpoints,37669
-saca_lane,wire_length_um,174346
+saca_lane,wire_length_um,168680
 saca_recursion,bench_engine_cycles,3938
-saca_recursion,cell_area_um2,4698.1
+saca_recursion,cell_area_um2,4732.92
 saca_recursion,core_area_um2,15040.1
 saca_recursion,die_area_um2,15040.1
 saca_recursion,excepted_endpoints,0
 saca_recursion,exceptions,1
-saca_recursion,hold_slack_ns,0.005269
+saca_recursion,hold_slack_ns,0.007513
 saca_recursion,period_ns,1.111
-saca_recursion,power_mw,50.2631
-saca_recursion,setup_slack_ns,0.052331
-saca_recursion,synth_cells,27694
+saca_recursion,power_mw,50.279
+saca_recursion,setup_slack_ns,0.043042
+saca_recursion,synth_cells,27822
 saca_recursion,timed_endpoints,33291
-saca_recursion,wire_length_um,211385
+saca_recursion,wire_length_um,206933
 saca_tile,bench_homopolymer_cycles,6951
+saca_tile,bench_repetitive_symbols_per_kilocycle,451
+saca_tile,bench_repetitive_window_cycles,43064
 saca_tile,bench_symbols_per_kilocycle,544
 saca_tile,bench_typical_block_cycles,7992
-saca_tile,cell_area_um2,792.306
+saca_tile,bench_workload_window_cycles,35747
+saca_tile,cell_area_um2,793.925
 saca_tile,core_area_um2,91136.1
 saca_tile,die_area_um2,95320.8
 saca_tile,excepted_endpoints,1060
 saca_tile,exceptions,13
-saca_tile,hold_slack_ns,0.011545
+saca_tile,hold_slack_ns,0.003877
 saca_tile,max_delays_ns,1.111
 saca_tile,period_ns,1.111
-saca_tile,power_mw,170.127
-saca_tile,setup_slack_ns,0.141358
+saca_tile,power_mw,169.97
+saca_tile,setup_slack_ns,0.115517
 saca_tile,synth_cells,3901
 saca_tile,timed_endpoints,6291
-saca_tile,wire_length_um,125872
+saca_tile,wire_length_um,126274
