@@ -287,6 +287,39 @@ standard cells without taps.
      - 0
      - 76,499
      - 5,746
+   * - R14
+     - a0c4bba, c0e254f and 9cc2b17 (working tree)
+     - ``saca_lane``
+     - sign-off: PASS
+     - 56.1
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 7,248
+     - 27,520
+   * - R14
+     - a0c4bba, c0e254f and 9cc2b17 (working tree)
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 43.0
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 8,144
+     - 30,837
+   * - R14
+     - a0c4bba, c0e254f and 9cc2b17 (working tree)
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 115.5
+     - 0
+     - 3.9
+     - 4
+     - 0
+     - 76,380
+     - 5,715
    * - R15
      - cd881dc on the routed tile of R14
      - ``saca_tile_ceded``
@@ -325,4 +358,7 @@ Records
 - ``R11.rst``: the lane's first sign-off runs, port buffers and the memories' clock buffers.
 - ``R12.rst``: every level routed and signed off on the frozen RTL.
 - ``R13.rst``: the tile's supplies fed on every M7 strap.
+- ``R14.rst``: every level rebuilt in the frozen floorplan, router violations at a pointer file,
+  and the sign-off runs and flat timing of the rebuilt levels.
 - ``R15.rst``: the second revision, the north strip ceded as an ECO on the routed tile of R14.
+- ``R17.rst``: CI in three groups from a fresh clone.
