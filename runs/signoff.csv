@@ -34,16 +34,35 @@ saca_tile,bench_repetitive_window_cycles,43064
 saca_tile,bench_symbols_per_kilocycle,544
 saca_tile,bench_typical_block_cycles,7992
 saca_tile,bench_workload_window_cycles,35747
-saca_tile,cell_area_um2,793.925
+saca_tile,cell_area_um2,808.796
 saca_tile,core_area_um2,91136.1
 saca_tile,die_area_um2,95320.8
 saca_tile,excepted_endpoints,1060
 saca_tile,exceptions,13
-saca_tile,hold_slack_ns,0.003877
+saca_tile,hold_slack_ns,0.017274
 saca_tile,max_delays_ns,1.111
 saca_tile,period_ns,1.111
-saca_tile,power_mw,169.97
-saca_tile,setup_slack_ns,0.115517
+saca_tile,power_mw,169.98
+saca_tile,setup_slack_ns,0.082735
 saca_tile,synth_cells,3901
 saca_tile,timed_endpoints,6291
-saca_tile,wire_length_um,126274
+saca_tile,wire_length_um,126677
+saca_tile_ceded,bench_homopolymer_cycles,6951
+saca_tile_ceded,bench_repetitive_symbols_per_kilocycle,451
+saca_tile_ceded,bench_repetitive_window_cycles,43064
+saca_tile_ceded,bench_symbols_per_kilocycle,544
+saca_tile_ceded,bench_typical_block_cycles,7992
+saca_tile_ceded,bench_workload_window_cycles,35747
+saca_tile_ceded,cell_area_um2,808.796
+saca_tile_ceded,core_area_um2,88570.2
+saca_tile_ceded,die_area_um2,88648.2
+saca_tile_ceded,excepted_endpoints,1060
+saca_tile_ceded,exceptions,13
+saca_tile_ceded,hold_slack_ns,0.010107
+saca_tile_ceded,max_delays_ns,1.111
+saca_tile_ceded,period_ns,1.111
+saca_tile_ceded,power_mw,169.985
+saca_tile_ceded,setup_slack_ns,0.082809
+saca_tile_ceded,synth_cells,3901
+saca_tile_ceded,timed_endpoints,6291
+saca_tile_ceded,wire_length_um,144250
