@@ -331,6 +331,50 @@ standard cells without taps.
      - 0
      - 76,518
      - 5,993
+   * - R16
+     - a071c30, fresh clone
+     - ``saca_lane``
+     - sign-off: PASS
+     - 56.1
+     - 0
+     - 5.0
+     - 1
+     - 0
+     - 7,248
+     - 27,520
+   * - R16
+     - a071c30, fresh clone
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 43.0
+     - 0
+     - 7.5
+     - 1
+     - 0
+     - 8,144
+     - 30,837
+   * - R16
+     - a071c30, fresh clone
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 82.7
+     - 0
+     - 17.3
+     - 2
+     - 0
+     - 76,394
+     - 5,911
+   * - R16
+     - a071c30, fresh clone
+     - ``saca_tile_ceded``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 82.8
+     - 0
+     - 10.1
+     -
+     - 0
+     - 76,394
+     - 5,911
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -361,4 +405,5 @@ Records
 - ``R14.rst``: every level rebuilt in the frozen floorplan, router violations at a pointer file,
   and the sign-off runs and flat timing of the rebuilt levels.
 - ``R15.rst``: the second revision, the north strip ceded as an ECO on the routed tile of R14.
+- ``R16.rst``: release 1.0, one ``make signoff`` from a clean checkout.
 - ``R17.rst``: CI in three groups from a fresh clone.
