@@ -4,49 +4,76 @@ Gyrfalcon-SACA is the induced-sorting suffix-array tile of the indexing accelera
 independent blocks of up to 1,024 byte symbols with four lanes and a shared recursion partition of
 two engines, and returns each block's suffix array with its Burrows-Wheeler transform in arrival
 order. It is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) in three levels:
-`saca_tile` (top), four `saca_lane` and one `saca_recursion`.
+`saca_tile` (top), four `saca_lane` and one `saca_recursion`, and is delivered in two revisions:
+the base outline, and a second revision with a strip of 7% of the height ceded at the north.
 
 ![routed tile](doc/images/saca_tile.png)
 
-The specification is `doc/plan.rst` with `doc/interface.rst`, the design review is
-`doc/design_review.rst`, and every layout and sign-off run is recorded in `runs/`. The RTL is
-frozen at commit 5b92024; one change since then (6fce909) fixed a recursion bug found by a failing
-bench run, as its commit says.
+The specification is `doc/plan.rst` with `doc/interface.rst`, the integration notes are
+`doc/integration.rst`, the design review is `doc/design_review.rst`, and every layout and sign-off
+run is recorded in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is commit a071c30. Its figures come from run R16 (`runs/R16.rst`), one `make signoff`
+from a clean checkout of that commit, which rebuilt every level and both revisions to GDS, ran the
+sign-off command on each level one at a time, wrote the hand-off views and ran the pin comparison
+and the project's own checks.
 
 ## Status
 
-The design is not signed off. The lane has SIGNOFF PASS. The tile and the recursion partition are
-routed with GDS and have whole sign-off runs in both modes, with their misses open in `tb/pending`
-(the project's one pending list): the tile's mutant bar, its IR drop as the command draws a
-partition's power, its levels check, and the recursion partition's register comparison with the
-RTL. The recursion partition's routed layout predates the fix 6fce909, and its rebuild from that
-commit leaves 370 router violations, so it has no clean layout of its current RTL yet.
+The design is not signed off. `saca_lane` and `saca_recursion` have SIGNOFF PASS. Both revisions of
+`saca_tile` are SIGNOFF OPEN on two listed items, which stand in `tb/pending` (the project's one
+pending list) with their figures:
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clock, slow corner | 900 MHz | setup slack lane +48.0 ps, recursion +52.3 ps, tile +141.4 ps | sign-off runs R11/R12 (`runs/`) |
-| hold, fast corner | no negative slack | lane +9.2 ps, recursion +5.3 ps, tile +11.5 ps | same runs |
-| tile throughput | at least 400 symbols a kilocycle | 544 on typical and run-heavy genomic blocks | tile bench `+test=workload`, 2b1d916 |
-| tile throughput, repetitive genomic blocks | at least 400 symbols a kilocycle | 451 (240 with one engine) | tile bench `+test=repetitive`, ce72825 |
-| lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | lane bench, 5b92024 |
-| engine cycles a string, sustained stream | at most 5,120, derived from the tile throughput | 3,938 for 338 names with one deeper level | recursion bench `+test=budget`, a47284c; `doc/budget.rst` |
-| cells | about 109,000 | 130,447 at all levels, two engines | tile sign-off run R12; `runs/engine-count.rst` |
-| SRAMs | 34 | 34 | RTL |
-| SLVT share | at most 35% | 4.8% of the tile | own targets check, placed levels |
-| static IR drop | 1.5% partition, 1.0% top | lane 0.31%, recursion 0.69%, top's own cells 0.60% VDD and 0.75% VSS (open, see `tb/pending`) | sign-off runs R11/R12 |
-| top channels | at most 12 um | widest gap 12.00 um in both outlines | own targets check, placed tile |
-| function checks | bench, 90% coverage, mutants | pass at lane and recursion; tile coverage 99.5% lines, mutants 24 of 30 (open) | `make ci` at 2b1d916 |
+- mutants: 24 of 30 caught against a bar of 26 (16 of 20 in control logic, bar 14). No input
+  reaches the six survivors, and the row gives the reason for each.
+- ir: a fault of the command (a 'tool:' row). Its analysis draws each partition's whole current at
+  one node, so `u_recursion` reads 2.74% (VDD) and 2.77% (VSS) in the base and 3.03% and 3.05% in
+  the second revision. The project's IR share check (`make check-ir-share`) stands in: the top's
+  own cells drop at most 0.74%, each partition at most 0.57% in its own run, and the top with the
+  worst partition at most 1.31%.
 
-Figures from placed levels, the model or a typical-only SRAM view are estimates.
+Everything else passes at every level, among it the register comparison with the RTL, the levels
+check, DRC and LVS. The second revision keeps the base's netlist and pin order (sign-off's frozen
+check), and the pin comparison shows every west, east and south pin unchanged and the north pins in
+order and pitch on the new edge. The project's own checks pass: scan shift through every chain,
+four-state simulation after reset, flat timing across the hierarchy, the targets and the IR share.
+
+| target | specification | base revision | second revision | run, commit |
+|---|---|---|---|---|
+| clock, slow corner | 900 MHz | setup slack lane +56.1 ps, recursion +43.0 ps, tile +82.7 ps | tile +82.8 ps, partitions as base | R16, a071c30 |
+| hold, fast corner | no negative slack | lane +5.0 ps, recursion +7.5 ps, tile +17.3 ps | tile +10.1 ps | R16, a071c30 |
+| tile throughput | at least 400 symbols a kilocycle | 544 on the sustained workload, 451 on repetitive genomic text (240 with one engine) | same RTL | tile bench in R16; `+test=repetitive` from ce72825 |
+| lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | lane bench in R16 |
+| engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | recursion bench in R16; tile bench at ce72825 |
+| cells | about 109,000 | 130,627 synthesized at all levels (146,782 placed, with scan and repair), two engines | same netlist | R16; `runs/engine-count.rst` |
+| SRAMs | 34 | 34 | 34 | RTL |
+| SLVT share | at most 35% | 2.8% of the tile's cells | same cells | own targets check in R16 |
+| outline | 1.3:1, die at most 96,500 um2 (second revision: less the strip) | 351.984 x 270.810 um, 95,321 um2 | 351.984 x 251.853 um, 88,648 um2 | R16 |
+| top channels | at most 12 um | widest gap 12.00 um | widest gap 12.00 um | own targets check in R16 |
+| pins | west, east and south kept; north in order and pitch | base | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | `make compare-pins` in R16 |
+| static IR drop | 2.5% a rail, shared: 1.5% partition, 1.0% top | own runs: lane 0.24%, recursion 0.57%; top's own cells 0.74%; sign-off's analysis 2.77% at `u_recursion` (listed, 'tool:') | top's own cells 0.74%; 3.05% at `u_recursion` (listed, 'tool:') | R16 and the IR share check |
+| DRC, LVS | no error beyond a stock block's | pass at every level | pass | R16 |
+| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches, mutants 24 of 30 (listed) | as base | R16; CI run R17, 897 s |
+
+Figures that rest on the memories' typical-only views, the model or a bench are estimates.
+
+## Hand-off
+
+`make views` writes, for each revision and each partition, the GDS, the final netlist, the LEF
+abstract, Liberty at SS, TT and FF, SPEF at each corner and the SDC of each mode into
+`build/views/LEVEL/`. `doc/integration.rst` describes them, the pins, clocks, resets and supplies,
+and what differs between the revisions.
 
 ## Tools
 
 The project needs the `signoff` command, whose verdict SIGNOFF PASS is the only sign-off, and the
-synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with
-OpenROAD, Yosys, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts. `make` builds
-each level through routing (`make route`), the partitions' views and the sign-off runs
-(`make signoff-LEVEL`), and the project's own checks (`make check-own`). `make views` writes the
-hand-off views of both revisions, which the integration notes describe.
+synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst` (with
+their versions and the step that each runs), with OpenROAD, Yosys, Verilator, KLayout and the ASAP7
+platform of OpenROAD-flow-scripts. `make route` builds every level to GDS, `make signoff` does all
+of release 1.0's run, `make signoff-LEVEL` runs one level's sign-off, and `make check-own` the
+project's own checks.
 
 ## Test
 
