@@ -199,10 +199,11 @@ it, is not measured, and the top's own cells stand for it.
 Results
 ~~~~~~~
 
-The checks ran at commit a52158c on the flow's placed outputs then in the build folder (stage
-``3_4_place_detail``; no level is routed yet).
+The checks ran in the release run R16 (commit a071c30, ``make signoff`` from a clean checkout) on
+the routed layouts: the final netlists and databases of every level, and for flat timing and the
+IR share the sign-off runs' netlists, parasitics and voltage files.
 
-.. list-table:: Results on the placed levels (commit a52158c)
+.. list-table:: Results on the routed levels (run R16)
    :header-rows: 1
 
    * - check
@@ -210,72 +211,59 @@ The checks ran at commit a52158c on the flow's placed outputs then in the build 
      - ``saca_recursion``
      - ``saca_tile``
    * - scan shift
-     - FAIL: 6 chains shift correctly, all longer than 1,100 (1,216 and 1,217)
-     - FAIL: 4 chains shift correctly, all longer than 1,100 (1,537 to 1,540)
-     - FAIL: 31 chains shift correctly through the partitions, 28 longer than 1,100 (up to 1,540)
-   * - four-state, RTL
-     - FAIL: ``drain_last`` unknown at 495 of 600 edges, ``reduce_last`` at 261
-     - FAIL: ``order_last[1]`` unknown at 126 of 600 edges from edge 135
-     - FAIL: ``out_last`` unknown at all 400 edges
-   * - four-state, synthesized and placed netlists
-     - FAIL: as the RTL
-     - FAIL: as the RTL
-     - FAIL: ``in_ready`` unknown from edge 11, ``out_valid`` from edge 267, ``out_last`` at all
-       edges
+     - PASS: 8 chains, longest 904 flip-flops
+     - PASS: 7 chains, longest 907 flip-flops
+     - PASS: 42 chains through the partitions, longest 907 flip-flops
+   * - four-state (RTL, synthesized and final netlists)
+     - PASS
+     - PASS
+     - PASS
    * - targets
-     - PASS: utilization 47.4%, SLVT 4.9%
-     - PASS: utilization 53.2%, SLVT 4.4%
-     - PASS: SLVT 3.4% own, 4.8% of 137,643 cells over the tile; widest gap 12.00 um in both
-       revisions
+     - PASS: start utilization 45.9%, 48.3% routed, SLVT 3.3%
+     - PASS: start utilization 52.0%, 54.6% routed, SLVT 0.9%
+     - PASS: SLVT 2.8% over the tile; widest gap 12.00 um in both revisions; the second
+       revision's outline, keep-out and pins
+   * - IR share
+     - 0.24% (VDD), 0.22% (VSS) in its own run
+     - 0.50%, 0.57% in its own run
+     - PASS: top's own cells 0.59% and 0.74% (second revision 0.65% and 0.74%)
 
-.. list-table:: Flat timing of the placed tile (commit a52158c), estimated parasitics, ideal clocks
+.. list-table:: Flat timing of the routed tile (run R16), extracted parasitics, propagated clocks
    :header-rows: 1
 
    * - mode
      - corner
      - setup WNS (ps)
-     - setup TNS (ps)
      - hold WNS (ps)
-     - hold TNS (ps)
      - result
    * - ``func``
      - SS
-     - 55.2
-     - 0
-     - 29.1
-     - 0
+     - 43.4
+     - 28.9
      - PASS
    * - ``func``
      - FF
-     - 290.1
-     - 0
-     - -5.4
-     - -391.4
-     - FAIL
+     - 290.8
+     - 10.3
+     - PASS
    * - ``shift``
      - SS
-     - 446.9
-     - 0
-     - 29.1
-     - 0
+     - 209.7
+     - 28.9
      - PASS
    * - ``shift``
      - FF
-     - 791.0
-     - 0
-     - -5.4
-     - -391.4
-     - FAIL
+     - 660.9
+     - 10.3
+     - PASS
 
-The chains are too long because each level still has the chain count of its first plan (six in a
-lane, four in the recursion partition) for 7,301 and 6,157 flip-flops. The unknown ``last`` flags
-travel in data registers without a reset and are unknown while their ``valid`` is low. In the
-tile's netlists the register port front end has not yet been reset when the core leaves its
-4-cycle reset (the front end's synchronizer needs two ``reg_clk`` edges, 10 ns apart), so the core
-samples an unknown request and its ``lane_enable`` register becomes unknown, which reaches the dispatch's lane choice and ``in_ready``; the RTL hides this because an
-unknown ``if`` condition takes its ``else`` branch. The hold misses at the fast corner are inputs of
-the recursion partition's text memories (``wd_in``), which need about 50 ps of hold and have had no
-hold repair before the clock tree.
+The groups of paths between the partitions and the top have at least 149.6 ps of setup at SS
+(drain to egress) and 56.6 ps of hold at FF; run R16 lists each group. On the same layouts before
+commit a071c30 the flat check failed because it read the port budgets before the parasitics and
+without the clock tree flag (run R14). On the placed levels of commit a52158c the checks had
+failed on chains longer than 1,100 flip-flops, unknown ``last`` flags and hold at the recursion
+partition's memory inputs; the chain counts, the reset of the ``last`` flags (the recursion
+partition's in commit c0e254f, found by this check) and the hold repair after the tree mended them.
 
 Failures on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -330,12 +318,11 @@ Each check was run once on inputs broken on purpose, in scratch copies outside t
      - ``IR SHARE FAIL: .../ir/VSS.voltage.csv is missing`` and ``IR SHARE FAIL:
        .../ir/VSS.voltage.csv line 1000 not read: ''``
 
-Not checked yet
-~~~~~~~~~~~~~~~
+Not checked
+~~~~~~~~~~~
 
-No level is routed, so every check above ran on placed data, and flat timing with ideal clocks and
-estimated parasitics. The routed inputs of the flat timing follow the sign-off command's output
-folder, and the scan shift and four-state runs take ``build/LEVEL/final.v`` once the flow writes
-it; neither path has been exercised. The scan shift checks shifting only, not capture. The
-four-state runs cover one short traffic pattern each, with both resets of the tile applied
-together from the start, not each reset alone.
+The scan shift checks shifting only, not capture. The four-state runs cover one short traffic
+pattern each, with both resets of the tile applied together from the start, not each reset alone.
+Flat timing runs on the base revision only. The IR share judges the top's own cells and each
+partition's own run, not the top grid's drop at the partitions' pins with their current spread as
+they draw it, and the lanes' currents could not be traced apart in the tile's current file.
