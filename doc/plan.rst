@@ -58,7 +58,26 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5b92024. From there on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit names that reason.
+review or a failing test, and its commit names that reason. Three changes have been made since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 6fce909
+     - a deeper level's fit in the engine's counts memory judged on its positions
+     - the failing partition bench run ``+test=counts``
+   * - 56d8b8c
+     - five dead entries of the engine's start history removed, and the level stack written only
+       below level 7
+     - sign-off's register comparison with the RTL (40 registers without partner, 476 with other
+       next states)
+   * - c0e254f
+     - the recursion partition's port slices clear their output word at reset and load it only
+       with a beat
+     - the project's four-state check (``order_last[1]`` unknown after reset)
 
 .. include:: units/lane.rst
 
