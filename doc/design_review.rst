@@ -222,7 +222,7 @@ or run that covers it:
      - low
      - Three groups of steps run side by side, and each level's bench, coverage and mutants share
        one run.
-     - The fresh-clone CI run R17, 897 s.
+     - The fresh-clone CI runs R17: 897 s, and 866 s at 66a8577.
    * - F10
      - Long commit subjects, and a hand-made list of supply feed points.
      - low

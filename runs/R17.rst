@@ -29,5 +29,6 @@ design, bench, coverage and mutants is the whole length; its mutants item took 8
 together, where the old steps ran it twice. No check was dropped: every step of the old list has
 its counterpart (``bench-*`` and ``mutants-*`` are now ``function-*``).
 
-The figure was taken on a loaded machine, so an idle one should be faster; it has not been
-measured idle.
+A second fresh-clone run at commit 66a8577, with nothing else running, passed all 11 steps in
+866 s (``.ci/run`` 14 min 26 s in all); the tile's function run took 866 s, the partitions' 484 s
+and the layout steps 497 s. The tile's mutants item sets the length on either machine load.
