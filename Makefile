@@ -4,10 +4,6 @@ SHELL := bash
 .SECONDEXPANSION:
 .SECONDARY:
 
-include tools/tools.mk
-include tools/checks.mk
-include flow/platform.mk
-
 BUILD ?= build
 SIGNOFF_DIR ?= /opt/signoff
 DESIGNS ?= designs
@@ -15,6 +11,12 @@ THREADS ?= 4
 LEVELS := saca_lane saca_recursion saca_tile
 PARTITIONS := saca_lane saca_recursion
 CORNERS := SS TT FF
+.DEFAULT_GOAL := all
+
+# the check rules name files under the build folder, so they come after it
+include tools/tools.mk
+include tools/checks.mk
+include flow/platform.mk
 
 comma := ,
 empty :=
