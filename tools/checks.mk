@@ -8,7 +8,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
 
-.PHONY: check-own check-scan-shift check-four-state check-flat-timing check-targets check-ir-share
+.PHONY: check-own check-scan-shift check-four-state check-flat-timing check-flat-timing-revision check-targets check-ir-share
 
 # inputs of a level: its netlist and database (routed once the flow writes
 # final.v and final.odb, placed until then), the partitions it holds and the
@@ -89,14 +89,16 @@ check-four-state-%: $(CHECKS_DIR)/cells.v
 # corner a session: the sign-off run's netlists and extracted parasitics
 # where every level has them, else the placed netlists with parasitics
 # estimated from each level's placement
-FLAT_ROUTED := $(if $(filter $(words $(LEVELS)),$(words $(wildcard $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l)/layout/final.v)))),yes)
+FLAT_TILE ?= saca_tile
+FLAT_LEVELS = $(PARTITIONS) $(FLAT_TILE)
+FLAT_ROUTED = $(if $(filter $(words $(FLAT_LEVELS)),$(words $(wildcard $(foreach l,$(FLAT_LEVELS),$(SIGNOFF_OUT)/$(l)/layout/final.v)))),yes)
 flat_dir = $(CHECKS_DIR)/flat_timing
 flat_netlist = $(if $(FLAT_ROUTED),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(BUILD)/$(1)/3_4_place_detail.v)
 flat_spef = $(if $(FLAT_ROUTED),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(flat_dir)/$(1).spef)
 flat_memory_libs = $(foreach m,$(call check_memories,$(1)),$(LIB_DIR)/$(m).lib)
 flat_views = $(foreach p,$(call check_partitions,$(1)),$(BUILD)/$(p)/abstract/$(p)_SS.lib)
 flat_instances = top u_lane0 u_lane1 u_lane2 u_lane3 u_recursion
-flat_level = $(if $(filter top,$(1)),saca_tile,$(if $(filter u_lane%,$(1)),saca_lane,saca_recursion))
+flat_level = $(if $(filter top,$(1)),$(FLAT_TILE),$(if $(filter u_lane%,$(1)),saca_lane,saca_recursion))
 
 # estimates are made afresh at every call: a make prerequisite on a
 # flow database would let this check rebuild the flow
@@ -108,18 +110,24 @@ laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(flat_dir)/estimate_$
 endef
 
 check-flat-timing:
+	@failed=0; for tile in saca_tile saca_tile_ceded; do \
+	  echo "$$tile:"; $(CHECKS_MAKE) check-flat-timing-revision FLAT_TILE=$$tile || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# one revision of the tile
+check-flat-timing-revision:
 	@mkdir -p $(flat_dir)
-	@$(if $(FLAT_ROUTED),true,$(foreach l,$(LEVELS),$(call flat_estimate,$(l));) true)
+	@$(if $(FLAT_ROUTED),true,$(foreach l,$(FLAT_LEVELS),$(call flat_estimate,$(l));) true)
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  if [ $$corner = SS ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  log=$(flat_dir)/$${mode}_$${corner}.log; status=0; \
+	  log=$(flat_dir)/$(FLAT_TILE)_$${mode}_$${corner}.log; status=0; \
 	  STEP=time MODE=$$mode CORNER=$$corner TOP=saca_tile LIBS="$$libs $(call flat_memory_libs,saca_tile)" \
-	    NETLISTS="$(foreach l,$(LEVELS),$(call flat_netlist,$(l)))" \
+	    NETLISTS="$(foreach l,$(FLAT_LEVELS),$(call flat_netlist,$(l)))" \
 	    SDC="constraints/saca_tile.$$mode.sdc constraints/saca_tile.drivers.sdc" \
 	    SPEFS="$(foreach i,$(flat_instances),$(i) $(call flat_spef,$(call flat_level,$(i)),$$corner))" \
 	    CLOCKS=$(if $(FLAT_ROUTED),propagated,ideal) \
 	    PARASITICS="$(if $(FLAT_ROUTED),extracted from the routed layouts,estimated from placement with the platform's wire values)" \
-	    REPORT=$(flat_dir)/$${mode}_$${corner}.rpt \
+	    REPORT=$(flat_dir)/$(FLAT_TILE)_$${mode}_$${corner}.rpt \
 	    laypnr -no_init -no_splash -threads $(THREADS) -exit -log $$log scripts/flat_timing.tcl > /dev/null || status=$$?; \
 	  grep -E "^(crossing|FLAT TIMING)" $$log || { tail -n 5 $$log; echo "FLAT TIMING FAIL $$mode $$corner: the session did not finish"; }; \
 	  if [ $$status -ne 0 ] || ! grep -q "^FLAT TIMING PASS" $$log; then failed=$$((failed + 1)); fi; \
