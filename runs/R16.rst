@@ -171,7 +171,9 @@ Pin comparison
 Not run or not judged
 ---------------------
 
-Flat timing ran on the base revision only; the second revision has the same netlist and the tile's
-own sign-off run times it through the partitions' views. The hand-off views were written and not
+In the run, flat timing covered the base revision only. The check of commit d21ac59 then timed the
+second revision on the same run's netlists and parasitics as well: it passes in both modes, with
+func SS setup +43.4 ps and FF hold +9.9 ps, and drain to egress at +130.1 ps setup at SS. The
+hand-off views were written and not
 read back by another tool in this run. The SPEF of each tile revision is one extraction, copied
 under each corner's name, because ASAP7's extraction rules give one set of RC values.

@@ -323,6 +323,7 @@ Not checked
 
 The scan shift checks shifting only, not capture. The four-state runs cover one short traffic
 pattern each, with both resets of the tile applied together from the start, not each reset alone.
-Flat timing runs on the base revision only. The IR share judges the top's own cells and each
+Flat timing of the second revision ran on the layouts of run R16 after that run (check of commit
+d21ac59) and passes with FF hold +9.9 ps. The IR share judges the top's own cells and each
 partition's own run, not the top grid's drop at the partitions' pins with their current spread as
 they draw it, and the lanes' currents could not be traced apart in the tile's current file.
