@@ -222,7 +222,7 @@ or run that covers it:
      - low
      - Three groups of steps run side by side, and each level's bench, coverage and mutants share
        one run.
-     - The fresh-clone CI runs R17: 897 s, and 866 s at 66a8577.
+     - The fresh-clone CI runs R17: 897 s, 866 s at 66a8577 and 752 s at b272ea0.
    * - F10
      - Long commit subjects, and a hand-made list of supply feed points.
      - low

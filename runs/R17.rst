@@ -32,3 +32,8 @@ its counterpart (``bench-*`` and ``mutants-*`` are now ``function-*``).
 A second fresh-clone run at commit 66a8577, with nothing else running, passed all 11 steps in
 866 s (``.ci/run`` 14 min 26 s in all); the tile's function run took 866 s, the partitions' 484 s
 and the layout steps 497 s. The tile's mutants item sets the length on either machine load.
+
+A third fresh-clone run, of commit b272ea0 after the check rules moved behind the build folder's
+setting, passed all 11 steps in 752 s (``.ci/run`` 12 min 32 s in all), with the tile's function
+run again the whole length and the partitions' 384 s.
+

@@ -55,7 +55,7 @@ four-state simulation after reset, flat timing across the hierarchy, the targets
 | pins | west, east and south kept; north in order and pitch | base | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | `make compare-pins` in R16 |
 | static IR drop | 2.5% a rail, shared: 1.5% partition, 1.0% top | own runs: lane 0.24%, recursion 0.57%; top's own cells 0.74%; sign-off's analysis 2.77% at `u_recursion` (listed, 'tool:') | top's own cells 0.74%; 3.05% at `u_recursion` (listed, 'tool:') | R16 and the IR share check |
 | DRC, LVS | no error beyond a stock block's | pass at every level | pass | R16 |
-| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches, mutants 24 of 30 (listed) | as base | R16; CI run R17, 866 s |
+| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches, mutants 24 of 30 (listed) | as base | R16; CI run R17, 752 s |
 
 Figures that rest on the memories' typical-only views, the model or a bench are estimates.
 
