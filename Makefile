@@ -5,6 +5,20 @@ SHELL := bash
 .SECONDARY:
 
 BUILD ?= build
+
+# speed grades: the released 900 MHz design builds under $(BUILD); GRADE=1ghz
+# builds the 1 GHz grade from the same design, constraint files and
+# floorplan in a folder of its own, with its sign-off configurations
+# (signoff/LEVEL_1ghz.toml); the constraints read the period from the
+# environment
+GRADE ?=
+GRADE_PERIODS := 1ghz:1000
+CLK_PERIOD_PS := $(if $(GRADE),$(or $(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(GRADE_PERIODS))),$(error unknown grade $(GRADE))),1111)
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifneq ($(GRADE),)
+override BUILD := $(BUILD)/$(GRADE)
+endif
+export GRADE CLK_PERIOD_PS
 SIGNOFF_DIR ?= /opt/signoff
 DESIGNS ?= designs
 THREADS ?= 4
@@ -40,7 +54,7 @@ VERSIONS := $(TOOL_VERSIONS)
 # a stage's stamp changes only when the content of its inputs or settings does
 define stamp
 mkdir -p $(@D)
-{ echo '$(VERSIONS) $(1)'; cat $(filter-out FORCE,$^) $(2); } | sha256sum > $@.new
+{ echo '$(VERSIONS) period $(CLK_PERIOD_PS) $(1)'; cat $(filter-out FORCE,$^) $(2); } | sha256sum > $@.new
 if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -74,7 +88,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 
 # layout stages: each reads the database of the one before
 FLOW_COMMON := flow/open.tcl flow/settings/common.tcl
-level_files = flow/settings/$(1).tcl $(wildcard $(TOOL_HOOKS)/*.tcl)
+level_files = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/grade_$(GRADE).tcl) $(wildcard $(TOOL_HOOKS)/*.tcl)
 partition_views = $(if $(filter saca_tile,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib)))
 
 layout_env = LEVEL=$* TOP=$(call top_of,$*) LEVEL_DIR=$(BUILD)/$* SDC="$(call sdc_of,$*)" \
@@ -149,7 +163,7 @@ ci: tools-present
 
 # bench, coverage and mutants in one run, so the bench is built once
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS_$*) --out $(BUILD)/ci/$*-function
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS_$*) --out $(BUILD)/ci/$*-function
 
 ci-flow-%:
 	$(MAKE) $* THREADS=$(CI_LAYOUT_THREADS)
@@ -161,7 +175,7 @@ ci-equivalence-%:
 # level's early run reads its placed DEF
 ci-early-%:
 	$(MAKE) $* THREADS=$(CI_LAYOUT_THREADS)
-	signoff run signoff/$*.toml --early $(BUILD)/$*/3_4_place_detail.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/ci/$*-early
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --early $(BUILD)/$*/3_4_place_detail.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/ci/$*-early
 
 ci-floorplan-%:
 	$(MAKE) check-floorplan-$* THREADS=$(CI_LAYOUT_THREADS)

@@ -1,4 +1,7 @@
-create_clock -name clk -period 1111 [get_ports clk]
+# the core clock's period of the speed grade (ps), which the flow and each
+# sign-off mode set: 1111 for 900 MHz, 1000 for 1 GHz
+set saca_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $saca_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -19,22 +22,30 @@ set_load 15 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# the outside's share of the cycle at each group of ports (ps), by grade:
+# 700 everywhere at 900 MHz; at 1 GHz each group's share of the tile's flat
+# paths and half of their slack, as the budget chapter derives them
+set outside [dict get {
+  1111 {reduce_in 700 reduce_out 700 order_in 700 order_out 700 reset_in 700 scan_out 700}
+  1000 {reduce_in 540 reduce_out 520 order_in 510 order_out 500 reset_in 460 scan_out 460}
+} $saca_period]
+
 # reduce ports
 set reduce_inputs [get_ports {reduce_valid* reduce_data* reduce_last*}]
-set_input_delay {*}$core -max 700 $reduce_inputs
+set_input_delay {*}$core -max [dict get $outside reduce_in] $reduce_inputs
 set_input_delay {*}$core -min 0 $reduce_inputs
-set_output_delay {*}$core -max 700 [get_ports reduce_ready*]
+set_output_delay {*}$core -max [dict get $outside reduce_out] [get_ports reduce_ready*]
 set_output_delay {*}$core -min 0 [get_ports reduce_ready*]
 
 # order ports
 set order_outputs [get_ports {order_valid* order_data* order_last*}]
-set_input_delay {*}$core -max 700 [get_ports order_ready*]
+set_input_delay {*}$core -max [dict get $outside order_in] [get_ports order_ready*]
 set_input_delay {*}$core -min 0 [get_ports order_ready*]
-set_output_delay {*}$core -max 700 $order_outputs
+set_output_delay {*}$core -max [dict get $outside order_out] $order_outputs
 set_output_delay {*}$core -min 0 $order_outputs
 
 # reset and scan ports
-set_input_delay {*}$core -max 700 [get_ports {rst scan_in*}]
+set_input_delay {*}$core -max [dict get $outside reset_in] [get_ports {rst scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {rst scan_in*}]
-set_output_delay {*}$core -max 700 [get_ports scan_out*]
+set_output_delay {*}$core -max [dict get $outside scan_out] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

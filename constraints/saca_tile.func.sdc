@@ -1,4 +1,7 @@
-create_clock -name clk -period 1111 [get_ports clk]
+# the core clock's period of the speed grade (ps), which the flow and each
+# sign-off mode set: 1111 for 900 MHz, 1000 for 1 GHz
+set saca_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $saca_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -61,14 +64,14 @@ set_output_delay {*}$register -min 0 [get_ports "scan_out\[$register_chain\]"]
 # resets
 # rst_n and reg_rst_n are asynchronous and reach only the first stages of their reset synchronizers,
 # so their delay is bounded to one core period and their hold, which no clock edge defines, is not checked
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $saca_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # register port crossings
 # the request and the answer cross through synchronizers, and the request fields and read data are held
 # in registers until the synchronized handshake qualifies them, so a bound of one core period keeps every
 # crossing shorter than the two synchronizer stages and hold between the unrelated clocks is not checked
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_max_delay $saca_period -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_max_delay $saca_period -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
 set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]

@@ -1,3 +1,6 @@
+# the core clock's period of the speed grade (ps), which the flow and each
+# sign-off mode set, bounds the crossings and reset inputs below
+set saca_period $::env(CLK_PERIOD_PS)
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -57,13 +60,13 @@ set_output_delay {*}$register -min 0 $answer
 # resets
 # rst_n and reg_rst_n are asynchronous and reach only the first stages of their reset synchronizers,
 # so their delay is bounded to one core period and their hold, which no clock edge defines, is not checked
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $saca_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # register port crossings
 # the functional crossings stay in the netlist while scan_en is free, and the two shift clocks come from
 # separate pins with no defined phase, so they keep the functional mode's bound and unchecked hold
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_max_delay $saca_period -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_max_delay $saca_period -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
 set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]

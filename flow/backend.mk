@@ -78,11 +78,11 @@ $(foreach p,$(PARTITIONS),$(eval $(call routed_views_rule,$(p))))
 $(foreach l,$(LEVELS),signoff-$(l)): signoff-%: route-%
 	@mkdir -p $(BUILD)/signoff
 	@ln -sfn $(abspath $(SIGNOFF_RUNS))/$* $(BUILD)/signoff/$*
-	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$*.log || { echo "$* is not signed off"; exit 1; }
 
 $(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
-	signoff run signoff/$*.toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(THREADS)
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(THREADS)
 
 # pictures of the routed levels, drawn by OpenROAD from the final DEF and
 # cut to 32 colours
@@ -113,3 +113,9 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+# the 1 GHz grade: the same parts as above, built and signed off under
+# $(BUILD)/1ghz with the grade's configurations (signoff/LEVEL_1ghz.toml)
+.PHONY: signoff-1ghz
+signoff-1ghz:
+	@$(MAKE) --no-print-directory GRADE=1ghz signoff

@@ -9,6 +9,12 @@ set_thread_count $::env(THREADS)
 source flow/settings/common.tcl
 source flow/settings/$level.tcl
 
+# the speed grade's own settings, where the build is of a grade other than
+# the released one
+if {$::env(GRADE) ne ""} {
+  source flow/settings/grade_$::env(GRADE).tcl
+}
+
 # views at the corner of this session; the macros' Liberty comes last
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {

@@ -9,6 +9,12 @@ source flow/settings/common.tcl
 source flow/settings/$level.tcl
 source flow/settings/backend.tcl
 
+# the speed grade's own settings, where the build is of a grade other than
+# the released one
+if {$::env(GRADE) ne ""} {
+  source flow/settings/grade_$::env(GRADE).tcl
+}
+
 # views of the slow and fast corners in one session; memories have one
 # typical view, which both corners share
 read_lef $::env(TECH_LEF)

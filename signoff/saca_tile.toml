@@ -10,10 +10,12 @@ gds = "build/saca_tile/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/saca_tile.func.sdc", "constraints/saca_tile.drivers.sdc"]
+vars = { CLK_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/saca_tile.shift.sdc", "constraints/saca_tile.drivers.sdc"]
+vars = { CLK_PERIOD_PS = "1111" }
 
 # partitions
 [[macro]]

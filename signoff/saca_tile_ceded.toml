@@ -19,10 +19,12 @@ reason = "the top netlist, its ports and the order of its pins are the base's, w
 [[mode]]
 name = "func"
 sdc = ["constraints/saca_tile.func.sdc", "constraints/saca_tile.drivers.sdc"]
+vars = { CLK_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/saca_tile.shift.sdc", "constraints/saca_tile.drivers.sdc"]
+vars = { CLK_PERIOD_PS = "1111" }
 
 # partitions
 [[macro]]
