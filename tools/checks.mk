@@ -8,7 +8,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
 
-.PHONY: check-own check-scan-shift check-four-state check-flat-timing check-flat-timing-revision check-targets check-ir-share
+.PHONY: port-budget check-own check-scan-shift check-four-state check-flat-timing check-flat-timing-revision check-targets check-ir-share
 
 # inputs of a level: its netlist and database (routed once the flow writes
 # final.v and final.odb, placed until then), the partitions it holds and the
@@ -170,3 +170,19 @@ check-ir-share:
 	  grep -q "^IR SHARE" $$log || echo "IR SHARE FAIL: the check did not finish (exit $$status)"; \
 	  { [ $$status -eq 0 ] && grep -q "^IR SHARE PASS" $$log; } || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
+
+# the partitions' port budgets from the tile's flat paths at the slow
+# corner, on the sign-off runs' netlists and parasitics (the budget chapter
+# of the specification)
+port-budget:
+	@mkdir -p $(flat_dir)
+	@test -n "$(FLAT_ROUTED)" || { echo "PORT BUDGET FAIL: no sign-off run of every level under $(SIGNOFF_OUT)"; exit 1; }
+	@log=$(flat_dir)/port_budget_$(FLAT_TILE).log; status=0; \
+	LIBS="$(SLOW_LIBS) $(call flat_memory_libs,saca_tile)" TOP=saca_tile \
+	  NETLISTS="$(foreach l,$(FLAT_LEVELS),$(call flat_netlist,$(l)))" \
+	  SDC="constraints/saca_tile.func.sdc constraints/saca_tile.drivers.sdc" \
+	  SPEFS="$(foreach i,$(flat_instances),$(i) $(call flat_spef,$(call flat_level,$(i)),SS))" \
+	  REPORT=$(flat_dir)/port_budget_$(FLAT_TILE).tsv \
+	  laypnr -no_init -no_splash -threads $(THREADS) -exit -log $$log scripts/port_budget.tcl > /dev/null || status=$$?; \
+	grep -E "^(budget|PORT BUDGET|u_)" $$log || tail -n 5 $$log; \
+	[ $$status -eq 0 ] && grep -q "^PORT BUDGET DONE" $$log

@@ -10,7 +10,10 @@ TOOL_VERSIONS = $(shell gatesyn --version; laypnr --version; eqcheck --version)
 # synthesis of one level: the settings come in through the environment
 # (SYNTH_*), see tools/synth.tcl
 SYNTH_EFFORT ?= medium
-SYNTH_LEAK_PRICE ?= 0.04
+# the leakage price that holds the fastest threshold down: the default for
+# 900 MHz, lower for the 1 GHz grade, whose speed comes from the threshold
+# mix (the SLVT share is bounded by the targets check)
+SYNTH_LEAK_PRICE ?= $(if $(GRADE),0.01,0.04)
 run_synthesis = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1
 
 # one stage of the layout flow: the script and its log
