@@ -88,7 +88,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 
 # layout stages: each reads the database of the one before
 FLOW_COMMON := flow/open.tcl flow/settings/common.tcl
-level_files = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/grade_$(GRADE).tcl) $(wildcard $(TOOL_HOOKS)/*.tcl)
+level_files = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl) $(wildcard $(TOOL_HOOKS)/*.tcl)
 partition_views = $(if $(filter saca_tile,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),$(BUILD)/$(p)/abstract/$(p)_$(c).lib)))
 
 layout_env = LEVEL=$* TOP=$(call top_of,$*) LEVEL_DIR=$(BUILD)/$* SDC="$(call sdc_of,$*)" \

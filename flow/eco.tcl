@@ -27,7 +27,7 @@ set hold [sta::worst_slack -min]
 set limits [limit_violations]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
-if {$setup < 0 || $hold < $hold_floor_eco || $limits > 0} {
+if {$setup < $setup_floor_eco || $hold < $hold_floor_eco || $limits > 0} {
   # unchanged cells stay where they are; new and resized cells move
   set before {}
   foreach inst [$block getInsts] {

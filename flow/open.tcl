@@ -9,10 +9,9 @@ set_thread_count $::env(THREADS)
 source flow/settings/common.tcl
 source flow/settings/$level.tcl
 
-# the speed grade's own settings, where the build is of a grade other than
-# the released one
+# the level's settings for a speed grade other than the released one
 if {$::env(GRADE) ne ""} {
-  source flow/settings/grade_$::env(GRADE).tcl
+  source flow/settings/${level}_$::env(GRADE).tcl
 }
 
 # views at the corner of this session; the macros' Liberty comes last

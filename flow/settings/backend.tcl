@@ -49,6 +49,7 @@ set route_iterations 64
 set setup_margin_eco 5
 set hold_margin_eco 5
 set hold_floor_eco 0
+set setup_floor_eco 0
 if {$level eq "saca_tile"} {
   set hold_margin_eco 18
   set hold_floor_eco 15
