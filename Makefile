@@ -151,8 +151,8 @@ check-floorplan-%: $(BUILD)/%/3_4_place_detail.odb
 # checks, the partitions' function checks, and the layout steps; the
 # threads of each group add up to the machine's 15 cores
 CI_GROUPS := function-saca_tile \
-  function-saca_lane,function-saca_recursion \
-  flow-saca_lane,equivalence-saca_lane,early-saca_lane,early-saca_recursion,early-saca_tile,floorplan-saca_lane,floorplan-saca_recursion,floorplan-saca_tile
+  function-saca_lane,function-saca_recursion,floorplan-1ghz-saca_lane,floorplan-1ghz-saca_recursion,floorplan-1ghz-saca_tile \
+  grades,flow-saca_lane,equivalence-saca_lane,early-saca_lane,early-saca_recursion,early-saca_tile,floorplan-saca_lane,floorplan-saca_recursion,floorplan-saca_tile
 CI_FUNCTION_THREADS_saca_tile := 8
 CI_FUNCTION_THREADS_saca_lane := 4
 CI_FUNCTION_THREADS_saca_recursion := 4
@@ -179,6 +179,15 @@ ci-early-%:
 
 ci-floorplan-%:
 	$(MAKE) check-floorplan-$* THREADS=$(CI_LAYOUT_THREADS)
+
+# the 1 GHz grade's start utilization and floorplan, after the partitions'
+# function checks, on their threads
+ci-floorplan-1ghz-%:
+	$(MAKE) GRADE=1ghz check-floorplan-$* THREADS=$(CI_FUNCTION_THREADS_saca_lane)
+
+# the grade's design descriptions and configurations follow the released ones
+ci-grades:
+	python3 scripts/grade_files.py --check
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -32,17 +32,27 @@ Clocks and modes
    :header-rows: 1
 
    * - mode
-     - ``clk``
+     - ``clk``, 900 MHz
+     - ``clk``, 1 GHz grade
      - ``reg_clk`` (tile only)
      - ``scan_en``
    * - ``func``
      - 1,111 ps
+     - 1,000 ps
      - 10 ns
      - held at 0 by case analysis
    * - ``shift``
      - 10 ns
      - 10 ns
+     - 10 ns
      - timed as an input at 40% of the period
+
+One constraint file for each mode and level serves both speed grades. The file reads the core period
+in ps from the variable ``CLK_PERIOD_PS``, which the Makefile exports (1111, or 1000 with
+``GRADE=1ghz``) and each sign-off configuration sets in its modes. Everything else that scales with
+the grade is a table keyed by that period in the same file: the bound on the crossings and reset
+inputs, which is one core period, and the partitions' port budgets. The tile's ingest and egress
+budgets and the register port's stay as they are, because they are the neighbours' delays.
 
 Both clocks are created on their ports and propagated once the tree is built. Every clock has an
 uncertainty of 35 ps for setup and 8 ps for hold. Cells and nets are derated by 5% early and late.
@@ -104,8 +114,8 @@ this is the clock edge itself. Minimum delays are 0 throughout, both for inputs 
    * - resets
      - ``rst_n``, ``reg_rst_n``
      - none
-     - bounded to 1,111 ps
-     - bounded to 1,111 ps
+     - bounded to one core period (1,111 ps, 1,000 ps in the 1 GHz grade)
+     - bounded to one core period (1,111 ps, 1,000 ps in the 1 GHz grade)
      -
 
 Every input, clocks included, is driven by ``BUFx2_ASAP7_75t_L``. The register port front end is
@@ -187,6 +197,87 @@ input pin).
 In ``shift`` every port of a partition, ``scan_en`` included, is timed at 40% of the 10 ns period
 (4 ns outside), with the same drivers and loads.
 
+At 1,000 ps the budgets are set port group by port group from the tile's flat paths, because a
+single share no longer leaves every group room. ``make port-budget`` times the tile flat over its
+partitions at the slow corner (``scripts/port_budget.tcl``) and, for every partition pin, takes the
+worst setup path through it. The outside share of an input is that path's arrival at the first cell
+inside the partition, and of an output the period less the required time at the last cell inside,
+both counted from the mean clock arrival at the instance's registers (less the uncertainty for an
+output). The wires between the levels fall to the outside. A partition whose constraints give the
+outside exactly that share sees the path's flat slack. Each group's budget is its largest share
+plus half of its least flat slack, rounded to 10 ps, so that both sides keep half of the margin.
+The shares below come from the released layouts timed at 1,000 ps (run R18), and the grade's own
+layouts confirm them (run R19).
+
+.. list-table:: Partition port budgets of the 1 GHz grade, outside share (ps)
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - measured share, run R18
+     - least flat slack, run R18
+     - input delay (max)
+     - output delay (max)
+   * - ``saca_lane``
+     - ``load_``
+     - 478 in, 703 out
+     - +183 in, +88 out
+     - 570
+     - 750
+   * - ``saca_lane``
+     - ``drain_``
+     - 637 in, 621 out
+     - +39 in, +128 out
+     - 660
+     - 690
+   * - ``saca_lane``
+     - ``reduce_``
+     - 322 in, 427 out
+     - +361 in, +310 out
+     - 500
+     - 580
+   * - ``saca_lane``
+     - ``order_``
+     - 385 in, 399 out
+     - +330 in, +340 out
+     - 550
+     - 570
+   * - ``saca_lane``
+     - ``status_``, ``scan_out``
+     - 147 out
+     - +572 out
+     -
+     - 430
+   * - ``saca_lane``
+     - ``rst``, ``scan_in``
+     - 308 in
+     - +484 in
+     - 550
+     -
+   * - ``saca_recursion``
+     - ``reduce_``
+     - 384 in, 344 out
+     - +310 in, +361 out
+     - 540
+     - 520
+   * - ``saca_recursion``
+     - ``order_``
+     - 338 in, 340 out
+     - +340 in, +330 out
+     - 510
+     - 500
+   * - ``saca_recursion``
+     - ``rst``, ``scan_in``, ``scan_out``
+     - 162 in
+     - +605 in
+     - 460
+     - 460
+
+The ``load_ready`` and ``drain_ready`` groups take most of the cycle outside, because the top's
+dispatch and drain merge decide on the ready of every lane in the same cycle. The lane's own side of
+those paths is a register and an output buffer, or an input buffer and a few gates, as estimated
+above.
+
 Crossings
 ~~~~~~~~~
 
@@ -244,17 +335,19 @@ path lies inside one clock.
      - ``set_case_analysis 0`` on ``scan_en``
      - shift is timed in its own mode, and the clock gates' test pins stay off in functional operation
    * - tile, both modes
-     - ``set_max_delay 1111 -ignore_clock_latency`` from ``rst_n`` and ``reg_rst_n``
+     - ``set_max_delay`` of one core period with ``-ignore_clock_latency`` from ``rst_n`` and
+       ``reg_rst_n``
      - the resets are asynchronous and reach only the first stages of their synchronizers, whose
        assertion must land within one core period
    * - tile, both modes
      - ``set_false_path -hold`` from ``rst_n`` and ``reg_rst_n``
      - no clock edge defines the hold of an asynchronous reset
    * - tile, both modes
-     - ``set_max_delay 1111 -ignore_clock_latency`` between the registers of ``reg_clk`` and of
-       ``clk``, both ways
+     - ``set_max_delay`` of one core period with ``-ignore_clock_latency`` between the registers of
+       ``reg_clk`` and of ``clk``, both ways
      - the held data must settle within one core period, well before the two synchronizer stages
-       that qualify it, and the specification's longest bound on a crossing is 1.111 ns
+       that qualify it, and the specification's longest bound on a crossing is one core period
+       (1.111 ns, 1.0 ns in the 1 GHz grade)
    * - tile, both modes
      - ``set_false_path -hold`` between the registers of ``reg_clk`` and of ``clk``, both ways
      - the clocks have no phase relation, so a hold check between them has no meaning
