@@ -6,7 +6,7 @@ Burrows-Wheeler transform of independent blocks of up to 1,024 byte symbols by i
 (SA-IS). Blocks arrive from the DMA block on the west edge, are sorted by four identical lanes, and
 leave in arrival order on the east edge. A recursion partition with ``RECURSION_ENGINES`` engines
 sorts the reduced strings whose names a lane cannot make unique. The tile is implemented on ASAP7 at
-900 MHz at the slow corner (SS, 0.63 V, 100 C).
+900 MHz at the slow corner (SS, 0.63 V, 100 C), and in a faster grade at 1 GHz (Speed grades).
 
 What is seen at the ports, the framing of blocks, the packing of the output, the register map and the
 behaviour of each reset are specified in the interface chapter (doc/interface.rst). This chapter
@@ -78,6 +78,50 @@ review or a failing test, and its commit names that reason. Three changes have b
      - the recursion partition's port slices clear their output word at reset and load it only
        with a beat
      - the project's four-state check (``order_last[1]`` unknown after reset)
+
+Speed grades
+------------
+
+The released design runs at 900 MHz (1,111 ps). The 1 GHz grade (1,000 ps at the same corner) is
+built beside it from the same RTL, memories, partitions, outlines, memory and partition origins,
+pins and edges, in both revisions of the outline. Only synthesis, placement, the clock trees, repair
+and routing differ, with the core period and the partitions' port budgets in the constraints. The
+throughput target stays 400 symbols a kilocycle, counted in cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz
+     - 1 GHz grade
+   * - build
+     - ``make``, ``make signoff``, under ``build/``
+     - ``make GRADE=1ghz``, ``make signoff-1ghz``, under ``build/1ghz/``
+   * - sign-off configurations
+     - ``signoff/LEVEL.toml``
+     - ``signoff/LEVEL_1ghz.toml``, generated from the former by ``scripts/grade_files.py``
+   * - level settings
+     - ``flow/settings/LEVEL.tcl``
+     - the same, then ``flow/settings/LEVEL_1ghz.tcl``
+   * - synthesis
+     - leakage price 0.04 on the fastest threshold
+     - leakage price 0.01, so that speed comes from the threshold mix, which keeps each cell's
+       footprint
+   * - SLVT share
+     - at most 35% of the tile's cells
+     - at most 35% of the tile's cells
+   * - SRAM power for the IR analysis
+     - 1.2 mW a 256x64, 0.8 mW others
+     - 1.334 mW and 0.889 mW, scaled with the clock
+
+The grade keeps the start utilization of the frozen outlines (46% lane, 52% recursion partition,
+within 3 points), which the floorplan stage checks before any cell is placed. Hold at the fast
+corner is repaired after the last setup swap at every level, in the routed ECO too, whenever it
+falls under 10 ps in a partition or 15 ps at the top. No clock is skewed on purpose: the tree
+builder is bounded to its skew target at every level, and sign-off's clocks item and hold in scan
+shift judge what repair leaves. The second revision's ECO adds no cell, so the 1 GHz base tile is
+closed with at least 25 ps of setup and 15 ps of hold, and the ECO is run and timed after every
+build of the base.
 
 .. include:: units/lane.rst
 
