@@ -12,6 +12,12 @@ BUILD ?= build
 # (signoff/LEVEL_1ghz.toml); the constraints read the period from the
 # environment
 GRADE ?=
+
+# whole sign-off runs take one at a time, whichever grade starts them, since
+# one run of the tile fills most of the memory
+ifndef SIGNOFF_LOCK
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
+endif
 GRADE_PERIODS := 1ghz:1000
 CLK_PERIOD_PS := $(if $(GRADE),$(or $(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(GRADE_PERIODS))),$(error unknown grade $(GRADE))),1111)
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))

@@ -78,7 +78,7 @@ $(foreach p,$(PARTITIONS),$(eval $(call routed_views_rule,$(p))))
 $(foreach l,$(LEVELS),signoff-$(l)): signoff-%: route-%
 	@mkdir -p $(BUILD)/signoff
 	@ln -sfn $(abspath $(SIGNOFF_RUNS))/$* $(BUILD)/signoff/$*
-	signoff run signoff/$*$(GRADE_SUFFIX).toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
+	flock $(SIGNOFF_LOCK) signoff run signoff/$*$(GRADE_SUFFIX).toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$*.log || { echo "$* is not signed off"; exit 1; }
 
 $(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
