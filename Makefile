@@ -36,6 +36,7 @@ CORNERS := SS TT FF
 # the check rules name files under the build folder, so they come after it
 include tools/tools.mk
 include tools/checks.mk
+include tools/readback.mk
 include flow/platform.mk
 
 comma := ,

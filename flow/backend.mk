@@ -103,7 +103,7 @@ doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
 # routed layouts; every part runs, and the target fails at the end if one
 # part failed
 SIGNOFF_PARTS := signoff-saca_lane signoff-saca_recursion signoff-saca_tile signoff-saca_tile_ceded \
-  views compare-pins check-own
+  views check-views compare-pins check-own
 
 .PHONY: signoff
 signoff:
