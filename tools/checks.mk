@@ -69,19 +69,25 @@ check-four-state:
 four_state_bench = scripts/four_state/four_state_$(patsubst saca_%,%,$(1))_tb
 four_state_sources = rtl synth layout
 
+# the tile is run with both resets at power-up, and with a later reset of
+# the core or of the register port alone; a run is its source and case
+four_state_resets_saca_tile = both core register
+four_state_runs = $(foreach s,$(four_state_sources),$(or $(addprefix $(s)/,$(four_state_resets_$(1))),$(s)))
+
 check-four-state-%: $(CHECKS_DIR)/cells.v
 	@echo "four-state simulation of $* on the RTL, $(foreach l,$* $(call check_partitions,$*),$(BUILD)/$(l)/synth.v) and $(foreach l,$* $(call check_partitions,$*),$(call check_netlist,$(l)))"
-	@failed=0; for source in $(four_state_sources); do \
-	  dir=$(CHECKS_DIR)/four_state/$*/$$source; rm -rf $$dir; mkdir -p $$dir; \
+	@failed=0; for run in $(call four_state_runs,$*); do \
+	  source=$${run%%/*}; case $$run in */*) reset=+reset=$${run#*/} ;; *) reset= ;; esac; \
+	  dir=$(CHECKS_DIR)/four_state/$*/$$run; rm -rf $$dir; mkdir -p $$dir; \
 	  case $$source in \
 	    rtl) files="$(call rtl_of,$*) $(call check_memory_models,$*) tb/macros/ICGx1_ASAP7_75t_L.v"; options= ;; \
 	    synth) files="$< $(call check_memory_models,$*) $(foreach l,$* $(call check_partitions,$*),$(BUILD)/$(l)/synth.v)"; options=-nospecify ;; \
 	    layout) files="$< $(call check_memory_models,$*) $(foreach l,$* $(call check_partitions,$*),$(call check_netlist,$(l)))"; options=-nospecify ;; \
 	  esac; \
 	  status=0; poppy sim $$options $$files scripts/four_state/four_state_watch.sv $(call four_state_bench,$*).sv \
-	    --top $(notdir $(call four_state_bench,$*)) > $$dir/sim.log 2>&1 || status=$$?; \
-	  echo "$$source: $$(grep -E '^FOUR STATE' $$dir/sim.log || echo "FOUR STATE FAIL $*: the simulation did not finish (exit $$status)")"; \
-	  grep -E "unknown at|^no .* edge" $$dir/sim.log | sed 's/^/  /' || true; \
+	    --top $(notdir $(call four_state_bench,$*)) $$reset > $$dir/sim.log 2>&1 || status=$$?; \
+	  echo "$$run: $$(grep -E '^FOUR STATE' $$dir/sim.log || echo "FOUR STATE FAIL $*: the simulation did not finish (exit $$status)")"; \
+	  grep -E "unknown a|expected|^[a-z].* within" $$dir/sim.log | sed 's/^/  /' || true; \
 	  if [ $$status -ne 0 ] || ! grep -q "^FOUR STATE PASS" $$dir/sim.log; then failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
 
