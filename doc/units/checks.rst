@@ -79,11 +79,26 @@ before every rising edge of their clock.
      - traffic
      - outputs watched
      - length
-   * - ``saca_tile``
+   * - ``saca_tile``, ``both``
      - ``rst_n`` for 4 ``clk`` cycles, ``reg_rst_n`` for 4 ``reg_clk`` cycles, both from the start
-     - one block of 12 symbols (ACGTACGTACGA), one read of register 0x00
-     - ``in_ready``, ``out_valid``, ``out_last`` at ``clk``; ``reg_ack`` at ``reg_clk``
-     - 400 ``clk`` cycles
+     - one block of 12 symbols (ACGTACGTACGA), SCRATCH and CONTROL written, ID read, then every
+       register read and a block out
+     - ``in_ready``, ``out_valid``, ``out_last`` and ``out_data`` (while valid) at ``clk``;
+       ``reg_ack`` and ``reg_rdata`` at ``reg_clk``
+     - at most 20 us
+   * - ``saca_tile``, ``core``
+     - as ``both``, then ``rst_n`` alone for 4 ``clk`` cycles while a block is sorted, falling at
+       the ``reg_clk`` edge at which the register front takes a read of SCRATCH
+     - as ``both``; the held read must complete after the core reset with SCRATCH at 0 and CONTROL
+       at 0xF, and ingest must restart
+     - as ``both``
+     - at most 20 us
+   * - ``saca_tile``, ``register``
+     - as ``both``, then ``reg_rst_n`` alone for 4 ``reg_clk`` cycles during a read and a block load
+     - as ``both``; the first read after the release must find SCRATCH and CONTROL as written, and
+       the core keeps sorting
+     - as ``both``
+     - at most 20 us
    * - ``saca_lane``
      - ``rst`` for 4 cycles
      - the same block on the load port, ``drain_ready`` and ``reduce_ready`` high
@@ -96,8 +111,11 @@ before every rising edge of their clock.
      - ``reduce_ready``, ``order_valid``, ``order_last`` of every lane
      - 600 cycles
 
-The partitions' reset is held for 4 cycles because the tile's shortest ``rst_n`` reaches them as a
-``rst`` of that length. The netlists run with the cell models of the scan shift and the
+The tile's three cases (``+reset=both``, ``core`` or ``register``) each run on the RTL and on the
+synthesized and final netlists. A single-domain reset needs the other domain out of its unknown
+state first, so every case starts with both resets and traffic, and the ``core`` and ``register``
+cases then reset one domain while the other is in use. The partitions' reset is held for 4 cycles
+because the tile's shortest ``rst_n`` reaches them as a ``rst`` of that length. The netlists run with the cell models of the scan shift and the
 memories' simulation models.
 
 Flat timing
