@@ -375,6 +375,50 @@ standard cells without taps.
      - 0
      - 76,394
      - 5,911
+   * - R19
+     - 235ebfd, working checkout
+     - ``saca_lane_1ghz``
+     - sign-off: PASS
+     - 32.8
+     - 0
+     - 13.2
+     -
+     - 0
+     - 7,427
+     - 28,749
+   * - R19
+     - 235ebfd, working checkout
+     - ``saca_recursion_1ghz``
+     - sign-off: PASS
+     - 50.0
+     - 0
+     - 14.5
+     -
+     - 0
+     - 8,226
+     - 31,239
+   * - R19
+     - 235ebfd, working checkout
+     - ``saca_tile_1ghz``
+     - sign-off: FAIL (mutants, ir; listed after the run)
+     - 74.5
+     - 0
+     - 20.5
+     -
+     - 0
+     - 76,522
+     - 5,957
+   * - R19
+     - 235ebfd, working checkout
+     - ``saca_tile_ceded_1ghz``
+     - sign-off: FAIL (mutants, ir, electrical; listed after the run)
+     - 72.1
+     - 0
+     - 19.1
+     -
+     - 0
+     - 76,514
+     - 5,957
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -407,3 +451,5 @@ Records
 - ``R15.rst``: the second revision, the north strip ceded as an ECO on the routed tile of R14.
 - ``R16.rst``: release 1.0, one ``make signoff`` from a clean checkout.
 - ``R17.rst``: CI in three groups from a fresh clone.
+- ``R18.rst``: the partitions' port budgets at 1,000 ps, from the released layouts timed flat.
+- ``R19.rst``: the 1 GHz grade's first build and sign-off, and the second revision's slew.
