@@ -419,6 +419,94 @@ standard cells without taps.
      - 0
      - 76,514
      - 5,957
+   * - R20
+     - 379e229, fresh clone
+     - ``saca_lane``
+     - sign-off: PASS
+     - 56.1
+     - 0
+     - 5.0
+     -
+     - 0
+     -
+     -
+   * - R20
+     - 379e229, fresh clone
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 43.0
+     - 0
+     - 7.5
+     -
+     - 0
+     -
+     -
+   * - R20
+     - 379e229, fresh clone
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 82.7
+     - 0
+     - 17.3
+     -
+     - 0
+     -
+     -
+   * - R20
+     - 379e229, fresh clone
+     - ``saca_tile_ceded``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 82.8
+     - 0
+     - 10.1
+     -
+     - 0
+     -
+     -
+   * - R20
+     - 379e229, fresh clone
+     - ``saca_lane_1ghz``
+     - sign-off: PASS
+     - 32.8
+     - 0
+     - 13.2
+     -
+     - 0
+     -
+     -
+   * - R20
+     - 379e229, fresh clone
+     - ``saca_recursion_1ghz``
+     - sign-off: PASS
+     - 50.0
+     - 0
+     - 14.5
+     -
+     - 0
+     -
+     -
+   * - R20
+     - 379e229, fresh clone
+     - ``saca_tile_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 74.5
+     - 0
+     - 20.5
+     -
+     - 0
+     -
+     -
+   * - R20
+     - 379e229, fresh clone
+     - ``saca_tile_ceded_1ghz``
+     - sign-off: OPEN (mutants, ir, electrical; listed)
+     - 72.1
+     - 0
+     - 19.1
+     -
+     - 0
+     -
+     -
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -453,3 +541,4 @@ Records
 - ``R17.rst``: CI in three groups from a fresh clone.
 - ``R18.rst``: the partitions' port budgets at 1,000 ps, from the released layouts timed flat.
 - ``R19.rst``: the 1 GHz grade's first build and sign-off, and the second revision's slew.
+- ``R20.rst``: release 1.1, both grades from a clean checkout.

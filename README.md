@@ -14,6 +14,14 @@ The specification is `doc/plan.rst` with `doc/interface.rst`, the integration no
 `doc/integration.rst`, the design review is `doc/design_review.rst`, and every layout and sign-off
 run is recorded in `runs/`.
 
+## Release 1.1
+
+Release 1.1 is commit 379e229. It adds the 1 GHz speed grade of both revisions beside the released
+900 MHz design, whose figures it keeps. Its figures come from run R20 (`runs/R20.rst`):
+`make signoff` and `make signoff-1ghz` from one clean checkout of that commit, each level's
+sign-off run taken one at a time, the hand-off views of both grades read back, and the project's
+own checks of both grades.
+
 ## Release 1.0
 
 Release 1.0 is commit a071c30. Its figures come from run R16 (`runs/R16.rst`), one `make signoff`
@@ -43,8 +51,8 @@ four-state simulation after reset, flat timing across the hierarchy, the targets
 
 | target | specification | base revision | second revision | 1 GHz base | 1 GHz second revision | run, commit |
 | --- | --- | --- | --- | --- | --- | --- |
-| clock, slow corner | 900 MHz | setup slack lane +56.1 ps, recursion +43.0 ps, tile +82.7 ps | tile +82.8 ps, partitions as base | 1 GHz: setup slack lane +32.8 ps, recursion +50.0 ps, tile +74.5 ps | tile +72.1 ps | R16, a071c30; 1 GHz: R19, 235ebfd |
-| hold, fast corner | no negative slack | lane +5.0 ps, recursion +7.5 ps, tile +17.3 ps | tile +10.1 ps | lane +13.2 ps, recursion +14.5 ps, tile +20.5 ps | tile +19.1 ps | R16, a071c30; 1 GHz: R19, 235ebfd |
+| clock, slow corner | 900 MHz | setup slack lane +56.1 ps, recursion +43.0 ps, tile +82.7 ps | tile +82.8 ps, partitions as base | 1 GHz: setup slack lane +32.8 ps, recursion +50.0 ps, tile +74.5 ps | tile +72.1 ps | R16, a071c30, and R20, 379e229; 1 GHz: R19, 235ebfd, and R20, 379e229 |
+| hold, fast corner | no negative slack | lane +5.0 ps, recursion +7.5 ps, tile +17.3 ps | tile +10.1 ps | lane +13.2 ps, recursion +14.5 ps, tile +20.5 ps | tile +19.1 ps | R16, a071c30, and R20, 379e229; 1 GHz: R19, 235ebfd, and R20, 379e229 |
 | tile throughput | at least 400 symbols a kilocycle | 544 on the sustained workload, 451 on repetitive genomic text (240 with one engine) | same RTL | same RTL, in cycles | same RTL | tile bench in R16; `+test=repetitive` from ce72825 |
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | same RTL | same RTL | lane bench in R16 |
 | engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | same RTL | same RTL | recursion bench in R16; tile bench at ce72825 |
@@ -60,7 +68,7 @@ four-state simulation after reset, flat timing across the hierarchy, the targets
 
 Figures that rest on the memories' typical-only views, the model or a bench are estimates.
 
-In the 1 GHz grade (run R19), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF PASS. Both
+In the 1 GHz grade (runs R19 and R20), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF PASS. Both
 tile revisions fail the same two items as the 900 MHz tile, listed with their 1 GHz figures, and
 the second revision also fails the slew limit on two pins (323.4 ps and 320.3 ps against 320 ps),
 listed in `tb/pending` after three attempts that did not close it (`runs/R19.rst`). The grade's own
