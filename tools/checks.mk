@@ -69,6 +69,10 @@ check-four-state:
 four_state_bench = scripts/four_state/four_state_$(patsubst saca_%,%,$(1))_tb
 four_state_sources = rtl synth layout
 
+# wall-clock limit of one simulation in seconds, about 17 times the longest
+# run measured; a run stopped there fails
+FOUR_STATE_WALL ?= 30
+
 # the tile is run with both resets at power-up, and with a later reset of
 # the core or of the register port alone; a run is its source and case
 four_state_resets_saca_tile = both core register
@@ -84,9 +88,15 @@ check-four-state-%: $(CHECKS_DIR)/cells.v
 	    synth) files="$< $(call check_memory_models,$*) $(foreach l,$* $(call check_partitions,$*),$(BUILD)/$(l)/synth.v)"; options=-nospecify ;; \
 	    layout) files="$< $(call check_memory_models,$*) $(foreach l,$* $(call check_partitions,$*),$(call check_netlist,$(l)))"; options=-nospecify ;; \
 	  esac; \
-	  status=0; poppy sim $$options $$files scripts/four_state/four_state_watch.sv $(call four_state_bench,$*).sv \
-	    --top $(notdir $(call four_state_bench,$*)) $$reset > $$dir/sim.log 2>&1 || status=$$?; \
-	  echo "$$run: $$(grep -E '^FOUR STATE' $$dir/sim.log || echo "FOUR STATE FAIL $*: the simulation did not finish (exit $$status)")"; \
+	  start=$$(date +%s.%N); status=0; \
+	  timeout --kill-after=10 $(FOUR_STATE_WALL) poppy sim --threads $(THREADS) $$options $$files scripts/four_state/four_state_watch.sv \
+	    $(call four_state_bench,$*).sv --top $(notdir $(call four_state_bench,$*)) $$reset > $$dir/sim.log 2>&1 || status=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	  case $$status in \
+	    124|137) result="FOUR STATE FAIL $*: stopped at the wall-clock limit of $(FOUR_STATE_WALL) s" ;; \
+	    *) result=$$(grep -E '^FOUR STATE' $$dir/sim.log || echo "FOUR STATE FAIL $*: the simulation did not finish (exit $$status)") ;; \
+	  esac; \
+	  echo "$$run: $$result ($$seconds s)"; \
 	  grep -E "unknown a|expected|^[a-z].* within" $$dir/sim.log | sed 's/^/  /' || true; \
 	  if [ $$status -ne 0 ] || ! grep -q "^FOUR STATE PASS" $$dir/sim.log; then failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
