@@ -118,6 +118,16 @@ cases then reset one domain while the other is in use. The partitions' reset is 
 because the tile's shortest ``rst_n`` reaches them as a ``rst`` of that length. The netlists run with the cell models of the scan shift and the
 memories' simulation models.
 
+Every simulation runs on ``THREADS`` threads (4 by default) under a wall-clock limit of 30 s. The
+tile bench's watchdog of 20 us counts simulated time, so it cannot stop a run whose time no longer
+advances, and the partition benches have none. A run still going at the limit is stopped and
+fails with ``FOUR STATE FAIL LEVEL: stopped at the wall-clock limit of 30 s``. Each result line
+ends with the run's wall-clock time. On the RTL and the synthesized and final netlists of release
+1.1 (run R20, both grades), measured three times on 4 threads, no run took longer than 1.7 s (the
+tile's final netlist), the partitions' runs at most 0.5 s and the RTL runs at most 0.2 s. The
+limit is about 17 times the longest run, to leave room for a loaded machine. With it the check
+passes on both grades' builds of release 1.1.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -307,6 +317,14 @@ Each check was run once on inputs broken on purpose, in scratch copies outside t
      - the lane's synthesized netlist with the driver of ``status_busy`` cut from the port
      - ``status_busy: unknown at 600 of 600 clk edges after reset, first at edge 1`` beside the two
        outputs above, and ``FOUR STATE FAIL saca_lane: 3 control outputs unknown``
+   * - four-state simulation
+     - release 1.1's RTL and netlists (run R20, 900 MHz) with the wall-clock limit lowered to 0.5 s
+       on the command line (``FOUR_STATE_WALL=0.5``)
+     - ``synth/both: FOUR STATE FAIL saca_tile: stopped at the wall-clock limit of 0.5 s (0.5 s)``,
+       the same for the tile's five other netlist runs and the recursion partition's final
+       netlist, and ``check-four-state: 2 of 3 levels failed``. The RTL runs, the partitions'
+       synthesized netlists and the lane's final netlist (0.5 s) finished within the limit and
+       passed.
    * - flat timing
      - every second net of the first 4,000 removed from the lane's parasitics for instance
        ``u_lane1``
@@ -340,7 +358,7 @@ Not checked
 ~~~~~~~~~~~
 
 The scan shift checks shifting only, not capture. The four-state runs cover one short traffic
-pattern each, with both resets of the tile applied together from the start, not each reset alone.
+pattern each.
 Flat timing of the second revision ran on the layouts of run R16 after that run (check of commit
 d21ac59) and passes with FF hold +9.9 ps. The IR share judges the top's own cells and each
 partition's own run, not the top grid's drop at the partitions' pins with their current spread as
