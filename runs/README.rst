@@ -428,8 +428,8 @@ standard cells without taps.
      - 5.0
      -
      - 0
-     -
-     -
+     - 7,248
+     - 27,520
    * - R20
      - 379e229, fresh clone
      - ``saca_recursion``
@@ -439,8 +439,8 @@ standard cells without taps.
      - 7.5
      -
      - 0
-     -
-     -
+     - 8,144
+     - 30,837
    * - R20
      - 379e229, fresh clone
      - ``saca_tile``
@@ -450,8 +450,8 @@ standard cells without taps.
      - 17.3
      -
      - 0
-     -
-     -
+     - 76,394
+     - 5,911
    * - R20
      - 379e229, fresh clone
      - ``saca_tile_ceded``
@@ -461,8 +461,8 @@ standard cells without taps.
      - 10.1
      -
      - 0
-     -
-     -
+     - 76,394
+     - 5,911
    * - R20
      - 379e229, fresh clone
      - ``saca_lane_1ghz``
@@ -472,8 +472,8 @@ standard cells without taps.
      - 13.2
      -
      - 0
-     -
-     -
+     - 7,364
+     - 28,749
    * - R20
      - 379e229, fresh clone
      - ``saca_recursion_1ghz``
@@ -483,8 +483,8 @@ standard cells without taps.
      - 14.5
      -
      - 0
-     -
-     -
+     - 8,161
+     - 31,239
    * - R20
      - 379e229, fresh clone
      - ``saca_tile_1ghz``
@@ -494,8 +494,8 @@ standard cells without taps.
      - 20.5
      -
      - 0
-     -
-     -
+     - 76,415
+     - 5,957
    * - R20
      - 379e229, fresh clone
      - ``saca_tile_ceded_1ghz``
@@ -505,8 +505,8 @@ standard cells without taps.
      - 19.1
      -
      - 0
-     -
-     -
+     - 76,415
+     - 5,957
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -516,6 +516,13 @@ over both modes on routed parasitics, hold is the worst hold slack at the fast c
 modes, overflow is the global route's (tracks over the capacity that the layer adjustments leave),
 DRC is the count of the router's violations, and area is the final cell area with the memories.
 A row that names sign-off gives the sign-off command's own figures.
+
+In the rows of R16 and R20, area is the sign-off run's cell area plus memory area and cells are its
+placed cells (``cell_area_um2``, ``macro_area_um2`` and ``placed_cells`` in ``report.json`` of each
+level's run, under ``build/signoff-runs`` or ``build/1ghz/signoff-runs``), which leave out the well
+taps. R19's areas were taken from the flow's final report (``reports/final.rpt``, design area)
+instead, which counts the taps, so they lie 63 to 107 um2 above sign-off's figures for the same
+layouts. Its cells are sign-off's.
 
 Records
 -------
