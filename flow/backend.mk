@@ -88,6 +88,7 @@ $(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
 # cut to 32 colours
 IMAGE_WIDTH ?= 800
 .PHONY: pictures
+ifeq ($(GRADE),)
 pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
 
 doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
@@ -96,6 +97,19 @@ doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
 	MACRO_LEFS="$(call sram_lefs,$*) $(filter %.lef,$(call routed_views,$*))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	@convert $(BUILD)/$*/pictures/$*.png -colors 32 $@
+else
+# a grade draws both revisions of the tile, under names that end in its
+# own, with the grade's partition views
+GRADE_PICTURES := $(foreach l,saca_tile saca_tile_ceded,doc/images/$(l)$(GRADE_SUFFIX).png)
+pictures: $(GRADE_PICTURES)
+
+$(GRADE_PICTURES): doc/images/%$(GRADE_SUFFIX).png: $(BUILD)/%/final.def flow/picture.tcl
+	@mkdir -p $(BUILD)/$*/pictures $(BUILD)/$*/logs $(@D)
+	@DEF=$< WIDTH=$(IMAGE_WIDTH) IMAGE=$(BUILD)/$*/pictures/$*.png TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$(filter %.lef,$(call routed_views,saca_tile))" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	@convert $(BUILD)/$*/pictures/$*.png -colors 32 $@
+endif
 
 # the whole sign-off from a clean checkout: every level and the second
 # revision routed to GDS, each level's sign-off run one at a time, the
