@@ -88,3 +88,26 @@ The 1 GHz remaining parts ended the same way: views readback ``VIEWS READBACK PA
 level, corner and mode, ``PINS PASS``, and the five own checks passing (flat timing of both
 revisions func SS +32.7 ps, FF hold +13.2 ps; four-state with each reset alone; targets with the
 SLVT share at 6.5%; the IR share), 6,418 s after they were started.
+
+Second revision's slew at 1 GHz, as released
+--------------------------------------------
+
+These lines are from the 1 GHz sign-off run of the second revision in R20: the slow-corner slew
+report of the functional mode (``build/1ghz/signoff-runs/saca_tile_ceded/timing/func/SS/max_slew.rpt``,
+its list of violators, which the shift mode's report repeats) and the electrical and closing
+lines of the run's output (``build/1ghz/signoff/saca_tile_ceded.log``), with the listed reason cut
+to ``[open: ...]``.
+
+::
+
+    max slew
+
+    Pin                                        Limit        Slew       Slack
+    ------------------------------------------------------------------------
+    _5484_/B1                               0.320000    0.323355   -0.003355 (VIOLATED)
+    rebuffer1168/A                          0.320000    0.320318   -0.000318 (VIOLATED)
+
+    OPEN  electrical   11 of 13 items passed, 62 s
+            fail slew/func/SS: 2 pins over; worst _5484_/B1 0.3234 ns (at most 0.32), rebuffer1168/A 0.3203 ns (at most 0.32) [open: ...]
+            fail slew/shift/SS: 2 pins over; worst _5484_/B1 0.3234 ns (at most 0.32), rebuffer1168/A 0.3203 ns (at most 0.32) [open: ...]
+    SIGNOFF OPEN saca_tile_ceded_1ghz (not signed off): 27 passed; open: mutants, ir, electrical; not applicable: antenna, rebuilt, faults, record
