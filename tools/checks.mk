@@ -69,7 +69,7 @@ check-four-state:
 four_state_bench = scripts/four_state/four_state_$(patsubst saca_%,%,$(1))_tb
 four_state_sources = rtl synth layout
 
-# wall-clock limit of one simulation in seconds, about 17 times the longest
+# wall-clock limit of one simulation in seconds, about 16 times the longest
 # run measured; a run stopped there fails
 FOUR_STATE_WALL ?= 30
 
