@@ -122,11 +122,11 @@ Every simulation runs on ``THREADS`` threads (4 by default) under a wall-clock l
 tile bench's watchdog of 20 us counts simulated time, so it cannot stop a run whose time no longer
 advances, and the partition benches have none. A run still going at the limit is stopped and
 fails with ``FOUR STATE FAIL LEVEL: stopped at the wall-clock limit of 30 s``. Each result line
-ends with the run's wall-clock time. On the RTL and the synthesized and final netlists of release
-1.1 (run R20, both grades), measured three times on 4 threads, no run took longer than 1.7 s (the
-tile's final netlist), the partitions' runs at most 0.5 s and the RTL runs at most 0.2 s. The
-limit is about 17 times the longest run, to leave room for a loaded machine. With it the check
-passes on both grades' builds of release 1.1.
+ends with the run's wall-clock time. In nine runs of the check on 4 threads, on the RTL and the
+synthesized and final netlists of release 1.1 (run R20, five on the 900 MHz builds and four on the
+1 GHz ones), no simulation took longer than 1.9 s (the tile's final netlist), the partitions' at
+most 0.7 s and the RTL at most 0.3 s. The limit is about 16 times the longest run, to leave room
+for a loaded machine. With it the check passes on both grades' builds of release 1.1.
 
 Flat timing
 ~~~~~~~~~~~
