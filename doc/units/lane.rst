@@ -262,10 +262,16 @@ a flush in the same cycle (see below) does not write back.
 The pointer generation reads a pair of counts a cycle through the split multiplexer, forms the
 running sum and writes the pair of ends back into the bucket file and into the counts memory. Heads
 and tails are later reloaded from the stored ends a pair a cycle. Only the pairs between the lowest
-and the highest symbol seen are touched.
+and the highest symbol seen are touched. The prefix unit's count registers load the selected pair in
+every cycle from the bucket-ends phase to the first cycle of the heads phase, typing included, and
+hold their values in every scan, tails, naming, sending, LMS-parts and LMS-move phase.
 
 Induce pipeline
 ~~~~~~~~~~~~~~~
+
+The controller starts the induce unit once at the start of each phase that uses it, and every start
+carries that phase's command: L scan (both L scans), S scan (both S scans), stream up (naming,
+sending) or stream down (LMS move). The unit is not started without one of these commands.
 
 .. list-table:: Stages of an induce step
    :header-rows: 1

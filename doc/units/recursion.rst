@@ -255,7 +255,8 @@ Phases
      - cycles
    * - clear
      - table
-     - pointer file set to zero after reset and after each output
+     - pointer file set to zero after reset and after each output, while no write enters a write
+       queue
      - 128
    * - receive (level 0)
      - receive, bucket

@@ -602,4 +602,21 @@ module saca_lane
     end
   end
 
+  // checks start at the first reset, since every register holds a random value until then
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  // The prefix unit's count registers follow the bucket file from the bucket-ends phase until the
+  // heads start, typing included, so they are held to their values only in the later phases.
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
+      assert (!(phase inside {PHASE_SCAN_L, PHASE_TAILS, PHASE_SCAN_S, PHASE_NAMING, PHASE_SENDING,
+                              PHASE_REGIONS, PHASE_MOVE, PHASE_SEEDING})
+              || ($stable(u_prefix.count_even) && $stable(u_prefix.count_odd)))
+        else $error("bucket counts taken outside the bucket-ends and typing phases");
+  end
+
 endmodule

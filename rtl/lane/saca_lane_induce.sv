@@ -702,4 +702,17 @@ module saca_lane_induce
 
   assign busy = fetch_active | r2_valid | r3_valid | r4_valid | r5_valid | r6_valid | ~port_idle;
 
+  // checks start at the first reset, since every register holds a random value until then
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
+      assert (!start || (command != INDUCE_IDLE))
+        else $error("induce unit started without a command");
+  end
+
 endmodule

@@ -756,4 +756,17 @@ module saca_engine
     rf_q <= rf_rdata;
   end
 
+  // checks start at the first reset, since every register holds a random value until then
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
+      assert ((phase != PHASE_CLEAR) || !write_valid)
+        else $error("write queued in the clear phase");
+  end
+
 endmodule
