@@ -58,7 +58,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5b92024. From there on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit names that reason. Three changes have been made since:
+review or a failing test, and its commit names that reason. Four changes have been made since:
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,11 @@ review or a failing test, and its commit names that reason. Three changes have b
      - the recursion partition's port slices clear their output word at reset and load it only
        with a beat
      - the project's four-state check (``order_last[1]`` unknown after reset)
+   * - dec49ff
+     - assertions of three invariants: no write queued in an engine's clear phase, no start of a
+       lane's induce unit without a command, and the prefix unit's count registers held in the
+       scan, tails, naming, sending, LMS-parts and LMS-move phases (every netlist unchanged)
+     - the tile's mutants item in runs R16 and R20 (24 of 30 caught, the bar is 26)
 
 Speed grades
 ------------
