@@ -331,7 +331,7 @@ foreach pin $north_pins {
   foreach iterm [[$bterm getNet] getITerms] {
     dict set displaced [[$iterm getInst] getName] [$iterm getInst]
     if {[$bterm getIoType] eq "INPUT"} {
-      dict set input_pin_cells [[$iterm getInst] getName] 1
+      dict set input_pin_cells [[$iterm getInst] getName] [$bterm getName]
     }
   }
 }
@@ -368,6 +368,12 @@ foreach inst [$block getInsts] {
 }
 close $moves
 tell "cells placed again: [dict size $displaced]; taps removed: $taps_removed; cells moved in all: $moved_cells"
+
+# the base's estimate of this placement ends here
+if {[info exists ::env(CEDE_ESTIMATE)]} {
+  source eco/estimate_drive.tcl
+  exit
+}
 
 # the top's grid over the new outline: rails on the new rows, straps cut at
 # the new edge, and the partitions joined where they now stand
@@ -440,7 +446,49 @@ foreach net [$block getNets] {
 tell "nets routed again: [::tcl::mathop::+ {*}[dict values $touched]] of [llength [$block getNets]]\
   ([join [lmap {key value} $touched {format "%s %d" $key $value}] {, }])"
 
+# with the grade's wire rule, the long moved nets run on the upper layers
+# that the top owns over the lanes and in the spine; the rule is the
+# router's own command, kept with the tool's hooks
+if {$cede_upper_length > 0} {
+  set hook $::env(TOOL_HOOKS)/cede_wires.tcl
+  if {![file exists $hook]} {
+    fail "no hook for the wire rule: $hook"
+  }
+  set ::cede_upper_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $displaced [[$iterm getInst] getName]]} {
+        set moved 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[dict exists $moved_pins [$bterm getName]]} {
+        set moved 1
+      }
+    }
+    set box [$net getTermBBox]
+    if {$moved && [$box dx] + [$box dy] >= $cede_upper_length * $units} {
+      lappend ::cede_upper_nets [$net getName]
+    }
+  }
+  set ::cede_upper_layers $cede_upper_layers
+  run_hook cede_wires
+  tell "wire rule: [llength $::cede_upper_nets] moved nets of $cede_upper_length um or more on $cede_upper_layers"
+}
+
 global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_cede.rpt
+
+# the grade's rules are judged first on the global routes, in a session of
+# their own (eco/global_route_slew.tcl), since estimating parasitics from
+# the routes here changes what the detailed router does next
+if {$cede_global_route_report} {
+  write_db $level_dir/cede_global_route.odb
+}
+
 detailed_route -output_drc $level_dir/reports/cede_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # rounds of repair by placement alone: a net of a displaced cell that

@@ -6,6 +6,38 @@ CEDED_DIR := $(BUILD)/$(CEDED)
 
 .PHONY: route-$(CEDED) signoff-$(CEDED) compare-pins
 
+# a grade whose tile settings give a drive target sizes the base's drivers
+# for the second revision's wires: the ECO's placement is estimated on the
+# routed base, and the base's routed ECO reads the sizes
+CEDE_DRIVE := $(if $(GRADE),$(shell grep -l '^set cede_drive_target' flow/settings/saca_tile_$(GRADE).tcl))
+ifneq ($(CEDE_DRIVE),)
+$(BUILD)/%/cede_estimate/estimate.sum: $(BUILD)/%/5_2_route_detail.odb eco/cede_north_strip.tcl eco/place_displaced.tcl \
+  eco/estimate_drive.tcl $(FLOW_COMMON) $(BACKEND_COMMON) $$(call level_files,$$*) flow/settings/$$*_grid.tcl \
+  $$(call mode_sdcs,$$*) $$(call routed_views,$$*) FORCE
+	@$(call stamp)
+
+$(BUILD)/%/cede_estimate/drive.tsv: $(BUILD)/%/cede_estimate/estimate.sum
+	@echo "drive estimate of $*_ceded"
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@STAGE=cede_estimate INPUT=$(BUILD)/$*/5_2_route_detail.odb CEDE_ESTIMATE=$@ $(backend_env) LEVEL_DIR=$(@D) \
+	  $(call run_layout,eco/cede_north_strip.tcl,$(@D)/logs/estimate)
+	@test -f $@
+
+$(BUILD)/saca_tile/5_3_eco.sum: $(BUILD)/saca_tile/cede_estimate/drive.tsv
+endif
+
+# the moved nets' slew on the ECO's global routes, read in a session of its
+# own, where the grade's settings ask for it
+CEDE_REPORT := $(if $(GRADE),$(shell grep -l '^set cede_global_route_report 1' flow/settings/saca_tile_$(GRADE).tcl))
+ifneq ($(CEDE_REPORT),)
+$(BUILD)/%_ceded/reports/cede_global_route_slew.tsv: $(BUILD)/%_ceded/final.odb eco/global_route_slew.tcl
+	@STAGE=cede_global_route INPUT=$(BUILD)/$*_ceded/cede_global_route.odb $(backend_env) LEVEL_DIR=$(BUILD)/$*_ceded \
+	  $(call run_layout,eco/global_route_slew.tcl,$(BUILD)/$*_ceded/logs/global_route_slew)
+	@grep "^global route:" $(BUILD)/$*_ceded/logs/global_route_slew.log
+
+route-saca_tile_ceded: $(BUILD)/saca_tile_ceded/reports/cede_global_route_slew.tsv
+endif
+
 # the base's stage environment, writing into the second revision's folder
 $(CEDED_DIR)/final.sum: $(BUILD)/%_ceded/final.sum: $(BUILD)/%/final.odb eco/cede_north_strip.tcl eco/place_displaced.tcl $(FLOW_COMMON) \
   $(BACKEND_COMMON) $$(call level_files,$$*) flow/settings/$$*_grid.tcl $$(call mode_sdcs,$$*) $$(call routed_views,$$*) FORCE
@@ -49,7 +81,9 @@ compare-pins: $(BUILD)/saca_tile/final.def $(CEDED_DIR)/final.def
 	@mkdir -p $(CEDED_DIR)/reports
 	python3 scripts/compare_pins.py $^ | tee $(CEDED_DIR)/reports/pins.txt
 
-# the second revision's picture, drawn as the base's
+# the second revision's picture, drawn as the base's; a grade draws its own
+# under its own name (flow/backend.mk)
+ifeq ($(GRADE),)
 pictures: doc/images/$(CEDED).png
 
 doc/images/$(CEDED).png: $(CEDED_DIR)/final.def flow/picture.tcl
@@ -58,3 +92,4 @@ doc/images/$(CEDED).png: $(CEDED_DIR)/final.def flow/picture.tcl
 	MACRO_LEFS="$(filter %.lef,$(call routed_views,saca_tile))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(CEDED_DIR)/logs/picture.log 2>&1
 	@convert $(CEDED_DIR)/pictures/$(CEDED).png -colors 32 $@
+endif

@@ -27,7 +27,29 @@ set hold [sta::worst_slack -min]
 set limits [limit_violations]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
-if {$setup < $setup_floor_eco || $hold < $hold_floor_eco || $limits > 0} {
+proc drive_resistance {master} {
+  foreach lib_pin [get_lib_pins */$master/*] {
+    if {[get_property $lib_pin direction] eq "output"} {
+      return [get_property $lib_pin drive_resistance]
+    }
+  }
+  fail "no output pin on $master"
+}
+
+# drivers of the nets that the second revision moves, sized for its wires
+set drive_sizes {}
+if {$cede_drive_target > 0} {
+  set channel [open $level_dir/cede_estimate/drive.tsv]
+  foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+    lassign [split $line \t] net driver from to
+    if {$to ne "-" && $to ne $from} {
+      lappend drive_sizes $driver $from $to
+    }
+  }
+  close $channel
+}
+
+if {$setup < $setup_floor_eco || $hold < $hold_floor_eco || $limits > 0 || [llength $drive_sizes] > 0} {
   # unchanged cells stay where they are; new and resized cells move
   set before {}
   foreach inst [$block getInsts] {
@@ -38,6 +60,22 @@ if {$setup < $setup_floor_eco || $hold < $hold_floor_eco || $limits > 0} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin_eco
   repair_timing -hold -setup_margin $setup_margin_eco -hold_margin $hold_margin_eco
+
+  # a driver that the repair made as strong already keeps its size
+  set sized 0
+  foreach {driver from to} $drive_sizes {
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL"} {
+      fail "the drive estimate names $driver, which the database does not hold"
+    }
+    if {[drive_resistance [[$inst getMaster] getName]] > [drive_resistance $to]} {
+      replace_cell [get_cells $driver] $to
+      incr sized
+    }
+  }
+  if {[llength $drive_sizes] > 0} {
+    puts "eco: $sized of [expr {[llength $drive_sizes] / 3}] drivers sized for the second revision"
+  }
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -55,6 +55,17 @@ if {$level eq "saca_tile"} {
   set hold_floor_eco 15
 }
 
+# drivers sized for the second revision's wires before the routed ECO's
+# repair (eco/estimate_drive.tcl); off unless a grade's settings give a
+# slew target in ps
+set cede_drive_target 0
+
+# the second revision's placement and wires as released: north pins' cells
+# placed by cost, every net on the level's layers
+set cede_pin_cells_at_landing 0
+set cede_upper_length 0
+set cede_global_route_report 0
+
 # fill: plain filler cells of each threshold flavour, so that every gap
 # finds its implant and no decap breaks spacing to routed wires
 set fill_cells {}
