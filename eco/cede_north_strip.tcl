@@ -331,7 +331,7 @@ foreach pin $north_pins {
   foreach iterm [[$bterm getNet] getITerms] {
     dict set displaced [[$iterm getInst] getName] [$iterm getInst]
     if {[$bterm getIoType] eq "INPUT"} {
-      dict set input_pin_cells [[$iterm getInst] getName] [$bterm getName]
+      dict set input_pin_cells [[$iterm getInst] getName] 1
     }
   }
 }
@@ -445,40 +445,6 @@ foreach net [$block getNets] {
 }
 tell "nets routed again: [::tcl::mathop::+ {*}[dict values $touched]] of [llength [$block getNets]]\
   ([join [lmap {key value} $touched {format "%s %d" $key $value}] {, }])"
-
-# with the grade's wire rule, the long moved nets run on the upper layers
-# that the top owns over the lanes and in the spine; the rule is the
-# router's own command, kept with the tool's hooks
-if {$cede_upper_length > 0} {
-  set hook $::env(TOOL_HOOKS)/cede_wires.tcl
-  if {![file exists $hook]} {
-    fail "no hook for the wire rule: $hook"
-  }
-  set ::cede_upper_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set moved 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $displaced [[$iterm getInst] getName]]} {
-        set moved 1
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[dict exists $moved_pins [$bterm getName]]} {
-        set moved 1
-      }
-    }
-    set box [$net getTermBBox]
-    if {$moved && [$box dx] + [$box dy] >= $cede_upper_length * $units} {
-      lappend ::cede_upper_nets [$net getName]
-    }
-  }
-  set ::cede_upper_layers $cede_upper_layers
-  run_hook cede_wires
-  tell "wire rule: [llength $::cede_upper_nets] moved nets of $cede_upper_length um or more on $cede_upper_layers"
-}
 
 global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_cede.rpt
 

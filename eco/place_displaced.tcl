@@ -99,25 +99,10 @@ dict for {name inst} $displaced {
   dict set position $name [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] 0]
 }
 
-# with the grade's landing rule, a cell that a north pin drives stays where
-# the pin's wire comes down in the spine: the outside's driver can't be
-# sized, so the long run is left to a cell that the base sized for it
-set anchors {}
-if {$cede_pin_cells_at_landing} {
-  dict for {name pin} $input_pin_cells {
-    set landing [terminal_point [$block findBTerm $pin]]
-    dict set anchors $name $landing
-    dict set position $name $landing
-  }
-}
-
 # first each goes to the mean of the centres of its nets, found for all of
 # them together, so that a chain of buffers spreads along its path
 for {set round 0} {$round < 50} {incr round} {
   dict for {name nets} $partners {
-    if {[dict exists $anchors $name]} {
-      continue
-    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -243,15 +228,6 @@ proc place_cost {spans x y} {
   return $cost
 }
 
-# an anchored cell goes as near its anchor as it can
-proc cell_cost {name spans x y} {
-  if {[dict exists $::anchors $name]} {
-    lassign [dict get $::anchors $name] anchor_x anchor_y
-    return [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-  }
-  place_cost $spans $x $y
-}
-
 proc take_place {name} {
   set inst [dict get $::displaced $name]
   set width [[$inst getMaster] getWidth]
@@ -267,7 +243,7 @@ proc take_place {name} {
       continue
     }
     set x [expr {min(max($x0, $rx0), $rx1 - $width)}]
-    lappend floors [list $index [cell_cost $name $spans [expr {$x + $width / 2.0}] [expr {$ry + $::row_step / 2.0}]]]
+    lappend floors [list $index [place_cost $spans [expr {$x + $width / 2.0}] [expr {$ry + $::row_step / 2.0}]]]
   }
   set best {}
   foreach floor [lsort -real -index 1 $floors] {
@@ -291,7 +267,7 @@ proc take_place {name} {
         set left [expr {$candidate - $g0}]
         set right [expr {$g1 - $candidate - $width}]
         if {$left >= 0 && $right >= 0 && $left != $::site_step && $right != $::site_step} {
-          set cost [expr {[cell_cost $name $spans [expr {$candidate + $width / 2.0}] $cy] + 1e-3 * abs($candidate - $x0)}]
+          set cost [expr {[place_cost $spans [expr {$candidate + $width / 2.0}] $cy] + 1e-3 * abs($candidate - $x0)}]
           if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $candidate $index]
           }

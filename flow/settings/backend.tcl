@@ -60,10 +60,8 @@ if {$level eq "saca_tile"} {
 # slew target in ps
 set cede_drive_target 0
 
-# the second revision's placement and wires as released: north pins' cells
-# placed by cost, every net on the level's layers
-set cede_pin_cells_at_landing 0
-set cede_upper_length 0
+# the second revision's moved nets read on its global routes: off unless a
+# grade's settings ask for it
 set cede_global_route_report 0
 
 # fill: plain filler cells of each threshold flavour, so that every gap
