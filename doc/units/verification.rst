@@ -406,6 +406,14 @@ in ``tb/run.sh`` on the same sources. The run of lock, design, bench and coverag
      - the start with no command stops nothing that runs, and a stream started where the block has no
        LMS position is stopped by the next phase's start before it reads a row
 
+Three of these survivors break an invariant that the specification states, and the RTL asserts
+each in the unit that owns it (commit dec49ff): no write is queued in an engine's clear phase, the
+induce unit starts only on a command, and the bucket counts load only in the bucket-ends and
+typing phases. Each assertion fired in all twelve tile runs on a copy of the RTL with its survivor's
+change made by hand, and no run fires one with no mutant on. The sign-off check still counts these
+three as survivors (run R21): it simulates a mutated copy of the design that it reads with its
+assertions removed, so only the bench's own checks can catch a mutant, and the bench is locked.
+
 Four control mutants survive as well. A lane's ascending row requests that ignore the block's length
 fetch rows past its end, which the scan never issues. Engine 1's first substring taken as following
 another changes the repetitive run's window by 24 cycles and no result. The lane's bucket-loop valid
