@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements alone, from three sides: ordinary operation, limits
 and mode changes, and budgets. A second reading of the plan added four cases (S1 to S4). The 1 GHz
 speed grade was reviewed against the released run's figures (G1 to G5), and the release review of
-1.0 added two findings on the hand-off and the resets (V1 and V2). Each row
+1.0 added two findings on the hand-off and the resets (V1 and V2). The plan for the items that
+release 1.1 left listed was reviewed (L1 to L5), and the reading of release 1.1 added three findings
+(A1 to A3). Each row
 gives the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. The status of every check is kept in the README's results table and in the pending lists.
 
@@ -283,4 +285,64 @@ or run that covers it:
      - The tile also runs with ``rst_n`` alone, the register port in use, and with ``reg_rst_n``
        alone, on the RTL and the synthesized and final netlists of both grades.
      - ``make check-four-state`` in both grades' sign-off targets.
+   * - L1
+     - The ECO scripts serve both grades, so a placement or layer rule written into them rebuilds
+       the 900 MHz second revision, whose +10.1 ps of fast-corner hold no ECO cell can repair; an
+       equivalence proof would pass even with cells renumbered.
+     - high
+     - Every new rule runs only where a grade's settings set it (``cede_drive_target``,
+       ``cede_global_route_report``), and the 900 MHz final netlists and DEFs are compared byte for
+       byte with release 1.1's.
+     - Run R21: every 900 MHz ``synth.v``, ``final.v`` and ``final.def`` equal to R20's; the release
+       record gives the checksums (run R22).
+   * - L2
+     - A north pin reaches top-level space only where its M7 wire comes down in the spine; moving
+       its first cell toward the loads leaves the long run on a net that the outside's BUFx2 drives,
+       which no revision can size.
+     - high
+     - The pin's first cell stays in the spine, and the base sizes the cell that drives the long run.
+     - Run R21: the anchoring rule without sizing left 23 pins over (517.2 ps); the drive estimate
+       alone passes at 297.9 ps.
+   * - L3
+     - Judging the ECO's repair rounds with the extraction's difference from sign-off repeats R19's
+       first attempt, which oscillated.
+     - medium
+     - The measured difference sets only the base's sizing target (258 ps); the ECO's rounds keep
+       their released judging.
+     - The base's drive estimate (``cede_estimate/drive.tsv``) and sign-off's electrical item, run
+       R21.
+   * - L4
+     - An engine enables a bank read on every fetch that a flush may then kill, so an assertion of
+       reads only with a consumer fires with no mutant on.
+     - high
+     - No such assertion; the read-enable survivor stays listed as of the set-aside class.
+     - The tile's mutants row in ``tb/pending``.
+   * - L5
+     - Bit 9 of a deeper level's seed groups and the region symbol in reset differ in no checkable
+       cycle, and the prefix unit loads its counts whenever it selects counts, typing included.
+     - medium
+     - Those two stay listed; the counts invariant is stated by phase.
+     - The mutants runs on the released draw, run R21 (the same 30 and 20 sites).
+   * - A1
+     - Release 1.1 was not one run of each target: the 1 GHz target was stopped and finished by
+       hand, and the stop ended the 900 MHz target's wait on its tile run.
+     - high
+     - A release is one uninterrupted ``make signoff`` and one uninterrupted ``make signoff-1ghz``
+       from a clean checkout of one commit, each recorded with its commit, wall time and exit
+       status.
+     - Run R22.
+   * - A2
+     - R19's three slew attempts were margins of one kind and left the cause, drivers sized for the
+       base's short wires, untouched.
+     - high
+     - Drive, placement and wire rules were tried one by one and together; the base's drive
+       estimate closes the item and the other two rules were taken out.
+     - Run R21, attempts A to D.
+   * - A3
+     - The six mutant survivors had no better test: the bench sees only the ports and is locked.
+     - medium
+     - Three invariants are stated in the specification and asserted in the RTL. The mutants check
+       removes RTL assertions from the design it simulates, so they catch no mutant there and the
+       figure stays 24 of 30.
+     - The assertions fired on hand-made copies of their survivors, run R21; the tile's mutants row.
 

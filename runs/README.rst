@@ -507,6 +507,17 @@ standard cells without taps.
      - 0
      - 76,415
      - 5,957
+   * - R21
+     - be2501a, scratch clones
+     - ``saca_tile_ceded_1ghz``
+     - sign-off electrical item only: passes (worst slew 297.9 ps, limit 320 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -549,3 +560,5 @@ Records
 - ``R18.rst``: the partitions' port budgets at 1,000 ps, from the released layouts timed flat.
 - ``R19.rst``: the 1 GHz grade's first build and sign-off, and the second revision's slew.
 - ``R20.rst``: release 1.1, both grades from a clean checkout.
+- ``R21.rst``: the 1 GHz second revision's slew closed by the base's drive, and the survivors'
+  assertions.
