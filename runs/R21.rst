@@ -56,7 +56,7 @@ by a north pin keep the outside's driving cell and are left out of the first col
    * - as released
      - none (commit be2501a with no drive target, whose second revision is byte for byte release
        1.1's)
-     - see below
+     - 434.4 ps (``net2092``), 55 nets over
      - 2 pins over, worst 323.4 ps (R20)
    * - A, drive
      - the base runs the ECO's placement on its routed database, estimates each moved net's slew
