@@ -562,3 +562,4 @@ Records
 - ``R20.rst``: release 1.1, both grades from a clean checkout.
 - ``R21.rst``: the 1 GHz second revision's slew closed by the base's drive, and the survivors'
   assertions.
+- ``R22.rst``: release 1.2, both grades from a clean checkout, each target uninterrupted.
