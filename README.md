@@ -14,6 +14,15 @@ The specification is `doc/plan.rst` with `doc/interface.rst`, the integration no
 `doc/integration.rst`, the design review is `doc/design_review.rst`, and every layout and sign-off
 run is recorded in `runs/`.
 
+## Release 1.2
+
+Release 1.2 is commit 2914e29. At 1 GHz the base tile sizes 20 drivers for the second revision's
+wires, which brings that revision's slew under the limit (297.9 ps against 320 ps), and the RTL
+asserts three invariants behind the tile's mutant survivors. The 900 MHz netlists and layouts are
+byte for byte release 1.1's. Its figures come from run R22 (`runs/R22.rst`): one uninterrupted
+`make signoff` and one uninterrupted `make signoff-1ghz` from one clean checkout of that commit;
+the work behind it is run R21.
+
 ## Release 1.1
 
 Release 1.1 is commit 379e229. It adds the 1 GHz speed grade of both revisions beside the released
@@ -35,8 +44,10 @@ The design is not signed off. `saca_lane` and `saca_recursion` have SIGNOFF PASS
 `saca_tile` are SIGNOFF OPEN on two listed items, which stand in `tb/pending` (the project's one
 pending list) with their figures:
 
-- mutants: 24 of 30 caught against a bar of 26 (16 of 20 in control logic, bar 14). No input
-  reaches the six survivors, and the row gives the reason for each.
+- mutants: 24 of 30 caught against a bar of 26 (16 of 20 in control logic, bar 14), again in
+  release 1.2 (run R22). No input reaches the six survivors, and the row gives the reason for
+  each. Three of them now break an RTL assertion, which the mutants check does not run, since it
+  simulates the mutated design with its assertions removed (run R21).
 - ir: a fault of the command (a 'tool:' row). Its analysis draws each partition's whole current at
   one node, so `u_recursion` reads 2.74% (VDD) and 2.77% (VSS) in the base and 3.03% and 3.05% in
   the second revision. The project's IR share check (`make check-ir-share`) stands in: the top's
@@ -68,10 +79,11 @@ four-state simulation after reset, flat timing across the hierarchy, the targets
 
 Figures that rest on the memories' typical-only views, the model or a bench are estimates.
 
-In the 1 GHz grade (runs R19 and R20), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF PASS. Both
-tile revisions fail the same two items as the 900 MHz tile, listed with their 1 GHz figures, and
-the second revision also fails the slew limit on two pins (323.4 ps and 320.3 ps against 320 ps),
-listed in `tb/pending` after three attempts that did not close it (`runs/R19.rst`). The grade's own
+In the 1 GHz grade (runs R19, R20 and R22), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF
+PASS. Both tile revisions fail only the same two listed items as the 900 MHz tile, with their
+1 GHz figures. The second revision's slew, over the limit in release 1.1, passes at 297.9 ps since
+the base sizes the drivers of the nets that the ECO moves (run R21), and in R22 it reads setup
++67.9 ps and hold +17.8 ps; the 1 GHz base reads +74.5 ps and +15.9 ps. The grade's own
 checks pass: flat timing across the hierarchy (func SS +32.7 ps, FF hold +13.2 ps), scan shift,
 four-state simulation with each reset alone, the targets, the IR share and the views readback.
 
