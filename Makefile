@@ -122,7 +122,7 @@ $(eval $(call layout_stage,2_3_pdn,pdn.tcl,2_2_scan_swap.odb,flow/settings/$$$$*
 $(eval $(call layout_stage,3_1_place_first,place_first.tcl,2_3_pdn.odb))
 $(eval $(call layout_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_place_first.odb,rtl/common/saca_pkg.sv))
 $(eval $(call layout_stage,3_3_place_global,place_global.tcl,3_2_scan_stitch.odb))
-$(eval $(call layout_stage,3_4_place_detail,place_detail.tcl,3_3_place_global.odb))
+$(eval $(call layout_stage,3_4_place_detail,place_detail.tcl,3_3_place_global.odb,flow/spares.tcl scripts/spares.py flow/settings/spares.json))
 
 # timing views of a placed partition, one session a corner
 $(BUILD)/%/abstract/views.sum: $(BUILD)/%/3_4_place_detail.odb flow/abstract.tcl $(FLOW_COMMON) $$(call level_files,$$*) FORCE

@@ -1,6 +1,9 @@
 source flow/open.tcl
 load_stage
 
+# spare cells, before repair and legalization
+source flow/spares.tcl
+
 # electrical repair: slew, capacitance and fan-out, the scan enable's tree
 # among them; then setup repair against the placed wires
 estimate_parasitics -placement
