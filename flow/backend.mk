@@ -111,13 +111,30 @@ $(GRADE_PICTURES): doc/images/%$(GRADE_SUFFIX).png: $(BUILD)/%/final.def flow/pi
 	@convert $(BUILD)/$*/pictures/$*.png -colors 32 $@
 endif
 
+# spare cells of each routed level and of the second revision against the
+# rules of flow/settings/spares.json; each report is kept beside the level
+SPARE_LEVELS := $(LEVELS) saca_tile_ceded
+spare_synth = $(BUILD)/$(patsubst %_ceded,%,$(1))/synth.v
+.PHONY: check-spares $(foreach l,$(SPARE_LEVELS),check-spares-$(l))
+check-spares:
+	@failed=0; for level in $(SPARE_LEVELS); do \
+	  $(MAKE) --no-print-directory check-spares-$$level || failed=1; \
+	done; test $$failed -eq 0
+
+$(foreach l,$(SPARE_LEVELS),check-spares-$(l)): check-spares-%: $(BUILD)/%/final.def
+	@mkdir -p $(BUILD)/$*/reports
+	@python3 scripts/spares.py report --def $< --level $* --synth $(call spare_synth,$*) \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(BUILD)/$*/reports/spares.txt 2>&1 || status=$$?; \
+	grep -v "^    spare_" $(BUILD)/$*/reports/spares.txt; \
+	grep -q "^SPARES PASS" $(BUILD)/$*/reports/spares.txt && [ -z "$$status" ]
+
 # the whole sign-off from a clean checkout: every level and the second
 # revision routed to GDS, each level's sign-off run one at a time, the
-# hand-off views, the pin comparison and the project's own checks on the
+# hand-off views, the pin comparison, the spare reports and the project's own checks on the
 # routed layouts; every part runs, and the target fails at the end if one
 # part failed
 SIGNOFF_PARTS := signoff-saca_lane signoff-saca_recursion signoff-saca_tile signoff-saca_tile_ceded \
-  views check-views compare-pins check-own
+  views check-views compare-pins check-spares check-own
 
 .PHONY: signoff
 signoff:

@@ -139,13 +139,19 @@ if {[info exists outline]} {
 }
 
 # utilization of a partition as floorplanned: the synthesized cells, scan
-# flip-flops and memories over the core; taps and the buffers that placement
-# adds (named by the resizer, as load_slew12) come on top
+# flip-flops and memories over the core; taps, the spare cells and the
+# buffers that placement adds (named by the resizer, as load_slew12) come on
+# top, and the spares' area is reported beside it
 if {[dict exists $level_targets utilization]} {
   set area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
       continue
     }
     if {[regexp {^(BUF|INV|HB)} [$master getName]] && [regexp {^[a-z]+[a-z_]*[0-9]+$} [$inst getName]]} {
@@ -156,7 +162,8 @@ if {[dict exists $level_targets utilization]} {
   set utilization [expr {$area / ($width * $height)}]
   set target [dict get $level_targets utilization]
   check {abs($utilization - $target) <= $utilization_tolerance} \
-    [format "utilization %.3f, target %.2f" $utilization $target]
+    [format "utilization %.3f, target %.2f; spare cells %.3f um2 beside it (%.2f%% of the core)" \
+      $utilization $target $spare_area [expr {100.0 * $spare_area / ($width * $height)}]]
 }
 
 # pin sides

@@ -74,6 +74,8 @@ proc box_microns {box} {
 # cells by threshold flavour; taps, fill and decap cells carry no logic
 set cells 0
 set slvt 0
+set spares 0
+set spare_area 0.0
 set area 0.0
 set partitions {}
 foreach inst [$block getInsts] {
@@ -95,15 +97,25 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
+  # spare cells (the plan's spare chapter) are counted beside the logic
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
 }
 if {$cells == 0} {
   stop "no standard cells in $::env(DATABASE)"
 }
 set counts [open $::env(COUNTS) w]
-puts $counts "$cells $slvt"
+puts $counts "$cells $slvt $spares"
 close $counts
 check {$slvt <= $slvt_limit * $cells} \
   [format "SLVT %d of %d cells, %.1f%% (at most %.0f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_limit}]]
+# the spares carry no SLVT cell, so the share without them is the logic's
+set logic_cells [expr {$cells - $spares}]
+puts [format "info  cells %d with %d spares (%.3f um2), %d without; SLVT %.2f%% with spares, %.2f%% without" \
+  $cells $spares $spare_area $logic_cells [expr {100.0 * $slvt / $cells}] \
+  [expr {$logic_cells > 0 ? 100.0 * $slvt / $logic_cells : 0.0}]]
 
 # utilization of a partition in the checked database, every cell but fill
 # included, under the ceiling; the start utilization is the floorplan's
@@ -122,13 +134,18 @@ if {$tile} {
   # SLVT over the whole tile, each partition counted at each of its instances
   set tile_cells $cells
   set tile_slvt $slvt
+  set tile_spares $spares
   foreach {partition instances} $partitions {
     if {![dict exists $::env(PARTITION_COUNTS) $partition] || ![file exists [dict get $::env(PARTITION_COUNTS) $partition]]} {
       stop "no cell count of $partition"
     }
-    lassign [read [open [dict get $::env(PARTITION_COUNTS) $partition]]] partition_cells partition_slvt
+    lassign [read [open [dict get $::env(PARTITION_COUNTS) $partition]]] partition_cells partition_slvt partition_spares
+    if {$partition_spares eq ""} {
+      stop "the cell count of $partition has no spare count"
+    }
     incr tile_cells [expr {[llength $instances] * $partition_cells}]
     incr tile_slvt [expr {[llength $instances] * $partition_slvt}]
+    incr tile_spares [expr {[llength $instances] * $partition_spares}]
   }
   if {[llength [dict keys $partitions]] != 2} {
     stop "partitions found: [dict keys $partitions]"
@@ -136,6 +153,9 @@ if {$tile} {
   check {$tile_slvt <= $slvt_limit * $tile_cells} \
     [format "whole tile: SLVT %d of %d cells, %.1f%% (at most %.0f%%)" $tile_slvt $tile_cells \
       [expr {100.0 * $tile_slvt / $tile_cells}] [expr {100 * $slvt_limit}]]
+  set tile_logic [expr {$tile_cells - $tile_spares}]
+  puts [format "info  whole tile: cells %d with %d spares, %d without; SLVT %.2f%% with spares, %.2f%% without" \
+    $tile_cells $tile_spares $tile_logic [expr {100.0 * $tile_slvt / $tile_cells}] [expr {100.0 * $tile_slvt / $tile_logic}]]
 
   # top-level space: what the partitions, the keep-out and the named regions
   # leave of the die, in the base outline and in the second revision

@@ -233,6 +233,19 @@ def next_link(graphs, modules, path, module_name, net, limit=4096):
     return found[0]
 
 
+scanned = set()
+
+
+# every scan flip-flop of the hierarchy, by path
+def all_flops(modules, module_name, path=""):
+    for master, name, _ in modules[module_name].instances:
+        full = f"{path}/{name}" if path else name
+        if master in modules:
+            yield from all_flops(modules, master, full)
+        elif master.startswith("SDFH"):
+            yield full
+
+
 def trace(graphs, modules, top, scan_in_bit, limit):
     path_modules[""] = top
     path, module_name, net = "", top, scan_in_bit
@@ -245,6 +258,7 @@ def trace(graphs, modules, top, scan_in_bit, limit):
         if link[0] == "out":
             return (length, inversions + link[2], link[1]), None
         _, path, module_name, instance, hops = link
+        scanned.add(f"{path}/{instance}" if path else instance)
         length += 1
         inversions += hops + 1
         if length > 20 * limit:
@@ -294,10 +308,22 @@ def main():
             continue
         chains.append((index, length, inversions % 2))
         print(f"chain {index}: {length} flip-flops, {'inverting' if inversions % 2 else 'non-inverting'} ({inversions} inversions)")
+    # flip-flops on no chain: the spare flip-flops are not scanned, on
+    # purpose, and no spare may stand on a chain
+    unscanned = [f for f in all_flops(modules, top) if f not in scanned]
+    spares = [f for f in unscanned if f.rpartition("/")[2].lstrip("\\").startswith("spare_")]
+    others = [f for f in unscanned if f not in spares]
+    print(f"not scanned: {len(spares)} spare flip-flops" + (": " + ", ".join(spares) if spares else ""))
+    print(f"not scanned: {len(others)} other flip-flops" + (": " + ", ".join(others[:20]) if others else ""))
+    if others:
+        problems.append(f"{len(others)} flip-flops that are not spares are on no chain")
+    for flop in scanned:
+        if flop.rpartition("/")[2].lstrip("\\").startswith("spare_"):
+            problems.append(f"spare flip-flop {flop} is on a chain")
     for problem in problems:
         print(problem)
     if problems:
-        sys.exit(f"SCAN SHIFT FAIL {top}: {len(problems)} of {len(scan_ins)} chains broken or missing")
+        sys.exit(f"SCAN SHIFT FAIL {top}: {len(problems)} problems in {len(scan_ins)} chains (above)")
 
     # testbench parameters and the design's instance
     out = pathlib.Path(arguments.out)
