@@ -216,12 +216,14 @@ def match(name, patterns):
 
 # ---------------------------------------------------------------- planning
 
-def medoid(layout, names):
-    xs = [layout.cells[n]["cx"] for n in names]
-    ys = [layout.cells[n]["cy"] for n in names]
+def medoid(layout, names, where=None):
+    """The cell nearest the names' mean place; where gives places other than the layout's."""
+    place = where or {n: (layout.cells[n]["cx"], layout.cells[n]["cy"]) for n in names}
+    xs = [place[n][0] for n in names]
+    ys = [place[n][1] for n in names]
     mx, my = sum(xs) / len(xs), sum(ys) / len(ys)
-    best = min(names, key=lambda n: (layout.cells[n]["cx"] - mx) ** 2 + (layout.cells[n]["cy"] - my) ** 2)
-    return layout.cells[best]["cx"], layout.cells[best]["cy"]
+    best = min(names, key=lambda n: (place[n][0] - mx) ** 2 + (place[n][1] - my) ** 2)
+    return place[best]
 
 
 def keepout_bins(layout, patterns, size):
@@ -291,9 +293,17 @@ def plan(args):
                                 best = (d, px, py)
             if best:
                 return best[1], best[2]
+        if not layout.in_row(x, y):
+            return legal_point(*layout.project(x, y))
         raise SystemExit("FAIL: no free row place within 40 um of (%.1f, %.1f)" % (x, y))
 
     clusters = []  # name, x, y
+    # a cell that global placement left off the rows (over a partition) is
+    # taken where the legalizer will put it, at the nearest row
+    where = {}
+    for n in logic:
+        x, y = layout.cells[n]["cx"], layout.cells[n]["cy"]
+        where[n] = (x, y) if layout.in_row(x, y) else layout.project(x, y)
 
     def add(name, x, y):
         x, y = legal_point(x, y)
@@ -304,7 +314,7 @@ def plan(args):
         names = [n for n in logic if match(n, patterns)]
         if not names:
             raise SystemExit("FAIL: anchor %s matches no logic cell (%s)" % (name, patterns))
-        add(name, *medoid(layout, names))
+        add(name, *medoid(layout, names, where))
         anchored[name] = names
 
     if "read_mux" in rules:
@@ -315,19 +325,14 @@ def plan(args):
         mux = read_mux(layout, flops, spec["scope"], 3)
         if not mux:
             raise SystemExit("FAIL: no read multiplexer cell found ahead of %s" % spec["flops"])
-        mx, my = medoid(layout, mux)
+        mx, my = medoid(layout, mux, where)
         print("read multiplexer: %d cells, medoid (%.2f, %.2f)" % (len(mux), mx, my))
         offsets = [(k - (spec["clusters"] - 1) / 2) * spec["pitch_um"] for k in range(spec["clusters"])]
         for k, dx in enumerate(offsets):
             add("regmux%d" % k, mx + dx, my)
 
-    # cover: the farthest logic cell gets a cluster until every one is near;
-    # a cell that global placement left off the rows (over a partition) is
-    # taken where the legalizer will put it, at the nearest row
-    points = []
-    for n in logic:
-        x, y = layout.cells[n]["cx"], layout.cells[n]["cy"]
-        points.append((x, y) if layout.in_row(x, y) else layout.project(x, y))
+    # cover: the farthest logic cell gets a cluster until every one is near
+    points = [where[n] for n in logic]
     # every port that switches gets a buffer at the nearest row later on
     # (the clock tree's stage), so each port's place counts as a cell's
     for x, y in layout.pins.values():
