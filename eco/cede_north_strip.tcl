@@ -336,7 +336,76 @@ foreach pin $north_pins {
   }
 }
 
+# a spare cluster with a displaced cell moves whole, to the row place
+# nearest its old centre outside the named regions, so it stays a cluster
+# for a later metal-only change; the legalizer then seats its cells there
+set spare_clusters {}
+dict for {name inst} $displaced {
+  if {[regexp {^spare_([a-z0-9]+)_} $name -> cluster]} {
+    dict set spare_clusters $cluster 1
+  }
+}
+set spare_moved {}
+foreach cluster [dict keys $spare_clusters] {
+  set members {}
+  set sum_x 0
+  set sum_y 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_${cluster}_* [$inst getName]]} {
+      lappend members $inst
+      lassign [dict get $before [$inst getName]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set old_x [expr {$sum_x / [llength $members]}]
+  set old_y [expr {$sum_y / [llength $members]}]
+  set best {}
+  dict for {y pieces} $row_pieces {
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {$x1 - $x0 < 8 * $site_step * 5} {
+        continue
+      }
+      set x [expr {min(max($old_x, $x0 + 10 * $site_step), $x1 - 20 * $site_step)}]
+      set in_region 0
+      dict for {region boxes} $region_boxes {
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+            set in_region 1
+          }
+        }
+      }
+      if {$in_region} {
+        continue
+      }
+      set distance [expr {hypot($x - $old_x, $y - $old_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no row place for spare cluster $cluster"
+  }
+  lassign $best distance target_x target_y
+  set slot 0
+  foreach inst $members {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$target_x + ($slot % 5) * 3 * $site_step}] [expr {$target_y + ($slot / 5 - 1) * $row_step}]
+    dict unset displaced [$inst getName]
+    dict set spare_moved [$inst getName] $inst
+    incr slot
+  }
+  tell [format "spare cluster %s: %d cells moved %.1f um to (%s, %s)" $cluster [llength $members] \
+    [expr {$distance / double($units)}] [microns $target_x] [microns $target_y]]
+}
+
 source eco/place_displaced.tcl
+dict for {name inst} $spare_moved {
+  dict set displaced $name $inst
+}
 
 # the legalizer checks the result, with every other cell locked
 set locked {}

@@ -337,6 +337,20 @@ def plan(args):
     # (the clock tree's stage), so each port's place counts as a cell's
     for x, y in layout.pins.values():
         points.append(layout.project(x, y))
+    # where cells are sparse, repair, the tree and hold add cells to rows
+    # that hold none yet: such a level covers every row, sampled every 4 um
+    # along every fourth row
+    if rules.get("cover_rows"):
+        for index, key in enumerate(sorted(layout.rows)):
+            if index % 4:
+                continue
+            y = key / layout.units + (layout.row_height or 0.27) / 2
+            for x0, x1 in layout.rows[key]:
+                x = x0 + 1.0
+                while x <= x1 - 1.0:
+                    if allowed(x, y):
+                        points.append((x, y))
+                    x += 4.0
     nearest = [math.inf] * len(points)
 
     def update(cx, cy):
