@@ -62,8 +62,8 @@ four-state simulation after reset, flat timing across the hierarchy, the targets
 
 | target | specification | base revision | second revision | 1 GHz base | 1 GHz second revision | run, commit |
 | --- | --- | --- | --- | --- | --- | --- |
-| clock, slow corner | 900 MHz | setup slack lane +56.1 ps, recursion +43.0 ps, tile +82.7 ps | tile +82.8 ps, partitions as base | 1 GHz: setup slack lane +32.8 ps, recursion +50.0 ps, tile +74.5 ps | tile +72.1 ps | R16, a071c30, and R20, 379e229; 1 GHz: R19, 235ebfd, and R20, 379e229 |
-| hold, fast corner | no negative slack | lane +5.0 ps, recursion +7.5 ps, tile +17.3 ps | tile +10.1 ps | lane +13.2 ps, recursion +14.5 ps, tile +20.5 ps | tile +19.1 ps | R16, a071c30, and R20, 379e229; 1 GHz: R19, 235ebfd, and R20, 379e229 |
+| clock, slow corner | 900 MHz | setup slack lane +56.1 ps, recursion +43.0 ps, tile +82.7 ps | tile +82.8 ps, partitions as base | 1 GHz: setup slack lane +32.8 ps, recursion +50.0 ps, tile +74.5 ps | tile +67.9 ps | R22, 2914e29 (900 MHz as in R16 and R20; 1 GHz partitions and base tile as in R20; 1 GHz second revision moved from R20's +72.1 ps by the base's drive sizing) |
+| hold, fast corner | no negative slack | lane +5.0 ps, recursion +7.5 ps, tile +17.3 ps | tile +10.1 ps | lane +13.2 ps, recursion +14.5 ps, tile +15.9 ps | tile +17.8 ps | R22, 2914e29 (900 MHz as in R16 and R20; 1 GHz tiles moved from R20's +20.5 ps and +19.1 ps by the base's drive sizing) |
 | tile throughput | at least 400 symbols a kilocycle | 544 on the sustained workload, 451 on repetitive genomic text (240 with one engine) | same RTL | same RTL, in cycles | same RTL | tile bench in R16; `+test=repetitive` from ce72825 |
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | same RTL | same RTL | lane bench in R16 |
 | engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | same RTL | same RTL | recursion bench in R16; tile bench at ce72825 |
