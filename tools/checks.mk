@@ -169,7 +169,7 @@ check-targets-%:
 	LEVEL=$* DATABASE=$(call check_database,$*) COUNTS=$(CHECKS_DIR)/targets/$*.cells BASE_DEF=$(BUILD)/saca_tile/final.def \
 	PARTITION_COUNTS="$(foreach p,$(call check_partitions,$*),$(p) $(CHECKS_DIR)/targets/$(p).cells)" \
 	laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(CHECKS_DIR)/targets/$*.log scripts/check_targets.tcl > /dev/null \
-	|| status=$$?; grep -E "^(pass|FAIL|skip|TARGETS)" $(CHECKS_DIR)/targets/$*.log || true; \
+	|| status=$$?; grep -E "^(pass|FAIL|skip|info|TARGETS)" $(CHECKS_DIR)/targets/$*.log || true; \
 	grep -q "^TARGETS" $(CHECKS_DIR)/targets/$*.log || { tail -n 5 $(CHECKS_DIR)/targets/$*.log; echo "TARGETS FAIL $*: the check did not finish"; }; \
 	grep -q "^TARGETS PASS" $(CHECKS_DIR)/targets/$*.log && [ $$status -eq 0 ]
 
