@@ -6,10 +6,10 @@ CEDED_DIR := $(BUILD)/$(CEDED)
 
 .PHONY: route-$(CEDED) signoff-$(CEDED) compare-pins
 
-# a grade whose tile settings give a drive target sizes the base's drivers
-# for the second revision's wires: the ECO's placement is estimated on the
-# routed base, and the base's routed ECO reads the sizes
-CEDE_DRIVE := $(if $(GRADE),$(shell grep -l '^set cede_drive_target' flow/settings/saca_tile_$(GRADE).tcl))
+# where the tile's settings give a drive target, the base's drivers are
+# sized for the second revision's wires: the ECO's placement is estimated on
+# the routed base, and the base's routed ECO reads the sizes
+CEDE_DRIVE := $(shell grep -l '^ *set cede_drive_target [1-9]' flow/settings/backend.tcl $(if $(GRADE),flow/settings/saca_tile_$(GRADE).tcl))
 ifneq ($(CEDE_DRIVE),)
 $(BUILD)/%/cede_estimate/estimate.sum: $(BUILD)/%/5_2_route_detail.odb eco/cede_north_strip.tcl eco/place_displaced.tcl \
   eco/estimate_drive.tcl $(FLOW_COMMON) $(BACKEND_COMMON) $$(call level_files,$$*) flow/settings/$$*_grid.tcl \

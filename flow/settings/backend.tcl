@@ -56,9 +56,17 @@ if {$level eq "saca_tile"} {
 }
 
 # drivers sized for the second revision's wires before the routed ECO's
-# repair (eco/estimate_drive.tcl); off unless a grade's settings give a
-# slew target in ps
+# repair (eco/estimate_drive.tcl): the ECO's placement is estimated on the
+# routed base with the long runs priced on M6 and M7, and each moved net's
+# driver gets the weakest size that meets this slew there (ps; 0 is off).
+# Release 1.3's spares moved the base's placement, and on the moved nets
+# this estimate then read as low as 0.736 of sign-off's slew (run R23), so
+# the tile of both grades aims at 320 x 0.70
 set cede_drive_target 0
+set cede_drive_layers {M6 M7}
+if {$level eq "saca_tile"} {
+  set cede_drive_target 224
+}
 
 # the second revision's moved nets read on its global routes: off unless a
 # grade's settings ask for it

@@ -12,13 +12,8 @@ set setup_margin_route 35
 set setup_margin_eco 30
 set setup_floor_eco 25
 
-# the base carries the drive that the second revision's moved nets need:
-# the ECO's placement is estimated on the routed base with the long runs
-# priced on M6 and M7, and each driver is sized to 258 ps there, since on
-# the moved nets of run R20 this estimate read as low as 0.805 of
-# sign-off's slew (0.805 x 320 ps)
-set cede_drive_target 258
-set cede_drive_layers {M6 M7}
+# the base carries the drive that the second revision's moved nets need,
+# as at 900 MHz (flow/settings/backend.tcl)
 
 # the moved nets' slew is read on the second revision's global routes
 set cede_global_route_report 1
