@@ -336,6 +336,35 @@ foreach pin $north_pins {
   }
 }
 
+# where the grade's settings ask for it, a cell in a side channel north of
+# the spine that a moved input-pin cell drives is placed again too: the
+# pin's cell lands in the spine, and a load left at the top of the side
+# channel puts a run of about 250 um on one net (run R23)
+if {$cede_move_side_loads} {
+  set side_loads 0
+  foreach name [dict keys $input_pin_cells] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set other [$load getInst]
+        if {[$other getName] eq $name || [[$other getMaster] isBlock] || [dict exists $displaced [$other getName]]} {
+          continue
+        }
+        lassign [box_of $other] x0 y0 x1 y1
+        set centre [expr {($x0 + $x1) / 2}]
+        if {($centre < $lane_x0 || $centre > $lane_x1) && $y0 >= $lane_bottom - $shift} {
+          dict set displaced [$other getName] $other
+          incr side_loads
+        }
+      }
+    }
+  }
+  tell "side-channel loads of moved input-pin cells placed again: $side_loads"
+}
+
 # a spare cluster with a displaced cell moves whole, to the row place
 # nearest its old centre outside the named regions, so it stays a cluster
 # for a later metal-only change; the legalizer then seats its cells there

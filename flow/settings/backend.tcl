@@ -72,6 +72,10 @@ if {$level eq "saca_tile"} {
 # grade's settings ask for it
 set cede_global_route_report 0
 
+# the second revision places again the side-channel loads of the input-pin
+# cells that it moves (eco/cede_north_strip.tcl), in both grades
+set cede_move_side_loads [expr {$level eq "saca_tile"}]
+
 # fill: plain filler cells of each threshold flavour, so that every gap
 # finds its implant and no decap breaks spacing to routed wires
 set fill_cells {}
