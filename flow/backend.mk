@@ -89,7 +89,15 @@ $(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
 IMAGE_WIDTH ?= 800
 .PHONY: pictures
 ifeq ($(GRADE),)
-pictures: $(foreach l,$(LEVELS),doc/images/$(l).png)
+pictures: $(foreach l,$(LEVELS),doc/images/$(l).png) doc/images/saca_tile_spares.png
+
+# the base tile with its spare clusters marked, drawn from the final DEF
+doc/images/saca_tile_spares.png: $(BUILD)/saca_tile/final.def scripts/spares.py $$(call routed_views,saca_tile)
+	@mkdir -p $(BUILD)/saca_tile/pictures $(@D)
+	@python3 scripts/spares.py picture --def $< --level saca_tile --width $(IMAGE_WIDTH) \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach lef,$(filter %.lef,$(call routed_views,saca_tile)),--macro-lef $(lef)) \
+	  --out $(BUILD)/saca_tile/pictures/spares.mvg
+	@convert mvg:$(BUILD)/saca_tile/pictures/spares.mvg -colors 32 $@
 
 doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
 	@mkdir -p $(BUILD)/$*/pictures $(@D)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spare cells of a level: where the clusters go, and what the layout holds.
 
+picture writes drawing commands of a level with its clusters marked
 plan    reads a globally placed DEF and writes one line per cluster (name,
         place, clock of its flip-flop or '-', region), for flow/spares.tcl
 report  reads a level's final DEF (and its synthesized netlist) and judges
@@ -570,6 +571,58 @@ def report(args):
     return 1 if failures else 0
 
 
+def picture(args):
+    """Drawing commands (ImageMagick MVG) of a level with its clusters marked."""
+    layout = Layout(args.def_file, read_lefs(args.lef), need_nets=False)
+    x0, y0, x1, y1 = layout.die
+    scale = args.width / (x1 - x0)
+    height = round((y1 - y0) * scale)
+
+    def px(x, y):
+        return (x - x0) * scale, height - (y - y0) * scale
+
+    out = ["viewbox 0 0 %d %d" % (args.width, height), "fill white", "rectangle 0,0 %d,%d" % (args.width, height)]
+    # macros and partitions, from their LEF sizes where known
+    macro_lefs = read_lefs(args.macro_lef)
+    out.append("fill #d8d8d8 stroke #909090 stroke-width 1")
+    for name, cell in layout.cells.items():
+        lef = macro_lefs.get(cell["master"])
+        if lef and not cell["std"]:
+            w, h = lef["size"]
+            ax, ay = px(cell["x"], cell["y"] + h)
+            bx, by = px(cell["x"] + w, cell["y"])
+            out.append("rectangle %.1f,%.1f %.1f,%.1f" % (ax, ay, bx, by))
+    out.append("stroke none fill #4060a0")
+    for name in layout.logic_cells():
+        x, y = px(layout.cells[name]["cx"], layout.cells[name]["cy"])
+        out.append("point %.1f,%.1f" % (x, y))
+    members = collections.defaultdict(list)
+    for name in layout.cells:
+        m = re.match(r"spare_([a-z0-9]+)_", name)
+        if m:
+            members[m.group(1)].append(layout.cells[name])
+    out.append("fill none stroke #e02020 stroke-width 2")
+    places = {}
+    for cluster, cells in members.items():
+        cx = sum(c["cx"] for c in cells) / len(cells)
+        cy = sum(c["cy"] for c in cells) / len(cells)
+        places[cluster] = (cx, cy)
+        x, y = px(cx, cy)
+        out.append("circle %.1f,%.1f %.1f,%.1f" % (x, y, x + 5, y))
+    out.append("stroke none fill #e02020 font DejaVu-Sans font-size 11")
+    for cluster, (cx, cy) in places.items():
+        if not re.match(r"c\d+$", cluster):
+            x, y = px(cx, cy)
+            out.append("text %.1f,%.1f '%s'" % (x + 6, y - 6, cluster))
+    out.append("stroke none fill black font DejaVu-Sans font-size 13")
+    out.append("text 8,18 '%s: %d spare clusters (red), logic cells (blue), partitions and memories (grey)'"
+               % (args.level, len(members)))
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print("picture of %s: %d clusters, %d x %d pixels" % (args.level, len(members), args.width, height))
+    return 0
+
+
 CLUSTER_TIES = {}
 for _kind, _master, _count, _low, _high in CLUSTER:
     CLUSTER_TIES[_kind] = {**{p: TIES["lo"][0] for p in _low}, **{p: TIES["hi"][0] for p in _high}}
@@ -586,7 +639,16 @@ def main():
         p.add_argument("--config", default="flow/settings/spares.json")
     sub.choices["plan"].add_argument("--out", required=True)
     sub.choices["report"].add_argument("--synth", default="", help="a synthesized netlist that must hold no spare")
+    p = sub.add_parser("picture")
+    p.add_argument("--def", dest="def_file", required=True)
+    p.add_argument("--lef", action="append", default=[])
+    p.add_argument("--macro-lef", action="append", default=[])
+    p.add_argument("--level", required=True)
+    p.add_argument("--width", type=int, default=1200)
+    p.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.command == "picture":
+        return picture(args)
     if args.command == "plan":
         plan(args)
         return 0
