@@ -6,7 +6,8 @@ and mode changes, and budgets. A second reading of the plan added four cases (S1
 speed grade was reviewed against the released run's figures (G1 to G5), and the release review of
 1.0 added two findings on the hand-off and the resets (V1 and V2). The plan for the items that
 release 1.1 left listed was reviewed (L1 to L5), and the reading of release 1.1 added three findings
-(A1 to A3). Each row
+(A1 to A3). The plan for spare cells and the metal-only change was reviewed (SP1 to SP5), and the
+reading of release 1.2 added two findings (B1 and B2). Each row
 gives the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. The status of every check is kept in the README's results table and in the pending lists.
 
@@ -345,4 +346,61 @@ or run that covers it:
        removes RTL assertions from the design it simulates, so they catch no mutant there and the
        figure stays 24 of 30.
      - The assertions fired on hand-made copies of their survivors, run R21; the tile's mutants row.
-
+   * - SP1
+     - A patch cut against a rebuild: sign-off's frozen start is built in the same run, so a shared
+       script change that reaches the base build would cut the patch against layers that differ
+       from the released ones, and sign-off would still pass.
+     - medium
+     - Release 1.3's record gives the SHA-256 of every level's final netlist, DEF and GDS in both
+       grades. The start of the metal-only change is rebuilt from release 1.3's commit in a work
+       tree of its own and stops on a missing commit or a differing checksum; that target belongs
+       to release 1.4 and is not built yet.
+     - The checksums in release 1.3's run record; the start's check is release 1.4's.
+   * - SP2
+     - ``IDLE`` taken from ``ingest_block``, ``waiting`` and ``lane_busy`` reads high in the first
+       cycles after a one-beat block is accepted, since ``ingest_block`` never rises for it.
+     - high
+     - ``IDLE`` is specified from the port events, and its term takes the dispatch's ``in_block``,
+       ``taken`` and ``block_taken`` registers with ``waiting``, the relayed ``egress_block`` and
+       the relayed ``lane_busy``: twelve registers.
+     - The paper mapping checks its 25 gates against that function (release 1.3's record); the
+       directed bench read of ``STATUS`` after a one-beat block is release 1.4's.
+   * - SP3
+     - Too few spares beside the register core for a NOR of twelve signals and its insertion into
+       two read bits, and a multiplexer cell that the library lacks.
+     - medium
+     - Three clusters within 15 um of the read multiplexer (``regmux0`` to ``regmux2``), three
+       NAND2, three NOR2, a NAND3 and a NOR3 a cluster, and an AND-OR of two pairs with an inverter
+       in place of the multiplexer; the change mapped on paper before release.
+     - The spare report's read-multiplexer line and the mapping of 25 gates onto the three clusters
+       in release 1.3's record.
+   * - SP4
+     - A ``clk`` spare flip-flop where only ``reg_clk`` logic lives pulls a ``clk`` branch north of
+       the lanes for the second revision to move.
+     - low
+     - Each spare flip-flop takes the clock of its unit's flip-flops or of the 16 nearest; the
+       clusters in the side channels north of the spine have none but the register front end's;
+       the flip-flop is ``SDFHx1`` in the flip-flops' flavour (RVT).
+     - The spare report's flip-flop clocks and the clocks item of every tile sign-off run in
+       release 1.3's run.
+   * - SP5
+     - Editing the locked bench for the new value while the start is rebuilt from the current tree
+       would fail the frozen design.
+     - raised
+     - The start comes from release 1.3's commit in its own work tree; RTL, specification and bench
+       change together in release 1.4, with the lock taken off for that job.
+     - Release 1.4's bench and sign-off runs (not run).
+   * - B1
+     - The plan for the tile's survivors assumed that an RTL assertion catches a mutant; the
+       command reads the RTL without its assertions when it draws and simulates mutants.
+     - medium
+     - A third attempt of another kind: the tile's mutants item run with the patience that the
+       survivors' proofs need, each survivor's proof recorded with its verdict, and the setting
+       kept only if it decides a proof.
+     - The mutants runs of release 1.3's work run and the tile's mutants row in ``tb/pending``.
+   * - B2
+     - The README's targets table gave release 1.1's 1 GHz tile figures where release 1.2's run
+       moved them.
+     - low
+     - The table takes each figure from the run of the release that it describes and names it.
+     - The README's targets table.

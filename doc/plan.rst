@@ -128,15 +128,17 @@ shift judge what repair leaves. The second revision's ECO adds no cell, so the 1
 closed with at least 25 ps of setup and 15 ps of hold, and the ECO is run and timed after every
 build of the base.
 
-At 1 GHz the base also carries the drive that the second revision's wires need. The ECO places the
-cells of the old north channel again in the spine, where the north pins' M7 wires come down, up to
-190 um from loads in the west and east channels, and it may resize nothing. The base therefore runs
-the ECO's own placement on its routed database (``eco/estimate_drive.tcl``), estimates each moved
-net's slew at the slow corner with the long runs priced on M6 and M7, and gives every driver that
-misses 258 ps the weakest size of its kind that meets it. The target is the library's 320 ps times
-0.805, the lowest ratio of this estimate to sign-off's slew on the moved nets of release 1.1. The
-base's routed ECO applies the sizes after its repair. Nets driven by a pin keep the outside's
-driving cell, which neither revision can size. The 900 MHz design takes none of this.
+The base also carries the drive that the second revision's wires need, in both grades from
+release 1.3 (at 1 GHz from release 1.2). The ECO places the cells of the old north channel again
+in the spine, where the north pins' M7 wires come down, up to 190 um from loads in the west and
+east channels, and it may resize nothing. The base therefore runs the ECO's own placement on its
+routed database (``eco/estimate_drive.tcl``), estimates each moved net's slew at the slow corner
+with the long runs priced on M6 and M7, and gives every driver that misses 224 ps the weakest size
+of its kind that meets it. The target is the library's 320 ps times 0.70: on the moved nets of
+release 1.1 this estimate read at least 0.805 of sign-off's slew, and after release 1.3's spares
+moved the base's placement it read 0.736 on one net (run R23). The base's routed ECO applies the
+sizes after its repair. Nets driven by a pin keep the outside's driving cell, which neither
+revision can size.
 
 .. include:: units/lane.rst
 
@@ -147,6 +149,8 @@ driving cell, which neither revision can size. The 900 MHz design takes none of 
 .. include:: budget.rst
 
 .. include:: units/floorplan.rst
+
+.. include:: units/spares.rst
 
 .. include:: units/constraints.rst
 
