@@ -52,5 +52,12 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_c
 close $summary
 
 save_stage
+
+# the views of this stage join the spare cells to the supplies, which the
+# finishing stage does in the database; the saved database stays as the
+# stages after it have read it since release 1.3
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
 write_def $level_dir/$stage.def
 write_verilog $level_dir/$stage.v
