@@ -355,7 +355,7 @@ or run that covers it:
        grades. The start of the metal-only change is rebuilt from release 1.3's commit in a work
        tree of its own and stops on a missing commit or a differing checksum; that target belongs
        to release 1.4 and is not built yet.
-     - The checksums in release 1.3's run record; the start's check is release 1.4's.
+     - The checksums in run R24, release 1.3's record; the start's check is release 1.4's.
    * - SP2
      - ``IDLE`` taken from ``ingest_block``, ``waiting`` and ``lane_busy`` reads high in the first
        cycles after a one-beat block is accepted, since ``ingest_block`` never rises for it.
@@ -363,8 +363,8 @@ or run that covers it:
      - ``IDLE`` is specified from the port events, and its term takes the dispatch's ``in_block``,
        ``taken`` and ``block_taken`` registers with ``waiting``, the relayed ``egress_block`` and
        the relayed ``lane_busy``: twelve registers.
-     - The paper mapping checks its 25 gates against that function (release 1.3's record); the
-       directed bench read of ``STATUS`` after a one-beat block is release 1.4's.
+     - The paper mapping checks its 25 gates against that function (run R24); the directed bench
+       read of ``STATUS`` after a one-beat block is release 1.4's.
    * - SP3
      - Too few spares beside the register core for a NOR of twelve signals and its insertion into
        two read bits, and a multiplexer cell that the library lacks.
@@ -373,7 +373,7 @@ or run that covers it:
        NAND2, three NOR2, a NAND3 and a NOR3 a cluster, and an AND-OR of two pairs with an inverter
        in place of the multiplexer; the change mapped on paper before release.
      - The spare report's read-multiplexer line and the mapping of 25 gates onto the three clusters
-       in release 1.3's record.
+       in run R24.
    * - SP4
      - A ``clk`` spare flip-flop where only ``reg_clk`` logic lives pulls a ``clk`` branch north of
        the lanes for the second revision to move.
@@ -381,8 +381,8 @@ or run that covers it:
      - Each spare flip-flop takes the clock of its unit's flip-flops or of the 16 nearest; the
        clusters in the side channels north of the spine have none but the register front end's;
        the flip-flop is ``SDFHx1`` in the flip-flops' flavour (RVT).
-     - The spare report's flip-flop clocks and the clocks item of every tile sign-off run in
-       release 1.3's run.
+     - The spare report's flip-flop clocks and the clocks item of every tile sign-off run in run
+       R24.
    * - SP5
      - Editing the locked bench for the new value while the start is rebuilt from the current tree
        would fail the frozen design.
@@ -397,7 +397,7 @@ or run that covers it:
      - A third attempt of another kind: the tile's mutants item run with the patience that the
        survivors' proofs need, each survivor's proof recorded with its verdict, and the setting
        kept only if it decides a proof.
-     - The mutants runs of release 1.3's work run and the tile's mutants row in ``tb/pending``.
+     - The two mutants runs of run R23 and the tile's mutants row in ``tb/pending``.
    * - B2
      - The README's targets table gave release 1.1's 1 GHz tile figures where release 1.2's run
        moved them.
