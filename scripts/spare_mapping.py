@@ -245,8 +245,8 @@ def main():
             length = abs(sx - x) + abs(sy - y)
             total += length
             longest = max(longest, (length, "%s to %s/%s" % (place[signal], name, pin)))
-            links.append("%s=%s from %s, %.1f um" % (pin, signal, place[signal], length))
-        rows.append((gate, "%s as %s" % (spare_kind, kind) if spare_kind != kind else kind, name, out,
+            links.append("``%s`` = ``%s`` from ``%s``, %.1f um" % (pin, signal, place[signal], length))
+        rows.append((gate, "%s as %s" % (spare_kind, kind) if spare_kind != kind else kind, "``%s``" % name, "``%s``" % out,
                      "; ".join(links) + ("; " + NOTES[spare_kind] if spare_kind in NOTES else "")))
     for out, (inst, pin) in SINKS.items():
         sx, sy = centre(place[out])
@@ -254,7 +254,8 @@ def main():
         length = abs(sx - x) + abs(sy - y)
         total += length
         longest = max(longest, (length, "%s to %s/%s" % (place[out], inst, pin)))
-        rows.append(("-", "rewire", inst + "/" + pin, out, "from %s, %.1f um (the old net leaves this pin)" % (place[out], length)))
+        rows.append(("-", "rewire", "``%s/%s``" % (inst, pin), "``%s``" % out,
+                     "from ``%s``, %.1f um (the old net leaves this pin)" % (place[out], length)))
 
     clusters = sorted({used[g][0].split("_")[1] for g in used})
     print(args.title or "paper mapping of the register-port change onto %s" % args.def_file)
@@ -262,7 +263,7 @@ def main():
     print("function checked on %d input vectors (every address and access input, random others)" % checked)
     print("read multiplexer medoid (%.1f, %.1f) um; %d spare cells used from clusters %s"
           % (mx, my, len(used), ", ".join(clusters)))
-    print("new connections %d, total %.1f um, longest %.1f um (%s)"
+    print("new connections %d, total %.1f um, longest %.1f um (``%s``)"
           % (sum(len(g[3]) for g in GATES) + len(SINKS), total, longest[0], longest[1]))
     print()
     print(".. list-table::")
@@ -271,9 +272,10 @@ def main():
     for row in [("gate", "kind", "spare", "output", "inputs and lengths")] + rows:
         print("   * - " + "\n     - ".join(str(v) for v in row))
     print()
-    print("taps (QN of each flip-flop):")
+    print("Taps (``QN`` of each flip-flop):")
+    print()
     for name, (inst, meaning) in sorted(TAPS.items()):
-        print("  %-8s %s (%s)" % (name, inst, meaning))
+        print("- ``%s``: ``%s`` (%s)" % (name, inst, meaning))
     print("MAPPING PASS")
     return 0
 
