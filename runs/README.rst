@@ -518,6 +518,94 @@ standard cells without taps.
      -
      -
      -
+   * - R24
+     - 2628163, fresh clone
+     - ``saca_lane``
+     - sign-off: PASS
+     - 33.4
+     - 0
+     - 8.3
+     -
+     - 0
+     - 7,300
+     - 27,745
+   * - R24
+     - 2628163, fresh clone
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 50.1
+     - 0
+     - 11.7
+     -
+     - 0
+     - 8,175
+     - 31,095
+   * - R24
+     - 2628163, fresh clone
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 106.2
+     - 0
+     - 20.8
+     -
+     - 0
+     - 76,460
+     - 6,484
+   * - R24
+     - 2628163, fresh clone
+     - ``saca_tile_ceded``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 103.4
+     - 0
+     - 18.4
+     -
+     - 0
+     - 76,460
+     - 6,484
+   * - R24
+     - 2628163, fresh clone
+     - ``saca_lane_1ghz``
+     - sign-off: PASS
+     - 37.1
+     - 0
+     - 13.2
+     -
+     - 0
+     - 7,387
+     - 28,888
+   * - R24
+     - 2628163, fresh clone
+     - ``saca_recursion_1ghz``
+     - sign-off: PASS
+     - 50.3
+     - 0
+     - 10.4
+     -
+     - 0
+     - 8,171
+     - 31,095
+   * - R24
+     - 2628163, fresh clone
+     - ``saca_tile_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 55.3
+     - 0
+     - 20.5
+     -
+     - 0
+     - 76,487
+     - 6,714
+   * - R24
+     - 2628163, fresh clone
+     - ``saca_tile_ceded_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 66.9
+     - 0
+     - 20.6
+     -
+     - 0
+     - 76,487
+     - 6,714
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -528,7 +616,7 @@ modes, overflow is the global route's (tracks over the capacity that the layer a
 DRC is the count of the router's violations, and area is the final cell area with the memories.
 A row that names sign-off gives the sign-off command's own figures.
 
-In the rows of R16 and R20, area is the sign-off run's cell area plus memory area and cells are its
+In the rows of R16, R20 and R24, area is the sign-off run's cell area plus memory area and cells are its
 placed cells (``cell_area_um2``, ``macro_area_um2`` and ``placed_cells`` in ``report.json`` of each
 level's run, under ``build/signoff-runs`` or ``build/1ghz/signoff-runs``), which leave out the well
 taps. R19's areas were taken from the flow's final report (``reports/final.rpt``, design area)
@@ -563,3 +651,7 @@ Records
 - ``R21.rst``: the 1 GHz second revision's slew closed by the base's drive, and the survivors'
   assertions.
 - ``R22.rst``: release 1.2, both grades from a clean checkout, each target uninterrupted.
+- ``R23.rst``: spare cells at every level, the second revision's slew with them, and a third
+  attempt at the tile's mutants item.
+- ``R24.rst``: release 1.3, both grades from a clean checkout, each target uninterrupted, with the
+  checksums, the figures against R22 and the paper mapping of the register-port change.

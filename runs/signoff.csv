@@ -3,133 +3,133 @@ saca_lane,bench_cycles,6005
 saca_lane,bench_lane_cycles_one_symbol_total,6901
 saca_lane,bench_lane_cycles_run_heavy_genomic_total,7031
 saca_lane,bench_lane_cycles_typical_genomic_total,6398
-saca_lane,cell_area_um2,4790.38
+saca_lane,cell_area_um2,4842.22
 saca_lane,core_area_um2,15136.4
 saca_lane,die_area_um2,15136.4
 saca_lane,excepted_endpoints,0
 saca_lane,exceptions,1
-saca_lane,hold_slack_ns,0.004992
+saca_lane,hold_slack_ns,0.008268
 saca_lane,period_ns,1.111
-saca_lane,power_mw,29.4732
-saca_lane,setup_slack_ns,0.056143
+saca_lane,power_mw,29.5927
+saca_lane,setup_slack_ns,0.033422
 saca_lane,synth_cells,24726
 saca_lane,timed_endpoints,37669
-saca_lane,wire_length_um,168680
+saca_lane,wire_length_um,169168
 saca_lane_1ghz,bench_cycles,6005
 saca_lane_1ghz,bench_lane_cycles_one_symbol_total,6901
 saca_lane_1ghz,bench_lane_cycles_run_heavy_genomic_total,7031
 saca_lane_1ghz,bench_lane_cycles_typical_genomic_total,6398
-saca_lane_1ghz,cell_area_um2,4906.14
+saca_lane_1ghz,cell_area_um2,4928.78
 saca_lane_1ghz,core_area_um2,15136.4
 saca_lane_1ghz,die_area_um2,15136.4
 saca_lane_1ghz,excepted_endpoints,0
 saca_lane_1ghz,exceptions,1
-saca_lane_1ghz,hold_slack_ns,0.013241
+saca_lane_1ghz,hold_slack_ns,0.013217
 saca_lane_1ghz,period_ns,1
-saca_lane_1ghz,power_mw,32.8132
-saca_lane_1ghz,setup_slack_ns,0.032758
+saca_lane_1ghz,power_mw,32.6603
+saca_lane_1ghz,setup_slack_ns,0.037123
 saca_lane_1ghz,synth_cells,25043
 saca_lane_1ghz,timed_endpoints,37774
-saca_lane_1ghz,wire_length_um,174752
+saca_lane_1ghz,wire_length_um,173963
 saca_recursion,bench_engine_cycles,3938
-saca_recursion,cell_area_um2,4732.92
+saca_recursion,cell_area_um2,4764.42
 saca_recursion,core_area_um2,15040.1
 saca_recursion,die_area_um2,15040.1
 saca_recursion,excepted_endpoints,0
 saca_recursion,exceptions,1
-saca_recursion,hold_slack_ns,0.007513
+saca_recursion,hold_slack_ns,0.011679
 saca_recursion,period_ns,1.111
-saca_recursion,power_mw,50.279
-saca_recursion,setup_slack_ns,0.043042
+saca_recursion,power_mw,50.3168
+saca_recursion,setup_slack_ns,0.05014
 saca_recursion,synth_cells,27822
 saca_recursion,timed_endpoints,33291
-saca_recursion,wire_length_um,206933
+saca_recursion,wire_length_um,206661
 saca_recursion_1ghz,bench_engine_cycles,3938
-saca_recursion_1ghz,cell_area_um2,4749.74
+saca_recursion_1ghz,cell_area_um2,4760.09
 saca_recursion_1ghz,core_area_um2,15040.1
 saca_recursion_1ghz,die_area_um2,15040.1
 saca_recursion_1ghz,excepted_endpoints,0
 saca_recursion_1ghz,exceptions,1
-saca_recursion_1ghz,hold_slack_ns,0.014537
+saca_recursion_1ghz,hold_slack_ns,0.010359
 saca_recursion_1ghz,period_ns,1
-saca_recursion_1ghz,power_mw,55.7995
-saca_recursion_1ghz,setup_slack_ns,0.049993
+saca_recursion_1ghz,power_mw,55.8383
+saca_recursion_1ghz,setup_slack_ns,0.050337
 saca_recursion_1ghz,synth_cells,27825
 saca_recursion_1ghz,timed_endpoints,33291
-saca_recursion_1ghz,wire_length_um,205266
+saca_recursion_1ghz,wire_length_um,204809
 saca_tile,bench_homopolymer_cycles,6951
 saca_tile,bench_repetitive_symbols_per_kilocycle,451
 saca_tile,bench_repetitive_window_cycles,43064
 saca_tile,bench_symbols_per_kilocycle,544
 saca_tile,bench_typical_block_cycles,7992
 saca_tile,bench_workload_window_cycles,35747
-saca_tile,cell_area_um2,808.796
+saca_tile,cell_area_um2,874.013
 saca_tile,core_area_um2,91136.1
 saca_tile,die_area_um2,95320.8
 saca_tile,excepted_endpoints,1060
 saca_tile,exceptions,13
-saca_tile,hold_slack_ns,0.017274
+saca_tile,hold_slack_ns,0.020794
 saca_tile,max_delays_ns,1.111
 saca_tile,period_ns,1.111
-saca_tile,power_mw,169.98
-saca_tile,setup_slack_ns,0.082735
+saca_tile,power_mw,170.573
+saca_tile,setup_slack_ns,0.106183
 saca_tile,synth_cells,3901
 saca_tile,timed_endpoints,6291
-saca_tile,wire_length_um,126677
+saca_tile,wire_length_um,127761
 saca_tile_1ghz,bench_homopolymer_cycles,6951
 saca_tile_1ghz,bench_repetitive_symbols_per_kilocycle,451
 saca_tile_1ghz,bench_repetitive_window_cycles,43064
 saca_tile_1ghz,bench_symbols_per_kilocycle,544
 saca_tile_1ghz,bench_typical_block_cycles,7992
 saca_tile_1ghz,bench_workload_window_cycles,35747
-saca_tile_1ghz,cell_area_um2,829.34
+saca_tile_1ghz,cell_area_um2,901.059
 saca_tile_1ghz,core_area_um2,91136.1
 saca_tile_1ghz,die_area_um2,95320.8
 saca_tile_1ghz,excepted_endpoints,1060
 saca_tile_1ghz,exceptions,13
-saca_tile_1ghz,hold_slack_ns,0.020505
+saca_tile_1ghz,hold_slack_ns,0.020545
 saca_tile_1ghz,max_delays_ns,1
 saca_tile_1ghz,period_ns,1
-saca_tile_1ghz,power_mw,188.998
-saca_tile_1ghz,setup_slack_ns,0.07445
+saca_tile_1ghz,power_mw,188.564
+saca_tile_1ghz,setup_slack_ns,0.055302
 saca_tile_1ghz,synth_cells,3892
 saca_tile_1ghz,timed_endpoints,6291
-saca_tile_1ghz,wire_length_um,127374
+saca_tile_1ghz,wire_length_um,129001
 saca_tile_ceded,bench_homopolymer_cycles,6951
 saca_tile_ceded,bench_repetitive_symbols_per_kilocycle,451
 saca_tile_ceded,bench_repetitive_window_cycles,43064
 saca_tile_ceded,bench_symbols_per_kilocycle,544
 saca_tile_ceded,bench_typical_block_cycles,7992
 saca_tile_ceded,bench_workload_window_cycles,35747
-saca_tile_ceded,cell_area_um2,808.796
+saca_tile_ceded,cell_area_um2,874.013
 saca_tile_ceded,core_area_um2,88570.2
 saca_tile_ceded,die_area_um2,88648.2
 saca_tile_ceded,excepted_endpoints,1060
 saca_tile_ceded,exceptions,13
-saca_tile_ceded,hold_slack_ns,0.010107
+saca_tile_ceded,hold_slack_ns,0.018444
 saca_tile_ceded,max_delays_ns,1.111
 saca_tile_ceded,period_ns,1.111
-saca_tile_ceded,power_mw,169.985
-saca_tile_ceded,setup_slack_ns,0.082809
+saca_tile_ceded,power_mw,170.563
+saca_tile_ceded,setup_slack_ns,0.103418
 saca_tile_ceded,synth_cells,3901
 saca_tile_ceded,timed_endpoints,6291
-saca_tile_ceded,wire_length_um,144250
+saca_tile_ceded,wire_length_um,143225
 saca_tile_ceded_1ghz,bench_homopolymer_cycles,6951
 saca_tile_ceded_1ghz,bench_repetitive_symbols_per_kilocycle,451
 saca_tile_ceded_1ghz,bench_repetitive_window_cycles,43064
 saca_tile_ceded_1ghz,bench_symbols_per_kilocycle,544
 saca_tile_ceded_1ghz,bench_typical_block_cycles,7992
 saca_tile_ceded_1ghz,bench_workload_window_cycles,35747
-saca_tile_ceded_1ghz,cell_area_um2,829.34
+saca_tile_ceded_1ghz,cell_area_um2,901.059
 saca_tile_ceded_1ghz,core_area_um2,88570.2
 saca_tile_ceded_1ghz,die_area_um2,88648.2
 saca_tile_ceded_1ghz,excepted_endpoints,1060
 saca_tile_ceded_1ghz,exceptions,13
-saca_tile_ceded_1ghz,hold_slack_ns,0.019146
+saca_tile_ceded_1ghz,hold_slack_ns,0.02064
 saca_tile_ceded_1ghz,max_delays_ns,1
 saca_tile_ceded_1ghz,period_ns,1
-saca_tile_ceded_1ghz,power_mw,188.999
-saca_tile_ceded_1ghz,setup_slack_ns,0.072061
+saca_tile_ceded_1ghz,power_mw,188.566
+saca_tile_ceded_1ghz,setup_slack_ns,0.066862
 saca_tile_ceded_1ghz,synth_cells,3892
 saca_tile_ceded_1ghz,timed_endpoints,6291
-saca_tile_ceded_1ghz,wire_length_um,144770
+saca_tile_ceded_1ghz,wire_length_um,146032
