@@ -30,5 +30,8 @@ sram_libs = $(foreach m,$(SRAMS_$(1)),$(LIB_DIR)/$(m).lib)
 
 # cells kept out of every netlist: the platform's congested sizes, flip-flops
 # without a scan twin (DFFHQx4, falling edge, asynchronous set and reset,
-# latches), scan cells (swapped in later) and clock gates (instantiated only)
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* ICG*
+# latches), scan cells (swapped in later) and clock gates (instantiated only),
+# and the full adder, the one kept cell with an arc from one output to another
+# (carry to sum): the partitions' timing models leave that arc out, so a port
+# path through it read up to 5.45 ps optimistic in the model (run R25)
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* ICG*
