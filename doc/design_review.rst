@@ -7,7 +7,8 @@ speed grade was reviewed against the released run's figures (G1 to G5), and the 
 1.0 added two findings on the hand-off and the resets (V1 and V2). The plan for the items that
 release 1.1 left listed was reviewed (L1 to L5), and the reading of release 1.1 added three findings
 (A1 to A3). The plan for spare cells and the metal-only change was reviewed (SP1 to SP5), and the
-reading of release 1.2 added two findings (B1 and B2). Each row
+reading of release 1.2 added two findings (B1 and B2); release 1.3's first run added one on the
+timing models (V3). Each row
 gives the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. The status of every check is kept in the README's results table and in the pending lists.
 
@@ -286,6 +287,14 @@ or run that covers it:
      - The tile also runs with ``rst_n`` alone, the register port in use, and with ``reg_rst_n``
        alone, on the RTL and the synthesized and final netlists of both grades.
      - ``make check-four-state`` in both grades' sign-off targets.
+   * - V3
+     - A partition's timing model leaves out the full adder's carry-to-sum arc, an arc from one
+       output to another, so a port path through it read optimistic: the lane's ``order_valid``
+       rise setup arc by 5.45 ps at SS (run R24, views readback failing).
+     - medium
+     - The full adder is kept out of synthesis and repair, as the half adder already was; no other
+       kept cell has such an arc (run R25).
+     - ``make check-views`` in both grades' sign-off targets (runs R25 and R26).
    * - L1
      - The ECO scripts serve both grades, so a placement or layer rule written into them rebuilds
        the 900 MHz second revision, whose +10.1 ps of fast-corner hold no ECO cell can repair; an

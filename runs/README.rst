@@ -655,3 +655,5 @@ Records
   attempt at the tile's mutants item.
 - ``R24.rst``: release 1.3, both grades from a clean checkout, each target uninterrupted, with the
   checksums, the figures against R22 and the paper mapping of the register-port change.
+- ``R25.rst``: the lane model's optimistic ``order_valid`` arc, traced to the full adder's
+  carry-to-sum arc, and the rebuild without full adders.
