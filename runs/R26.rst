@@ -963,6 +963,13 @@ Pictures
 committed layout pictures of both grades and the base tile's spare clusters
 (``doc/images/saca_tile_spares.png``, 31 clusters).
 
+Views readback
+--------------
+
+``make check-views`` passed in both grades on every level, corner and mode (12 model comparisons a
+grade); the largest difference between a model arc and its netlist path was 2.17 ps, at the 1 GHz
+second revision's SS model (3 ps or 0.5% of the arrival allowed).
+
 Own checks
 ----------
 

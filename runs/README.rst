@@ -606,6 +606,94 @@ standard cells without taps.
      - 0
      - 76,487
      - 6,714
+   * - R26
+     - ed91624, fresh clone
+     - ``saca_lane``
+     - sign-off: PASS
+     - 39.6
+     - 0
+     - 5.9
+     -
+     - 0
+     - 7,370
+     - 28,679
+   * - R26
+     - ed91624, fresh clone
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 49.8
+     - 0
+     - 10.6
+     -
+     - 0
+     - 8,280
+     - 32,050
+   * - R26
+     - ed91624, fresh clone
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 121.8
+     - 0
+     - 20.7
+     -
+     - 0
+     - 76,487
+     - 6,783
+   * - R26
+     - ed91624, fresh clone
+     - ``saca_tile_ceded``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 131.1
+     - 0
+     - 17.1
+     -
+     - 0
+     - 76,487
+     - 6,783
+   * - R26
+     - ed91624, fresh clone
+     - ``saca_lane_1ghz``
+     - sign-off: PASS
+     - 33.3
+     - 0
+     - 12.9
+     -
+     - 0
+     - 7,442
+     - 29,472
+   * - R26
+     - ed91624, fresh clone
+     - ``saca_recursion_1ghz``
+     - sign-off: PASS
+     - 47.9
+     - 0
+     - 10.6
+     -
+     - 0
+     - 8,311
+     - 33,035
+   * - R26
+     - ed91624, fresh clone
+     - ``saca_tile_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 32.8
+     - 0
+     - 20.6
+     -
+     - 0
+     - 76,478
+     - 6,733
+   * - R26
+     - ed91624, fresh clone
+     - ``saca_tile_ceded_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 36.0
+     - 0
+     - 19.7
+     -
+     - 0
+     - 76,478
+     - 6,733
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -616,7 +704,7 @@ modes, overflow is the global route's (tracks over the capacity that the layer a
 DRC is the count of the router's violations, and area is the final cell area with the memories.
 A row that names sign-off gives the sign-off command's own figures.
 
-In the rows of R16, R20 and R24, area is the sign-off run's cell area plus memory area and cells are its
+In the rows of R16, R20, R24 and R26, area is the sign-off run's cell area plus memory area and cells are its
 placed cells (``cell_area_um2``, ``macro_area_um2`` and ``placed_cells`` in ``report.json`` of each
 level's run, under ``build/signoff-runs`` or ``build/1ghz/signoff-runs``), which leave out the well
 taps. R19's areas were taken from the flow's final report (``reports/final.rpt``, design area)
@@ -657,3 +745,6 @@ Records
   checksums, the figures against R22 and the paper mapping of the register-port change.
 - ``R25.rst``: the lane model's optimistic ``order_valid`` arc, traced to the full adder's
   carry-to-sum arc, and the rebuild without full adders.
+- ``R26.rst``: release 1.3 again, from commit ed91624 without full adders, both grades from a clean
+  checkout, each target uninterrupted, with the checksums, the figures against R24 and the paper
+  mapping of the register-port change.

@@ -16,17 +16,19 @@ run is recorded in `runs/`.
 
 ## Release 1.3
 
-Release 1.3 is commit 2628163. It puts spare cells into the base layers of every level in both
+Release 1.3 is commit ed91624. It puts spare cells into the base layers of every level in both
 grades and both revisions, for a later change in the metal layers alone (the specification's
-chapter Spare cells): clusters of 18 cells planned from the data flow, 432 cells in each lane, 486
-in the recursion partition and 532 (900 MHz) or 549 (1 GHz) at the top, with three clusters beside
-the register core's read multiplexer, and every logic cell within 30.0 um of a cluster (limit
-40 um). The RTL and the testbench are release 1.2's. With the spares in place, the second
+chapter Spare cells): clusters of 18 cells planned from the data flow, 450 (900 MHz) or 432 (1 GHz) cells in each
+lane, 504 or 522 in the recursion partition and 549 or 566 at the top, with three clusters beside
+the register core's read multiplexer, and every logic cell within 30.1 um of a cluster (limit
+40 um). Synthesis no longer uses the full adder, whose carry-to-sum arc the partitions' timing
+models left out (run R25). The RTL and the testbench are release 1.2's. With the spares in place, the second
 revision's ECO also places again the side-channel loads of the north-pin cells that it moves, and
 the base sizes those nets' drivers in both grades. The planned register-port change is mapped on
-paper onto 25 named spares of each grade's base tile. Its figures come from run R24
-(`runs/R24.rst`): one uninterrupted `make signoff` and one uninterrupted `make signoff-1ghz` from
-one clean checkout of that commit; the work behind it is run R23. The release record gives the
+paper onto 25 named spares of each grade's base tile. Its figures come from run R26
+(`runs/R26.rst`): one uninterrupted `make signoff` and one uninterrupted `make signoff-1ghz` from
+one clean checkout of that commit; the work behind it is runs R23 and R25. A first release run of
+commit 2628163 (run R24) passed every part but the 900 MHz views readback. The release record gives the
 SHA-256 of every level's final netlist, DEF and GDS in both grades.
 
 ![spare clusters of the base tile](doc/images/saca_tile_spares.png)
@@ -57,7 +59,7 @@ and the project's own checks.
 
 ## Status
 
-The design is not signed off. The figures below come from release 1.3, commit 2628163, run R24,
+The design is not signed off. The figures below come from release 1.3, commit ed91624, run R26,
 unless a row names another run. `saca_lane` and `saca_recursion` have SIGNOFF PASS in both grades.
 All four revisions of `saca_tile` (base and second revision, 900 MHz and 1 GHz) are SIGNOFF OPEN on
 two listed items, which stand in `tb/pending` (the project's one pending list) with their figures:
@@ -67,9 +69,9 @@ two listed items, which stand in `tb/pending` (the project's one pending list) w
   reason for each. Three of them break an RTL assertion, which the mutants check does not run
   (run R21), and at ten times the configured patience no survivor's proof finished, since the
   command kept its proofs' CPU limits (run R23).
-- ir: a fault of the command (a 'tool:' row). Its analysis draws each partition's whole current at
-  one node, so `u_recursion` reads 2.74% (VDD) and 2.78% (VSS) in the 900 MHz base and 3.03% and
-  3.06% in its second revision. The project's IR share check (`make check-ir-share`) stands in: the
+- ir: a fault of the command (a 'tool:' row, tried again in R26 with the same result). Its analysis
+  draws each partition's whole current at one node, so `u_recursion` reads 2.74% (VDD) and 2.78%
+  (VSS) in the 900 MHz base and 3.04% and 3.06% in its second revision. The project's IR share check (`make check-ir-share`) stands in: the
   top's own cells drop at most 0.74%, each partition at most 0.57% in its own run, and the top with
   the worst partition at most 1.31%.
 
@@ -80,36 +82,34 @@ frozen check), and the pin comparison shows every west, east and south pin uncha
 pins in order and pitch on the new edge. The spare report passes at every level and revision of
 both grades. The project's own checks pass: scan shift through every chain (the spare flip-flops
 named as not scanned), four-state simulation after each reset, flat timing across the hierarchy,
-the targets and the IR share. One part does not pass: the views readback of the 900 MHz lane finds
-its timing model's setup arc at `order_valid` 5.45 ps (SS) and 3.65 ps (TT) more optimistic than the
-netlist, against 3 ps allowed (`make check-views`, run R24); the hand-off views of that level are
-therefore not confirmed by the readback, and the item is open.
+the targets and the IR share. The views readback passes at every level of both grades: no model arc
+differs from its netlist path by more than 2.17 ps (3 ps or 0.5% allowed); in R24 the 900 MHz lane's model
+read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R25).
 
 | target | specification | base revision | second revision | 1 GHz base | 1 GHz second revision | run, commit |
 | --- | --- | --- | --- | --- | --- | --- |
-| clock, slow corner | 900 MHz | setup slack lane +33.4 ps, recursion +50.1 ps, tile +106.2 ps | tile +103.4 ps, partitions as base | 1 GHz: setup slack lane +37.1 ps, recursion +50.3 ps, tile +55.3 ps | tile +66.9 ps | R24, 2628163 |
-| hold, fast corner | no negative slack | lane +8.3 ps, recursion +11.7 ps, tile +20.8 ps | tile +18.4 ps | lane +13.2 ps, recursion +10.4 ps, tile +20.5 ps | tile +20.6 ps | R24, 2628163 |
+| clock, slow corner | 900 MHz | setup slack lane +39.6 ps, recursion +49.8 ps, tile +121.8 ps | tile +131.1 ps, partitions as base | 1 GHz: setup slack lane +33.3 ps, recursion +47.9 ps, tile +32.8 ps | tile +36.0 ps | R26, ed91624 |
+| hold, fast corner | no negative slack | lane +5.9 ps, recursion +10.6 ps, tile +20.7 ps | tile +17.1 ps | lane +12.9 ps, recursion +10.6 ps, tile +20.6 ps | tile +19.7 ps | R26, ed91624 |
 | tile throughput | at least 400 symbols a kilocycle | 544 on the sustained workload, 451 on repetitive genomic text (240 with one engine) | same RTL | same RTL, in cycles | same RTL | tile bench in R16; `+test=repetitive` from ce72825 |
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | same RTL | same RTL | lane bench in R16 |
 | engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | same RTL | same RTL | recursion bench in R16; tile bench at ce72825 |
-| cells | about 109,000 | 130,627 synthesized at all levels, two engines; 148,559 routed by sign-off's count, with scan, repair and 2,746 spares | same netlist | 131,889 synthesized; 153,361 routed, with 2,763 spares | same netlist | R24, 2628163; `runs/engine-count.rst` |
+| cells | about 109,000 | 134,860 synthesized at all levels, two engines; 153,185 routed by the targets check's count, with scan, repair and 2,535 spares | same netlist | 134,414 synthesized; 157,296 routed, with 2,502 spares | same netlist | R26, ed91624; `runs/engine-count.rst` |
 | SRAMs | 34 | 34 | 34 | 34 | 34 | RTL |
-| spare cells | about 1.5% of each level's logic cells; every logic cell within 40 um of a cluster; three clusters within 15 um of the register core's read multiplexer | lane 432 (1.58%), recursion 486 (1.59%), tile 532; worst distance 30.0 um; read multiplexer 0.2, 5.8 and 6.1 um | tile 532, worst distance 30.0 um | as 900 MHz but the tile 549 (worst distance 28.9 um; read multiplexer 1.9, 4.2 and 7.8 um) | tile 549, worst distance 27.9 um | `make check-spares` in R24 |
-| SLVT share | at most 35% | 2.66% of the tile's cells (2.70% without the spares) | same cells | 5.50% of the tile's cells (5.58% without the spares) | same cells | own targets check in R24 |
+| spare cells | about 1.5% of each level's logic cells; every logic cell within 40 um of a cluster; three clusters within 15 um of the register core's read multiplexer | lane 450 (1.59%), recursion 504 (1.60%), tile 549; worst distance 30.1 um; read multiplexer 0.2, 5.9 and 6.2 um | tile 549, worst distance 29.9 um | lane 432 (1.49%), recursion 522 (1.61%), tile 566 (worst distance 28.6 um; read multiplexer 0.4, 5.8 and 6.3 um) | tile 566, worst distance 28.4 um | `make check-spares` in R26 |
+| SLVT share | at most 35% | 0.87% of the tile's cells (0.88% without the spares) | same cells | 2.25% of the tile's cells (2.28% without the spares) | same cells | own targets check in R26 |
 | outline | 1.3:1, die at most 96,500 um2 (second revision: less the strip) | 351.984 x 270.810 um, 95,321 um2 | 351.984 x 251.853 um, 88,648 um2 | as 900 MHz | as 900 MHz | R16 |
 | top channels | at most 12 um | widest gap 12.00 um | widest gap 12.00 um | widest gap 12.00 um | widest gap 12.00 um | own targets check in R16 and R24 (frozen floorplan) |
 | pins | west, east and south kept; north in order and pitch | base | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | as 900 MHz | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | `make compare-pins` in R24 |
-| static IR drop | 2.5% a rail, shared: 1.5% partition, 1.0% top | own runs: lane 0.23%, recursion 0.57%; top's own cells 0.74%; sign-off's analysis 2.78% at `u_recursion` (listed, 'tool:') | top's own cells 0.74%; 3.06% at `u_recursion` (listed, 'tool:') | own runs: lane 0.26%, recursion 0.63%; top's own cells 0.84%; 3.08% at `u_recursion` (listed, 'tool:') | top's own cells 0.81%; 3.39% at `u_recursion` (listed, 'tool:') | R24 and the IR share check |
-| DRC, LVS | no error beyond a stock block's | pass at every level | pass | pass at every level | pass | R24, 2628163 |
-| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches, mutants 24 of 30 (listed) | as base | as 900 MHz (mutants listed) | as base | R24, 2628163; CI at 544075a |
+| static IR drop | 2.5% a rail, shared: 1.5% partition, 1.0% top | IR share check passes (figures of its parts in R24: lane 0.23%, recursion 0.57%, top's own cells 0.74%); sign-off's analysis 2.78% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.06% at `u_recursion` (listed, 'tool:') | IR share check passes (R24: lane 0.26%, recursion 0.63%, top's own cells 0.84%); 3.09% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.40% at `u_recursion` (listed, 'tool:') | R26 and the IR share check; part figures R24 |
+| DRC, LVS | no error beyond a stock block's | pass at every level | pass | pass at every level | pass | R26, ed91624 |
+| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches, mutants 24 of 30 (listed) | as base | as 900 MHz (mutants listed) | as base | R26, ed91624; CI at ce7c681 |
 
 Figures that rest on the memories' typical-only views, the model or a bench are estimates.
 
-In the 1 GHz grade (run R24), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF PASS, and
+In the 1 GHz grade (run R26), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF PASS, and
 both tile revisions are open on the same two listed items as the 900 MHz tile, with their 1 GHz
-figures. The base tile keeps the grade's margins for its second revision (setup +55.3 ps against
-25 ps, hold +20.5 ps against 15 ps), and the second revision's slew passes at 240.1 ps against
-320 ps. The grade's own checks and its views readback pass: flat timing across the hierarchy (func SS +39.9 ps, FF hold +10.3 ps), scan shift, four-state simulation with each reset alone, the targets, the IR share and the spare reports.
+figures. The base tile keeps the grade's margins for its second revision (setup +32.8 ps against
+25 ps, hold +20.6 ps against 15 ps), and the second revision's electrical item passes. The grade's own checks and its views readback pass: flat timing across the hierarchy (func SS +32.7 ps, FF hold +10.6 ps), scan shift, four-state simulation with each reset alone, the targets, the IR share and the spare reports.
 
 ## Hand-off
 
