@@ -1,5 +1,5 @@
 R25: the lane model's optimistic arc and the full adder
-======================================================
+=======================================================
 
 R25 finds why the views readback of release 1.3's first run (R24) failed in the 900 MHz grade, and
 tries the fix before the release is run again (run R26). R24's readback gave the lane's timing

@@ -1248,7 +1248,8 @@ Taps (``QN`` of each flip-flop):
 - ``n9``: ``u_drain_channel.lane_busy_out[1]$_SDFF_PP0_`` (not u_drain_channel.lane_busy_out[1])
 - ``rs_n``: ``u_register_core.u_request_sync.second_stage$_DFF_P_`` (not request_seen)
 - ``rst``: ``u_core_reset.u_sync.u_sync.second_stage$_DFF_P_`` (reset (the register holds reset_n))
-MAPPING PASS
+
+``MAPPING PASS``
 
 
 1 GHz base tile
@@ -1428,5 +1429,6 @@ Taps (``QN`` of each flip-flop):
 - ``n9``: ``u_drain_channel.lane_busy_out[1]$_SDFF_PP0_`` (not u_drain_channel.lane_busy_out[1])
 - ``rs_n``: ``u_register_core.u_request_sync.second_stage$_DFF_P_`` (not request_seen)
 - ``rst``: ``u_core_reset.u_sync.u_sync.second_stage$_DFF_P_`` (reset (the register holds reset_n))
-MAPPING PASS
+
+``MAPPING PASS``
 
