@@ -236,8 +236,10 @@ a write to it, or to a read-only register, has no effect. Counters wrap.
    * - 0x00
      - ``ID``
      - read
-     - 0x5ACA0100
-     - identification and revision
+     - 0x5ACA0101
+     - identification and revision: bits 31:16 0x5ACA, bits 15:8 the revision of the base layers
+       (0x01), bits 7:0 the metal revisions of that base (0x00 for release 1.3, 0x01 for release
+       1.4, a metal-only change of it)
    * - 0x01
      - ``CONFIG``
      - read
@@ -251,11 +253,11 @@ a write to it, or to a read-only register, has no effect. Counters wrap.
    * - 0x03
      - ``STATUS``
      - read
-     - 0x00000000 after the lanes have left reset
+     - 0x01000000 after the lanes have left reset (0x00000000 before release 1.4)
      - bits 3:0 lane busy, bits 7:4 lane error, bit 8 ingest inside a block, bit 9 egress inside a
        block, bits 19:16 blocks waiting for egress, bits 23:20 lane holds a block (from the first
        beat of a block the lane takes in until the last beat of the last block it holds has left
-       the lane)
+       the lane), bit 24 ``IDLE`` (no block in flight, see below; release 1.4 on)
    * - 0x04
      - ``BLOCKS_IN``
      - read
@@ -305,6 +307,32 @@ set until the core reset, and the block concerned still leaves with its entries 
 unspecified order.
 
 Counter updates and a write of ``CLEAR`` in the same cycle resolve in favour of ``CLEAR``.
+
+``STATUS`` bit 24, ``IDLE``, tells software that the tile holds no block (release 1.4 on). A read
+takes its value at one rising edge of ``clk``, the read's sampling edge S: the third rising edge of
+``clk`` after the ``reg_clk`` edge R at which the front end raises its request, when no edge of one
+clock coincides with an edge of the other. When ``reg_req`` rises three ``reg_clk`` cycles or more
+after ``reg_ack`` has fallen, R is the first ``reg_clk`` edge at which ``reg_req`` is high. In
+silicon, where the first stage of the core's request synchronizer may resolve one edge late, S is the
+third or the fourth ``clk`` edge after R. A block is in flight at S when any of its
+beats was accepted on ingest (``in_valid`` and ``in_ready`` high) at an edge before S, and its
+``out_last`` beat was taken (``out_valid`` and ``out_ready`` high) at S or at a later edge, or has not
+been taken. Then:
+
+- ``IDLE`` reads low whenever a block is in flight at S. This holds for a block of one beat, for
+  blocks sent back to back and with every lane busy.
+- More exactly, ``IDLE`` reads low at S when, and only when, a block that was accepted after the
+  last core reset and one of whose beats was accepted at an edge before S had its ``out_last`` beat
+  taken at the edge two before S (S-2) or later, or not yet. So it reads high at every S that lies
+  three edges or more after the ``out_last`` beat of the last block in flight (S-3 or earlier), with
+  no beat accepted since. The bound of three edges comes from the relay of the egress events: the
+  core counts a block out through the egress event register and the drain channel's relay
+  register, and the count is a register of its own.
+- A beat accepted at S itself is not seen by that read.
+
+After a core reset, once the lanes have left reset, no block is in flight, and ``STATUS`` reads
+0x01000000. A core reset discards every block in flight; ``IDLE`` then reads high from the first
+read after the release.
 
 Resets
 ------

@@ -36,7 +36,8 @@ module saca_dispatch
   output logic             block_taken,
   output logic             truncated_taken,
   output logic             empty_taken,
-  output logic             inside_block
+  output logic             inside_block,
+  output logic             beat_taken
 );
 
   localparam int BEAT_WIDTH = 2 + 1 + 8 + 64;
@@ -275,5 +276,6 @@ module saca_dispatch
   end
 
   assign inside_block = in_block;
+  assign beat_taken = taken;
 
 endmodule

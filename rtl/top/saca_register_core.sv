@@ -19,6 +19,7 @@ module saca_register_core
   input  logic             truncated_taken,
   input  logic             empty_taken,
   input  logic             ingest_block,
+  input  logic             beat_taken,
 
   // egress events
   input  logic             block_out,
@@ -43,7 +44,9 @@ module saca_register_core
   localparam logic [7:0] SCRATCH_ADDRESS = 8'h09;
   localparam logic [7:0] CLEAR_ADDRESS = 8'h0A;
 
-  localparam logic [31:0] ID_VALUE = 32'h5ACA_0100;
+  // the low byte counts metal revisions of one base: 0x00 for release 1.3's layers, 0x01 for
+  // release 1.4's metal-only change
+  localparam logic [31:0] ID_VALUE = 32'h5ACA_0101;
   localparam logic [31:0] CONFIG_VALUE = {24'd0, 4'(RECURSION_ENGINES), 4'(LANES)};
 
   logic             request_seen;
@@ -53,6 +56,7 @@ module saca_register_core
   logic             clear;
   logic [31:0]      read_value;
   logic [31:0]      status;
+  logic             idle;
   logic [31:0]      scratch;
   logic [31:0]      blocks_in;
   logic [31:0]      blocks_out;
@@ -98,8 +102,17 @@ module saca_register_core
       answer_data <= read_value;
   end
 
+  // idle: no block between the acceptance of any of its beats and its out_last beat. The terms
+  // cover that span without a gap: the beat just accepted (beat_taken, one edge), a block still
+  // being received (ingest_block), the last beat's count event (block_taken, the next edge), the
+  // blocks waiting for egress from the edge after that until two edges after their out_last beat
+  // (waiting, whose decrement comes through the relayed block_out), and the relayed egress and
+  // lane state. It is made only of registers, so a read that samples at least three edges after
+  // the last out_last beat, with no beat accepted since, reads it high.
+  assign idle = !(ingest_block || beat_taken || block_taken || (|waiting) || egress_block || (|lane_busy));
+
   // read
-  assign status = {8'd0, holding_seen, waiting, 6'd0, egress_block, ingest_block, error_seen, lane_busy};
+  assign status = {7'd0, idle, holding_seen, waiting, 6'd0, egress_block, ingest_block, error_seen, lane_busy};
 
   always_comb begin
     case (request_address)

@@ -75,6 +75,7 @@ module saca_tile
   logic             truncated_taken;
   logic             empty_taken;
   logic             ingest_block;
+  logic             beat_taken;
   logic             block_out;
   logic             egress_block;
   logic [LANES-1:0] lane_busy;
@@ -153,7 +154,8 @@ module saca_tile
     .block_taken     (block_taken),
     .truncated_taken (truncated_taken),
     .empty_taken     (empty_taken),
-    .inside_block    (ingest_block)
+    .inside_block    (ingest_block),
+    .beat_taken      (beat_taken)
   );
 
   saca_dispatch_channel u_dispatch_channel (
@@ -274,6 +276,7 @@ module saca_tile
     .truncated_taken (truncated_taken),
     .empty_taken     (empty_taken),
     .ingest_block    (ingest_block),
+    .beat_taken      (beat_taken),
     .block_out       (relayed_block_out),
     .egress_block    (relayed_egress_block),
     .lane_busy       (relayed_lane_busy),
