@@ -201,4 +201,5 @@ clean-%:
 
 include flow/backend.mk
 include flow/views.mk
+include flow/metal.mk
 include eco/eco.mk

@@ -451,6 +451,20 @@ def report(args):
     if not members:
         failures.append("no spare cluster")
 
+    # a spare that a metal-only change took drives logic outside its cluster
+    # or takes a signal from outside it; it is named and not held to the ties
+    used = {}
+    for name in spares:
+        cell = layout.cells[name]
+        lef = layout.lefs.get(cell["master"], {"pins": {}})
+        for pin, direction in lef["pins"].items():
+            net = layout.pin_net.get((name, pin))
+            if net is None or net.startswith("spare_") or pin in lef.get("clock", ()):
+                continue
+            if direction == "OUTPUT" and [p for p in layout.nets.get(net, []) if p != (name, pin)] \
+                    or direction == "INPUT":
+                used[name] = net if direction == "OUTPUT" else used.get(name, net)
+
     by_kind = collections.Counter()
     area = collections.Counter()
     places = {}
@@ -477,6 +491,8 @@ def report(args):
             if master != want_master:
                 failures.append("%s is %s, wants %s" % (name, master, want_master))
             lef = layout.lefs[master]
+            if name in used:
+                continue
             tied = dict(CLUSTER_TIES.get(kind, {}))
             for pin, direction in lef["pins"].items():
                 net = layout.pin_net.get((name, pin))
@@ -519,6 +535,9 @@ def report(args):
         if (int(cell["cx"] // rules["bin_um"]), int(cell["cy"] // rules["bin_um"])) in banned:
             failures.append("%s stands over the kept-out logic (%s)" % (name, ", ".join(rules["keep_out"])))
 
+    print("  used by a metal-only change: %d" % len(used))
+    for name in sorted(used):
+        print("    used %s (%s, %s)" % (name, layout.cells[name]["master"], used[name]))
     print("  by kind:")
     total_area = 0.0
     for master in sorted(by_kind):
