@@ -19,9 +19,10 @@ module saca_tile_tb;
   localparam bit [7:0] ADDR_EMPTY = 8'h08;
   localparam bit [7:0] ADDR_SCRATCH = 8'h09;
   localparam bit [7:0] ADDR_CLEAR = 8'h0A;
-  localparam bit [31:0] ID_VALUE = 32'h5ACA0100;
+  localparam bit [31:0] ID_VALUE = 32'h5ACA0101;
   localparam bit [31:0] CONFIG_VALUE = 32'(LANES) | (32'(RECURSION_ENGINES) << 4);
   localparam bit [31:0] CONTROL_RESET = 32'h0000000F;
+  localparam bit [31:0] STATUS_IDLE = 32'h01000000;
 
   // counters, in register order from BLOCKS_IN
   localparam int COUNT_BLOCKS_IN = 0;
@@ -38,6 +39,8 @@ module saca_tile_tb;
   localparam int STALL_LIMIT = 60000;
   localparam int ERROR_LIMIT = 20;
   localparam int HELD_LIMIT = 8;
+  localparam int EDGE_HISTORY = 4096;
+  localparam real EDGE_MARGIN = 0.02;
 
   // ports
   logic clk;
@@ -112,6 +115,8 @@ module saca_tile_tb;
   longint last_release_cycle;
   longint last_handshake_cycle;
   longint handshakes;
+  real edge_time[EDGE_HISTORY];
+  PortEvents port_events;
 
   // ingest driver
   Block send_queue[$];
@@ -173,6 +178,7 @@ module saca_tile_tb;
   bit reg_checks_on;
   int reg_latency_max;
   bit core_low_seen;
+  int ack_low_edges;
 
   // watchdog
   int stall_cycles;
@@ -387,6 +393,7 @@ module saca_tile_tb;
       $display("%t core reset takes effect", $realtime);
     blocks_discarded += expect_queue.size();
     expect_queue.delete();
+    port_events.core_reset(cycle);
     egress_position = 0;
     egress_entries.delete();
     parse_inside = 0;
@@ -463,6 +470,7 @@ module saca_tile_tb;
     bit out_handshake;
 
     cycle++;
+    edge_time[cycle % EDGE_HISTORY] = $realtime;
     if (rst_n !== 1'b1) begin
       low_run++;
       high_run = 0;
@@ -498,10 +506,15 @@ module saca_tile_tb;
         if (out_valid === 1'b1 && ($isunknown(out_data) || $isunknown(out_last)))
           fail("out_data or out_last unknown while out_valid is high");
       end
-      if (in_handshake)
+      if (in_handshake) begin
+        port_events.beat(cycle, in_last === 1'b1);
         ingest_accept();
-      if (out_handshake)
+      end
+      if (out_handshake) begin
+        if (out_last === 1'b1)
+          port_events.block_out(cycle);
         egress_take();
+      end
       if (in_handshake || out_handshake) begin
         handshakes++;
         last_handshake_cycle = cycle;
@@ -561,6 +574,12 @@ module saca_tile_tb;
     longint start_handshakes;
     longint start_reg_cycle;
     longint ack_reg_cycle;
+    int ack_low;
+    bit reg_settled;
+    real request_time;
+    longint request_cycle;
+    longint sample_first;
+    longint sample_last;
     longint low_total[COUNTERS];
     longint high_total[COUNTERS];
     longint base_low_start[COUNTERS];
@@ -614,6 +633,13 @@ module saca_tile_tb;
     if (reg_state == 1 && reg_ack_old && reg_ack !== 1'b1)
       reg_ack_old = 0;
 
+    // the first edge that sees reg_req high
+    if (reg_state == 1 && reg_cycle == reg_current.start_reg_cycle + 1) begin
+      reg_current.request_time = $realtime;
+      reg_current.request_cycle = cycle;
+      reg_current.sample_first = cycle + 2;
+    end
+
     if (reg_state == 1) begin
       if (reg_rst_n !== 1'b1) begin
         reg_req <= 1'b0;
@@ -624,6 +650,7 @@ module saca_tile_tb;
         reg_current.rdata = reg_rdata;
         reg_current.done = 1;
         reg_current.ack_reg_cycle = reg_cycle;
+        reg_current.sample_last = cycle;
         reg_req <= 1'b0;
         reg_write <= rng_register.chance(50);
         reg_addr <= 8'(rng_register.next());
@@ -673,6 +700,12 @@ module saca_tile_tb;
                               && rst_n === 1'b1;
       reg_current.was_still = cycle - last_handshake_cycle > 64 && cycle - last_release_cycle > 64 && rst_n === 1'b1;
       reg_current.clean = rst_n === 1'b1 && cycle - last_release_cycle > 16 && reg_high_run >= 4 && !reg_early;
+      reg_current.ack_low = ack_low_edges;
+      reg_current.reg_settled = reg_high_run >= 16;
+      reg_current.request_time = -1.0;
+      reg_current.request_cycle = cycle;
+      reg_current.sample_first = cycle;
+      reg_current.sample_last = cycle;
       reg_ack_old = reg_early;
       if (reg_early)
         reg_early_count++;
@@ -725,6 +758,7 @@ module saca_tile_tb;
     ack_before = reg_ack === 1'b1;
     req_before = reg_req === 1'b1;
     rdata_before = reg_rdata;
+    ack_low_edges = reg_ack === 1'b0 ? ack_low_edges + 1 : 0;
 
     reg_request_step();
   endtask
@@ -737,6 +771,23 @@ module saca_tile_tb;
     return address == ADDR_CONTROL ? (value & 32'hF) : value;
   endfunction
 
+  // The read's sampling edge S, the third clk edge after the reg_clk edge R that first sees
+  // reg_req high, or -1 where S is open: a request raised less than three reg_clk cycles
+  // after reg_ack fell, an access near a reset, or R within EDGE_MARGIN of a clk edge.
+  function automatic longint sampling_edge(access_t access);
+    longint first;
+    if (!access.done || !access.clean || access.core_overlap || !access.reg_settled || access.ack_low < 3
+        || access.request_time < 0.0)
+      return -1;
+    first = access.request_cycle + 1;
+    if (first < 2 || cycle - first >= EDGE_HISTORY - 1)
+      return -1;
+    if (edge_time[first % EDGE_HISTORY] - access.request_time < EDGE_MARGIN
+        || access.request_time - edge_time[(first - 1) % EDGE_HISTORY] < EDGE_MARGIN)
+      return -1;
+    return first + 2;
+  endfunction
+
   // the bench's register model after an access, and the check of a read
   task automatic reg_account(access_t access);
     longint low;
@@ -744,6 +795,10 @@ module saca_tile_tb;
     int c;
     bit [31:0] value;
     bit [31:0] reset_value;
+    longint sample;
+    longint first;
+    longint last;
+    int idle;
 
     // an abandoned write may still land until a later access has been answered
     if (access.done && access.start_reg_cycle > abandon_reg_cycle) begin
@@ -821,12 +876,23 @@ module saca_tile_tb;
       ADDR_STATUS: begin
         if (value[7:4] !== 4'h0)
           fail($sformatf("STATUS %08x reports a lane error", value));
-        if (value[15:10] !== 6'h0 || value[31:24] !== 8'h0)
+        if (value[15:10] !== 6'h0 || value[31:25] !== 7'h0)
           fail($sformatf("STATUS %08x has reserved bits set", value));
         if (value[19:16] > 4'd8)
           fail($sformatf("STATUS %08x has more blocks waiting than four lanes hold", value));
-        if (access.quiet && value !== 32'h0)
+        if (access.quiet && value !== STATUS_IDLE)
           fail($sformatf("STATUS %08x with the tile idle", value));
+
+        // IDLE at S where the read defines it, else wherever the access may have sampled it
+        sample = sampling_edge(access);
+        first = sample >= 0 ? sample : access.sample_first;
+        last = sample >= 0 ? sample : access.sample_last;
+        idle = port_events.idle_over(first, last);
+        if (idle != 2 && value[24] !== idle[0])
+          fail($sformatf("STATUS %08x: IDLE read %b, expected %b at %s;%s", value, value[24], idle[0],
+                         sample >= 0 ? $sformatf("S = %0d", sample)
+                                     : $sformatf("every edge from %0d to %0d", first, last),
+                         port_events.describe(last)));
         // a lane leaves its last block before the block's out_last beat is taken
         if (access.still && (value[23:20] & ~value[3:0]) !== 4'h0)
           fail($sformatf("STATUS %08x: a lane holds a block but is not busy", value));
@@ -1525,7 +1591,7 @@ module saca_tile_tb;
     reg_expect(ADDR_ID, ID_VALUE);
     reg_expect(ADDR_CONFIG, CONFIG_VALUE);
     reg_expect(ADDR_CONTROL, CONTROL_RESET);
-    reg_expect(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, STATUS_IDLE);
     for (int a = ADDR_BLOCKS_IN; a <= ADDR_EMPTY; a++)
       reg_expect(8'(a), 32'h0);
     reg_expect(ADDR_SCRATCH, 32'h0);
@@ -1566,7 +1632,7 @@ module saca_tile_tb;
     reg_expect(ADDR_SYMBOLS_IN, 32'(total[COUNT_SYMBOLS_IN] - base_high[COUNT_SYMBOLS_IN]));
     reg_expect(ADDR_TRUNCATED, 32'(total[COUNT_TRUNCATED] - base_high[COUNT_TRUNCATED]));
     reg_expect(ADDR_EMPTY, 32'(total[COUNT_EMPTY] - base_high[COUNT_EMPTY]));
-    reg_expect(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, STATUS_IDLE);
     reg_write_value(ADDR_CLEAR, 32'h1);
     for (int a = ADDR_BLOCKS_IN; a <= ADDR_EMPTY; a++)
       reg_expect(8'(a), 32'h0);
@@ -1599,7 +1665,7 @@ module saca_tile_tb;
     wait_cycles(2000);
     if (blocks_accepted != count || parse_inside || (driving && drive_beat > 0))
       fail("a block was taken with every lane disabled");
-    reg_expect(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, STATUS_IDLE);
 
     note("lane 2 alone holds one finished and one loaded block, then refuses a third");
     ready_mode = 2;
@@ -1671,7 +1737,7 @@ module saca_tile_tb;
       fail($sformatf("STATUS %08x with egress stalled inside a block", value));
     ready_mode = 1;
     wait_idle();
-    reg_expect(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, STATUS_IDLE);
   endtask
 
   // 0 egress inside a block, 1 ingest inside a block, 2 a register access pending, 3 both
@@ -1823,6 +1889,318 @@ module saca_tile_tb;
     wait_idle();
   endtask
 
+  // edges from the first beat of the last probe's blocks to their last beat
+  int last_span;
+
+  // clk edges ahead of the last one, at the period measured over the last ones
+  function automatic real clk_edge_period();
+    longint span;
+    span = cycle > 257 ? 256 : 1;
+    return (edge_time[cycle % EDGE_HISTORY] - edge_time[(cycle - span) % EDGE_HISTORY]) / span;
+  endfunction
+
+  function automatic real clk_edge_ahead(longint number);
+    return edge_time[cycle % EDGE_HISTORY] + (number - cycle) * clk_edge_period();
+  endfunction
+
+  // with egress stopped, until the tile offers a beat and count blocks have been accepted
+  task automatic wait_offered(int count);
+    int limit;
+    limit = 20000;
+    do begin
+      @(posedge clk);
+      #0.01;
+      limit--;
+    end while ((out_valid !== 1'b1 || expect_queue.size() < count) && limit > 0 && !finished);
+    if (limit == 0)
+      fail("no egress beat offered in 20000 cycles");
+  endtask
+
+  task automatic take_beats(int count);
+    longint taken;
+    repeat (count) begin
+      wait_offered(1);
+      taken = beats_out;
+      ready_boost = 1;
+      while (beats_out == taken && !finished) begin
+        @(posedge clk);
+        #0.01;
+      end
+    end
+  endtask
+
+  // One STATUS read with its sampling edge S placed against the port events. The first beat
+  // of the blocks is accepted at S - beat_offset, or their last beat with anchor_last, which
+  // takes span edges after the first (beats back to back when span is -1). With leave set the
+  // out_last beat that waits on egress is taken at S - out_offset. Ingest must be free, and
+  // egress stopped when a beat leaves.
+  task automatic idle_probe(string label, Block blocks[$], bit anchor_last, int beat_offset, bit leave,
+                            int out_offset, int span = -1);
+    int beats;
+    int first_block;
+    int released;
+    int extra;
+    int number;
+    longint count;
+    longint whole;
+    longint sample;
+    longint first_edge;
+    longint last_edge;
+    longint out_edge;
+    real period;
+    real start;
+    real request_edge;
+    real edge_gap;
+    real push_time;
+    real leave_time;
+    access_t access;
+
+    beats = 0;
+    foreach (blocks[b])
+      beats += blocks[b].beats;
+    if (span < 0)
+      span = beats - 1;
+    count = blocks_accepted;
+    first_block = port_events.first_beat.size();
+    released = -1;
+    foreach (port_events.first_beat[b])
+      if (released < 0 && port_events.out_last[b] < 0 && !port_events.discarded[b])
+        released = b;
+    if (leave && (released < 0 || out_valid !== 1'b1 || ready_mode != 2)) begin
+      fail($sformatf("%s: no out_last beat waits to be released", label));
+      return;
+    end
+
+    // reg_ack low for two edges here, so for three or more when the request rises
+    do begin
+      @(posedge reg_clk);
+      #0.01;
+    end while (reg_state != 0 || reg_queue.size() != 0 || ack_low_edges < 2);
+    start = $realtime;
+    period = clk_edge_period();
+
+    // the first R whose S leaves time to set up the events and whose clk edges are clear of it
+    for (extra = 0; extra < 100; extra++) begin
+      request_edge = start - 0.01 + (extra + 2) * REG_PERIOD;
+      whole = cycle + longint'($floor((request_edge - edge_time[cycle % EDGE_HISTORY]) / period));
+      edge_gap = request_edge - clk_edge_ahead(whole);
+      sample = whole + 3;
+      push_time = clk_edge_ahead(sample - beat_offset - (anchor_last ? span : 0) - 1) - period / 2.0;
+      leave_time = clk_edge_ahead(sample - out_offset - 1) - period / 2.0;
+      if (edge_gap >= 2 * EDGE_MARGIN && period - edge_gap >= 2 * EDGE_MARGIN
+          && (blocks.size() == 0 || push_time > start) && (!leave || leave_time > start))
+        break;
+    end
+    if (extra == 100) begin
+      fail($sformatf("%s: no reg_clk edge to place the read at", label));
+      return;
+    end
+
+    fork
+      begin
+        #(start + extra * REG_PERIOD - $realtime);
+        reg_push(0, ADDR_STATUS, 0, number);
+        reg_wait(number, access);
+      end
+      if (blocks.size() != 0) begin
+        #(push_time - $realtime);
+        foreach (blocks[b])
+          send(blocks[b]);
+      end
+      if (leave) begin
+        #(leave_time - $realtime);
+        ready_boost = 1;
+      end
+    join
+    wait_accepted(count + blocks.size());
+
+    // the read and the events fell where they were placed
+    sample = sampling_edge(access);
+    if (sample < 0) begin
+      fail($sformatf("%s: the read's sampling edge is not defined, R at %.3f ns", label, access.request_time));
+      return;
+    end
+    first_edge = -1;
+    last_edge = -1;
+    out_edge = -1;
+    if (blocks.size() != 0) begin
+      first_edge = port_events.first_beat[first_block];
+      last_edge = port_events.last_beat[first_block + blocks.size() - 1];
+      last_span = int'(last_edge - first_edge);
+      if (sample - (anchor_last ? last_edge : first_edge) != beat_offset)
+        fail($sformatf("%s: beats accepted at %0d to %0d with S = %0d, not %0d edges after the %s beat", label,
+                       first_edge, last_edge, sample, beat_offset, anchor_last ? "last" : "first"));
+    end
+    if (leave) begin
+      out_edge = port_events.out_last[released];
+      if (out_edge < 0 || sample - out_edge != out_offset)
+        fail($sformatf("%s: out_last beat taken at %0d with S = %0d, not %0d edges after it", label, out_edge, sample,
+                       out_offset));
+    end
+    note($sformatf("%s: S %0d, beats %0d to %0d, out_last %0d, STATUS %08x, IDLE %0s expected", label, sample,
+                   first_edge, last_edge, out_edge, access.rdata, port_events.idle_at(sample) ? "high" : "low"));
+  endtask
+
+  function automatic Block short_block(int low, int high, string kind);
+    byte unsigned text[];
+    random_bytes(text, rng_scenario.range(low, high), 4, rng_scenario);
+    return make_block(text, 0, rng_scenario, kind);
+  endfunction
+
+  // STATUS bit 24 against the port events of one to eight blocks
+  task automatic run_idle();
+    Block blocks[$];
+    Block none[$];
+    byte unsigned text[];
+    longint count;
+    int span;
+
+    in_gap_percent = 0;
+    ready_mode = 0;
+    wait_idle();
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_STATUS, STATUS_IDLE);
+
+    note("a block of one beat: S from E0-1 to E0+8");
+    for (int offset = -1; offset <= 8; offset++) begin
+      blocks = '{short_block(1, 8, "one beat")};
+      idle_probe("one beat", blocks, 0, offset, 0, 0);
+      wait_idle();
+    end
+
+    note("an empty block: S from E0 to E0+8");
+    for (int offset = 0; offset <= 8; offset++) begin
+      text = new[0];
+      blocks = '{make_block(text, 0, rng_scenario, "empty")};
+      idle_probe("empty block", blocks, 0, offset, 0, 0);
+      wait_idle();
+    end
+
+    note("a block of one beat to each lane alone: S from E0+1 to E0+8, then around its out_last beat");
+    for (int lane = 1; lane < LANES; lane++) begin
+      reg_write_value(ADDR_CONTROL, 32'h1 << lane);
+      for (int offset = 1; offset <= 8; offset++) begin
+        blocks = '{short_block(1, 8, "one lane")};
+        idle_probe($sformatf("lane %0d alone", lane), blocks, 0, offset, 0, 0);
+        wait_idle();
+      end
+      for (int offset = 2; offset <= 3; offset++) begin
+        ready_mode = 2;
+        send(short_block(1, 2, "one lane"));
+        wait_offered(1);
+        idle_probe($sformatf("lane %0d alone, out_last", lane), none, 0, 0, 1, offset);
+        ready_mode = 0;
+        wait_idle();
+      end
+    end
+    reg_write_value(ADDR_CONTROL, CONTROL_RESET);
+
+    note("a block of five beats: S after its first beat and after its last");
+    for (int offset = -1; offset <= 8; offset++) begin
+      blocks = '{short_block(33, 40, "five beats")};
+      idle_probe("five beats, first", blocks, 0, offset, 0, 0);
+      wait_idle();
+    end
+    span = last_span;
+    for (int offset = 0; offset <= 8; offset++) begin
+      blocks = '{short_block(33, 40, "five beats")};
+      idle_probe("five beats, last", blocks, 1, offset, 0, 0, span);
+      wait_idle();
+    end
+
+    note("four blocks of one beat back to back: S after the first and after the last");
+    for (int anchor = 0; anchor < 2; anchor++)
+      for (int offset = 1; offset <= 8; offset++) begin
+        blocks.delete();
+        repeat (4)
+          blocks.push_back(short_block(1, 8, "back to back"));
+        idle_probe(anchor ? "back to back, last" : "back to back, first", blocks, anchor[0], offset, 0, 0);
+        wait_idle();
+      end
+
+    note("the out_last beat of the last block in flight: S from L-2 to L+5");
+    for (int offset = -2; offset <= 5; offset++) begin
+      ready_mode = 2;
+      send(short_block(1, 2, "out_last"));
+      wait_offered(1);
+      idle_probe("out_last", none, 0, 0, 1, offset);
+      ready_mode = 0;
+      wait_idle();
+    end
+
+    note("the out_last beat after four other beats of its block: S at L+2 and L+3");
+    for (int offset = 2; offset <= 3; offset++) begin
+      ready_mode = 2;
+      send(short_block(9, 10, "five egress beats"));
+      take_beats(4);
+      wait_offered(1);
+      idle_probe("out_last of five", none, 0, 0, 1, offset);
+      ready_mode = 0;
+      wait_idle();
+    end
+
+    note("two blocks held: S after the first one's out_last beat, then after the second's");
+    for (int offset = 2; offset <= 5; offset++) begin
+      ready_mode = 2;
+      send(short_block(1, 2, "first of two"));
+      send(short_block(1, 2, "second of two"));
+      wait_offered(2);
+      idle_probe("first of two", none, 0, 0, 1, offset);
+      wait_offered(1);
+      idle_probe("second of two", none, 0, 0, 1, 7 - offset);
+      ready_mode = 0;
+      wait_idle();
+    end
+
+    note("a block of one beat accepted around the out_last beat of another");
+    for (int offset = 0; offset <= 3; offset++)
+      for (int out_offset = 2; out_offset <= 4; out_offset++) begin
+        ready_mode = 2;
+        send(short_block(1, 2, "leaving"));
+        wait_offered(1);
+        blocks = '{short_block(1, 8, "arriving")};
+        idle_probe("arriving and leaving", blocks, 0, offset, 1, out_offset);
+        ready_mode = 0;
+        wait_idle();
+      end
+
+    note("every lane busy: eight blocks held, then the last one leaves");
+    for (int offset = 2; offset <= 3; offset++) begin
+      ready_mode = 2;
+      count = blocks_accepted;
+      for (int b = 0; b < 8; b++)
+        send(short_block(1, 2, "eight held"));
+      wait_accepted(count + 8);
+      wait_offered(8);
+      idle_probe("eight held", none, 0, 0, 0, 0);
+      take_beats(7);
+      wait_offered(1);
+      idle_probe("last of eight", none, 0, 0, 1, offset);
+      ready_mode = 0;
+      wait_idle();
+    end
+
+    note("a core reset discards the block in flight");
+    ready_mode = 2;
+    count = blocks_accepted;
+    send(short_block(1, 8, "discarded"));
+    wait_accepted(count + 1);
+
+    // A block held in the send queue keeps the reset from queueing one of its own, so that
+    // no block is in flight when STATUS is read after the release.
+    in_hold = 1;
+    send(short_block(1, 8, "after reset"));
+    pulse_rst_n(4);
+    wait_cycles(24);
+    idle_probe("after a core reset", none, 0, 0, 0, 0);
+    in_hold = 0;
+    ready_mode = 0;
+    wait_idle();
+
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_STATUS, STATUS_IDLE);
+  endtask
+
   // Each run is a process of its own, which keeps the simulator's generated code small.
   bit run_started;
   bit run_done;
@@ -1881,6 +2259,13 @@ module saca_tile_tb;
   initial begin
     wait_start("registers");
     run_registers();
+    run_idle();
+    run_done = 1;
+  end
+
+  initial begin
+    wait_start("idle");
+    run_idle();
     run_done = 1;
   end
 
@@ -1940,6 +2325,7 @@ module saca_tile_tb;
     rng_ingest = new(64'(seed) * 4 + 1);
     rng_egress = new(64'(seed) * 4 + 2);
     rng_register = new(64'(seed) * 4 + 3);
+    port_events = new();
     reg_offset = 3.137 + 0.713 * (seed % 7);
     cycle_limit = 600000;
 
@@ -1989,6 +2375,7 @@ module saca_tile_tb;
     reg_reset_seen = 0;
     ack_before = 0;
     req_before = 0;
+    ack_low_edges = 0;
     rdata_before = 0;
     reg_checks_on = 0;
     reg_latency_max = 0;

@@ -300,6 +300,106 @@ package saca_tile_tb_pkg;
     return "";
   endfunction
 
+  // Blocks in flight from the port events alone, by clk edge number, and the value of
+  // STATUS bit 24 that a read sampled at edge S gives. A block counts at S when one of its
+  // beats came before S, no core reset came between that beat and S, and its out_last beat
+  // was taken at S-2 or later, or not yet.
+  class PortEvents;
+    longint first_beat[$];
+    longint last_beat[$];
+    longint out_last[$];
+    bit discarded[$];
+    longint resets[$];
+    bit receiving;
+
+    function new();
+      receiving = 0;
+    endfunction
+
+    function void beat(longint edge_number, bit last);
+      if (!receiving) begin
+        first_beat.push_back(edge_number);
+        last_beat.push_back(-1);
+        out_last.push_back(-1);
+        discarded.push_back(0);
+        receiving = 1;
+      end
+      if (last) begin
+        last_beat[last_beat.size() - 1] = edge_number;
+        receiving = 0;
+      end
+    endfunction
+
+    // blocks leave in arrival order
+    function void block_out(longint edge_number);
+      foreach (first_beat[b])
+        if (out_last[b] < 0 && !discarded[b]) begin
+          out_last[b] = edge_number;
+          return;
+        end
+    endfunction
+
+    // the edge at which the synchronized core reset is asserted, after that edge's transfers
+    function void core_reset(longint edge_number);
+      foreach (first_beat[b])
+        if (out_last[b] < 0)
+          discarded[b] = 1;
+      resets.push_back(edge_number);
+      receiving = 0;
+    endfunction
+
+    function bit counts_at(int b, longint sample);
+      if (first_beat[b] >= sample)
+        return 0;
+      foreach (resets[r])
+        if (resets[r] >= first_beat[b] && resets[r] < sample)
+          return 0;
+      return out_last[b] < 0 || out_last[b] >= sample - 2;
+    endfunction
+
+    function bit idle_at(longint sample);
+      foreach (first_beat[b])
+        if (counts_at(b, sample))
+          return 0;
+      return 1;
+    endfunction
+
+    // 0 when IDLE reads low at every edge from first to last, 1 when high at every one, 2 otherwise
+    function int idle_over(longint first, longint last);
+      bit low;
+      bit high;
+      low = 0;
+      high = 0;
+      for (longint sample = first; sample <= last; sample++)
+        if (idle_at(sample))
+          high = 1;
+        else
+          low = 1;
+      return low && !high ? 0 : high && !low ? 1 : 2;
+    endfunction
+
+    // the blocks that count at S, or else the last one whose out_last beat was taken
+    function string describe(longint sample);
+      string text;
+      int latest;
+      text = "";
+      latest = -1;
+      foreach (first_beat[b]) begin
+        if (counts_at(b, sample))
+          text = {text, $sformatf(" block %0d: beats at %0d to %0d, out_last at %0d;", b, first_beat[b], last_beat[b],
+                                  out_last[b])};
+        else if (out_last[b] >= 0 && out_last[b] < sample)
+          latest = b;
+      end
+      if (text == "" && latest >= 0)
+        text = $sformatf(" none in flight, the last out_last at %0d (block %0d, beats at %0d to %0d);", out_last[latest],
+                         latest, first_beat[latest], last_beat[latest]);
+      if (resets.size() != 0)
+        text = {text, $sformatf(" last core reset at %0d", resets[resets.size() - 1])};
+      return text;
+    endfunction
+  endclass
+
   // text generators
 
   function automatic byte unsigned base_of(int code);
