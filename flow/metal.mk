@@ -15,8 +15,9 @@ START_FILES := final.v final.def final.gds final.odb final.spef
 .PHONY: start
 start: $(START_DIR)/done
 
-# the rebuild runs in a clean environment, at the thread count that the
-# record's run used, since the router's results depend on it
+# the rebuild runs without this make's variables, which make passes on in
+# the environment too, at the thread count that the record's run used,
+# since the router's results depend on it
 $(START_DIR)/done: $(START_RECORD) scripts/start_sums.py
 	@mkdir -p $(START_DIR)
 	@echo "start: release 1.3, commit $(START_COMMIT), $(START_THREADS) threads"
@@ -26,8 +27,8 @@ $(START_DIR)/done: $(START_RECORD) scripts/start_sums.py
 	  || { echo "START FAIL: no checksums of release 1.3 in $(START_RECORD)"; exit 1; }
 	@rm -rf $(START_TREE) && mkdir -p $(START_TREE)
 	@git archive $(START_COMMIT) | tar -x -C $(START_TREE)
-	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u GRADE -u CLK_PERIOD_PS make -C $(START_TREE) --no-print-directory \
-	  $(if $(GRADE),GRADE=$(GRADE)) THREADS=$(START_THREADS) $(foreach l,$(START_LEVELS),route-$(l)) > $(START_DIR)/build.log 2>&1 \
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u GRADE -u CLK_PERIOD_PS -u BUILD make -C $(START_TREE) --no-print-directory \
+	  BUILD=build $(if $(GRADE),GRADE=$(GRADE)) THREADS=$(START_THREADS) $(foreach l,$(START_LEVELS),route-$(l)) > $(START_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(START_DIR)/build.log; echo "START FAIL: release 1.3 did not build"; exit 1; }
 	@cd $(START_TREE) && sha256sum --check --strict ../release.sha256 > ../check.txt 2>&1 \
 	  || { cat ../check.txt; echo "START FAIL: the rebuilt release 1.3 differs from $(START_RECORD)"; exit 1; }
