@@ -361,10 +361,11 @@ or run that covers it:
        from the released ones, and sign-off would still pass.
      - medium
      - Release 1.3's record gives the SHA-256 of every level's final netlist, DEF and GDS in both
-       grades. The start of the metal-only change is rebuilt from release 1.3's commit in a work
-       tree of its own and stops on a missing commit or a differing checksum; that target belongs
-       to release 1.4 and is not built yet.
-     - The checksums in run R24, release 1.3's record; the start's check is release 1.4's.
+       grades. The start of the metal-only change is rebuilt from release 1.3's commit in a tree
+       of its own (``make start``) and stops on a missing commit or a differing checksum.
+     - The checksums in run R26, release 1.3's record, which replaced R24's; ``make start``
+       matched all nine files of each grade and was seen failing on an altered checksum and on a
+       history without the commit (run R27); release 1.4's run R28.
    * - SP2
      - ``IDLE`` taken from ``ingest_block``, ``waiting`` and ``lane_busy`` reads high in the first
        cycles after a one-beat block is accepted, since ``ingest_block`` never rises for it.
@@ -372,8 +373,10 @@ or run that covers it:
      - ``IDLE`` is specified from the port events, and its term takes the dispatch's ``in_block``,
        ``taken`` and ``block_taken`` registers with ``waiting``, the relayed ``egress_block`` and
        the relayed ``lane_busy``: twelve registers.
-     - The paper mapping checks its 25 gates against that function (run R24); the directed bench
-       read of ``STATUS`` after a one-beat block is release 1.4's.
+     - The tile bench's ``IDLE`` check on every ``STATUS`` read, against a reference of the port
+       events, with the sampling edge swept after one-beat, empty and five-beat blocks, back to
+       back, with every lane busy and about the last ``out_last`` beat (runs R27 and R28); the
+       patch's own function check on the layout's nets (run R27).
    * - SP3
      - Too few spares beside the register core for a NOR of twelve signals and its insertion into
        two read bits, and a multiplexer cell that the library lacks.
@@ -381,8 +384,9 @@ or run that covers it:
      - Three clusters within 15 um of the read multiplexer (``regmux0`` to ``regmux2``), three
        NAND2, three NOR2, a NAND3 and a NOR3 a cluster, and an AND-OR of two pairs with an inverter
        in place of the multiplexer; the change mapped on paper before release.
-     - The spare report's read-multiplexer line and the mapping of 25 gates onto the three clusters
-       in run R24.
+     - The spare report's read-multiplexer line and the paper mapping of 25 gates onto the three
+       clusters in run R26, which replaced R24's; release 1.4 took 13 spares, from the read
+       multiplexer's own decodes, in run R27.
    * - SP4
      - A ``clk`` spare flip-flop where only ``reg_clk`` logic lives pulls a ``clk`` branch north of
        the lanes for the second revision to move.
@@ -391,14 +395,14 @@ or run that covers it:
        clusters in the side channels north of the spine have none but the register front end's;
        the flip-flop is ``SDFHx1`` in the flip-flops' flavour (RVT).
      - The spare report's flip-flop clocks and the clocks item of every tile sign-off run in run
-       R24.
+       R26.
    * - SP5
      - Editing the locked bench for the new value while the start is rebuilt from the current tree
        would fail the frozen design.
      - raised
      - The start comes from release 1.3's commit in its own work tree; RTL, specification and bench
        change together in release 1.4, with the lock taken off for that job.
-     - Release 1.4's bench and sign-off runs (not run).
+     - Release 1.4's bench and sign-off runs (runs R27 and R28).
    * - B1
      - The plan for the tile's survivors assumed that an RTL assertion catches a mutant; the
        command reads the RTL without its assertions when it draws and simulates mutants.

@@ -58,7 +58,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5b92024. From there on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit names that reason. Four changes have been made since:
+review or a failing test, and its commit names that reason. Five changes have been made since:
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +83,10 @@ review or a failing test, and its commit names that reason. Four changes have be
        lane's induce unit without a command, and the prefix unit's count registers held in the
        scan, tails, naming, sending, LMS-parts and LMS-move phases (every netlist unchanged)
      - the tile's mutants item in runs R16 and R20 (24 of 30 caught, the bar is 26)
+   * - b7155d9
+     - ``STATUS`` bit 24 ``IDLE`` and ``ID`` 0x5ACA0101, made in release 1.4 as a metal-only
+       change of release 1.3 (chapter Spare cells)
+     - the late register-port change that the spares were placed for (design review SP2)
 
 Speed grades
 ------------

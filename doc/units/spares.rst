@@ -92,15 +92,84 @@ The scan check (``make check-scan-shift``) names the spare flip-flops as not sca
 any other flip-flop is on no chain or a spare is on one. The targets check gives the cell count
 and the SLVT share with and without the spares.
 
-Metal-only change (release 1.4, planned)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Metal-only change (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/spare_mapping.py`` maps the planned register-port change (``STATUS`` bit 24 ``IDLE``,
-``ID`` 0x5ACA0101) on paper onto the named spares of a base tile's final DEF. The change is an OR
-into the next-state nets of ``answer_data[0]`` and ``answer_data[24]``; the patch is 25 gates of
-the spare kinds, built only from flip-flop outputs (``QN``) and the two next-state nets, and the
-script checks it against the change on every address and every value of the access inputs, with
-random values of the others, before it gives each gate the free spare of its kind nearest the read
-multiplexer and lists each new connection's length. It writes no layout. With
-``--synth-old`` and ``--synth-new`` it counts the two next-state cones in the released synthesis
-and in a synthesis of the changed RTL.
+Release 1.4 adds ``STATUS`` bit 24 ``IDLE`` and reads ``ID`` as 0x5ACA0101 (interface
+specification, "Register port") as a change of release 1.3's metal layers only, in both grades.
+The RTL, the specification and the tile's testbench carry the change. The partitions and the base
+layers of the tile stay as released, and the second revision is derived again from the patched
+base by its own ECO.
+
+Both bits change only the value that the register core loads into ``answer_data``, so the patch is
+an OR into two next-state nets::
+
+    answer_data[0]  next = old next | (access & address == ID)
+    answer_data[24] next = old next | (access & address == STATUS & IDLE)
+
+Both old values are zero at those addresses, which the mapping checks. ``IDLE`` is the NOR of the
+twelve registers of the RTL's term, each taken from its flip-flop's ``QN`` or a buffered copy of
+it. The access enable and the two decodes are nets that the read multiplexer already has, next to
+the spares, which saves the new decoders and the 250 um wires from the front end's address
+registers that the paper mapping of release 1.3 needed.
+
+.. list-table:: Patch gates
+   :header-rows: 1
+
+   * - gates
+     - kind
+     - output
+   * - six
+     - NAND2 of two ``QN`` of the idle terms
+     - a pair has a block
+   * - two
+     - NOR3 of three pairs
+     - six terms idle
+   * - one
+     - NAND2 of the two groups
+     - busy
+   * - one
+     - NOR3 of not access, not STATUS and busy
+     - the STATUS read finds the tile idle
+   * - one
+     - NOR2 of not access and not ID
+     - the ID read
+   * - two
+     - AO22 with one input of each pair tied high, as OR2
+     - the new next state of ``answer_data[24]`` and ``answer_data[0]``
+
+The flow (``flow/metal.mk``) runs in four steps:
+
+#. ``make start`` rebuilds release 1.3 from its commit (``git archive`` into
+   ``build/start/tree``) at the thread count of its release run (8 for 900 MHz, 4 for 1 GHz), since
+   the router's results depend on it, and compares each level's ``final.v``, ``final.def`` and
+   ``final.gds`` with the SHA-256 in release 1.3's run record (R26) through
+   ``scripts/start_sums.py``. It stops with ``START FAIL`` when the commit is not in the
+   repository's history, when the build fails or when a checksum differs. The partitions' folders
+   are then copied into the build folder, and the explicit rules of ``flow/metal.mk`` keep them
+   from being built again.
+#. ``scripts/metal_patch.py`` reads the start's final DEF and the slow-corner Liberty, simulates
+   the cells ahead of the answer register with their Liberty functions on 4,096 random vectors
+   (the address mostly at ``ID`` or ``STATUS``, the access mostly made) and finds the nets equal
+   to not-access, not-ID and not-STATUS. It gives each gate the free spare of its kind that needs
+   the least new wire to its placed inputs and, for the two last gates, to the answer register's
+   flip-flop, with the ``regmux`` clusters preferred by 20 um. It simulates the gate list on the
+   layout's own nets against the change and writes the mapping and its table
+   (``build/saca_tile/patch/``).
+#. ``flow/metal_patch.tcl`` reads the start's database, connects the spares' inputs to the named
+   nets (away from their ties), creates the patch's nets, moves the two ``D`` pins, removes the
+   wires of every touched net, including the tie nets, and routes them again with the global
+   router's incremental mode and the detailed router. It fails when a cell was added, removed,
+   moved or resized, on any antenna violation (a diode would be a base-layer cell) and on any
+   slew, capacitance or fanout violation, and it lists the touched nets with their routed length
+   (``reports/patch_nets.tsv``). A connection that broke a limit or the register crossings'
+   one-period maximum delay would get a spare buffer on its way, but none does in either grade.
+#. Sign-off of the patched base (``signoff/saca_tile.toml``) adds a frozen table: the base layers,
+   pins and outline against the start's final DEF. Its equivalence check takes the changed RTL's
+   synthesized netlist as reference, and its RTL check the changed RTL. The second revision is
+   derived from the patched base as before, and its frozen check holds its netlist to the patched
+   base's.
+
+The spare report names each spare that the patch took (its output drives logic or an input takes
+a signal from outside its cluster) and holds only the others to the tie rules. The distance rule
+is judged as before, since the clusters keep their free spares.

@@ -273,10 +273,22 @@ it.
        the core reset
    * - ``STATUS`` bits 23:20
      - ``status_busy`` of each lane, registered (lanes 2 and 3 through the dispatch channel stage)
+   * - ``STATUS`` bit 24
+     - ``IDLE``, the NOR of registers that exist for the other fields: the dispatch's
+       ``in_block`` (bit 8), ``taken`` and ``block_taken`` (the count events of the beat just
+       accepted and of the last beat), ``waiting`` (bits 19:16), and the relayed egress and lane
+       state (bits 9 and 3:0); release 1.4 on
    * - ``BLOCKS_IN``, ``SYMBOLS_IN``, ``TRUNCATED``, ``EMPTY``
      - ingest events, one cycle after the port plus one for the event register
    * - ``BLOCKS_OUT``
      - ``out_last`` taken, through the west merge
+
+``IDLE`` needs every one of its terms. A block of one beat never raises ``in_block``, so
+``taken`` covers the edge after its acceptance and ``block_taken`` the next one, and ``waiting``
+counts it from the edge after that. The order queue's busy bits and the egress state alone rise
+three edges after the first beat. ``waiting`` counts a block out two edges after its ``out_last``
+beat, through the egress's event register and the drain channel's relay, and ``IDLE`` reads high
+from the third edge (interface specification, "Register port").
 
 Bits 3:0 come from the order queue, which gives the busy time at the tile's ports exactly, including
 the beats that wait in the top's buffers. Bits 23:20 give the time inside each lane instead, from its
