@@ -60,6 +60,9 @@ $(BUILD)/saca_tile/final.odb: $(BUILD)/%/final.odb: $(PATCH_DIR)/mapping.txt flo
 	  $(call run_layout,flow/metal_patch.tcl,$(BUILD)/$*/logs/patch) \
 	  || { grep -E "FAIL|ERROR" $(BUILD)/$*/logs/patch.log | tail -n 5; exit 1; }
 	@grep -E "^patch: (setup|[0-9]+ nets)" $(BUILD)/$*/logs/patch.log | cut -c 1-200
+	@python3 scripts/metal_patch.py rerouted --start $(START_DIR)/saca_tile/final.def --def $(BUILD)/$*/final.def \
+	  --nets $(BUILD)/$*/reports/patch_nets.tsv > $(BUILD)/$*/reports/patch_rerouted.txt
+	@head -n 1 $(BUILD)/$*/reports/patch_rerouted.txt
 
 $(foreach f,final.def final.v final.spef,$(BUILD)/saca_tile/$(f)): $(BUILD)/saca_tile/final.odb
 	@test -f $@

@@ -15,7 +15,9 @@ access enable and the two address decodes are taken from nets that the read
 multiplexer already has; they are found by simulating the cells of the
 answer register's fan-in with their Liberty functions.
 
-With 'picture' first, it draws a patched tile with the used spares and
+With 'rerouted' first, it lists the nets whose connections or wires the
+patch changed, those it touched and the neighbours that the router routed
+again. With 'picture' first, it draws a patched tile with the used spares and
 the routed nets of the patch marked. Otherwise it writes the mapping (one
 line a gate, read by the patch stage) and a table
 of it (reStructuredText), and fails when a net or a spare is missing or when
@@ -358,7 +360,39 @@ def picture(args):
     return 0
 
 
+def routed_nets(def_path):
+    """Each net's DEF statement, connections and wires, by name."""
+    text = open(def_path).read()
+    start = text.index("\nNETS ")
+    body = text[start:text.index("\nEND NETS", start)]
+    return {chunk.split()[0]: chunk for chunk in re.split(r"\n    - ", body)[1:]}
+
+
+def rerouted(args):
+    """Nets whose connections or wires differ between the start and the patched tile."""
+    before = routed_nets(args.start)
+    after = routed_nets(args.def_file)
+    touched = [line.split("\t")[0] for line in open(args.nets).read().splitlines()[1:]]
+    changed = sorted(n for n in after if before.get(n) != after[n])
+    gone = sorted(n for n in before if n not in after)
+    others = [n for n in changed if n not in touched]
+    print("nets changed: %d of %d (%d touched by the patch, %d more routed again by the router, %d removed)"
+          % (len(changed), len(after), len(changed) - len(others), len(others), len(gone)))
+    for name in changed:
+        print("%s\t%s" % (name, "touched" if name in touched else "neighbour"))
+    for name in gone:
+        print("%s\tremoved" % name)
+    return 0
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "rerouted":
+        parser = argparse.ArgumentParser(description=rerouted.__doc__)
+        parser.add_argument("command")
+        parser.add_argument("--start", required=True, help="the start's final DEF")
+        parser.add_argument("--def", dest="def_file", required=True, help="the patched tile's final DEF")
+        parser.add_argument("--nets", required=True, help="the patch stage's table of the nets it routed")
+        return rerouted(parser.parse_args())
     if len(sys.argv) > 1 and sys.argv[1] == "picture":
         parser = argparse.ArgumentParser(description=picture.__doc__)
         parser.add_argument("command")
