@@ -695,6 +695,29 @@ standard cells without taps.
      - 76,478
      - 6,733
 
+   * - R27
+     - 112daa9, working tree
+     - ``saca_tile``
+     - metal-only patch of R26's layout
+     - 127.1
+     - 0
+     - 20.8
+     -
+     - 0
+     -
+     -
+   * - R27
+     - 112daa9, working tree
+     - ``saca_tile_1ghz``
+     - metal-only patch of R26's layout
+     - 42.6
+     - 0
+     - 20.8
+     -
+     - 0
+     -
+     -
+
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
 
@@ -748,3 +771,5 @@ Records
 - ``R26.rst``: release 1.3 again, from commit ed91624 without full adders, both grades from a clean
   checkout, each target uninterrupted, with the checksums, the figures against R24 and the paper
   mapping of the register-port change.
+- ``R27.rst``: release 1.4's register-port change in RTL, specification and bench, the start
+  rebuilt from release 1.3 and its check seen failing, and the metal-only patch of both grades.
