@@ -14,7 +14,7 @@ module four_state_tile_tb;
   localparam logic [7:0] CONTROL_ADDRESS = 8'h02;
   localparam logic [7:0] SCRATCH_ADDRESS = 8'h09;
   localparam logic [7:0] LAST_ADDRESS = 8'h0A;
-  localparam logic [31:0] ID_VALUE = 32'h5ACA_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5ACA_0101;
   localparam logic [31:0] SCRATCH_VALUE = 32'h0123_4567;
   localparam logic [31:0] CONTROL_VALUE = 32'h0000_0007;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_000F;
