@@ -352,7 +352,7 @@ def picture(args):
     out.append("rectangle 0,0 %d,%d" % (args.width, band - 1))
     out.append("stroke none fill black font DejaVu-Sans font-size 13")
     out.append("text 8,18 '%s, x %.0f to %.0f um, y %.0f to %.0f um: %d spares used (green), new nets (red), "
-               "nets routed again (orange), logic cells (blue), partitions (grey)'"
+               "nets routed again (orange)'"
                % (args.title, x0, x1, y0, y1, len(used)))
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
