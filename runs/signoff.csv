@@ -72,10 +72,10 @@ saca_tile,hold_slack_ns,0.020654
 saca_tile,max_delays_ns,1.111
 saca_tile,period_ns,1.111
 saca_tile,power_mw,169.84
-saca_tile,setup_slack_ns,0.121849
-saca_tile,synth_cells,3906
+saca_tile,setup_slack_ns,0.121823
+saca_tile,synth_cells,3900
 saca_tile,timed_endpoints,6291
-saca_tile,wire_length_um,130307
+saca_tile,wire_length_um,130721
 saca_tile_1ghz,bench_homopolymer_cycles,6951
 saca_tile_1ghz,bench_repetitive_symbols_per_kilocycle,451
 saca_tile_1ghz,bench_repetitive_window_cycles,43064
@@ -87,14 +87,14 @@ saca_tile_1ghz,core_area_um2,91136.1
 saca_tile_1ghz,die_area_um2,95320.8
 saca_tile_1ghz,excepted_endpoints,1060
 saca_tile_1ghz,exceptions,13
-saca_tile_1ghz,hold_slack_ns,0.020613
+saca_tile_1ghz,hold_slack_ns,0.020622
 saca_tile_1ghz,max_delays_ns,1
 saca_tile_1ghz,period_ns,1
 saca_tile_1ghz,power_mw,188.555
-saca_tile_1ghz,setup_slack_ns,0.032772
-saca_tile_1ghz,synth_cells,3848
+saca_tile_1ghz,setup_slack_ns,0.033088
+saca_tile_1ghz,synth_cells,3862
 saca_tile_1ghz,timed_endpoints,6291
-saca_tile_1ghz,wire_length_um,126811
+saca_tile_1ghz,wire_length_um,127182
 saca_tile_ceded,bench_homopolymer_cycles,6951
 saca_tile_ceded,bench_repetitive_symbols_per_kilocycle,451
 saca_tile_ceded,bench_repetitive_window_cycles,43064
@@ -106,14 +106,14 @@ saca_tile_ceded,core_area_um2,88570.2
 saca_tile_ceded,die_area_um2,88648.2
 saca_tile_ceded,excepted_endpoints,1060
 saca_tile_ceded,exceptions,13
-saca_tile_ceded,hold_slack_ns,0.01705
+saca_tile_ceded,hold_slack_ns,0.017186
 saca_tile_ceded,max_delays_ns,1.111
 saca_tile_ceded,period_ns,1.111
-saca_tile_ceded,power_mw,169.846
-saca_tile_ceded,setup_slack_ns,0.131087
-saca_tile_ceded,synth_cells,3906
+saca_tile_ceded,power_mw,169.845
+saca_tile_ceded,setup_slack_ns,0.130859
+saca_tile_ceded,synth_cells,3900
 saca_tile_ceded,timed_endpoints,6291
-saca_tile_ceded,wire_length_um,144332
+saca_tile_ceded,wire_length_um,144926
 saca_tile_ceded_1ghz,bench_homopolymer_cycles,6951
 saca_tile_ceded_1ghz,bench_repetitive_symbols_per_kilocycle,451
 saca_tile_ceded_1ghz,bench_repetitive_window_cycles,43064
@@ -125,11 +125,11 @@ saca_tile_ceded_1ghz,core_area_um2,88570.2
 saca_tile_ceded_1ghz,die_area_um2,88648.2
 saca_tile_ceded_1ghz,excepted_endpoints,1060
 saca_tile_ceded_1ghz,exceptions,13
-saca_tile_ceded_1ghz,hold_slack_ns,0.019699
+saca_tile_ceded_1ghz,hold_slack_ns,0.020152
 saca_tile_ceded_1ghz,max_delays_ns,1
 saca_tile_ceded_1ghz,period_ns,1
 saca_tile_ceded_1ghz,power_mw,188.555
-saca_tile_ceded_1ghz,setup_slack_ns,0.036002
-saca_tile_ceded_1ghz,synth_cells,3848
+saca_tile_ceded_1ghz,setup_slack_ns,0.036538
+saca_tile_ceded_1ghz,synth_cells,3862
 saca_tile_ceded_1ghz,timed_endpoints,6291
-saca_tile_ceded_1ghz,wire_length_um,138283
+saca_tile_ceded_1ghz,wire_length_um,138525

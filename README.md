@@ -14,6 +14,32 @@ The specification is `doc/plan.rst` with `doc/interface.rst`, the integration no
 `doc/integration.rst`, the design review is `doc/design_review.rst`, and every layout and sign-off
 run is recorded in `runs/`.
 
+## Release 1.4
+
+Release 1.4 is a metal-only revision of release 1.3. `STATUS` bit 24 (`IDLE`) tells software that
+no block is in flight, and `ID` reads 0x5ACA0101, whose low byte counts the metal revisions of one
+base (`doc/interface.rst`, "Register port"). The RTL, the specification and the tile's testbench
+carry the change. The partitions and the tile's base layers are release 1.3's: `make start`
+rebuilds release 1.3 from commit ed91624 in a tree of its own and stops unless every level's final
+netlist, DEF and GDS matches run R26's SHA-256. The change is made on 13 named spares of each
+grade's base tile, beside the read multiplexer, whose own access and address decodes it takes, and
+only the touched nets are routed again (`scripts/metal_patch.py`, `flow/metal_patch.tcl`; the
+specification's chapter Spare cells). Its run is R28 (`runs/R28.rst`), one uninterrupted
+`make signoff` and one uninterrupted `make signoff-1ghz` from one clean checkout of commit 1d2fac1;
+the work behind it is run R27.
+
+In R28 sign-off's frozen check of each patched base (base layers, pins and outline against the
+rebuilt release 1.3) passes with 0 cells added, removed, moved or resized and 40 (900 MHz) or 43
+(1 GHz) nets routed again, the equivalence check with the changed RTL's synthesized netlist and the
+register comparison with the changed RTL pass, both partitions of both grades are SIGNOFF PASS,
+the four tile revisions are open on the listed mutants and ir items only, and the pin comparison,
+the views readback and the spare reports pass. Both targets also failed the project's four-state
+check of the tile, whose own bench still expected release 1.3's `ID`. Commit bd81517 corrects that
+expectation, and the check passes on R28's layouts of both grades, but the release run has not yet
+been repeated from a commit with the correction, so release 1.4 is not yet released.
+
+![patch of the 900 MHz base tile](doc/images/saca_tile_patch.png)
+
 ## Release 1.3
 
 Release 1.3 is commit ed91624. It puts spare cells into the base layers of every level in both
@@ -60,7 +86,8 @@ and the project's own checks.
 ## Status
 
 The design is not signed off. The figures below come from release 1.3, commit ed91624, run R26,
-unless a row names another run. `saca_lane` and `saca_recursion` have SIGNOFF PASS in both grades.
+unless a row names another run; release 1.4's run R28 gave the same verdicts at every level, with
+the figures that its rows name. `saca_lane` and `saca_recursion` have SIGNOFF PASS in both grades.
 All four revisions of `saca_tile` (base and second revision, 900 MHz and 1 GHz) are SIGNOFF OPEN on
 two listed items, which stand in `tb/pending` (the project's one pending list) with their figures:
 
@@ -88,8 +115,8 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 
 | target | specification | base revision | second revision | 1 GHz base | 1 GHz second revision | run, commit |
 | --- | --- | --- | --- | --- | --- | --- |
-| clock, slow corner | 900 MHz | setup slack lane +39.6 ps, recursion +49.8 ps, tile +121.8 ps | tile +131.1 ps, partitions as base | 1 GHz: setup slack lane +33.3 ps, recursion +47.9 ps, tile +32.8 ps | tile +36.0 ps | R26, ed91624 |
-| hold, fast corner | no negative slack | lane +5.9 ps, recursion +10.6 ps, tile +20.7 ps | tile +17.1 ps | lane +12.9 ps, recursion +10.6 ps, tile +20.6 ps | tile +19.7 ps | R26, ed91624 |
+| clock, slow corner | 900 MHz | setup slack lane +39.6 ps, recursion +49.8 ps, tile +121.8 ps | tile +130.9 ps, partitions as base | 1 GHz: setup slack lane +33.3 ps, recursion +47.9 ps, tile +33.1 ps | tile +36.5 ps | R28, 1d2fac1 (release 1.4's patched tiles; R26 within 0.6 ps) |
+| hold, fast corner | no negative slack | lane +5.9 ps, recursion +10.6 ps, tile +20.7 ps | tile +17.2 ps | lane +12.9 ps, recursion +10.6 ps, tile +20.6 ps | tile +20.2 ps | R28, 1d2fac1 |
 | tile throughput | at least 400 symbols a kilocycle | 544 on the sustained workload, 451 on repetitive genomic text (240 with one engine) | same RTL | same RTL, in cycles | same RTL | tile bench in R16; `+test=repetitive` from ce72825 |
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | same RTL | same RTL | lane bench in R16 |
 | engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | same RTL | same RTL | recursion bench in R16; tile bench at ce72825 |
@@ -102,7 +129,7 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 | pins | west, east and south kept; north in order and pitch | base | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | as 900 MHz | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | `make compare-pins` in R24 |
 | static IR drop | 2.5% a rail, shared: 1.5% partition, 1.0% top | IR share check passes (figures of its parts in R24: lane 0.23%, recursion 0.57%, top's own cells 0.74%); sign-off's analysis 2.78% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.06% at `u_recursion` (listed, 'tool:') | IR share check passes (R24: lane 0.26%, recursion 0.63%, top's own cells 0.84%); 3.09% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.40% at `u_recursion` (listed, 'tool:') | R26 and the IR share check; part figures R24 |
 | DRC, LVS | no error beyond a stock block's | pass at every level | pass | pass at every level | pass | R26, ed91624 |
-| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches, mutants 24 of 30 (listed) | as base | as 900 MHz (mutants listed) | as base | R26, ed91624; CI at ce7c681 |
+| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches with the IDLE checks, mutants 24 of 30 on release 1.4's RTL (listed) | as base | as 900 MHz (mutants listed) | as base | R28, 1d2fac1; CI at bd81517 |
 
 Figures that rest on the memories' typical-only views, the model or a bench are estimates.
 
@@ -125,8 +152,9 @@ the grades.
 The project needs the `signoff` command, whose verdict SIGNOFF PASS is the only sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst` (with
 their versions and the step that each runs), with OpenROAD, Yosys, Verilator, KLayout and the ASAP7
-platform of OpenROAD-flow-scripts. `make route` builds every level to GDS, `make signoff` does all
-of release 1.0's run, `make signoff-LEVEL` runs one level's sign-off, and `make check-own` the
+platform of OpenROAD-flow-scripts. `make route` builds every level to GDS (the partitions as release 1.3's, the tile as its patch), `make signoff` does all
+of release 1.4's run (`make start` first rebuilds release 1.3, whose partitions and base layers
+it keeps), `make signoff-LEVEL` runs one level's sign-off, and `make check-own` the
 project's own checks. `make signoff-1ghz` builds and signs off the 1 GHz grade in the same way
 under `build/1ghz`, and `GRADE=1ghz` gives any other target the grade (`make GRADE=1ghz route`).
 
