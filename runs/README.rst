@@ -805,6 +805,94 @@ standard cells without taps.
      - 0
      - 76,478
      - 6,733
+   * - R29
+     - 04a60a7, fresh clone
+     - ``saca_lane``
+     - sign-off: PASS
+     - 39.6
+     - 0
+     - 5.9
+     -
+     - 0
+     - 7,370
+     - 28,679
+   * - R29
+     - 04a60a7, fresh clone
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 49.8
+     - 0
+     - 10.6
+     -
+     - 0
+     - 8,280
+     - 32,050
+   * - R29
+     - 04a60a7, fresh clone
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 121.8
+     - 0
+     - 20.7
+     -
+     - 0
+     - 76,487
+     - 6,783
+   * - R29
+     - 04a60a7, fresh clone
+     - ``saca_tile_ceded``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 130.9
+     - 0
+     - 17.2
+     -
+     - 0
+     - 76,487
+     - 6,783
+   * - R29
+     - 04a60a7, fresh clone
+     - ``saca_lane_1ghz``
+     - sign-off: PASS
+     - 33.3
+     - 0
+     - 12.9
+     -
+     - 0
+     - 7,442
+     - 29,472
+   * - R29
+     - 04a60a7, fresh clone
+     - ``saca_recursion_1ghz``
+     - sign-off: PASS
+     - 47.9
+     - 0
+     - 10.6
+     -
+     - 0
+     - 8,311
+     - 33,035
+   * - R29
+     - 04a60a7, fresh clone
+     - ``saca_tile_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 33.1
+     - 0
+     - 20.6
+     -
+     - 0
+     - 76,478
+     - 6,733
+   * - R29
+     - 04a60a7, fresh clone
+     - ``saca_tile_ceded_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 36.5
+     - 0
+     - 20.2
+     -
+     - 0
+     - 76,478
+     - 6,733
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -815,7 +903,7 @@ modes, overflow is the global route's (tracks over the capacity that the layer a
 DRC is the count of the router's violations, and area is the final cell area with the memories.
 A row that names sign-off gives the sign-off command's own figures.
 
-In the rows of R16, R20, R24, R26 and R28, area is the sign-off run's cell area plus memory area and cells are its
+In the rows of R16, R20, R24, R26, R28 and R29, area is the sign-off run's cell area plus memory area and cells are its
 placed cells (``cell_area_um2``, ``macro_area_um2`` and ``placed_cells`` in ``report.json`` of each
 level's run, under ``build/signoff-runs`` or ``build/1ghz/signoff-runs``), which leave out the well
 taps. R19's areas were taken from the flow's final report (``reports/final.rpt``, design area)
@@ -864,3 +952,6 @@ Records
 - ``R28.rst``: release 1.4 from commit 1d2fac1, both grades from a clean checkout, the patched
   bases' frozen and equivalence checks, the figures against R26, and the four-state check's stale
   ``ID`` that failed it.
+- ``R29.rst``: release 1.4 from commit 04a60a7, both grades from a clean checkout, each target
+  uninterrupted and failing only the listed items; its layouts and figures are R28's byte for
+  byte.
