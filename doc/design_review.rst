@@ -365,7 +365,7 @@ or run that covers it:
        of its own (``make start``) and stops on a missing commit or a differing checksum.
      - The checksums in run R26, release 1.3's record, which replaced R24's; ``make start``
        matched all nine files of each grade and was seen failing on an altered checksum and on a
-       history without the commit (run R27); release 1.4's run R28.
+       history without the commit (run R27); release 1.4's runs R28 and R29, the release.
    * - SP2
      - ``IDLE`` taken from ``ingest_block``, ``waiting`` and ``lane_busy`` reads high in the first
        cycles after a one-beat block is accepted, since ``ingest_block`` never rises for it.
@@ -375,7 +375,7 @@ or run that covers it:
        the relayed ``lane_busy``: twelve registers.
      - The tile bench's ``IDLE`` check on every ``STATUS`` read, against a reference of the port
        events, with the sampling edge swept after one-beat, empty and five-beat blocks, back to
-       back, with every lane busy and about the last ``out_last`` beat (runs R27 and R28); the
+       back, with every lane busy and about the last ``out_last`` beat (runs R27, R28 and R29); the
        patch's own function check on the layout's nets (run R27).
    * - SP3
      - Too few spares beside the register core for a NOR of twelve signals and its insertion into
@@ -402,7 +402,7 @@ or run that covers it:
      - raised
      - The start comes from release 1.3's commit in its own work tree; RTL, specification and bench
        change together in release 1.4, with the lock taken off for that job.
-     - Release 1.4's bench and sign-off runs (runs R27 and R28).
+     - Release 1.4's bench and sign-off runs (runs R27 and R28, and R29, the release).
    * - B1
      - The plan for the tile's survivors assumed that an RTL assertion catches a mutant; the
        command reads the RTL without its assertions when it draws and simulates mutants.

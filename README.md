@@ -24,19 +24,21 @@ rebuilds release 1.3 from commit ed91624 in a tree of its own and stops unless e
 netlist, DEF and GDS matches run R26's SHA-256. The change is made on 13 named spares of each
 grade's base tile, beside the read multiplexer, whose own access and address decodes it takes, and
 only the touched nets are routed again (`scripts/metal_patch.py`, `flow/metal_patch.tcl`; the
-specification's chapter Spare cells). Its run is R28 (`runs/R28.rst`), one uninterrupted
-`make signoff` and one uninterrupted `make signoff-1ghz` from one clean checkout of commit 1d2fac1;
-the work behind it is run R27.
+specification's chapter Spare cells). Release 1.4 is commit 04a60a7. Its run is R29
+(`runs/R29.rst`): one uninterrupted `make signoff` and one uninterrupted `make signoff-1ghz` from
+one clean checkout of that commit, which rebuilt release 1.3, patched it and signed off every level
+and revision of both grades. The work behind it is run R27; a first release run of commit 1d2fac1
+(run R28) failed the project's four-state check of the tile, whose own bench still expected
+release 1.3's `ID` (corrected in bd81517). R29's netlists, DEFs and GDS files are R28's byte for
+byte, and so are its figures.
 
-In R28 sign-off's frozen check of each patched base (base layers, pins and outline against the
+In R29 sign-off's frozen check of each patched base (base layers, pins and outline against the
 rebuilt release 1.3) passes with 0 cells added, removed, moved or resized and 40 (900 MHz) or 43
 (1 GHz) nets routed again, the equivalence check with the changed RTL's synthesized netlist and the
 register comparison with the changed RTL pass, both partitions of both grades are SIGNOFF PASS,
 the four tile revisions are open on the listed mutants and ir items only, and the pin comparison,
-the views readback and the spare reports pass. Both targets also failed the project's four-state
-check of the tile, whose own bench still expected release 1.3's `ID`. Commit bd81517 corrects that
-expectation, and the check passes on R28's layouts of both grades, but the release run has not yet
-been repeated from a commit with the correction, so release 1.4 is not yet released.
+the views readback, the spare reports and the project's own checks pass. Still open: the tile's
+mutants (24 of 30) and ir ('tool:') items, so the design is not signed off (see Status).
 
 ![patch of the 900 MHz base tile](doc/images/saca_tile_patch.png)
 
@@ -86,8 +88,8 @@ and the project's own checks.
 ## Status
 
 The design is not signed off. The figures below come from release 1.3, commit ed91624, run R26,
-unless a row names another run; release 1.4's run R28 gave the same verdicts at every level, with
-the figures that its rows name. `saca_lane` and `saca_recursion` have SIGNOFF PASS in both grades.
+unless a row names another run; release 1.4's run R29 (and before it R28, byte for byte the same
+layouts) gave the same verdicts at every level, with the figures that its rows name. `saca_lane` and `saca_recursion` have SIGNOFF PASS in both grades.
 All four revisions of `saca_tile` (base and second revision, 900 MHz and 1 GHz) are SIGNOFF OPEN on
 two listed items, which stand in `tb/pending` (the project's one pending list) with their figures:
 
@@ -96,7 +98,7 @@ two listed items, which stand in `tb/pending` (the project's one pending list) w
   reason for each. Three of them break an RTL assertion, which the mutants check does not run
   (run R21), and at ten times the configured patience no survivor's proof finished, since the
   command kept its proofs' CPU limits (run R23).
-- ir: a fault of the command (a 'tool:' row, tried again in R26 with the same result). Its analysis
+- ir: a fault of the command (a 'tool:' row, tried again in R26 and in release 1.4's runs R28 and R29 with the same result). Its analysis
   draws each partition's whole current at one node, so `u_recursion` reads 2.74% (VDD) and 2.78%
   (VSS) in the 900 MHz base and 3.04% and 3.06% in its second revision. The project's IR share check (`make check-ir-share`) stands in: the
   top's own cells drop at most 0.74%, each partition at most 0.57% in its own run, and the top with
@@ -115,8 +117,8 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 
 | target | specification | base revision | second revision | 1 GHz base | 1 GHz second revision | run, commit |
 | --- | --- | --- | --- | --- | --- | --- |
-| clock, slow corner | 900 MHz | setup slack lane +39.6 ps, recursion +49.8 ps, tile +121.8 ps | tile +130.9 ps, partitions as base | 1 GHz: setup slack lane +33.3 ps, recursion +47.9 ps, tile +33.1 ps | tile +36.5 ps | R28, 1d2fac1 (release 1.4's patched tiles; R26 within 0.6 ps) |
-| hold, fast corner | no negative slack | lane +5.9 ps, recursion +10.6 ps, tile +20.7 ps | tile +17.2 ps | lane +12.9 ps, recursion +10.6 ps, tile +20.6 ps | tile +20.2 ps | R28, 1d2fac1 |
+| clock, slow corner | 900 MHz | setup slack lane +39.6 ps, recursion +49.8 ps, tile +121.8 ps | tile +130.9 ps, partitions as base | 1 GHz: setup slack lane +33.3 ps, recursion +47.9 ps, tile +33.1 ps | tile +36.5 ps | R29, 04a60a7 (release 1.4's patched tiles, as R28; R26 within 0.6 ps) |
+| hold, fast corner | no negative slack | lane +5.9 ps, recursion +10.6 ps, tile +20.7 ps | tile +17.2 ps | lane +12.9 ps, recursion +10.6 ps, tile +20.6 ps | tile +20.2 ps | R29, 04a60a7 (as R28) |
 | tile throughput | at least 400 symbols a kilocycle | 544 on the sustained workload, 451 on repetitive genomic text (240 with one engine) | same RTL | same RTL, in cycles | same RTL | tile bench in R16; `+test=repetitive` from ce72825 |
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | same RTL | same RTL | lane bench in R16 |
 | engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | same RTL | same RTL | recursion bench in R16; tile bench at ce72825 |
@@ -127,15 +129,15 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 | outline | 1.3:1, die at most 96,500 um2 (second revision: less the strip) | 351.984 x 270.810 um, 95,321 um2 | 351.984 x 251.853 um, 88,648 um2 | as 900 MHz | as 900 MHz | R16 |
 | top channels | at most 12 um | widest gap 12.00 um | widest gap 12.00 um | widest gap 12.00 um | widest gap 12.00 um | own targets check in R16 and R24 (frozen floorplan) |
 | pins | west, east and south kept; north in order and pitch | base | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | as 900 MHz | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | `make compare-pins` in R24 |
-| static IR drop | 2.5% a rail, shared: 1.5% partition, 1.0% top | IR share check passes (figures of its parts in R24: lane 0.23%, recursion 0.57%, top's own cells 0.74%); sign-off's analysis 2.78% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.06% at `u_recursion` (listed, 'tool:') | IR share check passes (R24: lane 0.26%, recursion 0.63%, top's own cells 0.84%); 3.09% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.40% at `u_recursion` (listed, 'tool:') | R26 and the IR share check; part figures R24 |
+| static IR drop | 2.5% a rail, shared: 1.5% partition, 1.0% top | IR share check passes (figures of its parts in R24: lane 0.23%, recursion 0.57%, top's own cells 0.74%); sign-off's analysis 2.78% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.06% at `u_recursion` (listed, 'tool:') | IR share check passes (R24: lane 0.26%, recursion 0.63%, top's own cells 0.84%); 3.09% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.40% at `u_recursion` (listed, 'tool:') | R29, 04a60a7 (as R26 and R28), and the IR share check; part figures R24 |
 | DRC, LVS | no error beyond a stock block's | pass at every level | pass | pass at every level | pass | R26, ed91624 |
-| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches with the IDLE checks, mutants 24 of 30 on release 1.4's RTL (listed) | as base | as 900 MHz (mutants listed) | as base | R28, 1d2fac1; CI at bd81517 |
+| function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches with the IDLE checks, mutants 24 of 30 on release 1.4's RTL (listed) | as base | as 900 MHz (mutants listed) | as base | R29, 04a60a7 (as R28) |
 
 Figures that rest on the memories' typical-only views, the model or a bench are estimates.
 
-In the 1 GHz grade (run R26), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF PASS, and
+In the 1 GHz grade (run R29, release 1.4), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF PASS, and
 both tile revisions are open on the same two listed items as the 900 MHz tile, with their 1 GHz
-figures. The base tile keeps the grade's margins for its second revision (setup +32.8 ps against
+figures. The base tile keeps the grade's margins for its second revision (setup +33.1 ps against
 25 ps, hold +20.6 ps against 15 ps), and the second revision's electrical item passes. The grade's own checks and its views readback pass: flat timing across the hierarchy (func SS +32.7 ps, FF hold +10.6 ps), scan shift, four-state simulation with each reset alone, the targets, the IR share and the spare reports.
 
 ## Hand-off
