@@ -2,6 +2,7 @@
   "top": "saca_recursion",
   "files": [
     "rtl/common/saca_pkg.sv",
+    "rtl/common/saca_clock_gate.sv",
     "rtl/recursion/saca_engine_pkg.sv",
     "rtl/common/saca_sram_128x64.sv",
     "rtl/common/saca_sram_256x32.sv",

@@ -1,5 +1,6 @@
 module saca_sram_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
@@ -7,8 +8,18 @@ module saca_sram_128x64 (
   output logic [63:0] read_data
 );
 
+  logic gated_clk;
+
+  // clock only on an access
+  saca_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -562,6 +562,7 @@ module saca_lane
 
   saca_sram_256x64 u_text (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (text_enable),
     .write      (text_write),
     .address    (text_address),
@@ -571,6 +572,7 @@ module saca_lane
 
   saca_sram_256x32 u_counts (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (counts_enable),
     .write      (counts_write),
     .address    (counts_address),
@@ -581,6 +583,7 @@ module saca_lane
   for (genvar b = 0; b < 4; b++) begin : g_bank
     saca_sram_256x32 u_bank (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),

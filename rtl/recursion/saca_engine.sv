@@ -3,6 +3,7 @@ module saca_engine
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // arbiter
   input  logic                grant,
@@ -711,6 +712,7 @@ module saca_engine
   // memories
   saca_sram_128x64 u_text (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (text_enable),
     .write      (text_write),
     .address    (text_address),
@@ -720,6 +722,7 @@ module saca_engine
 
   saca_sram_128x64 u_counts (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (counts_enable),
     .write      (counts_write),
     .address    (counts_address),
@@ -730,6 +733,7 @@ module saca_engine
   for (genvar b = 0; b < 2; b++) begin : g_bank
     saca_sram_256x32 u_array (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (sa_enable[b]),
       .write      (sa_write[b]),
       .address    (sa_address[b]),
@@ -740,6 +744,7 @@ module saca_engine
 
   saca_regfile_128x64 u_pointers (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (rf_read_enable),
     .read_address  (rf_read_address),
     .read_data     (rf_rdata),

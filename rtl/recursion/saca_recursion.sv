@@ -131,6 +131,7 @@ module saca_recursion
     saca_engine u_engine (
       .clk       (clk),
       .rst       (reset),
+      .scan_en   (scan_en),
       .grant     (grant && grant_engine[e]),
       .free      (engine_free[e]),
       .in_valid  (engine_in_valid[e]),
