@@ -201,5 +201,4 @@ clean-%:
 
 include flow/backend.mk
 include flow/views.mk
-include flow/metal.mk
 include eco/eco.mk

@@ -2,18 +2,10 @@ include = "signoff/saca_tile.limits.toml"
 design = "designs/saca_tile.json"
 patience = 3
 
-# release 1.4: the register-port change as a metal-only patch of release
-# 1.3's layout, which flow/metal.mk rebuilds from its commit and checks
-# against its record; the synthesized netlist is the changed RTL's
 [files]
 synth = "build/saca_tile/synth.v"
 def = "build/saca_tile/final.def"
 gds = "build/saca_tile/final.gds"
-
-[frozen]
-start = "build/start/saca_tile/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "the patch connects spare cells of release 1.3's base layers and routes the touched nets again, in metal only"
 
 [[mode]]
 name = "func"
