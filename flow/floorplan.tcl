@@ -69,13 +69,22 @@ proc floorplan_area {} {
   return $area
 }
 
-# the synthesized area in a frozen outline stays at the start utilization
+# the frozen outline was sized for release 1.4's synthesized area at the
+# start utilization; a later base that needs less area keeps the outline
+# and reports its own utilization beside it, and one that needs more than
+# the margin allows fails
 proc check_start_utilization {area} {
   lassign $::outline width height
+  set reference [expr {$::reference_area / ($width * $height)}]
   set utilization [expr {$area / ($width * $height)}]
-  puts [format "start utilization %.3f in the frozen outline, target %.2f" $utilization $::target_utilization]
-  if {abs($utilization - $::target_utilization) > $::utilization_margin + 1e-9} {
-    fail [format "the synthesized area of %.1f um2 gives %.1f%% in the frozen outline, not %.0f%% within %.0f points" \
+  puts [format "start utilization %.3f of release 1.4's %.1f um2 in the frozen outline, target %.2f; this base %.1f um2, %.3f" \
+    $reference $::reference_area $::target_utilization $area $utilization]
+  if {abs($reference - $::target_utilization) > $::utilization_margin + 1e-9} {
+    fail [format "release 1.4's synthesized area of %.1f um2 gives %.1f%% in the frozen outline, not %.0f%% within %.0f points" \
+      $::reference_area [expr {100 * $reference}] [expr {100 * $::target_utilization}] [expr {100 * $::utilization_margin}]]
+  }
+  if {$utilization > $::target_utilization + $::utilization_margin + 1e-9} {
+    fail [format "the synthesized area of %.1f um2 gives %.1f%% in the frozen outline, over %.0f%% by more than %.0f points" \
       $area [expr {100 * $utilization}] [expr {100 * $::target_utilization}] [expr {100 * $::utilization_margin}]]
   }
 }

@@ -31,6 +31,9 @@ set level_targets [dict get $targets $level]
 # the flow's settings for this level
 source flow/settings/common.tcl
 source flow/settings/$level.tcl
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "" && [file exists flow/settings/${level}_$::env(GRADE).tcl]} {
+  source flow/settings/${level}_$::env(GRADE).tcl
+}
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -161,9 +164,12 @@ if {[dict exists $level_targets utilization]} {
   }
   set utilization [expr {$area / ($width * $height)}]
   set target [dict get $level_targets utilization]
-  check {abs($utilization - $target) <= $utilization_tolerance} \
-    [format "utilization %.3f, target %.2f; spare cells %.3f um2 beside it (%.2f%% of the core)" \
-      $utilization $target $spare_area [expr {100.0 * $spare_area / ($width * $height)}]]
+  set reference [expr {$reference_area / ($width * $height)}]
+  check {abs($reference - $target) <= $utilization_tolerance} \
+    [format "release 1.4's synthesized area %.1f um2 gives utilization %.3f, target %.2f" $reference_area $reference $target]
+  check {$utilization <= $target + $utilization_tolerance} \
+    [format "utilization %.3f, at most %.2f; spare cells %.3f um2 beside it (%.2f%% of the core)" \
+      $utilization [expr {$target + $utilization_tolerance}] $spare_area [expr {100.0 * $spare_area / ($width * $height)}]]
 }
 
 # pin sides

@@ -1,6 +1,8 @@
 # outline: tall, two columns of three 42 um memories; the core holds the
 # synthesized cells, scan flip-flops and memories at this utilization
 set target_utilization 0.46
+# release 1.4's synthesized area (um2), from which the outline was sized
+set reference_area 6996.055
 
 # floorplan frozen with the RTL (um): outline, and each memory's lower left
 # corner and orientation; pins in flow/floorplan/pins/saca_lane.tcl

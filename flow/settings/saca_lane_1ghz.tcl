@@ -9,3 +9,6 @@ set setup_margin 10
 # worse in the tile than alone
 set hold_floor_eco 10
 set hold_margin_eco 12
+
+# release 1.4's synthesized area in this grade (um2)
+set reference_area 6984.886

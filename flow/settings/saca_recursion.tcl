@@ -1,6 +1,8 @@
 # outline: wide, one row of memories along the south edge; the core holds
 # the synthesized cells, scan flip-flops and memories at this utilization
 set target_utilization 0.52
+# release 1.4's synthesized area (um2), from which the outline was sized
+set reference_area 7891.329
 
 # floorplan frozen with the RTL (um): outline, and each memory's lower left
 # corner and orientation; pins in flow/floorplan/pins/saca_recursion.tcl
