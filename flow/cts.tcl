@@ -12,9 +12,11 @@ proc center_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# memories leave the clock net while the tree is built: the builder would
-# put them on a tree of their own, clocked well before the registers
-set memory_clocks {}
+# each memory's clock pin is fed by its own clock gate; the gates leave
+# the clock net while the tree is built, since the builder would put them
+# and their memories on a tree of their own, clocked well before the
+# registers
+set memory_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] in $::env(PARTITIONS)} {
@@ -25,18 +27,28 @@ foreach inst [$block getInsts] {
     if {[[$pin getMTerm] getName] ni $memory_clock_pins} {
       continue
     }
-    if {[$pin getNet] eq "NULL"} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
       fail "memory [$inst getName] has its clock pin [[$pin getMTerm] getName] on no net"
     }
-    lappend memory_clocks $pin
-    $pin disconnect
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || [llength [$net getITerms]] != 2} {
+      fail "memory [$inst getName] has its clock pin [[$pin getMTerm] getName] on [$net getName], not alone behind a clock gate"
+    }
+    lappend memory_gates [list $gate $pin]
+    [$gate findITerm CLK] disconnect
     incr found
   }
   if {$found == 0} {
     fail "memory [$inst getName] has no clock pin"
   }
 }
-puts "memory clock pins off the clock net: [llength $memory_clocks]"
+puts "memory clock gates off the clock net: [llength $memory_gates]"
 
 set clock_tree_options {}
 run_hook cts_options
@@ -44,13 +56,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_sink_cluster {*}$clock_tree_options
 run_hook cts
 
-# each memory clock pin gets a buffer of its own beside it, fed from the
-# net that feeds the nearest leaf buffer, so it is clocked with the
-# registers around it; its 25 fF on a leaf net would slow that leaf's edge
+# each memory's clock gate stands beside its clock pin, sized like a clock
+# buffer, and is fed from the net that feeds the nearest leaf buffer, so the
+# memory is clocked with the registers around it; its 25 fF on a leaf net
+# would slow that leaf's edge
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} {
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -68,13 +81,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $memory_clocks] > 0 && [dict size $leaves] == 0} {
+if {[llength $memory_gates] > 0 && [dict size $leaves] == 0} {
   fail "the tree has no buffered leaf net for the memories"
 }
 set units [$block getDbUnitsPerMicron]
-set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
-set count 0
-foreach pin $memory_clocks {
+set gate_master [[ord::get_db] findMaster $memory_clock_gate]
+foreach entry $memory_gates {
+  lassign $entry gate pin
   lassign [center_of [$pin getBBox]] x y
   set best ""
   foreach {name leaf} $leaves {
@@ -87,24 +100,19 @@ foreach pin $memory_clocks {
     }
   }
 
-  # the buffer stands just outside the memory's edge that holds the pin
+  # the gate stands just outside the memory's edge that holds the pin
+  $gate swapMaster $gate_master
   set macro [[$pin getInst] getBBox]
   if {$x - [$macro xMin] < [$macro xMax] - $x} {
-    set buffer_x [expr {[$macro xMin] - $units - [$memory_buffer getWidth]}]
+    set gate_x [expr {[$macro xMin] - $units - [$gate_master getWidth]}]
   } else {
-    set buffer_x [expr {[$macro xMax] + $units}]
+    set gate_x [expr {[$macro xMax] + $units}]
   }
-  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
-  set net [odb::dbNet_create $block clknet_memory_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $feed
+  $gate setLocation $gate_x $y
+  $gate setPlacementStatus PLACED
   puts [format "memory pin %s/%s through %s from %s, %.1f um from the nearest leaf buffer" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$buffer getName] [$feed getName] [expr {$best_distance / double($units)}]]
-  incr count
+    [[$pin getMTerm] getName] [$gate getName] [$feed getName] [expr {$best_distance / double($units)}]]
 }
 detailed_placement
 

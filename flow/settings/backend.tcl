@@ -12,10 +12,10 @@ set clock_layers M4-$max_routing_layer
 set clock_max_skew 25
 set clock_sink_cluster 24
 
-# the memories' clock pins, which join the register tree after it is built,
-# each through a buffer of its own
+# the memories' clock pins, each behind a clock gate of its own, which
+# joins the register tree after it is built and is sized to drive the pin
 set memory_clock_pins {clk wclk rclk}
-set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_gate ICGx4_ASAP7_75t_L
 
 # repair after the tree and on the global routes (ps); hold inside a
 # partition reads a few ps worse in the tile than alone
