@@ -179,6 +179,7 @@ module saca_lane
   saca_lane_control u_control (
     .clk              (clk),
     .rst              (reset),
+    .scan_en          (scan_en),
     .load_enable      (load_enable),
     .load_started     (load_started),
     .load_done        (load_done),
@@ -218,6 +219,7 @@ module saca_lane
   saca_lane_loader u_loader (
     .clk          (clk),
     .rst          (reset),
+    .scan_en      (scan_en),
     .enable       (load_enable),
     .load_valid   (load_valid),
     .load_ready   (load_ready),
@@ -240,6 +242,7 @@ module saca_lane
   saca_lane_prefix u_prefix (
     .clk               (clk),
     .rst               (reset),
+    .scan_en           (scan_en),
     .start             (prefix_start),
     .operation         (prefix_operation),
     .lowest            (lowest),
@@ -263,6 +266,7 @@ module saca_lane
   saca_lane_typing u_typing (
     .clk               (clk),
     .rst               (reset),
+    .scan_en           (scan_en),
     .start             (typing_start),
     .length            (length),
     .done              (typing_done),
@@ -285,6 +289,7 @@ module saca_lane
   saca_lane_namer u_namer (
     .clk            (clk),
     .rst            (reset),
+    .scan_en        (scan_en),
     .start          (naming_start),
     .length         (length),
     .lms_count      (lms_count),
@@ -305,6 +310,7 @@ module saca_lane
   saca_lane_sender u_sender (
     .clk          (clk),
     .rst          (reset),
+    .scan_en      (scan_en),
     .start        (sending_start),
     .lms_count    (lms_count),
     .done         (sending_done),
@@ -320,6 +326,7 @@ module saca_lane
   saca_lane_regions u_regions (
     .clk              (clk),
     .rst              (reset),
+    .scan_en          (scan_en),
     .start            (regions_start),
     .lowest           (lowest),
     .highest          (highest),
@@ -342,6 +349,7 @@ module saca_lane
   saca_lane_seeder u_seeder (
     .clk              (clk),
     .rst              (reset),
+    .scan_en          (scan_en),
     .start            (seeding_start),
     .lms_count        (lms_count),
     .region_count     (region_count),
@@ -461,6 +469,7 @@ module saca_lane
   saca_lane_drain u_drain (
     .clk            (clk),
     .rst            (reset),
+    .scan_en        (scan_en),
     .clear_start    (clear_start),
     .start          (drain_start),
     .length         (drain_length),

@@ -3,6 +3,7 @@ module saca_lane_control
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // loader
   output logic        load_enable,
@@ -177,8 +178,6 @@ module saca_lane_control
       unique_names <= 1'b0;
       seeded <= 1'b0;
       bucket_clear <= 1'b0;
-      length <= 11'd0;
-      truncated <= 1'b0;
     end
     else begin
       bucket_clear <= load_started & (phase == PHASE_IDLE);
@@ -194,8 +193,6 @@ module saca_lane_control
         done_seen <= unit_done & launched;
       end
       if (phase == PHASE_LOAD && load_done) begin
-        length <= load_length;
-        truncated <= load_truncated;
         induce_final <= 1'b0;
         seeded <= 1'b0;
       end
@@ -205,6 +202,27 @@ module saca_lane_control
       end
       if ((phase == PHASE_MOVE || phase == PHASE_SEEDING) && phase_done)
         seeded <= 1'b1;
+    end
+  end
+
+  // block length, taken at the end of the load
+  logic length_clock;
+
+  saca_clock_gate u_length_gate (
+    .clk       (clk),
+    .enable    (rst | ((phase == PHASE_LOAD) & load_done)),
+    .scan_en   (scan_en),
+    .gated_clk (length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
+    if (rst) begin
+      length <= 11'd0;
+      truncated <= 1'b0;
+    end
+    else begin
+      length <= load_length;
+      truncated <= load_truncated;
     end
   end
 

@@ -4,6 +4,7 @@ module saca_lane_drain
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // clear of every slot after a reset, and a block to drain
   input  logic             clear_start,
@@ -150,12 +151,23 @@ module saca_lane_drain
   always_ff @(posedge clk) begin
     if (push)
       queue[queue_tail] <= pushed;
-    if (refill) begin
-      if (!queue_empty)
-        drain_data <= queue[queue_head][63:0];
-      else
-        drain_data <= pushed[63:0];
-    end
+  end
+
+  // output data, clocked on a refill only; the port's ready reaches the gate through one gate
+  logic output_clock;
+
+  saca_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (refill),
+    .scan_en   (scan_en),
+    .gated_clk (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (!queue_empty)
+      drain_data <= queue[queue_head][63:0];
+    else
+      drain_data <= pushed[63:0];
   end
 
   // the last flag is low whenever drain_valid is
@@ -200,10 +212,6 @@ module saca_lane_drain
             state <= CLEAR;
           end
           else if (start) begin
-            beat <= 9'd0;
-            block_length <= length;
-            block_truncated <= truncated;
-            last_beat <= (length == 11'd0) ? 9'd0 : 9'((length - 11'd1) >> 1);
             state <= DRAIN;
           end
         end
@@ -214,7 +222,6 @@ module saca_lane_drain
         end
         DRAIN: begin
           if (issue) begin
-            beat <= beat + 9'd1;
             if (beat == last_beat) begin
               clear_word <= beat_word;
               state <= (block_length == 11'd0) ? IDLE : FINAL_CLEAR;
@@ -226,6 +233,42 @@ module saca_lane_drain
         end
       endcase
     end
+  end
+
+  // block registers, taken at the start of a drain
+  logic block_start;
+  logic block_clock;
+
+  assign block_start = ~rst & (state == IDLE) & ~clear_start & start;
+
+  saca_clock_gate u_block_gate (
+    .clk       (clk),
+    .enable    (block_start),
+    .scan_en   (scan_en),
+    .gated_clk (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
+    block_length <= length;
+    block_truncated <= truncated;
+    last_beat <= (length == 11'd0) ? 9'd0 : 9'((length - 11'd1) >> 1);
+  end
+
+  // beat counter
+  logic beat_clock;
+
+  saca_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (block_start | (~rst & issue)),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    if (state == IDLE)
+      beat <= 9'd0;
+    else
+      beat <= beat + 9'd1;
   end
 
   // checks start at the first reset, since every register holds a random value until then

@@ -145,6 +145,7 @@ module saca_lane_induce
   saca_lane_sa_port u_port (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .read_request    (read_request),
     .read_word       (read_word),
     .read_grant      (read_grant),
@@ -536,10 +537,17 @@ module saca_lane_induce
       patch_pending <= chain_boundary;
   end
 
-  always_ff @(posedge clk) begin
-    if (patch_pending)
-      patch_word <= text_data;
-  end
+  logic patch_clock;
+
+  saca_clock_gate u_patch_gate (
+    .clk       (clk),
+    .enable    (patch_pending),
+    .scan_en   (scan_en),
+    .gated_clk (patch_clock)
+  );
+
+  always_ff @(posedge patch_clock)
+    patch_word <= text_data;
 
   logic [7:0] boundary_symbol;
   logic       boundary_type;

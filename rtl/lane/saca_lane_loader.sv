@@ -1,6 +1,7 @@
 module saca_lane_loader (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        enable,
 
   input  logic        load_valid,
@@ -117,23 +118,32 @@ module saca_lane_loader (
   // length, range of symbols, truncation
   always_ff @(posedge clk) begin
     if (rst) begin
-      length <= 11'd0;
       truncated <= 1'b0;
       done <= 1'b0;
     end
     else begin
       done <= block_end;
-      if (started) begin
-        length <= 11'd0;
+      if (started)
         truncated <= 1'b0;
-      end
-      else begin
-        if (symbol_valid)
-          length <= length + 11'd1;
-        if (head_valid && full && {1'b0, symbol_index} < head_count)
-          truncated <= 1'b1;
-      end
+      else if (head_valid && full && {1'b0, symbol_index} < head_count)
+        truncated <= 1'b1;
     end
+  end
+
+  logic length_clock;
+
+  saca_clock_gate u_length_gate (
+    .clk       (clk),
+    .enable    (rst | started | symbol_valid),
+    .scan_en   (scan_en),
+    .gated_clk (length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
+    if (rst || started)
+      length <= 11'd0;
+    else
+      length <= length + 11'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -177,16 +187,23 @@ module saca_lane_loader (
       text_write <= word_complete | word_partial;
   end
 
-  always_ff @(posedge clk) begin
-    if (word_complete || word_partial) begin
-      text_address <= length[9:2];
-      text_data <= '0;
-      for (int t = 0; t < 5; t++) begin
-        if (symbol_valid && 3'(t) == {1'b0, length[1:0]} + 3'd1)
-          text_data[8 * t +: 8] <= symbol;
-        else
-          text_data[8 * t +: 8] <= word_buffer[t];
-      end
+  logic word_clock;
+
+  saca_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_complete | word_partial),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    text_address <= length[9:2];
+    text_data <= '0;
+    for (int t = 0; t < 5; t++) begin
+      if (symbol_valid && 3'(t) == {1'b0, length[1:0]} + 3'd1)
+        text_data[8 * t +: 8] <= symbol;
+      else
+        text_data[8 * t +: 8] <= word_buffer[t];
     end
   end
 

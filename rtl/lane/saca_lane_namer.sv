@@ -3,6 +3,7 @@ module saca_lane_namer
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [10:0] length,
   input  logic [9:0]  lms_count,
@@ -283,6 +284,59 @@ module saca_lane_namer
 
   logic [9:0]  slow_length;
 
+  // word processing of the head entry, and the comparison that follows it
+  logic word_step;
+  logic compare_step;
+
+  assign word_step = arrival & (mode != MODE_SLOW) & (tag2 != TAG_SLOW_CURRENT) & (tag2 != TAG_SLOW_PREVIOUS);
+  assign compare_step = compare_valid & (mode != MODE_SLOW);
+
+  // substring window
+  logic window_clock;
+
+  saca_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (~rst & ~start & word_step),
+    .scan_en   (scan_en),
+    .gated_clk (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    for (int i = 0; i < WINDOW; i++)
+      window[i] <= step_window[i];
+    end_position <= step_end;
+  end
+
+  // previous substring
+  logic previous_clock;
+
+  saca_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (~rst & ~start & compare_step),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock) begin
+    for (int i = 0; i < WINDOW; i++)
+      previous_window[i] <= compare_window[i];
+    previous_length <= compare_length;
+    previous_last <= compare_last;
+  end
+
+  // symbol of the current substring in the slow comparison
+  logic slow_clock;
+
+  saca_clock_gate u_slow_gate (
+    .clk       (clk),
+    .enable    (~rst & ~start & (mode == MODE_SLOW) & (slow_state == SLOW_WAIT)),
+    .scan_en   (scan_en),
+    .gated_clk (slow_clock)
+  );
+
+  always_ff @(posedge slow_clock)
+    slow_symbol <= text_symbol(word_data, {1'b0, 2'(compare_position + slow_offset)} + 3'd1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= MODE_NORMAL;
@@ -329,11 +383,8 @@ module saca_lane_namer
           extend_word <= extend_word + 8'd1;
 
         // word processing for the head entry
-        if (arrival && mode != MODE_SLOW && tag2 != TAG_SLOW_CURRENT && tag2 != TAG_SLOW_PREVIOUS) begin
-          for (int i = 0; i < WINDOW; i++)
-            window[i] <= step_window[i];
+        if (word_step) begin
           found <= step_found;
-          end_position <= step_end;
           if (complete) begin
             found <= 1'b0;
             compare_valid <= 1'b1;
@@ -363,12 +414,8 @@ module saca_lane_namer
         end
 
         // comparison, or the slow comparison of long substrings of equal length
-        if (compare_valid && mode != MODE_SLOW) begin
+        if (compare_step) begin
           compare_valid <= 1'b0;
-          for (int i = 0; i < WINDOW; i++)
-            previous_window[i] <= compare_window[i];
-          previous_length <= compare_length;
-          previous_last <= compare_last;
           previous_valid <= 1'b1;
           if (need_slow) begin
             compare_valid <= 1'b1;
@@ -396,10 +443,7 @@ module saca_lane_namer
           case (slow_state)
             SLOW_READ_CURRENT: slow_state <= SLOW_READ_PREVIOUS;
             SLOW_READ_PREVIOUS: slow_state <= SLOW_WAIT;
-            SLOW_WAIT: begin
-              slow_symbol <= text_symbol(word_data, {1'b0, 2'(compare_position + slow_offset)} + 3'd1);
-              slow_state <= SLOW_CHECK;
-            end
+            SLOW_WAIT: slow_state <= SLOW_CHECK;
             SLOW_CHECK: begin
               if (slow_mismatch || slow_offset == slow_length) begin
                 compare_valid <= 1'b0;

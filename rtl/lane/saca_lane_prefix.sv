@@ -1,6 +1,7 @@
 module saca_lane_prefix (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // 0: counts in the bucket file to ends, 1: heads from the ends, 2: tails from the ends
   input  logic        start,
@@ -60,9 +61,7 @@ module saca_lane_prefix (
       done <= 1'b0;
       if (start) begin
         active <= 1'b1;
-        kind <= operation;
         pair <= lowest[7:1];
-        last_pair <= highest[7:1];
       end
       else if (active) begin
         if (pair == last_pair)
@@ -75,6 +74,21 @@ module saca_lane_prefix (
     end
   end
 
+  // operation and last pair, taken at the start
+  logic command_clock;
+
+  saca_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (~rst & start),
+    .scan_en   (scan_en),
+    .gated_clk (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    kind <= operation;
+    last_pair <= highest[7:1];
+  end
+
   always_ff @(posedge clk) begin
     pipe_pair[0] <= pair;
     pipe_pair[1] <= pipe_pair[0];
@@ -82,13 +96,22 @@ module saca_lane_prefix (
   end
 
   // counts come out of the bucket file, ends out of the counts memory, one cycle after selection
-  always_ff @(posedge clk) begin
-    if (kind == FROM_COUNTS) begin
-      count_even <= even_pointer;
-      count_odd <= odd_pointer;
-    end
-    ends <= counts_read_data[21:0];
+  logic count_clock;
+
+  saca_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (kind == FROM_COUNTS),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    count_even <= even_pointer;
+    count_odd <= odd_pointer;
   end
+
+  always_ff @(posedge clk)
+    ends <= counts_read_data[21:0];
 
   // running sum of the counts below the pair, and the ends of the pair before
   logic [10:0] end_even;
@@ -97,12 +120,21 @@ module saca_lane_prefix (
   assign end_even = sum + count_even;
   assign end_odd = sum + count_even + count_odd;
 
-  always_ff @(posedge clk) begin
+  logic sum_clock;
+
+  saca_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (start | pipe_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     if (start)
       sum <= 11'd0;
-    else if (pipe_valid[1] && kind == FROM_COUNTS)
+    else if (kind == FROM_COUNTS)
       sum <= end_odd;
-    else if (pipe_valid[1])
+    else
       sum <= ends[21:11];
   end
 

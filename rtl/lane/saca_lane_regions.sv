@@ -3,6 +3,7 @@ module saca_lane_regions
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [7:0]  lowest,
   input  logic [7:0]  highest,
@@ -71,7 +72,6 @@ module saca_lane_regions
     if (rst) begin
       state <= IDLE;
       done <= 1'b0;
-      region_count <= 9'd0;
     end
     else begin
       done <= 1'b0;
@@ -79,17 +79,11 @@ module saca_lane_regions
         IDLE: begin
           if (start) begin
             symbol <= lowest;
-            region_count <= 9'd0;
             state <= SELECT;
           end
         end
         SELECT: state <= PAIR;
-        PAIR: begin
-          pair_ends <= counts_read_data[21:0];
-          pair_even <= even_pointer;
-          pair_odd <= odd_pointer;
-          state <= CHECK;
-        end
+        PAIR: state <= CHECK;
         CHECK: begin
           if (start_slot < end_slot) begin
             state <= LIST_READ;
@@ -104,12 +98,8 @@ module saca_lane_regions
           end
         end
         LIST_READ: state <= LIST_WAIT;
-        LIST_WAIT: begin
-          list_word <= text_read_data;
-          state <= LIST_WRITE;
-        end
+        LIST_WAIT: state <= LIST_WRITE;
         default: begin
-          region_count <= region_count + 9'd1;
           if (symbol == highest) begin
             state <= IDLE;
             done <= 1'b1;
@@ -121,6 +111,52 @@ module saca_lane_regions
         end
       endcase
     end
+  end
+
+  // pair registers
+  logic pair_clock;
+
+  saca_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (state == PAIR),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair_ends <= counts_read_data[21:0];
+    pair_even <= even_pointer;
+    pair_odd <= odd_pointer;
+  end
+
+  // list word
+  logic list_clock;
+
+  saca_clock_gate u_list_gate (
+    .clk       (clk),
+    .enable    (state == LIST_WAIT),
+    .scan_en   (scan_en),
+    .gated_clk (list_clock)
+  );
+
+  always_ff @(posedge list_clock)
+    list_word <= text_read_data;
+
+  // region count, cleared at the start and counted in the list write
+  logic count_clock;
+
+  saca_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (rst | ((state == IDLE) & start) | (state == LIST_WRITE)),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (rst || state == IDLE)
+      region_count <= 9'd0;
+    else
+      region_count <= region_count + 9'd1;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module saca_lane_sa_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // row read, one word of every bank
   input  logic        read_request,
@@ -118,16 +119,27 @@ module saca_lane_sa_port (
   always_ff @(posedge clk) begin
     if (read_grant)
       pending_word <= read_word;
-    if (pending) begin
-      row_word <= pending_word;
-      for (int b = 0; b < 4; b++) begin
-        if (write_valid && write_slot[1:0] == 2'(b) && write_slot[9:2] == pending_word)
-          row_data[b] <= write_data;
-        else if (queue_hit[b])
-          row_data[b] <= queue_data[b];
-        else
-          row_data[b] <= bank_read_data[b];
-      end
+  end
+
+  // row clock gate
+  logic row_clock;
+
+  saca_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (pending),
+    .scan_en   (scan_en),
+    .gated_clk (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_word <= pending_word;
+    for (int b = 0; b < 4; b++) begin
+      if (write_valid && write_slot[1:0] == 2'(b) && write_slot[9:2] == pending_word)
+        row_data[b] <= write_data;
+      else if (queue_hit[b])
+        row_data[b] <= queue_data[b];
+      else
+        row_data[b] <= bank_read_data[b];
     end
   end
 

@@ -3,6 +3,7 @@ module saca_lane_seeder
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [9:0]  lms_count,
   input  logic [8:0]  region_count,
@@ -49,11 +50,18 @@ module saca_lane_seeder
 
   assign accept = order_valid & order_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      rank <= order_data;
-      rank_last <= order_last;
-    end
+  logic rank_clock;
+
+  saca_clock_gate u_rank_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (rank_clock)
+  );
+
+  always_ff @(posedge rank_clock) begin
+    rank <= order_data;
+    rank_last <= order_last;
   end
 
   // ranks out of range or a count other than m are errors, and such ranks place nothing
@@ -66,18 +74,31 @@ module saca_lane_seeder
 
   assign error = rank_error | slot_error;
 
+  logic received_clock;
+
+  saca_clock_gate u_received_gate (
+    .clk       (clk),
+    .enable    (rst | start | rank_valid),
+    .scan_en   (scan_en),
+    .gated_clk (received_clock)
+  );
+
+  always_ff @(posedge received_clock) begin
+    if (rst || start)
+      received <= 10'd0;
+    else
+      received <= received + 10'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      received <= 10'd0;
       rank_error <= 1'b0;
       last_seen <= 1'b0;
     end
     else if (start) begin
-      received <= 10'd0;
       last_seen <= 1'b0;
     end
     else if (rank_valid) begin
-      received <= received + 10'd1;
       if (!in_range)
         rank_error <= 1'b1;
       if (rank_last && received + 10'd1 != lms_count)
@@ -218,8 +239,11 @@ module saca_lane_seeder
     end
   end
 
-  // each queued position takes the next slot of the current region
+  // each queued position takes the next slot of the current region, and the next region follows
   logic no_region;
+  logic region_refill;
+
+  assign region_refill = ~region_valid & next_valid;
 
   assign no_region = ~region_valid & ~next_valid & ~list_reading & (list_index >= region_count);
   assign queue_pop = (queue_count != 4'd0) & ((region_valid & write_ready) | no_region);
@@ -246,26 +270,16 @@ module saca_lane_seeder
       region_valid <= 1'b0;
       next_valid <= 1'b0;
       list_index <= 9'd0;
-      placed_limit <= -12'sd1;
     end
     else begin
       if (text_claim && text_grant)
         list_index <= list_index + 9'd1;
-      if (list_arriving) begin
+      if (list_arriving)
         next_valid <= 1'b1;
-        next_first <= text_read_data[TEXT_FIELD0_LSB +: 10];
-        next_last <= text_read_data[TEXT_FIELD1_LSB +: 10];
-      end
-      if (write_valid) begin
-        placed_limit <= $signed({2'b00, cursor});
-        cursor <= cursor + 10'd1;
-        if (cursor == region_last)
-          region_valid <= 1'b0;
-      end
-      if (!region_valid && next_valid) begin
+      if (write_valid && cursor == region_last)
+        region_valid <= 1'b0;
+      if (region_refill) begin
         region_valid <= 1'b1;
-        cursor <= next_first;
-        region_last <= next_last;
         next_valid <= 1'b0;
       end
       if (queue_pop && !region_valid)
@@ -273,6 +287,63 @@ module saca_lane_seeder
       if (last_seen && queue_count == 4'd0 && in_flight == 4'd0 && !accept)
         active <= 1'b0;
     end
+  end
+
+  // region registers: the next region as it arrives, the current one as it is taken
+  logic next_clock;
+  logic region_clock;
+  logic cursor_clock;
+  logic limit_clock;
+
+  saca_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (~rst & ~start & list_arriving),
+    .scan_en   (scan_en),
+    .gated_clk (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_first <= text_read_data[TEXT_FIELD0_LSB +: 10];
+    next_last <= text_read_data[TEXT_FIELD1_LSB +: 10];
+  end
+
+  saca_clock_gate u_region_gate (
+    .clk       (clk),
+    .enable    (~rst & ~start & region_refill),
+    .scan_en   (scan_en),
+    .gated_clk (region_clock)
+  );
+
+  always_ff @(posedge region_clock)
+    region_last <= next_last;
+
+  saca_clock_gate u_cursor_gate (
+    .clk       (clk),
+    .enable    (~rst & ~start & (write_valid | region_refill)),
+    .scan_en   (scan_en),
+    .gated_clk (cursor_clock)
+  );
+
+  always_ff @(posedge cursor_clock) begin
+    if (region_refill)
+      cursor <= next_first;
+    else
+      cursor <= cursor + 10'd1;
+  end
+
+  // limit of the placed seeds
+  saca_clock_gate u_limit_gate (
+    .clk       (clk),
+    .enable    (~rst & (start | write_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (limit_clock)
+  );
+
+  always_ff @(posedge limit_clock) begin
+    if (start)
+      placed_limit <= -12'sd1;
+    else
+      placed_limit <= $signed({2'b00, cursor});
   end
 
   assign seeding = active;

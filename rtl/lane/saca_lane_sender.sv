@@ -3,6 +3,7 @@ module saca_lane_sender
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [9:0]  lms_count,
   output logic        done,
@@ -52,14 +53,13 @@ module saca_lane_sender
       if (pop || !reduce_valid) begin
         if (held_valid) begin
           reduce_valid <= 1'b1;
-          {reduce_last, reduce_data} <= held_pair;
+          reduce_last <= held_pair[18];
           held_valid <= push;
           held_pair <= pushed_pair;
         end
         else begin
           reduce_valid <= push;
           reduce_last <= push & pushed_last;
-          reduce_data <= pushed_pair[17:0];
         end
       end
       else if (push) begin
@@ -67,6 +67,23 @@ module saca_lane_sender
         held_pair <= pushed_pair;
       end
     end
+  end
+
+  // output data, clocked when the head moves
+  logic output_clock;
+
+  saca_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (~rst & (pop | ~reduce_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (held_valid)
+      reduce_data <= held_pair[17:0];
+    else
+      reduce_data <= pushed_pair[17:0];
   end
 
 endmodule

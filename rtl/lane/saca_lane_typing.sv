@@ -3,6 +3,7 @@ module saca_lane_typing
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [10:0] length,
   output logic        done,
@@ -226,10 +227,7 @@ module saca_lane_typing
         case (map_phase)
           2'd0: begin
             if (queue_pop) begin
-              map_position <= seed_position;
-              map_low_word <= map_index;
               counts_enable <= 1'b1;
-              counts_address <= {1'b0, map_index};
               map_phase <= 2'd1;
               map_index <= map_index + 7'd1;
             end
@@ -239,8 +237,6 @@ module saca_lane_typing
           default: begin
             counts_enable <= 1'b1;
             counts_write <= 1'b1;
-            counts_address <= {1'b0, map_low_word};
-            counts_write_data <= {map_position, read_low};
             map_phase <= 2'd0;
           end
         endcase
@@ -258,8 +254,6 @@ module saca_lane_typing
             map_pending <= 1'b0;
             counts_enable <= 1'b1;
             counts_write <= 1'b1;
-            counts_address <= {1'b1, map_index};
-            counts_write_data <= {2'b00, seed_position, map_word[19:0]};
             if (map_index == 7'd127) begin
               map_high <= 1'b1;
               map_index <= 7'd0;
@@ -276,17 +270,87 @@ module saca_lane_typing
           map_pending <= 1'b0;
           counts_enable <= 1'b1;
           counts_write <= 1'b1;
-          counts_address <= {1'b1, map_index};
-          counts_write_data <= {2'b00, map_word};
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (map_phase == 2'd2)
-      read_low <= counts_read_data[21:0];
+  // map accesses that load the counts port registers, outside a reset or start
+  logic map_running;
+  logic map_high_read;
+  logic map_high_write;
+  logic map_low_write;
+
+  assign map_running = ~rst & ~start;
+  assign map_high_read = map_high & (map_phase == 2'd0) & queue_pop;
+  assign map_high_write = map_high & (map_phase == 2'd3);
+  assign map_low_write = ~map_high & (queue_pop ? (map_fill == 2'd2) : (map_flush & map_pending));
+
+  // counts address
+  logic address_clock;
+
+  saca_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (map_running & (map_high_read | map_high_write | map_low_write)),
+    .scan_en   (scan_en),
+    .gated_clk (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    if (!map_high)
+      counts_address <= {1'b1, map_index};
+    else if (map_phase == 2'd0)
+      counts_address <= {1'b0, map_index};
+    else
+      counts_address <= {1'b0, map_low_word};
   end
+
+  // counts write data
+  logic data_clock;
+
+  saca_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (map_running & (map_high_write | map_low_write)),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    if (map_high)
+      counts_write_data <= {map_position, read_low};
+    else if (queue_pop)
+      counts_write_data <= {2'b00, seed_position, map_word[19:0]};
+    else
+      counts_write_data <= {2'b00, map_word};
+  end
+
+  // position and word of a high-map entry
+  logic position_clock;
+
+  saca_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (map_running & map_high_read),
+    .scan_en   (scan_en),
+    .gated_clk (position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
+    map_position <= seed_position;
+    map_low_word <= map_index;
+  end
+
+  // low-map field read back
+  logic low_clock;
+
+  saca_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (map_phase == 2'd2),
+    .scan_en   (scan_en),
+    .gated_clk (low_clock)
+  );
+
+  always_ff @(posedge low_clock)
+    read_low <= counts_read_data[21:0];
 
   // group sequencing
   assign last_word = 8'(({1'b0, length} - 12'd1) >> 2);
@@ -306,12 +370,8 @@ module saca_lane_typing
       case (state)
         IDLE: begin
           if (start) begin
-            word <= last_word;
             more_words <= 1'b1;
             step <= 3'd0;
-            carry_sentinel <= 1'b1;
-            carry_type <= 1'b1;
-            carry_symbol <= 8'd0;
             rank <= 10'd0;
             rank_next <= 10'd1;
             rank_second <= 10'd2;
@@ -349,18 +409,11 @@ module saca_lane_typing
       endcase
 
       // read addresses move down one word a read
-      if (state == RUN && step != 3'd0 && step <= 3'(group)) begin
-        if (word == 8'd0)
-          more_words <= 1'b0;
-        else
-          word <= word - 8'd1;
-      end
+      if (state == RUN && step != 3'd0 && step <= 3'(group) && word == 8'd0)
+        more_words <= 1'b0;
 
       // typing of the word whose data are registered
       if (typed_valid) begin
-        carry_symbol <= symbol[1];
-        carry_type <= stype[0];
-        carry_sentinel <= 1'b0;
         if (typed_word == last_word)
           last_symbol <= symbol[last_index];
         case (pushes)
@@ -377,6 +430,47 @@ module saca_lane_typing
           end
         endcase
       end
+    end
+  end
+
+  // read word, from the last word down
+  logic word_clock;
+
+  saca_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (~rst & (((state == IDLE) & start)
+                        | ((state == RUN) & (step != 3'd0) & (step <= 3'(group)) & (word != 8'd0)))),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    if (state == IDLE)
+      word <= last_word;
+    else
+      word <= word - 8'd1;
+  end
+
+  // carry from the word to the right
+  logic carry_clock;
+
+  saca_clock_gate u_carry_gate (
+    .clk       (clk),
+    .enable    (~rst & (((state == IDLE) & start) | typed_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (carry_clock)
+  );
+
+  always_ff @(posedge carry_clock) begin
+    if (typed_valid) begin
+      carry_symbol <= symbol[1];
+      carry_type <= stype[0];
+      carry_sentinel <= 1'b0;
+    end
+    else begin
+      carry_symbol <= 8'd0;
+      carry_type <= 1'b1;
+      carry_sentinel <= 1'b1;
     end
   end
 
