@@ -148,9 +148,18 @@ module saca_lane_drain
 
   // the tail entry is free whenever a beat arrives, so it is written even when the beat goes
   // straight to the output register, which keeps drain_ready off the queue's enables
-  always_ff @(posedge clk) begin
-    if (push)
-      queue[queue_tail] <= pushed;
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic entry_clock;
+
+    saca_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push & (queue_tail == 2'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      queue[e] <= pushed;
   end
 
   // output data, clocked on a refill only; the port's ready reaches the gate through one gate

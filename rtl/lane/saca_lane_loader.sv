@@ -49,11 +49,20 @@ module saca_lane_loader (
 
   assign accept = load_valid & load_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data[tail] <= load_data;
-      beat_count[tail] <= keep_count;
-      beat_last[tail] <= load_last;
+  for (genvar e = 0; e < 2; e++) begin : g_beat
+    logic beat_clock;
+
+    saca_clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (accept & (tail == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      beat_data[e] <= load_data;
+      beat_count[e] <= keep_count;
+      beat_last[e] <= load_last;
     end
   end
 

@@ -185,9 +185,18 @@ module saca_lane_seeder
   assign in_flight = 4'(rank_valid) + 4'(reverse_valid) + 4'(third_valid) + 4'(stage1_valid)
                      + 4'(stage2_valid) + 4'(stage3_valid) + 4'(accept);
 
-  always_ff @(posedge clk) begin
-    if (stage3_valid)
-      queue[queue_tail] <= position;
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic entry_clock;
+
+    saca_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (stage3_valid & (queue_tail == 3'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      queue[e] <= position;
   end
 
   always_ff @(posedge clk) begin

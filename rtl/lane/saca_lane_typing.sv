@@ -243,11 +243,6 @@ module saca_lane_typing
       end
       else begin
         if (queue_pop) begin
-          case (map_fill)
-            2'd0: map_word[9:0] <= seed_position;
-            2'd1: map_word[19:10] <= seed_position;
-            default: map_word[29:20] <= seed_position;
-          endcase
           map_pending <= 1'b1;
           if (map_fill == 2'd2) begin
             map_fill <= 2'd0;
@@ -322,6 +317,25 @@ module saca_lane_typing
       counts_write_data <= {2'b00, seed_position, map_word[19:0]};
     else
       counts_write_data <= {2'b00, map_word};
+  end
+
+  // low-map word, one field a seed
+  logic low_fill;
+
+  assign low_fill = map_running & ~map_high & queue_pop;
+
+  for (genvar f = 0; f < 3; f++) begin : g_field
+    logic field_clock;
+
+    saca_clock_gate u_field_gate (
+      .clk       (clk),
+      .enable    (low_fill & ((f == 2) ? (map_fill >= 2'd2) : (map_fill == 2'(f)))),
+      .scan_en   (scan_en),
+      .gated_clk (field_clock)
+    );
+
+    always_ff @(posedge field_clock)
+      map_word[10 * f +: 10] <= seed_position;
   end
 
   // position and word of a high-map entry
@@ -497,9 +511,21 @@ module saca_lane_typing
     typed_word <= read_word;
     typed_data <= text_read_data;
     typed_slot <= read_slot;
-    if (typed_valid) begin
-      write_register[hold_index] <= write_back;
-      write_word[hold_index] <= typed_word;
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : g_write
+    logic write_clock;
+
+    saca_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (typed_valid & (hold_index == 2'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      write_register[e] <= write_back;
+      write_word[e] <= typed_word;
     end
   end
 
