@@ -1,0 +1,5 @@
+package enable_probe_pkg;
+
+  bit counting = 1'b0;
+
+endpackage
