@@ -57,9 +57,29 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 run_hook cts
 
 # each memory's clock gate stands beside its clock pin, sized like a clock
-# buffer, and is fed from the net that feeds the nearest leaf buffer, so the
-# memory is clocked with the registers around it; its 25 fF on a leaf net
-# would slow that leaf's edge
+# buffer, and is fed from the net that feeds the nearest leaf buffer of the
+# free-running tree (a leaf below a register group's gate would gate the
+# memory too), so the memory is clocked with the registers around it; its
+# 25 fF on a leaf net would slow that leaf's edge
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -76,7 +96,8 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]
+        && ![behind_gate [[$driver findITerm A] getNet]]} {
       dict set leaves [$net getName] [list [center_of [$driver getBBox]] [[$driver findITerm A] getNet]]
     }
   }
