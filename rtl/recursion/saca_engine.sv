@@ -211,6 +211,7 @@ module saca_engine
   saca_engine_control u_control (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .grant                (grant),
     .free                 (free),
     .phase                (phase),
@@ -277,6 +278,7 @@ module saca_engine
   saca_engine_pack u_pack (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .start              (phase_start && (phase == PHASE_PACK)),
     .length             (length),
     .busy               (pack_busy),
@@ -307,6 +309,7 @@ module saca_engine
   saca_engine_table u_table (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .start             (phase_start && (table_phase || table_behind || (phase == PHASE_PACK)
                                         || (phase == PHASE_CLEAR) || (phase == PHASE_OUTPUT))),
     .command           (table_command),
@@ -340,6 +343,7 @@ module saca_engine
   saca_engine_seed u_seed (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .start             (phase_start && (phase == PHASE_SEED)),
     .packed_text       (packed_text),
     .text_base         (text_base),
@@ -498,6 +502,7 @@ module saca_engine
   saca_engine_name u_name (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .start             (phase_start && (phase == PHASE_NAME)),
     .packed_text       (packed_text),
     .text_base         (text_base),
@@ -521,6 +526,7 @@ module saca_engine
   saca_engine_build u_build (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .start             (phase_start && (phase == PHASE_BUILD)),
     .packed_text       (packed_text),
     .text_in_counts    (text_in_counts),
@@ -553,6 +559,7 @@ module saca_engine
   saca_engine_output u_output (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .start           (phase_start && (phase == PHASE_OUTPUT)),
     .length          (length),
     .busy            (output_busy),

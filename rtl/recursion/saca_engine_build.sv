@@ -3,6 +3,7 @@ module saca_engine_build
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic                    packed_text,
   input  logic                    text_in_counts,
@@ -98,10 +99,19 @@ module saca_engine_build
   logic [8:0]              lms_gap;
 
   // scanner
-  always_ff @(posedge clk) begin
+  logic scan_group_clk;
+
+  saca_clock_gate u_scan_group_gate (
+    .clk       (clk),
+    .enable    (start || scan_issue),
+    .scan_en   (scan_en),
+    .gated_clk (scan_group_clk)
+  );
+
+  always_ff @(posedge scan_group_clk) begin
     if (start)
       scan_group <= packed_text ? 9'((length + 3) >> 2) : 9'((length + 1) >> 1);
-    else if (scan_issue)
+    else
       scan_group <= scan_group - 1'b1;
   end
 
@@ -154,6 +164,7 @@ module saca_engine_build
   ) u_scan_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .clear     (start),
     .push      (scan_push),
     .push_data ({scan_arrival_group[1], scan_lms}),
@@ -197,18 +208,38 @@ module saca_engine_build
   assign request_name = request_active && !request_start && !scan_empty;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      request_k <= lms_count - 1'b1;
+    if (start)
       request_block_loaded <= 1'b0;
-    end
-    else begin
-      if (request_start) begin
-        request_block <= request_k[9:2];
-        request_block_loaded <= 1'b1;
-      end
-      if (request_name)
-        request_k <= request_k - 1'b1;
-    end
+    else if (request_start)
+      request_block_loaded <= 1'b1;
+  end
+
+  // block of the start word, and the count of names
+  logic request_block_clk;
+  logic request_k_clk;
+
+  saca_clock_gate u_request_block_gate (
+    .clk       (clk),
+    .enable    (request_start && !start),
+    .scan_en   (scan_en),
+    .gated_clk (request_block_clk)
+  );
+
+  saca_clock_gate u_request_k_gate (
+    .clk       (clk),
+    .enable    (start || request_name),
+    .scan_en   (scan_en),
+    .gated_clk (request_k_clk)
+  );
+
+  always_ff @(posedge request_block_clk)
+    request_block <= request_k[9:2];
+
+  always_ff @(posedge request_k_clk) begin
+    if (start)
+      request_k <= lms_count - 1'b1;
+    else
+      request_k <= request_k - 1'b1;
   end
 
   assign rf_read_enable = request_start || request_name;
@@ -242,10 +273,18 @@ module saca_engine_build
                                      : child_text_word_base + word_index;
   assign counts_write_data = start_copy ? rf_q : word_data;
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[1] && tag_start[1])
-      for (int s = 0; s < 4; s++)
-        start_word[s] <= rf_q[16*s +: 9];
+  logic start_word_clk;
+
+  saca_clock_gate u_start_word_gate (
+    .clk       (clk),
+    .enable    (tag_valid[1] && tag_start[1]),
+    .scan_en   (scan_en),
+    .gated_clk (start_word_clk)
+  );
+
+  always_ff @(posedge start_word_clk) begin
+    for (int s = 0; s < 4; s++)
+      start_word[s] <= rf_q[16*s +: 9];
   end
 
   assign arrival_name = tag_valid[1] && !tag_start[1];
@@ -269,14 +308,21 @@ module saca_engine_build
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrival_name) begin
-      pending_k <= tag_k[1];
-      pending_name <= name_now;
-      pending_stype <= stype_now;
-      pending_start <= start_word[tag_k[1][1:0]];
-      pending_pos <= tag_p[1];
-    end
+  logic pending_clk;
+
+  saca_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (arrival_name),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_k <= tag_k[1];
+    pending_name <= name_now;
+    pending_stype <= stype_now;
+    pending_start <= start_word[tag_k[1][1:0]];
+    pending_pos <= tag_p[1];
   end
 
   // distance of the entry being written to the next LMS entry above it
@@ -301,13 +347,25 @@ module saca_engine_build
   end
 
   // the entry joins its word, which is written once its lowest position is in
-  always_ff @(posedge clk) begin
-    if (write_now)
-      word_slot[pending_k[1:0]] <= {1'b0, write_distance, final_write ? 1'b0 : stype_now, write_lms,
-                                    pending_stype, pending_name};
-    if (start)
-      for (int s = 0; s < 4; s++)
-        word_slot[s] <= '0;
+  for (genvar s = 0; s < 4; s++) begin : g_word_slot
+    logic                  slot_clk;
+    logic [SLOT_WIDTH-1:0] value;
+
+    saca_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (start || (write_now && (pending_k[1:0] == 2'(s)))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (start)
+        value <= '0;
+      else
+        value <= {1'b0, write_distance, final_write ? 1'b0 : stype_now, write_lms, pending_stype, pending_name};
+    end
+
+    assign word_slot[s] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -317,13 +375,23 @@ module saca_engine_build
       word_pending <= 1'b1;
     else if (!start_copy)
       word_pending <= 1'b0;
-    if (write_now && (pending_k[1:0] == 2'd0)) begin
-      word_index <= 7'(pending_k >> 2);
-      for (int s = 0; s < 4; s++)
-        word_data[SLOT_WIDTH*s +: SLOT_WIDTH] <= (s == 0)
-          ? {1'b0, write_distance, final_write ? 1'b0 : stype_now, write_lms, pending_stype, pending_name}
-          : word_slot[s];
-    end
+  end
+
+  logic word_clk;
+
+  saca_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (write_now && (pending_k[1:0] == 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_index <= 7'(pending_k >> 2);
+    for (int s = 0; s < 4; s++)
+      word_data[SLOT_WIDTH*s +: SLOT_WIDTH] <= (s == 0)
+        ? {1'b0, write_distance, final_write ? 1'b0 : stype_now, write_lms, pending_stype, pending_name}
+        : word_slot[s];
   end
 
   always_comb begin

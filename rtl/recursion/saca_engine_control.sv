@@ -3,6 +3,7 @@ module saca_engine_control
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   // arbiter
   input  logic                    grant,
@@ -163,30 +164,90 @@ module saca_engine_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_RECEIVE && phase_done) begin
-      length_stack[0] <= receive_length;
-      bucket_stack[0] <= receive_bucket_count;
-      base_stack[0] <= '0;
-      stored_stack[0] <= 1'b1;
-      text_stack[0] <= 1'b0;
+  // ends of the phases that load the level's figures
+  logic receive_done;
+  logic name_done;
+  logic build_done;
+  logic return_done;
+
+  assign receive_done = (phase == PHASE_RECEIVE) && phase_done;
+  assign name_done = (phase == PHASE_NAME) && phase_done;
+  assign build_done = (phase == PHASE_BUILD) && phase_done;
+  assign return_done = (phase == PHASE_FINAL_S) && phase_done && (level != '0);
+
+  // the child's figures
+  logic child_clk;
+
+  saca_clock_gate u_child_gate (
+    .clk       (clk),
+    .enable    (name_done),
+    .scan_en   (scan_en),
+    .gated_clk (child_clk)
+  );
+
+  always_ff @(posedge child_clk) begin
+    lms_count <= name_lms_count;
+    next_bucket_count <= name_count;
+    child_table_base <= 7'(counts_end);
+    child_table_stored <= (counts_end + ((name_lms_count + 3) >> 2)) <= 10'd128;
+    child_text_word_base <= 7'(child_text_start);
+    child_text_in_counts <= (child_text_start + ((name_lms_count + 3) >> 2)) <= 10'd128;
+  end
+
+  // stack, one clock gate a level: level 0 loads at the end of the receive,
+  // level e at the end of the build on level e - 1
+  for (genvar e = 0; e < LEVELS; e++) begin : g_stack
+    logic                    push;
+    logic                    stack_clk;
+    logic [POINTER_BITS-1:0] length_value;
+    logic [POINTER_BITS-1:0] bucket_value;
+    logic [6:0]              base_value;
+    logic                    stored_value;
+    logic [6:0]              text_base_value;
+    logic                    text_value;
+
+    if (e == 0) begin : g_receive
+      assign push = receive_done;
     end
-    if (phase == PHASE_NAME && phase_done) begin
-      lms_count <= name_lms_count;
-      next_bucket_count <= name_count;
-      child_table_base <= 7'(counts_end);
-      child_table_stored <= (counts_end + ((name_lms_count + 3) >> 2)) <= 10'd128;
-      child_text_word_base <= 7'(child_text_start);
-      child_text_in_counts <= (child_text_start + ((name_lms_count + 3) >> 2)) <= 10'd128;
+    else begin : g_build
+      assign push = build_done && (level == LEVEL_BITS'(e - 1));
     end
-    if (phase == PHASE_BUILD && phase_done && (level < LEVEL_BITS'(LEVELS - 1))) begin
-      length_stack[level + 1'b1] <= lms_count;
-      bucket_stack[level + 1'b1] <= next_bucket_count;
-      base_stack[level + 1'b1] <= child_table_base;
-      stored_stack[level + 1'b1] <= child_table_stored;
-      text_base_stack[level + 1'b1] <= child_text_word_base;
-      text_stack[level + 1'b1] <= child_text_in_counts;
+
+    saca_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push),
+      .scan_en   (scan_en),
+      .gated_clk (stack_clk)
+    );
+
+    // level 0's text word base is never loaded, as before: a level with its
+    // text outside the counts memory does not read it
+    if (e == 0) begin : g_receive_entry
+      always_ff @(posedge stack_clk) begin
+        length_value <= receive_length;
+        bucket_value <= receive_bucket_count;
+        base_value <= '0;
+        stored_value <= 1'b1;
+        text_value <= 1'b0;
+      end
     end
+    else begin : g_build_entry
+      always_ff @(posedge stack_clk) begin
+        length_value <= lms_count;
+        bucket_value <= next_bucket_count;
+        base_value <= child_table_base;
+        stored_value <= child_table_stored;
+        text_base_value <= child_text_word_base;
+        text_value <= child_text_in_counts;
+      end
+    end
+
+    assign length_stack[e] = length_value;
+    assign bucket_stack[e] = bucket_value;
+    assign base_stack[e] = base_value;
+    assign stored_stack[e] = stored_value;
+    assign text_base_stack[e] = text_base_value;
+    assign text_stack[e] = text_value;
   end
 
   // The counts memory holds level 0's bucket starts, then for each deeper
@@ -205,8 +266,28 @@ module saca_engine_control
   assign child_text_start = counts_end + ((name_count + 3) >> 2);
 
   // the current level's figures, held in registers for the units
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_RECEIVE && phase_done) begin
+  logic level_clk;
+  logic child_length_clk;
+
+  saca_clock_gate u_level_gate (
+    .clk       (clk),
+    .enable    (receive_done || build_done || return_done),
+    .scan_en   (scan_en),
+    .gated_clk (level_clk)
+  );
+
+  saca_clock_gate u_child_length_gate (
+    .clk       (clk),
+    .enable    (return_done),
+    .scan_en   (scan_en),
+    .gated_clk (child_length_clk)
+  );
+
+  always_ff @(posedge child_length_clk)
+    child_length <= length;
+
+  always_ff @(posedge level_clk) begin
+    if (receive_done) begin
       length <= receive_length;
       bucket_count <= receive_bucket_count;
       table_base <= '0;
@@ -214,7 +295,7 @@ module saca_engine_control
       text_in_counts <= 1'b0;
       text_word_base <= '0;
     end
-    else if (phase == PHASE_BUILD && phase_done) begin
+    else if (build_done) begin
       length <= lms_count;
       bucket_count <= next_bucket_count;
       table_base <= child_table_base;
@@ -222,8 +303,7 @@ module saca_engine_control
       text_in_counts <= child_text_in_counts;
       text_word_base <= child_text_word_base;
     end
-    else if (phase == PHASE_FINAL_S && phase_done && (level != '0)) begin
-      child_length <= length;
+    else begin
       length <= length_stack[level - 1'b1];
       bucket_count <= bucket_stack[level - 1'b1];
       table_base <= base_stack[level - 1'b1];

@@ -3,6 +3,7 @@ module saca_engine_name
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic                    packed_text,
   input  logic [POS_BITS-1:0]     text_base,
@@ -171,12 +172,30 @@ module saca_engine_name
   assign group_width_two = !packed_text;
 
   // scanner
-  always_ff @(posedge clk) begin
-    if (start) begin
+  logic start_clk;
+  logic scan_pair_clk;
+
+  saca_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  saca_clock_gate u_scan_pair_gate (
+    .clk       (clk),
+    .enable    (start || scan_issue),
+    .scan_en   (scan_en),
+    .gated_clk (scan_pair_clk)
+  );
+
+  always_ff @(posedge start_clk)
+    scan_total <= 9'((length + 1) >> 1);
+
+  always_ff @(posedge scan_pair_clk) begin
+    if (start)
       scan_pair <= '0;
-      scan_total <= 9'((length + 1) >> 1);
-    end
-    else if (scan_issue)
+    else
       scan_pair <= scan_pair + 1'b1;
   end
 
@@ -220,6 +239,7 @@ module saca_engine_name
   ) u_scan_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .clear     (start),
     .push      (scan_push),
     .push_data ({scan_lms, sa_q[1][ENTRY_DISTANCE_LSB +: DISTANCE_BITS], sa_q[1][8:0],
@@ -260,25 +280,45 @@ module saca_engine_name
       reader_active <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  // the substring's bounds load on a take, its group on a take or an issue
+  logic reader_take_clk;
+  logic reader_group_clk;
+
+  saca_clock_gate u_reader_take_gate (
+    .clk       (clk),
+    .enable    (reader_take),
+    .scan_en   (scan_en),
+    .gated_clk (reader_take_clk)
+  );
+
+  saca_clock_gate u_reader_group_gate (
+    .clk       (clk),
+    .enable    (reader_take || reader_issue),
+    .scan_en   (scan_en),
+    .gated_clk (reader_group_clk)
+  );
+
+  always_ff @(posedge reader_take_clk) begin
+    reader_p <= scan_p;
+    reader_skip <= packed_text && ((scan_distance == DISTANCE_NONE) || (scan_distance == DISTANCE_LONG));
+    reader_skip_kind <= (scan_distance == DISTANCE_NONE) ? KIND_SENTINEL : KIND_LONG;
+    if (group_width_two)
+      reader_last_group <= 8'(({1'b0, scan_p} + 10'd7) >> 1);
+    else if ((scan_distance == DISTANCE_NONE) || (scan_distance == DISTANCE_LONG))
+      reader_last_group <= 8'(scan_p >> 2);
+    else
+      reader_last_group <= 8'(({1'b0, scan_p} + 10'(scan_distance)) >> 2);
+  end
+
+  always_ff @(posedge reader_group_clk) begin
     if (reader_take) begin
-      reader_p <= scan_p;
       reader_first <= 1'b1;
-      reader_skip <= packed_text && ((scan_distance == DISTANCE_NONE) || (scan_distance == DISTANCE_LONG));
-      reader_skip_kind <= (scan_distance == DISTANCE_NONE) ? KIND_SENTINEL : KIND_LONG;
-      if (group_width_two) begin
+      if (group_width_two)
         reader_group <= 8'(scan_p >> 1);
-        reader_last_group <= 8'(({1'b0, scan_p} + 10'd7) >> 1);
-      end
-      else begin
+      else
         reader_group <= 8'(scan_p >> 2);
-        if ((scan_distance == DISTANCE_NONE) || (scan_distance == DISTANCE_LONG))
-          reader_last_group <= 8'(scan_p >> 2);
-        else
-          reader_last_group <= 8'(({1'b0, scan_p} + 10'(scan_distance)) >> 2);
-      end
     end
-    else if (reader_issue) begin
+    else begin
       reader_group <= reader_group + 1'b1;
       reader_first <= 1'b0;
     end
@@ -409,9 +449,19 @@ module saca_engine_name
     finished_p <= tag_p[1];
     finished_kind <= finish_kind;
     finished_length <= finish_length;
-    if (finished_valid)
-      previous <= current;
   end
+
+  logic previous_clk;
+
+  saca_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (finished_valid),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk)
+    previous <= current;
 
   always_ff @(posedge clk) begin
     if (rst || start)
@@ -431,10 +481,12 @@ module saca_engine_name
 
   saca_engine_queue #(
     .WIDTH (POS_BITS + 2 + 3 + 1),
-    .DEPTH (OUTSTANDING)
+    .DEPTH (OUTSTANDING),
+    .GATED (1'b1)
   ) u_result_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .clear     (start),
     .push      (result_push),
     .push_data ({finished_p, finished_kind, finished_length, finished_equal}),
@@ -491,19 +543,36 @@ module saca_engine_name
   assign result_pop = decide_now;
   assign outstanding_done = decide_now;
 
-  always_ff @(posedge clk) begin
+  // the name and the index also clear on a reset and on a start
+  logic name_clk;
+
+  saca_clock_gate u_name_gate (
+    .clk       (clk),
+    .enable    (rst || start || decide_now),
+    .scan_en   (scan_en),
+    .gated_clk (name_clk)
+  );
+
+  always_ff @(posedge name_clk) begin
     if (rst || start) begin
       have_previous <= 1'b0;
       name <= '0;
       lms_index <= '0;
+    end
+    else begin
+      have_previous <= 1'b1;
+      name <= name_assigned;
+      lms_index <= lms_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
       start_pending <= 1'b0;
       start_dirty <= 1'b0;
     end
     else begin
       if (decide_now) begin
-        have_previous <= 1'b1;
-        name <= name_assigned;
-        lms_index <= lms_index + 1'b1;
         if (different) begin
           start_dirty <= (name_assigned[1:0] != 2'd3);
           start_pending <= (name_assigned[1:0] == 2'd3);
@@ -516,15 +585,37 @@ module saca_engine_name
     end
   end
 
+  logic decide_clk;
+
+  saca_clock_gate u_decide_gate (
+    .clk       (clk),
+    .enable    (decide_now),
+    .scan_en   (scan_en),
+    .gated_clk (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    previous_kind <= result_kind;
+    previous_length <= result_length;
+    previous_p <= result_p;
+  end
+
   // bucket starts of the next level, four names to a register-file word
-  always_ff @(posedge clk) begin
-    if (decide_now) begin
-      previous_kind <= result_kind;
-      previous_length <= result_length;
-      previous_p <= result_p;
-      if (different)
-        start_buffer[name_assigned[1:0]] <= lms_index;
-    end
+  for (genvar s = 0; s < 4; s++) begin : g_start_buffer
+    logic       buffer_clk;
+    logic [7:0] value;
+
+    saca_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (decide_now && different && (name_assigned[1:0] == 2'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk)
+      value <= lms_index;
+
+    assign start_buffer[s] = value;
   end
 
   always_comb begin
@@ -547,6 +638,13 @@ module saca_engine_name
   assign scan_done = !scan_active && (scan_pipe == '0) && scan_empty;
 
   // lockstep comparison, one position of each substring at a time
+  logic slow_begin;
+  logic slow_next;
+
+  assign slow_begin = (slow == SLOW_IDLE) && (decide == DECIDE_SLOW) && !slow_result_valid && !reader_active
+                      && (tag_valid == '0);
+  assign slow_next = (slow == SLOW_CHECK) && !slow_end_q && !slow_end_p && (slow_name_q == slow_name_p)
+                     && !((slow_k != '0) && (slow_lms_q || slow_lms_p));
   assign slow_issue = (slow == SLOW_READ_Q) || (slow == SLOW_READ_P);
   assign slow_position = (slow == SLOW_READ_Q) ? {1'b0, previous_p} + slow_k : {1'b0, result_p} + slow_k;
 
@@ -559,10 +657,8 @@ module saca_engine_name
       slow_result_valid <= 1'b0;
       case (slow)
         SLOW_IDLE:
-          if (decide == DECIDE_SLOW && !slow_result_valid && !reader_active && (tag_valid == '0)) begin
+          if (slow_begin)
             slow <= SLOW_READ_Q;
-            slow_k <= '0;
-          end
         SLOW_READ_Q: begin
           slow <= SLOW_WAIT_Q;
           slow_wait <= 4'd1;
@@ -592,10 +688,8 @@ module saca_engine_name
             slow_result_valid <= 1'b1;
             slow_result_equal <= slow_lms_q && slow_lms_p;
           end
-          else begin
+          else
             slow <= SLOW_READ_Q;
-            slow_k <= slow_k + 1'b1;
-          end
         end
         default:
           slow <= SLOW_IDLE;
@@ -603,27 +697,65 @@ module saca_engine_name
     end
   end
 
-  // capture the symbol of the position read two cycles before
-  always_ff @(posedge clk) begin
-    if (slow_issue)
-      slow_read_position <= slow_position;
+  // position within the substrings, cleared as a comparison begins
+  logic slow_k_clk;
+
+  saca_clock_gate u_slow_k_gate (
+    .clk       (clk),
+    .enable    (!rst && !start && (slow_begin || slow_next)),
+    .scan_en   (scan_en),
+    .gated_clk (slow_k_clk)
+  );
+
+  always_ff @(posedge slow_k_clk) begin
+    if (slow_begin)
+      slow_k <= '0;
+    else
+      slow_k <= slow_k + 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    text_fields_t fields;
-    logic [POS_BITS:0] position;
-    position = slow_read_position;
-    fields = text_decode(packed_text, text_q, sa_q[position[0]], position[1:0]);
-    if (slow == SLOW_WAIT_Q && slow_wait == '0) begin
-      slow_name_q <= fields.name;
-      slow_lms_q <= fields.lms;
-      slow_end_q <= (position >= {1'b0, length});
-    end
-    if (slow == SLOW_WAIT_P && slow_wait == '0) begin
-      slow_name_p <= fields.name;
-      slow_lms_p <= fields.lms;
-      slow_end_p <= (position >= {1'b0, length});
-    end
+  // capture the symbol of the position read two cycles before
+  logic slow_read_clk;
+  logic slow_q_clk;
+  logic slow_p_clk;
+  text_fields_t slow_fields;
+
+  saca_clock_gate u_slow_read_gate (
+    .clk       (clk),
+    .enable    (slow_issue),
+    .scan_en   (scan_en),
+    .gated_clk (slow_read_clk)
+  );
+
+  saca_clock_gate u_slow_q_gate (
+    .clk       (clk),
+    .enable    ((slow == SLOW_WAIT_Q) && (slow_wait == '0)),
+    .scan_en   (scan_en),
+    .gated_clk (slow_q_clk)
+  );
+
+  saca_clock_gate u_slow_p_gate (
+    .clk       (clk),
+    .enable    ((slow == SLOW_WAIT_P) && (slow_wait == '0)),
+    .scan_en   (scan_en),
+    .gated_clk (slow_p_clk)
+  );
+
+  always_ff @(posedge slow_read_clk)
+    slow_read_position <= slow_position;
+
+  assign slow_fields = text_decode(packed_text, text_q, sa_q[slow_read_position[0]], slow_read_position[1:0]);
+
+  always_ff @(posedge slow_q_clk) begin
+    slow_name_q <= slow_fields.name;
+    slow_lms_q <= slow_fields.lms;
+    slow_end_q <= (slow_read_position >= {1'b0, length});
+  end
+
+  always_ff @(posedge slow_p_clk) begin
+    slow_name_p <= slow_fields.name;
+    slow_lms_p <= slow_fields.lms;
+    slow_end_p <= (slow_read_position >= {1'b0, length});
   end
 
   assign busy = !scan_done || reader_active || (outstanding != '0) || (tag_valid != '0)

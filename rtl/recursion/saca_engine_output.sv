@@ -3,6 +3,7 @@ module saca_engine_output
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic [POINTER_BITS-1:0] length,
   output logic                    busy,
@@ -41,10 +42,19 @@ module saca_engine_output
       issuing <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+
+  saca_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (start || issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (start)
       issue_slot <= '0;
-    else if (issue)
+    else
       issue_slot <= issue_slot + 1'b1;
   end
 
@@ -67,10 +77,12 @@ module saca_engine_output
 
   saca_engine_queue #(
     .WIDTH (POS_BITS + 1),
-    .DEPTH (DEPTH)
+    .DEPTH (DEPTH),
+    .GATED (1'b1)
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .clear     (start),
     .push      (read_pipe[1]),
     .push_data ({read_last[1], sa_q[read_bank[1]][POS_BITS-1:0]}),

@@ -3,6 +3,7 @@ module saca_engine_pack
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic [POINTER_BITS-1:0] length,
   output logic                    busy,
@@ -67,10 +68,19 @@ module saca_engine_pack
       issuing <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+
+  saca_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (start || issuing),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (start)
       issue_pair <= 9'((length + 1) >> 1) - 1'b1;
-    else if (issuing)
+    else
       issue_pair <= issue_pair - 1'b1;
   end
 
@@ -145,8 +155,6 @@ module saca_engine_pack
       have_lms <= 1'b0;
     else if (arrival)
       have_lms <= have_lms_low;
-    if (arrival)
-      next_lms <= next_lms_low;
   end
 
   always_ff @(posedge clk) begin
@@ -154,53 +162,66 @@ module saca_engine_pack
       have_next <= 1'b0;
     else if (arrival)
       have_next <= 1'b1;
-    if (arrival) begin
-      next_name <= low_name;
-      next_stype <= low_stype;
-    end
   end
 
-  // word assembly, written once its lowest position knows its left neighbour
   always_ff @(posedge clk) begin
     if (start)
       buffer_started <= 1'b0;
     else if (arrival)
       buffer_started <= 1'b1;
-    if (arrival) begin
-      if (pair[0]) begin
-        buffer_name[0] <= '0;
-        buffer_name[1] <= '0;
-        buffer_name[2] <= low_name;
-        buffer_name[3] <= high_exists ? high_name : '0;
-        buffer_stype <= {high_stype, low_stype, 2'b00};
-        buffer_lms <= {high_lms, 3'b000};
-        buffer_left <= {low_stype, 3'b000};
-        buffer_distance[2] <= low_distance;
-        buffer_distance[3] <= high_distance;
+  end
+
+  // neighbours and the word being assembled load only on an arrival
+  logic arrival_clk;
+
+  saca_clock_gate u_arrival_gate (
+    .clk       (clk),
+    .enable    (arrival),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    next_lms <= next_lms_low;
+    next_name <= low_name;
+    next_stype <= low_stype;
+  end
+
+  // word assembly, written once its lowest position knows its left neighbour
+  always_ff @(posedge arrival_clk) begin
+    if (pair[0]) begin
+      buffer_name[0] <= '0;
+      buffer_name[1] <= '0;
+      buffer_name[2] <= low_name;
+      buffer_name[3] <= high_exists ? high_name : '0;
+      buffer_stype <= {high_stype, low_stype, 2'b00};
+      buffer_lms <= {high_lms, 3'b000};
+      buffer_left <= {low_stype, 3'b000};
+      buffer_distance[2] <= low_distance;
+      buffer_distance[3] <= high_distance;
+    end
+    else begin
+      if (!buffer_started) begin
+        buffer_name[2] <= '0;
+        buffer_name[3] <= '0;
+        buffer_stype[3:2] <= 2'b00;
+        buffer_lms[3:2] <= 2'b00;
+        buffer_left[3:2] <= 2'b00;
       end
       else begin
-        if (!buffer_started) begin
-          buffer_name[2] <= '0;
-          buffer_name[3] <= '0;
-          buffer_stype[3:2] <= 2'b00;
-          buffer_lms[3:2] <= 2'b00;
-          buffer_left[3:2] <= 2'b00;
-        end
-        else begin
-          buffer_lms[2] <= buffer_stype[2] && !high_stype;
-          buffer_left[2] <= high_stype;
-        end
-        buffer_name[0] <= low_name;
-        buffer_name[1] <= high_exists ? high_name : '0;
-        buffer_stype[1:0] <= {high_stype, low_stype};
-        buffer_lms[1:0] <= {high_lms, 1'b0};
-        buffer_left[1:0] <= {low_stype, 1'b0};
-        buffer_distance[0] <= low_distance;
-        buffer_distance[1] <= high_distance;
-        if (!buffer_started) begin
-          buffer_distance[2] <= DISTANCE_NONE;
-          buffer_distance[3] <= DISTANCE_NONE;
-        end
+        buffer_lms[2] <= buffer_stype[2] && !high_stype;
+        buffer_left[2] <= high_stype;
+      end
+      buffer_name[0] <= low_name;
+      buffer_name[1] <= high_exists ? high_name : '0;
+      buffer_stype[1:0] <= {high_stype, low_stype};
+      buffer_lms[1:0] <= {high_lms, 1'b0};
+      buffer_left[1:0] <= {low_stype, 1'b0};
+      buffer_distance[0] <= low_distance;
+      buffer_distance[1] <= high_distance;
+      if (!buffer_started) begin
+        buffer_distance[2] <= DISTANCE_NONE;
+        buffer_distance[3] <= DISTANCE_NONE;
       end
     end
   end

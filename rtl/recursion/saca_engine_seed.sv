@@ -3,6 +3,7 @@ module saca_engine_seed
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic                    packed_text,
   input  logic [POS_BITS-1:0]     text_base,
@@ -49,12 +50,30 @@ module saca_engine_seed
   logic [7:0]              head_group;
 
   // groups of four positions (text slots) or two (text entries in the banks)
-  always_ff @(posedge clk) begin
-    if (start) begin
+  logic start_clk;
+  logic issue_clk;
+
+  saca_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  saca_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (start || issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge start_clk)
+    group_total <= packed_text ? 9'((length + 3) >> 2) : 9'((length + 1) >> 1);
+
+  always_ff @(posedge issue_clk) begin
+    if (start)
       issue_group <= '0;
-      group_total <= packed_text ? 9'((length + 3) >> 2) : 9'((length + 1) >> 1);
-    end
-    else if (issue)
+    else
       issue_group <= issue_group + 1'b1;
   end
 
@@ -113,6 +132,7 @@ module saca_engine_seed
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .clear     (start),
     .push      (queue_push),
     .push_data ({arrival_group[1], arrival_lms, arrival_name[3], arrival_name[2],

@@ -3,6 +3,7 @@ module saca_engine_table
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    start,
   input  table_cmd_t              command,
   input  logic                    background,
@@ -78,25 +79,30 @@ module saca_engine_table
   logic [POINTER_BITS-1:0] slot_value [4];
   logic [POINTER_BITS:0]   slot_index [4];
 
+  logic start_clk;
+
+  saca_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
   // read source and offset, fixed for a command
-  always_ff @(posedge clk) begin
-    if (start) begin
-      pair_source <= !level_zero && !table_stored && (command != TABLE_PREFIX);
-      shifted <= (command == TABLE_TAILS);
-      background_held <= background;
-      upper_half_held <= upper_half;
-    end
+  always_ff @(posedge start_clk) begin
+    pair_source <= !level_zero && !table_stored && (command != TABLE_PREFIX);
+    shifted <= (command == TABLE_TAILS);
+    background_held <= background;
+    upper_half_held <= upper_half;
   end
 
   // words to write and arrivals to read
-  always_ff @(posedge clk) begin
-    if (start) begin
-      command_held <= command;
-      if (command == TABLE_CLEAR)
-        word_total <= 8'd128;
-      else
-        word_total <= 8'((bucket_count + 3) >> 2);
-    end
+  always_ff @(posedge start_clk) begin
+    command_held <= command;
+    if (command == TABLE_CLEAR)
+      word_total <= 8'd128;
+    else
+      word_total <= 8'((bucket_count + 3) >> 2);
   end
 
   always_comb begin
@@ -130,16 +136,26 @@ module saca_engine_table
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start)
       issue_index <= '0;
+    else if (issue)
+      issue_index <= issue_index + 1'b1;
+  end
+
+  logic arrival_index_clk;
+
+  saca_clock_gate u_arrival_index_gate (
+    .clk       (clk),
+    .enable    (start || arrival),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_index_clk)
+  );
+
+  always_ff @(posedge arrival_index_clk) begin
+    if (start)
       arrival_index <= '0;
-    end
-    else begin
-      if (issue)
-        issue_index <= issue_index + 1'b1;
-      if (arrival)
-        arrival_index <= arrival_index + 1'b1;
-    end
+    else
+      arrival_index <= arrival_index + 1'b1;
   end
 
   // reads
@@ -161,9 +177,21 @@ module saca_engine_table
     sum_partial[2] <= bucket_size[0] + bucket_size[1];
     sum_partial[3] <= bucket_size[0] + bucket_size[1] + bucket_size[2];
     sum_last <= bucket_size[3];
+  end
+
+  logic accumulator_clk;
+
+  saca_clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .enable    (start || sum_valid),
+    .scan_en   (scan_en),
+    .gated_clk (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (start)
       accumulator <= '0;
-    else if (sum_valid)
+    else
       accumulator <= accumulator + sum_partial[3] + sum_last;
   end
 
@@ -201,12 +229,19 @@ module saca_engine_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrival) begin
-      history[0] <= window[4];
-      history[1] <= window[5];
-      history[2] <= window[6];
-    end
+  logic history_clk;
+
+  saca_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (arrival),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history[0] <= window[4];
+    history[1] <= window[5];
+    history[2] <= window[6];
   end
 
   always_comb begin
