@@ -259,6 +259,7 @@ module saca_engine
   saca_engine_receive u_receive (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (phase_start && (phase == PHASE_RECEIVE)),
     .busy          (receive_busy),
     .length        (receive_length),

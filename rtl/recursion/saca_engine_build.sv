@@ -347,7 +347,10 @@ module saca_engine_build
   end
 
   // the entry joins its word, which is written once its lowest position is in
-  for (genvar s = 0; s < 4; s++) begin : g_word_slot
+  // slot 0 goes straight into the word, so it has no register
+  assign word_slot[0] = '0;
+
+  for (genvar s = 1; s < 4; s++) begin : g_word_slot
     logic                  slot_clk;
     logic [SLOT_WIDTH-1:0] value;
 

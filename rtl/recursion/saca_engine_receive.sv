@@ -3,6 +3,7 @@ module saca_engine_receive
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    start,
   output logic                    busy,
   output logic [POINTER_BITS-1:0] length,
@@ -37,16 +38,28 @@ module saca_engine_receive
       busy <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
+  logic length_clk;
+
+  saca_clock_gate u_length_gate (
+    .clk       (clk),
+    .enable    (start || accept),
+    .scan_en   (scan_en),
+    .gated_clk (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    if (start)
       length <= '0;
-      bucket_count <= '0;
-    end
-    else if (accept) begin
+    else
       length <= length + 1'b1;
-      if ({1'b0, in_name} >= bucket_count)
-        bucket_count <= {1'b0, in_name} + 1'b1;
-    end
+  end
+
+  // the bucket count loads only on a larger name, which a compare decides late in the cycle
+  always_ff @(posedge clk) begin
+    if (start)
+      bucket_count <= '0;
+    else if (accept && ({1'b0, in_name} >= bucket_count))
+      bucket_count <= {1'b0, in_name} + 1'b1;
   end
 
   assign sa_write = {accept && in_index[0], accept && !in_index[0]};
