@@ -35,6 +35,9 @@ CORE_CLOCK = "clk"
 GRADES = {
     "1ghz": {
         "period_ps": 1000,
+        # the tile's power goal (mW): 10% under release 1.4's figure in
+        # this grade
+        "power_mw": 169.7,
         # port name patterns, outside share of inputs and of outputs (ns),
         # as constraints/NAME.func.sdc sets them for the grade; the first
         # row that matches a port binds
@@ -47,7 +50,7 @@ GRADES = {
         },
     },
 }
-BASE = {"period_ps": 1111}
+BASE = {"period_ps": 1111, "power_mw": 152.8}
 BASE_PORT_ROW = """[[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -91,6 +94,9 @@ def config_text(name, base, tag, grade):
                    f'vars = {{ CLK_PERIOD_PS = "{grade["period_ps"]}" }}', name, 2)
     text = replace(text, '"build/', f'"build/{tag}/', name)
     text = text.replace("python3 scripts/feed_points.py build/", f"python3 scripts/feed_points.py build/{tag}/")
+    if name not in PARTITIONS:
+        text = replace(text, f'figure = "power_mw"\nmax = {BASE["power_mw"]}\n',
+                       f'figure = "power_mw"\nmax = {grade["power_mw"]}\n', name, 1)
     if name in PARTITIONS:
         rows = "\n".join(f"""[[timing.port]]
 name = ["{pattern}"]

@@ -228,3 +228,8 @@ sources.VSS = [
   ["M7", 347.600, 94.5], ["M7", 347.600, 121.5], ["M7", 347.600, 148.5], ["M7", 347.600, 175.5], ["M7", 347.600, 202.5],
   ["M7", 347.600, 229.5], ["M7", 347.600, 256.5],
 ]
+
+# power on the workload: 10% under release 1.4's figure of the grade (run R29)
+[[goal]]
+figure = "power_mw"
+max = 169.7

@@ -224,3 +224,8 @@ sources.VSS = [
 [[goal]]
 figure = "die_area_um2"
 max = 88648.3
+
+# power on the workload: 10% under release 1.4's figure of the grade (run R29)
+[[goal]]
+figure = "power_mw"
+max = 152.8
