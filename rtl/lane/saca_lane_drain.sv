@@ -158,8 +158,12 @@ module saca_lane_drain
       .gated_clk (entry_clock)
     );
 
+    logic [64:0] entry;
+
     always_ff @(posedge entry_clock)
-      queue[e] <= pushed;
+      entry <= pushed;
+
+    assign queue[e] = entry;
   end
 
   // output data, clocked on a refill only; the port's ready reaches the gate through one gate

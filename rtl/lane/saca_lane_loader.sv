@@ -59,11 +59,19 @@ module saca_lane_loader (
       .gated_clk (beat_clock)
     );
 
+    logic [63:0] data;
+    logic [3:0]  count;
+    logic        last;
+
     always_ff @(posedge beat_clock) begin
-      beat_data[e] <= load_data;
-      beat_count[e] <= keep_count;
-      beat_last[e] <= load_last;
+      data <= load_data;
+      count <= keep_count;
+      last <= load_last;
     end
+
+    assign beat_data[e] = data;
+    assign beat_count[e] = count;
+    assign beat_last[e] = last;
   end
 
   // one symbol a cycle, and once 1,024 are in, one dropped beat a cycle

@@ -195,8 +195,12 @@ module saca_lane_seeder
       .gated_clk (entry_clock)
     );
 
+    logic [9:0] entry;
+
     always_ff @(posedge entry_clock)
-      queue[e] <= position;
+      entry <= position;
+
+    assign queue[e] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -523,10 +523,16 @@ module saca_lane_typing
       .gated_clk (write_clock)
     );
 
+    logic [63:0] register_value;
+    logic [7:0]  word_value;
+
     always_ff @(posedge write_clock) begin
-      write_register[e] <= write_back;
-      write_word[e] <= typed_word;
+      register_value <= write_back;
+      word_value <= typed_word;
     end
+
+    assign write_register[e] = register_value;
+    assign write_word[e] = word_value;
   end
 
   always_ff @(posedge clk)
