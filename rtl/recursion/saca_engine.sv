@@ -386,6 +386,7 @@ module saca_engine
   saca_engine_induce u_induce (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .start             (phase_start && scan_phase),
     .mode              (induce_mode),
     .count             (induce_count),

@@ -160,7 +160,8 @@ module saca_engine_build
 
   saca_engine_queue #(
     .WIDTH (GROUP_BITS),
-    .DEPTH (4)
+    .DEPTH (4),
+    .GATED (1'b1)
   ) u_scan_queue (
     .clk       (clk),
     .rst       (rst),

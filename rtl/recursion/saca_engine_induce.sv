@@ -3,6 +3,7 @@ module saca_engine_induce
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   // command
   input  logic                        start,
@@ -68,6 +69,10 @@ module saca_engine_induce
   logic [WRITE_DEPTH-1:0]  write_queue_valid [2];
   logic [POS_BITS-1:0]     write_queue_slot [2][WRITE_DEPTH];
   logic [COMPACT_BITS-1:0] write_queue_data [2][WRITE_DEPTH];
+  logic [WRITE_DEPTH-1:0]  write_queue_valid_next [2];
+  logic [WRITE_DEPTH-1:0]  write_queue_load [2];
+  logic [POS_BITS-1:0]     write_queue_slot_next [2][WRITE_DEPTH];
+  logic [COMPACT_BITS-1:0] write_queue_data_next [2][WRITE_DEPTH];
   logic [1:0]              write_queue_full;
   logic [1:0]              write_queue_empty;
   logic [1:0]              drain;
@@ -290,38 +295,62 @@ module saca_engine_induce
       end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [WRITE_DEPTH-1:0] valid_next;
-      logic [POS_BITS-1:0] slot_next [WRITE_DEPTH];
-      logic [COMPACT_BITS-1:0] data_next [WRITE_DEPTH];
       logic placed;
-      valid_next = write_queue_valid[b];
-      slot_next = write_queue_slot[b];
-      data_next = write_queue_data[b];
+      write_queue_valid_next[b] = write_queue_valid[b];
+      for (int e = 0; e < WRITE_DEPTH; e++) begin
+        write_queue_load[b][e] = 1'b0;
+        write_queue_slot_next[b][e] = write_slot;
+        write_queue_data_next[b][e] = write_data;
+      end
       if (drain[b]) begin
         for (int e = 0; e < WRITE_DEPTH - 1; e++) begin
-          valid_next[e] = valid_next[e+1];
-          slot_next[e] = slot_next[e+1];
-          data_next[e] = data_next[e+1];
+          write_queue_valid_next[b][e] = write_queue_valid[b][e+1];
+          write_queue_load[b][e] = 1'b1;
+          write_queue_slot_next[b][e] = write_queue_slot[b][e+1];
+          write_queue_data_next[b][e] = write_queue_data[b][e+1];
         end
-        valid_next[WRITE_DEPTH-1] = 1'b0;
+        write_queue_valid_next[b][WRITE_DEPTH-1] = 1'b0;
       end
       placed = 1'b0;
       if (write_valid && (write_slot[0] == 1'(b)))
         for (int e = 0; e < WRITE_DEPTH; e++)
-          if (!valid_next[e] && !placed) begin
-            valid_next[e] = 1'b1;
-            slot_next[e] = write_slot;
-            data_next[e] = write_data;
+          if (!write_queue_valid_next[b][e] && !placed) begin
+            write_queue_valid_next[b][e] = 1'b1;
+            write_queue_load[b][e] = 1'b1;
+            write_queue_slot_next[b][e] = write_slot;
+            write_queue_data_next[b][e] = write_data;
             placed = 1'b1;
           end
-      write_queue_slot[b] <= slot_next;
-      write_queue_data[b] <= data_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
       if (rst)
         write_queue_valid[b] <= '0;
       else
-        write_queue_valid[b] <= valid_next;
+        write_queue_valid[b] <= write_queue_valid_next[b];
+    end
+  end
+
+  // one gate per queue entry, slot and data together
+  for (genvar b = 0; b < 2; b++) begin : g_write_bank
+    for (genvar e = 0; e < WRITE_DEPTH; e++) begin : g_write_entry
+      logic write_entry_clk;
+
+      saca_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_queue_load[b][e]),
+        .scan_en   (scan_en),
+        .gated_clk (write_entry_clk)
+      );
+
+      always_ff @(posedge write_entry_clk) begin
+        write_queue_slot[b][e] <= write_queue_slot_next[b][e];
+        write_queue_data[b][e] <= write_queue_data_next[b][e];
+      end
     end
   end
 

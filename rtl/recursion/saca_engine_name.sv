@@ -235,7 +235,8 @@ module saca_engine_name
 
   saca_engine_queue #(
     .WIDTH (26),
-    .DEPTH (4)
+    .DEPTH (4),
+    .GATED (1'b1)
   ) u_scan_queue (
     .clk       (clk),
     .rst       (rst),
@@ -424,12 +425,35 @@ module saca_engine_name
   assign finish_length = group_length;
 
   always_ff @(posedge clk) begin
-    if (process_valid) begin
+    if (process_valid)
       k_base <= (tag_first[1] ? k_first : k_base) + (group_width_two ? 5'sd2 : 5'sd4);
+  end
+
+  // one gate per buffer entry, whose enable is the kept slot that lands on it
+  for (genvar k = 0; k < BUFFER; k++) begin : g_current
+    logic       current_load;
+    logic [8:0] current_next;
+    logic       current_clk;
+
+    always_comb begin
+      current_load = 1'b0;
+      current_next = slot_name[0];
       for (int s = 0; s < 4; s++)
-        if (slot_keep[s])
-          current[slot_k[s][2:0]] <= slot_name[s];
+        if (slot_keep[s] && (slot_k[s][2:0] == 3'(k))) begin
+          current_load = process_valid;
+          current_next = slot_name[s];
+        end
     end
+
+    saca_clock_gate u_current_gate (
+      .clk       (clk),
+      .enable    (current_load),
+      .scan_en   (scan_en),
+      .gated_clk (current_clk)
+    );
+
+    always_ff @(posedge current_clk)
+      current[k] <= current_next;
   end
 
   always_ff @(posedge clk) begin

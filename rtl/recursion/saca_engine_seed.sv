@@ -128,7 +128,8 @@ module saca_engine_seed
 
   saca_engine_queue #(
     .WIDTH (GROUP_BITS),
-    .DEPTH (2)
+    .DEPTH (2),
+    .GATED (1'b1)
   ) u_queue (
     .clk       (clk),
     .rst       (rst),

@@ -74,6 +74,7 @@ module saca_engine_table
   logic                    pending_valid;
   logic [6:0]              pending_address;
   logic [63:0]             pending_data;
+  logic                    pending_clk;
   logic [63:0]             word_data;
   logic                    word_due;
   logic [POINTER_BITS-1:0] slot_value [4];
@@ -293,10 +294,18 @@ module saca_engine_table
       pending_valid <= 1'b1;
     else if (rf_write_enable)
       pending_valid <= 1'b0;
-    if (word_due) begin
-      pending_address <= {upper_half_held, word_index[5:0]} | word_index[6:0];
-      pending_data <= word_data;
-    end
+  end
+
+  saca_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (word_due),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_address <= {upper_half_held, word_index[5:0]} | word_index[6:0];
+    pending_data <= word_data;
   end
 
   always_ff @(posedge clk) begin
