@@ -8,7 +8,9 @@ speed grade was reviewed against the released run's figures (G1 to G5), and the 
 release 1.1 left listed was reviewed (L1 to L5), and the reading of release 1.1 added three findings
 (A1 to A3). The plan for spare cells and the metal-only change was reviewed (SP1 to SP5), and the
 reading of release 1.2 added two findings (B1 and B2); release 1.3's first run added one on the
-timing models (V3). Each row
+timing models (V3). The plan for power recovery was reviewed against the locked limits, the
+memories' timing models, the lane's RTL, the floorplan check and release 1.4's records (PR1 to
+PR5, and a lesser finding, PR6). Each row
 gives the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. The status of every check is kept in the README's results table and in the pending lists.
 
@@ -417,3 +419,50 @@ or run that covers it:
      - low
      - The table takes each figure from the run of the release that it describes and names it.
      - The README's targets table.
+   * - PR1
+     - Part of the figure cannot move: the locked limits add 28.8 mW of the tile's 169.8 mW (32.0 of
+       188.6 at 1 GHz), and the memories' timing models charge their clock pins on every edge,
+       enabled or not, so fewer accesses alone save nothing.
+     - high
+     - The fixed part is stated, and each memory's clock pin takes a clock gate on its access
+       enable, with the memories' hold timed again at every corner.
+     - The breakdown and the memory measurement in run R30 (15.4 mW a lane and 30.4 mW in the
+       recursion partition at the clock pins, 8.08 and 15.95 mW recovered); sign-off's power and
+       slack items of every level in the release run.
+   * - PR2
+     - A gated register misses its synchronous reset when its gate's enable is the load condition
+       alone (the lane sender's ``sent`` counter).
+     - high
+     - Every gate's enable includes each synchronous reset and clear of its registers.
+     - The benches' reset runs on the gated RTL and netlists (sign-off's bench and gatesim items),
+       the four-state runs of each partition bench in run R30 and the project's four-state check
+       after each reset in the release run.
+   * - PR3
+     - Holding the bucket select in cycles without an induce step breaks the prefix and regions
+       units' pair reads, and a hold would add a gate to the one-cycle loop.
+     - medium
+     - The bucket loop is left as released.
+     - The bucket file is unchanged since release 1.4; the lane bench's counts and regions runs in
+       sign-off's bench item.
+   * - PR4
+     - Resizing the top's clock buffers works against the second revision's ECO, which moves them
+       without resizing.
+     - medium
+     - The top's RTL, clock tree, trunk and buffers stay as released; clock buffers are sized for
+       their load inside the partitions only.
+     - Sign-off of both second revisions in both grades in the release run.
+   * - PR5
+     - The two-sided floorplan check fails once the removed feedback multiplexers take the
+       utilization more than 3 points under the start figure.
+     - medium
+     - The outlines stay; the floorplan stage and check judge them on release 1.4's synthesized
+       area and give the new utilization beside it, with nothing added to raise it.
+     - The floorplan stage's start-utilization line and ``make check-floorplan-LEVEL`` in run R30
+       and the release run.
+   * - PR6
+     - A mutant at an enable that only saves power changes no output, and the locked benches cannot
+       catch it.
+     - low
+     - Such a survivor is listed with its reason.
+     - The partitions' mutants items in run R30 and the release run.
+

@@ -58,7 +58,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5b92024. From there on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit names that reason. Five changes have been made since:
+review or a failing test, and its commit names that reason. Eight changes have been made since:
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,19 @@ review or a failing test, and its commit names that reason. Five changes have be
      - ``STATUS`` bit 24 ``IDLE`` and ``ID`` 0x5ACA0101, made in release 1.4 as a metal-only
        change of release 1.3 (chapter Spare cells)
      - the late register-port change that the spares were placed for (design review SP2)
+   * - eaa7df2
+     - a clock gate in front of every memory's clock pin, enabled by its access enable (chapter
+       Power recovery)
+     - release 1.5's power measurement: the memories' clock pins drew 15.4 mW a lane and 30.4 mW
+       in the recursion partition in every cycle (run R30, design review PR1)
+   * - c935fb5, 8ceaa63, 41a4afc
+     - 50 register-group clock gates in a lane, each entry of a gated queue in its own register
+     - the same measurement: 1,568 enabled flip-flops of a lane idle in 90% of the workload's
+       cycles; the entries' form from sign-off's register comparison (design review PR2)
+   * - 7ffb2b6, adf41cd
+     - 53 register-group clock gates in each recursion engine
+     - the same measurement: 2,098 enabled flip-flops of the partition idle in 98% of the
+       workload's cycles (design review PR2)
 
 Speed grades
 ------------
@@ -155,6 +168,8 @@ revision can size.
 .. include:: units/floorplan.rst
 
 .. include:: units/spares.rst
+
+.. include:: units/power.rst
 
 .. include:: units/constraints.rst
 

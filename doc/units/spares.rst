@@ -138,7 +138,8 @@ registers that the paper mapping of release 1.3 needed.
      - AO22 with one input of each pair tied high, as OR2
      - the new next state of ``answer_data[24]`` and ``answer_data[0]``
 
-The flow (``flow/metal.mk``) runs in four steps:
+Release 1.4's flow (``flow/metal.mk`` at its commit, 04a60a7) ran in four steps. Release 1.5 is
+a new base, built from its own RTL at every level, so these scripts are no longer in the tree:
 
 #. ``make start`` rebuilds release 1.3 from its commit (``git archive`` into
    ``build/start/tree``) at the thread count of its release run (8 for 900 MHz, 4 for 1 GHz), since

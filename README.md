@@ -154,11 +154,14 @@ the grades.
 The project needs the `signoff` command, whose verdict SIGNOFF PASS is the only sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst` (with
 their versions and the step that each runs), with OpenROAD, Yosys, Verilator, KLayout and the ASAP7
-platform of OpenROAD-flow-scripts. `make route` builds every level to GDS (the partitions as release 1.3's, the tile as its patch), `make signoff` does all
-of release 1.4's run (`make start` first rebuilds release 1.3, whose partitions and base layers
-it keeps), `make signoff-LEVEL` runs one level's sign-off, and `make check-own` the
-project's own checks. `make signoff-1ghz` builds and signs off the 1 GHz grade in the same way
-under `build/1ghz`, and `GRADE=1ghz` gives any other target the grade (`make GRADE=1ghz route`).
+platform of OpenROAD-flow-scripts. `make route` builds every level to GDS, `make signoff` builds
+and signs off every level and revision, writes the hand-off views and runs the pin comparison, the
+spare reports and the project's own checks, `make signoff-LEVEL` runs one level's sign-off, and
+`make check-own` the project's own checks. `make signoff-1ghz` builds and signs off the 1 GHz grade
+in the same way under `build/1ghz`, and `GRADE=1ghz` gives any other target the grade
+(`make GRADE=1ghz route`). An earlier release is rebuilt from a clean checkout of its commit with
+that commit's own `make signoff` and `make signoff-1ghz` (release 1.4 rebuilds release 1.3 from its
+commit and patches it).
 
 ## Test
 
