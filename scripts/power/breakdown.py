@@ -24,7 +24,7 @@ def fail(message):
     sys.exit(1)
 
 
-def unit_of(name):
+def unit_of(name, depth):
     # partitions and generate blocks keep their instance path; flat cells
     # of the tool's own making (clock buffers, repair buffers) go together
     head = name.split(".")[0]
@@ -36,7 +36,8 @@ def unit_of(name):
         return "taps, fill and spares"
     if "." not in name:
         return "loose cells"
-    return head
+    parts = name.split(".")
+    return ".".join(parts[:min(depth, len(parts) - 1)])
 
 
 def main():
@@ -44,6 +45,7 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--limits")
     parser.add_argument("--top", type=int, default=10)
+    parser.add_argument("--depth", type=int, default=1, help="levels of the hierarchy that name a unit")
     args = parser.parse_args()
     run = Path(args.run)
 
@@ -81,7 +83,7 @@ def main():
             fail(f"{path}:{number}: cannot parse {line!r}")
         name, cell = fields[0], fields[1]
         watts = float(fields[5])
-        units[unit_of(name)] += watts
+        units[unit_of(name, args.depth)] += watts
         instances.append((watts, name, cell))
         if cell.startswith("fake"):
             memories.append((name, cell, float(fields[2]), watts))
