@@ -347,10 +347,16 @@ module saca_engine_induce
         .gated_clk (write_entry_clk)
       );
 
+      logic [POS_BITS-1:0]     slot_value;
+      logic [COMPACT_BITS-1:0] data_value;
+
       always_ff @(posedge write_entry_clk) begin
-        write_queue_slot[b][e] <= write_queue_slot_next[b][e];
-        write_queue_data[b][e] <= write_queue_data_next[b][e];
+        slot_value <= write_queue_slot_next[b][e];
+        data_value <= write_queue_data_next[b][e];
       end
+
+      assign write_queue_slot[b][e] = slot_value;
+      assign write_queue_data[b][e] = data_value;
     end
   end
 
