@@ -89,7 +89,8 @@ $(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
 IMAGE_WIDTH ?= 800
 .PHONY: pictures
 ifeq ($(GRADE),)
-pictures: $(foreach l,$(LEVELS),doc/images/$(l).png) doc/images/saca_tile_spares.png
+pictures: $(foreach l,$(LEVELS),doc/images/$(l).png) doc/images/saca_tile_spares.png \
+  $(foreach p,$(PARTITIONS),doc/images/$(p)_gates.png)
 
 # the base tile with its spare clusters marked, drawn from the final DEF
 doc/images/saca_tile_spares.png: $(BUILD)/saca_tile/final.def scripts/spares.py $$(call routed_views,saca_tile)
@@ -98,6 +99,14 @@ doc/images/saca_tile_spares.png: $(BUILD)/saca_tile/final.def scripts/spares.py 
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach lef,$(filter %.lef,$(call routed_views,saca_tile)),--macro-lef $(lef)) \
 	  --out $(BUILD)/saca_tile/pictures/spares.mvg
 	@convert mvg:$(BUILD)/saca_tile/pictures/spares.mvg -colors 32 $@
+
+# each partition with its clock gates and gated flip-flops marked
+$(foreach p,$(PARTITIONS),doc/images/$(p)_gates.png): doc/images/%_gates.png: $(BUILD)/%/final.def scripts/power/gates_picture.py scripts/spares.py
+	@mkdir -p $(BUILD)/$*/pictures $(@D)
+	@python3 scripts/power/gates_picture.py --def $< --level $* --width $(IMAGE_WIDTH) \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach lef,$(call sram_lefs,$*),--macro-lef $(lef)) \
+	  --out $(BUILD)/$*/pictures/gates.mvg
+	@convert mvg:$(BUILD)/$*/pictures/gates.mvg -colors 32 $@
 
 doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
 	@mkdir -p $(BUILD)/$*/pictures $(@D)
