@@ -96,10 +96,12 @@ review or a failing test, and its commit names that reason. Eight changes have b
      - 50 register-group clock gates in a lane, each entry of a gated queue in its own register
      - the same measurement: 1,568 enabled flip-flops of a lane idle in 90% of the workload's
        cycles; the entries' form from sign-off's register comparison (design review PR2)
-   * - 7ffb2b6, adf41cd
-     - 53 register-group clock gates in each recursion engine
-     - the same measurement: 2,098 enabled flip-flops of the partition idle in 98% of the
-       workload's cycles (design review PR2)
+   * - 7ffb2b6, adf41cd, 8f9fe03, e4b7992
+     - 78 register-group clock gates in each recursion engine, each gated write-queue entry in its
+       own register
+     - the same measurement: 3,676 enabled flip-flops of the partition idle in 93% of the
+       workload's cycles; the entries' form from sign-off's register comparison (design review
+       PR2)
 
 Speed grades
 ------------

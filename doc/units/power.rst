@@ -101,10 +101,10 @@ the measured idle share times the power that it stops; each gain is sign-off's f
      - 15.95 mW
      - yes
    * - register-group clock gates
-     - 1.5 mW a lane and 2.2 mW in the recursion partition at the flip-flops' clock pins, more in
+     - 1.5 mW a lane and 3.0 mW in the recursion partition at the flip-flops' clock pins, more in
        the tree below the gates
      - 2.22 mW
-     - 2.80 mW
+     - 4.35 mW
      - yes
    * - memory accesses
      - about 1.0 mW at the tile
@@ -136,15 +136,18 @@ timed again at every corner by sign-off's slack item.
 Register-group clock gates. Every group of at least eight flip-flops that load under one enable
 formed early in the cycle, from registers or a few gates after them, has a clock gate of its own in
 the RTL behind ``saca_clock_gate``, like the bucket file's entries: 50 gates on 1,680 flip-flops in
-a lane and 53 gates on 1,061 flip-flops in each recursion engine. A gate's enable is the group's
+a lane and 78 gates on about 1,660 flip-flops in each recursion engine. A gate's enable is the group's
 load condition together with every synchronous reset and clear of those registers, so a reset
 reaches a gated register exactly as before (design review PR2), and the gated registers keep no
-feedback multiplexer. Groups whose enable passes through a wide compare, an adder or a memory's
-read data are not gated, since the gating check would cost their path: in a lane the namer's queue
-(240 flip-flops), the suffix-array port's four write queues (640), the induce unit's chain
-registers and the namer's compare registers; in an engine the bucket unit, the induce unit's
-pipeline and queues, the naming and seeding scan queues and the table's pending write. The bucket
-loop stays as released (PR3).
+feedback multiplexer. In the engines the groups whose enables pass through compares (the naming,
+seeding and build scan queues, the naming unit's current entries, the table's pending write and the
+induce unit's write queue) are gated too, since their gating checks keep 90 ps or more of setup
+at the slow corner. In a lane the groups whose enables pass through the induce unit's slot
+compares are not gated in this release (the namer's queue, the suffix-array port's four write
+queues, the induce unit's row buffer and stage-5 word, the loader's word buffer; 1,368 flip-flops),
+since their layout was not closed in time to read their gating checks, nor are the engines' bucket
+unit and induce pipeline, whose enables take a memory's read data. The bucket loop stays as
+released (PR3).
 
 Memory accesses. A memory enabled for a read whose data no unit takes costs a clock-pin charge now
 that its clock is gated. A reading of every memory's enable found nine such cases, the largest a
@@ -182,7 +185,7 @@ Results
      - 34.45
      -
    * - recursion partition
-     - 31.65
+     - 30.10
      -
 
 The target is the tile at most 152.8 mW at 900 MHz and 169.7 mW at 1 GHz, 10% under release 1.4,
