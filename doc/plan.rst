@@ -99,7 +99,7 @@ review or a failing test, and its commit names that reason. Eight changes have b
    * - 7ffb2b6, adf41cd, 8f9fe03, e4b7992
      - 78 register-group clock gates in each recursion engine, each gated write-queue entry in its
        own register
-     - the same measurement: 3,676 enabled flip-flops of the partition idle in 93% of the
+     - the same measurement: 3,682 enabled flip-flops of the partition idle in 93% of the
        workload's cycles; the entries' form from sign-off's register comparison (design review
        PR2)
 
