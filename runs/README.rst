@@ -955,3 +955,5 @@ Records
 - ``R29.rst``: release 1.4 from commit 04a60a7, both grades from a clean checkout, each target
   uninterrupted and failing only the listed items; its layouts and figures are R28's byte for
   byte.
+- ``R30.rst``: release 1.5's power recovery: the measurement of release 1.4, the memory and
+  register-group clock gates with each lever's estimate and gain, and the work's sign-off runs.
