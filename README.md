@@ -14,6 +14,27 @@ The specification is `doc/plan.rst` with `doc/interface.rst`, the integration no
 `doc/integration.rst`, the design review is `doc/design_review.rst`, and every layout and sign-off
 run is recorded in `runs/`.
 
+## Release 1.5
+
+Release 1.5 is a new base of every level in both grades that recovers power with release 1.4's
+function, cycle counts, outlines, pins and spare plan (the specification's chapter Power recovery).
+Every memory's clock pin is behind a clock gate enabled by its access enable, and register groups
+with a common, early enable have clock gates of their own in the RTL: 50 in each lane, 78 in each
+recursion engine. The tile draws 108.6 mW at 900 MHz (release 1.4: 169.8 mW, target 152.8 mW) and
+@1GHZ_TILE@ mW at 1 GHz (188.6 mW, target 169.7 mW), with a lane at 19.16 mW (21.34 mW at 1 GHz)
+and the recursion partition at 30.10 mW (@1GHZ_REC@ mW). Every cycle figure of the benches is
+release 1.4's (lane 6,005 a block, tile window 35,747 cycles, 544 symbols a kilocycle). `ID` stays
+0x5ACA0101; the release record gives the SHA-256 of every level's final netlist, DEF and GDS.
+
+Release 1.5 is commit 76df13e. Its run is R31 (`runs/R31.rst`): one uninterrupted `make signoff`
+and one uninterrupted `make signoff-1ghz` from one clean checkout of that commit. The work behind it,
+with the measurement of release 1.4 and each lever's estimate and gain, is run R30. The partitions
+are SIGNOFF PASS in both grades; the four tile revisions are open on the listed mutants and ir items
+only (see Status). Release 1.4 is rebuilt from a clean checkout of commit 04a60a7 with its own
+`make signoff` and `make signoff-1ghz`.
+
+![clock gates of the recursion partition](doc/images/saca_recursion_gates.png)
+
 ## Release 1.4
 
 Release 1.4 is a metal-only revision of release 1.3. `STATUS` bit 24 (`IDLE`) tells software that
