@@ -14,24 +14,23 @@ The specification is `doc/plan.rst` with `doc/interface.rst`, the integration no
 `doc/integration.rst`, the design review is `doc/design_review.rst`, and every layout and sign-off
 run is recorded in `runs/`.
 
-## Release 1.5
+## Release 1.5 (not yet released)
 
-Release 1.5 is a new base of every level in both grades that recovers power with release 1.4's
-function, cycle counts, outlines, pins and spare plan (the specification's chapter Power recovery).
-Every memory's clock pin is behind a clock gate enabled by its access enable, and register groups
-with a common, early enable have clock gates of their own in the RTL: 50 in each lane, 78 in each
-recursion engine. The tile draws 108.6 mW at 900 MHz (release 1.4: 169.8 mW, target 152.8 mW) and
-@1GHZ_TILE@ mW at 1 GHz (188.6 mW, target 169.7 mW), with a lane at 19.16 mW (21.34 mW at 1 GHz)
-and the recursion partition at 30.10 mW (@1GHZ_REC@ mW). Every cycle figure of the benches is
-release 1.4's (lane 6,005 a block, tile window 35,747 cycles, 544 symbols a kilocycle). `ID` stays
-0x5ACA0101; the release record gives the SHA-256 of every level's final netlist, DEF and GDS.
-
-Release 1.5 is commit 76df13e. Its run is R31 (`runs/R31.rst`): one uninterrupted `make signoff`
-and one uninterrupted `make signoff-1ghz` from one clean checkout of that commit. The work behind it,
-with the measurement of release 1.4 and each lever's estimate and gain, is run R30. The partitions
-are SIGNOFF PASS in both grades; the four tile revisions are open on the listed mutants and ir items
-only (see Status). Release 1.4 is rebuilt from a clean checkout of commit 04a60a7 with its own
-`make signoff` and `make signoff-1ghz`.
+Release 1.5 is to be a new base of every level in both grades that recovers power with release
+1.4's function, cycle counts, outlines, pins and spare plan (the specification's chapter Power
+recovery). Every memory's clock pin is behind a clock gate enabled by its access enable, and
+register groups with a common enable have clock gates of their own in the RTL: 50 in each lane, 78
+in each recursion engine. Its candidate is commit 76df13e. A first release run of it (run R31,
+`runs/R31.rst`) was cut short when its working session closed, before the 1 GHz tiles, the 900 MHz
+second revision, the hand-off views and the project's own checks had finished, so release 1.5 is
+not marked and must be run again uninterrupted. What R31 finished: both partitions SIGNOFF PASS in
+both grades (lane 19.16 mW at 900 MHz and 21.34 mW at 1 GHz, recursion partition 30.10 and
+33.52 mW), and the 900 MHz base tile open on the listed mutants and ir items only, at 108.62 mW
+against a goal of 152.8 mW (release 1.4: 169.84 mW), with every bench figure release 1.4's (544
+symbols a kilocycle, a workload window of 35,747 cycles). The work behind it, with the measurement
+of release 1.4 and each lever's estimate and gain, is run R30. Until release 1.5 is run, release
+1.4 (below) is the released design; it is rebuilt from a clean checkout of commit 04a60a7 with its
+own `make signoff` and `make signoff-1ghz`.
 
 ![clock gates of the recursion partition](doc/images/saca_recursion_gates.png)
 
