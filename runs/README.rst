@@ -893,6 +893,61 @@ standard cells without taps.
      - 0
      - 76,478
      - 6,733
+   * - R31
+     - 76df13e, fresh clone (cut short)
+     - ``saca_lane``
+     - sign-off: PASS
+     - 42.4
+     - 0
+     - 10.0
+     -
+     - 0
+     -
+     -
+   * - R31
+     - 76df13e, fresh clone (cut short)
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 50.7
+     - 0
+     - 5.7
+     -
+     - 0
+     -
+     -
+   * - R31
+     - 76df13e, fresh clone (cut short)
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 154.6
+     - 0
+     - 20.6
+     -
+     - 0
+     -
+     -
+   * - R31
+     - 76df13e, fresh clone (cut short)
+     - ``saca_lane_1ghz``
+     - sign-off: PASS
+     - 52.0
+     - 0
+     - 13.6
+     -
+     - 0
+     -
+     -
+   * - R31
+     - 76df13e, fresh clone (cut short)
+     - ``saca_recursion_1ghz``
+     - sign-off: PASS
+     - 42.4
+     - 0
+     - 13.8
+     -
+     - 0
+     -
+     -
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -957,3 +1012,5 @@ Records
   byte.
 - ``R30.rst``: release 1.5's power recovery: the measurement of release 1.4, the memory and
   register-group clock gates with each lever's estimate and gain, and the work's sign-off runs.
+- ``R31.rst``: release 1.5's first release run, from commit 76df13e, cut short by the end of its
+  session: both partitions of both grades and the 900 MHz base tile.
