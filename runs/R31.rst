@@ -53,17 +53,27 @@ Completed parts
      - +13.8
      - 33.52
      -
+   * - ``saca_tile_1ghz``
+     - SIGNOFF OPEN (26 passed)
+     - +86.6
+     - +20.5
+     - 120.92
+     - mutants, ir (listed)
 
-The 900 MHz base tile's three goals pass, the power goal among them (108.62 mW at most 152.8),
+The base tiles' three goals pass in both grades, the power goal among them (108.62 mW at most
+152.8 at 900 MHz, 120.92 mW at most 169.7 at 1 GHz); the 1 GHz base keeps the grade's floors for
+its second revision (setup +86.6 ps against 25, hold +20.5 ps against 15). At 900 MHz,
 with every bench figure release 1.4's: 544 symbols a kilocycle, a workload window of 35,747 cycles,
 7,992 cycles for the typical block, 6,951 for the homopolymer block and 451 symbols a kilocycle on
-the repetitive stream. Its two open items are the listed ones:
+the repetitive stream, and the 1 GHz base gives the same cycle figures. The two open items of
+both are the listed ones:
 
 - mutants: 21 of 30 caught (one more proved equivalent) and 17 of 20 in control logic, the draw
   on release 1.5's RTL that ``tb/pending`` gives with its survivors.
 - ir: 1.64% (VDD, 11.5 mV) and 1.66% (VSS, 11.6 mV) at ``u_recursion``, against 2.74% and 2.78% in
   R29, since the recursion partition's own run now draws 30.10 mW where it drew 50.40; the command
-  still draws the partition's whole current at one node (the 'tool:' row).
+  still draws the partition's whole current at one node (the 'tool:' row). At 1 GHz 1.83% and
+  1.85%, against 3.04% and 3.09%.
 
 The partitions' mutants items: the lane 30 of 30 (19 of 20 in control logic), the recursion
 partition 29 of 30 (18 of 20) in both grades.
@@ -97,6 +107,10 @@ Power against release 1.4 (R29), sign-off's power item at the typical corner:
      - 55.93
      - 33.52
      - -40.1%
+   * - tile, 1 GHz
+     - 188.56
+     - 120.92
+     - -35.9%
 
 The lane's breakdown moved from clock tree 2.49, flip-flops 5.12, logic 1.20 and memories 20.58 mW
 to 2.11, 3.55, 0.99 and 12.52 mW; the recursion partition's from 3.16, 7.29, 1.54 and 38.41 mW to
@@ -117,13 +131,13 @@ lane 0.462 (6,996.1 um2) and 0.448 (6,783.6 um2); recursion partition 0.525 (7,8
 Not run or not finished
 -----------------------
 
-When the session closed, the 1 GHz base tile's sign-off, both second revisions' sign-off, the
+When the session closed, both second revisions' sign-off, the
 hand-off views and their readback, the pin comparison, the spare reports and the project's own
 checks (flat timing, scan shift, four-state, targets, IR share) had not finished or not started.
 No exit status, wall time, frozen check of a second revision, figure comparison against R29 or
 checksum table exists for this run. The flow's own timing of the layouts built in the work tree of
 R30 at commit bf21027 (whose recursion partition differs from the release's only in the form of the
 induce unit's write-queue registers) gave the 900 MHz second revision +143.0 ps of setup and
-+15.7 ps of hold, the 1 GHz base +83.7 and +20.9 ps and its second revision +87.1 and +18.7 ps,
-and sign-off's slack, electrical, clocks, equivalence and frozen items passed on the 900 MHz
-second revision and on the 1 GHz base there; these are work figures, not the release's.
++15.7 ps of hold and the 1 GHz second revision +87.1 and +18.7 ps, and sign-off's slack,
+electrical, clocks, equivalence and frozen items passed on the 900 MHz second revision there;
+these are work figures, not the release's.
