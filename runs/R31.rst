@@ -4,12 +4,17 @@ R31: release 1.5, first release run of commit 76df13e (cut short)
 R31 is the first release run of release 1.5 (the work behind it is R30). One clean clone of
 commit 76df13e, with an empty ``HOME`` and only ``PATH`` in the environment, ran
 ``make signoff THREADS=8`` from 03:29 UTC and, a minute later, ``make signoff-1ghz THREADS=4``,
-side by side. Whole sign-off runs take the lock one at a time, and the run was slower than R29
-(the 900 MHz base tile's sign-off finished 112 minutes after the start, against 72 in R29), since
-CI ran from a second clone beside it in its first 18 minutes. Neither target had ended when the
-working session that started them closed at about 07:05 UTC, which stops every run, so R31 is not
-a release run: its completed parts are recorded below, and release 1.5 is to be run again,
-uninterrupted, from 76df13e or a later commit with the same build inputs.
+side by side. Whole sign-off runs take the lock one at a time, and CI ran from a second clone
+beside it in its first 18 minutes.
+
+``make signoff`` ran uninterrupted to its end: 10,141 s, exit 2, failing only
+``signoff-saca_tile signoff-saca_tile_ceded``, each open on the listed mutants and ir items
+alone, with views readback, pin comparison, spare reports and the project's own checks passing
+(``own checks: 0 of 5 failed``). ``make signoff-1ghz`` had signed off both partitions and the base
+tile, and was in the second revision's sign-off (every item passed but ir, listed, with drc and
+mutants still running) when the working session that started it closed at about 07:10 UTC, which
+stops every run. Release 1.5 is therefore not marked: the 1 GHz target is to be run again,
+uninterrupted, with the 900 MHz one, from 76df13e or a later commit with the same build inputs.
 
 Completed parts
 ---------------
@@ -53,12 +58,24 @@ Completed parts
      - +13.8
      - 33.52
      -
+   * - ``saca_tile_ceded``
+     - SIGNOFF OPEN (27 passed)
+     - +145.5
+     - +20.2
+     - 108.61
+     - mutants, ir (listed)
    * - ``saca_tile_1ghz``
      - SIGNOFF OPEN (26 passed)
      - +86.6
      - +20.5
      - 120.92
      - mutants, ir (listed)
+   * - ``saca_tile_ceded_1ghz``
+     - not finished
+     -
+     -
+     -
+     - ir open (listed); drc and mutants not finished
 
 The base tiles' three goals pass in both grades, the power goal among them (108.62 mW at most
 152.8 at 900 MHz, 120.92 mW at most 169.7 at 1 GHz); the 1 GHz base keeps the grade's floors for
@@ -128,16 +145,30 @@ The floorplan stage of each partition gave release 1.4's start utilization and t
 lane 0.462 (6,996.1 um2) and 0.448 (6,783.6 um2); recursion partition 0.525 (7,891.3 um2) and
 0.498 (7,484.2 um2); at 1 GHz 0.461 and 0.449, 0.528 and 0.499.
 
+900 MHz second revision and checks
+----------------------------------
+
+The second revision's frozen check passes with 0 changes to the netlist, the ports and the pin
+order; its electrical item passes at every corner (worst slew 221.4 ps at the slow corner, limit
+320 ps); its ir item reads 1.82% and 1.83% at ``u_recursion`` (listed). The pin comparison passes
+(PINS PASS: west, east and south unchanged, the 77 north pins in order and pitch on the new edge).
+The spare reports pass at every level and revision, none used, with the worst distance from a
+logic cell to its cluster 29.4 um (lane), 28.4 um (recursion partition), 30.9 um (base tile) and
+27.0 um (second revision), limit 40 um. Views readback passes at every level, corner and mode.
+The project's own checks: scan shift and four-state pass at every level, flat timing passes (func
+SS setup +44.3 ps, func FF hold +8.5 ps, both revisions), the targets check passes at every level,
+and the IR share check passes (base, VSS: the top's own cells 0.44%, the lane 0.19% and the
+recursion partition 0.40% in their own runs, the top and the recursion partition together 0.84%;
+second revision, VDD: 0.46%, 0.22%, 0.41% and 0.87%).
+
 Not run or not finished
 -----------------------
 
-When the session closed, both second revisions' sign-off, the
-hand-off views and their readback, the pin comparison, the spare reports and the project's own
-checks (flat timing, scan shift, four-state, targets, IR share) had not finished or not started.
-No exit status, wall time, frozen check of a second revision, figure comparison against R29 or
-checksum table exists for this run. The flow's own timing of the layouts built in the work tree of
-R30 at commit bf21027 (whose recursion partition differs from the release's only in the form of the
-induce unit's write-queue registers) gave the 900 MHz second revision +143.0 ps of setup and
-+15.7 ps of hold and the 1 GHz second revision +87.1 and +18.7 ps, and sign-off's slack,
-electrical, clocks, equivalence and frozen items passed on the 900 MHz second revision there;
-these are work figures, not the release's.
+In the 1 GHz grade the second revision's drc and mutants items, the grade's hand-off views and
+their readback, its pin comparison, spare reports and own checks had not finished when the session
+closed. The second revision's other items had passed: size, structure, placement, frozen, design,
+equivalence, crossings, parasitics, electrical, slack, corners, power, clocks, constrained,
+exceptions, sdc, rtl, routing, grid, lvs, bench, coverage, macros and gatesim; ir read 2.02% and
+2.04% at ``u_recursion`` (listed). No exit status or wall time of the 1 GHz target, figure
+comparison against R29 across both grades or checksum table exists for this run; the release run
+that replaces it gives them.
