@@ -928,6 +928,28 @@ standard cells without taps.
      -
    * - R31
      - 76df13e, fresh clone (cut short)
+     - ``saca_tile_ceded``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 145.5
+     - 0
+     - 20.2
+     -
+     - 0
+     -
+     -
+   * - R31
+     - 76df13e, fresh clone (cut short)
+     - ``saca_tile_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 86.6
+     - 0
+     - 20.5
+     -
+     - 0
+     -
+     -
+   * - R31
+     - 76df13e, fresh clone (cut short)
      - ``saca_lane_1ghz``
      - sign-off: PASS
      - 52.0
@@ -1013,4 +1035,4 @@ Records
 - ``R30.rst``: release 1.5's power recovery: the measurement of release 1.4, the memory and
   register-group clock gates with each lever's estimate and gain, and the work's sign-off runs.
 - ``R31.rst``: release 1.5's first release run, from commit 76df13e, cut short by the end of its
-  session: both partitions of both grades and the 900 MHz base tile.
+  session during the 1 GHz second revision's sign-off; the 900 MHz target ended uninterrupted.

@@ -21,14 +21,16 @@ Release 1.5 is to be a new base of every level in both grades that recovers powe
 recovery). Every memory's clock pin is behind a clock gate enabled by its access enable, and
 register groups with a common enable have clock gates of their own in the RTL: 50 in each lane, 78
 in each recursion engine. Its candidate is commit 76df13e. A first release run of it (run R31,
-`runs/R31.rst`) was cut short when its working session closed, before the second revisions, the
-hand-off views and the project's own checks had finished, so release 1.5 is not marked and must be
-run again uninterrupted. What R31 finished: both partitions SIGNOFF PASS in
+`runs/R31.rst`) ran `make signoff` uninterrupted to its end (exit 2, failing only the two tile
+revisions, each open on the listed mutants and ir items alone), but its `make signoff-1ghz` was
+cut short by the end of its working session during the 1 GHz second revision's sign-off, so release
+1.5 is not marked and must be run again uninterrupted. In R31 both partitions are SIGNOFF PASS in
 both grades (lane 19.16 mW at 900 MHz and 21.34 mW at 1 GHz, recursion partition 30.10 and
-33.52 mW), and both base tiles open on the listed mutants and ir items only, at 108.62 mW against
-a goal of 152.8 mW at 900 MHz (release 1.4: 169.84 mW) and 120.92 mW against 169.7 mW at 1 GHz
-(188.56 mW), with every bench figure release 1.4's (544 symbols a kilocycle, a workload window of
-35,747 cycles). The work behind it, with the measurement of release 1.4 and each lever's estimate
+33.52 mW); the tile draws 108.62 mW at 900 MHz against a goal of 152.8 mW (release 1.4: 169.84 mW)
+and 120.92 mW at 1 GHz against 169.7 mW (188.56 mW), with every bench figure release 1.4's (544
+symbols a kilocycle, a workload window of 35,747 cycles); the 900 MHz second revision passes its
+frozen, electrical and pin checks, and the spare reports, views readback and own checks of that
+grade pass. The work behind it, with the measurement of release 1.4 and each lever's estimate
 and gain, is run R30. Until release 1.5 is run, release
 1.4 (below) is the released design; it is rebuilt from a clean checkout of commit 04a60a7 with its
 own `make signoff` and `make signoff-1ghz`.
