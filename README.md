@@ -146,7 +146,7 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | same RTL | same RTL | lane bench in R16 |
 | engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | same RTL | same RTL | recursion bench in R16; tile bench at ce72825 |
 | cells | about 109,000 | 134,860 synthesized at all levels, two engines; 153,185 routed by the targets check's count, with scan, repair and 2,535 spares | same netlist | 134,414 synthesized; 157,296 routed, with 2,502 spares | same netlist | R26, ed91624; `runs/engine-count.rst` |
-| power on the workload, typical corner | tile at most 152.8 mW at 900 MHz and 169.7 mW at 1 GHz (10% under release 1.4) | release 1.5's candidate: 108.62 mW (lane 19.16 mW, recursion 30.10 mW); release 1.4: 169.84 mW | candidate not yet run; release 1.4: 169.84 mW | candidate: 120.92 mW (lane 21.34 mW, recursion 33.52 mW); release 1.4: 188.56 mW | candidate not yet run; release 1.4: 188.55 mW | R31, 76df13e (cut short); release 1.4 R29 |
+| power on the workload, typical corner | tile at most 152.8 mW at 900 MHz and 169.7 mW at 1 GHz (10% under release 1.4) | release 1.5's candidate: 108.62 mW (lane 19.16 mW, recursion 30.10 mW); release 1.4: 169.84 mW | candidate: 108.61 mW; release 1.4: 169.84 mW | candidate: 120.92 mW (lane 21.34 mW, recursion 33.52 mW); release 1.4: 188.56 mW | candidate: run cut short; release 1.4: 188.55 mW | R31, 76df13e (cut short); release 1.4 R29 |
 | SRAMs | 34 | 34 | 34 | 34 | 34 | RTL |
 | spare cells | about 1.5% of each level's logic cells; every logic cell within 40 um of a cluster; three clusters within 15 um of the register core's read multiplexer | lane 450 (1.59%), recursion 504 (1.60%), tile 549; worst distance 30.1 um; read multiplexer 0.2, 5.9 and 6.2 um | tile 549, worst distance 29.9 um | lane 432 (1.49%), recursion 522 (1.61%), tile 566 (worst distance 28.6 um; read multiplexer 0.4, 5.8 and 6.3 um) | tile 566, worst distance 28.4 um | `make check-spares` in R26 |
 | SLVT share | at most 35% | 0.87% of the tile's cells (0.88% without the spares) | same cells | 2.25% of the tile's cells (2.28% without the spares) | same cells | own targets check in R26 |
