@@ -12,7 +12,7 @@ beside it in its first 18 minutes.
 alone, with views readback, pin comparison, spare reports and the project's own checks passing
 (``own checks: 0 of 5 failed``). ``make signoff-1ghz`` had signed off both partitions and the base
 tile, and was in the second revision's sign-off (every item passed but ir, listed, with drc and
-mutants still running) when the working session that started it closed at about 07:10 UTC, which
+mutants still running) when the working session that started it closed at about 07:00 UTC, which
 stops every run. Release 1.5 is therefore not marked: the 1 GHz target is to be run again,
 uninterrupted, with the 900 MHz one, from 76df13e or a later commit with the same build inputs.
 
