@@ -355,10 +355,13 @@ def plan(args):
     nearest = [math.inf] * len(points)
 
     def update(cx, cy):
+        changed = False
         for i, (x, y) in enumerate(points):
             d = math.hypot(x - cx, y - cy)
             if d < nearest[i]:
                 nearest[i] = d
+                changed = True
+        return changed
 
     for _, x, y in clusters:
         update(x, y)
@@ -374,7 +377,14 @@ def plan(args):
         far = [(x, y) for k, (x, y) in enumerate(points)
                if nearest[k] > rules["plan_radius_um"] and math.hypot(x - fx, y - fy) <= rules["plan_radius_um"] / 2]
         add("c%d" % len(clusters), sum(x for x, _ in far) / len(far), sum(y for _, y in far) / len(far))
-        update(clusters[-1][1], clusters[-1][2])
+        # a cluster that brings no point nearer leaves every distance as it
+        # was, so the next pass would place it again, without end
+        if not update(clusters[-1][1], clusters[-1][2]):
+            raise SystemExit("FAIL: no cluster can cover (%.2f, %.2f): the allowed place nearest the mean of "
+                             "the far cells around it is (%.2f, %.2f), %.2f um away (radius %.0f um), so the "
+                             "keep-out bins hold that mean" % (fx, fy, clusters[-1][1], clusters[-1][2],
+                                                              math.hypot(clusters[-1][1] - fx, clusters[-1][2] - fy),
+                                                              rules["plan_radius_um"]))
     # the rest of the amount where cells are many and clusters far
     target = math.ceil(rules["fraction"] * len(logic) / CELLS_PER_CLUSTER)
     mass = collections.Counter()
