@@ -268,6 +268,9 @@ sources = ([os.path.join(tree, name) for name in packages]
            + [os.path.join(tree, name) for name in bench["files"]])
 command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
            "-Wno-style", "-Wno-UNOPTFLAT", "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1",
+           # the flattened netlist's escaped names run past the simulator's default symbol
+           # length, beyond which it hashes them and the probes' paths no longer match a cell
+           "--comp-limit-syms", "4096",
            "-j", str(jobs), "--top-module", bench["top"], "-Mdir", os.path.join(out, "obj"), "-o", "bench"]
 command += [f"+incdir+{os.path.join(tree, name)}" for name in bench.get("inc", [])]
 code, build_time = run(command + sources, os.path.join(out, "bench_build.log"), tree)
