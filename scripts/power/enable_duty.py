@@ -278,7 +278,9 @@ if code != 0:
     fail(f"the bench does not build on the gated netlist, see {out}/bench_build.log")
 
 bench_log = os.path.join(out, "bench_workload.log")
-code, bench_time = run([os.path.join(out, "obj", "bench"), "+test=workload", f"+period_ns={period}"],
+# seed 1, as the sign-off's workload run takes it: the bench draws its stimulus
+# from the simulator's seed, and another seed gives another workload
+code, bench_time = run([os.path.join(out, "obj", "bench"), "+verilator+seed+1", "+test=workload", f"+period_ns={period}"],
                        bench_log, tree, timeout=arguments.timeout)
 lines = open(bench_log, errors="replace").read().splitlines()
 verdict_lines = [line for line in lines
