@@ -266,3 +266,84 @@ Not done
   not affected. The lock is outside the repository.
 - The benches never run scan, so a clock gate's test enable stuck low survives as a mutant in the
   recursion partition (run at 8f9fe03).
+
+After the release candidate
+---------------------------
+
+Work on the release's RTL (commit 76df13e's, unchanged since) after R31, with its commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+   * - 149cdac
+     - ``tb/pending``: reasons for the tile's six surviving mutants that the row left unexplained
+   * - e760c19
+     - ``scripts/spares.py``: the plan fails where a cover cluster brings no cell nearer, which
+       had made it loop without end
+   * - f30999c, 360e6c6
+     - ``scripts/power/enable_duty.py``: the probes keep the netlist's long names, and the workload
+       runs on sign-off's seed
+
+The spare plan of the lane with late-enable gates. The plan step that was stopped after 20
+minutes (above) was run again on that variant's globally placed DEF with a trace every 90 s: it
+sat in the loop that adds a cluster at the farthest logic cell until every cell is within 30 um.
+The farthest cell, at (42.58, 34.17) um, had the mean of the far cells around it inside the bucket
+file's keep-out bins, whose nearest allowed place, (65.54, 9.95) um, lies 33.36 um from it; the
+loop placed a cluster there, which brought no cell nearer, and placed it again on every pass. With
+e760c19 the plan stops on that pass and names the point (about 1 s); on every released level of
+both grades (the globally placed DEFs of R31) it writes the same plan byte for byte as before. The
+variant's gates would need a cover step that reaches such a point, or a placement that keeps the
+bucket file's cells together as the released lane does; neither was tried, and the variant is not
+in release 1.5.
+
+Enable duty of the release's gates on the workload (``scripts/power/enable_duty.py`` at commit
+360e6c6 on the release's RTL, the lane's workload run 24,042 cycles with seed 1, sign-off's; the
+recursion partition's 32,007). Flip-flop counts are the elaborated RTL's, before synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, gates
+     - gates
+     - flip-flops (a gate)
+     - low share, weighted by flip-flops
+     - lowest
+   * - lane, bucket file
+     - 256
+     - 2,816 (11.0)
+     - 99.7%
+     - 82.2%
+   * - lane, register groups
+     - 50
+     - 1,568 (31.4)
+     - 90.2%
+     - 0.0% (two gates, below)
+   * - lane, memories
+     - 6
+     -
+     - text 37.0%, counts 93.6%, suffix-array banks 50.4% to 50.5%
+     -
+   * - recursion partition, register groups
+     - 156
+     - 3,228 (20.7)
+     - 97.0%
+     - 81.4%
+   * - recursion partition, memories
+     - 12
+     -
+     - text 63.4% and 64.1%, counts 87.8% and 89.8%, banks 29.6% to 33.1%, bucket pointers read
+       57.5% and 59.7%, write 42.1% and 44.7%
+     -
+
+Of the lane's 7,265 elaborated flip-flops 4,384 are behind a gate; of the recursion partition's
+6,357, 3,228. The largest lane groups are the suffix-array port's row register (136 flip-flops,
+71.4% low), the namer's previous and window registers (107 and 106; 96.3% and 91.4%) and the
+typing unit's three write registers (72 each, 98.6%).
+
+Two lane gates are enabled in every cycle of the workload: the drain's output register (64
+flip-flops) and the sender's (18). Their enable is the output's refill (the port ready, or the
+word taken, or no word held), which holds in every cycle in which the port does not stall, and the
+workload never stalls it; they stop the clock only under back-pressure. An enable that also needs a new word would save their clock
+pins' power; not done in this release (listed in the README).
