@@ -145,9 +145,17 @@ induce unit's write queue) are gated too, since their gating checks keep 90 ps o
 at the slow corner. In a lane the groups whose enables pass through the induce unit's slot
 compares are not gated in this release (the namer's queue, the suffix-array port's four write
 queues, the induce unit's row buffer and stage-5 word, the loader's word buffer; 1,368 flip-flops),
-since their layout was not closed in time to read their gating checks, nor are the engines' bucket
-unit and induce pipeline, whose enables take a memory's read data. The bucket loop stays as
-released (PR3).
+since their layout's spare plan could not cover a point whose far cells' mean lay in the bucket
+file's keep-out and looped without end (the plan now fails on that case, run R30), so their gating
+checks were never read; nor are the engines' bucket unit and induce pipeline, whose enables take a
+memory's read data. The bucket loop stays as released (PR3).
+
+On the workload the gated flip-flops' enables are low in 96.3% of the cycles in a lane, weighted
+by flip-flops (the bucket file's 256 gates 99.7%, the 50 group gates 90.2%), and in 97.0% in the
+recursion partition (156 gates, none under 81.4%), measured on the release's RTL (run R30). Two
+lane gates, on the drain's and the sender's output registers (82 flip-flops), are enabled in every
+cycle of the workload, since their enable is the output's refill, which holds whenever the port
+does not stall.
 
 Memory accesses. A memory enabled for a read whose data no unit takes costs a clock-pin charge now
 that its clock is gated. A reading of every memory's enable found nine such cases, the largest a
