@@ -390,12 +390,18 @@ def plan(args):
     mass = collections.Counter()
     for x, y in points:
         mass[(int(x // 5), int(y // 5))] += 1
+    # only bins whose centre a cluster may take: a cluster that the keep-out
+    # or a row end moved away from its bin would leave that bin's score as it
+    # was, and the next clusters would pile up on the same place
+    candidates = [key for key in mass if allowed(key[0] * 5 + 2.5, key[1] * 5 + 2.5)]
     while len(clusters) < target:
         def score(key):
             bx, by = key[0] * 5 + 2.5, key[1] * 5 + 2.5
             d = min(math.hypot(bx - c[1], by - c[2]) for c in clusters)
             return mass[key] * d
-        key = max(mass, key=score)
+        if not candidates:
+            raise SystemExit("FAIL: no bin of logic cells with its centre free for a cluster")
+        key = max(candidates, key=score)
         add("c%d" % len(clusters), key[0] * 5 + 2.5, key[1] * 5 + 2.5)
 
     # each cluster's flip-flop takes the clock of the flip-flops around it;
