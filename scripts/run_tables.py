@@ -68,6 +68,12 @@ def frozen(build):
     for grade, suffix in GRADES:
         for level in ("saca_tile", "saca_tile_ceded"):
             check = report(build, grade, level)["checks"]["frozen"]
+            # a new base (release 1.5 on) freezes nothing; a metal-only base and
+            # every second revision must pass with their items
+            if level == "saca_tile" and check["status"] == "n/a" and not check["items"]:
+                rows.append(["``%s%s``" % (level, suffix), "none: a new base, whose configuration freezes nothing",
+                             "-", "-"])
+                continue
             if check["status"] != "pass" or not check["items"]:
                 raise SystemExit("frozen check of %s%s: %s with %d items"
                                  % (level, suffix, check["status"], len(check["items"])))
