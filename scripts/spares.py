@@ -278,7 +278,16 @@ def plan(args):
     def allowed(x, y):
         return layout.in_row(x, y) and (int(x // size), int(y // size)) not in banned
 
-    def legal_point(x, y):
+    # a place whose cluster, set down in rows of five about it and legalized
+    # (about 2 um either side and 0.7 um up or down in the layouts), keeps all
+    # its cells out of those bins: a cluster on the bins' edge had a cell over
+    # the kept-out logic in a 1 GHz lane
+    def clear(x, y):
+        return layout.in_row(x, y) and all(
+            (int((x + dx) // size), int((y + dy) // size)) not in banned
+            for dx in (-2.0, 0.0, 2.0) for dy in (-0.7, 0.0, 0.7))
+
+    def legal_point(x, y, allowed=allowed):
         """The nearest allowed point on a 0.54 um grid, within 40 um."""
         if allowed(x, y):
             return x, y
@@ -295,7 +304,7 @@ def plan(args):
             if best:
                 return best[1], best[2]
         if not layout.in_row(x, y):
-            return legal_point(*layout.project(x, y))
+            return legal_point(*layout.project(x, y), allowed=allowed)
         raise SystemExit("FAIL: no free row place within 40 um of (%.1f, %.1f)" % (x, y))
 
     clusters = []  # name, x, y
@@ -306,8 +315,8 @@ def plan(args):
         x, y = layout.cells[n]["cx"], layout.cells[n]["cy"]
         where[n] = (x, y) if layout.in_row(x, y) else layout.project(x, y)
 
-    def add(name, x, y):
-        x, y = legal_point(x, y)
+    def add(name, x, y, place=None):
+        x, y = place or legal_point(x, y)
         clusters.append([name, x, y])
 
     anchored = {}
@@ -376,7 +385,17 @@ def plan(args):
         fx, fy = points[i]
         far = [(x, y) for k, (x, y) in enumerate(points)
                if nearest[k] > rules["plan_radius_um"] and math.hypot(x - fx, y - fy) <= rules["plan_radius_um"] / 2]
-        add("c%d" % len(clusters), sum(x for x, _ in far) / len(far), sum(y for _, y in far) / len(far))
+        # the clear place nearest the far cells' mean, or else nearest the
+        # farthest cell, where it reaches that cell; else the allowed place
+        # nearest the mean
+        mx, my = sum(x for x, _ in far) / len(far), sum(y for _, y in far) / len(far)
+        place = None
+        for tx, ty in ((mx, my), (fx, fy)):
+            px, py = legal_point(tx, ty, allowed=clear)
+            if math.hypot(px - fx, py - fy) <= rules["plan_radius_um"]:
+                place = (px, py)
+                break
+        add("c%d" % len(clusters), mx, my, place)
         # a cluster that brings no point nearer leaves every distance as it
         # was, so the next pass would place it again, without end
         if not update(clusters[-1][1], clusters[-1][2]):
@@ -390,17 +409,17 @@ def plan(args):
     mass = collections.Counter()
     for x, y in points:
         mass[(int(x // 5), int(y // 5))] += 1
-    # only bins whose centre a cluster may take: a cluster that the keep-out
-    # or a row end moved away from its bin would leave that bin's score as it
-    # was, and the next clusters would pile up on the same place
-    candidates = [key for key in mass if allowed(key[0] * 5 + 2.5, key[1] * 5 + 2.5)]
+    # only bins whose centre is clear: a cluster that the keep-out or a row
+    # end moved away from its bin would leave that bin's score as it was, and
+    # the next clusters would pile up on the same place
+    candidates = [key for key in mass if clear(key[0] * 5 + 2.5, key[1] * 5 + 2.5)]
     while len(clusters) < target:
         def score(key):
             bx, by = key[0] * 5 + 2.5, key[1] * 5 + 2.5
             d = min(math.hypot(bx - c[1], by - c[2]) for c in clusters)
             return mass[key] * d
         if not candidates:
-            raise SystemExit("FAIL: no bin of logic cells with its centre free for a cluster")
+            raise SystemExit("FAIL: no bin of logic cells with its centre clear for a cluster")
         key = max(candidates, key=score)
         add("c%d" % len(clusters), key[0] * 5 + 2.5, key[1] * 5 + 2.5)
 
