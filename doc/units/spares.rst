@@ -44,14 +44,19 @@ in ``flow/settings/spares.json``:
    at the top, a sampled row place (every 4 um along every fourth row, since repair, the tree and
    hold buffers later land in rows that hold no cell yet) is more than 30 um from every cluster,
    a cluster goes to the mean place of the uncovered cells within 15 um of the farthest one;
+   the plan fails if a cluster brings no cell nearer;
 #. until the clusters reach 1.7% of the globally placed logic cells (about 1.5% of the final
    count, after repair, the tree and hold buffers), a cluster goes to the 5 um bin with the most
-   cells times its distance to the nearest cluster.
+   cells times its distance to the nearest cluster, among the bins whose centre is clear (below),
+   so that no two clusters take one place.
 
 A cluster's place is moved to the nearest row place 1 um clear of the row's ends and, in a lane,
-clear of the bucket file by a bin: the bucket file's area is every 5 um bin where its cells hold
-at least half the cell area, and one bin around it. The tile's process-monitor keep-out has no
-rows. A cluster's flip-flop takes the clock of the unit's own flip-flops where a unit places it,
+clear of the bucket file's area, every 5 um bin where its cells hold at least half the cell area,
+and one bin around it. In a lane a place is clear when the cluster's footprint, 2 um either side
+and 0.7 um up or down, is clear of that area, since the bucket file's cells still move after the
+plan; a covering cluster takes the clear place nearest the mean, or else nearest the farthest
+cell, where it reaches that cell within 30 um, and the place nearest the mean otherwise (run R32).
+The tile's process-monitor keep-out has no rows. A cluster's flip-flop takes the clock of the unit's own flip-flops where a unit places it,
 else the clock of the 16 nearest flip-flops; a cluster in the tile's side channels north of the
 spine (the old north channel's cells and wires to the north pins) has no flip-flop unless it is
 the register front end's. A cluster in the dispatch or egress region joins that region's group.
