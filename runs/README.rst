@@ -970,6 +970,94 @@ standard cells without taps.
      - 0
      -
      -
+   * - R32
+     - 42adaef, fresh clone
+     - ``saca_lane``
+     - sign-off: PASS
+     - 42.4
+     - 0
+     - 10.0
+     -
+     - 0
+     -
+     -
+   * - R32
+     - 42adaef, fresh clone
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 50.7
+     - 0
+     - 5.7
+     -
+     - 0
+     -
+     -
+   * - R32
+     - 42adaef, fresh clone
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 154.6
+     - 0
+     - 20.6
+     -
+     - 0
+     -
+     -
+   * - R32
+     - 42adaef, fresh clone
+     - ``saca_tile_ceded``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 145.5
+     - 0
+     - 20.2
+     -
+     - 0
+     -
+     -
+   * - R32
+     - 42adaef, fresh clone
+     - ``saca_lane_1ghz``
+     - sign-off: PASS
+     - 52.0
+     - 0
+     - 13.6
+     -
+     - 0
+     -
+     -
+   * - R32
+     - 42adaef, fresh clone
+     - ``saca_recursion_1ghz``
+     - sign-off: PASS
+     - 42.4
+     - 0
+     - 13.8
+     -
+     - 0
+     -
+     -
+   * - R32
+     - 42adaef, fresh clone
+     - ``saca_tile_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 86.6
+     - 0
+     - 20.5
+     -
+     - 0
+     -
+     -
+   * - R32
+     - 42adaef, fresh clone
+     - ``saca_tile_ceded_1ghz``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 81.2
+     - 0
+     - 20.6
+     -
+     - 0
+     -
+     -
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -1036,3 +1124,6 @@ Records
   register-group clock gates with each lever's estimate and gain, and the work's sign-off runs.
 - ``R31.rst``: release 1.5's first release run, from commit 76df13e, cut short by the end of its
   session during the 1 GHz second revision's sign-off; the 900 MHz target ended uninterrupted.
+- ``R32.rst``: release 1.5's second release run, from commit 42adaef, both targets uninterrupted;
+  the 1 GHz lane's spare report failed on clusters piled at the keep-out's edge, the spare plan
+  mended and both lanes checked with it; release 1.5 to be run again.

@@ -20,20 +20,25 @@ Release 1.5 is to be a new base of every level in both grades that recovers powe
 1.4's function, cycle counts, outlines, pins and spare plan (the specification's chapter Power
 recovery). Every memory's clock pin is behind a clock gate enabled by its access enable, and
 register groups with a common enable have clock gates of their own in the RTL: 50 in each lane, 78
-in each recursion engine. Its candidate is commit 76df13e. A first release run of it (run R31,
-`runs/R31.rst`) ran `make signoff` uninterrupted to its end (exit 2, failing only the two tile
-revisions, each open on the listed mutants and ir items alone), but its `make signoff-1ghz` was
-cut short by the end of its working session during the 1 GHz second revision's sign-off, so release
-1.5 is not marked and must be run again uninterrupted. In R31 both partitions are SIGNOFF PASS in
-both grades (lane 19.16 mW at 900 MHz and 21.34 mW at 1 GHz, recursion partition 30.10 and
-33.52 mW); the tile draws 108.62 mW at 900 MHz against a goal of 152.8 mW (release 1.4: 169.84 mW)
-and 120.92 mW at 1 GHz against 169.7 mW (188.56 mW), with every bench figure release 1.4's (544
-symbols a kilocycle, a workload window of 35,747 cycles); the 900 MHz second revision passes its
-frozen, electrical and pin checks, and the spare reports, views readback and own checks of that
-grade pass. The work behind it, with the measurement of release 1.4 and each lever's estimate
-and gain, is run R30. Until release 1.5 is run, release
-1.4 (below) is the released design; it is rebuilt from a clean checkout of commit 04a60a7 with its
-own `make signoff` and `make signoff-1ghz`.
+in each recursion engine. The work behind it, with the measurement of release 1.4 and each
+lever's estimate and gain, is run R30.
+
+Its second release run, R32 (`runs/R32.rst`), ran `make signoff` and `make signoff-1ghz`
+uninterrupted from one clean checkout of commit 42adaef (the first, R31 of commit 76df13e with the
+same build inputs, was cut short). `make signoff` failed only the two tile revisions, each open on
+the listed mutants and ir items alone. `make signoff-1ghz` failed those and `check-spares`: the
+1 GHz lane's spare report found 19 spare cells over the bucket file's kept-out logic, since the
+spare plan had piled six clusters on one place at the keep-out's edge. The spare plan is mended
+(commits 20bd5a2 and fb4ad0a), which changes the lanes of both grades and every tile that holds
+them, so release 1.5 is not marked and its release run is to be made again from a commit that holds
+the mend. In R32 both partitions are SIGNOFF PASS in both grades (lane 19.16 mW at 900 MHz and
+21.34 mW at 1 GHz, recursion partition 30.10 and 33.52 mW); the tile draws 108.62 mW at 900 MHz
+against a goal of 152.8 mW (release 1.4: 169.84 mW) and 120.92 mW at 1 GHz against 169.7 mW
+(188.56 mW), with every bench figure release 1.4's (544 symbols a kilocycle, a workload window of
+35,747 cycles); both second revisions pass their frozen, electrical and pin checks, and views
+readback and the project's own checks pass in both grades. Until release 1.5 is run, release 1.4
+(below) is the released design; it is rebuilt from a clean checkout of commit 04a60a7 with its own
+`make signoff` and `make signoff-1ghz`.
 
 ![clock gates of the recursion partition](doc/images/saca_recursion_gates.png)
 
@@ -146,7 +151,7 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | same RTL | same RTL | lane bench in R16 |
 | engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | same RTL | same RTL | recursion bench in R16; tile bench at ce72825 |
 | cells | about 109,000 | 134,860 synthesized at all levels, two engines; 153,185 routed by the targets check's count, with scan, repair and 2,535 spares | same netlist | 134,414 synthesized; 157,296 routed, with 2,502 spares | same netlist | R26, ed91624; `runs/engine-count.rst` |
-| power on the workload, typical corner | tile at most 152.8 mW at 900 MHz and 169.7 mW at 1 GHz (10% under release 1.4) | release 1.5's candidate: 108.62 mW (lane 19.16 mW, recursion 30.10 mW); release 1.4: 169.84 mW | candidate: 108.61 mW; release 1.4: 169.84 mW | candidate: 120.92 mW (lane 21.34 mW, recursion 33.52 mW); release 1.4: 188.56 mW | candidate: run cut short; release 1.4: 188.55 mW | R31, 76df13e (cut short); release 1.4 R29 |
+| power on the workload, typical corner | tile at most 152.8 mW at 900 MHz and 169.7 mW at 1 GHz (10% under release 1.4) | release 1.5's candidate: 108.62 mW (lane 19.16 mW, recursion 30.10 mW); release 1.4: 169.84 mW | candidate: 108.61 mW; release 1.4: 169.84 mW | candidate: 120.92 mW (lane 21.34 mW, recursion 33.52 mW); release 1.4: 188.56 mW | candidate: 120.93 mW; release 1.4: 188.55 mW | R32, 42adaef (candidate, spare report failed at 1 GHz); release 1.4 R29 |
 | SRAMs | 34 | 34 | 34 | 34 | 34 | RTL |
 | spare cells | about 1.5% of each level's logic cells; every logic cell within 40 um of a cluster; three clusters within 15 um of the register core's read multiplexer | lane 450 (1.59%), recursion 504 (1.60%), tile 549; worst distance 30.1 um; read multiplexer 0.2, 5.9 and 6.2 um | tile 549, worst distance 29.9 um | lane 432 (1.49%), recursion 522 (1.61%), tile 566 (worst distance 28.6 um; read multiplexer 0.4, 5.8 and 6.3 um) | tile 566, worst distance 28.4 um | `make check-spares` in R26 |
 | SLVT share | at most 35% | 0.87% of the tile's cells (0.88% without the spares) | same cells | 2.25% of the tile's cells (2.28% without the spares) | same cells | own targets check in R26 |
@@ -158,6 +163,16 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 | function checks | bench, 90% coverage, 85% mutants | lane and recursion pass; tile 99.5% of lines and 99.1% of branches with the IDLE checks, mutants 24 of 30 on release 1.4's RTL (listed) | as base | as 900 MHz (mutants listed) | as base | R29, 04a60a7 (as R28) |
 
 Figures that rest on the memories' typical-only views, the model or a bench are estimates.
+
+Open in release 1.5's candidate (run R32, commit 42adaef): the 1 GHz lane's spare report failed
+(19 spare cells over the bucket file's kept-out logic; the plan is mended in fb4ad0a, and both
+grades' lanes with it pass the report in a work tree, but no release run has been made with it);
+the tile's mutants item catches 21 of 30 on the gated RTL (`tb/pending` gives every survivor's
+reason); the lane's register groups with late enables (1,368 flip-flops) are not gated, and the
+lane's drain and sender output gates (82 flip-flops) are enabled in every cycle of the workload
+(run R30); the locked recursion file list read by `tb/recursion/run.sh` lacks the clock gate and
+its model, so that script no longer builds (sign-off and `make` are not affected); the benches
+never run scan, so a gate's test enable stuck low is not caught by them.
 
 In the 1 GHz grade (run R29, release 1.4), `saca_lane_1ghz` and `saca_recursion_1ghz` have SIGNOFF PASS, and
 both tile revisions are open on the same two listed items as the 900 MHz tile, with their 1 GHz
