@@ -10,7 +10,8 @@ release 1.1 left listed was reviewed (L1 to L5), and the reading of release 1.1 
 reading of release 1.2 added two findings (B1 and B2); release 1.3's first run added one on the
 timing models (V3). The plan for power recovery was reviewed against the locked limits, the
 memories' timing models, the lane's RTL, the floorplan check and release 1.4's records (PR1 to
-PR5, and a lesser finding, PR6). Each row
+PR5, and a lesser finding, PR6); release 1.5's second release run added one on the spare plan
+(V4). Each row
 gives the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. The status of every check is kept in the README's results table and in the pending lists.
 
@@ -465,4 +466,16 @@ or run that covers it:
      - low
      - Such a survivor is listed with its reason.
      - The partitions' mutants items in run R30 and the release run.
+   * - V4
+     - The spare plan's fill step, scoring bins inside a lane's bucket-file keep-out, put every new
+       cluster on the one allowed place nearest that bin, six or eight clusters on one spot; at
+       1 GHz their cells, and a covering cluster's cell on the keep-out's edge, spread over the
+       kept-out logic, and the spare report failed.
+     - medium
+     - Fill clusters take only bins whose centre is clear; in a lane a place is clear when the
+       cluster's whole footprint is; a covering cluster that the keep-out pushes out of reach is
+       placed near the farthest cell instead, and the plan fails where a cluster brings no cell
+       nearer (the specification's chapter Spare cells).
+     - ``make check-spares`` at every level of both grades on the mended plan in a work tree (run
+       R32), and in the next release run.
 
