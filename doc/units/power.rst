@@ -205,7 +205,8 @@ What stays
 
 The function and every bench are release 1.4's, and every cycle figure that the benches print is
 unchanged. The outlines, partition origins, pins, channels, keep-out, power grid and spare plan
-stay. The floorplan check still judges the outline on release 1.4's synthesized area at the start
+stay; the plan's rules are release 1.4's, and where a lane's clusters stand follows its new
+placement and the plan's mend for clusters piled at the keep-out's edge (run R32). The floorplan check still judges the outline on release 1.4's synthesized area at the start
 utilization (6,996.1 um2 in a lane, 7,891.3 um2 in the recursion partition at 900 MHz; 6,984.9 and
 7,947.4 um2 at 1 GHz) and gives the new base's utilization beside it, which falls where
 multiplexers go; nothing is added to raise it (PR5). ``ID`` stays 0x5ACA0101, since the register
