@@ -446,7 +446,37 @@ In the same work tree ``make check-spares`` then built the 900 MHz recursion par
 tile revisions around the new lanes and passed at every level: lane 29.8 um, recursion partition
 28.4 um, base tile 30.7 um (read multiplexer clusters at 0.3, 6.0 and 6.1 um), second revision
 27.0 um. At 1 GHz ``make GRADE=1ghz check-spares`` passed the same way: lane 29.6 um, recursion partition 27.2 um, base tile 29.2 um (0.4, 5.6 and 6.5 um), second revision 28.1 um. These are checks of a work tree, not a release run; the tiles around the
-new lanes were not signed off.
+new lanes were not signed off. Sign-off's slack and electrical items alone (``signoff run --only
+electrical,slack`` with an output folder of their own) on those tiles passed every item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile revision, new lanes
+     - setup (ps)
+     - hold (ps)
+     - worst slew, SS (ps, at most 320)
+   * - ``saca_tile``
+     - +67.2
+     - +20.6
+     - 220.7
+   * - ``saca_tile_ceded``
+     - +69.3
+     - +17.6
+     - 312.8
+   * - ``saca_tile_1ghz``
+     - +99.4
+     - +20.7
+     - 189.3
+   * - ``saca_tile_ceded_1ghz``
+     - +79.9
+     - +20.1
+     - 266.6
+
+The 1 GHz base keeps the grade's floors (25 ps and 15 ps). The 900 MHz second revision's worst
+slew, 312.8 ps against R32's 221.4 ps, leaves 7.2 ps to the limit, the margin to watch in the next
+release run. The power item, also asked of the 1 GHz tiles, did not run there: the work tree had
+no GDS of the recursion partition, which only the sign-off target writes.
 
 Netlists and layouts
 --------------------
