@@ -473,7 +473,10 @@ electrical,slack`` with an output folder of their own) on those tiles passed eve
      - +20.1
      - 266.6
 
-The 1 GHz base keeps the grade's floors (25 ps and 15 ps). The 900 MHz second revision's worst
+The worst setup path of each is the top's own input path, from ``out_ready`` (at 1 GHz's second
+revision ``in_valid``) to a buffer register of the egress (dispatch), as in R32, placed and repaired
+again around the new lanes; the 900 MHz base's +67.2 ps against R32's +154.6 ps is that path's
+placement. The 1 GHz base keeps the grade's floors (25 ps and 15 ps). The 900 MHz second revision's worst
 slew, 312.8 ps against R32's 221.4 ps, leaves 7.2 ps to the limit, the margin to watch in the next
 release run. The power item, also asked of the 1 GHz tiles, did not run there: the work tree had
 no GDS of the recursion partition, which only the sign-off target writes.
