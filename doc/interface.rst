@@ -257,7 +257,8 @@ a write to it, or to a read-only register, has no effect. Counters wrap.
      - bits 3:0 lane busy, bits 7:4 lane error, bit 8 ingest inside a block, bit 9 egress inside a
        block, bits 19:16 blocks waiting for egress, bits 23:20 lane holds a block (from the first
        beat of a block the lane takes in until the last beat of the last block it holds has left
-       the lane), bit 24 ``IDLE`` (no block in flight, see below; release 1.4 on)
+       the lane), bit 24 ``IDLE`` (no block in flight, see below; release 1.4 on), bits 15:10 and
+       31:25 read as zero
    * - 0x04
      - ``BLOCKS_IN``
      - read
@@ -299,8 +300,11 @@ With every enable bit clear, ``in_ready`` stays low at the start of a block. A c
 applies to every block whose first beat is accepted after the write has been acknowledged. A block
 whose first beat is accepted while the write is in progress may be dispatched under the old or the new
 value. A lane is busy from the first beat of a block it is given until the ``out_last`` beat of the
-last block it holds has been taken. ``STATUS`` bits 19:16 count the blocks whose ``in_last`` beat has
-been accepted and whose ``out_last`` beat has not yet been taken. ``STATUS`` follows the port events
+last block it holds has been taken. ``STATUS`` bit 8 is high from the acceptance of a block's first
+beat until its ``in_last`` beat is accepted, and bit 9 from the taking of a block's first egress beat
+until its ``out_last`` beat is taken, so neither rises for a block of one beat. ``STATUS`` bits 19:16
+count the blocks whose ``in_last`` beat has been accepted and whose ``out_last`` beat has not yet been
+taken. ``STATUS`` follows the port events
 by a few cycles. A lane error bit is set when a lane finds the sorted order returned by the recursion
 partition inconsistent with the reduced string it sent (a count or an index out of range). It stays
 set until the core reset, and the block concerned still leaves with its entries in a defined but
