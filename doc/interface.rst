@@ -219,8 +219,10 @@ stable until ``reg_ack`` is high. The tile carries out the access in the core an
 ``reg_ack``. After a read, ``reg_rdata`` holds the register's value while ``reg_ack`` is high, and is
 zero otherwise. The requester then lowers ``reg_req``, and the tile lowers ``reg_ack``. A new request
 may be raised at any edge after ``reg_ack`` has been seen low. ``reg_req`` raised while ``reg_ack``
-is still high is not taken until ``reg_ack`` has fallen. At 100 MHz an access takes at most 12
-``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` while both domains are out of reset.
+is still high is not taken until ``reg_ack`` has fallen. ``reg_ack`` rises at most 12 ``reg_clk``
+cycles after the latest of the rise of ``reg_req``, the fall of ``reg_ack`` and the release of either
+reset. ``reg_clk`` runs at up to 100 MHz, and the bound holds at any such frequency while ``clk``
+runs at its specified frequency.
 
 Registers are 32 bits wide at the word addresses below. A read of any other address returns zero and
 a write to it, or to a read-only register, has no effect. Counters wrap.
