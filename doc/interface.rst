@@ -306,11 +306,13 @@ last block it holds has been taken. ``STATUS`` bit 8 is high from the acceptance
 beat until its ``in_last`` beat is accepted, and bit 9 from the taking of a block's first egress beat
 until its ``out_last`` beat is taken, so neither rises for a block of one beat. ``STATUS`` bits 19:16
 count the blocks whose ``in_last`` beat has been accepted and whose ``out_last`` beat has not yet been
-taken. ``STATUS`` follows the port events
-by a few cycles. A lane error bit is set when a lane finds the sorted order returned by the recursion
-partition inconsistent with the reduced string it sent (a count or an index out of range). It stays
-set until the core reset, and the block concerned still leaves with its entries in a defined but
-unspecified order.
+taken. A read shows a port event in ``STATUS`` bits 3:0, 8, 9 and 19:16 when its sampling edge
+(defined below) lies four ``clk`` edges or more after the event (one for bit 8, two for bit 9, three
+for bits 19:16), and in the counters when it lies three edges or more after it. Bits 7:4 and 23:20
+follow events inside the lanes. A lane error bit is set when a lane finds the sorted order returned
+by the recursion partition inconsistent with the reduced string it sent (a count or an index out of
+range). It stays set until the core reset, and the block concerned still leaves with its entries in a
+defined but unspecified order.
 
 Counter updates and a write of ``CLEAR`` in the same cycle resolve in favour of ``CLEAR``.
 
