@@ -371,8 +371,9 @@ before it places the first seed of the next block, so no earlier contents reach 
 The register port front end handles a reset of either domain alone:
 
 - ``reg_ack`` is low from just after the second ``reg_clk`` edge at which ``reg_rst_n`` is low until
-  the reset is released. An access in progress is abandoned, and the requester must start it again
-  after the reset. A core answer to an abandoned access is never taken as the answer to a later one:
+  the reset is released. An access in progress is abandoned. A ``reg_req`` held high through the
+  reset starts the access again after the release, with the request fields then on the port. A core
+  answer to an abandoned access is never taken as the answer to a later one:
   after ``reg_rst_n``, the front end waits until the core has dropped its answer before it passes on
   the next request.
 - The core side takes no request while ``reg_rst_n`` is low, which it sees through a synchronizer
