@@ -138,8 +138,9 @@ Clocks
 
 ``clk`` clocks every register of the lanes, the recursion partition and the core of the top.
 ``reg_clk`` clocks only the register port front end. The two clocks have no phase relation. Both
-clocks must run while their reset is asserted. In scan shift both clocks run at 100 MHz with
-``scan_en`` high.
+clocks must run while their reset is asserted. Outside its reset either clock may stop, and the tile
+resumes when it runs again. A register access waits while ``clk`` is stopped. In scan shift both
+clocks run at 100 MHz with ``scan_en`` high.
 
 Ingest
 ------
