@@ -402,6 +402,10 @@ Contention
   the time a block takes, never its result or the order in which blocks leave.
 - A register write and a counter update in the same cycle are described above. Register reads and
   writes never stall ingest or egress.
+- The timing at the ports can differ between runs of the same input, because a synchronizer may
+  resolve one edge later in silicon, so that a core reset or a write of ``CONTROL`` takes effect
+  one ``clk`` edge later. The entries of every block that leaves in full, and the order in which
+  blocks leave, cannot differ.
 
 Lane partition ports
 --------------------
