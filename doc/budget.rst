@@ -28,7 +28,7 @@ The model's figures are estimates, not simulation results.
      - 2,301 mean on typical genomic blocks, 3,513 mean and 4,179 highest on repetitive genomic
        blocks
    * - tile with two engines, every workload
-     - at least 400 symbols per kilocycle
+     - at least 400 symbols per kilocycle (one engine has no throughput target)
      - 424 (run-heavy genomic) to 704 (random bytes)
 
 Workloads
@@ -415,10 +415,11 @@ the last three quarters of the blocks and averaged over three block sets.
      - 704
      - 704
 
-With two engines the lanes limit the tile on typical genomic and archive text, so a third engine
-adds nothing there. One engine limits the tile on archive text and typical genomic. The run-heavy
-figures spread widely because a block with a long zero tail holds the in-order egress, and the
-lanes behind it wait to drain.
+The one-engine column holds model estimates, and the RTL falls below them where it has been run
+with one engine (Limits found). With two engines the lanes limit the tile on typical genomic and
+archive text, so a third engine adds nothing there. One engine limits the tile on archive text and
+typical genomic. The run-heavy figures spread widely because a block with a long zero tail holds the
+in-order egress, and the lanes behind it wait to drain.
 
 Repetitive genomic text loads the engines most. Every block recurses, and its reduced string of
 about 290 names recurses two or three levels further in the engine. ``python3 -m model.cycles
@@ -533,6 +534,9 @@ a zero-padded archive block up to 7,833. A chain step of 1 cycle, and 2 at a wor
 induce pipeline's forwarding allows, brings the run-heavy mean to 5,524 cycles and its two-engine
 tile figure from 424 to 581.
 
-With one engine the tile falls to 338 symbols per kilocycle on archive text, 406 on run-heavy
-genomic text, with block sets as low as 359, and 289 on repetitive genomic text. The tile
-testbench's ``repetitive`` run on a copy of the RTL with ``RECURSION_ENGINES`` at 1 gives 240.
+With one engine the model estimates 443 symbols per kilocycle on typical genomic text, 338 on
+archive text, 406 on run-heavy genomic text, with block sets as low as 359, and 289 on repetitive
+genomic text. The RTL reaches less where it has been run with one engine. The tile testbench's
+``repetitive`` run on a copy of the RTL with ``RECURSION_ENGINES`` at 1 gives 240, and its
+``workload`` run on that copy, two typical genomic blocks to one run-heavy block, gives 393 (Tile
+testbench, section Throughput). No run of the RTL with one engine covers archive text.
