@@ -84,8 +84,18 @@ module saca_dispatch_channel (
 
   always_ff @(posedge clk) begin
     order_lane_out <= order_lane_in;
-    lane_error_out <= lane_error_in;
-    lane_holding_out <= lane_holding_in;
+  end
+
+  // the lanes' state is cleared with the core, so that no access after a core reset reads a value
+  // from before it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_error_out <= 2'b00;
+      lane_holding_out <= 2'b00;
+    end else begin
+      lane_error_out <= lane_error_in;
+      lane_holding_out <= lane_holding_in;
+    end
   end
 
 endmodule

@@ -168,9 +168,16 @@ module saca_register_core
       waiting <= waiting + 4'(block_taken) - 4'(block_out);
   end
 
+  // the lanes leave reset one edge after the core and lanes 2 and 3 come through a relay, so these
+  // are cleared with the core to keep their old state from the first access after the release
   always_ff @(posedge clk) begin
-    error_seen <= lane_error;
-    holding_seen <= lane_holding;
+    if (reset) begin
+      error_seen <= '0;
+      holding_seen <= '0;
+    end else begin
+      error_seen <= lane_error;
+      holding_seen <= lane_holding;
+    end
   end
 
 endmodule
