@@ -157,8 +157,9 @@ if {$tile} {
   puts [format "info  whole tile: cells %d with %d spares, %d without; SLVT %.2f%% with spares, %.2f%% without" \
     $tile_cells $tile_spares $tile_logic [expr {100.0 * $tile_slvt / $tile_cells}] [expr {100.0 * $tile_slvt / $tile_logic}]]
 
-  # top-level space: what the partitions, the keep-out and the named regions
-  # leave of the die, in the base outline and in the second revision
+  # top-level space: what the partitions and the keep-out leave of the die,
+  # in the base outline and in the second revision; the named regions of top
+  # logic are part of it
   lassign [box_microns [$block getDieArea]] - - width height
   set partition_boxes {}
   foreach inst [$block getInsts] {
@@ -264,12 +265,13 @@ if {$level eq "saca_tile"} {
     [format "second revision: partitions moved south by %.2f um end at %.2f um, under the new north edge at %.2f um" \
       $shift $highest $ceded_height]
 
+  set moved_partitions [lrange $moved 0 [expr {[llength $partition_boxes] - 1}]]
   foreach {revision die_height obstacles} [list \
-    base $height [concat $partition_boxes $region_boxes $keepouts] \
-    second $ceded_height [concat $moved $keepouts]] {
+    base $height [concat $partition_boxes $keepouts] \
+    second $ceded_height [concat $moved_partitions $keepouts]] {
     lassign [widest_gap $width $die_height $obstacles] gap box
     check {$gap <= $channel_limit + 1e-3} \
-      [format "%s revision (%.2f x %.2f um): widest top-level gap outside the named regions %.2f um, in %s (at most %.0f um)" \
+      [format "%s revision (%.2f x %.2f um): widest top-level gap %.2f um, in %s (at most %.0f um)" \
         $revision $width $die_height $gap [lmap value $box {format %.2f $value}] $channel_limit]
   }
 }
@@ -303,9 +305,9 @@ if {$level eq "saca_tile_ceded"} {
     [format "outline (%.3f %.3f) to (%.3f %.3f) um: the base's (%.3f %.3f) to (%.3f %.3f) less %.3f um (0.07 x %.3f) at the north" \
       $x0 $y0 $x1 $y1 $bx0 $by0 $bx1 $by1 [expr {$by1 - $y1}] $base_height]
 
-  lassign [widest_gap $width $height [concat $partition_boxes $region_boxes $keepouts]] gap box
+  lassign [widest_gap $width $height [concat $partition_boxes $keepouts]] gap box
   check {$gap <= $channel_limit + 1e-3} \
-    [format "widest top-level gap outside the named regions %.2f um, in %s (at most %.0f um)" \
+    [format "widest top-level gap %.2f um, in %s (at most %.0f um)" \
       $gap [lmap value $box {format %.2f $value}] $channel_limit]
 
   # keep-out: a square of 0.12 x width in the south-east corner, with no
