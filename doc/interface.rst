@@ -256,7 +256,8 @@ a write to it, or to a read-only register, has no effect. Counters wrap.
    * - 0x03
      - ``STATUS``
      - read
-     - 0x01000000 after the lanes have left reset (0x00000000 before release 1.4)
+     - 0x01000000 from the first access carried out after the release (0x00000000 before release
+       1.4)
      - bits 3:0 lane busy, bits 7:4 lane error, bit 8 ingest inside a block, bit 9 egress inside a
        block, bits 19:16 blocks waiting for egress, bits 23:20 lane holds a block (from the first
        beat of a block the lane takes in until the last beat of the last block it holds has left
@@ -339,9 +340,8 @@ been taken. Then:
   register, and the count is a register of its own.
 - A beat accepted at S itself is not seen by that read.
 
-After a core reset, once the lanes have left reset, no block is in flight, and ``STATUS`` reads
-0x01000000. A core reset discards every block in flight; ``IDLE`` then reads high from the first
-read after the release.
+A core reset discards every block in flight, and ``STATUS`` reads 0x01000000 from the first access
+carried out after the release, at every length of ``rst_n`` from the minimum on.
 
 Resets
 ------
