@@ -82,9 +82,11 @@ covers it. The status of every check is kept in the README's results table and i
      - The top-level space above the keep-out and east of the recursion partition is 37 x 17.7 um,
        wider than the 12 um channel limit.
      - medium
-     - That space is the named egress region, and every other gap stays within 12 um in both
-       outlines.
-     - Floorplan check of every top-level gap in both outlines.
+     - That space is the named egress region, and every other gap outside the two named regions
+       stays within 12 um in both outlines. The regions themselves do not meet the limit (32.18 um
+       in the base, 25.92 um in the second revision), which is listed as a miss.
+     - Floorplan check of every named channel in both outlines; the targets check of the widest
+       top-level gap, regions included, fails.
    * - R7
      - The transform over T with a sentinel has n + 1 symbols, and T[n-1] was lost.
      - low

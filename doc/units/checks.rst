@@ -161,20 +161,19 @@ Targets
 - At most 35% of the standard cells are SLVT (their names end in ``_SL``), at each level and over
   the whole tile with every partition counted at each of its instances. Taps, fill and decap cells
   are not counted. The tile takes the partitions' counts from their own runs of the check.
-- No gap of the tile's top-level space is wider than 12 um outside the two named regions, in the
-  base outline and in the second revision. The space is the die less the partitions, the keep-out
-  and the regions. The widest gap equals the side of the largest empty square that fits in that
-  space, which the script finds on the grid of all edges. The second revision removes 0.07 x height
-  at the north and moves the partitions, with the regions around them, south as whole instances by
-  the south channel. The keep-out stays in the south-east corner, and the partitions must end
-  below the new north edge.
+- No gap of the tile's top-level space is wider than 12 um, in the base outline and in the second
+  revision. The space is the die less the partitions and the keep-out, so the two named regions of
+  top logic are part of it. The widest gap equals the side of the largest empty square that fits in
+  that space, which the script finds on the grid of all edges. The second revision removes 0.07 x
+  height at the north and moves the partitions south as whole instances by the south channel. The
+  keep-out stays in the south-east corner, and the partitions must end below the new north edge.
 
 - The second revision's routed database (level ``saca_tile_ceded``) has the base's outline less
   0.07 of its height at the north, taken from the base's DEF and rounded to the manufacturing
-  grid, and no top-level gap wider than 12 um outside the named regions. Its keep-out is a square
-  of 0.12 x width in the south-east corner with no cell and no signal wire in it, and every pin
-  is on its edge and layer (ingest west and egress east on M4 or M6, the register port north and
-  clock and test south on M7).
+  grid, and no top-level gap wider than 12 um. Its keep-out is a square of 0.12 x width in the
+  south-east corner with no cell and no signal wire in it, and every pin is on its edge and layer
+  (ingest west and egress east on M4 or M6, the register port north and clock and test south on
+  M7).
 
 For the base tile and the partitions, the outline's aspect ratio, the keep-out's size and
 position, the cells and wires inside it, and the edges and layers of every pin are held by the
