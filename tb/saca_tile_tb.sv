@@ -771,13 +771,11 @@ module saca_tile_tb;
     return address == ADDR_CONTROL ? (value & 32'hF) : value;
   endfunction
 
-  // The read's sampling edge S, the third clk edge after the reg_clk edge R that first sees
-  // reg_req high, or -1 where S is open: a request raised less than three reg_clk cycles
-  // after reg_ack fell, an access near a reset, or R within EDGE_MARGIN of a clk edge.
-  function automatic longint sampling_edge(access_t access);
+  // The third clk edge after the reg_clk edge R that first sees reg_req high, or -1 when R
+  // lies within EDGE_MARGIN of a clk edge.
+  function automatic longint request_sample(access_t access);
     longint first;
-    if (!access.done || !access.clean || access.core_overlap || !access.reg_settled || access.ack_low < 3
-        || access.request_time < 0.0)
+    if (access.request_time < 0.0)
       return -1;
     first = access.request_cycle + 1;
     if (first < 2 || cycle - first >= EDGE_HISTORY - 1)
@@ -786,6 +784,14 @@ module saca_tile_tb;
         || access.request_time - edge_time[(first - 1) % EDGE_HISTORY] < EDGE_MARGIN)
       return -1;
     return first + 2;
+  endfunction
+
+  // The read's sampling edge S, or -1 where S is open: a request raised less than three
+  // reg_clk cycles after reg_ack fell, an access near a reset, or R close to a clk edge.
+  function automatic longint sampling_edge(access_t access);
+    if (!access.done || !access.clean || access.core_overlap || !access.reg_settled || access.ack_low < 3)
+      return -1;
+    return request_sample(access);
   endfunction
 
   // the bench's register model after an access, and the check of a read
