@@ -1833,6 +1833,92 @@ module saca_tile_tb;
     reg_traffic_stop();
   endtask
 
+  // A STATUS read raised before a core reset of the minimum length, its sampling edge S placed
+  // offset edges after E1, while lanes 2 and 3 each hold a finished block.
+  task automatic status_across_reset(int offset, output bit [31:0] value);
+    longint count;
+    longint whole;
+    longint sample;
+    longint first_low;
+    int extra;
+    int number;
+    real period;
+    real start;
+    real request_edge;
+    real edge_gap;
+    real fall_time;
+    bit done;
+    access_t access;
+
+    // a block of 120 symbols takes about 1,200 cycles in a lane
+    reg_write_value(ADDR_CONTROL, 32'hC);
+    ready_mode = 2;
+    count = blocks_accepted;
+    send(short_block(40, 120, "lane 2"));
+    send(short_block(40, 120, "lane 3"));
+    wait_accepted(count + 2);
+    wait_cycles(int'(accept_cycle[accept_cycle.size() - 1] + 2000 - cycle));
+    reg_read(ADDR_STATUS, value, done);
+    if (value !== 32'h00C2_000C)
+      fail($sformatf("STATUS %08x with lanes 2 and 3 each holding a finished block", value));
+
+    // reg_ack low for two edges here, so for three or more when the request rises
+    do begin
+      @(posedge reg_clk);
+      #0.01;
+    end while (reg_state != 0 || reg_queue.size() != 0 || ack_low_edges < 2);
+    start = $realtime;
+    period = clk_edge_period();
+
+    // the first R clear of the clk edges whose E1 is still ahead
+    for (extra = 0; extra < 100; extra++) begin
+      request_edge = start - 0.01 + (extra + 2) * REG_PERIOD;
+      whole = cycle + longint'($floor((request_edge - edge_time[cycle % EDGE_HISTORY]) / period));
+      edge_gap = request_edge - clk_edge_ahead(whole);
+      sample = whole + 3;
+      fall_time = clk_edge_ahead(sample - offset - 1) + rng_scenario.fraction(0.05, 0.95) * period;
+      if (edge_gap >= 2 * EDGE_MARGIN && period - edge_gap >= 2 * EDGE_MARGIN && fall_time > start)
+        break;
+    end
+    if (extra == 100) begin
+      fail($sformatf("no reg_clk edge to place a STATUS read at E1+%0d", offset));
+      return;
+    end
+
+    fork
+      begin
+        #(start + extra * REG_PERIOD - $realtime);
+        reg_push(0, ADDR_STATUS, 0, number);
+        reg_wait(number, access);
+      end
+      begin
+        #(fall_time - $realtime);
+        hold_rst_n(4);
+      end
+    join
+
+    // the read and the reset fell where they were placed
+    value = access.rdata;
+    first_low = port_events.resets[port_events.resets.size() - 1] - 1;
+    sample = request_sample(access);
+    if (!access.done)
+      fail($sformatf("STATUS read with S at E1+%0d abandoned", offset));
+    if (sample < 0 || access.ack_low < 3 || sample - first_low != offset)
+      fail($sformatf("STATUS read with S = %0d and E1 = %0d, not at E1+%0d", sample, first_low, offset));
+    if (last_release_cycle - first_low != 4)
+      fail($sformatf("rst_n low for %0d clk edges, not 4", last_release_cycle - first_low));
+
+    // The logic behind the port is reset from E3 on, so a read whose S would fall at E3 or later
+    // is made after the release, on the reset values. Only one made by E2 may give the old state.
+    note($sformatf("STATUS read with S at E1+%0d across a core reset of 4 cycles: %08x", offset, value));
+    if (value !== STATUS_IDLE)
+      fail($sformatf("STATUS %08x from a read with S at E1+%0d across a core reset, expected %08x", value, offset,
+                     STATUS_IDLE));
+
+    ready_mode = 1;
+    wait_idle();
+  endtask
+
   // a reset starting in each reg_clk cycle of a read and of a write
   task automatic run_reset_sweep();
     access_t access;
@@ -1844,6 +1930,8 @@ module saca_tile_tb;
     bit [31:0] new_value;
     byte unsigned text[];
     real raise_time;
+    int idle_reads;
+    int held_reads;
 
     in_gap_percent = 0;
     ready_mode = 1;
@@ -1888,6 +1976,19 @@ module saca_tile_tb;
           wait_idle();
         end
       end
+
+    // STATUS read pending across a core reset
+    idle_reads = 0;
+    held_reads = 0;
+    for (int offset = 2; offset <= 6; offset++) begin
+      status_across_reset(offset, value);
+      if (value === STATUS_IDLE)
+        idle_reads++;
+      else if (value === 32'h00C2_000C)
+        held_reads++;
+    end
+    note($sformatf("STATUS reads with S at E1+2 to E1+6: %0d gave %08x, %0d gave 00c2000c, %0d another value",
+                   idle_reads, STATUS_IDLE, held_reads, 5 - idle_reads - held_reads));
 
     // the tile still sorts
     for (int b = 0; b < 3; b++)
