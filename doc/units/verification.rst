@@ -266,9 +266,13 @@ English-like archive text with and without zero-padded tails, and random bytes o
        starting in each ``reg_clk`` cycle of the transfer, from the cycle before ``reg_req`` rises to
        the third cycle after the edge that sees ``reg_ack`` high (by then ``reg_ack`` has fallen), at
        a random phase; reads alternate between ``ID`` and
-       ``SCRATCH`` and the first read after the reset takes the other one
+       ``SCRATCH`` and the first read after the reset takes the other one; then, with ``CONTROL``
+       at 0xC and egress stopped, a finished block held in each of lanes 2 and 3 and a ``STATUS``
+       read raised so that its sampling edge would fall at each of E1+2 to E1+6 of a core reset
+       of exactly 4 ``clk`` cycles
      - a core reset never loses the request and never answers with a stale value; a register port
-       reset abandons the access, and the next access gets its own register's value
+       reset abandons the access, and the next access gets its own register's value; ``STATUS``
+       reads 0x00C2000C before each such reset and 0x01000000 from every read across it
    * - ``random``
      - 40 blocks of random bytes, lengths 1 to 1,024, 25% idle ingest cycles, ``out_ready`` 75%
      -
