@@ -415,8 +415,8 @@ the last three quarters of the blocks and averaged over three block sets.
      - 704
      - 704
 
-The one-engine column holds model estimates, and the RTL falls below them where it has been run
-with one engine (Limits found). With two engines the lanes limit the tile on typical genomic and
+Every column holds the model's estimates. Simulated with one engine, the RTL comes within 2% of
+the model on typical genomic text and stays below it on archive text (Limits found). With two engines the lanes limit the tile on typical genomic and
 archive text, so a third engine adds nothing there. One engine limits the tile on archive text and
 typical genomic. The run-heavy figures spread widely because a block with a long zero tail holds the
 in-order egress, and the lanes behind it wait to drain.
@@ -536,7 +536,9 @@ tile figure from 424 to 581.
 
 With one engine the model estimates 443 symbols per kilocycle on typical genomic text, 338 on
 archive text, 406 on run-heavy genomic text, with block sets as low as 359, and 289 on repetitive
-genomic text. The RTL reaches less where it has been run with one engine. The tile testbench's
-``repetitive`` run on a copy of the RTL with ``RECURSION_ENGINES`` at 1 gives 240, and its
-``workload`` run on that copy, two typical genomic blocks to one run-heavy block, gives 393 (Tile
-testbench, section Throughput). No run of the RTL with one engine covers archive text.
+genomic text. The RTL with ``RECURSION_ENGINES`` at 1, simulated on streams of 32 blocks of 1,024
+symbols from the tile testbench's own generators (run R34, seeds 1 to 3), takes 435 to 442 symbols
+per kilocycle on typical genomic text and 278 to 310 on archive text, or 257 to 273 on archive text
+without zero tails, below the model's 338. On that copy the testbench's ``repetitive`` run gives
+240, and its ``workload`` run, two typical genomic blocks to one run-heavy block, gives 393 (Tile
+testbench, section Throughput).

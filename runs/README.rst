@@ -1127,3 +1127,5 @@ Records
 - ``R32.rst``: release 1.5's second release run, from commit 42adaef, both targets uninterrupted;
   the 1 GHz lane's spare report failed on clusters piled at the keep-out's edge, the spare plan
   mended and both lanes checked with it; release 1.5 to be run again.
+- ``R34.rst``: the tile's throughput with one engine, simulated on streams of typical genomic and
+  archive text, against the model's estimates.
