@@ -255,6 +255,10 @@ IR share the sign-off runs' netlists, parasitics and voltage files.
      - 0.50%, 0.57% in its own run
      - PASS: top's own cells 0.59% and 0.74% (second revision 0.65% and 0.74%)
 
+In R16 the targets check left the two named regions out of the top-level space. It now measures
+them with it and fails on the tile in both revisions and grades (32.18 um in the base, 25.92 um in
+the second revision, run R35), a miss listed in ``tb/pending``.
+
 .. list-table:: Flat timing of the routed tile (run R16), extracted parasitics, propagated clocks
    :header-rows: 1
 
@@ -333,9 +337,10 @@ Each check was run once on inputs broken on purpose, in scratch copies outside t
      - the placed design as it stands, at the fast corner
      - ``FLAT TIMING FAIL func FF: ... hold WNS -5.4 ps, TNS -391.4 ps``
    * - targets
-     - the tile's database with ``u_recursion`` moved 6 um west
-     - ``FAIL base revision (351.98 x 270.81 um): widest top-level gap outside the named regions
-       18.00 um, in 291.65 0.00 309.65 42.34`` and the same in the second revision
+     - the tile's own routed database, whose two named regions are wider than 12 um (run R35)
+     - ``FAIL base revision (351.98 x 270.81 um): widest top-level gap 32.18 um, in 297.65 42.34
+       339.98 74.52 (at most 12 um)`` and ``FAIL second revision (351.98 x 251.85 um): widest
+       top-level gap 25.92 um, in 0.00 0.00 25.92 42.34``
    * - targets
      - the lane's database with 9,000 cells swapped to their SLVT twins
      - ``FAIL SLVT 10291 of 26295 cells, 39.1% (at most 35%)``
