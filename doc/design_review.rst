@@ -11,7 +11,7 @@ reading of release 1.2 added two findings (B1 and B2); release 1.3's first run a
 timing models (V3). The plan for power recovery was reviewed against the locked limits, the
 memories' timing models, the lane's RTL, the floorplan check and release 1.4's records (PR1 to
 PR5, and a lesser finding, PR6); release 1.5's second release run added one on the spare plan
-(V4). Each row
+(V4), and a reading of the reset rules found one on ``STATUS`` after a core reset (V5). Each row
 gives the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. The status of every check is kept in the README's results table and in the pending lists.
 
@@ -480,4 +480,17 @@ or run that covers it:
        nearer (the specification's chapter Spare cells).
      - ``make check-spares`` at every level of both grades on the mended plan in a work tree (run
        R32), and in the next release run.
+   * - V5
+     - A ``STATUS`` read pending across a core reset of the minimum length (4 ``clk`` cycles), with
+       finished blocks held on lanes 2 and 3, returned 0x01C00000: ``IDLE`` set with the two lanes
+       still holding a block. Their state reached the register core through two registers without
+       reset, the dispatch channel's relay and the core's sampled copy, and the first access after
+       the release came before the lanes' cleared bits had passed them.
+     - medium
+     - Every register that carries a lane's busy or error bit into the register core takes the core
+       reset, so ``STATUS`` reads 0x01000000 from the first access after the release (the interface
+       specification's register map).
+     - The tile testbench's ``reset_sweep`` run reads ``STATUS`` across such a reset with its
+       sampling edge at E1+2 to E1+6; it fails on the former RTL at all five and passes on the
+       mended RTL (run R35).
 
