@@ -57,9 +57,11 @@ and 0.7 um up or down, is clear of that area, since the bucket file's cells stil
 plan; a covering cluster takes the clear place nearest the mean, or else nearest the farthest
 cell, where it reaches that cell within 30 um, and the place nearest the mean otherwise (run R32).
 The tile's process-monitor keep-out has no rows. A cluster's flip-flop takes the clock of the unit's own flip-flops where a unit places it,
-else the clock of the 16 nearest flip-flops; a cluster in the tile's side channels north of the
-spine (the old north channel's cells and wires to the north pins) has no flip-flop unless it is
-the register front end's. A cluster in the dispatch or egress region joins that region's group.
+else the clock of the 16 nearest flip-flops; a cluster in the tile's side channels beside the
+lane row of either revision (the old north channel's cells and wires to the north pins), from
+67.23 um up, has no flip-flop unless it is the register front end's. The band from 67.23 to
+74.52 um is the spine's end in the base, but the second revision moves the lanes down onto it
+while the top's cells there keep their place. A cluster in the dispatch or egress region joins that region's group.
 The cells are set down in rows of five about the place, and the placement stage's legalizer seats
 them with the design's cells.
 
