@@ -1058,6 +1058,50 @@ standard cells without taps.
      - 0
      -
      -
+   * - R35
+     - 6114a34, fresh clone, partitions of R33
+     - ``saca_tile``
+     - routed; sign-off's slack and electrical items only
+     - 125.1
+     - 0
+     - 20.7
+     -
+     -
+     -
+     -
+   * - R35
+     - 6114a34, fresh clone, partitions of R33
+     - ``saca_tile_ceded``
+     - routed; sign-off's slack and electrical items only
+     - 121.5
+     - 0
+     - 20.8
+     -
+     -
+     -
+     -
+   * - R35
+     - 6114a34, fresh clone, partitions of R33
+     - ``saca_tile_1ghz``
+     - routed; sign-off's slack and electrical items only
+     - 101.9
+     - 0
+     - 20.8
+     -
+     -
+     -
+     -
+   * - R35
+     - 6114a34, fresh clone, partitions of R33
+     - ``saca_tile_ceded_1ghz``
+     - routed; sign-off's slack and electrical items only
+     - 108.1
+     - 0
+     - 17.5
+     -
+     -
+     -
+     -
 
 The tile's area holds the partitions as blocks, and its cells are the top's own. R2 ran in a
 working tree whose lane RTL held edits not yet committed, so it cannot be repeated exactly.
@@ -1129,3 +1173,6 @@ Records
   mended and both lanes checked with it; release 1.5 to be run again.
 - ``R34.rst``: the tile's throughput with one engine, simulated on streams of typical genomic and
   archive text, against the model's estimates.
+- ``R35.rst``: ``STATUS`` after a minimum-length core reset (the relay registers cleared with the
+  core, and the bench case), the top-channel limit measured with the named regions, and the new
+  tiles of both grades built on release 1.5's partitions and checked in part.
