@@ -14,6 +14,22 @@ The specification is `doc/plan.rst` with `doc/interface.rst`, the integration no
 `doc/integration.rst`, the design review is `doc/design_review.rst`, and every layout and sign-off
 run is recorded in `runs/`.
 
+## After release 1.5
+
+The main branch holds one change of the top's RTL after release 1.5 that no release run has yet
+signed off in full. A `STATUS` read carried out after a core reset of the minimum length (4 `clk`
+cycles) returns the reset value 0x01000000: the registers that relay the lanes' busy and error bits
+to the register core now take the core reset, where before a read could still show finished blocks
+on lanes 2 and 3 (design review row V5). The tile testbench's `reset_sweep` run reads `STATUS`
+across such a reset at five sampling edges, and fails on release 1.5's RTL. The targets check
+measures the top channels with the two named regions in them, which the frozen floorplan does not
+meet (a listed miss, below), and the spare plan keeps flip-flops out of the side channels of both
+revisions. `ID` stays 0x5ACA0101. Run R35 (`runs/R35.rst`) built the four tile revisions of commit
+6114a34 on release 1.5's partitions: sign-off's slack and electrical items pass (setup and hold
++125.1/+20.7 ps in the base, +121.5/+20.8 ps in the second revision, +101.9/+20.8 ps and
++108.1/+17.5 ps at 1 GHz, worst slew 273.2 ps against 320 ps) and the spare reports pass; their
+whole sign-off, the mutants item with the new bench case among it, is still to run.
+
 ## Release 1.5 (not yet released)
 
 Release 1.5 is to be a new base of every level in both grades that recovers power with release
@@ -156,7 +172,7 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 | spare cells | about 1.5% of each level's logic cells; every logic cell within 40 um of a cluster; three clusters within 15 um of the register core's read multiplexer | lane 450 (1.59%), recursion 504 (1.60%), tile 549; worst distance 30.1 um; read multiplexer 0.2, 5.9 and 6.2 um | tile 549, worst distance 29.9 um | lane 432 (1.49%), recursion 522 (1.61%), tile 566 (worst distance 28.6 um; read multiplexer 0.4, 5.8 and 6.3 um) | tile 566, worst distance 28.4 um | `make check-spares` in R26 |
 | SLVT share | at most 35% | 0.87% of the tile's cells (0.88% without the spares) | same cells | 2.25% of the tile's cells (2.28% without the spares) | same cells | own targets check in R26 |
 | outline | 1.3:1, die at most 96,500 um2 (second revision: less the strip) | 351.984 x 270.810 um, 95,321 um2 | 351.984 x 251.853 um, 88,648 um2 | as 900 MHz | as 900 MHz | R16 |
-| top channels | at most 12 um | widest gap 12.00 um | widest gap 12.00 um | widest gap 12.00 um | widest gap 12.00 um | own targets check in R16 and R24 (frozen floorplan) |
+| top channels | at most 12 um | widest gap 32.18 um, above the keep-out (egress region and the spine's east end): missed, listed | 25.92 um, the dispatch region: missed, listed | as 900 MHz | as 900 MHz | own targets check in R35 (frozen floorplan), measured with the named regions in the top-level space |
 | pins | west, east and south kept; north in order and pitch | base | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | as 900 MHz | 306 pins: 229 unchanged, 77 on the new edge (PINS PASS) | `make compare-pins` in R24 |
 | static IR drop | 2.5% a rail, shared: 1.5% partition, 1.0% top | IR share check passes (figures of its parts in R24: lane 0.23%, recursion 0.57%, top's own cells 0.74%); sign-off's analysis 2.78% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.06% at `u_recursion` (listed, 'tool:') | IR share check passes (R24: lane 0.26%, recursion 0.63%, top's own cells 0.84%); 3.09% at `u_recursion` (listed, 'tool:') | IR share check passes; 3.40% at `u_recursion` (listed, 'tool:') | R29, 04a60a7 (as R26 and R28), and the IR share check; part figures R24 |
 | DRC, LVS | no error beyond a stock block's | pass at every level | pass | pass at every level | pass | R26, ed91624 |
