@@ -1058,6 +1058,61 @@ standard cells without taps.
      - 0
      -
      -
+   * - R33
+     - af41b1a, fresh clone (stopped)
+     - ``saca_lane``
+     - sign-off: PASS
+     - 50.7
+     - 0
+     - 11.1
+     -
+     - 0
+     -
+     -
+   * - R33
+     - af41b1a, fresh clone (stopped)
+     - ``saca_recursion``
+     - sign-off: PASS
+     - 50.7
+     - 0
+     - 5.7
+     -
+     - 0
+     -
+     -
+   * - R33
+     - af41b1a, fresh clone (stopped)
+     - ``saca_tile``
+     - sign-off: OPEN (mutants, ir; listed)
+     - 67.2
+     - 0
+     - 20.6
+     -
+     - 0
+     -
+     -
+   * - R33
+     - af41b1a, fresh clone (stopped)
+     - ``saca_lane_1ghz``
+     - sign-off: PASS
+     - 38.1
+     - 0
+     - 13.3
+     -
+     - 0
+     -
+     -
+   * - R33
+     - af41b1a, fresh clone (stopped)
+     - ``saca_recursion_1ghz``
+     - sign-off: PASS
+     - 42.4
+     - 0
+     - 13.8
+     -
+     - 0
+     -
+     -
    * - R35
      - 6114a34, fresh clone, partitions of R33
      - ``saca_tile``
@@ -1171,6 +1226,9 @@ Records
 - ``R32.rst``: release 1.5's second release run, from commit 42adaef, both targets uninterrupted;
   the 1 GHz lane's spare report failed on clusters piled at the keep-out's edge, the spare plan
   mended and both lanes checked with it; release 1.5 to be run again.
+- ``R33.rst``: release 1.5's third release run, from commit af41b1a, stopped after the partitions
+  of both grades and the 900 MHz base tile had signed off; the mended spare plan passes the spare
+  report in a release clone.
 - ``R34.rst``: the tile's throughput with one engine, simulated on streams of typical genomic and
   archive text, against the model's estimates.
 - ``R35.rst``: ``STATUS`` after a minimum-length core reset (the relay registers cleared with the

@@ -47,7 +47,10 @@ the listed mutants and ir items alone. `make signoff-1ghz` failed those and `che
 spare plan had piled six clusters on one place at the keep-out's edge. The spare plan is mended
 (commits 20bd5a2 and fb4ad0a), which changes the lanes of both grades and every tile that holds
 them, so release 1.5 is not marked and its release run is to be made again from a commit that holds
-the mend. In R32 both partitions are SIGNOFF PASS in both grades (lane 19.16 mW at 900 MHz and
+the mend. Its third release run, R33 (`runs/R33.rst`, commit af41b1a), was stopped after the
+partitions of both grades (all SIGNOFF PASS, the spare report passing on the mended lanes) and the
+900 MHz base tile (open on the listed items alone) had signed off, so release 1.5 is still not
+marked. In R32 both partitions are SIGNOFF PASS in both grades (lane 19.16 mW at 900 MHz and
 21.34 mW at 1 GHz, recursion partition 30.10 and 33.52 mW); the tile draws 108.62 mW at 900 MHz
 against a goal of 152.8 mW (release 1.4: 169.84 mW) and 120.92 mW at 1 GHz against 169.7 mW
 (188.56 mW), with every bench figure release 1.4's (544 symbols a kilocycle, a workload window of
