@@ -73,7 +73,7 @@ route-$(CEDED): $(CEDED_DIR)/final.gds $(CEDED_DIR)/synth.v
 signoff-$(CEDED): route-$(CEDED)
 	@mkdir -p $(BUILD)/signoff
 	@ln -sfn $(abspath $(SIGNOFF_RUNS))/$(CEDED) $(BUILD)/signoff/$(CEDED)
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(CEDED)$(GRADE_SUFFIX).toml --out $(SIGNOFF_RUNS)/$(CEDED) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(CEDED).log
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(CEDED)$(GRADE_SUFFIX).toml --out $(SIGNOFF_RUNS)/$(CEDED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(CEDED).log
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(CEDED).log || { echo "$(CEDED) is not signed off"; exit 1; }
 
 # pins of both revisions side by side

@@ -3,6 +3,10 @@
 
 MODES := func shift
 SIGNOFF_RUNS ?= $(BUILD)/signoff-runs
+
+# sign-off's jobs change only how long it takes, so they may differ from the
+# layout's pinned thread count
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?= --record
 KLAYOUT ?= klayout
 
@@ -78,11 +82,11 @@ $(foreach p,$(PARTITIONS),$(eval $(call routed_views_rule,$(p))))
 $(foreach l,$(LEVELS),signoff-$(l)): signoff-%: route-%
 	@mkdir -p $(BUILD)/signoff
 	@ln -sfn $(abspath $(SIGNOFF_RUNS))/$* $(BUILD)/signoff/$*
-	flock $(SIGNOFF_LOCK) signoff run signoff/$*$(GRADE_SUFFIX).toml --out $(SIGNOFF_RUNS)/$* -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
+	flock $(SIGNOFF_LOCK) signoff run signoff/$*$(GRADE_SUFFIX).toml --out $(SIGNOFF_RUNS)/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$*.log || { echo "$* is not signed off"; exit 1; }
 
 $(foreach l,$(LEVELS),signoff-quick-$(l)): signoff-quick-%: route-%
-	signoff run signoff/$*$(GRADE_SUFFIX).toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(THREADS)
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --only slack,electrical --out $(SIGNOFF_RUNS)/$*-quick -j $(SIGNOFF_JOBS)
 
 # pictures of the routed levels, drawn by OpenROAD from the final DEF and
 # cut to 32 colours

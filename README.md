@@ -217,7 +217,9 @@ and signs off every level and revision, writes the hand-off views and runs the p
 spare reports and the project's own checks, `make signoff-LEVEL` runs one level's sign-off, and
 `make check-own` the project's own checks. `make signoff-1ghz` builds and signs off the 1 GHz grade
 in the same way under `build/1ghz`, and `GRADE=1ghz` gives any other target the grade
-(`make GRADE=1ghz route`). An earlier release is rebuilt from a clean checkout of its commit with
+(`make GRADE=1ghz route`). `SIGNOFF_JOBS` gives the sign-off runs their own job count (by default
+`THREADS`), which changes only their wall time, so that a release run keeps the layouts' pinned
+thread counts (8 at 900 MHz, 4 at 1 GHz) and signs off with the whole machine. An earlier release is rebuilt from a clean checkout of its commit with
 that commit's own `make signoff` and `make signoff-1ghz` (release 1.4 rebuilds release 1.3 from its
 commit and patches it).
 
