@@ -140,11 +140,85 @@ The 1 GHz base keeps the grade's floors for its second revision (25 ps setup, 15
 a1738ba's 1 GHz tiles the same items gave +82.8/+20.8 ps (slew 182.7 ps) and +82.2/+20.9 ps
 (237.0 ps).
 
+Sign-off
+--------
+
+In the same clone, after the layouts, ``make SIGNOFF_PARTS="signoff-saca_tile
+signoff-saca_tile_ceded" signoff THREADS=14`` and then the same with ``GRADE=1ghz`` signed off the
+four tile revisions, one sign-off run at a time under the clone's lock, at 14 jobs (the layouts
+were built before and were not redone; the job count changes only the wall time). The levels item
+found the partitions' runs of R33 under ``build/signoff``. The 900 MHz base took 2,268 s of
+sign-off, and each of the next two about as long; the mutants item's proofs are most of each. The
+1 GHz base keeps the grade's floors for its second revision (25 ps setup, 15 ps hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+     - ir at ``u_recursion`` (VDD, VSS)
+   * - ``saca_tile``
+     - OPEN (mutants, ir; listed), 26 passed
+     - +125.1
+     - +20.7
+     - 108.68
+     - 1.639%, 1.661%
+   * - ``saca_tile_ceded``
+     - OPEN (mutants, ir; listed), 27 passed
+     - +121.5
+     - +20.8
+     - 108.68
+     - 1.815%, 1.829%
+   * - ``saca_tile_1ghz``
+     - OPEN (mutants, ir; listed), 26 passed
+     - +101.9
+     - +20.8
+     - 120.88
+     - 1.826%, 1.850%
+   * - ``saca_tile_ceded_1ghz``
+     - not finished (below)
+     - +108.1 (slack item alone)
+     - +17.5 (slack item alone)
+     -
+     -
+
+The mutants item draws the same 30 and 20 mutants as on release 1.5's RTL and catches the same 21
+and 17, with the same survivors, so ``tb/pending`` keeps its reasons. Coverage is 99.495% of lines
+and 99.073% of branches with the new case. The register comparison with the RTL proves 1,011 of
+1,011 registers, and the equivalence item the same against the synthesized netlist. The second
+revision's frozen check holds its netlist, ports and pin order to the new base with 0 changes.
+Every cycle figure of the bench equals release 1.5's (workload window 35,747 cycles, 544 symbols a
+kilocycle). The top's cells: 6,632 placed in the 900 MHz base, 884.6 um2.
+
+Pins and the project's own checks
+---------------------------------
+
+A second clone of 6114a34, holding copies of the first clone's 900 MHz build folders and sign-off
+runs (so that the 1 GHz sign-off ran undisturbed in its own tree), ran ``make compare-pins
+check-own THREADS=2``::
+
+    PINS PASS
+    check-scan-shift: 0 of 3 levels failed
+    check-four-state: 0 of 3 levels failed
+    FLAT TIMING PASS func SS: setup WNS 41.3 ps, TNS 0.0 ps, hold WNS 30.5 ps, TNS 0.0 ps; parasitics extracted from the routed layouts, propagated clocks
+    FLAT TIMING PASS func FF: setup WNS 319.8 ps, TNS 0.0 ps, hold WNS 8.5 ps, TNS 0.0 ps; parasitics extracted from the routed layouts, propagated clocks
+    TARGETS FAIL saca_tile
+    TARGETS FAIL saca_tile_ceded
+    IR SHARE PASS
+    IR SHARE PASS
+    own checks: 1 of 5 failed
+
+The targets check fails on the top-channel limit alone (above); scan shift through all 42 chains
+of the tile (longest 905 flip-flops), four-state simulation of the RTL, synthesized and layout
+netlists after each reset, flat timing of both revisions and the IR share pass.
+
 Not run
 -------
 
-No whole sign-off run of the four new tile revisions was made: release 1.5's release run R33 held
-the sign-off lock for the whole session, and only one whole sign-off runs at a time. The
-mutants, power, bench-on-netlist, equivalence, DRC and LVS items of the new tiles, the views
-readback, the pin comparison and the project's own checks other than the targets and the spare
-report are therefore still to run, in the next release run of this change.
+The hand-off views and their readback were not run for the new tiles, nor the pin comparison and
+the project's own checks in the 1 GHz grade. The 1 GHz second revision's sign-off started at 01:40 UTC and
+had not finished when the session's work had to stop, so its verdict is not known; its slack and
+electrical items alone pass (Layout).

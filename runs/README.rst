@@ -1116,7 +1116,7 @@ standard cells without taps.
    * - R35
      - 6114a34, fresh clone, partitions of R33
      - ``saca_tile``
-     - routed; sign-off's slack and electrical items only
+     - sign-off: OPEN (mutants, ir; listed)
      - 125.1
      - 0
      - 20.7
@@ -1127,7 +1127,7 @@ standard cells without taps.
    * - R35
      - 6114a34, fresh clone, partitions of R33
      - ``saca_tile_ceded``
-     - routed; sign-off's slack and electrical items only
+     - sign-off: OPEN (mutants, ir; listed)
      - 121.5
      - 0
      - 20.8
@@ -1138,7 +1138,7 @@ standard cells without taps.
    * - R35
      - 6114a34, fresh clone, partitions of R33
      - ``saca_tile_1ghz``
-     - routed; sign-off's slack and electrical items only
+     - sign-off: OPEN (mutants, ir; listed)
      - 101.9
      - 0
      - 20.8
@@ -1149,7 +1149,7 @@ standard cells without taps.
    * - R35
      - 6114a34, fresh clone, partitions of R33
      - ``saca_tile_ceded_1ghz``
-     - routed; sign-off's slack and electrical items only
+     - routed; sign-off's slack and electrical items only (its sign-off did not finish)
      - 108.1
      - 0
      - 17.5
