@@ -29,8 +29,9 @@ revisions. `ID` stays 0x5ACA0101. Run R35 (`runs/R35.rst`) built the four tile r
 at a time: the base and second revision at 900 MHz and the 1 GHz base are SIGNOFF OPEN on the
 listed mutants and ir items alone (setup and hold +125.1/+20.7 ps, +121.5/+20.8 ps and
 +101.9/+20.8 ps), and the 1 GHz second revision's sign-off has not finished (its slack and
-electrical items alone pass, +108.1/+17.5 ps, worst slew 250.0 ps against 320 ps). The bench's cycle figures, the mutants item's draw, catch and survivors
-(21 of 30) and the tile's power (108.68 mW at 900 MHz) are release 1.5's. The spare reports pass in
+electrical items alone pass, +108.1/+17.5 ps, worst slew 250.0 ps against 320 ps). The bench's
+cycle figures, the mutants item's draw, catch and survivors (21 of 30) and the tile's power
+(108.68 mW at 900 MHz) are release 1.5's. The spare reports pass in
 both grades, and at 900 MHz the pin comparison passes and the project's own checks fail only the
 targets check on the top channels. No release run has been made of this change: the next one
 makes every level of both grades from one clean checkout and marks the release.
@@ -82,7 +83,9 @@ one clean checkout of that commit, which rebuilt release 1.3, patched it and sig
 and revision of both grades. The work behind it is run R27; a first release run of commit 1d2fac1
 (run R28) failed the project's four-state check of the tile, whose own bench still expected
 release 1.3's `ID` (corrected in bd81517). R29's netlists, DEFs and GDS files are R28's byte for
-byte, and so are its figures.
+byte, and so are its figures. The scripts of the metal-only change (`flow/metal.mk`,
+`flow/metal_patch.tcl`, `scripts/metal_patch.py`, `scripts/start_sums.py`) stay in the tree,
+outside the build and CI; they run at commit 04a60a7, whose Makefile includes `flow/metal.mk`.
 
 In R29 sign-off's frozen check of each patched base (base layers, pins and outline against the
 rebuilt release 1.3) passes with 0 cells added, removed, moved or resized and 40 (900 MHz) or 43
