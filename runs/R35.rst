@@ -213,7 +213,10 @@ check-own THREADS=2``::
 
 The targets check fails on the top-channel limit alone (above); scan shift through all 42 chains
 of the tile (longest 905 flip-flops), four-state simulation of the RTL, synthesized and layout
-netlists after each reset, flat timing of both revisions and the IR share pass.
+netlists after each reset, flat timing of both revisions and the IR share pass. The same clone
+drew ``doc/images/saca_tile.png`` and ``doc/images/saca_tile_ceded.png`` from these final DEFs
+(``make doc/images/saca_tile.png doc/images/saca_tile_ceded.png``); the 1 GHz pictures were not
+drawn again.
 
 Not run
 -------
