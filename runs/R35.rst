@@ -148,7 +148,7 @@ signoff-saca_tile_ceded" signoff THREADS=14`` and then the same with ``GRADE=1gh
 four tile revisions, one sign-off run at a time under the clone's lock, at 14 jobs (the layouts
 were built before and were not redone; the job count changes only the wall time). The levels item
 found the partitions' runs of R33 under ``build/signoff``. The 900 MHz base took 2,268 s of
-sign-off, and each of the next two about as long; the mutants item's proofs are most of each. The
+sign-off, and each of the other three about as long (all four in 2 h 25 min); the mutants item's proofs are most of each. The
 1 GHz base keeps the grade's floors for its second revision (25 ps setup, 15 ps hold).
 
 .. list-table::
@@ -179,17 +179,18 @@ sign-off, and each of the next two about as long; the mutants item's proofs are 
      - 120.88
      - 1.826%, 1.850%
    * - ``saca_tile_ceded_1ghz``
-     - not finished (below)
-     - +108.1 (slack item alone)
-     - +17.5 (slack item alone)
-     -
-     -
+     - OPEN (mutants, ir; listed), 27 passed
+     - +108.1
+     - +17.5
+     - 120.88
+     - 2.022%, 2.038%
 
 The mutants item draws the same 30 and 20 mutants as on release 1.5's RTL and catches the same 21
 and 17, with the same survivors, so ``tb/pending`` keeps its reasons. Coverage is 99.495% of lines
 and 99.073% of branches with the new case. The register comparison with the RTL proves 1,011 of
-1,011 registers, and the equivalence item the same against the synthesized netlist. The second
-revision's frozen check holds its netlist, ports and pin order to the new base with 0 changes.
+1,011 registers, and the equivalence item the same against the synthesized netlist. Each second
+revision's frozen check holds its netlist, ports and pin order to its new base with 0 changes, and
+its electrical item passes (worst slew 273.2 ps at 900 MHz, 250.0 ps at 1 GHz, limit 320 ps).
 Every cycle figure of the bench equals release 1.5's (workload window 35,747 cycles, 544 symbols a
 kilocycle). The top's cells: 6,632 placed in the 900 MHz base, 884.6 um2.
 
@@ -222,6 +223,4 @@ Not run
 -------
 
 The hand-off views and their readback were not run for the new tiles, nor the pin comparison and
-the project's own checks in the 1 GHz grade. The 1 GHz second revision's sign-off started at 01:40 UTC and
-had not finished when the session's work had to stop, so its verdict is not known; its slack and
-electrical items alone pass (Layout).
+the project's own checks in the 1 GHz grade. Every tile revision of both grades was signed off.

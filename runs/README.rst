@@ -1149,7 +1149,7 @@ standard cells without taps.
    * - R35
      - 6114a34, fresh clone, partitions of R33
      - ``saca_tile_ceded_1ghz``
-     - routed; sign-off's slack and electrical items only (its sign-off did not finish)
+     - sign-off: OPEN (mutants, ir; listed)
      - 108.1
      - 0
      - 17.5

@@ -26,10 +26,10 @@ measures the top channels with the two named regions in them, which the frozen f
 meet (a listed miss, below), and the spare plan keeps flip-flops out of the side channels of both
 revisions. `ID` stays 0x5ACA0101. Run R35 (`runs/R35.rst`) built the four tile revisions of commit
 6114a34 on release 1.5's partitions, whose sign-off runs of R33 it reused, and signed them off one
-at a time: the base and second revision at 900 MHz and the 1 GHz base are SIGNOFF OPEN on the
-listed mutants and ir items alone (setup and hold +125.1/+20.7 ps, +121.5/+20.8 ps and
-+101.9/+20.8 ps), and the 1 GHz second revision's sign-off has not finished (its slack and
-electrical items alone pass, +108.1/+17.5 ps, worst slew 250.0 ps against 320 ps). The bench's
+at a time: all four are SIGNOFF OPEN on the listed mutants and ir items alone (setup and hold
++125.1/+20.7 ps in the base, +121.5/+20.8 ps in the second revision, +101.9/+20.8 ps and
++108.1/+17.5 ps at 1 GHz, the 1 GHz base keeping the grade's floors), both second revisions pass
+their frozen and electrical items (worst slew 273.2 ps against 320 ps). The bench's
 cycle figures, the mutants item's draw, catch and survivors (21 of 30) and the tile's power
 (108.68 mW at 900 MHz) are release 1.5's. The spare reports pass in
 both grades, and at 900 MHz the pin comparison passes and the project's own checks fail only the
@@ -182,7 +182,7 @@ read one arc 5.45 ps optimistic, through a full adder's carry-to-sum arc (run R2
 | lane cycles, typical genomic block | at most 6,800 | 6,005 a block over four blocks | same RTL | same RTL | same RTL | lane bench in R16 |
 | engine cycles a string, sustained stream | at most 5,120, derived from the tile's throughput (`doc/budget.rst`) | 3,938 for 338 names with one deeper level; 3,741 to 4,813 on the repetitive stream | same RTL | same RTL | same RTL | recursion bench in R16; tile bench at ce72825 |
 | cells | about 109,000 | 134,860 synthesized at all levels, two engines; 153,185 routed by the targets check's count, with scan, repair and 2,535 spares | same netlist | 134,414 synthesized; 157,296 routed, with 2,502 spares | same netlist | R26, ed91624; `runs/engine-count.rst` |
-| power on the workload, typical corner | tile at most 152.8 mW at 900 MHz and 169.7 mW at 1 GHz (10% under release 1.4) | main: 108.68 mW (lane 19.19 mW, recursion 30.10 mW); release 1.4: 169.84 mW | main: 108.68 mW; release 1.4: 169.84 mW | main: 120.88 mW (lane 21.33 mW, recursion 33.52 mW); release 1.4: 188.56 mW | sign-off not finished; release 1.4: 188.55 mW | main: partitions R33 (af41b1a), tiles R35 (6114a34); release 1.4 R29 |
+| power on the workload, typical corner | tile at most 152.8 mW at 900 MHz and 169.7 mW at 1 GHz (10% under release 1.4) | main: 108.68 mW (lane 19.19 mW, recursion 30.10 mW); release 1.4: 169.84 mW | main: 108.68 mW; release 1.4: 169.84 mW | main: 120.88 mW (lane 21.33 mW, recursion 33.52 mW); release 1.4: 188.56 mW | main: 120.88 mW; release 1.4: 188.55 mW | main: partitions R33 (af41b1a), tiles R35 (6114a34); release 1.4 R29 |
 | SRAMs | 34 | 34 | 34 | 34 | 34 | RTL |
 | spare cells | about 1.5% of each level's logic cells; every logic cell within 40 um of a cluster; three clusters within 15 um of the register core's read multiplexer | lane 450 (1.59%), recursion 504 (1.60%), tile 549; worst distance 30.1 um; read multiplexer 0.2, 5.9 and 6.2 um | tile 549, worst distance 29.9 um | lane 432 (1.49%), recursion 522 (1.61%), tile 566 (worst distance 28.6 um; read multiplexer 0.4, 5.8 and 6.3 um) | tile 566, worst distance 28.4 um | `make check-spares` in R26 |
 | SLVT share | at most 35% | 0.87% of the tile's cells (0.88% without the spares) | same cells | 2.25% of the tile's cells (2.28% without the spares) | same cells | own targets check in R26 |
@@ -199,8 +199,8 @@ Open on the main branch: release 1.5 is not marked (its third release run R33 wa
 the partitions of both grades and the 900 MHz base tile had signed off, with the mended spare plan
 passing the spare report); the top channels miss the 12 um limit at the two named regions (32.18 um
 in the base, 25.92 um in the second revision, listed in `tb/pending`, since the frozen outlines
-cannot meet it); the 1 GHz second revision of the `STATUS` change has no finished sign-off, and
-the hand-off views of the new tiles and their readback have not run (run R35); the tile's mutants item catches 21 of 30 (`tb/pending` gives every
+cannot meet it); the hand-off views of the new tiles and their readback, and the 1 GHz grade's
+pin comparison and own checks, have not run on them (run R35); the tile's mutants item catches 21 of 30 (`tb/pending` gives every
 survivor's reason) and its ir item is a 'tool:' row; `ID` reads 0x5ACA0101 in releases 1.4 and 1.5
 and on the main branch alike, so software cannot tell the `STATUS` change from the register map;
 the lane's register groups with late enables (1,368 flip-flops) are not gated, and the lane's drain
