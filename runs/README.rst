@@ -1234,3 +1234,5 @@ Records
 - ``R35.rst``: ``STATUS`` after a minimum-length core reset (the relay registers cleared with the
   core, and the bench case), the top-channel limit measured with the named regions, and the new
   tiles of both grades built on release 1.5's partitions and checked in part.
+- ``R36.rst``: the tile's throughput with one engine and with two, simulated on the budget's own
+  typical genomic and archive block sets, against the model's estimates.
