@@ -415,9 +415,9 @@ the last three quarters of the blocks and averaged over three block sets.
      - 704
      - 704
 
-Every column holds the model's estimates. Simulated with one engine, the RTL comes within 2% of
-the model on typical genomic text and stays below it on archive text (Limits found). With two engines the lanes limit the tile on typical genomic and
-archive text, so a third engine adds nothing there. One engine limits the tile on archive text and
+Every column holds the model's estimates. The RTL, simulated on the same block sets, falls short of
+them with one engine, and on typical genomic text with two (Limits found). With two engines the
+lanes limit the tile on typical genomic and archive text, so a third engine adds nothing there. One engine limits the tile on archive text and
 typical genomic. The run-heavy figures spread widely because a block with a long zero tail holds the
 in-order egress, and the lanes behind it wait to drain.
 
@@ -536,9 +536,19 @@ tile figure from 424 to 581.
 
 With one engine the model estimates 443 symbols per kilocycle on typical genomic text, 338 on
 archive text, 406 on run-heavy genomic text, with block sets as low as 359, and 289 on repetitive
-genomic text. The RTL with ``RECURSION_ENGINES`` at 1, simulated on streams of 32 blocks of 1,024
-symbols from the tile testbench's own generators (run R34, seeds 1 to 3), takes 435 to 442 symbols
-per kilocycle on typical genomic text and 278 to 310 on archive text, or 257 to 273 on archive text
-without zero tails, below the model's 338. On that copy the testbench's ``repetitive`` run gives
-240, and its ``workload`` run, two typical genomic blocks to one run-heavy block, gives 393 (Tile
-testbench, section Throughput).
+genomic text. The RTL with ``RECURSION_ENGINES`` at 1 takes less (run R36). Given 32 blocks of
+each workload from its generator (Workloads; seeds 1 to 3, the first 16 blocks of
+each the model's own block set), back to back with ``out_ready`` high and no idle ingest cycle,
+and counted from the ``out_last`` beat of the 9th block to that of the 32nd, it takes 348.5 to 351.1
+symbols per kilocycle on typical genomic text, about 21% under the model's 443, and 279 to 303 on
+archive text, 10% to 17% under the model's 338. Every block of both workloads uses the recursion
+partition. The cause of the gap to the model was not looked into. An integrator who fits one
+engine should plan on about 350 symbols per kilocycle on typical genomic text. With two engines
+the same blocks give 554 to 558 on typical genomic text (model 581) and 469 to 499 on archive text
+(model 477).
+
+The tile testbench's own generators give other one-engine figures (run R34): 435 to 442 symbols
+per kilocycle on its typical genomic blocks, which start a run of 3 to 9 symbols at 6% of the
+draws and have no tandem repeats, and 278 to 310 on its archive blocks, or 257 to 273 without zero
+tails. On that copy the testbench's ``repetitive`` run gives 240, and its ``workload`` run, two
+typical genomic blocks to one run-heavy block, gives 393 (Tile testbench, section Throughput).

@@ -87,8 +87,10 @@ the archive runs end with ``BENCH FAIL`` on the testbench's 400 floor alone, whi
 not have to meet. The unchanged ``workload`` run on the same copy at seed 1 gives 393, as the
 verification chapter's throughput section gives.
 
-On typical genomic text the RTL with one engine is within 2% of the model's estimate. On archive
-text it stays 8% to 24% below it. The testbench's generators are not the model's: its typical
+On the testbench's typical genomic blocks the RTL with one engine comes within 2% of the model's
+estimate for the model's blocks, and on the testbench's archive blocks it stays 8% to 24% below
+it. On the model's own block sets it is 21% under the model on typical genomic text and 10% to 17%
+under it on archive text (run R36). The testbench's generators are not the model's: its typical
 genomic text has runs at 6% and no tandem repeats, and half of its archive blocks end in a zero
 tail, so the comparison with the model is indicative. Run-heavy and repetitive genomic streams of
 this length were not run (the ``repetitive`` run with one engine gives 240, the budget's Limits
